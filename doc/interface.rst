@@ -1,0 +1,422 @@
+Interface of psch
+=================
+
+This document gives what the neighbours and software see of the block: the ports, the four stream formats, the register map, the ordering rules and the behaviour around reset. A testbench can be written from it alone. How the block meets these rules inside is in the specification.
+
+Ports
+-----
+
+All stream ports use valid/ready handshakes. A transfer takes place at a rising edge of ``clk`` where both valid and ready are high. A sender keeps valid and data steady until the transfer, and the block does the same on its outputs. Ready may rise and fall at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 58
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous at the pin
+   * - ``token_clk``
+     - in
+     - 1
+     - north
+     - link-rate token clock, 390.625 MHz, asynchronous to ``clk``
+   * - ``token_rst_n``
+     - in
+     - 1
+     - north
+     - token domain reset, active low, asynchronous at the pin
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - 1, 128
+     - west
+     - header stream from the receive parser
+   * - ``hdr_ready``
+     - out
+     - 1
+     - west
+     - the block takes a header this cycle
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 1, 64
+     - west
+     - posted transmit descriptors
+   * - ``desc_ready``
+     - out
+     - 1
+     - west
+     - the block takes a descriptor this cycle
+   * - ``tok_valid``, ``tok_data``
+     - out
+     - 1, 64
+     - east
+     - pull-token stream to the transmit builder
+   * - ``tok_ready``
+     - in
+     - 1
+     - east
+     - the builder takes a token this cycle
+   * - ``txd_valid``, ``txd_data``
+     - out
+     - 1, 64
+     - east
+     - transmit-descriptor stream to the transmit builder
+   * - ``txd_ready``
+     - in
+     - 1
+     - east
+     - the builder takes a transmit descriptor this cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - south
+     - scan chains 0 to 8
+
+Header format
+-------------
+
+Every header is 128 bits. Bits 1:0 give its kind. Bits that the tables do not name are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hdr_data[1:0]``
+     - kind
+     - effect
+   * - 00
+     - data
+     - a packet of ``source`` is announced, and a pull for it is queued on the source's list
+   * - 01
+     - pull
+     - a remote receiver pulls one packet of ``class``, which releases one posted descriptor of that class
+   * - 10
+     - trimmed
+     - the packet was trimmed in the fabric, and a repull for it is queued ahead of every source
+   * - 11
+     - configuration
+     - reads or writes one register, answered by a response token
+
+Data, pull and trimmed headers share one layout. A pull header uses only its class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 13:2
+     - source
+     - sending source, 0 to ``NUM_SOURCES`` - 1
+   * - 27:14
+     - length
+     - packet length in bytes, 0 to 16,383
+   * - 47:28
+     - psn
+     - packet sequence number
+   * - 50:48
+     - class
+     - traffic class
+
+A data or trimmed header whose source is ``NUM_SOURCES`` or more is dropped and counted in ``DROPPED_SOURCE``. Nothing else is sent for it.
+
+A configuration header has this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 9:2
+     - tag
+     - returned in the response
+   * - 17:10
+     - address
+     - register word address
+   * - 18
+     - write
+     - 1 for a write, 0 for a read
+   * - 63:32
+     - data
+     - write data
+
+Descriptor formats
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - bits
+     - field
+   * - ``desc_data``
+     - 47:0
+     - descriptor, opaque to the block
+   * -
+     - 50:48
+     - class
+   * -
+     - 63:51
+     - ignored
+   * - ``txd_data``
+     - 47:0
+     - descriptor as posted, after correction
+   * -
+     - 50:48
+     - class
+   * -
+     - 51
+     - poison: the stored word had an uncorrectable error, and bits 50:0 may be wrong
+   * -
+     - 63:52
+     - zero
+
+Token format
+------------
+
+Bits 1:0 give the token's kind. Bits that a kind does not use are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - bits 1:0
+     - fields
+   * - pull
+     - 00
+     - source 13:2, length 27:14, psn 47:28, class 50:48, copied from the data header
+   * - repull
+     - 01
+     - source 13:2, length 27:14, psn 47:28, class 50:48, copied from the trimmed header
+   * - response
+     - 10
+     - tag 9:2, address 17:10, write 18, error 19, data 63:32
+   * - error
+     - 11
+     - memory 4:2, address 15:6, source 29:18
+
+A response's data is the register's value after the access: the value read, or the value that a write left. The error bit is set for an address outside the map and for a write that the register refuses, and the data is then the register's unchanged value (zero outside the map).
+
+An error token reports an uncorrectable error in the pull queue or the source table. The memory code is 0 for the pull queue, 1 for HEAD and 2 for TAIL. The address is the pull-queue slot (0 to 1,023) or the HEAD or TAIL word (0 to 127). The source is the list's source, or 4,095 for the repull list.
+
+Register map
+------------
+
+Registers are 32 bits wide, word addressed, with unused bits reading zero. Counters are 16 bits, saturate at 65,535, and are cleared by any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x50530001
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x3
+     - bit 0 enables pacing, bit 1 enables error tokens
+   * - 0x02
+     - ``DEFICIT_LIMIT``
+     - RW
+     - 2047
+     - ceiling of every deficit, 11 bits, in 16-byte units
+   * - 0x03
+     - ``QUANTUM_INDEX``
+     - RW
+     - 0
+     - source whose quantum ``QUANTUM_DATA`` reaches, 9 bits
+   * - 0x04
+     - ``QUANTUM_DATA``
+     - RW
+     - 256
+     - quantum of that source, 11 bits, in 16-byte units, held in DEF1
+   * - 0x05
+     - ``TICK_CREDIT``
+     - RW
+     - 128
+     - bytes added to the bucket on each token-clock tick, 12 bits
+   * - 0x06
+     - ``OVERHEAD``
+     - RW
+     - 20
+     - bytes charged on each paced token beyond its length, 8 bits
+   * - 0x07
+     - ``BURST_LIMIT``
+     - RW
+     - 8192
+     - ceiling of the bucket in bytes, 20 bits
+   * - 0x08 + c
+     - ``CLASS_BASE[c]``
+     - RW
+     - 32c
+     - first word of class c's ring in each transmit bank, 8 bits
+   * - 0x10 + c
+     - ``CLASS_HALF[c]``
+     - RW
+     - 32
+     - words of class c's ring in each bank, 1 to 256
+   * - 0x18 + c
+     - ``WAITING[c]``
+     - RO
+     - 0
+     - pulls of class c waiting for a descriptor, 10 bits
+   * - 0x20 + c
+     - ``STORED[c]``
+     - RO
+     - 0
+     - descriptors of class c stored, 10 bits
+   * - 0x28 + m
+     - ``CORRECTED[m]``
+     - counter
+     - 0
+     - single errors corrected in memory m (0 PQ, 1 HEAD, 2 TAIL, 3 DEF0, 4 DEF1, 5 TXQ)
+   * - 0x30 + m
+     - ``UNCORRECTABLE[m]``
+     - counter
+     - 0
+     - double errors detected in memory m
+   * - 0x38
+     - ``REPULLS``
+     - counter
+     - 0
+     - trimmed headers queued
+   * - 0x39
+     - ``DROPPED_SOURCE``
+     - counter
+     - 0
+     - data and trimmed headers dropped for a source out of range
+   * - 0x3A
+     - ``DROPPED_PULLS``
+     - counter
+     - 0
+     - pull headers dropped at a full waiting count
+   * - 0x3B
+     - ``LOST_ERRORS``
+     - counter
+     - 0
+     - error tokens dropped at a full response buffer
+
+A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. Rings that overlap corrupt each other's descriptors, so software keeps them apart. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512.
+
+The ring and quantum writes take effect for the first descriptor or grant that follows the response. ``QUANTUM_DATA`` reads the value held in DEF1 for the source in ``QUANTUM_INDEX``.
+
+Receive scheduling
+------------------
+
+A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
+
+Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L, its length divided by 16 and rounded up. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes the lesser of D + Q and ``DEFICIT_LIMIT``, and s is done for the round. A new round starts when no active source is eligible. A source whose list empties keeps D = min(Q, ``DEFICIT_LIMIT``) for its next pull. After reset every deficit is 0 and every quantum 256 (4,096 bytes). Over many rounds each backlogged source therefore receives pull bytes in proportion to its quantum, for any mix of packet lengths, as long as every quantum is at least the longest packet's cost.
+
+One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
+
+Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
+
+The pull queue holds 1,024 entries, less one for each non-empty list (the repull list included). ``hdr_ready`` falls while it cannot take the headers already inside the block, and a full pull queue stops every kind of header until grants free entries.
+
+Transmit scheduling
+-------------------
+
+Each class counts its stored descriptors and its waiting pulls. A pull header adds one waiting pull to its class, and a posted descriptor one stored descriptor. While a class has both, one descriptor of that class is sent and both counts fall by one. Classes with both counts above zero are served in round-robin order, one descriptor a cycle. A pull that arrives when its class holds no descriptor waits for the next one posted. ``desc_ready`` falls while the descriptor's class ring is full. A waiting count saturates at 1,023, and further pulls of that class are dropped and counted in ``DROPPED_PULLS``.
+
+Ordering and conflicts
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - pulls of one source
+     - tokens leave in the order of their data headers
+   * - repulls
+     - tokens leave in the order of their trimmed headers, across all sources
+   * - pulls of different sources, or a repull against a pull
+     - order is free within the rules above, and a waiting repull is granted ahead of every source's pull, apart from the one-cycle spacing of the repull list
+   * - a data header and a grant for one source in one cycle
+     - the enqueue is ordered first, so the grant sees the new pull; a grant that empties the list and an enqueue that refills it lose no pull
+   * - a pull header and a descriptor of one class in one cycle
+     - both are counted, and the descriptor is released for the pull
+   * - descriptors of one class
+     - transmit descriptors leave in the order posted
+   * - descriptors of different classes
+     - order is free, each class is served round robin among the ready ones
+   * - configuration requests
+     - responses leave in the order of the requests; a write takes effect before the next request is read
+   * - a response or error token against a pull token
+     - order is free, and the response buffer is served first when both are ready
+   * - a configuration write in mid-traffic
+     - ``CONTROL``, ``DEFICIT_LIMIT``, the pacer fields and quanta act on the following cycles; grants in flight use either value
+   * - an uncorrectable error in the pull queue, HEAD or TAIL
+     - the grant or enqueue that read it is abandoned, the list is dropped (its entries are lost until the next core reset), the source goes inactive, and an error token is sent if ``CONTROL`` bit 1 is set
+   * - an uncorrectable error in DEF0 or DEF1
+     - the deficit reads as 0 and the quantum as 256, and the counter counts it
+   * - an uncorrectable error in a transmit descriptor
+     - it is sent with the poison bit set
+   * - a single error in any memory
+     - corrected, counted in ``CORRECTED[m]`` when the value is used
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - effect on the other domain
+   * - ``rst_n`` low
+     - 8 cycles of ``clk``
+     - every core register and the tables (by a sweep of 128 cycles after release)
+     - the token-clock tick counter runs on; the core takes a new tick baseline
+   * - ``token_rst_n`` low
+     - 4 cycles of ``token_clk``
+     - the tick counter
+     - the core ignores ticks while it is low and for 3 core cycles after, so the bucket gains nothing; queued pulls and tokens are kept
+
+Both resets may be asserted together, in any order and at any time, from any state. While ``rst_n`` is low, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` are low, and a transfer in flight on any stream is lost. The two ready outputs stay low until the sweep ends, at most 140 cycles after ``rst_n`` rises, and the first header or descriptor can then be taken in the first cycle that ready is high. ``token_rst_n`` alone stops no stream.
+
+Latency
+-------
+
+Latency is counted in ``clk`` cycles from the edge at which a header is taken at the west port to the first edge at which its result is presented on the east port, without contention from other traffic and with pacing off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - limit
+   * - trimmed header to its repull token
+     - 10 cycles
+   * - pull header to the transmit descriptor it releases, with a descriptor stored
+     - 8 cycles
+
+Scan
+----
+
+With ``scan_en`` high, the core flip-flops shift on ``clk`` through chains 0 to 7 and the token-domain flip-flops on ``token_clk`` through chain 8, from ``scan_in[n]`` to ``scan_out[n]``. ASAP7 scan flip-flops have an inverting output, so a chain of n flip-flops returns its input inverted n times. In functional operation ``scan_en`` is low and ``scan_out`` carries no meaning.
