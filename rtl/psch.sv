@@ -42,7 +42,6 @@ module psch #(
   psch_reset_synchronizer u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .scan_en   (scan_en),
     .rst_out_n (rst_sync_n)
   );
 
