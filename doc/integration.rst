@@ -1,0 +1,169 @@
+Integration of psch
+===================
+
+The NIC carries two psch instances, one for each 400 GbE port. Both are the same hard macro. Each runs on the NIC core clock and on the token clock of its own port, and each has its own resets, streams and scan chains.
+
+Placement
+---------
+
+The port's receive parser abuts the west edge, and the header and descriptor streams join it pin to pin with no channel between. The transmit builder sits east across a routing channel and takes the token and transmit-descriptor streams. The token clock and its reset come in on the north edge, and the core clock, the core reset and scan on the south.
+
+The committed pin order file is ``flow/psch.pins``. It names every signal pin with its edge, layer and place along the edge. The west and east buses are in the neighbours' bit order, bit 0 at the south end of each bus, with ``hdr_*`` and ``tok_*`` in the middle third of their edges and ``desc_*`` and ``txd_*`` in the lower third. The flow places the block's pins from this file, and the parser's and builder's pins are placed from the same file so that they line up.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - budget
+     - load
+   * - header in
+     - west
+     - ``hdr_valid``, ``hdr_data[127:0]`` in, ``hdr_ready`` out
+     - 500 ps input delay, 500 ps output delay
+     - 2 fF
+   * - descriptor in
+     - west
+     - ``desc_valid``, ``desc_data[63:0]`` in, ``desc_ready`` out
+     - 500 ps input delay, 500 ps output delay
+     - 2 fF
+   * - pull token out
+     - east
+     - ``tok_valid``, ``tok_data[63:0]`` out, ``tok_ready`` in
+     - 625 ps output delay, 625 ps input delay
+     - 10 fF
+   * - transmit descriptor out
+     - east
+     - ``txd_valid``, ``txd_data[63:0]`` out, ``txd_ready`` in
+     - 625 ps output delay, 625 ps input delay
+     - 10 fF
+   * - scan
+     - south
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 30% of the clock period
+     - 2 fF
+
+Every input is taken as driven by a BUFx4_ASAP7_75t_R. The budgets are against ``clk``, except for ``scan_in[8]`` and ``scan_out[8]``, which are against ``token_clk``. The parser may use 500 ps of the 1,250 ps cycle to launch and route a header, and the block drives ready within 750 ps so that the parser keeps 500 ps for it. On the east side, across the channel, the split is 625 ps each way. Every stream port has its register a short wire from its pin inside the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - source
+     - frequency
+   * - ``clk``
+     - south
+     - NIC core clock, shared by both instances
+     - 800 MHz
+   * - ``token_clk``
+     - north
+     - link-rate clock of the port, 400 Gb/s over 1,024 bits
+     - 390.625 MHz, asynchronous to ``clk``
+   * - both, in scan shift
+     -
+     - tester
+     - 100 MHz
+
+The token clock paces the pull tokens, so it comes from the port's own link clock and follows its real line rate.
+
+Resets
+------
+
+``rst_n`` resets the core and ``token_rst_n`` the token domain. Both are active low and asynchronous at their pins. Because every flop inside is reset synchronously, each clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - minimum length, clock running
+   * - ``rst_n``
+     - NIC core reset
+     - 8 cycles of ``clk``
+   * - ``token_rst_n``
+     - reset of the port's link clock domain
+     - 4 cycles of ``token_clk``
+
+The two may be asserted in any order and at any time. A transfer in flight on any stream when ``rst_n`` falls is lost, so the parser and the builder should be reset with the block, or drop what they had in flight. After ``rst_n`` rises the block sweeps its tables, and ``hdr_ready`` and ``desc_ready`` stay low for at most 140 cycles. The neighbours simply wait for ready. ``token_rst_n`` alone stops no stream, and only the pacing credit stops growing while it is low. After a scan test both resets must be asserted before functional traffic.
+
+Scan
+----
+
+The block has nine scan chains, from ``scan_in[n]`` to ``scan_out[n]``, shifted with ``scan_en`` high at 100 MHz. Chains 0 to 7 shift on ``clk`` and chain 8 on ``token_clk``, so the tester drives both clocks in shift. Chains 0 to 7 are balanced at about 1,125 flops each by plan, and chain 8 holds the few token-domain flops. The exact lengths follow from the netlist. ASAP7 scan flops have an inverting output, so a chain of n flops returns its input inverted n times, and the pattern generator must account for it. ``scan_en`` also opens every clock gate.
+
+Supplies
+--------
+
+VDD and VSS are pins on M9, at the block's own M8 and M9 mesh. The chip grid connects to them there. The block's static IR drop is held to 3% of each rail inside the block, with each SRAM taken at 1.5 mW. The drop of the chip grid up to the M9 pins adds to this, so it must come out of the chip's own share. Block signals use M1 to M7.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the block from a clean checkout and writes the views into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - layout
+     - ``psch.gds``
+     - full layout, on the kit's layers
+   * - abstract
+     - ``psch.lef``
+     - outline, pins as in the pin order file, VDD and VSS on M9, obstructions
+   * - timing model
+     - ``psch_ss.lib``, ``psch_tt.lib``, ``psch_ff.lib``
+     - Liberty for each corner, SS at 0.63 V and 100 C first
+   * - netlist
+     - ``psch.v``
+     - final netlist with scan chains
+   * - parasitics
+     - ``psch.spef``
+     - extracted from the routed layout
+   * - constraints
+     - ``psch_func.sdc``, ``psch_shift.sdc``
+     - one for each mode
+   * - pin order
+     - ``psch.pins``
+     - a copy of ``flow/psch.pins``
+   * - approved cells
+     - ``approved_cells.txt``
+     - the generated list that every instance comes from
+
+The SRAM macros have typical views only, so every Liberty figure through a macro is an estimate.
+
+Limits
+------
+
+The block has these limits by design, and the chip must live with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - limit
+     - effect
+   * - one source at most every second cycle
+     - A single active source gets at most 400 M tokens/s, which is line rate only for frames of 105 bytes and more (105 + 20 bytes at 400 Gb/s). Full rate needs two active sources.
+   * - pull queue capacity
+     - The pull queue holds 1,024 pulls less one for each non-empty list, the repull list included. A full pull queue holds ``hdr_ready`` low.
+   * - one header stream for every kind
+     - Data, pull, trimmed and configuration headers share ``hdr_ready``. A full pull queue, write queue or response buffer (for example with ``tok_ready`` held low) therefore stops every kind of header behind it, pulls and configuration included.
+   * - one descriptor stream for every class
+     - A full class ring holds ``desc_ready`` low, and descriptors of other classes wait behind it.
+   * - waiting pulls
+     - A class counts at most 1,023 waiting pulls. Further pulls of that class are dropped and counted.
+   * - deficit settings
+     - Every quantum and ``DEFICIT_LIMIT`` must be at least the cost of the longest pull in use, or that source's list stalls.
+   * - uncorrectable errors
+     - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.
