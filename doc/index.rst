@@ -1,0 +1,11 @@
+psch
+====
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   verification
+   design_review
