@@ -1,0 +1,27 @@
+// Two-flop synchronizer into the clk domain
+module psch_synchronizer #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage_0;
+  logic [WIDTH-1:0] stage_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_0 <= '0;
+      stage_1 <= '0;
+    end
+    else begin
+      stage_0 <= data_in;
+      stage_1 <= stage_0;
+    end
+  end
+
+  assign data_out = stage_1;
+
+endmodule
