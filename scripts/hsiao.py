@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Hsiao check matrices of the (64,57) and (16,11) SEC-DED codes.
-
-Prints the row masks and their weights. With --write it replaces the
-generated blocks in the encoder, the decoder and doc/units/secded.rst.
-"""
+"""Hsiao check matrices of the (64,57) and (16,11) SEC-DED codes."""
 
 import argparse
 import itertools
