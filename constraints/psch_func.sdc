@@ -1,0 +1,84 @@
+# psch functional mode (ps, fF)
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# token clock
+create_clock -name token_clk -period 2560 [get_ports token_clk]
+set_clock_uncertainty -setup 75 [get_clocks token_clk]
+set_clock_uncertainty -hold 8 [get_clocks token_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros come with a typical view only, so their delays get 10% on each side.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Functional mode holds scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [get_ports {hdr_ready desc_ready scan_out[*]}]
+set_load 10 [get_ports {tok_valid tok_data[*] txd_valid txd_data[*]}]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set token [at_mean_arrival token_clk]
+
+# clk: header and descriptor streams, west
+set west_inputs [get_ports {hdr_valid hdr_data[*] desc_valid desc_data[*]}]
+set west_outputs [get_ports {hdr_ready desc_ready}]
+set_input_delay {*}$core -max 500 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+set_output_delay {*}$core -max 500 $west_outputs
+set_output_delay {*}$core -min 0 $west_outputs
+
+# clk: token and transmit descriptor streams, east
+set east_outputs [get_ports {tok_valid tok_data[*] txd_valid txd_data[*]}]
+set east_inputs [get_ports {tok_ready txd_ready}]
+set_output_delay {*}$core -max 625 $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+set_input_delay {*}$core -max 625 $east_inputs
+set_input_delay {*}$core -min 0 $east_inputs
+
+# clk: scan chains 0 to 7
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 375 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 375 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# clk: scan enable
+set_input_delay {*}$core -max 375 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# token_clk: scan chain 8
+set_input_delay {*}$token -max 768 [get_ports {scan_in[8]}]
+set_input_delay {*}$token -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$token -max 768 [get_ports {scan_out[8]}]
+set_output_delay {*}$token -min 0 [get_ports {scan_out[8]}]
+
+# rst_n is asynchronous at its pin and released through a two-stage synchronizer.
+# We bound it by one core period instead of timing it to a clock, and drop its hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# token_rst_n is asynchronous too and reaches synchronizers in both domains.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports token_rst_n]
+set_false_path -hold -from [get_ports token_rst_n]
+
+# The only paths from token_clk to clk are the Gray-coded tick counter into its synchronizers.
+# Its bits must land within one core period of each other, so the crossing is bounded by that period
+# without clock latency, and has no hold check because the clocks are asynchronous.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks token_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks token_clk] -to [get_clocks clk]
