@@ -1,0 +1,93 @@
+# psch implementation flow, ORFS on the asap7 platform
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(ROOT)/build/flow
+VARIANT ?= base
+APPROVED ?= $(ROOT)/flow/approved_cells.txt
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELLS = $(BUILD)/cells/$(VARIANT)
+RESULTS = $(BUILD)/results/asap7/psch/$(VARIANT)
+LOGS = $(BUILD)/logs/asap7/psch/$(VARIANT)
+REPORTS = $(BUILD)/reports/asap7/psch/$(VARIANT)
+
+# Eight threads for every step. The platform overwrites DONT_USE_CELLS from its own config,
+# so the approved list reaches ORFS on the command line.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/psch/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
+  DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)" \
+  $(ORFS_ARGS)
+
+OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
+
+# Checks run in the flow's own environment, which ORFS writes out as vars.sh.
+ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
+RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
+
+.PHONY: cells synth floorplan place repair ci ci-checks check-floorplan check-floorplan-case early vars paths clean
+
+cells: $(CELLS)/dont_use.txt
+
+$(CELLS)/dont_use.txt: $(APPROVED) psch/cell_lists.py
+	mkdir -p $(CELLS)
+	$(PYTHON) psch/cell_lists.py $(APPROVED) $(CELLS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+synth: cells
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# timing repair at both corners after detailed placement
+repair: place
+	$(ORFS) place_repair_timing
+
+# CI: synthesis through global placement, then the checks and the early sign-off run
+ci: cells
+	$(ORFS) synth
+	$(ORFS) floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
+
+PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb
+
+ci-checks: vars
+	$(ENV) PSCH_MODE_SDC=constraints/psch_func.sdc $(RUN) -log $(REPORTS)/ci_checks_func.log flow/psch/ci_checks.tcl
+	$(ENV) PSCH_MODE_SDC=constraints/psch_shift.sdc $(RUN) -log $(REPORTS)/ci_checks_shift.log flow/psch/ci_checks.tcl
+	$(ENV) $(RUN) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
+
+check-floorplan: vars
+	$(ENV) $(RUN) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+
+early:
+	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
+
+# The floorplan check must fail on a copy of the placed database with one macro turned.
+CASE = $(BUILD)/cases/rotated_macro
+check-floorplan-case: vars
+	mkdir -p $(CASE)
+	cp $(RESULTS)/2_floorplan.odb $(CASE)/2_floorplan.odb
+	$(ENV) BAD_DB=$(CASE)/placed.odb $(RUN) tests/cases/rotated_macro.tcl
+	$(ENV) export PLACED=$(CASE)/placed.odb && ! $(RUN) -log $(CASE)/check_floorplan.log scripts/check_floorplan.tcl
+	grep -q "u_pull_queue.u_pq1.u_macro is R180, expected R0" $(CASE)/check_floorplan.log
+
+vars: cells
+	$(ORFS) vars
+
+# worst paths by unit on the placed database
+paths: vars
+	$(ENV) $(RUN) -log $(REPORTS)/unit_paths.log flow/psch/unit_paths.tcl
+
+clean:
+	rm -rf $(BUILD)/results/asap7/psch/$(VARIANT) $(LOGS) $(REPORTS) $(BUILD)/objects/asap7/psch/$(VARIANT)
+
+# any ORFS target, for example make orfs-do-2_2_floorplan_macro
+orfs-%: cells
+	$(ORFS) $*

@@ -1,0 +1,62 @@
+# ORFS design configuration of psch
+
+export DESIGN_NAME = psch
+export DESIGN_NICKNAME = psch
+export PLATFORM = asap7
+
+export PSCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PSCH_FLOW = $(PSCH_ROOT)/flow/psch
+
+# sources and constraints
+export VERILOG_FILES ?= $(addprefix $(PSCH_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PSCH_ROOT)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PSCH_ROOT)/constraints/psch_func.sdc
+export PSCH_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# SRAM macros, typical views only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Vt order: the first gives the flops, ties, taps and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis at the slow corner
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+
+# repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PSCH_FLOW)/setup.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PSCH_FLOW)/floorplan.tcl
+export PSCH_UTILIZATION = 52
+export PSCH_ASPECT = 1.5
+export FOOTPRINT_TCL = $(PSCH_FLOW)/pins.tcl
+export PSCH_PINS = $(PSCH_ROOT)/flow/psch.pins
+export POST_FLOORPLAN_TCL = $(PSCH_FLOW)/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(PSCH_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(PSCH_FLOW)/taps.tcl
+export PDN_TCL = $(PSCH_FLOW)/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY ?= 0.60
+export HOLD_SLACK_MARGIN ?= 0.02
+export SETUP_SLACK_MARGIN ?= 0
+
+# clock tree, timing repair after it from the SDC read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PSCH_FLOW)/post_cts.tcl
