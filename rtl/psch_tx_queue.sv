@@ -177,28 +177,31 @@ module psch_tx_queue (
   logic [NUM_CLASSES-1:0]      pull_hit;
   logic [NUM_CLASSES-1:0]      pull_taken;
   logic [NUM_CLASSES-1:0]      ready;
+  logic [NUM_CLASSES-1:0]      waiting_any;
   logic [NUM_CLASSES-1:0]      after_last;
-  logic [NUM_CLASSES-1:0]      candidates;
+  logic [NUM_CLASSES-1:0]      upper;
   logic [NUM_CLASSES-1:0]      grant;
   logic [NUM_CLASSES-1:0]      class_bank;
   logic [2:0]                  in_flight;
   logic                        release_fire;
   logic                        release_bank;
   logic [1:0][OFFSET_BITS-1:0] release_offset;
-  logic [OFFSET_BITS-1:0]      release_last;
   logic [RING_BASE_BITS-1:0]   release_base;
   logic [1:0]                  release_wrap;
   logic [1:0][OFFSET_BITS-1:0] release_offset_next;
   logic [1:0][OFFSET_BITS-1:0] release_address;
   logic [NUM_CLASSES-1:0][OFFSET_BITS-1:0] class_last;
+  logic [NUM_CLASSES-1:0][1:0]             class_wrap;
 
   // The head bank of the class in P1 is updated only at the end of this cycle, so a
   // back-to-back release of that class takes the order bit straight from P1.
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_ready
     assign pull_hit[c] = pull_valid & (pull_class == CLASS_BITS'(c));
-    assign ready[c] = ((waiting_count[c] != '0) | pull_hit[c]) & readable[c];
+    assign ready[c] = (waiting_any[c] | pull_hit[c]) & readable[c];
     assign class_bank[c] = (read_valid & read_grant[c]) ? order_bit : head_bank[c];
     assign class_last[c] = OFFSET_BITS'(class_half[c] - 1'b1);
+    assign class_wrap[c][0] = read_offset[c][0] == class_last[c];
+    assign class_wrap[c][1] = read_offset[c][1] == class_last[c];
   end
 
   // Credits count every read from I1 to the output register, because txd_ready arrives too
@@ -207,8 +210,9 @@ module psch_tx_queue (
   assign release_fire = (|ready) & (in_flight < 3'(CREDITS));
 
   // round robin from the class after the last one served
-  assign candidates = (|(ready & after_last)) ? (ready & after_last) : ready;
-  assign grant = candidates & ~(candidates - 1'b1);
+  // Both lowest-first picks run in parallel, and the wrap-around choice comes last.
+  assign upper = ready & after_last;
+  assign grant = (|upper) ? (upper & ~(upper - 1'b1)) : (ready & ~(ready - 1'b1));
 
   // one-hot selects of the granted class
   // Both banks are worked out, and the bank, which may come late from the order bit in P1,
@@ -216,18 +220,17 @@ module psch_tx_queue (
   always_comb begin
     release_bank = 1'b0;
     release_offset = '0;
-    release_last = '0;
+    release_wrap = '0;
     release_base = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       release_bank |= grant[c] & class_bank[c];
       release_offset |= {2 * OFFSET_BITS{grant[c]}} & read_offset[c];
-      release_last |= {OFFSET_BITS{grant[c]}} & class_last[c];
+      release_wrap |= {2{grant[c]}} & class_wrap[c];
       release_base |= {RING_BASE_BITS{grant[c]}} & class_base[c];
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_release_bank
-    assign release_wrap[b] = release_offset[b] == release_last;
     assign release_offset_next[b] = release_wrap[b] ? '0 : release_offset[b] + 1'b1;
     assign release_address[b] = release_base + release_offset[b];
   end
@@ -380,6 +383,7 @@ module psch_tx_queue (
     logic written;
     logic posted;
     logic saturated;
+    logic [COUNT_BITS-1:0] waiting_next;
 
     assign released = release_fire & grant[c];
     assign written = write_enable & (write_class == CLASS_BITS'(c));
@@ -387,13 +391,16 @@ module psch_tx_queue (
     assign saturated = (waiting_count[c] == WAITING_MAX) & ~released;
     assign pull_taken[c] = pull_hit[c] & ~saturated;
     assign class_empty[c] = stored_count[c] == '0;
+    assign waiting_next = waiting_count[c] + COUNT_BITS'(pull_taken[c]) - COUNT_BITS'(released);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         waiting_count[c] <= '0;
+        waiting_any[c] <= 1'b0;
         stored_count[c] <= '0;
       end else begin
-        waiting_count[c] <= waiting_count[c] + COUNT_BITS'(pull_taken[c]) - COUNT_BITS'(released);
+        waiting_count[c] <= waiting_next;
+        waiting_any[c] <= waiting_next != '0;
         stored_count[c] <= stored_count[c] + COUNT_BITS'(posted) - COUNT_BITS'(released);
       end
     end
