@@ -1,0 +1,534 @@
+-- Pull queue list protocol, message level
+
+const
+  SOURCES: 2;
+  LISTS: 3;
+  REPULL: 2;
+  SLOTS: 5;
+  ID_LIMIT: 8;
+  QUANTUM: 1;
+  DEFICIT_LIMIT: 2;
+  ENQUEUE_DEPTH: 2;
+  GRANT_DEPTH: 4;
+  TOKEN_DEPTH: 2;
+  RESPONSE_DEPTH: 2;
+  WAITING_LIMIT: 1;
+
+  -- fixes, cleared one at a time by the variants
+  DECIDE_AT_COMMIT: true;
+  SQUASH_ON_EMPTY: true;
+
+type
+  source_t: 0..SOURCES-1;
+  list_t: 0..LISTS-1;
+  pick_t: 0..LISTS;
+  slot_t: 0..SLOTS-1;
+  id_t: 0..ID_LIMIT-1;
+  count_t: 0..SLOTS;
+  deficit_t: 0..DEFICIT_LIMIT;
+  waiting_t: 0..WAITING_LIMIT;
+
+  pull_t: record
+    owner: list_t;
+    id: id_t;
+  end;
+
+  entry_t: record
+    pull: pull_t;
+    next: slot_t;
+  end;
+
+  enqueue_t: record
+    list: list_t;
+    id: id_t;
+    first: slot_t;
+    second: slot_t;
+    seen_active: boolean;
+    seen_tail: slot_t;
+  end;
+
+var
+  -- pull queue
+  pq: array [slot_t] of entry_t;
+  valid: array [slot_t] of boolean;
+  free: array [slot_t] of boolean;
+
+  -- source state
+  head: array [list_t] of slot_t;
+  tail: array [list_t] of slot_t;
+  active: array [list_t] of boolean;
+  deficit: array [source_t] of deficit_t;
+  done: array [source_t] of boolean;
+  pointer: source_t;
+  last_pick: pick_t;
+
+  -- messages in flight
+  enqueues: array [0..ENQUEUE_DEPTH-1] of enqueue_t;
+  enqueue_count: 0..ENQUEUE_DEPTH;
+  grants: array [0..GRANT_DEPTH-1] of list_t;
+  grant_count: 0..GRANT_DEPTH;
+  tokens: array [0..TOKEN_DEPTH-1] of pull_t;
+  token_count: 0..TOKEN_DEPTH;
+  response_count: 0..RESPONSE_DEPTH;
+
+  -- transmit side, one class with descriptors always stored
+  waiting: waiting_t;
+
+  -- scoreboard, ids count from the oldest pull still queued
+  queued: array [list_t] of 0..ID_LIMIT;
+  draining: boolean;
+
+
+-- helpers
+
+function cost(s: source_t): deficit_t;
+begin
+  return s + 1;
+end;
+
+function minimum(a: 0..DEFICIT_LIMIT+QUANTUM; b: 0..DEFICIT_LIMIT+QUANTUM): 0..DEFICIT_LIMIT+QUANTUM;
+begin
+  if a < b then return a; else return b; end;
+end;
+
+function free_count(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for x: slot_t do
+    if free[x] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function lowest_free(skip: count_t): slot_t;
+begin
+  for x: slot_t do
+    if free[x] & x != skip then return x; end;
+  end;
+  error "no free slot";
+end;
+
+procedure take(x: slot_t);
+begin
+  assert free[x] "slot taken twice";
+  free[x] := false;
+end;
+
+procedure release(x: slot_t);
+begin
+  assert !free[x] "free of a free slot";
+  assert !valid[x] "free of a slot that holds a pull";
+  free[x] := true;
+  undefine pq[x];
+end;
+
+-- The oldest pull of a list has left, so every other pull of it moves up one.
+procedure renumber(l: list_t);
+begin
+  queued[l] := queued[l] - 1;
+  for x: slot_t do
+    if valid[x] & pq[x].pull.owner = l then
+      pq[x].pull.id := pq[x].pull.id - 1;
+    end;
+  end;
+  for k := 0 to ENQUEUE_DEPTH - 1 do
+    if k < enqueue_count & enqueues[k].list = l then
+      enqueues[k].id := enqueues[k].id - 1;
+    end;
+  end;
+  for k := 1 to TOKEN_DEPTH - 1 do
+    if k < token_count & tokens[k].owner = l then
+      tokens[k].id := tokens[k].id - 1;
+    end;
+  end;
+end;
+
+function idle(): boolean;
+begin
+  return forall l: list_t do !active[l] & queued[l] = 0 end
+    & enqueue_count = 0 & grant_count = 0
+    & token_count = 0 & response_count = 0
+    & waiting = 0;
+end;
+
+
+-- header arrivals
+
+procedure arrive(l: list_t);
+var entry: enqueue_t;
+begin
+  entry.list := l;
+  entry.id := queued[l];
+  entry.first := lowest_free(SLOTS);
+  entry.second := lowest_free(entry.first);
+  entry.seen_active := active[l];
+  if active[l] then
+    entry.seen_tail := tail[l];
+  else
+    undefine entry.seen_tail;
+  end;
+  take(entry.first);
+  take(entry.second);
+  enqueues[enqueue_count] := entry;
+  enqueue_count := enqueue_count + 1;
+  queued[l] := queued[l] + 1;
+end;
+
+ruleset s: source_t do
+  rule "data header"
+    !draining & free_count() >= 2 & enqueue_count < ENQUEUE_DEPTH
+  ==>
+  begin
+    arrive(s);
+  end;
+end;
+
+-- the trimmed header's source is payload here
+rule "trimmed header"
+  !draining & free_count() >= 2 & enqueue_count < ENQUEUE_DEPTH
+==>
+begin
+  arrive(REPULL);
+end;
+
+rule "configuration header"
+  !draining & response_count < RESPONSE_DEPTH
+==>
+begin
+  response_count := response_count + 1;
+end;
+
+rule "pull header"
+  !draining
+==>
+begin
+  if waiting < WAITING_LIMIT then
+    waiting := waiting + 1;
+  end;
+end;
+
+
+-- enqueue commit
+
+rule "enqueue commit"
+  enqueue_count > 0
+==>
+var entry: enqueue_t;
+    append: boolean;
+    target: slot_t;
+begin
+  entry := enqueues[0];
+  for k := 1 to ENQUEUE_DEPTH - 1 do
+    if k < enqueue_count then
+      enqueues[k - 1] := enqueues[k];
+    end;
+  end;
+  enqueue_count := enqueue_count - 1;
+  undefine enqueues[enqueue_count];
+
+  if DECIDE_AT_COMMIT then
+    append := active[entry.list];
+  else
+    append := entry.seen_active;
+  end;
+
+  if append then
+    if DECIDE_AT_COMMIT then
+      target := tail[entry.list];
+    else
+      target := entry.seen_tail;
+    end;
+    release(entry.first);
+  else
+    target := entry.first;
+    head[entry.list] := entry.first;
+    active[entry.list] := true;
+  end;
+
+  assert !free[target] "enqueue wrote a free slot";
+  assert !valid[target] "enqueue overwrote a pull";
+  pq[target].pull.owner := entry.list;
+  pq[target].pull.id := entry.id;
+  pq[target].next := entry.second;
+  valid[target] := true;
+  tail[entry.list] := entry.second;
+end;
+
+
+-- grant issue
+
+rule "grant issue"
+  grant_count < GRANT_DEPTH & token_count + grant_count < TOKEN_DEPTH
+==>
+var pick: pick_t;
+    s: source_t;
+begin
+  -- new round
+  if forall t: source_t do !active[t] | done[t] end then
+    for t: source_t do
+      done[t] := false;
+    end;
+  end;
+
+  pick := LISTS;
+  if active[REPULL] & last_pick != REPULL then
+    pick := REPULL;
+  else
+    for k := 1 to SOURCES do
+      s := (pointer + k) % SOURCES;
+      if pick = LISTS & active[s] & !done[s] & s != last_pick then
+        pick := s;
+      end;
+    end;
+  end;
+
+  if pick = LISTS then
+    last_pick := LISTS;
+  else
+    if pick != REPULL then
+      pointer := pick;
+    end;
+    grants[grant_count] := pick;
+    grant_count := grant_count + 1;
+    last_pick := pick;
+  end;
+end;
+
+
+-- grant commit
+
+rule "grant commit"
+  grant_count > 0
+==>
+var l: list_t;
+    h: slot_t;
+    next: slot_t;
+    send: boolean;
+    kept: 0..GRANT_DEPTH;
+begin
+  l := grants[0];
+  for k := 1 to GRANT_DEPTH - 1 do
+    if k < grant_count then
+      grants[k - 1] := grants[k];
+    end;
+  end;
+  grant_count := grant_count - 1;
+  undefine grants[grant_count];
+
+  assert active[l] "grant of an empty list";
+  h := head[l];
+  assert valid[h] "grant of a slot with no pull";
+  assert pq[h].pull.owner = l "grant read another list's pull";
+
+  -- deficit round rule
+  if l = REPULL then
+    send := true;
+  elsif deficit[l] >= cost(l) then
+    send := true;
+    deficit[l] := deficit[l] - cost(l);
+  else
+    send := false;
+    deficit[l] := minimum(deficit[l] + QUANTUM, DEFICIT_LIMIT);
+    done[l] := true;
+  end;
+
+  if send then
+    assert token_count < TOKEN_DEPTH "token with no room";
+    tokens[token_count] := pq[h].pull;
+    token_count := token_count + 1;
+    next := pq[h].next;
+    valid[h] := false;
+    release(h);
+    if valid[next] then
+      head[l] := next;
+    else
+      release(next);
+      active[l] := false;
+      undefine head[l];
+      undefine tail[l];
+      if l != REPULL then
+        deficit[l] := minimum(QUANTUM, DEFICIT_LIMIT);
+      end;
+      if SQUASH_ON_EMPTY then
+        kept := 0;
+        for k := 0 to GRANT_DEPTH - 1 do
+          if k < grant_count & grants[k] != l then
+            grants[kept] := grants[k];
+            kept := kept + 1;
+          end;
+        end;
+        for k := 0 to GRANT_DEPTH - 1 do
+          if k >= kept then
+            undefine grants[k];
+          end;
+        end;
+        grant_count := kept;
+      end;
+    end;
+  end;
+end;
+
+
+-- east port
+
+rule "token out"
+  token_count > 0 | response_count > 0
+==>
+var pull: pull_t;
+begin
+  if response_count > 0 then
+    response_count := response_count - 1;
+  else
+    pull := tokens[0];
+    assert queued[pull.owner] > 0 "token for a pull never queued";
+    assert pull.id = 0 "token out of order";
+    renumber(pull.owner);
+    for k := 1 to TOKEN_DEPTH - 1 do
+      if k < token_count then
+        tokens[k - 1] := tokens[k];
+      end;
+    end;
+    token_count := token_count - 1;
+    undefine tokens[token_count];
+  end;
+end;
+
+rule "transmit descriptor out"
+  waiting > 0
+==>
+begin
+  waiting := waiting - 1;
+end;
+
+
+-- fair drain
+
+rule "start drain"
+  !draining & !idle()
+==>
+begin
+  draining := true;
+end;
+
+rule "end drain"
+  draining & idle()
+==>
+begin
+  draining := false;
+end;
+
+
+startstate "reset"
+begin
+  undefine pq;
+  for x: slot_t do
+    valid[x] := false;
+    free[x] := true;
+  end;
+  undefine head;
+  undefine tail;
+  for l: list_t do
+    active[l] := false;
+    queued[l] := 0;
+  end;
+  for s: source_t do
+    deficit[s] := 0;
+    done[s] := false;
+  end;
+  pointer := SOURCES - 1;
+  last_pick := LISTS;
+  undefine enqueues;
+  enqueue_count := 0;
+  undefine grants;
+  grant_count := 0;
+  undefine tokens;
+  token_count := 0;
+  response_count := 0;
+  waiting := 0;
+  draining := false;
+end;
+
+
+-- checks
+
+-- Every slot is free, in exactly one list, or held by one enqueue in flight.
+function slots_owned_once(): boolean;
+var owner_count: array [slot_t] of 0..2;
+    x: slot_t;
+    steps: count_t;
+    pulls: count_t;
+begin
+  for y: slot_t do
+    if free[y] then
+      owner_count[y] := 1;
+      assert !valid[y] "free slot holds a pull";
+    else
+      owner_count[y] := 0;
+    end;
+  end;
+
+  for l: list_t do
+    if active[l] then
+      x := head[l];
+      steps := 0;
+      pulls := 0;
+      while x != tail[l] do
+        assert valid[x] "list walks through an empty slot";
+        assert pq[x].pull.owner = l "list holds another list's pull";
+        assert owner_count[x] = 0 "slot owned twice";
+        owner_count[x] := 1;
+        pulls := pulls + 1;
+        x := pq[x].next;
+        steps := steps + 1;
+        assert steps < SLOTS "list has a loop";
+      end;
+      assert !valid[x] "spare tail holds a pull";
+      assert owner_count[x] = 0 "slot owned twice";
+      owner_count[x] := 1;
+    end;
+  end;
+
+  for k := 0 to ENQUEUE_DEPTH - 1 do
+    if k < enqueue_count then
+      for y: slot_t do
+        if y = enqueues[k].first | y = enqueues[k].second then
+          assert owner_count[y] = 0 "slot owned twice";
+          owner_count[y] := 1;
+        end;
+      end;
+    end;
+  end;
+
+  return forall y: slot_t do owner_count[y] = 1 end;
+end;
+
+-- Pulls in the lists, in flight and in the token FIFO match the scoreboard.
+function pulls_accounted(): boolean;
+var total: array [list_t] of 0..SLOTS+ENQUEUE_DEPTH+TOKEN_DEPTH;
+begin
+  for l: list_t do
+    total[l] := 0;
+  end;
+  for x: slot_t do
+    if valid[x] then
+      total[pq[x].pull.owner] := total[pq[x].pull.owner] + 1;
+    end;
+  end;
+  for k := 0 to ENQUEUE_DEPTH - 1 do
+    if k < enqueue_count then
+      total[enqueues[k].list] := total[enqueues[k].list] + 1;
+    end;
+  end;
+  for k := 0 to TOKEN_DEPTH - 1 do
+    if k < token_count then
+      total[tokens[k].owner] := total[tokens[k].owner] + 1;
+    end;
+  end;
+  return forall l: list_t do total[l] = queued[l] end;
+end;
+
+invariant "no slot lost or owned twice" slots_owned_once();
+invariant "every pull accounted" pulls_accounted();
+
+liveness "drains to idle" idle();
