@@ -152,7 +152,189 @@ module psch #(
   );
 
   // list engine: pull queue, source table and arbiter
-  // (instances and their internal wiring go here)
+  logic                       sweep_valid;
+  logic [6:0]                 sweep_word;
+  logic                       head_busy;
+  logic                       repull_nonempty;
+  logic [PQ_POINTER_BITS-1:0] e2_slot_a;
+  logic [PQ_POINTER_BITS-1:0] e2_slot_b;
+  logic [PQ_POINTER_BITS-1:0] e2_tail;
+  logic                       e2_tail_bad;
+  logic                       e2_new_list;
+  logic                       e2_append;
+  logic                       e2_error;
+  logic                       g1_valid;
+  logic                       g1_repull;
+  logic [SOURCE_BITS-1:0]     g1_source;
+  logic                       g2_valid;
+  logic                       g2_repull;
+  logic [1:0]                 g2_field;
+  logic                       g2_forward;
+  logic [PQ_POINTER_BITS-1:0] g2_head;
+  logic                       g3_valid;
+  logic                       g4_enqueue_same;
+  logic [PQ_POINTER_BITS-1:0] g4_next;
+  logic                       g4_empty;
+  logic                       g4_head_error;
+  logic                       g4_pq_error;
+  logic [SOURCE_BITS-1:0]     g4_pq_source;
+  logic [PQ_POINTER_BITS-1:0] g4_slot;
+  logic                       commit_valid;
+  logic                       commit_repull;
+  logic                       commit_dequeue;
+  logic                       commit_empty;
+  logic                       commit_error;
+  logic [SOURCE_BITS-1:0]     commit_source;
+
+  psch_pull_queue #(
+    .NUM_SOURCES (NUM_SOURCES)
+  ) u_pull_queue (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .init_done            (init_done),
+    .enq_valid            (enq_valid),
+    .enq_ready            (enq_ready),
+    .enq_repull           (enq_repull),
+    .enq_source           (enq_source),
+    .enq_length           (enq_length),
+    .enq_psn              (enq_psn),
+    .enq_class            (enq_class),
+    .head_busy            (head_busy),
+    .e2_slot_a            (e2_slot_a),
+    .e2_slot_b            (e2_slot_b),
+    .e2_new_list          (e2_new_list),
+    .e2_append            (e2_append),
+    .e2_error             (e2_error),
+    .e2_tail              (e2_tail),
+    .repull_nonempty      (repull_nonempty),
+    .repull_event         (repull_event),
+    .g2_valid             (g2_valid),
+    .g2_repull            (g2_repull),
+    .g2_forward           (g2_forward),
+    .g2_head              (g2_head),
+    .g3_valid             (g3_valid),
+    .g4_enqueue_same      (g4_enqueue_same),
+    .g4_next              (g4_next),
+    .g4_empty             (g4_empty),
+    .g4_pq_error          (g4_pq_error),
+    .g4_pq_source         (g4_pq_source),
+    .g4_slot              (g4_slot),
+    .g4_head_error        (g4_head_error),
+    .commit_valid         (commit_valid),
+    .commit_repull        (commit_repull),
+    .commit_dequeue       (commit_dequeue),
+    .commit_empty         (commit_empty),
+    .commit_error         (commit_error),
+    .gnt_length           (gnt_length),
+    .gnt_psn              (gnt_psn),
+    .gnt_class            (gnt_class),
+    .ecc_corrected_pq     (ecc_corrected[MEM_PQ]),
+    .ecc_uncorrectable_pq (ecc_uncorrectable[MEM_PQ])
+  );
+
+  psch_source_table #(
+    .NUM_SOURCES (NUM_SOURCES)
+  ) u_source_table (
+    .clk                    (clk),
+    .rst                    (rst),
+    .scan_en                (scan_en),
+    .sweep_valid            (sweep_valid),
+    .sweep_word             (sweep_word),
+    .enq_valid              (enq_valid),
+    .enq_ready              (enq_ready),
+    .enq_repull             (enq_repull),
+    .enq_source             (enq_source),
+    .e2_slot_a              (e2_slot_a),
+    .e2_slot_b              (e2_slot_b),
+    .e2_new_list            (e2_new_list),
+    .e2_append              (e2_append),
+    .e2_error               (e2_error),
+    .e2_tail                (e2_tail),
+    .e2_tail_bad            (e2_tail_bad),
+    .g1_valid               (g1_valid),
+    .g1_repull              (g1_repull),
+    .g1_source              (g1_source),
+    .g2_valid               (g2_valid),
+    .g2_repull              (g2_repull),
+    .g2_field               (g2_field),
+    .g2_forward             (g2_forward),
+    .g2_head                (g2_head),
+    .commit_valid           (commit_valid),
+    .commit_repull          (commit_repull),
+    .commit_dequeue         (commit_dequeue),
+    .commit_empty           (commit_empty),
+    .commit_source          (commit_source),
+    .g4_next                (g4_next),
+    .g4_head_error          (g4_head_error),
+    .head_busy              (head_busy),
+    .ecc_corrected_head     (ecc_corrected[MEM_HEAD]),
+    .ecc_corrected_tail     (ecc_corrected[MEM_TAIL]),
+    .ecc_uncorrectable_head (ecc_uncorrectable[MEM_HEAD]),
+    .ecc_uncorrectable_tail (ecc_uncorrectable[MEM_TAIL])
+  );
+
+  psch_arbiter #(
+    .NUM_SOURCES (NUM_SOURCES)
+  ) u_arbiter (
+    .clk                    (clk),
+    .rst                    (rst),
+    .scan_en                (scan_en),
+    .enq_valid              (enq_valid),
+    .enq_ready              (enq_ready),
+    .enq_repull             (enq_repull),
+    .enq_source             (enq_source),
+    .e2_tail_bad            (e2_tail_bad),
+    .e2_new_list            (e2_new_list),
+    .e2_append              (e2_append),
+    .e2_error               (e2_error),
+    .deficit_limit          (deficit_limit),
+    .quantum_wr_valid       (quantum_wr_valid),
+    .quantum_wr_source      (quantum_wr_source),
+    .quantum_wr_data        (quantum_wr_data),
+    .quantum_rd_valid       (quantum_rd_valid),
+    .quantum_rd_source      (quantum_rd_source),
+    .quantum_rd_done        (quantum_rd_done),
+    .quantum_rd_data        (quantum_rd_data),
+    .init_done              (init_done),
+    .sweep_valid            (sweep_valid),
+    .sweep_word             (sweep_word),
+    .repull_nonempty        (repull_nonempty),
+    .head_busy              (head_busy),
+    .g1_valid               (g1_valid),
+    .g1_repull              (g1_repull),
+    .g1_source              (g1_source),
+    .g2_valid               (g2_valid),
+    .g2_repull              (g2_repull),
+    .g2_field               (g2_field),
+    .g2_forward             (g2_forward),
+    .g3_valid               (g3_valid),
+    .g4_enqueue_same        (g4_enqueue_same),
+    .g4_head_error          (g4_head_error),
+    .g4_pq_error            (g4_pq_error),
+    .g4_empty               (g4_empty),
+    .g4_length              (gnt_length),
+    .g4_pq_source           (g4_pq_source),
+    .g4_slot                (g4_slot),
+    .commit_valid           (commit_valid),
+    .commit_repull          (commit_repull),
+    .commit_dequeue         (commit_dequeue),
+    .commit_empty           (commit_empty),
+    .commit_error           (commit_error),
+    .commit_source          (commit_source),
+    .gnt_valid              (gnt_valid),
+    .gnt_repull             (gnt_repull),
+    .gnt_source             (gnt_source),
+    .gnt_credit_return      (gnt_credit_return),
+    .err_valid              (err_valid),
+    .err_memory             (err_memory),
+    .err_address            (err_address),
+    .err_source             (err_source),
+    .ecc_corrected_def0     (ecc_corrected[MEM_DEF0]),
+    .ecc_corrected_def1     (ecc_corrected[MEM_DEF1]),
+    .ecc_uncorrectable_def0 (ecc_uncorrectable[MEM_DEF0]),
+    .ecc_uncorrectable_def1 (ecc_uncorrectable[MEM_DEF1])
+  );
 
   // pacer
   psch_pacer u_pacer (

@@ -1,0 +1,626 @@
+// Pull queue: the linked pull entries of every list in four single-port banks
+//
+// An enqueue takes two free slots in I1 from the per-bank prefetch queues and writes its
+// entry in E2, either into the list's spare tail slot or, for a new list, into the first
+// slot. Entry writes wait in a shared pool with one queue per bank while the grant
+// pipeline reads that bank, and the G2 read is forwarded from the pool in G3. The free
+// and valid bitmaps and the repull list's head and tail live here in flops.
+module psch_pull_queue
+  import psch_pkg::*;
+#(
+  parameter int NUM_SOURCES = 512,
+  localparam int SOURCE_BITS = $clog2(NUM_SOURCES)
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic                       init_done,
+
+  input  logic                       enq_valid,
+  output logic                       enq_ready,
+  input  logic                       enq_repull,
+  input  logic [SOURCE_BITS-1:0]     enq_source,
+  input  logic [LENGTH_BITS-1:0]     enq_length,
+  input  logic [PSN_BITS-1:0]        enq_psn,
+  input  logic [CLASS_BITS-1:0]      enq_class,
+  input  logic                       head_busy,
+  output logic [PQ_POINTER_BITS-1:0] e2_slot_a,
+  output logic [PQ_POINTER_BITS-1:0] e2_slot_b,
+  input  logic                       e2_new_list,
+  input  logic                       e2_append,
+  input  logic                       e2_error,
+  input  logic [PQ_POINTER_BITS-1:0] e2_tail,
+  output logic                       repull_nonempty,
+  output logic                       repull_event,
+
+  input  logic                       g2_valid,
+  input  logic                       g2_repull,
+  input  logic                       g2_forward,
+  input  logic [PQ_POINTER_BITS-1:0] g2_head,
+  input  logic                       g3_valid,
+  input  logic                       g4_enqueue_same,
+  output logic [PQ_POINTER_BITS-1:0] g4_next,
+  output logic                       g4_empty,
+  output logic                       g4_pq_error,
+  output logic [SOURCE_BITS-1:0]     g4_pq_source,
+  output logic [PQ_POINTER_BITS-1:0] g4_slot,
+  input  logic                       g4_head_error,
+  input  logic                       commit_valid,
+  input  logic                       commit_repull,
+  input  logic                       commit_dequeue,
+  input  logic                       commit_empty,
+  input  logic                       commit_error,
+
+  output logic [LENGTH_BITS-1:0]     gnt_length,
+  output logic [PSN_BITS-1:0]        gnt_psn,
+  output logic [CLASS_BITS-1:0]      gnt_class,
+
+  output logic                       ecc_corrected_pq,
+  output logic                       ecc_uncorrectable_pq
+);
+
+  localparam int BANKS = 4;
+  localparam int BANK_WORDS = PQ_ENTRIES / BANKS;
+  localparam int WORD_BITS = 8;
+  localparam int PREFETCH_DEPTH = 2;
+  localparam int POOL_ENTRIES = 8;
+  localparam int POOL_READY_ENTRIES = 4;
+  localparam int DATA_BITS = 57;
+
+  // entry fields
+  localparam int NEXT_LSB = 46;
+  localparam int SOURCE_LSB = 37;
+  localparam int CLASS_LSB = 34;
+  localparam int PSN_LSB = 14;
+
+  // index of the lowest set bit by a tree of two-way choices, with a found flag on top
+  function automatic logic [WORD_BITS:0] first_word(input logic [BANK_WORDS-1:0] bits);
+    logic [BANK_WORDS-1:0]                found;
+    logic [BANK_WORDS-1:0][WORD_BITS-1:0] index;
+    found = bits;
+    index = '0;
+    for (int level = 0; level < WORD_BITS; level++) begin
+      for (int node = 0; node < (BANK_WORDS >> (level + 1)); node++) begin
+        index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | WORD_BITS'(1 << level));
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [BANKS*PREFETCH_DEPTH-1:0] below_candidate(input logic [BANKS*PREFETCH_DEPTH-1:0] bits);
+    logic [BANKS*PREFETCH_DEPTH-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < BANKS * PREFETCH_DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return below;
+  endfunction
+
+  function automatic logic [BANK_WORDS-1:0] word_bit(input logic [WORD_BITS-1:0] word);
+    logic [BANK_WORDS-1:0] bits;
+    bits = '0;
+    bits[word] = 1'b1;
+    return bits;
+  endfunction
+
+  // lowest set bit
+  function automatic logic [POOL_ENTRIES-1:0] first_entry(input logic [POOL_ENTRIES-1:0] bits);
+    logic [POOL_ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < POOL_ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [PQ_ENTRIES-1:0] slot_bit(input logic [PQ_POINTER_BITS-1:0] slot);
+    logic [PQ_ENTRIES-1:0] bits;
+    bits = '0;
+    bits[slot] = 1'b1;
+    return bits;
+  endfunction
+
+  // I1: take two prefetched slots, rotating over the banks
+  logic                                        enq_take;
+  logic [BANKS-1:0][1:0]                       prefetch_count;
+  logic [BANKS-1:0][PREFETCH_DEPTH-1:0][WORD_BITS-1:0] prefetch_word;
+  logic [1:0]                                  rotation;
+  logic [PQ_POINTER_BITS-1:0]                  take_a;
+  logic [PQ_POINTER_BITS-1:0]                  take_b;
+  logic [BANKS-1:0][1:0]                       take_count;
+
+  assign enq_take = enq_valid & enq_ready;
+
+  // candidates in the order head of bank r, r+1, r+2, r+3, then second of bank r, ...
+  logic [BANKS*PREFETCH_DEPTH-1:0] candidate;
+  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_first;
+  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_rest;
+  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_second;
+
+  function automatic logic [1:0] candidate_bank(input logic [1:0] start, input int k);
+    return start + 2'(k % BANKS);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+      candidate[k] = prefetch_count[candidate_bank(rotation, k)] > 2'(k / BANKS);
+    end
+    candidate_first = candidate & ~below_candidate(candidate);
+    candidate_rest = candidate & ~candidate_first;
+    candidate_second = candidate_rest & ~below_candidate(candidate_rest);
+    take_a = '0;
+    take_b = '0;
+    take_count = '0;
+    for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+      if (candidate_first[k]) begin
+        take_a = {candidate_bank(rotation, k), prefetch_word[candidate_bank(rotation, k)][k / BANKS]};
+      end
+      if (candidate_second[k]) begin
+        take_b = {candidate_bank(rotation, k), prefetch_word[candidate_bank(rotation, k)][k / BANKS]};
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+        if (candidate_bank(rotation, k) == 2'(b)) begin
+          take_count[b] = take_count[b] + 2'(candidate_first[k] | candidate_second[k]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation <= '0;
+    end else if (enq_take) begin
+      rotation <= rotation + 2'd1;
+    end
+  end
+
+  // free bitmap and prefetch refill, one slot a bank a cycle
+  logic [PQ_ENTRIES-1:0]                        free_slots;
+  logic [PQ_ENTRIES-1:0]                        free_return;
+  logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
+  logic [BANKS-1:0]                             refill;
+  logic [BANKS-1:0][1:0]                        kept_count;
+  logic [BANKS-1:0][1:0]                        prefetch_count_next;
+  logic [3:0]                                   prefetch_total_next;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
+    logic [BANK_WORDS-1:0]                     bank_free;
+    logic                                      any_free;
+    logic [WORD_BITS-1:0]                      found_word;
+    logic [1:0]                                count;
+    logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0]  entries;
+
+    assign bank_free = free_slots[b*BANK_WORDS +: BANK_WORDS];
+    assign {any_free, found_word} = first_word(bank_free);
+    assign kept_count[b] = count - (enq_take ? take_count[b] : 2'd0);
+    assign refill[b] = (count < 2'(PREFETCH_DEPTH)) & any_free;
+    assign prefetch_count_next[b] = kept_count[b] + 2'(refill[b]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= '0;
+        entries <= '0;
+      end else begin
+        count <= prefetch_count_next[b];
+        if (kept_count[b] == 2'd0) begin
+          entries[0] <= found_word;
+        end else if (enq_take && (take_count[b] == 2'd1)) begin
+          entries[0] <= entries[1];
+        end
+        if (kept_count[b] == 2'd1) begin
+          entries[1] <= found_word;
+        end
+      end
+    end
+
+    assign refill_bit[b] = refill[b] ? word_bit(found_word) : '0;
+    assign prefetch_count[b] = count;
+    assign prefetch_word[b] = entries;
+  end
+
+  // slots that the next cycle can take, without waiting for this cycle's selection
+  always_comb begin
+    prefetch_total_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      prefetch_total_next = prefetch_total_next + 4'(prefetch_count[b]) + 4'(refill[b]);
+    end
+    prefetch_total_next = prefetch_total_next - (enq_take ? 4'd2 : 4'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slots <= '1;
+    end else begin
+      free_slots <= (free_slots & ~refill_bit) | free_return;
+    end
+  end
+
+  // E1 stage: encode the entry with B as its next pointer
+  logic                       e1_valid;
+  logic                       e1_repull;
+  logic [SOURCE_BITS-1:0]     e1_source;
+  logic [LENGTH_BITS-1:0]     e1_length;
+  logic [PSN_BITS-1:0]        e1_psn;
+  logic [CLASS_BITS-1:0]      e1_class;
+  logic [PQ_POINTER_BITS-1:0] e1_slot_a;
+  logic [PQ_POINTER_BITS-1:0] e1_slot_b;
+  logic [DATA_BITS-1:0]       e1_entry;
+  logic [6:0]                 e1_check;
+  logic                       e1_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e1_valid <= 1'b0;
+      e1_repull <= 1'b0;
+    end else begin
+      e1_valid <= enq_take;
+      e1_repull <= enq_repull;
+    end
+  end
+
+  psch_clock_gate u_e1_gate (
+    .clk         (clk),
+    .enable      (enq_take),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    e1_source <= enq_source;
+    e1_length <= enq_length;
+    e1_psn <= enq_psn;
+    e1_class <= enq_class;
+    e1_slot_a <= take_a;
+    e1_slot_b <= take_b;
+  end
+
+  assign e1_entry = {1'b0, e1_slot_b, 9'(e1_source), e1_class, e1_psn, e1_length};
+
+  psch_secded_encode #(.DATA_BITS(DATA_BITS), .CHECK_BITS(7)) u_entry_encode (
+    .data  (e1_entry),
+    .check (e1_check)
+  );
+
+  // E2 stage registers
+  logic        e2_valid;
+  logic        e2_repull;
+  logic [63:0] e2_word;
+  logic        e2_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_valid <= 1'b0;
+      e2_repull <= 1'b0;
+      repull_event <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+      e2_repull <= e1_repull;
+      repull_event <= e2_valid & e2_repull;
+    end
+  end
+
+  psch_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (e1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  always_ff @(posedge e2_clk) begin
+    e2_word <= {e1_check, e1_entry};
+    e2_slot_a <= e1_slot_a;
+    e2_slot_b <= e1_slot_b;
+  end
+
+  // E2: write the entry into the spare tail of a non-empty list, else into A
+  logic [PQ_POINTER_BITS-1:0] repull_head;
+  logic [PQ_POINTER_BITS-1:0] repull_tail;
+  logic                       repull_append;
+  logic                       repull_new;
+  logic                       entry_write;
+  logic [PQ_POINTER_BITS-1:0] entry_slot;
+  logic                       return_a;
+
+  assign repull_append = e2_valid & e2_repull & repull_nonempty;
+  assign repull_new = e2_valid & e2_repull & ~repull_nonempty;
+  assign entry_write = e2_append | e2_new_list | repull_append | repull_new;
+  assign entry_slot = e2_append ? e2_tail
+                    : repull_append ? repull_tail
+                    : e2_slot_a;
+  assign return_a = e2_append | e2_error | repull_append;
+
+  // repull list, an enqueue ordered ahead of a commit in the same cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      repull_nonempty <= 1'b0;
+      repull_head <= '0;
+      repull_tail <= '0;
+    end else begin
+      if (repull_new) begin
+        repull_head <= e2_slot_a;
+      end else if (commit_repull && commit_dequeue) begin
+        repull_head <= g4_next;
+      end
+      if (repull_new || repull_append) begin
+        repull_tail <= e2_slot_b;
+      end
+      if (commit_repull && (commit_empty || commit_error)) begin
+        repull_nonempty <= 1'b0;
+      end else if (repull_new) begin
+        repull_nonempty <= 1'b1;
+      end
+    end
+  end
+
+  // write pool: one queue per bank in shared entries, at most one entry per slot
+  logic [POOL_ENTRIES-1:0]                       pool_valid;
+  logic [POOL_ENTRIES-1:0][PQ_POINTER_BITS-1:0]  pool_slot;
+  logic [POOL_ENTRIES-1:0][63:0]                 pool_word;
+  logic [POOL_ENTRIES-1:0]                       pool_cancel;
+  logic [POOL_ENTRIES-1:0]                       pool_allocate;
+  logic [POOL_ENTRIES-1:0]                       pool_drain;
+  logic [3:0]                                    pool_count;
+
+  always_comb begin
+    logic [POOL_ENTRIES-1:0] open;
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      pool_cancel[i] = entry_write & pool_valid[i] & (pool_slot[i] == entry_slot);
+    end
+    open = ~pool_valid;
+    pool_allocate = entry_write ? first_entry(open) : '0;
+  end
+
+  always_comb begin
+    pool_count = '0;
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      pool_count = pool_count + 4'(pool_valid[i]);
+    end
+  end
+
+  // G2: PQ read of the head, the older commit's next on a forward
+  logic [PQ_POINTER_BITS-1:0]                 read_slot;
+  logic [BANKS-1:0]                           bank_read;
+  logic [BANKS-1:0][POOL_ENTRIES-1:0]         bank_drain;
+  logic [BANKS-1:0][WORD_BITS-1:0]            bank_address;
+  logic [BANKS-1:0][63:0]                     bank_write_data;
+  logic [BANKS-1:0][63:0]                     bank_read_data;
+
+  assign read_slot = g2_forward ? g4_next
+                   : g2_repull ? repull_head
+                   : g2_head;
+
+  // a bank's queue drains whenever the grant pipeline does not read that bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [POOL_ENTRIES-1:0] pending;
+    logic [POOL_ENTRIES-1:0] drain;
+    logic [WORD_BITS-1:0]    drain_word;
+    logic [63:0]             drain_data;
+
+    assign bank_read[b] = g2_valid & (read_slot[PQ_POINTER_BITS-1:WORD_BITS] == 2'(b));
+
+    always_comb begin
+      for (int i = 0; i < POOL_ENTRIES; i++) begin
+        pending[i] = pool_valid[i] & (pool_slot[i][PQ_POINTER_BITS-1:WORD_BITS] == 2'(b));
+      end
+      drain = bank_read[b] ? '0 : first_entry(pending);
+      drain_word = '0;
+      drain_data = '0;
+      for (int i = 0; i < POOL_ENTRIES; i++) begin
+        if (drain[i]) begin
+          drain_word = pool_slot[i][WORD_BITS-1:0];
+          drain_data = pool_word[i];
+        end
+      end
+    end
+
+    assign bank_drain[b] = drain;
+    assign bank_address[b] = bank_read[b] ? read_slot[WORD_BITS-1:0] : drain_word;
+    assign bank_write_data[b] = drain_data;
+  end
+
+  psch_sram_single_port u_pq0 (
+    .clk        (clk),
+    .enable     (bank_read[0] | (|bank_drain[0])),
+    .write      (~bank_read[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  psch_sram_single_port u_pq1 (
+    .clk        (clk),
+    .enable     (bank_read[1] | (|bank_drain[1])),
+    .write      (~bank_read[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .read_data  (bank_read_data[1])
+  );
+
+  psch_sram_single_port u_pq2 (
+    .clk        (clk),
+    .enable     (bank_read[2] | (|bank_drain[2])),
+    .write      (~bank_read[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
+    .read_data  (bank_read_data[2])
+  );
+
+  psch_sram_single_port u_pq3 (
+    .clk        (clk),
+    .enable     (bank_read[3] | (|bank_drain[3])),
+    .write      (~bank_read[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data[3]),
+    .read_data  (bank_read_data[3])
+  );
+
+  always_comb begin
+    pool_drain = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pool_drain = pool_drain | bank_drain[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_valid <= '0;
+      pool_slot <= '0;
+    end else begin
+      pool_valid <= (pool_valid & ~pool_drain & ~pool_cancel) | pool_allocate;
+      for (int i = 0; i < POOL_ENTRIES; i++) begin
+        if (pool_allocate[i]) begin
+          pool_slot[i] <= entry_slot;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_pool_entry
+    logic        entry_clk;
+    logic [63:0] stored_word;
+
+    psch_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pool_allocate[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_word <= e2_word;
+    end
+
+    assign pool_word[i] = stored_word;
+  end
+
+  // G3: decode the entry, or take it from the pool if its write is still waiting
+  logic [PQ_POINTER_BITS-1:0] g3_slot;
+  logic [63:0]                g3_read_word;
+  logic [DATA_BITS-1:0]       g3_corrected;
+  logic                       g3_single;
+  logic                       g3_double;
+  logic                       g3_pooled;
+  logic [DATA_BITS-1:0]       g3_pool_entry;
+  logic [DATA_BITS-1:0]       g3_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g3_slot <= '0;
+    end else begin
+      g3_slot <= read_slot;
+    end
+  end
+
+  assign g3_read_word = bank_read_data[g3_slot[PQ_POINTER_BITS-1:WORD_BITS]];
+
+  psch_secded_decode #(.DATA_BITS(DATA_BITS), .CHECK_BITS(7)) u_entry_decode (
+    .data         (g3_read_word[DATA_BITS-1:0]),
+    .check        (g3_read_word[63:DATA_BITS]),
+    .corrected    (g3_corrected),
+    .single_error (g3_single),
+    .double_error (g3_double)
+  );
+
+  always_comb begin
+    g3_pooled = 1'b0;
+    g3_pool_entry = '0;
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      if (pool_valid[i] && (pool_slot[i] == g3_slot)) begin
+        g3_pooled = 1'b1;
+        g3_pool_entry = pool_word[i][DATA_BITS-1:0];
+      end
+    end
+  end
+
+  assign g3_entry = g3_pooled ? g3_pool_entry : g3_corrected;
+
+  // G4 stage registers
+  // bit 56 of an entry is always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DATA_BITS-1:0] g4_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 g4_single;
+  logic                 g4_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g4_single <= 1'b0;
+      g4_pq_error <= 1'b0;
+    end else begin
+      g4_single <= g3_valid & ~g3_pooled & g3_single;
+      g4_pq_error <= g3_valid & ~g3_pooled & g3_double;
+    end
+  end
+
+  psch_clock_gate u_g4_gate (
+    .clk         (clk),
+    .enable      (g3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (g4_clk)
+  );
+
+  always_ff @(posedge g4_clk) begin
+    g4_entry <= g3_entry;
+    g4_slot <= g3_slot;
+  end
+
+  // G4: the list is empty when next holds no pull, unless the enqueue now in E2 fills it
+  logic [PQ_ENTRIES-1:0] valid_slots;
+
+  assign g4_next = g4_entry[NEXT_LSB +: PQ_POINTER_BITS];
+  assign g4_empty = ~valid_slots[g4_next] & ~g4_enqueue_same;
+  assign g4_pq_source = g4_entry[SOURCE_LSB +: SOURCE_BITS];
+  assign gnt_length = g4_entry[LENGTH_BITS-1:0];
+  assign gnt_psn = g4_entry[PSN_LSB +: PSN_BITS];
+  assign gnt_class = g4_entry[CLASS_LSB +: CLASS_BITS];
+
+  // valid bitmap and slot returns
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_slots <= '0;
+    end else begin
+      valid_slots <= (valid_slots & ~(commit_dequeue ? slot_bit(g4_slot) : '0))
+                   | (entry_write ? slot_bit(entry_slot) : '0);
+    end
+  end
+
+  assign free_return = (commit_dequeue ? slot_bit(g4_slot) : '0)
+                     | (commit_empty ? slot_bit(g4_next) : '0)
+                     | (return_a ? slot_bit(e2_slot_a) : '0);
+
+  // PQ reads count when their grant commits with a good head
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_corrected_pq <= 1'b0;
+      ecc_uncorrectable_pq <= 1'b0;
+    end else begin
+      ecc_corrected_pq <= commit_valid & ~g4_head_error & g4_single;
+      ecc_uncorrectable_pq <= commit_valid & ~g4_head_error & g4_pq_error;
+    end
+  end
+
+  // ready for one more header: two prefetched slots, room in the pool and the head buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= init_done & (prefetch_total_next >= 4'd2) & (pool_count <= 4'(POOL_READY_ENTRIES)) & ~head_busy;
+    end
+  end
+
+  // checks
+  slots_on_take: assert property (@(posedge clk) disable iff (rst)
+    !enq_take || ((3'(take_count[0]) + 3'(take_count[1]) + 3'(take_count[2]) + 3'(take_count[3])) == 3'd2));
+  pool_room: assert property (@(posedge clk) disable iff (rst)
+    !(entry_write && (pool_valid == '1)));
+  return_not_free: assert property (@(posedge clk) disable iff (rst)
+    (free_return & free_slots) == '0);
+  write_not_valid: assert property (@(posedge clk) disable iff (rst)
+    !(entry_write && valid_slots[entry_slot]));
+  dequeue_valid: assert property (@(posedge clk) disable iff (rst)
+    !(commit_dequeue && !valid_slots[g4_slot]));
+
+endmodule
