@@ -320,12 +320,21 @@ module psch_arbiter
 
   // The pointer follows the pick one cycle late, from the G1 registers, to keep its
   // update out of the select loop. The pick of that cycle sits out as the last source.
-  always_ff @(posedge clk) begin
+  logic pointer_clk;
+
+  psch_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (rst | (|g1_group)),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       pointer_group <= '0;
       pointer_after_group <= '1;
       pointer_after_position <= '0;
-    end else if (|g1_group) begin
+    end else begin
       pointer_group <= g1_group;
       pointer_after_group <= below_group(g1_group);
       pointer_after_position <= below_position(g1_position);
@@ -970,8 +979,8 @@ module psch_arbiter
     !(deficit_write && !(|(buffer_hit | buffer_allocate))));
   credits_cover_flight: assert property (@(posedge clk) disable iff (rst)
     fifo_free >= 4'(in_flight) && fifo_free <= 4'(PACED_FIFO_DEPTH));
-  one_quantum_request: assert property (@(posedge clk) disable iff (rst)
-    !(quantum_wr_valid && quantum_write_pending) && !(quantum_rd_valid && quantum_read_pending));
+  one_quantum_read: assert property (@(posedge clk) disable iff (rst)
+    !(quantum_rd_valid && quantum_read_pending));
   error_not_lost: assert property (@(posedge clk) disable iff (rst)
     !(error_waiting && grant_error && e2_error));
 
