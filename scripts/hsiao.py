@@ -74,7 +74,7 @@ def sv_block(indent):
         rows = rows_of(columns, check_bits)
         name = f"ROWS_{data_bits + check_bits}_{data_bits}"
         digits = (data_bits + 3) // 4
-        lines.append(f"{indent}localparam logic [{check_bits - 1}:0][{data_bits - 1}:0] {name} = {{")
+        lines.append(f"{indent}localparam logic [{check_bits * data_bits - 1}:0] {name} = {{")
         for j in reversed(range(check_bits)):
             comma = "," if j else " "
             lines.append(f"{indent}  {data_bits}'h{rows[j]:0{digits}x}{comma}  // check {j}")
