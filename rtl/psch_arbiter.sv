@@ -115,6 +115,27 @@ module psch_arbiter
     return bits & ~below;
   endfunction
 
+  // lowest set bit of a group, found per quad and then among the quads
+  function automatic logic [GROUP_SIZE-1:0] first_position(input logic [GROUP_SIZE-1:0] bits);
+    logic [GROUP_SIZE/4-1:0] quad_any;
+    logic [GROUP_SIZE/4-1:0] quad_below;
+    logic [GROUP_SIZE-1:0]   first;
+    for (int q = 0; q < GROUP_SIZE / 4; q++) begin
+      quad_any[q] = |bits[4*q +: 4];
+    end
+    quad_below = quad_any << 1;
+    for (int step = 1; step < GROUP_SIZE / 4; step = step * 2) begin
+      quad_below = quad_below | (quad_below << step);
+    end
+    for (int q = 0; q < GROUP_SIZE / 4; q++) begin
+      first[4*q] = bits[4*q] & ~quad_below[q];
+      first[4*q+1] = bits[4*q+1] & ~bits[4*q] & ~quad_below[q];
+      first[4*q+2] = bits[4*q+2] & ~(|bits[4*q +: 2]) & ~quad_below[q];
+      first[4*q+3] = bits[4*q+3] & ~(|bits[4*q +: 3]) & ~quad_below[q];
+    end
+    return first;
+  endfunction
+
   function automatic logic [NUM_SOURCES-1:0] source_bit(input logic [SOURCE_BITS-1:0] source);
     logic [NUM_SOURCES-1:0] bits;
     bits = '0;
@@ -295,8 +316,8 @@ module psch_arbiter
     assign masked_bits = group_bits & ({GROUP_SIZE{pointer_after_group[g]}} | ({GROUP_SIZE{pointer_group[g]}} & pointer_after_position));
     assign group_request[g] = |group_bits;
     assign group_masked[g] = |masked_bits;
-    assign first_request[g] = group_bits & ~below_position(group_bits);
-    assign first_masked[g] = masked_bits & ~below_position(masked_bits);
+    assign first_request[g] = first_position(group_bits);
+    assign first_masked[g] = first_position(masked_bits);
   end
 
   assign use_masked = |group_masked;
