@@ -70,10 +70,13 @@ set_output_delay {*}$token -min 0 [get_ports {scan_out[8]}]
 
 # rst_n is asynchronous at its pin and released through a two-stage synchronizer.
 # We bound it by one core period instead of timing it to a clock, and drop its hold check.
+# The input delay of 0 only gives the port a clock, because the bound replaces its budget.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # token_rst_n is asynchronous too and reaches synchronizers in both domains.
+set_input_delay {*}$token 0 [get_ports token_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports token_rst_n]
 set_false_path -hold -from [get_ports token_rst_n]
 
