@@ -1,28 +1,35 @@
-# placement and grid pictures of a database, for the documents
+# outline, macros, pins and cells of a database as boxes in um, for picture.py
 read_db $::env(PICTURE_DB)
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_DIR)/placement.png
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set out [open $::env(PICTURE_BOXES) w]
 
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/StdCells/*" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_DIR)/grid.png
-
-if {[[ord::get_db_block] getRows] ne ""} {
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_DIR)/density.png
+proc box_line {kind name box} {
+  global dbu
+  return [format "%s %s %.3f %.3f %.3f %.3f" $kind $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
-exit
+
+puts $out [box_line die - [$block getDieArea]]
+puts $out [box_line core - [$block getCoreArea]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $out [box_line macro [$inst getName] [$inst getBBox]]
+  } elseif {[$inst isPlaced] && [$master getType] eq "CORE"} {
+    set unit top
+    regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit
+    puts $out [box_line cell $unit [$inst getBBox]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $out [box_line pin [$bterm getName] $box]
+    }
+  }
+}
+close $out
