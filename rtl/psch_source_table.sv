@@ -348,8 +348,12 @@ module psch_source_table
   // HEAD writes: the new head of a commit that leaves its list non-empty (port 0) and the
   // first head of a new list (port 1). A commit that empties its list cancels the field,
   // so no older head write of that source can reach the table or a read afterwards.
+  // Every dequeuing commit claims an entry and loads the field before the late empty
+  // decision, which reaches only the field valid bits, so the clock gates see an early
+  // enable. The field loaded by an emptying commit is cancelled at once.
   logic                   head_read;
   logic [WORD_BITS-1:0]   head_read_word;
+  logic                   next_claim;
   logic                   next_insert;
   logic                   next_cancel;
   logic                   new_insert;
@@ -360,7 +364,8 @@ module psch_source_table
 
   assign head_read = g1_valid & ~g1_repull;
   assign head_read_word = g1_source[SOURCE_BITS-1:2];
-  assign next_insert = commit_dequeue & ~commit_empty & ~commit_repull;
+  assign next_claim = commit_dequeue & ~commit_repull;
+  assign next_insert = next_claim & ~commit_empty;
   assign next_cancel = commit_empty & ~commit_repull;
   assign new_insert = e2_new_list;
   assign next_word = commit_source[SOURCE_BITS-1:2];
@@ -384,6 +389,7 @@ module psch_source_table
   logic [HEAD_ENTRIES-1:0]                      next_allocate;
   logic [HEAD_ENTRIES-1:0]                      new_open;
   logic [HEAD_ENTRIES-1:0]                      new_allocate;
+  logic [HEAD_ENTRIES-1:0]                      next_load_target;
   logic [HEAD_ENTRIES-1:0]                      next_target;
   logic [HEAD_ENTRIES-1:0]                      new_target;
   logic [3:0]                                   head_count;
@@ -405,13 +411,14 @@ module psch_source_table
     head_drain = (|(head_ready & ~head_keep)) ? first_head(head_ready & ~head_keep)
                : head_several ? first_head(head_ready)
                : '0;
-    same_word = next_insert & new_insert & (next_word == new_word);
-    next_needs_entry = next_insert & ~(|next_hit);
+    same_word = next_claim & new_insert & (next_word == new_word);
+    next_needs_entry = next_claim & ~(|next_hit);
     new_needs_entry = new_insert & ~(|new_hit) & ~same_word;
-    head_open = (~head_live | head_drain) & ~({HEAD_ENTRIES{next_insert}} & next_hit) & ~({HEAD_ENTRIES{new_insert}} & new_hit);
+    head_open = (~head_live | head_drain) & ~({HEAD_ENTRIES{next_claim}} & next_hit) & ~({HEAD_ENTRIES{new_insert}} & new_hit);
     next_allocate = next_needs_entry ? first_head(head_open) : '0;
     new_open = head_open & ~next_allocate;
     new_allocate = new_needs_entry ? first_head(new_open) : '0;
+    next_load_target = {HEAD_ENTRIES{next_claim}} & (next_hit | next_allocate);
     next_target = {HEAD_ENTRIES{next_insert}} & (next_hit | next_allocate);
     new_target = {HEAD_ENTRIES{new_insert}} & (new_hit | new_allocate | (same_word ? next_allocate : '0));
   end
@@ -467,7 +474,7 @@ module psch_source_table
       logic                  new_load;
       logic [FIELD_BITS-1:0] stored_field;
 
-      assign next_load = next_target[i] & next_field[f];
+      assign next_load = next_load_target[i] & next_field[f];
       assign new_load = new_target[i] & new_field[f];
 
       psch_clock_gate u_gate (
