@@ -416,7 +416,8 @@ module psch_arbiter
     g1_source = SOURCE_BITS'({group_index, position_index});
   end
 
-  // kill events: a commit that did not leave a non-empty list, and an enqueue that met a bad tail
+  // Kill events are a commit that did not leave its list non-empty and an enqueue that
+  // met a bad tail. A pick in G0 meets them one cycle later through a record.
   logic                   commit_kill;
   logic                   record_commit_valid;
   logic                   record_commit_repull;
@@ -673,7 +674,7 @@ module psch_arbiter
 
   assign g2_field = g2_source[1:0];
 
-  // G2: decode DEF0 and DEF1; a double error reads as deficit 0 and the default quantum
+  // G2: decode DEF0 and DEF1. A double error reads as deficit 0 or the default quantum.
   logic [FIELD_BITS-1:0]   def0_read_field;
   logic [FIELD_BITS-1:0]   def1_read_field;
   logic [DEFICIT_BITS-1:0] def0_corrected;
@@ -829,8 +830,8 @@ module psch_arbiter
     g4_restart <= g3_restart;
   end
 
-  // G4: commit. D >= ceil(L / 16) is compared as 16 D >= L, and the subtraction takes
-  // the rounding bit as its borrow.
+  // G4: commit. D >= ceil(length / 16) is compared as 16 D >= length, and the
+  // subtraction of the cost takes the rounding bit as its borrow.
   logic g4_send;
   logic g4_error;
   logic list_continues;

@@ -66,6 +66,8 @@ module psch_pull_queue
   localparam int POOL_ENTRIES = 8;
   localparam int POOL_READY_ENTRIES = 4;
   localparam int DATA_BITS = 57;
+  localparam int HALF_BITS = PQ_POINTER_BITS / 2;
+  localparam int HALF_SLOTS = 1 << HALF_BITS;
 
   // entry fields
   localparam int NEXT_LSB = 46;
@@ -114,6 +116,13 @@ module psch_pull_queue
     return bits & ~below;
   endfunction
 
+  function automatic logic [HALF_SLOTS-1:0] half_bit(input logic [HALF_BITS-1:0] half);
+    logic [HALF_SLOTS-1:0] bits;
+    bits = '0;
+    bits[half] = 1'b1;
+    return bits;
+  endfunction
+
   function automatic logic [PQ_ENTRIES-1:0] slot_bit(input logic [PQ_POINTER_BITS-1:0] slot);
     logic [PQ_ENTRIES-1:0] bits;
     bits = '0;
@@ -132,7 +141,7 @@ module psch_pull_queue
 
   assign enq_take = enq_valid & enq_ready;
 
-  // candidates in the order head of bank r, r+1, r+2, r+3, then second of bank r, ...
+  // candidates are the heads of banks r to r + 3, then their second slots
   logic [BANKS*PREFETCH_DEPTH-1:0] candidate;
   logic [BANKS*PREFETCH_DEPTH-1:0] candidate_first;
   logic [BANKS*PREFETCH_DEPTH-1:0] candidate_rest;
@@ -355,7 +364,8 @@ module psch_pull_queue
     end
   end
 
-  // write pool: one queue per bank in shared entries, at most one entry per slot
+  // Write pool with one queue per bank in shared entries. An insert cancels a waiting
+  // write to the same slot, which is stale, so entries need no order.
   logic [POOL_ENTRIES-1:0]                       pool_valid;
   logic [POOL_ENTRIES-1:0][PQ_POINTER_BITS-1:0]  pool_slot;
   logic [POOL_ENTRIES-1:0][63:0]                 pool_word;
@@ -541,6 +551,9 @@ module psch_pull_queue
   // bit 56 of an entry is always zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [DATA_BITS-1:0] g4_entry;
+  logic [HALF_SLOTS-1:0] g4_next_high;
+  logic [HALF_SLOTS-1:0] g4_next_low;
+  logic [PQ_ENTRIES-1:0] g4_next_bit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 g4_single;
   logic                 g4_clk;
@@ -565,13 +578,21 @@ module psch_pull_queue
   always_ff @(posedge g4_clk) begin
     g4_entry <= g3_entry;
     g4_slot <= g3_slot;
+    g4_next_high <= half_bit(g3_entry[NEXT_LSB + HALF_BITS +: HALF_BITS]);
+    g4_next_low <= half_bit(g3_entry[NEXT_LSB +: HALF_BITS]);
   end
 
-  // G4: the list is empty when next holds no pull, unless the enqueue now in E2 fills it
+  // G4: the list is empty when next holds no pull, unless the enqueue now in E2 fills it.
+  // The next slot comes as two registered one-hots of 32, so no select bit of the
+  // 1,024-bit lookup drives more than 32 gates.
+  for (genvar h = 0; h < HALF_SLOTS; h++) begin : g_next_bit
+    assign g4_next_bit[h*HALF_SLOTS +: HALF_SLOTS] = g4_next_low & {HALF_SLOTS{g4_next_high[h]}};
+  end
+
   logic [PQ_ENTRIES-1:0] valid_slots;
 
   assign g4_next = g4_entry[NEXT_LSB +: PQ_POINTER_BITS];
-  assign g4_empty = ~valid_slots[g4_next] & ~g4_enqueue_same;
+  assign g4_empty = ~(|(valid_slots & g4_next_bit)) & ~g4_enqueue_same;
   assign g4_pq_source = g4_entry[SOURCE_LSB +: SOURCE_BITS];
   assign gnt_length = g4_entry[LENGTH_BITS-1:0];
   assign gnt_psn = g4_entry[PSN_LSB +: PSN_BITS];
@@ -588,7 +609,7 @@ module psch_pull_queue
   end
 
   assign free_return = (commit_dequeue ? slot_bit(g4_slot) : '0)
-                     | (commit_empty ? slot_bit(g4_next) : '0)
+                     | (commit_empty ? g4_next_bit : '0)
                      | (return_a ? slot_bit(e2_slot_a) : '0);
 
   // PQ reads count when their grant commits with a good head
@@ -602,7 +623,7 @@ module psch_pull_queue
     end
   end
 
-  // ready for one more header: two prefetched slots, room in the pool and the head buffer
+  // ready for one more header with two prefetched slots and room in the pool and HEAD buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_ready <= 1'b0;

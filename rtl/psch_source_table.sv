@@ -4,7 +4,7 @@
 // the enqueues still ahead of it. HEAD is read in G1 and decoded in G2 for the pull queue
 // read. Every write to either table passes through a small buffer that merges writes by
 // word and waits while the same word is being read, since the 1R1W macros return unknown
-// data for a word read and written in the same cycle; reads are forwarded from the buffers.
+// data for a word read and written in the same cycle. Reads are forwarded from the buffers.
 module psch_source_table
   import psch_pkg::*;
 #(
@@ -264,7 +264,8 @@ module psch_source_table
     .write_data    (tail_write_data)
   );
 
-  // I1: forward from the buffer and from the enqueue now in E2; the one in E1 follows in E1
+  // I1: forward from the buffer and from the enqueue now in E2, then in E1 from the one
+  // directly ahead
   logic                       tail_forward_hit;
   logic [PQ_POINTER_BITS-1:0] tail_forward_value;
   logic                       e1_forwarded;
@@ -345,7 +346,7 @@ module psch_source_table
     end
   end
 
-  // HEAD writes: the new head of a commit that leaves its list non-empty (port 0) and the
+  // HEAD writes are the new head of a commit that leaves its list non-empty (port 0) and the
   // first head of a new list (port 1). A commit that empties its list cancels the field,
   // so no older head write of that source can reach the table or a read afterwards.
   // Every dequeuing commit claims an entry and loads the field before the late empty
