@@ -9,7 +9,6 @@ const
   QUANTUM: 1;
   DEFICIT_LIMIT: 2;
   ENQUEUE_DEPTH: 2;
-  GRANT_DEPTH: 4;
   TOKEN_DEPTH: 2;
   RESPONSE_DEPTH: 2;
   WAITING_LIMIT: 1;
@@ -17,6 +16,7 @@ const
   -- fixes, cleared one at a time by the variants
   DECIDE_AT_COMMIT: true;
   SQUASH_ON_EMPTY: true;
+  SQUASH_ON_DONE: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -65,8 +65,8 @@ var
   -- messages in flight
   enqueues: array [0..ENQUEUE_DEPTH-1] of enqueue_t;
   enqueue_count: 0..ENQUEUE_DEPTH;
-  grants: array [0..GRANT_DEPTH-1] of list_t;
-  grant_count: 0..GRANT_DEPTH;
+  grants: array [0..TOKEN_DEPTH-1] of list_t;
+  grant_count: 0..TOKEN_DEPTH;
   tokens: array [0..TOKEN_DEPTH-1] of pull_t;
   token_count: 0..TOKEN_DEPTH;
   response_count: 0..RESPONSE_DEPTH;
@@ -259,7 +259,7 @@ end;
 -- grant issue
 
 rule "grant issue"
-  grant_count < GRANT_DEPTH & token_count + grant_count < TOKEN_DEPTH
+  token_count + grant_count < TOKEN_DEPTH
 ==>
 var pick: pick_t;
     s: source_t;
@@ -298,6 +298,25 @@ end;
 
 -- grant commit
 
+-- drop younger grants of a list
+procedure squash(l: list_t);
+var kept: 0..TOKEN_DEPTH;
+begin
+  kept := 0;
+  for k := 0 to TOKEN_DEPTH - 1 do
+    if k < grant_count & grants[k] != l then
+      grants[kept] := grants[k];
+      kept := kept + 1;
+    end;
+  end;
+  for k := 0 to TOKEN_DEPTH - 1 do
+    if k >= kept then
+      undefine grants[k];
+    end;
+  end;
+  grant_count := kept;
+end;
+
 rule "grant commit"
   grant_count > 0
 ==>
@@ -305,10 +324,9 @@ var l: list_t;
     h: slot_t;
     next: slot_t;
     send: boolean;
-    kept: 0..GRANT_DEPTH;
 begin
   l := grants[0];
-  for k := 1 to GRANT_DEPTH - 1 do
+  for k := 1 to TOKEN_DEPTH - 1 do
     if k < grant_count then
       grants[k - 1] := grants[k];
     end;
@@ -328,9 +346,13 @@ begin
     send := true;
     deficit[l] := deficit[l] - cost(l);
   else
+    assert !done[l] "quantum added twice in a round";
     send := false;
     deficit[l] := minimum(deficit[l] + QUANTUM, DEFICIT_LIMIT);
     done[l] := true;
+    if SQUASH_ON_DONE then
+      squash(l);
+    end;
   end;
 
   if send then
@@ -351,19 +373,7 @@ begin
         deficit[l] := minimum(QUANTUM, DEFICIT_LIMIT);
       end;
       if SQUASH_ON_EMPTY then
-        kept := 0;
-        for k := 0 to GRANT_DEPTH - 1 do
-          if k < grant_count & grants[k] != l then
-            grants[kept] := grants[k];
-            kept := kept + 1;
-          end;
-        end;
-        for k := 0 to GRANT_DEPTH - 1 do
-          if k >= kept then
-            undefine grants[k];
-          end;
-        end;
-        grant_count := kept;
+        squash(l);
       end;
     end;
   end;

@@ -16,12 +16,12 @@ const
   -- fair drain and liveness, off for the larger safety run
   CHECK_DRAIN: true;
 
-  -- choices of the list engine beyond the rules above
-  KILL_ON_DONE: false;
+  -- list engine choices, off for the plan's rules
   EARLY_REPULL_PICK: false;
   IDLE_ROUND_CHANGE: false;
 
-  -- fixes, cleared one at a time by the variants
+  -- fixes, each cleared by one variant (the cancel needs three sources to matter)
+  KILL_ON_DONE: true;
   SQUASH_ALL_STAGES: true;
   CANCEL_HEAD_WRITES: true;
   FORWARD_SAME_CYCLE_WRITE: true;
@@ -339,7 +339,6 @@ begin
   end;
 
   -- G1: HEAD and DEF reads, with head write queue forwarding
-  copy_slot(repull_head_at_start, head[REPULL]);
   if g1.valid then
     new_g2 := g1;
     if isundefined(g1.head) & !(EARLY_REPULL_PICK & g1.list = REPULL) then
@@ -358,6 +357,8 @@ begin
     end;
   end;
 
+  -- flops as they stand before this cycle's commits
+  copy_slot(repull_head_at_start, head[REPULL]);
   if g4.valid & !isundefined(g4.entry.next) then
     next_valid_at_start := valid[g4.entry.next];
   end;
@@ -465,6 +466,7 @@ begin
         send := true;
         new_deficit := g4.deficit - cost(l);
       else
+        assert !done[l] "quantum added twice in a round";
         send := false;
         new_deficit := minimum(g4.deficit + QUANTUM, DEFICIT_LIMIT);
         done[l] := true;

@@ -13,22 +13,29 @@ pipeline_MODEL := list_pipeline
 pipeline_wide_MODEL := list_pipeline
 pipeline_wide_SETTINGS := SLOTS=5 CHECK_DRAIN=false
 pipeline_engine_MODEL := list_pipeline
-pipeline_engine_SETTINGS := KILL_ON_DONE=true EARLY_REPULL_PICK=true IDLE_ROUND_CHANGE=true
+pipeline_engine_SETTINGS := EARLY_REPULL_PICK=true IDLE_ROUND_CHANGE=true
 pipeline_engine_wide_MODEL := list_pipeline
 pipeline_engine_wide_SETTINGS := $(pipeline_engine_SETTINGS) SLOTS=5 CHECK_DRAIN=false
 
 # variants with one fix removed
-MODEL_BUG_RUNS := messages_early_decision messages_no_squash pipeline_squash_at_g2 \
-  pipeline_late_pq_forward pipeline_one_tail_forward pipeline_grant_first
+MODEL_BUG_RUNS := messages_early_decision messages_no_squash messages_done_forward \
+  pipeline_squash_at_g2 pipeline_done_forward pipeline_late_pq_forward \
+  pipeline_one_tail_forward pipeline_grant_first
 messages_early_decision_MODEL := list_messages
 messages_early_decision_SETTINGS := DECIDE_AT_COMMIT=false
 messages_early_decision_EXPECT := no slot lost or owned twice
 messages_no_squash_MODEL := list_messages
 messages_no_squash_SETTINGS := SQUASH_ON_EMPTY=false
 messages_no_squash_EXPECT := grant of an empty list
+messages_done_forward_MODEL := list_messages
+messages_done_forward_SETTINGS := SQUASH_ON_DONE=false
+messages_done_forward_EXPECT := quantum added twice in a round
+pipeline_done_forward_MODEL := list_pipeline
+pipeline_done_forward_SETTINGS := KILL_ON_DONE=false
+pipeline_done_forward_EXPECT := quantum added twice in a round
 pipeline_squash_at_g2_MODEL := list_pipeline
 pipeline_squash_at_g2_SETTINGS := SQUASH_ALL_STAGES=false
-pipeline_squash_at_g2_EXPECT := grant with no head
+pipeline_squash_at_g2_EXPECT := new round with a source grant in flight
 pipeline_late_pq_forward_MODEL := list_pipeline
 pipeline_late_pq_forward_SETTINGS := FORWARD_SAME_CYCLE_WRITE=false
 pipeline_late_pq_forward_EXPECT := grant read a slot with no data
