@@ -181,6 +181,8 @@ module psch_arbiter
   logic                   e2_valid;
   logic                   e2_repull;
   logic [SOURCE_BITS-1:0] e2_source;
+  logic [GROUPS-1:0]      e2_group;
+  logic [GROUP_SIZE-1:0]  e2_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,6 +192,8 @@ module psch_arbiter
       e2_valid <= 1'b0;
       e2_repull <= 1'b0;
       e2_source <= '0;
+      e2_group <= '0;
+      e2_position <= '0;
     end else begin
       e1_valid <= enq_valid & enq_ready;
       e1_repull <= enq_repull;
@@ -197,6 +201,8 @@ module psch_arbiter
       e2_valid <= e1_valid;
       e2_repull <= e1_repull;
       e2_source <= e1_source;
+      e2_group <= GROUPS'(1) << e1_source[SOURCE_BITS-1:$clog2(GROUP_SIZE)];
+      e2_position <= GROUP_SIZE'(1) << e1_source[$clog2(GROUP_SIZE)-1:0];
     end
   end
 
@@ -207,7 +213,15 @@ module psch_arbiter
   logic                   e2_active;
 
   assign e2_data = e2_valid & ~e2_repull;
-  assign e2_active = active[e2_source];
+  // E2's source also comes as a group and a position one-hot, so the lookup and the
+  // update of active have no wide select fan-out
+  logic [PADDED_SOURCES-1:0] e2_source_bit;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_e2_bit
+    assign e2_source_bit[g*GROUP_SIZE +: GROUP_SIZE] = e2_position & {GROUP_SIZE{e2_group[g]}};
+  end
+
+  assign e2_active = |(active & e2_source_bit[NUM_SOURCES-1:0]);
   assign e2_new_list = e2_data & ~e2_active;
   assign e2_append = e2_data & e2_active & ~e2_tail_bad;
   assign e2_error = e2_data & e2_active & e2_tail_bad;
@@ -859,12 +873,12 @@ module psch_arbiter
   assign gnt_source = g4_repull ? g4_pq_source : g4_source;
 
   // active and done. A bit is set by any enqueue of an inactive source and cleared by one
-  // that met a bad tail, which needs no lookup of active[e2_source] on the wide update.
+  // that met a bad tail, which needs no lookup of active on the wide update.
   logic                   done_set;
   logic                   active_clear;
   logic [NUM_SOURCES-1:0] enqueue_bit;
 
-  assign enqueue_bit = e2_data ? source_bit(e2_source) : '0;
+  assign enqueue_bit = e2_data ? e2_source_bit[NUM_SOURCES-1:0] : '0;
 
   assign done_set = g4_valid & ~g4_repull & ~g4_error & ~g4_send;
   assign active_clear = g4_valid & ~g4_repull & (g4_error | commit_empty);
