@@ -1,0 +1,60 @@
+#!/bin/sh
+# Build the psch testbench with Verilator and run every bench run.
+# Usage: scripts/run_bench.sh [plusargs of one run]
+set -e
+cd "$(dirname "$0")/.."
+
+build=build/tb/bench
+period_ns=1.25
+threads=2
+
+# rtl package first, then the units, the macro models and the bench
+sources="rtl/psch_pkg.sv $(ls rtl/*.sv | grep -v psch_pkg.sv)"
+if [ -f tb/psch_fault_pkg.sv ]; then
+  sources="tb/psch_fault_pkg.sv $sources"
+fi
+if [ -d tb/models ]; then
+  sources="$sources $(ls tb/models/*.sv tb/models/*.v 2>/dev/null || true)"
+fi
+sources="$sources tb/psch_reference.sv tb/psch_tb.sv"
+
+mkdir -p $build
+verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
+  --top-module psch_tb -Mdir $build/obj -o psch_tb $sources > $build/build.log 2>&1 || {
+  grep -E "^%Error" $build/build.log | head -40
+  exit 1
+}
+
+if [ $# -gt 0 ]; then
+  runs="$*"
+else
+  runs="+test=workload
++test=latency
++test=random +seed=1
++test=random +seed=2
++test=random +seed=3
++test=reset
++test=errors
++test=rates
++test=fairness
++test=lists
++test=transmit
++test=control"
+fi
+
+failed=0
+start=$(date +%s.%N)
+echo "$runs" | while read -r run; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log=$build/$name.log
+  begin=$(date +%s.%N)
+  $build/obj/psch_tb $run +period_ns=$period_ns > $log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  last=$(grep -v "^- \|^FIGURE " $log | tail -n 1)
+  printf '%-24s %6.2f s  %s\n' "$name" "$seconds" "$last"
+  grep '^FIGURE' $log | sed 's/^/    /'
+  if [ "$last" != "BENCH PASS" ]; then
+    grep -m 1 '^MISMATCH' $log | sed 's/^/    /' || true
+  fi
+done
+echo "total $(echo "$(date +%s.%N) - $start" | bc) s"

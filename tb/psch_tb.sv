@@ -1,0 +1,1797 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of psch
+
+// Inputs of psch, driven by the bench. The outputs reach the bench as
+// arguments of its monitor instead, because Verilator re-triggers without
+// end on an interface member that the design drives from another member.
+interface psch_bench_if;
+  logic         clk = 1'b0;
+  logic         token_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         token_rst_n = 1'b0;
+  logic         hdr_valid = 1'b0;
+  logic [127:0] hdr_data = '0;
+  logic         desc_valid = 1'b0;
+  logic [63:0]  desc_data = '0;
+  logic         tok_ready = 1'b0;
+  logic         txd_ready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+endinterface
+
+// Test sequences. They live in a class because Verilator inlines module
+// tasks at every call, which made one C++ function too large to compile.
+package psch_bench_pkg;
+
+  import psch_reference_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam int SWEEP_LIMIT = 140;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int TOKEN_RESET_CYCLES = 4;
+  localparam int REPULL_LATENCY_LIMIT = 10;
+  localparam int TRANSMIT_LATENCY_LIMIT = 8;
+
+  // Round robin over eight classes plus the txd FIFO and release pipeline
+  // ahead of a class that has just become ready.
+  localparam int STARVATION_LIMIT = 40;
+
+  class psch_bench;
+
+    virtual psch_bench_if vif;
+    real  clk_period_ns = 1.25;
+    real  token_period_ns = 2.56;
+    psch_reference model;
+    string         test_name = "workload";
+    int            seed = 1;
+    longint        cycle = 0;
+    bit            finished = 1'b0;
+    string         deferred = "";
+
+    // driver queues and knobs
+    typedef struct {
+      logic [127:0] data;
+      longint       not_before;
+    } header_item_t;
+
+    typedef struct {
+      logic [63:0] data;
+      longint      not_before;
+    } descriptor_item_t;
+
+    header_item_t     header_queue[$];
+    descriptor_item_t descriptor_queue[$];
+    int               header_gap_permille = 0;
+    int               descriptor_gap_permille = 0;
+    int               token_stall_permille = 0;
+    int               transmit_stall_permille = 0;
+    bit               token_hold = 1'b0;
+    bit               transmit_hold = 1'b0;
+
+    // outputs of psch before the last edge
+    logic        hdr_ready = 1'b0;
+    logic        desc_ready = 1'b0;
+    logic        tok_valid = 1'b0;
+    logic [63:0] tok_data = '0;
+    logic        txd_valid = 1'b0;
+    logic [63:0] txd_data = '0;
+
+    // monitor state
+    bit          header_taken = 1'b0;
+    bit          descriptor_taken = 1'b0;
+    longint      header_taken_cycle = 0;
+    longint      descriptor_taken_cycle = 0;
+    longint      descriptor_stuck = 0;
+    bit          token_waiting = 1'b0;
+    logic [63:0] token_held = '0;
+    longint      token_shown = 0;
+    bit          transmit_waiting = 1'b0;
+    logic [63:0] transmit_held = '0;
+    longint      transmit_shown = 0;
+    longint      last_token_latency = 0;
+    int          last_token_kind = 0;
+    longint      last_transmit_latency = 0;
+    longint      header_count = 0;
+    longint      descriptor_count = 0;
+    longint      token_count = 0;
+    longint      transmit_count = 0;
+    longint      token_ticks = 0;
+    longint      first_hdr_ready = -1;
+    longint      first_desc_ready = -1;
+    longint      first_header_taken = -1;
+    longint      first_descriptor_taken = -1;
+    longint      release_cycle = 0;
+    bit          reset_low_last = 1'b0;
+    int          others_served[NUM_CLASSES];
+    int          next_tag = 0;
+    int          psn_next[NUM_SOURCES];
+
+    // end of run
+    function void fail(string message);
+      if (finished) return;
+      finished = 1'b1;
+      $display("MISMATCH test=%s seed=%0d cycle=%0d time=%0.3fns: %s", test_name, seed, cycle, $realtime, message);
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+      $finish;
+    endfunction
+
+    function void check(string message);
+      if (message != "") fail(message);
+    endfunction
+
+    // A check that leaves the stimulus and the model intact records its
+    // first miss here, and the run goes on to its other checks.
+    function void defer(string message);
+      if (deferred == "") begin
+        deferred = $sformatf("%s (cycle %0d)", message, cycle);
+        $display("MISMATCH test=%s seed=%0d cycle=%0d: %s", test_name, seed, cycle, message);
+      end
+    endfunction
+
+    task pass();
+      if (finished) return;
+      if (model.pacing_failures > 0)
+        defer($sformatf("%0d paced tokens left with the bucket empty, the first %s", model.pacing_failures, model.pacing_failure));
+      $display("FIGURE cycles %0d", cycle);
+      $display("run %s seed %0d: %0d headers, %0d descriptors, %0d tokens, %0d transmit descriptors",
+               test_name, seed, header_count, descriptor_count, token_count, transmit_count);
+      finished = 1'b1;
+      if (deferred != "") $display("BENCH FAIL %s: %s", test_name, deferred);
+      else $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // monitor, on the values before each edge
+    function void sample(logic hdr_ready_now, logic desc_ready_now, logic tok_valid_now, logic [63:0] tok_data_now,
+                         logic txd_valid_now, logic [63:0] txd_data_now);
+      cycle++;
+      hdr_ready = hdr_ready_now;
+      desc_ready = desc_ready_now;
+      tok_valid = tok_valid_now;
+      tok_data = tok_data_now;
+      txd_valid = txd_valid_now;
+      txd_data = txd_data_now;
+      header_taken = vif.hdr_valid && hdr_ready;
+      descriptor_taken = vif.desc_valid && desc_ready;
+
+      if (!vif.rst_n) begin
+        if (reset_low_last && (hdr_ready || desc_ready || tok_valid || txd_valid))
+          fail($sformatf("core reset: hdr_ready %0d desc_ready %0d tok_valid %0d txd_valid %0d, all must be low",
+                         hdr_ready, desc_ready, tok_valid, txd_valid));
+        reset_low_last = 1'b1;
+        token_waiting = 1'b0;
+        transmit_waiting = 1'b0;
+      end
+      else begin
+        reset_low_last = 1'b0;
+        if (first_hdr_ready < 0 && hdr_ready) first_hdr_ready = cycle;
+        if (first_desc_ready < 0 && desc_ready) first_desc_ready = cycle;
+
+        if (header_taken) begin
+          header_count++;
+          header_taken_cycle = cycle;
+          if (first_header_taken < 0) first_header_taken = cycle;
+          model.header(vif.hdr_data, cycle);
+        end
+
+        if (descriptor_taken) begin
+          descriptor_count++;
+          descriptor_taken_cycle = cycle;
+          if (first_descriptor_taken < 0) first_descriptor_taken = cycle;
+          model.descriptor(vif.desc_data, cycle);
+        end
+        descriptor_stuck = (vif.desc_valid && !desc_ready) ? descriptor_stuck + 1 : 0;
+
+        monitor_tokens();
+        monitor_transmit();
+      end
+    endfunction
+
+    function void monitor_tokens();
+      if (token_waiting && (!tok_valid || tok_data != token_held))
+        fail($sformatf("token %h withdrawn before its transfer, now valid %0d data %h", token_held, tok_valid, tok_data));
+      if (!tok_valid) return;
+      if (!token_waiting) token_shown = cycle;
+      if (vif.tok_ready) begin
+        token_count++;
+        check(model.token(tok_data, cycle));
+        last_token_kind = tok_data[1:0];
+        last_token_latency = token_shown - 1 - model.matched_cycle;
+        token_waiting = 1'b0;
+      end
+      else begin
+        token_waiting = 1'b1;
+        token_held = tok_data;
+      end
+    endfunction
+
+    function void monitor_transmit();
+      int class_id;
+      if (transmit_waiting && (!txd_valid || txd_data != transmit_held))
+        fail($sformatf("transmit descriptor %h withdrawn before its transfer, now valid %0d data %h",
+                       transmit_held, txd_valid, txd_data));
+      if (!txd_valid) return;
+      if (!transmit_waiting) transmit_shown = cycle;
+      if (vif.txd_ready) begin
+        transmit_count++;
+        class_id = txd_data[51] ? -1 : int'(txd_data[50:48]);
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          if (c == class_id || !model.releasable(c)) others_served[c] = 0;
+          else begin
+            others_served[c]++;
+            if (others_served[c] > STARVATION_LIMIT)
+              fail($sformatf("class %0d starved: %0d descriptors of other classes left while it had %0d stored and %0d pulls waiting",
+                             c, others_served[c], model.posted[c].size(), model.waiting[c]));
+          end
+        end
+        check(model.transmit(txd_data, cycle));
+        last_transmit_latency = transmit_shown - 1 - model.matched_cycle;
+        transmit_waiting = 1'b0;
+      end
+      else begin
+        transmit_waiting = 1'b1;
+        transmit_held = txd_data;
+      end
+    endfunction
+
+    // drivers, half a cycle away from the sampling edge
+    function void drive();
+      if (header_taken) vif.hdr_valid = 1'b0;
+      header_taken = 1'b0;
+      if (!vif.hdr_valid) begin
+        vif.hdr_data = {$urandom, $urandom, $urandom, $urandom};
+        if (header_queue.size() > 0 && header_queue[0].not_before <= cycle + 1
+            && $urandom_range(999) >= header_gap_permille) begin
+          vif.hdr_data = header_queue[0].data;
+          vif.hdr_valid = 1'b1;
+          void'(header_queue.pop_front());
+        end
+      end
+
+      if (descriptor_taken) vif.desc_valid = 1'b0;
+      descriptor_taken = 1'b0;
+      if (!vif.desc_valid) begin
+        vif.desc_data = {$urandom, $urandom};
+        if (descriptor_queue.size() > 0 && descriptor_queue[0].not_before <= cycle + 1
+            && $urandom_range(999) >= descriptor_gap_permille) begin
+          vif.desc_data = descriptor_queue[0].data;
+          vif.desc_valid = 1'b1;
+          void'(descriptor_queue.pop_front());
+        end
+      end
+
+      vif.tok_ready = !token_hold && $urandom_range(999) >= token_stall_permille;
+      vif.txd_ready = !transmit_hold && $urandom_range(999) >= transmit_stall_permille;
+      vif.scan_in = 9'($urandom);
+    endfunction
+
+    // stimulus helpers
+    task wait_cycles(int count);
+      repeat (count) @(negedge vif.clk);
+    endtask
+
+    task send_header(logic [127:0] header, longint not_before = 0);
+      header_item_t item;
+      item.data = header;
+      item.not_before = not_before;
+      header_queue.push_back(item);
+    endtask
+
+    task send_descriptor(logic [47:0] descriptor, int class_id, longint not_before = 0);
+      descriptor_item_t item;
+      item.data = descriptor_word(descriptor, class_id);
+      item.not_before = not_before;
+      descriptor_queue.push_back(item);
+    endtask
+
+    function logic [47:0] random_descriptor();
+      return {$urandom, $urandom};
+    endfunction
+
+    task send_data(int source, int length, int class_id = -1);
+      if (class_id < 0) class_id = $urandom_range(7);
+      send_header(data_header(source, length, psn_next[source % NUM_SOURCES], class_id));
+      psn_next[source % NUM_SOURCES]++;
+    endtask
+
+    task send_trimmed(int source, int length);
+      send_header(trimmed_header(source, length, $urandom, $urandom_range(7)));
+    endtask
+
+    function int random_length();
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 40) return 64;
+      if (pick < 90) return $urandom_range(65, 1518);
+      return $urandom_range(1519, 4096);
+    endfunction
+
+    task wait_sent(int timeout = 20000, bit headers_only = 1'b0);
+      int waited;
+      waited = 0;
+      while (header_queue.size() > 0 || vif.hdr_valid
+             || (!headers_only && (descriptor_queue.size() > 0 || vif.desc_valid))) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > timeout)
+          fail($sformatf("west ports stalled for %0d cycles: %0d headers and %0d descriptors unsent, hdr_ready %0d desc_ready %0d",
+                         timeout, header_queue.size(), descriptor_queue.size(), hdr_ready, desc_ready));
+      end
+    endtask
+
+    // Everything sent must come out. A descriptor stuck at a full ring gets
+    // a pull of its class, because only a release can make room for it.
+    task drain(int timeout = 30000);
+      int  waited;
+      bit  saved_token_hold;
+      bit  saved_transmit_hold;
+      int  saved_token_stall;
+      int  saved_transmit_stall;
+      saved_token_hold = token_hold;
+      saved_transmit_hold = transmit_hold;
+      saved_token_stall = token_stall_permille;
+      saved_transmit_stall = transmit_stall_permille;
+      token_hold = 1'b0;
+      transmit_hold = 1'b0;
+      token_stall_permille = 0;
+      transmit_stall_permille = 0;
+      waited = 0;
+      while (header_queue.size() > 0 || descriptor_queue.size() > 0 || vif.hdr_valid || vif.desc_valid
+             || model.outstanding() != "") begin
+        @(negedge vif.clk);
+        waited++;
+        if (vif.desc_valid && descriptor_stuck > 200 && model.waiting[vif.desc_data[50:48]] == 0 && header_queue.size() == 0) begin
+          send_header(pull_header(vif.desc_data[50:48]));
+          descriptor_stuck = 0;
+        end
+        if (waited > timeout) begin
+          for (int c = 0; c < NUM_CLASSES; c++)
+            $display("drain: class %0d stored %0d of %0d, waiting %0d, base %0d, released %0d", c, model.posted[c].size(),
+                     model.ring_size(c), model.waiting[c], model.class_base[c], model.released_by_class[c]);
+          $display("drain: desc_valid %0d desc_ready %0d held %0d cycles, last descriptor taken at %0d, txd_valid %0d",
+                   vif.desc_valid, desc_ready, descriptor_stuck, descriptor_taken_cycle, txd_valid);
+          if (model.outstanding() != "") fail($sformatf("drain timed out: %s", model.outstanding()));
+          else if (vif.desc_valid) begin
+            fail($sformatf("drain timed out: descriptor of class %0d held at the port, desc_ready %0d, class with %0d of %0d stored and %0d pulls waiting",
+                           vif.desc_data[50:48], desc_ready, model.posted[vif.desc_data[50:48]].size(),
+                           model.ring_size(vif.desc_data[50:48]), model.waiting[vif.desc_data[50:48]]));
+          end
+          else fail($sformatf("drain timed out: %0d headers and %0d descriptors unsent, hdr_ready %0d desc_ready %0d",
+                              header_queue.size(), descriptor_queue.size(), hdr_ready, desc_ready));
+        end
+      end
+      wait_cycles(40);
+      check(model.outstanding());
+      token_hold = saved_token_hold;
+      transmit_hold = saved_transmit_hold;
+      token_stall_permille = saved_token_stall;
+      transmit_stall_permille = saved_transmit_stall;
+    endtask
+
+    // configuration access
+    function int take_tag();
+      int tag;
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 256;
+      return tag;
+    endfunction
+
+    task config_write(int address, logic [31:0] data);
+      send_header(config_header(take_tag(), address, 1'b1, data));
+    endtask
+
+    task config_read(int address);
+      send_header(config_header(take_tag(), address, 1'b0, $urandom));
+    endtask
+
+    task config_expect(int address, logic [31:0] value);
+      int tag;
+      tag = take_tag();
+      model.forced_value[tag] = value;
+      send_header(config_header(tag, address, 1'b0, $urandom));
+    endtask
+
+    task config_access(int address, bit write, logic [31:0] data, output logic [63:0] response);
+      int tag;
+      int waited;
+      tag = take_tag();
+      model.response_token.delete(tag);
+      send_header(config_header(tag, address, write, data));
+      waited = 0;
+      while (!model.response_token.exists(tag)) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 5000) fail($sformatf("no response to the request for address %h", address));
+      end
+      response = model.response_token[tag];
+    endtask
+
+    // every volatile register against the model, with the block idle
+    task check_status();
+      drain();
+      model.quiet = 1'b1;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        config_read(REG_WAITING + c);
+        config_read(REG_STORED + c);
+      end
+      for (int m = 0; m < NUM_MEMORIES; m++) begin
+        config_read(REG_CORRECTED + m);
+        config_read(REG_UNCORRECTABLE + m);
+      end
+      config_read(REG_REPULLS);
+      config_read(REG_DROPPED_SOURCE);
+      config_read(REG_DROPPED_PULLS);
+      config_read(REG_LOST_ERRORS);
+      wait_sent();
+      model.quiet = 1'b0;
+      drain();
+    endtask
+
+    task check_static_registers();
+      for (int address = 0; address < REG_WAITING; address++) config_read(address);
+      config_read(8'h2E);
+      config_read(8'h37);
+      config_read(8'h3C);
+      config_read(8'h80);
+      config_read(8'hFF);
+      drain();
+    endtask
+
+    // West readiness after a core reset: both ready outputs must rise within
+    // the sweep limit, and a header and descriptor held valid from the first
+    // cycle must be taken in the first cycle that ready is high.
+    task wait_ready_after_reset(bit access_first_cycle);
+      first_hdr_ready = -1;
+      first_desc_ready = -1;
+      first_header_taken = -1;
+      first_descriptor_taken = -1;
+      if (access_first_cycle) begin
+        config_read(REG_ID);
+        send_descriptor(random_descriptor(), $urandom_range(7));
+      end
+      while (first_hdr_ready < 0 || first_desc_ready < 0) begin
+        @(negedge vif.clk);
+        if (cycle > release_cycle + SWEEP_LIMIT + 1)
+          fail($sformatf("ready outputs still low %0d cycles after rst_n rose (hdr_ready %0d desc_ready %0d)",
+                         cycle - release_cycle, hdr_ready, desc_ready));
+      end
+      if (access_first_cycle) begin
+        wait_cycles(2);
+        if (first_header_taken != first_hdr_ready)
+          fail($sformatf("header held valid since reset was taken at cycle %0d, hdr_ready first high at %0d",
+                         first_header_taken, first_hdr_ready));
+        if (first_descriptor_taken != first_desc_ready)
+          fail($sformatf("descriptor held valid since reset was taken at cycle %0d, desc_ready first high at %0d",
+                         first_descriptor_taken, first_desc_ready));
+      end
+    endtask
+
+    task start_block();
+      vif.rst_n = 1'b0;
+      vif.token_rst_n = 1'b0;
+      wait_cycles(16);
+      vif.token_rst_n = 1'b1;
+      wait_cycles(3);
+      vif.rst_n = 1'b1;
+      wait_ready_after_reset(1'b0);
+    endtask
+
+    task pacing_off();
+      config_write(REG_CONTROL, 2);
+      drain();
+    endtask
+
+    task set_quantum(int source, int quantum);
+      config_write(REG_QUANTUM_INDEX, source);
+      config_write(REG_QUANTUM_DATA, quantum);
+    endtask
+
+    // fault injection through the macro models
+    task arm_flip(string target, logic [63:0] mask);
+      psch_fault_pkg::flip_target = target;
+      psch_fault_pkg::flip_mask = mask;
+      psch_fault_pkg::flip_next_read = 1'b1;
+    endtask
+
+    function logic [63:0] flip_mask(int width, int offset, bit double_error);
+      logic [63:0] mask;
+      int first;
+      int second;
+      first = $urandom_range(width - 1);
+      second = (first + 1 + $urandom_range(width - 2)) % width;
+      mask = '0;
+      mask[offset + first] = 1'b1;
+      if (double_error) mask[offset + second] = 1'b1;
+      return mask;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // workload: all four streams every cycle, pacing off
+    // ------------------------------------------------------------------
+
+    int workload_sources[$];
+    bit feeding = 1'b0;
+    int class_bag[$];
+
+    function int balanced_class();
+      int index;
+      if (class_bag.size() == 0) for (int c = 0; c < NUM_CLASSES; c++) class_bag.push_back(c);
+      index = $urandom_range(class_bag.size() - 1);
+      balanced_class = class_bag[index];
+      class_bag.delete(index);
+    endfunction
+
+    int pull_bag[$];
+
+    function int balanced_pull_class();
+      int index;
+      if (pull_bag.size() == 0) for (int c = 0; c < NUM_CLASSES; c++) pull_bag.push_back(c);
+      index = $urandom_range(pull_bag.size() - 1);
+      balanced_pull_class = pull_bag[index];
+      pull_bag.delete(index);
+    endfunction
+
+    task workload_feed();
+      int pick;
+      while (feeding) begin
+        while (header_queue.size() < 4) begin
+          pick = $urandom_range(99);
+          if (pick < 48) send_data(workload_sources[$urandom_range(workload_sources.size() - 1)], random_length());
+          else if (pick < 96) send_header(pull_header(balanced_pull_class()));
+          else if (pick < 98) send_trimmed(workload_sources[$urandom_range(workload_sources.size() - 1)], random_length());
+          else config_read($urandom_range(8'h3B));
+        end
+        while (descriptor_queue.size() < 4) send_descriptor(random_descriptor(), balanced_class());
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task test_workload();
+      int      order[NUM_SOURCES];
+      longint  counts_before[4];
+      longint  counts_after[4];
+      longint  window_start;
+      real     window_start_ns;
+      int      rate;
+      int      least;
+      string   names[4];
+
+      pacing_off();
+      foreach (order[s]) order[s] = s;
+      order.shuffle();
+      for (int i = 0; i < 128; i++) workload_sources.push_back(order[i]);
+
+      // quanta that cover a window of traffic without deficit top-ups
+      foreach (workload_sources[i]) set_quantum(workload_sources[i], 2047);
+      drain();
+
+      // one pull per source leaves every deficit at its quantum
+      foreach (workload_sources[i]) send_data(workload_sources[i], 64);
+      drain();
+
+      // preload with the east port held
+      token_hold = 1'b1;
+      transmit_hold = 1'b1;
+      for (int i = 0; i < 24 * NUM_CLASSES; i++) send_descriptor(random_descriptor(), balanced_class());
+      for (int k = 0; k < 6; k++) foreach (workload_sources[i]) send_data(workload_sources[i], random_length());
+      for (int i = 0; i < 120 * NUM_CLASSES; i++) send_header(pull_header(balanced_pull_class()));
+      wait_sent();
+      wait_cycles(20);
+
+      // streaming
+      feeding = 1'b1;
+      fork
+        workload_feed();
+      join_none
+      token_hold = 1'b0;
+      transmit_hold = 1'b0;
+      wait_cycles(200);
+
+      counts_before = '{header_count, descriptor_count, token_count, transmit_count};
+      window_start = cycle;
+      window_start_ns = $realtime;
+      wait_cycles(1200);
+      counts_after = '{header_count, descriptor_count, token_count, transmit_count};
+      feeding = 1'b0;
+
+      names = '{"hdr", "desc", "tok", "txd"};
+      least = 1000000;
+      for (int i = 0; i < 4; i++) begin
+        rate = int'((counts_after[i] - counts_before[i]) * 1000 / (cycle - window_start));
+        $display("workload: %s %0d transfers in %0d cycles, %0d per 1000", names[i],
+                 counts_after[i] - counts_before[i], cycle - window_start, rate);
+        if (rate < least) least = rate;
+      end
+      $display("FIGURE workload_start_ns %0d", longint'(window_start_ns));
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      $display("FIGURE stream_rate_permille %0d", least);
+
+      wait_cycles(2);
+      check_status();
+      check_static_registers();
+    endtask
+
+    // ------------------------------------------------------------------
+    // latency: isolated trimmed headers and pulls, pacing off
+    // ------------------------------------------------------------------
+
+    task test_latency();
+      longint worst_repull;
+      longint worst_transmit;
+      longint previous;
+      int     source;
+      int     class_id;
+
+      pacing_off();
+      worst_repull = 0;
+      worst_transmit = 0;
+
+      for (int i = 0; i < 12; i++) begin
+        source = $urandom_range(NUM_SOURCES - 1);
+        previous = model.repull_tokens;
+        send_trimmed(source, (i % 2) ? 64 : $urandom_range(16383));
+        drain();
+        if (model.repull_tokens != previous + 1) fail("latency: repull token missing");
+        $display("latency: trimmed header of source %0d to repull token, %0d cycles", source, last_token_latency);
+        if (last_token_latency > worst_repull) worst_repull = last_token_latency;
+        wait_cycles($urandom_range(3, 20));
+      end
+
+      for (int i = 0; i < 16; i++) begin
+        class_id = i % NUM_CLASSES;
+        send_descriptor(random_descriptor(), class_id);
+        wait_sent();
+        wait_cycles(30);
+        previous = model.transmit_tokens;
+        send_header(pull_header(class_id));
+        drain();
+        if (model.transmit_tokens != previous + 1) fail("latency: transmit descriptor missing");
+        $display("latency: pull of class %0d to transmit descriptor, %0d cycles", class_id, last_transmit_latency);
+        if (last_transmit_latency > worst_transmit) worst_transmit = last_transmit_latency;
+        wait_cycles($urandom_range(3, 20));
+      end
+
+      $display("FIGURE repull_latency_cycles %0d", worst_repull);
+      $display("FIGURE pull_txd_latency_cycles %0d", worst_transmit);
+      if (worst_repull > REPULL_LATENCY_LIMIT)
+        defer($sformatf("repull latency %0d cycles, limit %0d", worst_repull, REPULL_LATENCY_LIMIT));
+      if (worst_transmit > TRANSMIT_LATENCY_LIMIT)
+        defer($sformatf("pull to transmit descriptor latency %0d cycles, limit %0d", worst_transmit, TRANSMIT_LATENCY_LIMIT));
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // random traffic with backpressure
+    // ------------------------------------------------------------------
+
+    typedef struct {
+      int header_permille;
+      int data_weight;
+      int pull_weight;
+      int trimmed_weight;
+      int config_weight;
+      int bad_source_permille;
+      int descriptor_permille;
+      int source_count;
+      int length_max;
+      bit pacer_writes;
+    } traffic_t;
+
+    int traffic_sources[$];
+
+    function int traffic_length(traffic_t traffic);
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 5) return 0;
+      if (pick < 50) return 64;
+      if (pick < 55) return traffic.length_max;
+      return $urandom_range(1, traffic.length_max);
+    endfunction
+
+    task traffic_config(traffic_t traffic);
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 50) config_read($urandom_range(8'h3F));
+      else if (pick < 55) config_read($urandom_range(8'h40, 8'hFF));
+      else if (pick < 70) config_write(REG_QUANTUM_INDEX, traffic_sources[$urandom_range(traffic_sources.size() - 1)]);
+      else if (pick < 80) config_write(REG_QUANTUM_DATA, $urandom_range(64, 2047));
+      else if (pick < 85) config_write(REG_DEFICIT_LIMIT, $urandom_range(1024, 2047));
+      else if (pick < 90) config_write(REG_CONTROL, traffic.pacer_writes ? 2 | $urandom_range(1) : 2 * $urandom_range(1));
+      else if (pick < 95 && traffic.pacer_writes) begin
+        case ($urandom_range(2))
+          0: config_write(REG_TICK_CREDIT, $urandom_range(64, 1024));
+          1: config_write(REG_OVERHEAD, $urandom_range(0, 40));
+          default: config_write(REG_BURST_LIMIT, $urandom_range(2048, 16384));
+        endcase
+      end
+      else config_read(REG_QUANTUM_DATA);
+    endtask
+
+    task run_traffic(traffic_t traffic, int cycles);
+      int total;
+      int pick;
+      int source;
+      total = traffic.data_weight + traffic.pull_weight + traffic.trimmed_weight + traffic.config_weight;
+      repeat (cycles) begin
+        if (header_queue.size() < 2 && $urandom_range(999) < traffic.header_permille) begin
+          pick = $urandom_range(total - 1);
+          source = traffic_sources[$urandom_range(traffic_sources.size() - 1)];
+          if ($urandom_range(999) < traffic.bad_source_permille) source = $urandom_range(NUM_SOURCES, 4095);
+          if (pick < traffic.data_weight) send_data(source, traffic_length(traffic));
+          else if (pick < traffic.data_weight + traffic.pull_weight) send_header(pull_header($urandom_range(7)));
+          else if (pick < traffic.data_weight + traffic.pull_weight + traffic.trimmed_weight)
+            send_trimmed(source, traffic_length(traffic));
+          else traffic_config(traffic);
+        end
+        if (descriptor_queue.size() < 2 && $urandom_range(999) < traffic.descriptor_permille)
+          send_descriptor(random_descriptor(), $urandom_range(7));
+        @(negedge vif.clk);
+      end
+    endtask
+
+    function void pick_sources(int count);
+      int order[NUM_SOURCES];
+      traffic_sources.delete();
+      foreach (order[s]) order[s] = s;
+      order.shuffle();
+      for (int i = 0; i < count; i++) traffic_sources.push_back(order[i]);
+    endfunction
+
+    function traffic_t random_traffic(int flavour);
+      traffic_t traffic;
+      int counts[5] = '{1, 2, 9, 64, 512};
+      traffic.header_permille = $urandom_range(300, 1000);
+      traffic.data_weight = $urandom_range(30, 60);
+      traffic.pull_weight = $urandom_range(20, 40);
+      traffic.trimmed_weight = $urandom_range(2, 15);
+      traffic.config_weight = $urandom_range(2, 10);
+      traffic.bad_source_permille = $urandom_range(0, 30);
+      traffic.descriptor_permille = $urandom_range(200, 900);
+      traffic.source_count = counts[$urandom_range(4)];
+      traffic.length_max = (flavour == 2) ? 256 : ($urandom_range(1) ? 1518 : 16383);
+      traffic.pacer_writes = flavour == 2;
+      return traffic;
+    endfunction
+
+    task test_random();
+      traffic_t traffic;
+      int       flavour;
+      flavour = (seed - 1) % 3;
+
+      // flavour 0 pacing off with heavy stalls, 1 mixed, 2 pacing on with short frames
+      if (flavour != 2) pacing_off();
+      for (int phase = 0; phase < 4; phase++) begin
+        traffic = random_traffic(flavour);
+        if (flavour == 2) traffic.header_permille = $urandom_range(200, 500);
+        pick_sources(traffic.source_count);
+        for (int i = 0; i < 4; i++) set_quantum(traffic_sources[$urandom_range(traffic_sources.size() - 1)], $urandom_range(64, 2047));
+        header_gap_permille = $urandom_range(0, 300);
+        descriptor_gap_permille = $urandom_range(0, 300);
+        token_stall_permille = (flavour == 0) ? $urandom_range(300, 700) : $urandom_range(0, 400);
+        transmit_stall_permille = (flavour == 0) ? $urandom_range(300, 700) : $urandom_range(0, 400);
+        $display("random phase %0d: %0d sources, header %0d/1000, weights %0d %0d %0d %0d, stalls %0d %0d, length up to %0d",
+                 phase, traffic.source_count, traffic.header_permille, traffic.data_weight, traffic.pull_weight,
+                 traffic.trimmed_weight, traffic.config_weight, token_stall_permille, transmit_stall_permille,
+                 traffic.length_max);
+        for (int burst = 0; burst < 4; burst++) begin
+          run_traffic(traffic, 400);
+          token_hold = $urandom_range(1);
+          transmit_hold = $urandom_range(1);
+          run_traffic(traffic, $urandom_range(50, 300));
+          token_hold = 1'b0;
+          transmit_hold = 1'b0;
+        end
+        if (phase % 2 == 1) check_status();
+      end
+      header_gap_permille = 0;
+      descriptor_gap_permille = 0;
+      check_status();
+      check_static_registers();
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets: each alone in mid-traffic, both together, token reset phases
+    // ------------------------------------------------------------------
+
+    traffic_t background;
+
+    task background_traffic(int cycles);
+      run_traffic(background, cycles);
+    endtask
+
+    // the first packets of many new sources straight after reset
+    task new_sources_after_reset();
+      pick_sources(200);
+      foreach (traffic_sources[i]) send_data(traffic_sources[i], $urandom_range(1, 256));
+      drain(40000);
+      check_status();
+    endtask
+
+    task core_reset_mid_traffic();
+      real offset;
+      int  stop;
+      stop = $urandom_range(100, 600);
+      fork
+        background_traffic(stop + 40);
+        begin
+          wait_cycles(stop);
+          offset = $urandom_range(0, 999) * clk_period_ns / 1000.0;
+          #(offset);
+          vif.rst_n = 1'b0;
+          $display("reset: rst_n low alone at cycle %0d", cycle);
+          #(CORE_RESET_CYCLES * clk_period_ns);
+          vif.rst_n = 1'b1;
+        end
+      join
+      header_queue.delete();
+      descriptor_queue.delete();
+      token_hold = 1'b0;
+      transmit_hold = 1'b0;
+      wait_ready_after_reset(1'b1);
+      drain();
+      check_static_registers();
+      new_sources_after_reset();
+    endtask
+
+    // Token reset alone with a paced backlog. The bucket bound in the model
+    // gains nothing while vif.token_rst_n is low, so any tick that the core
+    // counts in that time, or phantom ticks after it, show up as a paced
+    // token that leaves with the bucket empty.
+    task token_reset_mid_traffic(real offset, int low_cycles);
+      longint expected;
+      wait_sent();
+      @(posedge vif.token_clk);
+      #(offset);
+      vif.token_rst_n = 1'b0;
+      #(low_cycles * token_period_ns);
+      vif.token_rst_n = 1'b1;
+      config_read(REG_ID);
+      @(negedge vif.clk);
+      expected = cycle + 1;
+      @(negedge vif.clk);
+      if (header_taken_cycle != expected)
+        fail($sformatf("configuration read presented in the first cycle after token_rst_n rose was taken at cycle %0d, not %0d",
+                       header_taken_cycle, expected));
+    endtask
+
+    task paced_backlog(int sources, int depth);
+      for (int k = 0; k < depth; k++)
+        for (int s = 0; s < sources; s++) send_data(40 + s, 64);
+    endtask
+
+    task test_reset();
+      real    offset;
+      longint tokens_before;
+      bit     core_first;
+
+      background.header_permille = 700;
+      background.data_weight = 50;
+      background.pull_weight = 30;
+      background.trimmed_weight = 10;
+      background.config_weight = 5;
+      background.bad_source_permille = 10;
+      background.descriptor_permille = 500;
+      background.source_count = 32;
+      background.length_max = 512;
+      background.pacer_writes = 1'b0;
+      pick_sources(32);
+
+      // core reset alone, pacing on and then off
+      for (int i = 0; i < 3; i++) begin
+        if (i == 2) pacing_off();
+        token_stall_permille = 200;
+        transmit_stall_permille = 200;
+        core_reset_mid_traffic();
+        pick_sources(32);
+      end
+      token_stall_permille = 0;
+      transmit_stall_permille = 0;
+
+      // token reset alone at its minimum length, across the phases of a tick
+      paced_backlog(6, 40);
+      wait_cycles(200);
+      for (int phase = 0; phase < 10; phase++) begin
+        token_reset_mid_traffic(phase * token_period_ns / 10.0, TOKEN_RESET_CYCLES);
+        wait_cycles($urandom_range(5, 40));
+        if (model.pending_pulls() < 60) paced_backlog(6, 20);
+      end
+
+      // a long token reset: the paced stream must stop once the bucket is spent
+      paced_backlog(6, 30);
+      wait_cycles(100);
+      vif.token_rst_n = 1'b0;
+      wait_cycles(40);
+      tokens_before = model.pull_tokens;
+      wait_cycles(400);
+      if (model.pull_tokens - tokens_before > 2)
+        fail($sformatf("%0d paced tokens left during a token reset of 400 cycles", model.pull_tokens - tokens_before));
+      if (hdr_ready !== 1'b1) fail("hdr_ready low during a token reset with room in the pull queue");
+      vif.token_rst_n = 1'b1;
+      tokens_before = model.pull_tokens;
+      wait_cycles(300);
+      if (model.pull_tokens == tokens_before) fail("paced tokens did not resume after the token reset");
+      drain();
+      check_status();
+
+      // both together, in random order, from a random state
+      for (int i = 0; i < 4; i++) begin
+        background = random_traffic(1);
+        pick_sources(background.source_count);
+        token_stall_permille = $urandom_range(0, 500);
+        transmit_stall_permille = $urandom_range(0, 500);
+        run_traffic(background, $urandom_range(100, 1200));
+        core_first = $urandom_range(1);
+        offset = $urandom_range(0, 4000) / 1000.0;
+        $display("reset: both resets at cycle %0d, %s first, %0.3f ns apart", cycle, core_first ? "rst_n" : "token_rst_n", offset);
+        fork
+          begin
+            if (!core_first) #(offset);
+            vif.rst_n = 1'b0;
+            #(CORE_RESET_CYCLES * clk_period_ns);
+            vif.rst_n = 1'b1;
+          end
+          begin
+            if (core_first) #(offset);
+            vif.token_rst_n = 1'b0;
+            #(TOKEN_RESET_CYCLES * token_period_ns);
+            vif.token_rst_n = 1'b1;
+          end
+        join
+        header_queue.delete();
+        descriptor_queue.delete();
+        token_stall_permille = 0;
+        transmit_stall_permille = 0;
+        wait_ready_after_reset(1'b1);
+        drain();
+        check_static_registers();
+        new_sources_after_reset();
+      end
+
+      // the bucket starts empty after both resets
+      paced_backlog(4, 30);
+      drain();
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // error injection in every memory kind
+    // ------------------------------------------------------------------
+
+    // Hold a backlog behind a stopped token port, arm a flip on the next read
+    // of one macro, and let the backlog go. Retries with a new backlog cover
+    // a bank that the first backlog did not touch.
+    task inject(string target, logic [63:0] mask, int sources[$], bit repull_list, output bit applied);
+      int previous;
+      int waited;
+      applied = 1'b0;
+      for (int attempt = 0; attempt < 3 && !applied; attempt++) begin
+        token_hold = 1'b1;
+        for (int k = 0; k < 24; k++)
+          foreach (sources[i]) begin
+            if (repull_list) send_trimmed(sources[i], $urandom_range(64, 1518));
+            else send_data(sources[i], $urandom_range(64, 1518));
+          end
+        wait_sent();
+        wait_cycles(60);
+        previous = psch_fault_pkg::flips_done;
+        arm_flip(target, mask);
+        token_hold = 1'b0;
+        waited = 0;
+        while (psch_fault_pkg::flips_done == previous && waited < 2000 && model.pending_pulls() + model.repulls.size() > 0) begin
+          @(negedge vif.clk);
+          waited++;
+        end
+        applied = psch_fault_pkg::flips_done != previous;
+        if (!applied) begin
+          psch_fault_pkg::flip_next_read = 1'b0;
+          drain();
+        end
+      end
+      if (!applied) fail($sformatf("no read of %s came while three backlogs drained", target));
+    endtask
+
+    // an error counter after one flip: unchanged when the value went unused, else one up
+    function int counter_value(int address);
+      if (address >= REG_UNCORRECTABLE) return model.uncorrectable[address - REG_UNCORRECTABLE];
+      return model.corrected[address - REG_CORRECTED];
+    endfunction
+
+    task count_after_flip(int address, output bit moved);
+      logic [63:0] response;
+      int          expected;
+      expected = counter_value(address);
+      config_access(address, 1'b0, 0, response);
+      if (response[63:32] == expected + 1) begin
+        moved = 1'b1;
+        if (address >= REG_UNCORRECTABLE) model.uncorrectable[address - REG_UNCORRECTABLE]++;
+        else model.corrected[address - REG_CORRECTED]++;
+      end
+      else if (response[63:32] == expected) moved = 1'b0;
+      else fail($sformatf("counter at address %h is %0d after one flip, expected %0d or %0d",
+                          address, response[63:32], expected, expected + 1));
+    endtask
+
+    // after a double error in a list: its token, then the loss of its entries
+    task settle_lost_list(int known_source);
+      int waited;
+      int source;
+      int lost;
+      waited = 0;
+      while (model.errors_expected.size() > 0) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 5000) fail("error token for a double error never came");
+      end
+      source = (known_source >= 0) ? known_source : model.error_sources[$];
+      if ((model.error_memories[$] == MEMORY_HEAD || model.error_memories[$] == MEMORY_TAIL)
+          && model.error_addresses[$] != source / 4)
+        fail($sformatf("error token of memory %0d names word %0d for source %0d", model.error_memories[$],
+                       model.error_addresses[$], source));
+      wait_cycles(200);
+      lost = model.drop_source(source);
+      $display("errors: list of source %0d dropped with %0d entries", source, lost);
+      if (lost == 0) fail($sformatf("double error in the list of source %0d lost no entry", source));
+    endtask
+
+    task liveness(int sources[$]);
+      foreach (sources[i]) begin
+        send_data(sources[i], 64);
+        send_data(sources[i], 1500);
+      end
+      send_trimmed(7, 100);
+      drain();
+    endtask
+
+    task test_errors();
+      int             sources[$];
+      int             source;
+      int             field;
+      bit             applied;
+      bit             double_error;
+      string          names[4];
+      longint         error_tokens_before;
+      longint         flips_before;
+      int             lost;
+      int             live[$];
+      logic [63:0]    response;
+
+      pacing_off();
+
+      // pull queue banks, single then double
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          double_error = kind == 1;
+          sources = '{8 + bank * 16, 9 + bank * 16, 10 + bank * 16, 11 + bank * 16};
+          if (double_error) model.errors_expected.push_back('{MEMORY_PQ, -1, -1});
+          inject($sformatf("u_pq%0d.", bank), flip_mask(64, 0, double_error), sources, 1'b0, applied);
+          if (double_error) begin
+            model.uncorrectable[MEMORY_PQ]++;
+            settle_lost_list(-1);
+          end
+          else model.corrected[MEMORY_PQ]++;
+          check_status();
+          liveness(sources);
+        end
+      end
+
+      // HEAD, TAIL and the deficit tables, one field of a word each. A read
+      // whose value is replaced by a buffered write is neither used nor
+      // counted, so each case is tried until its flip lands on a used read.
+      names = '{"u_head.", "u_tail.", "u_def0.", "u_def1."};
+      for (int memory = MEMORY_HEAD; memory <= MEMORY_DEF1; memory++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          bit used;
+          double_error = kind == 1;
+          source = 100 + memory * 37 + kind * 5;
+          field = source % 4;
+          used = 1'b0;
+          for (int attempt = 0; attempt < 3 && !used; attempt++) begin
+            if (double_error && (memory == MEMORY_HEAD || memory == MEMORY_TAIL))
+              model.errors_expected.push_back('{memory, -1, -1});
+            if (memory == MEMORY_TAIL) begin
+              // TAIL is read by an enqueue to an active list, after an
+              // enqueue to another word has pushed this list's last write
+              token_hold = 1'b1;
+              for (int k = 0; k < 40; k++) send_data(source, 200);
+              send_data(source + 36, 200);
+              wait_sent();
+              wait_cycles(60);
+              arm_flip(names[memory - 1], flip_mask(16, 16 * field, double_error));
+              send_data(source, 300);
+              wait_sent();
+              wait_cycles(10);
+              if (psch_fault_pkg::flip_next_read) fail("a data header for an active source did not read TAIL");
+              token_hold = 1'b0;
+            end
+            else begin
+              // two backlogged sources in one field of different words, so
+              // the first grant after the hold reads the one whose last
+              // HEAD and DEF0 writes have left the write buffers
+              sources = '{source, source + 36};
+              inject(names[memory - 1], flip_mask(16, 16 * field, double_error), sources, 1'b0, applied);
+            end
+            wait_cycles(300);
+            count_after_flip(double_error ? REG_UNCORRECTABLE + memory : REG_CORRECTED + memory, used);
+            if (used && double_error && (memory == MEMORY_HEAD || memory == MEMORY_TAIL)) settle_lost_list(-1);
+            if (!used) begin
+              model.errors_expected.delete();
+              $display("errors: %s flip was replaced by a buffered write, attempt %0d", names[memory - 1], attempt);
+            end
+            check_status();
+          end
+          if (!used) fail($sformatf("three %s errors in %s were never counted", double_error ? "double" : "single", names[memory - 1]));
+          live = '{source, source + 36, source + 1};
+          liveness(live);
+        end
+      end
+
+      // transmit banks: a corrected descriptor, then a poisoned one
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          int class_id;
+          double_error = kind == 1;
+          class_id = 2 + bank;
+          for (int i = 0; i < 40; i++) send_descriptor(random_descriptor(), class_id);
+          wait_sent();
+          wait_cycles(40);
+          flips_before = psch_fault_pkg::flips_done;
+          arm_flip($sformatf("u_txq%0d.", bank), flip_mask(64, 0, double_error));
+          if (double_error) model.poison_expected[class_id] = 1;
+          for (int i = 0; i < 40; i++) send_header(pull_header(class_id));
+          drain();
+          if (psch_fault_pkg::flips_done == flips_before)
+            fail($sformatf("forty releases of class %0d never read u_txq%0d", class_id, bank));
+          if (double_error) model.uncorrectable[MEMORY_TXQ]++;
+          else model.corrected[MEMORY_TXQ]++;
+          check_status();
+        end
+      end
+
+      // a double error in the repull list
+      model.errors_expected.push_back('{MEMORY_PQ, -1, REPULL_SOURCE});
+      live = '{3, 77, 300};
+      inject("u_pq1.", flip_mask(64, 0, 1'b1), live, 1'b1, applied);
+      model.uncorrectable[MEMORY_PQ]++;
+      settle_lost_list(REPULL_SOURCE);
+      check_status();
+      liveness(live);
+
+      // error tokens disabled: the counter counts, no token is sent, and
+      // the list that read the error is the one left holding pulls
+      config_write(REG_CONTROL, 0);
+      drain();
+      source = 222;
+      begin
+        bit used;
+        used = 1'b0;
+        for (int attempt = 0; attempt < 3 && !used; attempt++) begin
+          live = '{source, source + 36};
+          inject("u_head.", flip_mask(16, 16 * (source % 4), 1'b1), live, 1'b0, applied);
+          wait_cycles(400);
+          count_after_flip(REG_UNCORRECTABLE + MEMORY_HEAD, used);
+          if (used) begin
+            if ((model.pulls[source].size() > 0) == (model.pulls[source + 36].size() > 0))
+              fail($sformatf("double error in HEAD with error tokens off left %0d and %0d pulls in its two lists",
+                             model.pulls[source].size(), model.pulls[source + 36].size()));
+            lost = model.drop_source(model.pulls[source].size() > 0 ? source : source + 36);
+            $display("errors: with error tokens off a list was dropped with %0d entries", lost);
+          end
+          check_status();
+        end
+        if (!used) fail("three double errors in HEAD with error tokens off were never counted");
+      end
+      config_write(REG_CONTROL, 2);
+      drain();
+
+      // A double error in TAIL with the response buffer full of responses
+      // that cannot leave. The error token is then either dropped and
+      // counted, or it was buffered and leaves later.
+      source = 333;
+      token_hold = 1'b1;
+      for (int k = 0; k < 40; k++) send_data(source, 100);
+      wait_sent();
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++) config_read(REG_ID);
+      wait_sent();
+      wait_cycles(20);
+      arm_flip("u_tail.", flip_mask(16, 16 * (source % 4), 1'b1));
+      model.errors_expected.push_back('{MEMORY_TAIL, source / 4, source});
+      error_tokens_before = model.error_tokens;
+      send_data(source, 100);
+      wait_cycles(100);
+      if (vif.hdr_valid) $display("errors: data header not taken while four responses wait, so LOST_ERRORS is not reached");
+      wait_cycles(20);
+      token_hold = 1'b0;
+      wait_cycles(300);
+      if (model.error_tokens == error_tokens_before) begin
+        model.errors_expected.delete();
+        model.lost_errors++;
+        $display("errors: error token dropped at a full response buffer");
+      end
+      else $display("errors: error token buffered behind the responses");
+      void'(model.drop_source(source));
+      model.uncorrectable[MEMORY_TAIL]++;
+      check_status();
+
+      // still live: full traffic after all of it
+      background = random_traffic(0);
+      pick_sources(64);
+      run_traffic(background, 1500);
+      check_status();
+      check_static_registers();
+      config_access(REG_ID, 1'b0, 0, response);
+    endtask
+
+    // ------------------------------------------------------------------
+    // token rate with one, two and many sources
+    // ------------------------------------------------------------------
+
+    int  backlog_sources[$];
+    int  backlog_depth = 40;
+    int  backlog_repulls = 0;
+    bit  backlog_on = 1'b0;
+    int  backlog_lengths[NUM_SOURCES];
+
+    task backlog_feed();
+      int turn;
+      turn = 0;
+      while (backlog_on) begin
+        if (header_queue.size() < 2) begin
+          if (backlog_repulls > 0 && model.repulls.size() < backlog_repulls && turn % 2 == 0)
+            send_trimmed($urandom_range(NUM_SOURCES - 1), 64);
+          else
+            foreach (backlog_sources[i]) begin
+              int source;
+              source = backlog_sources[(turn + i) % backlog_sources.size()];
+              if (model.pulls[source].size() < backlog_depth && header_queue.size() < 2)
+                send_data(source, backlog_lengths[source]);
+            end
+          turn++;
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task measure_rate(string name, int sources[$], int repulls, output int rate);
+      longint previous;
+      longint start;
+      backlog_sources = sources;
+      backlog_repulls = repulls;
+      foreach (sources[i]) backlog_lengths[sources[i]] = 64;
+      token_hold = 1'b1;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(sources.size() > 8 ? 900 : 300);
+      token_hold = 1'b0;
+      wait_cycles(200);
+      previous = model.pull_tokens + model.repull_tokens;
+      start = cycle;
+      wait_cycles(1000);
+      rate = int'((model.pull_tokens + model.repull_tokens - previous) * 1000 / (cycle - start));
+      backlog_on = 1'b0;
+      $display("FIGURE %s_rate_permille %0d", name, rate);
+      drain();
+    endtask
+
+    task test_rates();
+      int rate;
+      int one[$];
+      int two[$];
+      int many[$];
+      pacing_off();
+
+      one = '{5};
+      two = '{6, 300};
+      measure_rate("one_source", one, 0, rate);
+      if (rate > 501) defer($sformatf("one source got %0d tokens per 1000 cycles, above one every second cycle", rate));
+
+      measure_rate("two_source", two, 0, rate);
+      if (rate < 950) defer($sformatf("two sources got %0d tokens per 1000 cycles, below 950", rate));
+
+      for (int s = 0; s < 64; s++) many.push_back(s * 8 + 1);
+      measure_rate("many_source", many, 0, rate);
+      if (rate < 950) defer($sformatf("64 sources got %0d tokens per 1000 cycles, below 950", rate));
+
+      one = '{9};
+      measure_rate("repull_one_source", one, 40, rate);
+      if (rate < 950) defer($sformatf("the repull list and one source got %0d tokens per 1000 cycles, below 950", rate));
+
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // deficit fairness: 64-byte against 4,096-byte pulls
+    // ------------------------------------------------------------------
+
+    task fairness_phase(int quantum_small, int quantum_large, output int error_permille);
+      longint small_before;
+      longint large_before;
+      longint small_bytes;
+      longint large_bytes;
+      real    share;
+      real    expected;
+      set_quantum(20, quantum_small);
+      set_quantum(21, quantum_large);
+      drain();
+      backlog_sources = '{20, 21};
+      backlog_repulls = 0;
+      backlog_depth = 100;
+      backlog_lengths[20] = 64;
+      backlog_lengths[21] = 4096;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(600);
+      small_before = model.bytes_by_source[20];
+      large_before = model.bytes_by_source[21];
+      wait_cycles(5000);
+      small_bytes = model.bytes_by_source[20] - small_before;
+      large_bytes = model.bytes_by_source[21] - large_before;
+      backlog_on = 1'b0;
+      share = real'(small_bytes) / real'(small_bytes + large_bytes);
+      expected = real'(quantum_small) / real'(quantum_small + quantum_large);
+      error_permille = int'((share - expected) * 1000.0);
+      if (error_permille < 0) error_permille = -error_permille;
+      $display("fairness: quanta %0d and %0d, pull bytes %0d and %0d, share of the first %0.3f against %0.3f",
+               quantum_small, quantum_large, small_bytes, large_bytes, share, expected);
+      if (small_bytes + large_bytes == 0) fail("fairness: no pull bytes in the window");
+      drain();
+    endtask
+
+    task test_fairness();
+      int error_permille;
+      int worst;
+      pacing_off();
+      worst = 0;
+      fairness_phase(256, 256, error_permille);
+      if (error_permille > worst) worst = error_permille;
+      fairness_phase(256, 512, error_permille);
+      if (error_permille > worst) worst = error_permille;
+      fairness_phase(512, 256, error_permille);
+      if (error_permille > worst) worst = error_permille;
+      $display("FIGURE fairness_error_permille %0d", worst);
+      if (worst > 50) defer($sformatf("pull byte shares off their quanta by %0d per 1000, tolerance 50", worst));
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // lists: pull queue capacity, new-source and emptying-grant races
+    // ------------------------------------------------------------------
+
+    // Fill every source with the token port stopped until a header waits at
+    // the port for 300 cycles, then let everything go.
+    task fill_capacity(output int taken);
+      longint previous;
+      longint granted;
+      int     turn;
+      int     stuck;
+      token_hold = 1'b1;
+      previous = header_count;
+      turn = 0;
+      stuck = 0;
+      while (stuck < 300) begin
+        if (header_queue.size() < 2) begin
+          send_data(turn % NUM_SOURCES, 64);
+          turn++;
+        end
+        @(negedge vif.clk);
+        stuck = (vif.hdr_valid && !hdr_ready) ? stuck + 1 : 0;
+      end
+      taken = int'(header_count - previous);
+      granted = model.pull_tokens;
+      $display("lists: %0d data headers taken before hdr_ready stayed low", taken);
+      if (taken < NUM_SOURCES) fail($sformatf("only %0d data headers taken, fewer than one for each of %0d sources", taken, NUM_SOURCES));
+      if (model.active_sources() != NUM_SOURCES) fail($sformatf("%0d sources hold pulls, not all %0d", model.active_sources(), NUM_SOURCES));
+      if (model.pending_pulls() > PQ_ENTRIES - NUM_SOURCES + 16)
+        fail($sformatf("%0d pulls held in %0d lists, beyond the pull queue", model.pending_pulls(), NUM_SOURCES));
+      token_hold = 1'b0;
+      drain(40000);
+    endtask
+
+    task test_lists();
+      int capacity_first;
+      int capacity_again;
+      int source;
+      pacing_off();
+      fill_capacity(capacity_first);
+
+      // headers for a new source back to back, and around its emptying grant
+      source = 0;
+      for (int count = 2; count <= 4; count++) begin
+        for (int gap = 1; gap <= 24; gap++) begin
+          longint start;
+          start = cycle + 4;
+          for (int k = 0; k < count; k++) begin
+            send_header(data_header(source, 64 * (k + 1), psn_next[source], k),
+                        start + (k == 0 ? 0 : (gap == 1 ? k : gap + k - 1)));
+            psn_next[source]++;
+          end
+          drain();
+          source = (source + 3) % NUM_SOURCES;
+        end
+      end
+
+      // two pulls back to back, then a third 1 to 24 cycles after the second
+      for (int gap = 1; gap <= 24; gap++) begin
+        longint start;
+        start = cycle + 4;
+        for (int k = 0; k < 3; k++) begin
+          send_header(data_header(500, 64, psn_next[500], k), start + (k == 2 ? gap + 1 : k));
+          psn_next[500]++;
+        end
+        drain();
+      end
+
+      // odd fields: lengths 0 and 16,383, sources out of range
+      send_data(12, 0);
+      send_data(12, 16383);
+      send_data(NUM_SOURCES, 64);
+      send_trimmed(4095, 64);
+      send_data(13, 16383);
+      send_trimmed(13, 0);
+      drain();
+
+      fill_capacity(capacity_again);
+      if (capacity_again != capacity_first)
+        fail($sformatf("pull queue took %0d headers after the races, %0d before", capacity_again, capacity_first));
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // transmit: pull and descriptor meeting, held output, rings, starvation
+    // ------------------------------------------------------------------
+
+    // leave every class with no stored descriptor and no waiting pull
+    task balance_classes();
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int i = model.posted[c].size(); i < model.waiting[c]; i++) send_descriptor(random_descriptor(), c);
+        for (int i = model.waiting[c]; i < model.posted[c].size(); i++) send_header(pull_header(c));
+      end
+      drain();
+    endtask
+
+    task test_transmit();
+      logic [63:0] response;
+      longint      start;
+      int          waited;
+
+      pacing_off();
+
+      // a pull and a descriptor of an empty class, same cycle and near it
+      for (int offset = -3; offset <= 3; offset++) begin
+        for (int class_id = 0; class_id < NUM_CLASSES; class_id++) begin
+          start = cycle + 4;
+          send_header(pull_header(class_id), start + (offset > 0 ? offset : 0));
+          send_descriptor(random_descriptor(), class_id, start + (offset < 0 ? -offset : 0));
+          drain();
+          if (offset == 0 && header_taken_cycle != descriptor_taken_cycle)
+            $display("transmit: pull and descriptor of class %0d taken at cycles %0d and %0d", class_id,
+                     header_taken_cycle, descriptor_taken_cycle);
+        end
+      end
+
+      // transmit output held low under pull traffic
+      transmit_hold = 1'b1;
+      for (int i = 0; i < 40; i++) send_descriptor(random_descriptor(), i % NUM_CLASSES);
+      for (int i = 0; i < 300; i++) begin
+        send_header(pull_header($urandom_range(7)));
+        if (i % 4 == 0) send_descriptor(random_descriptor(), $urandom_range(7));
+      end
+      wait_sent();
+      wait_cycles(400);
+      transmit_hold = 1'b0;
+      drain();
+      balance_classes();
+
+      // class 1 kept ready while class 6 holds stored descriptors and pulls
+      for (int i = 0; i < 12; i++) send_descriptor(random_descriptor(), 6);
+      wait_sent();
+      fork
+        begin
+          for (int i = 0; i < 600; i++) begin
+            send_descriptor(random_descriptor(), 1);
+            send_header(pull_header(1));
+            if (i == 100) for (int k = 0; k < 12; k++) send_header(pull_header(6));
+            @(negedge vif.clk);
+          end
+        end
+        begin
+          wait_cycles(150);
+          waited = 0;
+          while (model.posted[6].size() > 0) begin
+            @(negedge vif.clk);
+            waited++;
+            if (waited > 400) fail("class 6 kept its descriptors while class 1 was served");
+          end
+        end
+      join
+      drain();
+      balance_classes();
+
+      // one class with all 512 descriptors
+      config_access(REG_CLASS_BASE + 3, 1'b1, 0, response);
+      config_access(REG_CLASS_HALF + 3, 1'b1, 256, response);
+      for (int i = 0; i < 513; i++) send_descriptor(random_descriptor(), 3);
+      waited = 0;
+      while (model.posted[3].size() < 512 && waited < 3000) begin
+        @(negedge vif.clk);
+        waited++;
+      end
+      wait_cycles(100);
+      if (model.posted[3].size() != 512) fail($sformatf("class 3 with a ring of 512 took %0d descriptors", model.posted[3].size()));
+      if (!vif.desc_valid || desc_ready) fail("the 513th descriptor of a full ring was not held at the port");
+      model.quiet = 1'b1;
+      config_read(REG_STORED + 3);
+      wait_sent(50, 1'b1);
+      model.quiet = 1'b0;
+      config_write(REG_CLASS_HALF + 3, 100);
+      config_write(REG_CLASS_BASE + 3, 7);
+      config_write(REG_CLASS_HALF + 5, 0);
+      config_write(REG_CLASS_HALF + 5, 257);
+      config_write(REG_CLASS_HALF + 5, 1000);
+      for (int i = 0; i < 513; i++) send_header(pull_header(3));
+      drain();
+
+      // resize while empty
+      config_access(REG_CLASS_BASE + 3, 1'b1, 200, response);
+      config_access(REG_CLASS_HALF + 3, 1'b1, 5, response);
+      for (int i = 0; i < 12; i++) send_descriptor(random_descriptor(), 3);
+      wait_cycles(200);
+      if (model.posted[3].size() != 10) fail($sformatf("class 3 with a ring of 10 took %0d descriptors", model.posted[3].size()));
+      for (int i = 0; i < 12; i++) send_header(pull_header(3));
+      drain();
+      config_write(REG_CLASS_BASE + 3, 96);
+      config_write(REG_CLASS_HALF + 3, 32);
+      drain();
+
+      // default ring of 64 holds the 65th descriptor at the port
+      for (int i = 0; i < 65; i++) send_descriptor(random_descriptor(), 6);
+      wait_cycles(200);
+      if (model.posted[6].size() != 64) fail($sformatf("class 6 with the default ring took %0d descriptors", model.posted[6].size()));
+      for (int i = 0; i < 65; i++) send_header(pull_header(6));
+      drain();
+
+      // waiting count saturates and counts dropped pulls
+      for (int i = 0; i < WAITING_LIMIT + 7; i++) send_header(pull_header(5));
+      wait_sent();
+      check_status();
+      for (int i = 0; i < WAITING_LIMIT; i++) send_descriptor(random_descriptor(), 5);
+      drain(40000);
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // control: registers, reads with the token port stopped, paced incast
+    // ------------------------------------------------------------------
+
+    task test_control();
+      logic [63:0] response;
+      longint      ticks_before;
+      longint      bytes_before;
+      longint      tokens_before;
+      longint      start;
+      int          rate;
+      int          writable[$];
+
+      // reset values, masks, refused and out-of-map accesses
+      check_static_registers();
+      writable = '{REG_CONTROL, REG_DEFICIT_LIMIT, REG_QUANTUM_INDEX, REG_QUANTUM_DATA, REG_TICK_CREDIT,
+                   REG_OVERHEAD, REG_BURST_LIMIT};
+      for (int c = 0; c < NUM_CLASSES; c++) writable.push_back(REG_CLASS_BASE + c);
+      foreach (writable[i]) config_write(writable[i], 32'hFFFF_FFFF);
+      for (int c = 0; c < NUM_CLASSES; c++) config_write(REG_CLASS_HALF + c, 32'hFFFF_FFFF);
+      check_static_registers();
+      for (int c = 0; c < NUM_CLASSES; c++) config_write(REG_CLASS_BASE + c, 32 * c);
+      config_write(REG_QUANTUM_INDEX, 7);
+      config_write(REG_QUANTUM_DATA, 100);
+      config_write(REG_QUANTUM_INDEX, 8);
+      config_write(REG_QUANTUM_DATA, 200);
+      config_write(REG_QUANTUM_INDEX, 7);
+      config_read(REG_QUANTUM_DATA);
+      config_write(REG_QUANTUM_INDEX, 8);
+      config_read(REG_QUANTUM_DATA);
+      config_write(REG_QUANTUM_INDEX, 9);
+      config_read(REG_QUANTUM_DATA);
+      config_write(REG_ID, 0);
+      config_write(REG_WAITING + 2, 5);
+      config_write(REG_STORED + 4, 5);
+      config_write(8'h2F, 5);
+      config_write(8'h90, 5);
+      for (int address = REG_CORRECTED; address <= REG_LOST_ERRORS; address++) config_write(address, $urandom);
+      config_write(REG_CONTROL, 3);
+      config_write(REG_DEFICIT_LIMIT, 2047);
+      config_write(REG_TICK_CREDIT, 128);
+      config_write(REG_OVERHEAD, 20);
+      config_write(REG_BURST_LIMIT, 8192);
+      config_write(REG_QUANTUM_INDEX, 0);
+      drain();
+      check_static_registers();
+
+      // configuration reads with the token port stopped for long stretches
+      pacing_off();
+      for (int stretch = 0; stretch < 6; stretch++) begin
+        token_hold = 1'b1;
+        for (int i = 0; i < 40; i++) begin
+          if (i % 5 == 4) send_data($urandom_range(NUM_SOURCES - 1), 64);
+          else if (i % 7 == 6) send_trimmed($urandom_range(NUM_SOURCES - 1), 64);
+          else config_read($urandom_range(8'h17));
+        end
+        wait_cycles(300);
+        token_hold = 1'b0;
+        wait_cycles($urandom_range(2, 30));
+      end
+      drain();
+
+      // paced incast of trimmed headers
+      config_write(REG_CONTROL, 3);
+      drain();
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++) for (int k = 0; k < 10; k++) send_data(200 + s, 64);
+      for (int i = 0; i < 400; i++) send_trimmed($urandom_range(NUM_SOURCES - 1), (i % 3 == 0) ? $urandom_range(64, 512) : 64);
+      for (int s = 0; s < 8; s++) for (int k = 0; k < 10; k++) send_data(200 + s, 64);
+      wait_cycles(400);
+      ticks_before = token_ticks;
+      bytes_before = model.paced_bytes;
+      tokens_before = model.pull_tokens + model.repull_tokens;
+      start = cycle;
+      wait_cycles(300);
+      rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
+      $display("FIGURE paced_rate_permille %0d", rate);
+      $display("control: %0d paced tokens in %0d cycles", model.pull_tokens + model.repull_tokens - tokens_before, cycle - start);
+      if (rate < 950) defer($sformatf("paced incast used %0d per 1000 of the credited bytes", rate));
+      drain();
+      check_status();
+
+      // other pacer settings
+      config_write(REG_TICK_CREDIT, 300);
+      config_write(REG_OVERHEAD, 0);
+      config_write(REG_BURST_LIMIT, 2000);
+      drain();
+      wait_cycles(PACING_SETTLE_CYCLES + 10);
+      for (int i = 0; i < 200; i++) send_trimmed($urandom_range(NUM_SOURCES - 1), $urandom_range(500, 1500));
+      for (int s = 0; s < 4; s++) for (int k = 0; k < 30; k++) send_data(250 + s, $urandom_range(500, 1500));
+      wait_cycles(300);
+      ticks_before = token_ticks;
+      bytes_before = model.paced_bytes;
+      wait_cycles(300);
+      rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
+      $display("control: paced at %0d per 1000 of the credited bytes with a credit of 300", rate);
+      if (rate < 950) defer($sformatf("paced traffic used %0d per 1000 of the credited bytes", rate));
+      drain();
+      config_write(REG_TICK_CREDIT, 128);
+      config_write(REG_OVERHEAD, 20);
+      config_write(REG_BURST_LIMIT, 8192);
+      drain();
+      check_status();
+    endtask
+
+    function new(virtual psch_bench_if bus);
+      vif = bus;
+      model = new();
+    endfunction
+
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      foreach (psn_next[s]) psn_next[s] = $urandom;
+      foreach (others_served[c]) others_served[c] = 0;
+      foreach (backlog_lengths[s]) backlog_lengths[s] = 64;
+      $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+      start_block();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "random": test_random();
+        "reset": test_reset();
+        "errors": test_errors();
+        "rates": test_rates();
+        "fairness": test_fairness();
+        "lists": test_lists();
+        "transmit": test_transmit();
+        "control": test_control();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      drain();
+      pass();
+    endtask
+
+  endclass
+
+endpackage
+
+module psch_tb;
+
+  import psch_bench_pkg::*;
+
+  psch_bench_if bus ();
+  psch_bench    bench;
+  logic         hdr_ready;
+  logic         desc_ready;
+  logic         tok_valid;
+  logic [63:0]  tok_data;
+  logic         txd_valid;
+  logic [63:0]  txd_data;
+  logic [8:0]   scan_out;
+  real          clk_period_ns = 1.25;
+  real          token_period_ns = 2.56;
+
+  psch dut (
+    .clk         (bus.clk),
+    .rst_n       (bus.rst_n),
+    .token_clk   (bus.token_clk),
+    .token_rst_n (bus.token_rst_n),
+    .hdr_valid   (bus.hdr_valid),
+    .hdr_data    (bus.hdr_data),
+    .hdr_ready   (hdr_ready),
+    .desc_valid  (bus.desc_valid),
+    .desc_data   (bus.desc_data),
+    .desc_ready  (desc_ready),
+    .tok_valid   (tok_valid),
+    .tok_data    (tok_data),
+    .tok_ready   (bus.tok_ready),
+    .txd_valid   (txd_valid),
+    .txd_data    (txd_data),
+    .txd_ready   (bus.txd_ready),
+    .scan_en     (bus.scan_en),
+    .scan_in     (bus.scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) bus.clk = ~bus.clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(token_period_ns / 2.0) bus.token_clk = ~bus.token_clk;
+  end
+
+  initial begin
+    #(clk_period_ns * WATCHDOG_CYCLES);
+    bench.fail("watchdog expired");
+  end
+
+  // resets seen by the model
+  always @(negedge bus.rst_n) begin
+    if (bench != null) bench.model.reset();
+  end
+
+  always @(posedge bus.rst_n) begin
+    if (bench != null) begin
+      bench.model.core_reset_release();
+      bench.release_cycle = bench.cycle;
+    end
+  end
+
+  always @(posedge bus.token_clk) begin
+    if (bench != null && bus.token_rst_n && bus.rst_n) begin
+      bench.token_ticks++;
+      bench.model.token_tick(bench.cycle);
+    end
+  end
+
+  // monitor on the values before each edge, drivers half a cycle later
+  always @(posedge bus.clk) begin
+    if (bench != null) bench.sample(hdr_ready, desc_ready, tok_valid, tok_data, txd_valid, txd_data);
+  end
+
+  always @(negedge bus.clk) begin
+    if (bench != null) bench.drive();
+  end
+
+  initial begin
+    bench = new(bus);
+    void'($value$plusargs("period_ns=%f", bench.clk_period_ns));
+    bench.token_period_ns = token_period_ns;
+    bench.run();
+  end
+
+endmodule
