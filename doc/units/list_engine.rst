@@ -394,35 +394,31 @@ One source gets at most one grant every second cycle, and it loses a few more cy
 Timing
 ~~~~~~
 
-The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search starts from registered counts and does not wait for the take, and the E2 update of ``active`` needs no 512-to-1 lookup, because a set of an already active bit changes nothing.
+The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search starts from registered counts and does not wait for the take. E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
 
-Each unit alone, mapped by yosys to the approved LVT cells with the flow's speed script for ABC, then placed and repaired by OpenROAD with ideal clocks, flip-flops without scan and inputs at the clock edge, met a period of 1,250 ps with 30 ps of uncertainty. The worst slacks were 171 ps in the arbiter, 146 ps in the pull queue and 119 ps in the source table. These are estimates, because the SRAMs have typical views only and the trial leaves out scan flip-flops, derating, the clock tree and the wires between the units. The block's own run decides.
+The three units together, mapped by yosys to the approved LVT cells with the flow's speed script for ABC, then placed in a plain trial floorplan and repaired by OpenROAD with ideal clocks, flip-flops without scan and inputs at the clock edge, came within 4 ps of a period of 1,250 ps with 30 ps of uncertainty. Every register-to-register path met it with at least 10 ps to spare, and the only misses were two HEAD write-mask pins, whose paths spend about 400 ps in buffers to a macro that the trial floorplan put far from its logic. These are estimates, because the SRAMs have typical views only and the trial leaves out scan flip-flops, derating, the clock tree and the block's floorplan. The block's own run decides.
 
 Size
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 22 14 64
 
    * - unit
-     - cells
      - flip-flops
      - largest parts
    * - pull queue
-     - about 18,500
-     - 2,960
-     - free and valid bitmaps (2,048), their set and clear logic and the 1,024-to-1 lookup, the write pool (8 x 74)
+     - 3,020
+     - free and valid bitmaps (2,048) with their set and clear logic and the 1,024-bit lookup, the write pool (8 x 74)
    * - arbiter
-     - about 13,400
-     - 1,567
+     - 1,615
      - active and done (1,024), the round-robin select, the DEF0 buffer, the G3 and G4 registers
    * - source table
-     - about 4,800
-     - 780
+     - 761
      - the HEAD buffer (8 x 75) and the TAIL buffer (2 x 75)
 
-The cell counts come from the same yosys mapping at 512 sources, before scan and buffering. The engine has 66 clock gates, one on every 16-bit field of the write buffers and on every other bank of 16 bits or more with a common load enable.
+The same yosys mapping at 512 sources gives about 41,000 cells for the engine before scan insertion and buffering. The engine has 66 clock gates, one on every 16-bit field of the write buffers and one on every other bank of 16 bits or more with a common load enable.
 
 Checks
 ~~~~~~
