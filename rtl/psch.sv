@@ -106,7 +106,7 @@ module psch #(
   logic                       err_valid;
   logic [2:0]                 err_memory;
   logic [PQ_POINTER_BITS-1:0] err_address;
-  logic [SOURCE_BITS-1:0]     err_source;
+  logic [HDR_SOURCE_BITS-1:0] err_source;
 
   // pacing
   logic                   bucket_positive;

@@ -71,7 +71,7 @@ module psch_arbiter
   output logic                       err_valid,
   output logic [2:0]                 err_memory,
   output logic [PQ_POINTER_BITS-1:0] err_address,
-  output logic [SOURCE_BITS-1:0]     err_source,
+  output logic [HDR_SOURCE_BITS-1:0] err_source,
 
   output logic                       ecc_corrected_def0,
   output logic                       ecc_corrected_def1,
@@ -907,12 +907,12 @@ module psch_arbiter
   logic                       grant_error;
   logic [2:0]                 grant_error_memory;
   logic [PQ_POINTER_BITS-1:0] grant_error_address;
-  logic [SOURCE_BITS-1:0]     grant_error_source;
+  logic [HDR_SOURCE_BITS-1:0] grant_error_source;
   logic [PQ_POINTER_BITS-1:0] tail_error_address;
   logic                       error_waiting;
   logic [2:0]                 waiting_memory;
   logic [PQ_POINTER_BITS-1:0] waiting_address;
-  logic [SOURCE_BITS-1:0]     waiting_source;
+  logic [HDR_SOURCE_BITS-1:0] waiting_source;
   logic                       error_out_load;
   logic                       error_wait_load;
   logic                       error_out_clk;
@@ -921,7 +921,7 @@ module psch_arbiter
   assign grant_error = g4_valid & g4_error;
   assign grant_error_memory = g4_head_error ? MEM_HEAD : MEM_PQ;
   assign grant_error_address = g4_head_error ? PQ_POINTER_BITS'(g4_source[SOURCE_BITS-1:2]) : g4_slot;
-  assign grant_error_source = g4_repull ? '1 : g4_source;
+  assign grant_error_source = g4_repull ? '1 : HDR_SOURCE_BITS'(g4_source);
   assign tail_error_address = PQ_POINTER_BITS'(e2_source[SOURCE_BITS-1:2]);
   assign error_out_load = error_waiting | grant_error | e2_error;
   assign error_wait_load = error_waiting ? (grant_error | e2_error) : (grant_error & e2_error);
@@ -955,7 +955,7 @@ module psch_arbiter
     end else begin
       err_memory <= MEM_TAIL;
       err_address <= tail_error_address;
-      err_source <= e2_source;
+      err_source <= HDR_SOURCE_BITS'(e2_source);
     end
   end
 
@@ -975,7 +975,7 @@ module psch_arbiter
     end else begin
       waiting_memory <= MEM_TAIL;
       waiting_address <= tail_error_address;
-      waiting_source <= e2_source;
+      waiting_source <= HDR_SOURCE_BITS'(e2_source);
     end
   end
 

@@ -30,7 +30,7 @@ module psch_token_out #(
   input  logic                                   err_valid,
   input  logic [2:0]                             err_memory,
   input  logic [psch_pkg::PQ_POINTER_BITS-1:0]   err_address,
-  input  logic [SOURCE_BITS-1:0]                 err_source,
+  input  logic [psch_pkg::HDR_SOURCE_BITS-1:0]   err_source,
   input  logic                                   error_token_enable,
   output logic                                   lost_error,
 
@@ -50,7 +50,7 @@ module psch_token_out #(
   localparam int ERROR_DEPTH = 2;
   localparam int PACED_BITS = 1 + SOURCE_BITS + LENGTH_BITS + PSN_BITS + CLASS_BITS;
   localparam int RESPONSE_BITS = 32 + 18;
-  localparam int ERROR_BITS = 3 + PQ_POINTER_BITS + SOURCE_BITS;
+  localparam int ERROR_BITS = 3 + PQ_POINTER_BITS + HDR_SOURCE_BITS;
 
   // picking and the output skid
   logic take_paced;
@@ -270,19 +270,13 @@ module psch_token_out #(
   assign response_head = response_entry[response_read];
   assign error_head = error_entry[error_read];
 
-  // The repull list reports its errors with a source of all ones, sent as 4095.
-  always_comb begin
-    if (error_head[SOURCE_BITS-1:0] == '1) begin
-      error_source = '1;
-    end else begin
-      error_source = HDR_SOURCE_BITS'(error_head[SOURCE_BITS-1:0]);
-    end
-  end
+  // the repull list arrives as source 4095
+  assign error_source = error_head[HDR_SOURCE_BITS-1:0];
 
   assign paced_token = {13'd0, head_class, head_psn, head_length, HDR_SOURCE_BITS'(head_source),
                         head_repull ? TOK_REPULL : TOK_PULL};
   assign response_token = {response_head[RESPONSE_BITS-1:18], 12'd0, response_head[17:0], TOK_RESPONSE};
-  assign error_token = {34'd0, error_source, 2'd0, error_head[SOURCE_BITS +: PQ_POINTER_BITS], 1'b0,
+  assign error_token = {34'd0, error_source, 2'd0, error_head[HDR_SOURCE_BITS +: PQ_POINTER_BITS], 1'b0,
                         error_head[ERROR_BITS-1 -: 3], TOK_ERROR};
 
   always_comb begin
