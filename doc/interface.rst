@@ -318,7 +318,7 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - ``LOST_ERRORS``
      - counter
      - 0
-     - error tokens dropped at a full response buffer
+     - error tokens dropped at a full error token buffer
 
 A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. Rings that overlap corrupt each other's descriptors, so software keeps them apart. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512.
 
@@ -333,14 +333,14 @@ Each source has a deficit D and a quantum Q, both in 16-byte units, and each pul
 
 One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 
-Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
+Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. The pacer registers its view of B, so that view can be up to two cycles old, and B can therefore fall below zero by the charges of at most three tokens that left on one positive reading. The long-run rate is unchanged. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
 
-The pull queue holds 1,024 entries, less one for each non-empty list (the repull list included). ``hdr_ready`` falls while it cannot take the headers already inside the block, and a full pull queue stops every kind of header until grants free entries.
+The pull queue holds 1,024 entries, less one spare tail for each non-empty list (the repull list included), and less one more while the newest enqueue found its list already active, because every enqueue takes two entries and returns one. ``hdr_ready`` falls while it cannot take the headers already inside the block, and a full pull queue stops every kind of header until grants free entries.
 
 Transmit scheduling
 -------------------
 
-Each class counts its stored descriptors and its waiting pulls. A pull header adds one waiting pull to its class, and a posted descriptor one stored descriptor. While a class has both, one descriptor of that class is sent and both counts fall by one. Classes with both counts above zero are served in round-robin order, one descriptor a cycle. A pull that arrives when its class holds no descriptor waits for the next one posted. ``desc_ready`` falls while the descriptor's class ring is full. A waiting count saturates at 1,023, and further pulls of that class are dropped and counted in ``DROPPED_PULLS``.
+Each class counts its stored descriptors and its waiting pulls. A pull header adds one waiting pull to its class, and a posted descriptor one stored descriptor. While a class has both, one descriptor of that class is sent and both counts fall by one. Classes with both counts above zero are served in round-robin order, one descriptor a cycle. A pull that arrives when its class holds no descriptor waits for the next one posted. A descriptor that finds its class ring full waits in the descriptor skid buffer, and ``desc_ready`` falls once that buffer cannot take another. A class can therefore hold up to three descriptors beyond its ring, and ``STORED`` counts them. A waiting count saturates at 1,023, and further pulls of that class are dropped and counted in ``DROPPED_PULLS``.
 
 Ordering and conflicts
 ----------------------
