@@ -1184,35 +1184,49 @@ package psch_bench_pkg;
       config_write(REG_CONTROL, 2);
       drain();
 
-      // A double error in TAIL with the response buffer full of responses
-      // that cannot leave. The error token is then either dropped and
-      // counted, or it was buffered and leaves later.
-      source = 333;
-      token_hold = 1'b1;
-      for (int k = 0; k < 40; k++) send_data(source, 100);
-      wait_sent();
-      wait_cycles(40);
-      for (int i = 0; i < 4; i++) config_read(REG_ID);
-      wait_sent();
-      wait_cycles(20);
-      arm_flip("u_tail.", flip_mask(16, 16 * (source % 4), 1'b1));
-      model.errors_expected.push_back('{MEMORY_TAIL, source / 4, source});
-      error_tokens_before = model.error_tokens;
-      send_data(source, 100);
-      wait_cycles(100);
-      if (vif.hdr_valid) $display("errors: data header not taken while four responses wait, so LOST_ERRORS is not reached");
-      wait_cycles(20);
-      token_hold = 1'b0;
-      wait_cycles(300);
-      if (model.error_tokens == error_tokens_before) begin
+      // Eight double errors in TAIL with the token port stopped. Error
+      // tokens that find no room are dropped and counted, so the tokens
+      // seen and LOST_ERRORS together must make up every counted error.
+      begin
+        int          errors_before;
+        int          counted;
+        logic [63:0] response;
+        config_access(REG_UNCORRECTABLE + MEMORY_TAIL, 1'b0, 0, response);
+        errors_before = response[63:32];
+        error_tokens_before = model.error_tokens;
+        token_hold = 1'b1;
+        for (int k = 0; k < 8; k++) for (int i = 0; i < 20; i++) send_data(301 + 8 * k, 100);
+        wait_sent();
+        wait_cycles(40);
+        for (int k = 0; k < 8; k++) begin
+          model.errors_expected.push_back('{MEMORY_TAIL, -1, -1});
+          send_data(305 + 8 * k, 100);
+          wait_sent();
+          wait_cycles(10);
+          arm_flip("u_tail.", flip_mask(16, 16, 1'b1));
+          send_data(301 + 8 * k, 100);
+          wait_sent();
+          wait_cycles(10);
+          if (psch_fault_pkg::flip_next_read) fail("a data header for an active source did not read TAIL");
+        end
+        wait_cycles(100);
+        token_hold = 1'b0;
+        wait_cycles(600);
         model.errors_expected.delete();
-        model.lost_errors++;
-        $display("errors: error token dropped at a full response buffer");
+        config_access(REG_UNCORRECTABLE + MEMORY_TAIL, 1'b0, 0, response);
+        counted = int'(response[63:32]) - errors_before;
+        $display("errors: %0d of 8 TAIL double errors counted, %0d error tokens seen", counted,
+                 model.error_tokens - error_tokens_before);
+        if (counted < 1 || counted > 8) fail($sformatf("%0d TAIL double errors counted for 8 flips", counted));
+        if (model.error_tokens - error_tokens_before > counted)
+          fail($sformatf("%0d error tokens for %0d counted errors", model.error_tokens - error_tokens_before, counted));
+        if (model.error_tokens - error_tokens_before == counted)
+          $display("errors: no error token was dropped, so LOST_ERRORS is not reached");
+        model.uncorrectable[MEMORY_TAIL] += counted;
+        model.lost_errors += counted - int'(model.error_tokens - error_tokens_before);
+        for (int k = 0; k < 8; k++) void'(model.drop_source(301 + 8 * k));
+        check_status();
       end
-      else $display("errors: error token buffered behind the responses");
-      void'(model.drop_source(source));
-      model.uncorrectable[MEMORY_TAIL]++;
-      check_status();
 
       // still live: full traffic after all of it
       background = random_traffic(0);
@@ -1272,7 +1286,8 @@ package psch_bench_pkg;
       wait_cycles(1000);
       rate = int'((model.pull_tokens + model.repull_tokens - previous) * 1000 / (cycle - start));
       backlog_on = 1'b0;
-      $display("FIGURE %s_rate_permille %0d", name, rate);
+      if (backlog_depth < 8) $display("rates: %s got %0d tokens per 1000 cycles", name, rate);
+      else $display("FIGURE %s_rate_permille %0d", name, rate);
       drain();
     endtask
 
@@ -1294,6 +1309,15 @@ package psch_bench_pkg;
       for (int s = 0; s < 64; s++) many.push_back(s * 8 + 1);
       measure_rate("many_source", many, 0, rate);
       if (rate < 950) defer($sformatf("64 sources got %0d tokens per 1000 cycles, below 950", rate));
+
+      // grants of one source three and four cycles apart, with lists that
+      // empty and refill all the time
+      many = '{40, 41, 42};
+      measure_rate("three_source", many, 0, rate);
+      many = '{40, 41, 42, 43};
+      backlog_depth = 2;
+      measure_rate("four_short_source", many, 0, rate);
+      backlog_depth = 40;
 
       one = '{9};
       measure_rate("repull_one_source", one, 40, rate);
@@ -1354,6 +1378,31 @@ package psch_bench_pkg;
       fairness_phase(512, 256, error_permille);
       if (error_permille > worst) worst = error_permille;
       $display("FIGURE fairness_error_permille %0d", worst);
+
+      // a lone source of 4,096-byte pulls keeps up with the paced line rate
+      begin
+        longint ticks_previous;
+        longint bytes_previous;
+        int     rate;
+        config_write(REG_CONTROL, 3);
+        drain();
+        backlog_sources = '{22};
+        backlog_depth = 40;
+        backlog_lengths[22] = 4096;
+        backlog_on = 1'b1;
+        fork
+          backlog_feed();
+        join_none
+        wait_cycles(500);
+        ticks_previous = token_ticks;
+        bytes_previous = model.paced_bytes;
+        wait_cycles(2000);
+        rate = int'((model.paced_bytes - bytes_previous) * 1000 / ((token_ticks - ticks_previous) * model.tick_credit));
+        backlog_on = 1'b0;
+        $display("FIGURE lone_source_line_permille %0d", rate);
+        if (rate < 950) defer($sformatf("a lone source of 4,096-byte pulls used %0d per 1000 of the line rate", rate));
+        drain();
+      end
       if (worst > 50) defer($sformatf("pull byte shares off their quanta by %0d per 1000, tolerance 50", worst));
       check_status();
     endtask
@@ -1425,6 +1474,27 @@ package psch_bench_pkg;
         end
         drain();
       end
+
+      // idle-source pairs again while three other sources keep the grant
+      // commits and the head write port busy
+      backlog_sources = '{200, 201, 202};
+      backlog_depth = 20;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(100);
+      for (int gap = 1; gap <= 16; gap++) begin
+        longint start;
+        start = cycle + 4;
+        for (int k = 0; k < 2; k++) begin
+          send_header(data_header(300 + gap, 64, psn_next[300 + gap], k), start + k * gap);
+          psn_next[300 + gap]++;
+        end
+        wait_cycles(gap + 40);
+      end
+      backlog_on = 1'b0;
+      drain();
 
       // odd fields: lengths 0 and 16,383, sources out of range
       send_data(12, 0);
@@ -1644,6 +1714,11 @@ package psch_bench_pkg;
       $display("control: %0d paced tokens in %0d cycles", model.pull_tokens + model.repull_tokens - tokens_before, cycle - start);
       if (rate < 950) defer($sformatf("paced incast used %0d per 1000 of the credited bytes", rate));
       drain();
+      check_status();
+
+      // any write clears a counter
+      for (int address = REG_CORRECTED; address <= REG_LOST_ERRORS; address++)
+        if (model.in_map(address)) config_write(address, $urandom);
       check_status();
 
       // other pacer settings
