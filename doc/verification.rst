@@ -1,0 +1,187 @@
+Verification
+============
+
+The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 512, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
+
+``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing``, two threads) and runs every run below, or the plusargs it is given, with its logs in ``build/tb/bench``.
+
+Testbench
+---------
+
+The bench samples all four streams at each rising edge of ``clk`` and drives its inputs at the falling edge, so neither side races the other. Headers and descriptors wait in queues and are presented with valid held and data steady until the transfer, with optional random gaps. ``tok_ready`` and ``txd_ready`` follow a random stall rate or are held low for stretches. Bits that the formats leave unnamed, and the data of every input while its valid is low, carry random values, as does ``scan_in``.
+
+Every transfer goes to the reference model, which keeps these expectations:
+
+- a queue of pulls for each source, in the order of its data headers, and one queue of repulls in the order of the trimmed headers,
+- the outstanding configuration requests in order, with the response that each must get, computed from a register model in request order,
+- for each class the posted descriptors in order and the count of waiting pulls, saturating at 1,023,
+- the error tokens that an injection must produce, and the poisoned descriptors it may produce,
+- every counter, and an upper bound on the pacing bucket.
+
+A pull token must match the head of its source's queue in length, psn and class, a repull token the head of the repull queue, and a response the oldest request in tag, address, write bit, error bit and data. A transmit descriptor must match the head of its class, and its class must have a waiting pull. Unused bits of every token and transmit descriptor must be zero. An output held valid without ready must keep its data until taken. At the end of each test the bench drains the block with both east ports ready, checks that every expectation was met, reads back ``WAITING``, ``STORED`` and every counter while the block is idle and compares them exactly, and reads every static register.
+
+Where the interface leaves the order free, the bench checks only the rules that it states:
+
+- A repull may be passed by at most 24 pull tokens, plus two for each repull ahead of it, between its trimmed header's transfer and its own token. This covers the token FIFO, the grant pipeline and the header's own path to the repull list.
+- A class that has a stored descriptor and a waiting pull may see at most 40 descriptors of other classes leave before one of its own.
+
+Register values that change with traffic (``WAITING``, ``STORED`` and the counters) are checked for range while traffic flows and exactly once it has stopped. The interface does not say whether a write to a read-only register sets the error bit, so either is accepted, but the data must be the unchanged value.
+
+Pacing bound
+~~~~~~~~~~~~
+
+The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token when the bench sees it leave. The block credits each tick later than the bench and charges each token earlier, so B' is never below the true bucket. A paced token that leaves while B' + 2 x ``TICK_CREDIT`` is not above zero therefore left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field the bound uses the larger credit and limit and charges nothing.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` only when every check passed. A check that leaves the stimulus and the model intact (the pacing bound, rate and latency limits, fairness) records its first miss and lets the run finish. Every other mismatch ends the run at once. Either way the run ends with ``BENCH FAIL`` and the first mismatch, with its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 14 18
+
+   * - run
+     - what it does and checks
+     - review cases
+     - figures
+   * - ``+test=workload``
+     - Pacing off by a ``CONTROL`` write, quanta of 2,047 for 128 sources, each source primed with one pull, then 768 pulls, 192 descriptors and 960 waiting pulls preloaded with the east ports held. Then all four streams run for 1,400 cycles: headers are 48% data, 48% pull, 2% trimmed and 2% configuration reads, frame lengths 64 bytes (40%), 65 to 1,518 and 1,519 to 4,096 bytes, descriptor classes balanced. The rate of each stream is measured over 1,200 cycles after 200 of warm-up. This run gives the activity for power.
+     - R2
+     - ``stream_rate_permille`` (least of the four), ``workload_start_ns`` and ``workload_end_ns`` (the measured window)
+   * - ``+test=latency``
+     - Pacing off, no other traffic. Twelve trimmed headers, each drained alone, and sixteen pulls, each with one descriptor of its class stored 30 cycles earlier. Latency is counted as the interface defines it, from the edge that takes the header to the edge that first presents the result. The worst case of each is held to 10 and 8 cycles.
+     - R4
+     - ``repull_latency_cycles``, ``pull_txd_latency_cycles``
+   * - ``+test=random +seed=1``, ``2``, ``3``
+     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or 512), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
+     - R5
+     -
+   * - ``+test=reset``
+     - ``rst_n`` alone for exactly 8 cycles at a random phase in mid-traffic, three times, with a header and a descriptor held valid from the first cycle after it. Outputs must be low while it is low, both ready outputs must rise within 140 cycles, and the held transfers must happen in the first cycle that ready is high. Registers must read their reset values, and 200 new sources must get their first pulls through with no error counted. ``token_rst_n`` alone for exactly 4 ``token_clk`` cycles at ten phases across a tick, with a paced backlog, and a configuration read in the first cycle after it. A token reset of 400 cycles, through which the paced stream must stop, with ``hdr_ready`` high. Both resets together at their minimum lengths, in random order and up to 4 ns apart, from four random traffic states.
+     - R7, R8
+     -
+   * - ``+test=errors``
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case.
+     - R6
+     -
+   * - ``+test=rates``
+     - Pacing off, backlogs of 64-byte pulls kept full. Token rate with one source, two, three, 64, and the repull list with one source, over 1,000 cycles each, and four sources with lists of two pulls that empty all the time. One source must stay at or below one token every second cycle, and two sources, 64 sources and the repull list with one source must reach 950 per 1,000.
+     - R2, S2
+     - ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
+   * - ``+test=fairness``
+     - Pacing off, a source of 64-byte pulls against a source of 4,096-byte pulls, both backlogged, with quanta 256 and 256, 256 and 512, and 512 and 256. Over 5,000 cycles each source's share of the pull bytes must lie within 50 per 1,000 of its quantum's share. Then, pacing on, a lone source of 4,096-byte pulls must use at least 950 per 1,000 of the credited line rate.
+     - S5
+     - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
+   * - ``+test=lists``
+     - With the token port stopped, data headers for all 512 sources and more until a header waits 300 cycles at the port, then everything drained: at least 512 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. The fill is then repeated and must take exactly as many headers as the first.
+     - R1, R9, S1, S3
+     -
+   * - ``+test=transmit``
+     - A pull and a descriptor of an empty class in the same cycle, and up to three cycles apart either way, for every class. ``txd_ready`` held low for 400 cycles under 300 pulls. One class kept ready every cycle while another holds 12 descriptors and 12 pulls. One class given base 0 and half 256, filled with 512 descriptors while a 513th waits at the port, refused ring writes while it is full, then drained. A resize to a ring of 10 while empty, and the default ring of 64 with its 65th descriptor waiting at the port. 1,030 pulls of a class without descriptors, so that ``WAITING`` stops at 1,023 and ``DROPPED_PULLS`` counts 7.
+     - R3, R10, S4
+     -
+   * - ``+test=control``
+     - Every register's reset value, writes of all ones to every writable register with the masks read back, refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000.
+     - R4, R5
+     - ``paced_rate_permille``
+   * - every run
+     - The ordering rules, the output hold rule, the pacing bound, the starvation bound and the end-of-test drain and read-back above.
+     -
+     - ``cycles``
+
+Ordering rules
+--------------
+
+Each case of the interface's ordering table is covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - covered by
+   * - pulls of one source
+     - every run, by the per-source queues
+   * - repulls
+     - every run, by the single repull queue, and the incast in ``control``
+   * - pulls of different sources, or a repull against a pull
+     - every run, by the repull pass bound, and ``fairness`` for the deficit rounds
+   * - a data header and a grant for one source in one cycle
+     - ``lists``, by the header sweeps around the emptying grant and the refill that must lose no slot
+   * - a pull header and a descriptor of one class in one cycle
+     - ``transmit``
+   * - descriptors of one class
+     - every run, by the per-class queues
+   * - descriptors of different classes
+     - every run, by the starvation bound, and the class kept ready in ``transmit``
+   * - configuration requests
+     - every run, by the request queue and the register model, which applies each write before the next request
+   * - a response or error token against a pull token
+     - not checked beyond the order within each kind, as the order is free
+   * - a configuration write in mid-traffic
+     - ``random``, with the pacing bound loosened for 64 cycles after a pacer write
+   * - uncorrectable errors in PQ, HEAD or TAIL, in DEF0 or DEF1, in a transmit descriptor, and single errors
+     - ``errors``
+
+Not covered by the bench
+------------------------
+
+R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. For S3 the bench cannot choose the pull-queue bank of a slot, so it relies on one header a cycle while grants run (``workload``, ``rates``, ``lists``) to meet bank conflicts. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
+
+Results
+-------
+
+The figures and misses below are from ``scripts/run_bench.sh`` on the RTL as committed with this plan, at a clock period of 1.25 ns. All twelve runs take about 17 s together after a build of about 70 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - run
+     - result
+     - figures, or first mismatch
+   * - ``workload``
+     - pass
+     - ``stream_rate_permille`` 971 (headers 999, descriptors 1000, tokens 971, transmit descriptors 1000), against the goal of 1,000
+   * - ``latency``
+     - pass
+     - ``repull_latency_cycles`` 8, ``pull_txd_latency_cycles`` 4
+   * - ``random`` seed 1
+     - fail
+     - cycle 39,703: a class 3 descriptor waits at the port with ``desc_ready`` low for 20,000 cycles although class 3 holds none, behind a 65th descriptor taken for the full class 6
+   * - ``random`` seed 2
+     - fail
+     - cycle 34,896: class 6 holds 2 descriptors and 1 waiting pull and releases nothing, behind a 65th descriptor taken for the full class 2
+   * - ``random`` seed 3
+     - pass
+     -
+   * - ``reset``
+     - fail
+     - 46 paced tokens left with the bucket empty, the first at cycle 1,052 with the bound at -299 bytes; every reset check passed
+   * - ``errors``
+     - fail
+     - every injection case passed (eight TAIL double errors gave 2 error tokens and ``LOST_ERRORS`` 6); the closing random traffic then stopped at cycle 44,720 on the same full-ring fault as ``random``
+   * - ``rates``
+     - pass
+     - one source 476, two 951, three 960, 64 sources 1000, repull list and one source 979
+   * - ``fairness``
+     - fail
+     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988; 26 paced tokens left with the bucket empty, the first at cycle 20,084 with the bound at -700 bytes
+   * - ``lists``
+     - pass
+     -
+   * - ``transmit``
+     - fail
+     - cycle 5,491: class 3 with a ring of 512 took 513 descriptors
+   * - ``control``
+     - fail
+     - ``paced_rate_permille`` 1034; 155 paced tokens left with the bucket empty, the first at cycle 3,259 with the bound at -327 bytes
+
+The misses have three causes.
+
+The transmit queue takes a descriptor into its skid buffer although the ring of its class is full, so a class holds one more than 2 x ``CLASS_HALF``. That descriptor then holds every descriptor behind it, of any class, until a pull of its own class arrives. The interface lets ``desc_ready`` fall only while the descriptor's own class ring is full, and has a class with a stored descriptor and a waiting pull send it.
+
+The token output reads the bucket's positive flag three cycles after the charges that it makes, so up to three paced tokens leave on one positive reading and the bucket falls to about -3 times a token's charge. The interface lets a paced token leave only while the bucket is above zero. The long-run rate is right (``paced_rate_permille`` 1034 and ``lone_source_line_permille`` 988), but the bucket is overdrawn.
+
+Each repull costs two empty cycles on the token port even with 128 sources backlogged. With 2% trimmed headers the workload reaches 971 tokens per 1,000 cycles, and with data and pull headers alone it reaches 1,000.
