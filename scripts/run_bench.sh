@@ -20,6 +20,7 @@ sources="$sources tb/psch_reference.sv tb/psch_tb.sv"
 
 mkdir -p $build
 verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique \
   --top-module psch_tb -Mdir $build/obj -o psch_tb $sources > $build/build.log 2>&1 || {
   grep -E "^%Error" $build/build.log | head -40
   exit 1

@@ -8,8 +8,8 @@
 interface psch_bench_if;
   logic         clk = 1'b0;
   logic         token_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         token_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         token_rst_n = 1'b1;
   logic         hdr_valid = 1'b0;
   logic [127:0] hdr_data = '0;
   logic         desc_valid = 1'b0;
@@ -467,7 +467,11 @@ package psch_bench_pkg;
       end
     endtask
 
+    // The resets fall just after time 0 so that the asynchronous reset
+    // synchronizers see an edge before the first clock, whatever state the
+    // flip-flops start in.
     task start_block();
+      #0.1;
       vif.rst_n = 1'b0;
       vif.token_rst_n = 1'b0;
       wait_cycles(16);
