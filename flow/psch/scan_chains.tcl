@@ -1,0 +1,340 @@
+# scan chains stitched by location after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# ports of a chain's ends, clock input of a master
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 940 "port $name is missing"
+  }
+  return [$bterm getNet]
+}
+
+proc scan_clock_mterm {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+      return $mterm
+    }
+  }
+  return ""
+}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Walk back from a pin through buffers, inverters and clock gates to an input port. A gate is
+# followed through its clock input and a buffer or inverter through its only input, so the answer
+# is the port and the number of inversions, or nothing where the net leads elsewhere.
+proc scan_trace_to_port {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set clock_mterm [scan_clock_mterm $master]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs $input
+      }
+    }
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$clock_mterm ne ""} {
+      set next [$inst getITerm $clock_mterm]
+    } elseif {[llength $inputs] == 1 && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+      set next [lindex $inputs 0]
+      if {[$cell is_inverter]} {
+        incr inversions
+      }
+    } else {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+# sequential cells and their clocks
+set scan_flops {}
+set left_out [dict create]
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set clock_mterm [scan_clock_mterm $master]
+  if {$clock_mterm eq ""} {
+    continue
+  }
+  set gate 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+          set gate 1
+        }
+      }
+    }
+  }
+  if {$gate} {
+    continue
+  }
+  set source [scan_trace_to_port [$inst getITerm $clock_mterm]]
+  if {$source eq {}} {
+    utl::error FLW 941 "no clock port found behind [$inst getName]"
+  }
+  lassign $source clock_port inversions
+  if {$inversions % 2} {
+    utl::error FLW 942 "[$inst getName] is clocked by an inverted $clock_port"
+  }
+  dict set clock_of $inst $clock_port
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    lappend scan_flops $inst
+  } else {
+    dict incr left_out [$master getName]
+  }
+}
+dict for {master count} $left_out {
+  utl::info FLW 943 "$count $master left out of the chains"
+}
+
+# scan enable
+foreach inst $scan_flops {
+  set source [scan_trace_to_port [$inst findITerm SE]]
+  if {$source ne [list scan_en 0]} {
+    utl::error FLW 944 "SE of [$inst getName] does not come from scan_en"
+  }
+}
+
+# A flop that takes data from a register of another clock captures a crossing, such as the first
+# stage of a synchronizer. No chain may end there, because scan_out would then be timed from it.
+# We spread each clock's data forward through the logic up to the next registers.
+set captures_crossing [dict create]
+foreach clock [lsort -unique [dict values $clock_of]] {
+  set pending {}
+  dict for {inst inst_clock} $clock_of {
+    if {$inst_clock eq $clock} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[dict exists $clock_of $inst]} {
+        if {[dict get $clock_of $inst] ne $clock && [[$load getMTerm] getSigType] ne "CLOCK"} {
+          dict set captures_crossing $inst 1
+        }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Serpentine order in columns: the flops are cut by x into one column for each chain, and each
+# column into an even number of strips run north and south in turn, so a chain starts and ends
+# at the south edge where its ports are. Strips 1.2 flop pitches wide gave the shortest chains.
+proc scan_order {flops sizes dbu} {
+  set located {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set located [lsort -integer -index 1 $located]
+  set chains {}
+  set start 0
+  foreach size $sizes {
+    set column [lrange $located $start [expr {$start + $size - 1}]]
+    incr start $size
+    set x_min [lindex $column 0 1]
+    set x_max [lindex $column end 1]
+    set y_values [lsort -integer [lmap entry $column {lindex $entry 2}]]
+    set area [expr {double($x_max - $x_min + $dbu) * ([lindex $y_values end] - [lindex $y_values 0] + $dbu)}]
+    set pitch [expr {1.2 * sqrt($area / max($size, 1))}]
+    set strips [expr {max(2, 2 * int(round(($x_max - $x_min) / $pitch / 2.0)))}]
+    set width [expr {double($x_max - $x_min + 1) / $strips}]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members {}
+      foreach entry $column {
+        if {min($strips - 1, int(([lindex $entry 1] - $x_min) / $width)) == $strip} {
+          lappend members $entry
+        }
+      }
+      set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $direction -index 2 $members] {
+        lappend order [lindex $entry 0]
+      }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+# chain sizes, within one flop
+set core_flops {}
+set token_flops {}
+foreach inst $scan_flops {
+  switch [dict get $clock_of $inst] {
+    clk {lappend core_flops $inst}
+    token_clk {lappend token_flops $inst}
+    default {utl::error FLW 945 "[$inst getName] is clocked by [dict get $clock_of $inst]"}
+  }
+}
+set core_chains 8
+set sizes {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend sizes [expr {[llength $core_flops] / $core_chains + ($chain < [llength $core_flops] % $core_chains)}]
+}
+
+# Columns go west to east to the chains in the order of their scan_in pins along the south edge.
+set by_pin {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend by_pin [list $chain [lindex [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 1]]
+}
+set columns [scan_order $core_flops $sizes $dbu]
+set chains [lrepeat [expr {$core_chains + 1}] {}]
+foreach entry [lsort -integer -index 1 $by_pin] column $columns {
+  lset chains [lindex $entry 0] $column
+}
+lset chains $core_chains [lindex [scan_order $token_flops [list [llength $token_flops]] $dbu] 0]
+
+# chain ends off crossings
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+    if {![dict exists $captures_crossing [lindex $order $position]]} {
+      break
+    }
+  }
+  if {$position < 0} {
+    utl::error FLW 946 "every flop of chain $chain captures a crossing"
+  }
+  if {$position < [llength $order] - 1} {
+    set last [lindex $order end]
+    lset order end [lindex $order $position]
+    lset order $position $last
+    lset chains $chain $order
+  }
+}
+
+# A buffer or tie left without loads by the stitching is removed with its input net's own
+# orphans, since the placer's buffering of the placeholder SI loads is no longer needed.
+proc scan_prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    set tie [string match CORE_TIE* [[$inst getMaster] getType]]
+    if {!$tie && ($cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter]))} {
+      return
+    }
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# stitching
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "chain position instance"
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set previous [scan_port_net $block "scan_in\[$chain\]"]
+  set position 0
+  foreach inst [lindex $chains $chain] {
+    set scan_input [$inst findITerm SI]
+    set old_net [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    if {$old_net ne "NULL"} {
+      scan_prune $old_net
+    }
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_link_${chain}_$position"]
+      $output connect $previous
+    }
+    puts $chain_file "$chain $position [$inst getName]"
+    incr position
+  }
+
+  # the last QN takes over scan_out from its tie cell
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match CORE_TIE* [[$inst getMaster] getType]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  if {[llength [$previous getBTerms]] == 1} {
+    $previous rename "scan_out\[$chain\]"
+  }
+  utl::info FLW 947 "scan chain $chain: [llength [lindex $chains $chain]] flops on [dict get $clock_of [lindex $chains $chain 0]]"
+}
+close $chain_file
