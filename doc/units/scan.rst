@@ -1,0 +1,184 @@
+Scan
+----
+
+Every flip-flop of psch is a scan flip-flop except the four stages of the two reset synchronizers (``DFFASRHQNx1``), which need their asynchronous controls and have no scan twin in the kit. The 8,360 scan flip-flops (``SDFHx1`` to ``SDFHx4``) form nine chains. Chains 0 to 7 hold the flip-flops on ``clk``, including those behind clock gates, and chain 8 holds those on ``token_clk``, so no chain changes clock and no lockup latch is needed. The clock gates take ``scan_en`` on their test enable, so every gated register shifts with the rest.
+
+Chains
+~~~~~~
+
+The lengths below come from global placement of the base floorplan (57,823 cells) with the chain script as its post-placement hook, in the run whose netlist the shift test below used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - scan_out after n shifts
+     - column (um from the die's west edge)
+     - chain wire (um)
+   * - 0
+     - ``clk``
+     - 1,045
+     - inverted
+     - 2 to 22
+     - 1,871
+   * - 1
+     - ``clk``
+     - 1,045
+     - inverted
+     - 22 to 45
+     - 1,891
+   * - 2
+     - ``clk``
+     - 1,045
+     - inverted
+     - 45 to 65
+     - 1,917
+   * - 3
+     - ``clk``
+     - 1,045
+     - inverted
+     - 65 to 100
+     - 1,947
+   * - 4
+     - ``clk``
+     - 1,044
+     - as shifted in
+     - 100 to 129
+     - 1,867
+   * - 5
+     - ``clk``
+     - 1,044
+     - as shifted in
+     - 129 to 146
+     - 1,771
+   * - 6
+     - ``clk``
+     - 1,044
+     - as shifted in
+     - 146 to 171
+     - 1,972
+   * - 7
+     - ``clk``
+     - 1,044
+     - as shifted in
+     - 171 to 196
+     - 1,975
+   * - 8
+     - ``token_clk``
+     - 4
+     - as shifted in
+     - 132 to 136
+     - 177
+
+The kit's scan flip-flop has only an inverting output, so each flip-flop inverts the bit that it passes on. A chain of n flip-flops returns ``scan_in`` inverted n times after n shifts, and the odd chains 0 to 3 therefore return it inverted. Chain wire is the Manhattan distance from ``scan_in`` through every flip-flop to ``scan_out`` at global placement, 15.4 mm in all. Chain 8 is short, but its ports are on the south edge and the tick counter sits near the pacer in the middle of the core, so most of its wire is the two port legs.
+
+Stitching
+~~~~~~~~~
+
+The flow swaps every plain flip-flop for its scan twin after the floorplan (``flow/psch/scan_flops.tcl``). It ties SE to ``scan_en`` and, until the chains exist, SI to the flip-flop's own QN. ``flow/psch/scan_chains.tcl`` then stitches the chains after global placement, once every cell has a location. In this flow the placement step that skips the I/Os has nothing to do, since the pins are placed with the floorplan, so at its hook no cell is placed yet. The script therefore runs at the end of global placement, and resizing and detailed placement follow it as usual. The script adds no cells and moves none.
+
+The script finds the clock of each register by walking back from its clock pin through buffers, inverters and clock gates to a port, by the cell pins' use in the LEF and the Liberty cell functions. It stops with an error on a register that reaches no clock port, one on an inverted clock, or a scan flip-flop whose SE does not come from ``scan_en``. The registers on ``clk`` are sorted by x and cut into eight columns of equal count, so the chains are balanced within one flip-flop. Each column is split into an even number of strips about 1.2 flip-flop pitches wide, and the chain runs north up the first strip, south down the next and so on. It thus starts and ends at the south edge, where the scan ports are. The columns go from west to east to chains 0 to 7, the order of their ``scan_in`` pins along the south edge. Chain 8 is ordered the same way in one column.
+
+A chain must not end on a flip-flop that captures data from the other clock, because ``scan_out`` would then be timed from the first stage of a synchronizer. The script finds such flip-flops by spreading each clock's register outputs forward through the logic to the next registers. On this netlist they are the four first stages of the tick counter's synchronizer. A chain whose last flip-flop is one of them swaps it with the nearest earlier flip-flop that is not.
+
+Stitching connects ``scan_in[n]`` to the first SI, each QN to the next SI and the last QN to ``scan_out[n]``. The RTL ties ``scan_out`` low, so the tie cell of each port is removed, and a buffer or tie cell that the old SI connections leave without loads is removed as well. The script reports the length of each chain in FLW-0947 and writes the order to ``scan_chains.txt`` in the results folder, one line a flip-flop:
+
+.. code-block:: text
+
+   chain position instance
+   0 0 u_tx_queue.input_entry\[21\]$_DFF_P_
+   0 1 u_tx_queue.input_entry\[20\]$_DFF_P_
+
+Position 0 is next to ``scan_in``. Instance names are those of the database.
+
+Shift mode
+~~~~~~~~~~
+
+The shift constraints are in ``constraints/psch_shift.sdc``. Both clocks run at 10 ns with the functional uncertainties, and ``scan_en`` is held at 1 by case analysis, so every flip-flop takes SI and every clock gate is open. The scan ports get 30% of the period as input and output delay against their chain's clock, ``scan_in[8]`` and ``scan_out[8]`` against ``token_clk`` and the rest against ``clk``, with 2 fF on each ``scan_out``. The Gray tick crossing keeps its bound of one core period in shift mode, because no chain holds flip-flops of both clocks. The functional constraints leave ``scan_en`` free, so the hold repair of the flow sees the short QN to SI paths.
+
+Shift test
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` simulates a stitched netlist in Icarus with ``scan_en`` high and both clocks at 10 ns::
+
+   scripts/scan_shift.sh RESULTS/3_4_place_resized.odb RESULTS/scan_chains.txt
+
+Here RESULTS is the flow's results folder (``build/flow/results/asap7/psch/base``). The script takes a Verilog netlist or a database, from which it writes the netlist with OpenROAD, and the chain order file of the same run. The cells are the kit's own models, compiled a second and third time renamed for LVT and SLVT, and the macros are the models in ``tb/models``. In the copies of the sequential models we drop the gates that only feed timing checks and give each register output 10 ps, so that a flip-flop behind a deeper clock tree or a clock gate cannot take its neighbour's new value in the zero-delay simulation.
+
+The shift has three runs, each as long as the longest chain plus 8 cycles. The first run is a walking one in zeros (the one at cycle 5 + n on chain n), the second a pseudo-random run for each chain, and the third zeros, which shift the random run out. Throughout, each ``scan_out`` must equal the bit applied n shifts earlier, inverted n times, where n is the chain's length in the order file. When the random run is loaded, every flip-flop in the order file must hold the bit that its position gives. The first test finds a cut, short, long or inverted chain, and the second a netlist whose chain order differs from the order file. A failing chain is named in a ``SCAN FAIL`` line and the script exits non-zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - netlist
+     - time
+     - result
+   * - global placement and resizing with the chain hook (3,159 cycles)
+     - 352 s
+     - ``SCAN PASS``, every chain as in the table above
+   * - the same netlist, chain 3 cut at position 500 (SI tied low)
+     - 288 s
+     - ``SCAN FAIL chain 3: 1045 flops, 551 of 2115 scan_out bits wrong, 274 flops wrong``, exit 1
+   * - the same netlist, chain 5 with positions 700 and 702 swapped
+     - 309 s
+     - ``SCAN FAIL chain 5: 1044 flops, 0 of 2116 scan_out bits wrong, 2 flops wrong``, exit 1
+
+The times include about 20 s for writing and compiling the netlist, with two runs at a time on the machine. The broken netlists are made by ``tests/cases/scan_break.py``::
+
+   tests/cases/scan_break.py cut NETLIST.v scan_chains.txt 3 500 cut.v
+   tests/cases/scan_break.py swap NETLIST.v scan_chains.txt 5 700 swap.v
+
+A swap keeps the chain's length, so only the flip-flop check sees it.
+
+Reset and unknown values
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, with the models in ``tb/models`` for the macros and kit cells. Both resets are held for 10 core cycles, and then 4,000 cycles of random traffic follow with every kind of header, descriptors on all classes and random ready on both east ports. Configuration writes go only to ``CONTROL``, ``DEFICIT_LIMIT``, ``QUANTUM_INDEX``, ``QUANTUM_DATA`` and the pacer fields, because overlapping rings or a zero quantum would read unwritten SRAM words, which the interface does not allow. From the last reset cycle on, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` must never be unknown, and ``tok_data`` and ``txd_data`` must be known whenever their valid is high. ``scan_out`` is not checked. A run that sends no token or no transmit descriptor fails as well.
+
+Icarus 13.0 does not elaborate the RTL yet (checked at commit a8488eb). It rejects a variable index into a packed array of vectors when a further bit or part select follows, as in ``pool_slot[i][PQ_POINTER_BITS-1:WORD_BITS]``, at these lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+   * - ``rtl/psch_pull_queue.sv``
+     - 166, 169, 416, 423, 543
+   * - ``rtl/psch_source_table.sv``
+     - 279, 545, 626, 635
+   * - ``rtl/psch_arbiter.sv``
+     - 653
+
+Until they are rewritten, the check fails at compilation. With ``--slang`` the script runs the same bench on the design as elaborated by yosys-slang, the front end of synthesis. That form expresses every branch as a multiplexer, so an unknown select gives an unknown result where the RTL would take the else branch. It is therefore more pessimistic than the RTL in its branches, and an unknown that the RTL would hide in an ``if`` shows up there::
+
+   scripts/xprop_check.sh --slang
+   scripts/xprop_check.sh --slang tests/cases/xprop_unreset_valid.patch
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - run
+     - time
+     - result
+   * - RTL in Icarus
+     - 1 s
+     - fails at compilation on the lines above
+   * - ``--slang``, seed 1
+     - 64 s
+     - ``XPROP PASS 4010 cycles``, 2,346 headers and 684 descriptors in, 1,555 tokens and 296 descriptors out
+   * - ``--slang`` with the token output's valid register left without reset
+     - 60 s
+     - ``tok_valid unknown at cycle 12`` to 14, ``XPROP FAIL: 3 unknown outputs``, exit 1
+
+All three runs used the RTL of commit a8488eb. The patch in ``tests/cases/xprop_unreset_valid.patch`` is applied to a copy of the RTL in the build folder. The unknown valid lasts until the first cycle with ``tok_ready`` high, which shows how a short run can miss an unreset register that a ready or enable clears early.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+The shift test is zero-delay, so it says nothing about shift timing or hold, which are left to static timing in shift mode. It checks the chains of one netlist, which must be run again after the clock tree and after every ECO that touches a flip-flop, and it does not check capture, the ``scan_en`` transitions or test coverage. The chain script has been run through global placement and resizing only, because detailed placement of the current floorplan fails with DPL-0036 on 317 cells, as it does without the hook.
+
+The unknown-value run is one seed of 4,000 cycles, and its stimulus reaches neither error injection nor ring resizing. It sees only the four control outputs and the data under valid, so an unknown inside the block that never reaches them is not found. Icarus skips the RTL's concurrent assertions, which it does not support, and they are not part of either run.
