@@ -178,6 +178,8 @@ The figures and misses below are from ``scripts/run_bench.sh`` on the RTL as com
      - fail
      - ``paced_rate_permille`` 1034; 155 paced tokens left with the bucket empty, the first at cycle 3,259 with the bound at -327 bytes
 
+Verilator's line coverage over the twelve runs reaches 637 of the RTL's 642 points. The five missed are in the arbiter, where a second new error arrives in the cycle that another one is reported. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. Branch coverage is measured by the sign-off, not here.
+
 The misses have three causes.
 
 The transmit queue takes a descriptor into its skid buffer although the ring of its class is full, so a class holds one more than 2 x ``CLASS_HALF``. That descriptor then holds every descriptor behind it, of any class, until a pull of its own class arrives. The interface lets ``desc_ready`` fall only while the descriptor's own class ring is full, and has a class with a stored descriptor and a waiting pull send it.
