@@ -181,8 +181,7 @@ package psch_reference_pkg;
     longint  waiting_cycles[NUM_CLASSES][$];
     int      poison_expected[NUM_CLASSES];
 
-    // forced expectations and seen responses, by tag
-    logic [31:0] forced_value[int];
+    // seen responses, by tag
     logic [63:0] response_token[int];
 
     // pacing bound
@@ -197,8 +196,6 @@ package psch_reference_pkg;
     int     pacing_failures;
 
     // totals
-    longint headers_taken;
-    longint descriptors_taken;
     longint pull_tokens;
     longint repull_tokens;
     longint response_tokens;
@@ -206,14 +203,10 @@ package psch_reference_pkg;
     longint transmit_tokens;
     longint paced_bytes;
     longint bytes_by_source[NUM_SOURCES];
-    longint tokens_by_source[NUM_SOURCES];
     longint released_by_class[NUM_CLASSES];
-    longint repulls_lost;
-    longint pulls_lost;
 
     // last match, for latency
     longint matched_cycle;
-    int     matched_kind;
 
     bit quiet;
 
@@ -257,7 +250,6 @@ package psch_reference_pkg;
         waiting[c] = 0;
         poison_expected[c] = 0;
       end
-      forced_value.delete();
       response_token.delete();
 
       bucket_bound = 0;
@@ -371,7 +363,6 @@ package psch_reference_pkg;
       int     source;
       int     class_id;
       pull_t  entry;
-      headers_taken++;
       source = word[13:2];
       class_id = word[50:48];
       case (word[1:0])
@@ -445,18 +436,12 @@ package psch_reference_pkg;
         end
       end
 
-      if (forced_value.exists(tag)) begin
-        request.check_data = 1;
-        request.data = forced_value[tag];
-        forced_value.delete(tag);
-      end
       requests.push_back(request);
     endfunction
 
     // west port: one descriptor taken
     function void descriptor(logic [63:0] word, longint cycle);
       posted_t entry;
-      descriptors_taken++;
       entry.descriptor = word[47:0];
       entry.cycle = cycle;
       posted[word[50:48]].push_back(entry);
@@ -507,7 +492,6 @@ package psch_reference_pkg;
       request_t request;
       int       source;
       string    message;
-      matched_kind = word[1:0];
       case (word[1:0])
         TOKEN_PULL: begin
           source = word[13:2];
@@ -520,7 +504,6 @@ package psch_reference_pkg;
                              source, expected.length, expected.psn, expected.class_id, word[27:14], word[47:28], word[50:48]);
           void'(pulls[source].pop_front());
           pull_tokens++;
-          tokens_by_source[source]++;
           bytes_by_source[source] += expected.length;
           matched_cycle = expected.cycle;
           return pacing_charge(expected.length, cycle);
@@ -616,12 +599,10 @@ package psch_reference_pkg;
       if (source == REPULL_SOURCE) begin
         lost = repulls.size();
         repulls.delete();
-        repulls_lost += lost;
       end
       else begin
         lost = pulls[source].size();
         pulls[source].delete();
-        pulls_lost += lost;
       end
       return lost;
     endfunction

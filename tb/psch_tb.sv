@@ -90,7 +90,6 @@ package psch_bench_pkg;
     logic [63:0] transmit_held = '0;
     longint      transmit_shown = 0;
     longint      last_token_latency = 0;
-    int          last_token_kind = 0;
     longint      last_transmit_latency = 0;
     longint      header_count = 0;
     longint      descriptor_count = 0;
@@ -196,8 +195,7 @@ package psch_bench_pkg;
       if (vif.tok_ready) begin
         token_count++;
         check(model.token(tok_data, cycle));
-        last_token_kind = tok_data[1:0];
-        last_token_latency = token_shown - 1 - model.matched_cycle;
+          last_token_latency = token_shown - 1 - model.matched_cycle;
         token_waiting = 1'b0;
       end
       else begin
@@ -383,13 +381,6 @@ package psch_bench_pkg;
 
     task config_read(int address);
       send_header(config_header(take_tag(), address, 1'b0, $urandom));
-    endtask
-
-    task config_expect(int address, logic [31:0] value);
-      int tag;
-      tag = take_tag();
-      model.forced_value[tag] = value;
-      send_header(config_header(tag, address, 1'b0, $urandom));
     endtask
 
     task config_access(int address, bit write, logic [31:0] data, output logic [63:0] response);
