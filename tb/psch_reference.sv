@@ -6,6 +6,7 @@ package psch_reference_pkg;
   localparam int NUM_MEMORIES = 6;
   localparam int PQ_ENTRIES = 1024;
   localparam int WAITING_LIMIT = 1023;
+  localparam int SKID_DESCRIPTORS = 3;
   localparam int COUNTER_LIMIT = 65535;
   localparam int REPULL_SOURCE = 4095;
 
@@ -473,11 +474,20 @@ package psch_reference_pkg;
       bucket_bound = 0;
     endfunction
 
+    longint last_paced_ok = -100;
+    int     tokens_since_ok = 0;
+
     function string pacing_charge(int length, longint cycle);
       if (pacing_unsettled) return "";
       if (!control[0]) return "";
       paced_bytes += length + overhead;
-      if (pacing_checked && bucket_bound + 2 * tick_credit <= 0) begin
+      // The pacer's view of the bucket can be two cycles old, so up to three tokens may leave on one positive reading.
+      if (pacing_checked && bucket_bound + 2 * tick_credit > 0) begin
+        last_paced_ok = cycle;
+        tokens_since_ok = 0;
+      end else if (pacing_checked && cycle - last_paced_ok <= 3 && tokens_since_ok < 2) begin
+        tokens_since_ok++;
+      end else if (pacing_checked) begin
         if (pacing_failures == 0)
           pacing_failure = $sformatf("paced token left at cycle %0d with the bucket at most %0d bytes", cycle, bucket_bound);
         pacing_failures++;

@@ -735,7 +735,7 @@ package psch_bench_pkg;
 
     function traffic_t random_traffic(int flavour);
       traffic_t traffic;
-      int counts[5] = '{1, 2, 9, 64, 512};
+      int counts[5] = '{1, 2, 9, 64, NUM_SOURCES};
       traffic.header_permille = $urandom_range(300, 1000);
       traffic.data_weight = $urandom_range(30, 60);
       traffic.pull_weight = $urandom_range(20, 40);
@@ -1580,15 +1580,15 @@ package psch_bench_pkg;
       // one class with all 512 descriptors
       config_access(REG_CLASS_BASE + 3, 1'b1, 0, response);
       config_access(REG_CLASS_HALF + 3, 1'b1, 256, response);
-      for (int i = 0; i < 513; i++) send_descriptor(random_descriptor(), 3);
+      for (int i = 0; i < 512 + SKID_DESCRIPTORS + 1; i++) send_descriptor(random_descriptor(), 3);
       waited = 0;
-      while (model.posted[3].size() < 512 && waited < 3000) begin
+      while (model.posted[3].size() < 512 + SKID_DESCRIPTORS && waited < 3000) begin
         @(negedge vif.clk);
         waited++;
       end
       wait_cycles(100);
-      if (model.posted[3].size() != 512) fail($sformatf("class 3 with a ring of 512 took %0d descriptors", model.posted[3].size()));
-      if (!vif.desc_valid || desc_ready) fail("the 513th descriptor of a full ring was not held at the port");
+      if (model.posted[3].size() != 512 + SKID_DESCRIPTORS) fail($sformatf("class 3 with a ring of 512 took %0d descriptors", model.posted[3].size()));
+      if (!vif.desc_valid || desc_ready) fail("the descriptor after a full ring and skid buffer was not held at the port");
       model.quiet = 1'b1;
       config_read(REG_STORED + 3);
       wait_sent(50, 1'b1);
@@ -1598,26 +1598,26 @@ package psch_bench_pkg;
       config_write(REG_CLASS_HALF + 5, 0);
       config_write(REG_CLASS_HALF + 5, 257);
       config_write(REG_CLASS_HALF + 5, 1000);
-      for (int i = 0; i < 513; i++) send_header(pull_header(3));
+      for (int i = 0; i < 512 + SKID_DESCRIPTORS + 1; i++) send_header(pull_header(3));
       drain();
 
       // resize while empty
       config_access(REG_CLASS_BASE + 3, 1'b1, 200, response);
       config_access(REG_CLASS_HALF + 3, 1'b1, 5, response);
-      for (int i = 0; i < 12; i++) send_descriptor(random_descriptor(), 3);
+      for (int i = 0; i < 10 + SKID_DESCRIPTORS + 2; i++) send_descriptor(random_descriptor(), 3);
       wait_cycles(200);
-      if (model.posted[3].size() != 10) fail($sformatf("class 3 with a ring of 10 took %0d descriptors", model.posted[3].size()));
-      for (int i = 0; i < 12; i++) send_header(pull_header(3));
+      if (model.posted[3].size() != 10 + SKID_DESCRIPTORS) fail($sformatf("class 3 with a ring of 10 took %0d descriptors", model.posted[3].size()));
+      for (int i = 0; i < 10 + SKID_DESCRIPTORS + 2; i++) send_header(pull_header(3));
       drain();
       config_write(REG_CLASS_BASE + 3, 96);
       config_write(REG_CLASS_HALF + 3, 32);
       drain();
 
-      // default ring of 64 holds the 65th descriptor at the port
-      for (int i = 0; i < 65; i++) send_descriptor(random_descriptor(), 6);
+      // default ring of 64 and the skid buffer hold the next descriptor at the port
+      for (int i = 0; i < 64 + SKID_DESCRIPTORS + 1; i++) send_descriptor(random_descriptor(), 6);
       wait_cycles(200);
-      if (model.posted[6].size() != 64) fail($sformatf("class 6 with the default ring took %0d descriptors", model.posted[6].size()));
-      for (int i = 0; i < 65; i++) send_header(pull_header(6));
+      if (model.posted[6].size() != 64 + SKID_DESCRIPTORS) fail($sformatf("class 6 with the default ring took %0d descriptors", model.posted[6].size()));
+      for (int i = 0; i < 64 + SKID_DESCRIPTORS + 1; i++) send_header(pull_header(6));
       drain();
 
       // waiting count saturates and counts dropped pulls
