@@ -13,6 +13,14 @@ RESULTS = $(BUILD)/results/asap7/psch/$(VARIANT)
 LOGS = $(BUILD)/logs/asap7/psch/$(VARIANT)
 REPORTS = $(BUILD)/reports/asap7/psch/$(VARIANT)
 
+# A run can take the RTL of one commit, so that edits landing in rtl/ meanwhile don't restart it.
+ifneq ($(RTL_COMMIT),)
+SNAPSHOT = $(BUILD)/rtl/$(RTL_COMMIT)
+SNAPSHOT_FILES := $(shell mkdir -p $(SNAPSHOT) && git -C $(ROOT) archive $(RTL_COMMIT) rtl design.json | tar -x -C $(SNAPSHOT) && \
+  python3 -c "import json; print(' '.join(json.load(open('$(SNAPSHOT)/design.json'))['files']))")
+ORFS_ARGS += VERILOG_FILES="$(addprefix $(SNAPSHOT)/,$(SNAPSHOT_FILES))"
+endif
+
 # Eight threads for every step. The platform overwrites DONT_USE_CELLS from its own config,
 # so the approved list reaches ORFS on the command line.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

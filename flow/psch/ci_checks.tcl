@@ -101,8 +101,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$supply_pins supply pins checked"
+# Before detailed placement the cells stand off their rows, so only the grid and the fixed cells are traced.
+set grid_args {}
+if {[check_placement]} {
+  set grid_args -floorplanning
+  puts "cells not legalized yet: grid traced with -floorplanning"
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_args} message]} {
     fail "power grid $net: $message"
   }
 }

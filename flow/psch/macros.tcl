@@ -93,6 +93,7 @@ foreach {inst orientation x y} $placements {
 }
 
 # Channels in front of macro pins are kept half free for the hold buffers that the macro inputs need.
+# The blockages are soft, because detailed placement takes any hard blockage as full, whatever its density.
 foreach {mirrored upright} [list [lindex $pq 0] [lindex $pq 1] [lindex $pq 2] [lindex $pq 3] \
   $head $tail $def0 $def1 $txq0 $txq1] {
   set left [[$mirrored getBBox] xMax]
@@ -101,4 +102,5 @@ foreach {mirrored upright} [list [lindex $pq 0] [lindex $pq 1] [lindex $pq 2] [l
   set top [expr {max([[$mirrored getBBox] yMax], [[$upright getBBox] yMax])}]
   set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
   $blockage setMaxDensity 50
+  $blockage setSoft
 }

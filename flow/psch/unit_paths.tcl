@@ -11,9 +11,8 @@ source $::env(LAYER_PARASITICS_FILE)
 read_sdc constraints/psch_func.sdc
 estimate_parasitics -placement
 
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+proc unit_of {name} {
+  if {[regexp {^\\?(u_[a-z_]+)\.} $name -> unit]} {
     return $unit
   }
   if {[get_ports -quiet $name] ne ""} {
@@ -22,34 +21,51 @@ proc unit_of {pin} {
   return top
 }
 
-set report [expr {[info exists ::env(PATHS_REPORT)] ? $::env(PATHS_REPORT) : "unit_paths.rpt"}]
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+# every endpoint with its slack, worst first
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end
+set endpoints [sta::redirect_string_end]
 set units {}
-foreach path $paths {
-  set slack [get_property $path slack]
-  set end [unit_of [get_property $path endpoint]]
-  set start [unit_of [get_property $path startpoint]]
-  if {![dict exists $units $end]} {
-    dict set units $end [list $slack 0 0.0 $path $start]
+foreach line [split $endpoints \n] {
+  if {![regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> endpoint required arrival slack]} {
+    continue
+  }
+  set unit [unit_of $endpoint]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list $slack 0 0.0 $endpoint]
+  }
+  lassign [dict get $units $unit] worst count total first
+  if {$slack < $worst} {
+    set worst $slack
+    set first $endpoint
   }
   if {$slack < 0} {
-    lassign [dict get $units $end] worst count total first first_start
-    dict set units $end [list $worst [expr {$count + 1}] [expr {$total + $slack}] $first $first_start]
+    incr count
+    set total [expr {$total + $slack}]
   }
+  dict set units $unit [list $worst $count $total $first]
 }
 
-puts [format "%-16s %10s %10s %12s  %s" unit "WNS (ps)" failing "TNS (ps)" "worst path from"]
-dict for {unit figures} $units {
-  lassign $figures worst count total path start
-  puts [format "%-16s %10.1f %10d %12.1f  %s" $unit $worst $count $total $start]
-}
-report_wns
-report_tns
-
+# the worst path into each unit, with where it starts
+set report [expr {[info exists ::env(PATHS_REPORT)] ? $::env(PATHS_REPORT) : "unit_paths.rpt"}]
 set file [open $report w]
-close $file
+puts [format "%-16s %9s %8s %11s  %-16s %s" unit "WNS (ps)" failing "TNS (ps)" "worst from" "worst endpoint"]
 dict for {unit figures} $units {
-  set path [lindex $figures 3]
-  set endpoint [get_full_name [get_property $path endpoint]]
-  report_checks -path_delay max -to $endpoint -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+  lassign $figures worst count total endpoint
+  set pattern [string map {[ \\[ ] \\]} $endpoint]
+  set to [get_pins -quiet $pattern]
+  if {$to eq ""} {
+    set to [get_ports $pattern]
+  }
+  sta::redirect_string_begin
+  report_checks -path_delay max -to $to -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  set path [sta::redirect_string_end]
+  set start ""
+  regexp {Startpoint: (\S+)} $path -> start
+  puts [format "%-16s %9.1f %8d %11.1f  %-16s %s" $unit $worst $count $total [unit_of $start] $endpoint]
+  puts $file $path
 }
+close $file
+report_worst_slack -max
+report_tns
+report_worst_slack -min
