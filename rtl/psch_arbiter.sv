@@ -647,12 +647,16 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] forward_value;
 
   always_comb begin
+    logic [3:0]                 entry_fields;
+    logic [3:0][FIELD_BITS-1:0] entry_data;
     forward_hit = 1'b0;
     forward_value = '0;
     for (int i = 0; i < DEF0_ENTRIES; i++) begin
-      if (buffer_fields[i][g1_source[1:0]] && (buffer_word[i] == g1_word)) begin
+      entry_fields = buffer_fields[i];
+      entry_data = buffer_data[i];
+      if (entry_fields[g1_source[1:0]] && (buffer_word[i] == g1_word)) begin
         forward_hit = 1'b1;
-        forward_value = buffer_data[i][g1_source[1:0]][DEFICIT_BITS-1:0];
+        forward_value = DEFICIT_BITS'(entry_data[g1_source[1:0]]);
       end
     end
     if (deficit_write && (g4_source == g1_source)) begin

@@ -152,6 +152,7 @@ module psch_pull_queue
   endfunction
 
   always_comb begin
+    logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0] candidate_words;
     for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
       candidate[k] = prefetch_count[candidate_bank(rotation, k)] > 2'(k / BANKS);
     end
@@ -162,11 +163,12 @@ module psch_pull_queue
     take_b = '0;
     take_count = '0;
     for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+      candidate_words = prefetch_word[candidate_bank(rotation, k)];
       if (candidate_first[k]) begin
-        take_a = {candidate_bank(rotation, k), prefetch_word[candidate_bank(rotation, k)][k / BANKS]};
+        take_a = {candidate_bank(rotation, k), candidate_words[k / BANKS]};
       end
       if (candidate_second[k]) begin
-        take_b = {candidate_bank(rotation, k), prefetch_word[candidate_bank(rotation, k)][k / BANKS]};
+        take_b = {candidate_bank(rotation, k), candidate_words[k / BANKS]};
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -402,6 +404,15 @@ module psch_pull_queue
                    : g2_repull ? repull_head
                    : g2_head;
 
+  // bank and word of each pooled slot
+  logic [POOL_ENTRIES-1:0][1:0]           pool_slot_bank;
+  logic [POOL_ENTRIES-1:0][WORD_BITS-1:0] pool_slot_word;
+
+  for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_pool_slot
+    assign pool_slot_bank[i] = pool_slot[i][PQ_POINTER_BITS-1:WORD_BITS];
+    assign pool_slot_word[i] = pool_slot[i][WORD_BITS-1:0];
+  end
+
   // a bank's queue drains whenever the grant pipeline does not read that bank
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [POOL_ENTRIES-1:0] pending;
@@ -413,14 +424,14 @@ module psch_pull_queue
 
     always_comb begin
       for (int i = 0; i < POOL_ENTRIES; i++) begin
-        pending[i] = pool_valid[i] & (pool_slot[i][PQ_POINTER_BITS-1:WORD_BITS] == 2'(b));
+        pending[i] = pool_valid[i] & (pool_slot_bank[i] == 2'(b));
       end
       drain = bank_read[b] ? '0 : first_entry(pending);
       drain_word = '0;
       drain_data = '0;
       for (int i = 0; i < POOL_ENTRIES; i++) begin
         if (drain[i]) begin
-          drain_word = pool_slot[i][WORD_BITS-1:0];
+          drain_word = pool_slot_word[i];
           drain_data = pool_word[i];
         end
       end
@@ -540,7 +551,7 @@ module psch_pull_queue
     for (int i = 0; i < POOL_ENTRIES; i++) begin
       if (pool_valid[i] && (pool_slot[i] == g3_slot)) begin
         g3_pooled = 1'b1;
-        g3_pool_entry = pool_word[i][DATA_BITS-1:0];
+        g3_pool_entry = DATA_BITS'(pool_word[i]);
       end
     end
   end

@@ -273,12 +273,16 @@ module psch_source_table
   logic                       e1_previous;
 
   always_comb begin
+    logic [3:0]                 entry_fields;
+    logic [3:0][FIELD_BITS-1:0] entry_data;
     tail_forward_hit = 1'b0;
     tail_forward_value = '0;
     for (int i = 0; i < TAIL_ENTRIES; i++) begin
-      if (tail_fields[i][enq_source[1:0]] && (tail_word[i] == tail_read_word)) begin
+      entry_fields = tail_fields[i];
+      entry_data = tail_data[i];
+      if (entry_fields[enq_source[1:0]] && (tail_word[i] == tail_read_word)) begin
         tail_forward_hit = 1'b1;
-        tail_forward_value = tail_data[i][enq_source[1:0]][PQ_POINTER_BITS-1:0];
+        tail_forward_value = PQ_POINTER_BITS'(entry_data[enq_source[1:0]]);
       end
     end
     if (tail_write && (e2_source == enq_source)) begin
@@ -539,12 +543,16 @@ module psch_source_table
   logic [PQ_POINTER_BITS-1:0] g2_head_forward;
 
   always_comb begin
+    logic [3:0]                 entry_fields;
+    logic [3:0][FIELD_BITS-1:0] entry_data;
     head_forward_hit = 1'b0;
     head_forward_value = '0;
     for (int i = 0; i < HEAD_ENTRIES; i++) begin
-      if (head_fields[i][g1_source[1:0]] && (head_word[i] == head_read_word)) begin
+      entry_fields = head_fields[i];
+      entry_data = head_data[i];
+      if (entry_fields[g1_source[1:0]] && (head_word[i] == head_read_word)) begin
         head_forward_hit = 1'b1;
-        head_forward_value = head_data[i][g1_source[1:0]][PQ_POINTER_BITS-1:0];
+        head_forward_value = PQ_POINTER_BITS'(entry_data[g1_source[1:0]]);
       end
     end
     if (next_insert && (commit_source == g1_source)) begin
@@ -620,20 +628,26 @@ module psch_source_table
 
   // checks
   function automatic logic head_pending(input logic [SOURCE_BITS-1:0] source);
-    logic pending;
+    logic       pending;
+    logic [3:0] entry_fields;
     pending = 1'b0;
     for (int i = 0; i < HEAD_ENTRIES; i++) begin
-      pending = pending | (head_fields[i][source[1:0]] & (head_word[i] == source[SOURCE_BITS-1:2]));
+      entry_fields = head_fields[i];
+      pending = pending | (entry_fields[source[1:0]] & (head_word[i] == source[SOURCE_BITS-1:2]));
     end
     return pending;
   endfunction
 
   function automatic logic [PQ_POINTER_BITS-1:0] head_pending_value(input logic [SOURCE_BITS-1:0] source);
     logic [PQ_POINTER_BITS-1:0] value;
+    logic [3:0]                 entry_fields;
+    logic [3:0][FIELD_BITS-1:0] entry_data;
     value = '0;
     for (int i = 0; i < HEAD_ENTRIES; i++) begin
-      if (head_fields[i][source[1:0]] && (head_word[i] == source[SOURCE_BITS-1:2])) begin
-        value = head_data[i][source[1:0]][PQ_POINTER_BITS-1:0];
+      entry_fields = head_fields[i];
+      entry_data = head_data[i];
+      if (entry_fields[source[1:0]] && (head_word[i] == source[SOURCE_BITS-1:2])) begin
+        value = PQ_POINTER_BITS'(entry_data[source[1:0]]);
       end
     end
     return value;
