@@ -501,8 +501,10 @@ module psch_arbiter
     .check (zero_check)
   );
 
+  // We name the package here because Icarus turns a bare imported name on a port into
+  // an implicit one-bit net.
   psch_secded_encode #(.DATA_BITS(11), .CHECK_BITS(5)) u_quantum_encode (
-    .data  (DEFAULT_QUANTUM),
+    .data  (psch_pkg::DEFAULT_QUANTUM),
     .check (quantum_check)
   );
 
