@@ -286,9 +286,35 @@ module psch_arbiter
   logic [GROUP_SIZE-1:0]   g1_position;
   logic [PADDED_SOURCES-1:0] last_source;
 
+  // Repulls taken and not yet claimed by a grant. A pick claims one, so G0 never sends a
+  // second grant after the last repull. Such a grant would only be killed at the commit
+  // and cost an empty cycle. A repull commit with an error drops the list and every
+  // claim on it, and only the repulls in E1 and I1 then remain, since the one in E2
+  // joins the dropped list.
+  logic                       repull_take;
+  logic                       repull_drop;
+  logic [PQ_POINTER_BITS-1:0] repull_waiting;
+  logic                       repull_ready;
+
+  assign repull_take = enq_valid & enq_ready & enq_repull;
+  assign repull_drop = g4_valid & g4_repull & g4_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      repull_waiting <= '0;
+      repull_ready <= 1'b0;
+    end else if (repull_drop) begin
+      repull_waiting <= PQ_POINTER_BITS'(e1_valid & e1_repull) + PQ_POINTER_BITS'(repull_take);
+      repull_ready <= (e1_valid & e1_repull) | repull_take;
+    end else begin
+      repull_waiting <= repull_waiting + PQ_POINTER_BITS'(repull_take) - PQ_POINTER_BITS'(pick_repull);
+      repull_ready <= repull_take | (|repull_waiting[PQ_POINTER_BITS-1:1]) | (repull_waiting[0] & ~pick_repull);
+    end
+  end
+
   assign in_flight = 3'(g1_valid) + 3'(g2_valid) + 3'(g3_valid) + 3'(g4_valid);
   assign grant_allowed = init_done & ~operation_issue & (fifo_free > 4'(in_flight)) & ~(head_busy & enq_valid);
-  assign repull_request = (repull_nonempty | (e1_valid & e1_repull) | (e2_valid & e2_repull)) & ~last_repull;
+  assign repull_request = repull_ready & ~last_repull;
 
   // G0: round robin over eligible sources
   logic [PADDED_SOURCES-1:0] request;
@@ -431,7 +457,10 @@ module psch_arbiter
   end
 
   // Kill events are a commit that did not leave its list non-empty and an enqueue that
-  // met a bad tail. A pick in G0 meets them one cycle later through a record.
+  // met a bad tail. A pick in G0 meets them one cycle later through a record. A repull
+  // commit that empties its list is not recorded, because the only repull pick it can
+  // meet is one in G0 for the repull in E1, which starts the list again before that pick
+  // reads the head flop.
   logic                   commit_kill;
   logic                   record_commit_valid;
   logic                   record_commit_repull;
@@ -466,7 +495,7 @@ module psch_arbiter
       record_error_valid <= 1'b0;
       record_error_source <= '0;
     end else begin
-      record_commit_valid <= commit_kill;
+      record_commit_valid <= commit_kill & ~(g4_repull & commit_empty);
       record_commit_repull <= g4_repull;
       record_commit_source <= g4_source;
       record_error_valid <= e2_error;
@@ -1019,6 +1048,12 @@ module psch_arbiter
     !(new_round && done_set));
   deficit_buffer_room: assert property (@(posedge clk) disable iff (rst)
     !(deficit_write && !(|(buffer_hit | buffer_allocate))));
+  repull_ready_waiting: assert property (@(posedge clk) disable iff (rst)
+    repull_ready == (repull_waiting != '0));
+  repull_empty_alone: assert property (@(posedge clk) disable iff (rst)
+    !(g4_repull && commit_empty && ((g1_valid && g1_repull) || (g2_valid && g2_repull))));
+  repull_grant_listed: assert property (@(posedge clk) disable iff (rst)
+    !(g4_valid && g4_repull && !repull_nonempty));
   credits_cover_flight: assert property (@(posedge clk) disable iff (rst)
     fifo_free >= 4'(in_flight) && fifo_free <= 4'(PACED_FIFO_DEPTH));
   one_quantum_read: assert property (@(posedge clk) disable iff (rst)

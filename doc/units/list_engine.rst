@@ -140,7 +140,7 @@ Grant pipeline
      - writes
      - forwards and kills
    * - G0
-     - active, done, the last pick, the pointer, credits
+     - active, done, the last pick, the pointer, credits, the repull count
      - the pick into G1 as a group and a position one-hot
      - none
    * - G1
@@ -213,7 +213,7 @@ G0 never picks the list it picked in the previous cycle, so two grants of one li
    * - 4 cycles
      - G0
      - its reads come after the commit and find the writes in the buffers
-     - a record of the commit, compared with the pick in G1 in the next cycle
+     - a record of the commit, compared with the pick in G1 in the next cycle (not kept for a repull commit that empties its list, see the repull list)
    * - 1 cycle
      - G3
      - cannot happen
@@ -294,10 +294,16 @@ The request vector is active and not done and not the last pick, in 16 groups of
 
 The pointer follows the pick one cycle late. It is loaded from the G1 registers and kept as a group thermometer, a group one-hot and a position thermometer, so its update stays out of the select loop. The pick of the cycle in between is excluded as the last pick, so a steady round robin comes out the same as with an exact pointer. A source that becomes eligible just behind the last pick may wait for the round robin to come round again.
 
+A repull pick leaves G1's group one-hot at zero, so it loads neither the pointer nor the last pick. The source picks before and after a repull grant therefore follow each other as if the repull were not there, and with two or more eligible sources the cycles on both sides of a repull grant carry source grants.
+
 Repull list
 ~~~~~~~~~~~
 
-Trimmed headers go onto the repull list in the pull queue, whose head and tail slots and ``repull_nonempty`` are flops. Its entries carry the trimmed header's source. G0 picks the repull list ahead of every source whenever it may hold a pull and was not picked in the previous cycle. It may hold a pull when ``repull_nonempty`` is set or a repull enqueue is in E1 or E2, because those commit without fail and the grant reads the head flop only in G2, after the enqueue's E2. A pick that finds the list already taken by an older grant is killed like any younger grant. Repulls have no deficit and no round, and the error source of the repull list is all ones.
+Trimmed headers go onto the repull list in the pull queue, whose head and tail slots and ``repull_nonempty`` are flops. Its entries carry the trimmed header's source. The arbiter counts the repulls that no grant has claimed yet. A repull transfer in I1 adds one and a repull pick in G0 takes one, so a repull in E1 already counts. G0 picks the repull list ahead of every source whenever the count is above zero and the list was not picked in the previous cycle. A repull in E1 may be picked because its enqueue commits without fail, and the grant reads the head flop only in G2, after the enqueue's E2. The count's zero test is registered next to the count, so the G0 select sees a single flop for the repull list.
+
+Every repull grant therefore finds a pull of its own. G0 must not pick the list merely because it might still hold a pull, because a second grant behind the last repull is killed by the commit that empties the list and leaves an empty token cycle. In the bench's workload run (``+test=workload``, 128 backlogged sources, about 2% trimmed headers) the token stream carries 1,200 tokens in 1,200 cycles, one a cycle.
+
+A repull commit that empties the list leaves no younger repull grant in G1 or G2, since such a grant would hold a claim on a pull behind it. The only repull pick it can meet is one in G0 for a repull in E1, which starts the list again in E2 before that pick reads the head flop. The empty commit of the repull list is therefore not recorded as a kill. A double error in a repull commit drops the list together with a repull in E2 that joins it in the same cycle, and kills every repull grant in flight. The count then starts again from the repulls in E1 and I1. Repulls have no deficit and no round, and the error source of the repull list is all ones.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +453,8 @@ The RTL carries these assertions, which the simulators check and synthesis drops
      - a transfer always takes exactly two slots
    * - ``return_not_free``, ``write_not_valid``, ``dequeue_valid``
      - no slot is freed twice, written while it holds a pull, or dequeued while empty
+   * - ``repull_ready_waiting``, ``repull_empty_alone``, ``repull_grant_listed``
+     - the registered zero test matches the repull count, an emptying repull commit has no younger repull grant in G1 or G2, and a repull grant in G4 finds the list non-empty
    * - ``credits_cover_flight``
      - the free FIFO entries never fall below the grants in flight
    * - ``one_quantum_read``, ``error_not_lost``
