@@ -30,7 +30,7 @@ Register values that change with traffic (``WAITING``, ``STORED`` and the counte
 Pacing bound
 ~~~~~~~~~~~~
 
-The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token when the bench sees it leave. The block credits each tick later than the bench and charges each token earlier, so B' is never below the true bucket. A paced token that leaves while B' + 2 x ``TICK_CREDIT`` is not above zero therefore left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field the bound uses the larger credit and limit and charges nothing.
+The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token in the first cycle it is shown on the east port, because the block holds a shown token until its transfer. The block credits each tick later than the bench, so B' is below the true bucket only by charges that have not yet reached it. A paced token shown while B' + 2 x ``TICK_CREDIT`` is not above zero passes only as one of the two tokens that may follow a passing one on the same reading, which holds when it can have left the pacer within two cycles after the passing one was shown. A token shown right after a transfer may have waited in the skid register, so it can have left as early as the cycle its predecessor was first shown, and otherwise one cycle before it is shown. Any other such token left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field the bound uses the larger credit and limit and charges nothing.
 
 Runs
 ----

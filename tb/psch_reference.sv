@@ -477,23 +477,30 @@ package psch_reference_pkg;
     longint last_paced_ok = -100;
     int     tokens_since_ok = 0;
 
-    function string pacing_charge(int length, longint cycle);
-      if (pacing_unsettled) return "";
-      if (!control[0]) return "";
+    // east port: a new token shown
+    // A paced token leaves the pacer before it is shown and is held at the port until its
+    // transfer, so we charge and check it when it is first shown. It may have left as early
+    // as cycle earliest, when it waited in the skid register behind a stalled token.
+    function void token_shown(logic [63:0] word, longint cycle, longint earliest);
+      int length;
+      if (word[1:0] != TOKEN_PULL && word[1:0] != TOKEN_REPULL) return;
+      if (pacing_unsettled) return;
+      if (!control[0]) return;
+      length = word[27:14];
       paced_bytes += length + overhead;
+
       // The pacer's view of the bucket can be two cycles old, so up to three tokens may leave on one positive reading.
       if (pacing_checked && bucket_bound + 2 * tick_credit > 0) begin
         last_paced_ok = cycle;
         tokens_since_ok = 0;
-      end else if (pacing_checked && cycle - last_paced_ok <= 3 && tokens_since_ok < 2) begin
+      end else if (pacing_checked && earliest - last_paced_ok <= 2 && tokens_since_ok < 2) begin
         tokens_since_ok++;
       end else if (pacing_checked) begin
         if (pacing_failures == 0)
-          pacing_failure = $sformatf("paced token left at cycle %0d with the bucket at most %0d bytes", cycle, bucket_bound);
+          pacing_failure = $sformatf("paced token shown at cycle %0d with the bucket at most %0d bytes", cycle, bucket_bound);
         pacing_failures++;
       end
       bucket_bound -= length + overhead;
-      return "";
     endfunction
 
     // east port: one token taken
@@ -516,7 +523,7 @@ package psch_reference_pkg;
           pull_tokens++;
           bytes_by_source[source] += expected.length;
           matched_cycle = expected.cycle;
-          return pacing_charge(expected.length, cycle);
+          return "";
         end
         TOKEN_REPULL: begin
           if (word[63:51] != 0) return $sformatf("repull token %h has bits 63:51 set", word);
@@ -533,7 +540,7 @@ package psch_reference_pkg;
           void'(repulls.pop_front());
           repull_tokens++;
           matched_cycle = expected.cycle;
-          return pacing_charge(expected.length, cycle);
+          return "";
         end
         TOKEN_RESPONSE: begin
           if (requests.size() == 0) return $sformatf("response token %h with no request outstanding", word);

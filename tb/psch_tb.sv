@@ -86,6 +86,7 @@ package psch_bench_pkg;
     bit          token_waiting = 1'b0;
     logic [63:0] token_held = '0;
     longint      token_shown = 0;
+    longint      token_taken = 0;
     bit          transmit_waiting = 1'b0;
     logic [63:0] transmit_held = '0;
     longint      transmit_shown = 0;
@@ -191,12 +192,17 @@ package psch_bench_pkg;
       if (token_waiting && (!tok_valid || tok_data != token_held))
         fail($sformatf("token %h withdrawn before its transfer, now valid %0d data %h", token_held, tok_valid, tok_data));
       if (!tok_valid) return;
-      if (!token_waiting) token_shown = cycle;
+      if (!token_waiting) begin
+        // shown right after a transfer, it may have waited in the skid since its predecessor was shown
+        model.token_shown(tok_data, cycle, (cycle == token_taken + 1) ? token_shown : cycle - 1);
+        token_shown = cycle;
+      end
       if (vif.tok_ready) begin
         token_count++;
         check(model.token(tok_data, cycle));
           last_token_latency = token_shown - 1 - model.matched_cycle;
         token_waiting = 1'b0;
+        token_taken = cycle;
       end
       else begin
         token_waiting = 1'b1;

@@ -56,6 +56,8 @@ if the cycle had a tick or a charge, and keeps its value otherwise. A charge and
 
 A charge is a one-cycle pulse on ``charge_valid`` with the token's length in ``charge_length``, from the token output in the cycle after a paced token leaves its FIFO. It reaches the bucket two edges later, and the flag that the token output reads is one more edge on. Up to three paced tokens can therefore leave on one positive reading, so B can fall to about 1 - 3 x (16,383 + 255) = -49,913, well inside 21 bits. The long-run rate does not depend on this delay, because every token is charged exactly once.
 
+A paced token leaves when the token output takes it from the paced FIFO, and it is charged for that. It then waits in the output register, or in the skid register behind a stalled token, until ``tok_ready`` takes it. The interface requires the block to hold valid and data until the transfer, so a waiting token is transferred whatever the bucket is by then. At most two tokens wait like this, so a stall on the east port only delays paced tokens and never adds to them. For example, three tokens that left on one positive reading can reach the port with the bucket far below zero when the first of them was long and ``tok_ready`` was low for a few cycles.
+
 With ``CONTROL`` bit 0 clear, ``bucket_positive`` is high and charges are ignored. Ticks are still credited up to ``BURST_LIMIT``, so a bucket that was full when pacing is enabled allows one burst of that size.
 
 Timing
