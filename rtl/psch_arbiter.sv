@@ -293,6 +293,7 @@ module psch_arbiter
   // joins the dropped list.
   logic                       repull_take;
   logic                       repull_drop;
+  logic                       g4_error;
   logic [PQ_POINTER_BITS-1:0] repull_waiting;
   logic                       repull_ready;
 
@@ -882,7 +883,6 @@ module psch_arbiter
   // G4: commit. D >= ceil(length / 16) is compared as 16 D >= length, and the
   // subtraction of the cost takes the rounding bit as its borrow.
   logic g4_send;
-  logic g4_error;
   logic list_continues;
 
   assign g4_send = g4_repull | ({g4_deficit, 4'b0} >= {1'b0, g4_length});
