@@ -396,6 +396,8 @@ Modes and scan
 
 The modes are ``func`` and ``shift``. Full scan uses nine chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 hold the ``clk`` flops, balanced, and chain 8 holds the ``token_clk`` flops, so no chain changes clock. The flops of the two reset synchronizers have asynchronous set and reset and no scan input, so they stay off the chains. ASAP7 scan flops have an inverting output, so a chain of n flops returns its input inverted n times. Shift runs at 100 MHz, and the scan ports get 30% of the period.
 
+.. include:: units/scan.rst
+
 Clock gating
 ============
 
