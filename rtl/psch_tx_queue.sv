@@ -41,6 +41,7 @@ module psch_tx_queue (
   localparam int TXD_BITS = ENTRY_BITS + 1;
   localparam int DATA_BITS = 57;
   localparam int CHECK_BITS = 7;
+  localparam int SKID_BITS = CHECK_BITS + ENTRY_BITS;
   localparam int OFFSET_BITS = RING_BASE_BITS;
   localparam int SKID_DEPTH = 3;
   localparam int FIFO_DEPTH = 3;
@@ -48,6 +49,8 @@ module psch_tx_queue (
   localparam int ORDER_GROUP_BITS = 16;
   localparam int ORDER_GROUPS = 2 * TXQ_BANK_WORDS / ORDER_GROUP_BITS;
   localparam logic [COUNT_BITS-1:0] WAITING_MAX = '1;
+  localparam int SERVICE_BITS = 5;
+  localparam int SERVICE_LIMIT = 24;
 
   // class ring state, indexed [class][bank]
   logic [NUM_CLASSES-1:0][1:0][OFFSET_BITS-1:0] read_offset;
@@ -94,6 +97,18 @@ module psch_tx_queue (
     input_entry <= desc_data[ENTRY_BITS-1:0];
   end
 
+  // The check bits are made on the way into the skid buffer, so the write stage only
+  // selects a stored word.
+  logic [CHECK_BITS-1:0] input_check;
+
+  psch_secded_encode #(
+    .DATA_BITS  (DATA_BITS),
+    .CHECK_BITS (CHECK_BITS)
+  ) u_encode (
+    .data  (DATA_BITS'(input_entry)),
+    .check (input_check)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
@@ -103,25 +118,24 @@ module psch_tx_queue (
   end
 
   // descriptor skid buffer
-  // Entries shift towards entry 0 on every write, so the write stage reads its class
-  // straight from flops. An entry without a pop loads only at the tail, where shift_in is
-  // low, so the pop reaches the clock gates and not the data selects.
-  logic [SKID_DEPTH-1:0][ENTRY_BITS-1:0] skid_entry;
-  logic [1:0]                            skid_count;
-  logic [1:0]                            skid_count_next;
-  logic                                  skid_pop;
-  logic [ENTRY_BITS-1:0]                 write_entry;
-  logic                                  write_pending;
+  // The entries above the one written shift down by one, so the oldest stays in entry 0 and
+  // the write stage reads every class straight from flops. An entry that loads below the
+  // tail always shifts, so the pick reaches the clock gates and not the data selects.
+  logic [SKID_DEPTH-1:0][SKID_BITS-1:0] skid_entry;
+  logic [1:0]                           skid_count;
+  logic [1:0]                           skid_count_next;
+  logic                                 skid_pop;
+  logic [SKID_DEPTH-1:0]                skid_writable;
+  logic [SKID_DEPTH-1:0]                skid_pick;
 
-  assign write_entry = skid_entry[0];
-  assign write_pending = skid_count != 2'd0;
   assign skid_count_next = skid_count + 2'(input_valid) - 2'(skid_pop);
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
-    logic                  shift_in;
-    logic                  entry_load;
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] entry;
+    logic                 shift_in;
+    logic                 shift_down;
+    logic                 entry_load;
+    logic                 entry_clk;
+    logic [SKID_BITS-1:0] entry;
 
     if (i + 1 < SKID_DEPTH) begin : g_above
       assign shift_in = 2'(i + 1) < skid_count;
@@ -129,8 +143,9 @@ module psch_tx_queue (
       assign shift_in = 1'b0;
     end
 
-    assign entry_load = skid_pop ? (shift_in | (input_valid & (2'(i + 1) == skid_count)))
-                                 : (input_valid & (2'(i) == skid_count));
+    assign shift_down = (|skid_pick[i:0]) & shift_in;
+    assign entry_load = skid_pop ? shift_down | (input_valid & (2'(i + 1) == skid_count))
+                                 : input_valid & (2'(i) == skid_count);
 
     psch_clock_gate u_skid_gate (
       .clk         (clk),
@@ -141,11 +156,11 @@ module psch_tx_queue (
 
     if (i + 1 < SKID_DEPTH) begin : g_shift
       always_ff @(posedge entry_clk) begin
-        entry <= shift_in ? skid_entry[i + 1] : input_entry;
+        entry <= shift_in ? skid_entry[i + 1] : {input_check, input_entry};
       end
     end else begin : g_last
       always_ff @(posedge entry_clk) begin
-        entry <= input_entry;
+        entry <= {input_check, input_entry};
       end
     end
 
@@ -269,45 +284,86 @@ module psch_tx_queue (
     read_address <= release_address;
   end
 
-  // write stage, from the skid head
-  // As in the release engine, both banks are worked out and the bank choice comes last.
-  logic [CLASS_BITS-1:0]       write_class;
-  logic [1:0]                  write_full;
-  logic [1:0][OFFSET_BITS-1:0] write_offsets;
-  logic [OFFSET_BITS-1:0]      write_last;
-  logic [RING_BASE_BITS-1:0]   write_base;
-  logic                        write_tail_bank;
-  logic                        preferred_bank;
-  logic                        write_bank;
-  logic                        write_enable;
-  logic [1:0]                  write_wrap;
-  logic [1:0][OFFSET_BITS-1:0] write_offset_next;
-  logic [1:0][OFFSET_BITS-1:0] write_address;
-  logic [OFFSET_BITS-1:0]      tail_offset;
-  logic [OFFSET_BITS-1:0]      tail_previous;
-  logic [OFFSET_BITS-1:0]      tail_address;
+  // write stage, from the oldest skid entry that has room
+  // An entry whose half ring is full waits, and younger entries of other classes go past it,
+  // so a full class without pulls never holds back the descriptors of a class with pulls.
+  // Entries of one class all see the same ring and bank, so they wait or go together and
+  // keep their order.
+  logic [SKID_DEPTH-1:0]                       skid_bank;
+  logic [SKID_DEPTH-1:0]                       skid_tail_bank;
+  logic [SKID_DEPTH-1:0][1:0][OFFSET_BITS-1:0] skid_offsets;
+  logic [SKID_DEPTH-1:0][OFFSET_BITS-1:0]      skid_last;
+  logic [SKID_DEPTH-1:0][RING_BASE_BITS-1:0]   skid_base;
+  logic [SKID_DEPTH-1:0][OFFSET_BITS-1:0]      skid_tail_address;
+  logic [SKID_BITS-1:0]                        write_entry;
+  logic [CLASS_BITS-1:0]                       write_class;
+  logic [1:0][OFFSET_BITS-1:0]                 write_offsets;
+  logic [OFFSET_BITS-1:0]                      write_last;
+  logic [RING_BASE_BITS-1:0]                   write_base;
+  logic                                        write_tail_bank;
+  logic                                        write_bank;
+  logic                                        write_enable;
+  logic [1:0]                                  write_wrap;
+  logic [1:0][OFFSET_BITS-1:0]                 write_offset_next;
+  logic [1:0][OFFSET_BITS-1:0]                 write_address;
+  logic [OFFSET_BITS-1:0]                      tail_address;
+
+  // Every entry looks up its own class's ring beside the room check, and the pick only
+  // selects at the end. A lookup of the picked class would follow the room check and miss
+  // the cycle.
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_room
+    logic [CLASS_BITS-1:0]  entry_class;
+    logic [1:0]             entry_full;
+    logic                   preferred_bank;
+    logic [OFFSET_BITS-1:0] tail_offset;
+    logic [OFFSET_BITS-1:0] tail_previous;
+
+    assign entry_class = skid_entry[i][DESC_CLASS_LSB +: CLASS_BITS];
+    assign entry_full = bank_full[entry_class];
+    assign skid_offsets[i] = write_offset[entry_class];
+    assign skid_last[i] = class_last[entry_class];
+    assign skid_base[i] = class_base[entry_class];
+    assign skid_tail_bank[i] = tail_bank[entry_class];
+    assign preferred_bank = entry_full[~skid_tail_bank[i]] ? skid_tail_bank[i] : ~skid_tail_bank[i];
+    assign skid_bank[i] = read_valid ? ~read_bank : preferred_bank;
+    assign skid_writable[i] = (2'(i) < skid_count) & ~entry_full[skid_bank[i]];
+
+    // word of the class's newest descriptor, which gets the new order bit
+    assign tail_offset = skid_offsets[i][skid_tail_bank[i]];
+    assign tail_previous = (tail_offset == '0) ? skid_last[i] : tail_offset - 1'b1;
+    assign skid_tail_address[i] = skid_base[i] + tail_previous;
+  end
+
+  assign skid_pick = skid_writable & ~(skid_writable - 1'b1);
+  assign write_enable = |skid_writable;
+  assign skid_pop = write_enable;
+
+  always_comb begin
+    write_entry = '0;
+    write_bank = 1'b0;
+    write_tail_bank = 1'b0;
+    write_offsets = '0;
+    write_last = '0;
+    write_base = '0;
+    tail_address = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      write_entry |= {SKID_BITS{skid_pick[i]}} & skid_entry[i];
+      write_bank |= skid_pick[i] & skid_bank[i];
+      write_tail_bank |= skid_pick[i] & skid_tail_bank[i];
+      write_offsets |= {2 * OFFSET_BITS{skid_pick[i]}} & skid_offsets[i];
+      write_last |= {OFFSET_BITS{skid_pick[i]}} & skid_last[i];
+      write_base |= {RING_BASE_BITS{skid_pick[i]}} & skid_base[i];
+      tail_address |= {OFFSET_BITS{skid_pick[i]}} & skid_tail_address[i];
+    end
+  end
 
   assign write_class = write_entry[DESC_CLASS_LSB +: CLASS_BITS];
-  assign write_full = bank_full[write_class];
-  assign write_offsets = write_offset[write_class];
-  assign write_last = class_last[write_class];
-  assign write_base = class_base[write_class];
-  assign write_tail_bank = tail_bank[write_class];
-  assign preferred_bank = write_full[~write_tail_bank] ? write_tail_bank : ~write_tail_bank;
-  assign write_bank = read_valid ? ~read_bank : preferred_bank;
-  assign write_enable = write_pending & ~write_full[write_bank];
-  assign skid_pop = write_enable;
 
   for (genvar b = 0; b < 2; b++) begin : g_write_bank
     assign write_wrap[b] = write_offsets[b] == write_last;
     assign write_offset_next[b] = write_wrap[b] ? '0 : write_offsets[b] + 1'b1;
     assign write_address[b] = write_base + write_offsets[b];
   end
-
-  // word of the class's newest descriptor, which gets the new order bit
-  assign tail_offset = write_offsets[write_tail_bank];
-  assign tail_previous = (tail_offset == '0) ? write_last : tail_offset - 1'b1;
-  assign tail_address = write_base + tail_previous;
 
   // order bits, one per TXQ word, in clock-gated groups of 16
   // A new bit is written a cycle after its descriptor to keep the tail adder out of the
@@ -455,22 +511,13 @@ module psch_tx_queue (
   end
 
   // TXQ banks
-  logic [CHECK_BITS-1:0] write_check;
   logic [63:0]           write_word;
   logic [63:0]           txq0_read_data;
   logic [63:0]           txq1_read_data;
   logic                  txq0_write;
   logic                  txq1_write;
 
-  psch_secded_encode #(
-    .DATA_BITS  (DATA_BITS),
-    .CHECK_BITS (CHECK_BITS)
-  ) u_encode (
-    .data  (DATA_BITS'(write_entry)),
-    .check (write_check)
-  );
-
-  assign write_word = {write_check, DATA_BITS'(write_entry)};
+  assign write_word = {write_entry[ENTRY_BITS +: CHECK_BITS], DATA_BITS'(write_entry[ENTRY_BITS-1:0])};
   assign txq0_write = write_enable & ~write_bank;
   assign txq1_write = write_enable & write_bank;
 
@@ -605,5 +652,37 @@ module psch_tx_queue (
 
   assign txd_valid = output_valid & ~rst;
   assign txd_data = 64'(output_entry);
+
+  // checks
+  // A class with a pull and a descriptor waits for at most three skid writes and seven
+  // releases of other classes, and a cycle of txd_ready without a release is always followed
+  // by a release. That is about 20 cycles of txd_ready, and the check allows 24. Only the
+  // check reads the wait counters, so synthesis drops them with it.
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_service
+    logic                    pending;
+    logic [SERVICE_BITS-1:0] service_wait;
+
+    assign pending = waiting_any[c] & ~class_empty[c];
+
+    always_ff @(posedge clk) begin
+      if (rst || !pending || (release_fire && grant[c])) begin
+        service_wait <= '0;
+      end else if (txd_ready) begin
+        service_wait <= service_wait + 1'b1;
+      end
+    end
+
+    class_served: assert property (@(posedge clk) disable iff (rst)
+      service_wait < SERVICE_BITS'(SERVICE_LIMIT));
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_check
+    logic [CLASS_BITS-1:0] entry_class;
+
+    assign entry_class = skid_entry[i][DESC_CLASS_LSB +: CLASS_BITS];
+
+    room_written: assert property (@(posedge clk) disable iff (rst)
+      !(2'(i) < skid_count && bank_full[entry_class] == 2'b00) || write_enable);
+  end
 
 endmodule

@@ -17,10 +17,10 @@ Stages
      - ``desc_valid`` and ``desc_data[50:0]`` at the pins, loaded in every cycle that ``desc_ready`` is high, with no logic in front of the data flip-flops
      - 52 flip-flops
    * - skid buffer
-     - up to three descriptors, the oldest in entry 0, shifting down at each write
-     - 3 x 51 flip-flops
+     - up to three descriptors with their check bits, which are encoded on the way in, the oldest in entry 0, and the entries above the one written shift down
+     - 3 x 58 flip-flops
    * - write (W)
-     - picks the bank for entry 0, encodes and writes it, advances the ring pointer and registers the order bit of the class's previous descriptor
+     - picks the oldest skid entry whose class has room in the bank it would use, writes it, advances the ring pointer and registers the order bit of the class's previous descriptor
      - order write, 11 flip-flops
    * - I1
      - the release engine picks a ready class, works out its bank and word, and takes one from both counts
@@ -76,7 +76,7 @@ Rings and placement
 
 Class c owns words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) in both banks, so each bank holds a half ring of ``CLASS_HALF[c]`` words. Each half ring is a FIFO with a read offset and a write offset, 0 to ``CLASS_HALF[c] - 1``, and a lap bit beside each offset. A half ring is empty when both offsets and both laps are equal, and full when the offsets are equal and the laps differ. The word of an offset is ``CLASS_BASE[c]`` plus the offset, modulo 256.
 
-A descriptor is written to the bank that the P1 read of the same cycle leaves free. In a cycle without a read it goes to the bank that its class's previous descriptor did not use, so a fill with no reads alternates between the banks. If the chosen half ring is full the descriptor waits in skid entry 0 and tries again in the next cycle.
+A descriptor is written to the bank that the P1 read of the same cycle leaves free. In a cycle without a read it goes to the bank that its class's previous descriptor did not use, so a fill with no reads alternates between the banks. If the chosen half ring is full the descriptor stays in the skid buffer and tries again in the next cycle, as the section on full rings below describes.
 
 The bank of a class's next descriptor therefore depends on the reads of other classes, and we record it. Each of the 512 TXQ words has one order bit, which names the bank of the next descriptor of the class that owns the word. For each class we keep the head bank, where its oldest unread descriptor is, and the tail bank, where its newest is. The write stage sets the order bit of the tail descriptor's word to the bank it has just chosen. The bit is written one cycle after the descriptor, from a register, and the P1 lookup takes it from that register while the write is pending. A release reads the head bank at its read offset. In P1 we look up the order bit of the word being read, and it becomes the class's new head bank if the class still has a written descriptor. A write into a class with nothing written sets the head bank itself.
 
@@ -97,7 +97,7 @@ One descriptor is taken and one transmit descriptor sent in every cycle, as long
 #. A read issued from I1 in cycle t is in P1 in t + 1, in P2 in t + 2 and in the output register in t + 3, and it leaves at the end of t + 3 at the earliest. The engine counts the reads in P1 and P2 and the entries in the txd FIFO and the output register, and releases only while they total at most 3. It cannot count the transfer of its own cycle, because ``txd_ready`` arrives too late, so in steady state it sees 3 and releases a fourth. Four entries of storage behind P2 (the output register and three FIFO entries) therefore sustain one read a cycle and can never overflow.
 #. The same class can be released in consecutive cycles. Its head bank is updated only at the end of P1, so I1 takes the order bit straight from the P1 lookup.
 
-Above half occupancy a write can wait for a cycle in which the read uses the bank with room, or no read happens. ``desc_ready`` can then fall for a few cycles although the ring is not full. Such a wait ends once the reads of the other classes move to the other bank or stop, and since the waiting descriptor holds every descriptor behind it, they stop at the latest when the stored descriptors of other classes run out.
+Above half occupancy a write can wait for a cycle in which the read uses the bank with room, or no read happens. Descriptors of other classes are written past the waiting one, but it keeps a skid entry, so ``desc_ready`` can fall in some cycles although the ring is not full. The wait ends once the reads move to the other bank or stop. Even if they never do, the descriptor is written before its class needs it, because the reads of its own class must take a word out of the full half before they reach it.
 
 Within a class, descriptors leave in the order posted. The skid buffer writes them in the order taken. Each half ring is a FIFO, and the order bits chain every descriptor to the bank of the next one, so reads starting from the head bank visit the class's descriptors in the order written. P2, the txd FIFO and the output register keep the order of the reads.
 
@@ -118,9 +118,18 @@ Counts
      - when ``pull_valid`` is high with ``pull_class`` = c, unless the pull is dropped
      - when I1 releases class c
 
-A pull and a descriptor of one class in the same cycle therefore both count, and the descriptor is released for the pull once it has been written. ``stored_count`` includes the descriptors in the skid buffer, so it can exceed 2 x ``CLASS_HALF[c]`` by up to 3 while the ring is full.
+A pull and a descriptor of one class in the same cycle therefore both count, and the descriptor is released for the pull once it has been written. ``stored_count`` includes the descriptors in the skid buffer.
 
 A waiting count saturates at 1,023. A pull of a class whose count is 1,023 is dropped, and ``pull_dropped`` pulses in the next cycle, unless I1 releases the same class in that cycle, in which case the pull is counted.
+
+Full rings
+~~~~~~~~~~
+
+A descriptor that finds its class ring full waits in the descriptor skid buffer, and ``desc_ready`` falls once that buffer cannot take another. A class can therefore hold up to three descriptors beyond its ring, 2 x ``CLASS_HALF[c]`` + 3 in all, and ``stored_count`` counts every one of them. Each goes into the ring once releases of its class free a word.
+
+The write stage takes the oldest skid entry whose class has room, not only entry 0, so a waiting descriptor holds back no other class. Entries of one class see the same ring and bank, so they wait or go together and keep their order. For example, let class 2 hold 64 descriptors in its default ring with no pull waiting, and let the skid buffer hold a 65th descriptor of class 2 followed by two of class 6. The two of class 6 are written in the next two cycles and released for class 6's pulls as usual, while the class 2 descriptor stays in entry 0 until a pull of class 2 frees a word.
+
+Only when all three entries wait on full rings does the skid buffer stop the west port. The descriptor at the port then waits, whatever its class, until a pull of one of the waiting classes frees a word. To drain the block, a pull must therefore be sent for every class that holds more descriptors than its ring, and not only for the class of the descriptor at the port.
 
 Release rule
 ~~~~~~~~~~~~
@@ -166,12 +175,17 @@ Latency
 
 That is 5 cycles counted as the stage table of the pipelines counts them, against the limit of 8. It holds when the class has a written descriptor and credit, and no ready class comes before it in round-robin order. A descriptor taken at a rising edge can be read from the second cycle after that edge, and it is released at once if a pull of its class is waiting or arrives in that cycle.
 
+Checks
+~~~~~~
+
+Two assertions in the RTL guard the release rule. ``room_written`` requires a write in every cycle in which a skid entry's class has room in both banks. ``class_served`` requires a class with both counts above zero to be released within 24 cycles in which ``txd_ready`` is high. Three skid writes and seven releases of other classes take about 20 such cycles, because a cycle of ``txd_ready`` without a release is always followed by one. The wait counters of ``class_served`` feed nothing else, so synthesis removes them with the assertion.
+
 Timing
 ~~~~~~
 
-The tightest loop is I1. It runs from the arriving ``pull_class`` through the ready vector and the round robin to the one-hot selects of the granted class and the word adder. The waiting-count flags and each class's wrap flags come from flip-flops, and both round-robin picks are made in parallel, with the wrap-around choice last. The P1 lookup is a 256-to-1 select in each bank from the registered words, and the registered bank picks between the two at the end. The write stage starts from skid entry 0 and its class, both flip-flops, and the order bit goes through a register before it reaches the group clock gates. P2 is the SRAM's 240 ps and the decode of about 425 ps into the output register or a FIFO entry. ``txd_ready`` reaches only the load enables of the FIFO and the output register and the FIFO pointers, a few gates each.
+The tightest loop is I1. It runs from the arriving ``pull_class`` through the ready vector and the round robin to the one-hot selects of the granted class and the word adder. The waiting-count flags and each class's wrap flags come from flip-flops, and both round-robin picks are made in parallel, with the wrap-around choice last. The P1 lookup is a 256-to-1 select in each bank from the registered words, and the registered bank picks between the two at the end. The write stage starts from the skid entries and their classes, all flip-flops. Each entry looks up its class's ring and works out its tail word beside the room check, and the pick of the oldest entry with room only selects among the three at the end. The check bits are made on the way into the skid buffer, so the SRAM write data is a three-way select with no encoder behind it. The order bit goes through a register before it reaches the group clock gates. P2 is the SRAM's 240 ps and the decode of about 425 ps into the output register or a FIFO entry. ``txd_ready`` reaches only the load enables of the FIFO and the output register and the FIFO pointers, a few gates each.
 
-A trial of the unit alone, mapped to the LVT slow-corner library by yosys, placed and repaired by OpenROAD with ideal clocks and flip-flops without scan, closed every register-to-register path at a period of 1,100 ps. The figure is an estimate, because the SRAM has typical views only. The block's own run with scan flip-flops and real wire lengths decides.
+A trial of the unit alone, mapped to the LVT slow-corner library by yosys, placed and repaired by OpenROAD with ideal clocks and flip-flops without scan, closed every register-to-register path at a period of 1,100 ps, with the write stage's ring pointer updates as the tightest paths. It mapped the unit to 8,372 cells, about 1,300 more than a write stage that serves entry 0 only, because every skid entry has its own ring lookup and adders. The figures are estimates, because the SRAM has typical views only. The block's own run with scan flip-flops and real wire lengths decides.
 
 Size
 ~~~~
@@ -187,8 +201,8 @@ Size
      - 53
      - 1 (51 bits)
    * - skid buffer and its count
-     - 155
-     - 3 (51 bits each)
+     - 176
+     - 3 (58 bits each)
    * - per class, two read and two write offsets with laps, head and tail bank, two counts and the waiting flag
      - 8 x 59
      - none (no common enable over 16 bits)
@@ -208,5 +222,5 @@ Size
      - 53
      - 1 (52 bits)
    * - total
-     - 1,457
+     - 1,478
      - 41
