@@ -325,7 +325,8 @@ package psch_bench_pkg;
     endtask
 
     // Everything sent must come out. A descriptor stuck at a full ring gets
-    // a pull of its class, because only a release can make room for it.
+    // a pull of its class, and so does every class beyond its ring in the
+    // skid buffer, because only a release can make room for them.
     task drain(int timeout = 30000);
       int  waited;
       bit  saved_token_hold;
@@ -345,8 +346,11 @@ package psch_bench_pkg;
              || model.outstanding() != "") begin
         @(negedge vif.clk);
         waited++;
-        if (vif.desc_valid && descriptor_stuck > 200 && model.waiting[vif.desc_data[50:48]] == 0 && header_queue.size() == 0) begin
-          send_header(pull_header(vif.desc_data[50:48]));
+        if (vif.desc_valid && descriptor_stuck > 200 && header_queue.size() == 0) begin
+          if (model.waiting[vif.desc_data[50:48]] == 0) send_header(pull_header(vif.desc_data[50:48]));
+          // a class beyond its ring holds the skid buffer, and only its own release frees it
+          for (int c = 0; c < NUM_CLASSES; c++)
+            if (model.posted[c].size() > model.ring_size(c) && model.waiting[c] == 0) send_header(pull_header(c));
           descriptor_stuck = 0;
         end
         if (waited > timeout) begin
