@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
 puts "$supply_pins supply pins checked"
 # Before detailed placement the cells stand off their rows, so only the grid and the fixed cells are traced.
 set grid_args {}
-if {[check_placement]} {
+if {[catch {check_placement}]} {
   set grid_args -floorplanning
   puts "cells not legalized yet: grid traced with -floorplanning"
 }

@@ -42,7 +42,7 @@ export PSCH_UTILIZATION = 52
 export PSCH_ASPECT = 1.5
 export FOOTPRINT_TCL = $(PSCH_FLOW)/pins.tcl
 export PSCH_PINS = $(PSCH_ROOT)/flow/psch.pins
-export POST_FLOORPLAN_TCL = $(PSCH_FLOW)/post_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PSCH_FLOW)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(PSCH_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
@@ -58,7 +58,8 @@ export PLACE_DENSITY ?= 0.60
 # The routability loop could not reach its target here and reverted to a snapshot at an overflow
 # of 0.19, which detailed placement could not legalize in the macro channels.
 export GPL_ROUTABILITY_DRIVEN ?= 0
-export POST_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/release_registers.tcl
 export POST_RESIZE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/connect.tcl

@@ -1,14 +1,17 @@
-# stream port registers held in strips along their pins
+# stream port registers placed beside their pins
 
-# Each west and east stream has its input or output registers inside a strip of the core along
-# the edge, beside its pins, so that the neighbour's budget does not depend on where the rest of
-# the unit lands. Registers are traced from the pins through buffers and inverters, and through up
-# to two gates for ports such as valid and ready that pass a load enable first.
+# Each west and east stream port has its input or output register next to its pin, so that the
+# neighbour's budget does not depend on where the rest of the unit lands. Registers are traced from
+# the pins through buffers and inverters, or through up to two gates for ports such as valid and
+# ready that pass a load enable first. They are fixed beside their pins just before global placement, which
+# then places their logic around them, and released after it so that detailed placement legalizes
+# them (release_registers.tcl). Placement regions would be the natural tool, but the global placer
+# diverged with four narrow ones (GPL-0307).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set depth [expr {round(10.0 * $dbu)}]
-set margin [expr {round(2.0 * $dbu)}]
+set inset [expr {round(1.0 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc is_register {master} {
   return [expr {[$master findMTerm CLK] ne "NULL"}]
@@ -46,47 +49,38 @@ proc port_registers {net direction gates} {
   return $found
 }
 
-set strips {hdr west desc west tok east txd east}
-foreach {stream edge} $strips {
-  set low ""
-  set high ""
-  set registers {}
-  foreach bterm [$block getBTerms] {
-    if {![string match "${stream}_*" [$bterm getName]]} {
+set placed {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(hdr|desc|tok|txd)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+  set registers [port_registers $net $direction 0]
+  if {![llength $registers]} {
+    set registers [port_registers $net $direction 2]
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+  set west [expr {[$pin xMin] < [$core xMin]}]
+  set x [expr {$west ? [$core xMin] + $inset : [$core xMax] - $inset}]
+  foreach inst [lsort -unique $registers] {
+    if {[dict exists $placed $inst]} {
       continue
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
-    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-      continue
+    set width [[$inst getMaster] getWidth]
+    if {!$west} {
+      set x [expr {$x - $width}]
     }
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
-    set found [port_registers $net $direction 0]
-    if {![llength $found]} {
-      set found [port_registers $net $direction 2]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set placed $inst 1
+    incr count
+    if {$west} {
+      set x [expr {$x + $width}]
     }
-    lappend registers {*}$found
   }
-  set registers [lsort -unique $registers]
-
-  if {$edge eq "west"} {
-    set left [$core xMin]
-    set right [expr {[$core xMin] + $depth}]
-  } else {
-    set left [expr {[$core xMax] - $depth}]
-    set right [$core xMax]
-  }
-  set bottom [expr {max([$core yMin], $low - $margin)}]
-  set top [expr {min([$core yMax], $high + $margin)}]
-  set region [odb::dbRegion_create $block "${stream}_registers"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left $bottom $right $top
-  set group [odb::dbGroup_create $region "${stream}_registers"]
-  foreach inst $registers {
-    $group addInst $inst
-  }
-  utl::info FLW 941 [format "%d %s registers held in %.1f x %.1f um at the %s edge" [llength $registers] $stream \
-    [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}] $edge]
 }
+utl::info FLW 941 "$count stream port registers fixed beside their pins for global placement"

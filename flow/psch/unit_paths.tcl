@@ -52,10 +52,9 @@ set file [open $report w]
 puts [format "%-16s %9s %8s %11s  %-16s %s" unit "WNS (ps)" failing "TNS (ps)" "worst from" "worst endpoint"]
 dict for {unit figures} $units {
   lassign $figures worst count total endpoint
-  set pattern [string map {[ \\[ ] \\]} $endpoint]
-  set to [get_pins -quiet $pattern]
-  if {$to eq ""} {
-    set to [get_ports $pattern]
+  set to [sta::find_pin $endpoint]
+  if {$to eq "NULL"} {
+    set to [get_ports [string map {[ \\[ ] \\]} $endpoint]]
   }
   sta::redirect_string_begin
   report_checks -path_delay max -to $to -format full_clock_expanded -fields {fanout cap slew} -digits 1
