@@ -68,7 +68,7 @@ set_input_delay {*}$token 0 [get_ports token_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports token_rst_n]
 set_false_path -hold -from [get_ports token_rst_n]
 
-# The Gray-coded tick counter still crosses from token_clk to clk in shift mode, because no chain
-# holds flops of both clocks. The crossing keeps its bound of one core period and has no hold check.
+# The Gray-coded tick counter into its synchronizers is the only path from token_clk to clk. It keeps
+# its bound of one core period in shift mode too, and has no hold check because the clocks are asynchronous.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks token_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks token_clk] -to [get_clocks clk]

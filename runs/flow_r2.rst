@@ -42,3 +42,11 @@ Setup lost 3.5 ps. The worst path now runs from the HEAD read (240 ps clock to o
    slack (MET)                                                           29.6
 
 The floorplan check, both modes' constraint checks (``flow/psch/ci_checks.tcl``) and ``signoff run signoff/psch.toml --early`` on ``3_6_place_repair_timing.odb`` pass (SIGNOFF PARTIAL, the best verdict of an early run). Not run: the clock tree, routing and everything after, so the figures rest on ideal clocks, estimated wires and the typical-only SRAM views, and are estimates.
+
+The floorplan check was also run on a copy of this database with PQ1 turned by 180 degrees (``make -C flow check-floorplan-case``, ``tests/cases/rotated_macro.tcl``), and failed as it must::
+
+   FAIL: u_pull_queue.u_pq1.u_macro is R180, expected R0
+   FAIL: u_pull_queue.u_pq1.u_macro is 42.012 um off the north core edge
+   FAIL: row ROW_167 enters the keep-out of u_pull_queue.u_pq1.u_macro
+   FAIL: u_pull_queue.u_pq1.u_macro has no partial blockage in front of its pins
+   check_floorplan: 4 failures
