@@ -21,9 +21,9 @@ SNAPSHOT_FILES := $(shell mkdir -p $(SNAPSHOT) && git -C $(ROOT) archive $(RTL_C
 ORFS_ARGS += VERILOG_FILES="$(addprefix $(SNAPSHOT)/,$(SNAPSHOT_FILES))"
 endif
 
-# Eight threads for every step. The platform overwrites DONT_USE_CELLS from its own config,
+# Eight threads for every step, one step at a time. The platform overwrites DONT_USE_CELLS from its own config,
 # so the approved list reaches ORFS on the command line.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/psch/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
   DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)" \
   $(ORFS_ARGS)
@@ -56,11 +56,14 @@ place: floorplan
 repair: place
 	$(ORFS) place_repair_timing
 
-# CI: synthesis through global placement, then the checks and the early sign-off run
+# CI: synthesis through global placement, then the checks and the early sign-off run. CI judges
+# constraints, legality, supplies and the floorplan, not timing, so its global placement is not
+# timing-driven: that saves 11 to 16 of its minutes.
+CI_ARGS = GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 ci: cells
-	$(ORFS) synth
-	$(ORFS) floorplan
-	$(ORFS) 3_3_place_gp
+	$(ORFS) synth $(CI_ARGS)
+	$(ORFS) floorplan $(CI_ARGS)
+	$(ORFS) 3_3_place_gp $(CI_ARGS)
 	$(MAKE) ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
 
 PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb

@@ -275,6 +275,27 @@ proc registers_at {net direction gates} {
   return $found
 }
 
+# an output held at a constant by a tie cell, through port buffers
+proc tied_at {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      return 1
+    }
+    if {[is_repeater $master]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+          return [tied_at [$input getNet]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set limit 20.0
 set worst 0.0
 set streams 0
@@ -289,13 +310,7 @@ foreach bterm [$block getBTerms] {
     lappend unused $name
     continue
   }
-  set tied 0
-  foreach iterm [$net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {$tied} {
+  if {[tied_at $net]} {
     lappend unused $name
     continue
   }
