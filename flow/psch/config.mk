@@ -55,14 +55,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.60
 
-# The routability loop could not reach its target here and reverted to a snapshot at an overflow
-# of 0.19, which detailed placement could not legalize in the macro channels.
+# Routability-driven placement never reached its congestion target here and left the cells at an
+# overflow of 0.19. Global routing shows no overflow without it.
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export PRE_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/release_registers.tcl
 export POST_RESIZE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
+# margins in ps, the libraries' unit
 export HOLD_SLACK_MARGIN ?= 20
 export SETUP_SLACK_MARGIN ?= 0
 
