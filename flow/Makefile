@@ -6,6 +6,7 @@ VARIANT ?= base
 APPROVED ?= $(ROOT)/flow/approved_cells.txt
 OPENROAD ?= openroad
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
 
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELLS = $(BUILD)/cells/$(VARIANT)
