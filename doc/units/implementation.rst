@@ -281,7 +281,7 @@ Make targets
    * - ``repair``
      - setup and hold repair at both corners after detailed placement (``3_6_place_repair_timing.odb``)
    * - ``ci``
-     - synthesis through global placement, then ``ci-checks`` on ``3_3_place_gp.odb``. CI judges constraints, legality, supplies and the floorplan, not timing, so its global placement is not timing-driven (4 minutes instead of 15 to 20).
+     - synthesis through global placement, then ``ci-checks`` on ``3_3_place_gp.odb``. CI judges constraints, legality, supplies and the floorplan, not timing, so its global placement is not timing-driven (1.5 to 4 minutes instead of 15 to 20, and 23 minutes for the whole target in run ci2).
    * - ``ci-checks``
      - both modes' constraint checks, the floorplan check and ``signoff run signoff/psch.toml --early`` on ``PLACED``
    * - ``check-floorplan``, ``check-floorplan-case``
