@@ -30,7 +30,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 
 Open items stand in `signoff/pending` with their figures. The main ones are the clock tree, routing and GDS, the whole sign-off run, and the RTL freeze. The placed runs r1 and r2 took the RTL of commit 8862379, before the last fixes to the transmit queue and the arbiter, so they must be repeated on the current RTL. The scan chain script (`flow/psch/scan_chains.tcl`) was run and its shift test passed on a stitched copy of the placement, but the main flow does not call it yet. The hold repair of both runs used a fractional-drive hold buffer that the approved list excludes. `NUM_SOURCES` stays at 512: at 384 the synthesized netlist is only 3,100 cells smaller (54,207 cells), and the bench fails at 384 with stale pull tokens, a fault that is still open. The four-state check is one seed, and Icarus skips the RTL's concurrent assertions.
 
-CI takes longer than the 20 minutes we aim at, because full-size synthesis alone takes about 20 minutes on this machine and global placement about 15. The sign-off checks run beside the flow to keep the wall time near 40 minutes.
+CI takes longer than the 20 minutes we aim at: `.ci/run` took 26 minutes from an empty build folder at commit a2109c3, most of it in full-size synthesis (about 11 minutes) and the early sign-off run. The sign-off checks run beside the flow, and global placement in CI is not timing-driven, since CI judges no timing.
 
 ## Running
 
