@@ -13,7 +13,7 @@ Settings by stage
    * - stage
      - settings
    * - cells
-     - ``flow/psch/cell_lists.py`` turns ``flow/approved_cells.txt`` into the dont-use list (every cell of the three Vt libraries that the list leaves out, and DFFHQx4 besides) and the clock buffer list (the list's BUF cells of class clock). The dont-use list reaches ORFS on the make command line, because the platform's own ``config.mk`` overwrites ``DONT_USE_CELLS``.
+     - ``flow/psch/cell_lists.py`` turns ``flow/approved_cells.txt`` into the dont-use list (every cell of the three Vt libraries that the list leaves out, and DFFHQx4 besides) and the clock buffer list (BUFx4, BUFx8 and BUFx12 in LVT from the list's clock class). The dont-use list reaches ORFS on the make command line, because the platform's own ``config.mk`` overwrites ``DONT_USE_CELLS``.
    * - synthesis
      - slang front end, flat, at the slow corner (``CORNER = WC``), Vt order LVT, RVT, SLVT so that flops, ties, taps and clock buffers are LVT, no adder map, ``SYNTH_ARGS = -noabc`` and the ABC speed script
    * - floorplan
@@ -201,7 +201,7 @@ pdngen puts vias between M6 and M7 straps 34 nm apart by default, and the deck w
 Clocking plan
 ~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge and ``token_clk`` at the middle of the north edge. The tree will be built with the BUF cells of the approved clock class (x2 and up, RVT and LVT) as ``CTS_BUF_LIST``, with clock wires estimated on M5. There are 146 clock gates (ICGx2, RVT) from ``psch_clock_gate``, with scan_en on their test enable. The SRAM clock pins are meant to hang on the register tree rather than on a tree of their own. After the tree, ``post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set, so that port budgets count from the register nearest the mean clock arrival, and repairs timing at both corners.
+``clk`` enters at the middle of the south edge and ``token_clk`` at the middle of the north edge. The tree will be built from BUFx4, BUFx8 and BUFx12 in LVT, all of the approved clock class (``CTS_BUF_LIST``), with clock wires estimated on M5. The tree builder characterizes every buffer that it is given, which took over 25 minutes for all 24 approved ones. There are 146 clock gates (ICGx2, RVT) from ``psch_clock_gate``, with scan_en on their test enable. The SRAM clock pins are meant to hang on the register tree rather than on a tree of their own. After the tree, ``post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set, so that port budgets count from the register nearest the mean clock arrival, and repairs timing at both corners.
 
 Constraints
 ~~~~~~~~~~~

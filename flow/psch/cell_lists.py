@@ -21,10 +21,13 @@ def main():
     # DFFHQx4 has no scan twin, so synthesis must never pick it even where it is approved.
     dont_use = [cell for cell in library
                 if cell not in approved or cell.startswith('DFFHQx4_')]
+    # The tree builder characterizes every buffer it is given, which took over 25 minutes for all
+    # 24 approved ones, so it gets three LVT drives of the clock class.
     clock_buffers = [cell for cell in library
-                     if approved.get(cell) == 'clock' and cell.startswith('BUF')]
-    if not clock_buffers:
-        sys.exit('the approved list marks no clock buffer')
+                     if approved.get(cell) == 'clock'
+                     and re.fullmatch(r'BUFx(4|8|12)_ASAP7_75t_L', cell)]
+    if len(clock_buffers) != 3:
+        sys.exit('the approved list lacks BUFx4, BUFx8 or BUFx12 in LVT as clock cells')
 
     with open(f'{output_dir}/dont_use.txt', 'w') as out:
         out.write(' '.join(dont_use) + '\n')
