@@ -35,7 +35,7 @@ OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
 RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 
-.PHONY: cells synth floorplan place repair ci ci-checks check-floorplan check-floorplan-case early vars paths clean
+.PHONY: cells synth floorplan place repair ci ci-checks check-floorplan check-floorplan-case early vars paths congestion picture clean
 
 cells: $(CELLS)/dont_use.txt
 
@@ -96,6 +96,14 @@ vars: cells
 # worst paths by unit on the placed database
 paths: vars
 	$(ENV) $(RUN) -log $(REPORTS)/unit_paths.log flow/psch/unit_paths.tcl
+
+# global route of the placed database for its congestion, and a placement picture by unit
+congestion: vars
+	$(ENV) export CONGESTION_REPORT=$(REPORTS)/congestion.rpt && $(RUN) -log $(REPORTS)/congestion.log flow/psch/congestion.tcl
+
+picture: vars
+	$(ENV) export PICTURE_DB=$(PLACED) PICTURE_BOXES=$(REPORTS)/placement.boxes && $(RUN) flow/psch/picture.tcl
+	$${PYTHON_EXE:-python3} psch/picture.py $(REPORTS)/placement.boxes $(REPORTS)/placement.png
 
 clean:
 	rm -rf $(BUILD)/results/asap7/psch/$(VARIANT) $(LOGS) $(REPORTS) $(BUILD)/objects/asap7/psch/$(VARIANT)

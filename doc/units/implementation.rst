@@ -288,6 +288,8 @@ Make targets
      - the floorplan check, and its failing case
    * - ``paths``
      - the worst setup path into each unit (``flow/psch/unit_paths.tcl``)
+   * - ``congestion``, ``picture``
+     - global route of ``PLACED`` for its congestion only, and a placement picture with flops coloured by unit
 
 ``VARIANT=NAME`` selects the build folder and ``RTL_COMMIT=HASH`` takes the RTL of one commit, so that edits that land in ``rtl/`` meanwhile don't restart a run.
 
