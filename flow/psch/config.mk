@@ -62,6 +62,7 @@ export PRE_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSCH_FLOW)/release_registers.tcl
 export POST_RESIZE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
 # margins in ps, the libraries' unit
 export HOLD_SLACK_MARGIN ?= 20

@@ -8,3 +8,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 942 "$released port registers released for detailed placement"
+
+# scan chains stitched by location, now that the flops have their places
+source $::env(PSCH_FLOW)/scan_chains.tcl
