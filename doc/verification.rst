@@ -3,7 +3,9 @@ Verification
 
 The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 512, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
 
-``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing``, two threads) and runs every run below, or the plusargs it is given, with its logs in ``build/tb/bench``.
+``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert``, three build threads) and runs every run below, or the plusargs it is given, with its logs in ``build/verif/bench``. It exits nonzero when a run fails. The RTL's concurrent assertions are compiled in, so a failed assertion stops its run and fails it. ``BENCH_BUILD`` moves the build folder and ``BENCH_RTL`` runs the bench on a copy of the RTL, such as one with a mutant applied.
+
+The sign-off's own bench check builds without ``--assert``, so only this script checks the assertions.
 
 Testbench
 ---------
