@@ -1,6 +1,6 @@
 // Pull scheduler and sender request queues of one port
 module psch #(
-  parameter int NUM_SOURCES = 512
+  parameter int NUM_SOURCES = 384
 ) (
   input  logic         clk,
   input  logic         rst_n,

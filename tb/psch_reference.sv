@@ -1,7 +1,16 @@
 // Reference model and scoreboard of psch
 package psch_reference_pkg;
 
-  localparam int NUM_SOURCES = 512;
+  localparam int NUM_SOURCES = 384;
+
+  // DEF1 keeps a quantum for every value of the 9-bit QUANTUM_INDEX, also
+  // those beyond the last source.
+  localparam int QUANTUM_INDEXES = 512;
+
+  // A variable index into an array of queues whose size is not a power of
+  // two makes Verilator 5.046 push onto an empty temporary, so each list
+  // would keep only its last pull. We pad the pull lists to a power of two.
+  localparam int SOURCE_SLOTS = 1 << $clog2(NUM_SOURCES);
   localparam int NUM_CLASSES = 8;
   localparam int NUM_MEMORIES = 6;
   localparam int PQ_ENTRIES = 1024;
@@ -152,7 +161,7 @@ package psch_reference_pkg;
     int control;
     int deficit_limit;
     int quantum_index;
-    int quantum[NUM_SOURCES];
+    int quantum[QUANTUM_INDEXES];
     int tick_credit;
     int overhead;
     int burst_limit;
@@ -168,7 +177,7 @@ package psch_reference_pkg;
     int lost_errors;
 
     // receive expectations
-    pull_t         pulls[NUM_SOURCES][$];
+    pull_t         pulls[SOURCE_SLOTS][$];
     pull_t         repulls[$];
     request_t      requests[$];
     error_expect_t errors_expected[$];
