@@ -1,4 +1,4 @@
-# Floorplan rules on a placed psch database: openroad -exit scripts/check_floorplan.tcl, with PLACED set
+# Floorplan and scan rules on a placed or routed psch database: openroad -exit scripts/check_floorplan.tcl, with PLACED set
 
 set failures 0
 proc fail {message} {
@@ -240,11 +240,11 @@ pass "bus bit order"
 # stream ports: a register within 20 um (Manhattan, pin to cell centre), traced through buffers and
 # inverters, or through up to two gates for ports such as valid and ready that pass a load enable first
 proc is_register {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL"}]
+  return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")}]
 }
 
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
 }
 
 proc registers_at {net direction gates} {
@@ -345,7 +345,354 @@ if {[llength $unused]} {
   puts "note: [llength $unused] stream ports are unused or tied (bits that the formats ignore or hold at zero)"
 }
 
-puts "note: scan chains are not stitched yet, so no chain is checked"
+# scan chains
+proc is_scan_flop {master} {
+  return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" && [is_register $master]}]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the input port behind a pin, through buffers, inverters and (for clocks) clock gates
+proc port_behind {iterm through_gates} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_repeater $master]} {
+      set next [single_input $inst]
+    } elseif {$through_gates && [string match ICG* [$master getName]]} {
+      set next [$inst findITerm CLK]
+    } else {
+      return ""
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers and inverters. Hold buffers
+# and port buffers sit on the links, and a flop's QN also feeds its logic, which is not followed.
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $master]} {
+        lappend found [list flop $inst]
+      } elseif {[is_repeater $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_failures $failures
+set core_chains 8
+set chain_count [expr {$core_chains + 1}]
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or unconnected"
+    lappend lengths 0
+    continue
+  }
+  set net [$bterm getNet]
+  set flops {}
+  while {1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      fail "scan chain $chain: [llength $flops] flops from scan_in, then [llength $next] scan inputs or ports where one is expected"
+        break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        fail "scan chain $chain ends at $item"
+          }
+      break
+    }
+    if {[dict exists $on_chain $item]} {
+      fail "scan chain $chain reaches [$item getName] a second time"
+        break
+    }
+    dict set on_chain $item $chain
+    lappend flops $item
+    set net [[$item findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail "scan chain $chain stops at [$item getName], whose QN is unconnected"
+        break
+    }
+  }
+  lappend lengths [llength $flops]
+
+  # one clock a chain: clk on chains 0 to 7, token_clk on chain 8
+  set wanted [expr {$chain < $core_chains ? "clk" : "token_clk"}]
+  set wrong_clock 0
+  set wrong_enable 0
+  foreach inst $flops {
+    if {[port_behind [$inst findITerm CLK] 1] ne $wanted} {
+      incr wrong_clock
+    }
+    if {[port_behind [$inst findITerm SE] 0] ne "scan_en"} {
+      incr wrong_enable
+    }
+  }
+  if {$wrong_clock} {
+    fail "scan chain $chain has $wrong_clock flops not clocked by $wanted"
+  }
+  if {$wrong_enable} {
+    fail "scan chain $chain has $wrong_enable flops whose SE does not come from scan_en"
+  }
+}
+
+# full scan: every flop is on a chain, but for the reset synchronizers, which have asynchronous set and reset
+set off_chain 0
+set synchronizer_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![is_register $master]} {
+    continue
+  }
+  if {[is_scan_flop $master]} {
+    if {![dict exists $on_chain $inst]} {
+      incr off_chain
+    }
+  } elseif {[$master findMTerm SETN] ne "NULL" && [$master findMTerm RESETN] ne "NULL"} {
+    incr synchronizer_flops
+  } else {
+    fail "flop [$inst getName] ([$master getName]) has no scan twin"
+  }
+}
+if {$off_chain} {
+  fail "$off_chain scan flops are on no chain"
+}
+
+set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+if {$longest - $shortest > 1} {
+  fail "clk chains hold $shortest to $longest flops, more than one apart"
+}
+if {[lindex $lengths end] == 0} {
+  fail "the token_clk chain is empty"
+}
+if {$failures == $chain_failures} {
+  pass [format "%d scan chains of %s flops, %d synchronizer flops left out" $chain_count [join $lengths " "] $synchronizer_flops]
+}
+
+# supplies: follow-pin rails on M1 and M2, straps on M5 to M9, block pins on M9. Patches on M3 and M4
+# belong to the via stacks from the rails up to the M5 straps.
+set supply_layers {FOLLOWPIN {M1 M2} STRIPE {M5 M6 M7 M8 M9} DRCFILL {M3 M4}}
+set supply_failures $failures
+set supplies {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  lappend supplies [$net getSigType]
+  set found [dict create]
+  set straps [dict create M5 {} M6 {} M7 {}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set shape [$box getWireShapeType]
+      set layer [[$box getTechLayer] getName]
+      dict incr found "$shape $layer"
+      if {$shape eq "STRIPE" && [dict exists $straps $layer]} {
+        dict lappend straps $layer $box
+      }
+    }
+  }
+  dict for {key count} $found {
+    lassign $key shape layer
+    if {![dict exists $supply_layers $shape] || $layer ni [dict get $supply_layers $shape]} {
+      fail "supply net $name has $count $shape shapes on $layer"
+    }
+  }
+  foreach shape {FOLLOWPIN STRIPE} {
+    foreach layer [dict get $supply_layers $shape] {
+      if {![dict exists $found "$shape $layer"]} {
+        fail "supply net $name has no $shape on $layer"
+      }
+    }
+  }
+
+  set pins 0
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        incr pins
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          fail "supply pin [$bterm getName] is on [[$box getTechLayer] getName], not M9"
+        }
+      }
+    }
+  }
+  if {!$pins} {
+    fail "supply net $name has no block pin"
+  }
+
+  # straps over each macro, down to its M4 supply pins
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    dict for {layer boxes} $straps {
+      set over 0
+      foreach box $boxes {
+        if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+          incr over
+        }
+      }
+      if {!$over} {
+        fail "no $name strap on $layer over [$inst getName]"
+      }
+    }
+  }
+}
+if {"POWER" ni $supplies || "GROUND" ni $supplies} {
+  fail "the design lacks a power or a ground net"
+}
+if {$failures == $supply_failures} {
+  pass "supply rails on M1 and M2, straps on M5 to M9 and over every macro, pins on M9"
+}
+
+# Signal wires run on M2 to M7. M1 is used only where a via or patch lands on a pin of the net's
+# own cells, and the via's enclosure may stand out of the pin by a few nm, so pins count a track wider.
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer M2] getRoutingLevel]
+set highest [[$tech findLayer M7] getRoutingLevel]
+set reach [expr {round(0.036 * $dbu)}]
+set routed 0
+set pin_access 0
+set above {}
+set below {}
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr routed
+  set pin_boxes ""
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set bottom [[$shape getTechLayer] getRoutingLevel]
+        set top $bottom
+      }
+      if {$top > $highest} {
+        dict set above [$net getName] 1
+      }
+      if {$bottom >= $lowest} {
+        continue
+      }
+      if {$pin_boxes eq ""} {
+        set pin_boxes {}
+        foreach iterm [$net getITerms] {
+          set box [$iterm getBBox]
+          lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+      }
+      set box [$shape getBox]
+      set at_pin 0
+      foreach pin $pin_boxes {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+          set at_pin 1
+          break
+        }
+      }
+      if {$at_pin} {
+        incr pin_access
+      } else {
+        dict set below [$net getName] 1
+      }
+    }
+  }
+}
+if {$routed == 0} {
+  puts "note: no routed wires, so signal layers are held to the flow settings only"
+} else {
+  if {[dict size $above]} {
+    fail "[dict size $above] signal nets have wires above M7: [join [lrange [dict keys $above] 0 4] ", "]"
+  }
+  if {[dict size $below]} {
+    fail "[dict size $below] signal nets run on M1 away from their pins: [join [lrange [dict keys $below] 0 4] ", "]"
+  }
+  if {![dict size $above] && ![dict size $below]} {
+    pass "$routed routed signal nets on M2 to M7, M1 only in $pin_access pin accesses"
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
