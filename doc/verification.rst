@@ -189,3 +189,157 @@ The transmit queue takes a descriptor into its skid buffer although the ring of 
 The token output reads the bucket's positive flag three cycles after the charges that it makes, so up to three paced tokens leave on one positive reading and the bucket falls to about -3 times a token's charge. The interface lets a paced token leave only while the bucket is above zero. The long-run rate is right (``paced_rate_permille`` 1034 and ``lone_source_line_permille`` 988), but the bucket is overdrawn.
 
 Each repull costs two empty cycles on the token port even with 128 sources backlogged. With 2% trimmed headers the workload reaches 971 tokens per 1,000 cycles, and with data and pull headers alone it reaches 1,000.
+
+Own checks
+----------
+
+Two scripts hold the layout to the targets that sign-off does not judge. Each reads the database named by ``PLACED`` and the floorplan database ``2_floorplan.odb`` that the flow writes beside it, runs from the repository root as ``openroad -no_init -exit SCRIPT``, and exits nonzero on any failure, including a figure that it cannot measure. ``scripts/check_floorplan.tcl`` is CI's floorplan and scan check on the placed database (``make -C flow check-floorplan``). Both run on the final database after ``signoff run``.
+
+Sign-off already judges timing, clock slew, the registers at the ports, static drop, taps, legality, routing and the top signal layer, and it reports the clock skew and insertion delay (``clock_skew_ns``, ``clock_latency_ns``), for which the specification sets no bound. ``scripts/check_cells.tcl`` holds the approved list, the clock class of tree cells and the SLVT share. No script here repeats those.
+
+.. list-table:: ``scripts/check_floorplan.tcl``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - rule
+   * - flow settings
+     - ``MIN_ROUTING_LAYER`` M2 and ``MAX_ROUTING_LAYER`` M7 in ``flow/psch/config.mk``
+   * - utilization
+     - cells and macros over the core (taps, fill and decaps left out), 52% within 1 point at the floorplan, then 51% to 62%
+   * - macros
+     - orientation by name, fixed, flush with the north or south core edge, no row within 1 um, a soft blockage in front of the pins
+   * - pins
+     - on their edge and in its planned third, on M2 to M7, bus bits rising from the south
+   * - stream ports
+     - a register within 20 um of the pin (Manhattan, to the cell centre), traced through buffers and inverters or up to two gates
+   * - scan chains
+     - nine, each from ``scan_in[n]`` to ``scan_out[n]`` through scan inputs, buffers and inverters, ``clk`` flops on chains 0 to 7 within one flop of each other, ``token_clk`` flops on chain 8, every flop on a chain but the reset synchronizers' (asynchronous set and reset), SE from ``scan_en``
+   * - supplies
+     - follow-pin rails on M1 and M2, straps on M5 to M9, via stack patches on M3 and M4 and nothing else, block pins on M9 only, and M5, M6 and M7 straps of each net over every macro
+   * - signal wires
+     - on a routed database, nothing above M7, and M1 only within a track of a pin of the net's own cells (vias and patches that reach the pins)
+
+.. list-table:: ``scripts/check_targets.tcl``
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - target
+     - value
+     - read from
+   * - starting utilization
+     - 52% within 1 point
+     - instances and core of ``2_floorplan.odb``
+   * - final utilization
+     - at most 62%
+     - instances and core
+   * - core and die aspect ratio
+     - 1.5 to 1 within 2%
+     - core and die boxes
+   * - die margin
+     - 8 rows (2.16 um) on every side
+     - core and die boxes, row height
+   * - SRAM macros
+     - 6 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``
+     - instance masters
+   * - macro rows
+     - PQ0 to PQ3, HEAD, TAIL, DEF0, DEF1 from west to east in the north row, TXQ0 and TXQ1 in the south row
+     - macro boxes
+   * - PQ row inset
+     - 25 um from the west core edge, within 1 um
+     - macro boxes
+   * - TXQ pair
+     - centred on the core within 1 um
+     - macro boxes
+   * - corridor
+     - at least 40 um between the rows, which the 130 header pins at 0.3 um need
+     - macro boxes
+   * - hdr and tok pins
+     - all within the corridor's stretch of the edge
+     - block pins
+   * - clock pins
+     - ``clk`` and ``token_clk`` in the middle fifth of the south and north edges
+     - block pins
+   * - clock tree cells
+     - BUFx4, BUFx8 and BUFx12 in LVT only, dummy loads included
+     - every buffer and inverter reached from ``clk`` and ``token_clk`` through the tree and clock gates
+   * - clock gate test enables
+     - every clock gate's SE on ``scan_en``
+     - nets, through buffers
+   * - SRAM clock pins
+     - each on a buffer fed from ``clk`` whose input net feeds registers directly or through one buffer
+     - nets
+   * - scan chains
+     - nine, each whole, ``clk`` chains within one flop
+     - nets
+
+Each script fails on a copy of a database with one fault planted by a file in ``tests/cases/``, which also copies the floorplan database beside it. The commands, with ``DB`` any database of the flow:
+
+.. code-block:: sh
+
+   PLACED=DB BAD_DB=build/checks/stray_wires/bad.odb openroad -no_init -exit tests/cases/stray_wires.tcl
+   PLACED=build/checks/stray_wires/bad.odb openroad -no_init -exit scripts/check_floorplan.tcl
+   PLACED=DB BAD_DB=build/checks/shifted_txq/bad.odb openroad -no_init -exit tests/cases/shifted_transmit_queue.tcl
+   PLACED=build/checks/shifted_txq/bad.odb openroad -no_init -exit scripts/check_targets.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - case
+     - script
+     - must print
+   * - ``stray_wires.tcl``, a wire on M8 on ``hdr_valid`` and one on M1 away from the pins on ``hdr_data[0]``
+     - ``check_floorplan.tcl``
+     - ``1 signal nets have wires above M7: hdr_valid`` and ``1 signal nets run on M1 away from their pins: hdr_data[0]``
+   * - ``shifted_transmit_queue.tcl``, TXQ0 and TXQ1 moved 10 um east
+     - ``check_targets.tcl``
+     - ``FAIL  TXQ pair from the core middle ... 10.00 um``
+   * - ``rotated_macro.tcl``, PQ1 turned by 180 degrees (``make -C flow check-floorplan-case``)
+     - ``check_floorplan.tcl``
+     - ``u_pull_queue.u_pq1.u_macro is R180, expected R0``
+
+Both scripts were run on the placed database of run r2 (``3_6_place_repair_timing.odb``) and on the clock tree trial on r2's placement (``pre_cts.tcl``, ``clock_tree_synthesis`` and ``sram_clocks.tcl``, no repair), into a copy of which the chains were stitched by ``flow/psch/scan_chains.tcl``. Run r2 was placed before the chains were stitched in the flow, and it has no clock tree. Neither database is routed, so the signal wire rule was run only on the planted case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - r2 placed
+     - clock tree trial
+   * - utilization, start and now
+     - 51.9% and 51.4%
+     - 51.9% and 52.6%
+   * - core, die
+     - 194.94 x 130.14 um (1.498), 199.26 x 134.46 um (1.482)
+     - the same
+   * - PQ inset, TXQ offset, corridor
+     - 25.00 um, 0.00 um, 46.13 um
+     - the same
+   * - hdr and tok pins
+     - 46.6 to 87.9 um, in the corridor of 44.2 to 90.3 um
+     - the same
+   * - farthest stream port register
+     - 10.0 um
+     - 10.0 um
+   * - scan chains
+     - fail, none stitched
+     - nine whole, 1,044 to 1,045 ``clk`` flops and 4 ``token_clk`` flops
+   * - supplies
+     - pass
+     - pass
+   * - clock tree cells
+     - fail, no tree
+     - fail, 1,711 cells, 281 of them inverters that the tree builder added as dummy loads (106 INVx2 LVT, 63 INVx3 SLVT, one INVx1 LVT and 19 other kinds)
+   * - clock gate test enables
+     - 146 on ``scan_en``
+     - 146 on ``scan_en``
+   * - SRAM clock pins on the register tree
+     - fail, no tree
+     - fail, 12 of 14 pins hang beside leaf buffers that drive clock gates only
+   * - ``check_floorplan.tcl``, ``check_targets.tcl``
+     - fail (chains), fail (tree, SRAM clocks, chains)
+     - pass, fail (tree cells, SRAM clocks)
+
+The two misses of the trial are real. The tree builder adds dummy loads at unbalanced leaves from any cell it may use, and ``scripts/check_cells.tcl`` fails on the same SLVT inverters. ``sram_clocks.tcl`` takes every sequential cell for a register, so clock gates count, and eight of the ten macros were hung on the gates' branch of the tree.
