@@ -116,9 +116,9 @@ if {[dict size $boxes] == 10} {
   set inset [um [expr {[[dict get $boxes [lindex $north_order 0]] xMin] - [$core xMin]}]]
   judge "PQ row from the west core edge" "25 um within 1 um" [format "%.2f um" $inset] [expr {abs($inset - 25.0) <= 1.0}]
 
-  set pair_middle [expr {([[dict get $boxes [lindex $south_order 0]] xMin] + [[dict get $boxes [lindex $south_order 1]] xMax]) / 2.0}]
-  set offset [um [expr {$pair_middle - ([$core xMin] + [$core xMax]) / 2.0}]]
-  judge "TXQ pair from the core middle" "within 1 um" [format "%.2f um" $offset] [expr {abs($offset) <= 1.0}]
+  set pair_span [expr {[[dict get $boxes [lindex $south_order 0]] xMin] + [[dict get $boxes [lindex $south_order 1]] xMax]}]
+  set offset [um [expr {($pair_span - [$core xMin] - [$core xMax]) / 2.0}]]
+  judge "TXQ pair from the core middle" "within 1 um" [format "%.2f um" [expr {round($offset * 100) / 100.0}]] [expr {abs($offset) <= 1.0}]
 
   # The header pins need 39 um at their 0.3 um pitch, so the corridor between the rows must hold 40.
   set corridor_bottom [tcl::mathfunc::max {*}[lmap name $south_order {[dict get $boxes $name] yMax}]]
