@@ -15,7 +15,6 @@ if {![info exists ::env(PLACED)] || ![file readable $::env(PLACED)]} {
 }
 read_db $::env(PLACED)
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 puts "targets of [$block getName] in $::env(PLACED)"
