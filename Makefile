@@ -1,10 +1,13 @@
 # psch: RTL to placement, checks and sign-off
 
 SIGNOFF_CONFIG = signoff/psch.toml
-RESULTS = build/flow/results/asap7/psch/base
+VARIANT ?= base
+RESULTS = build/flow/results/asap7/psch/$(VARIANT)
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
+FINAL = $(RESULTS)/6_final.odb
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff-ci flow-ci bench xprop scan cells synth floorplan place repair clean
+.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks bench xprop scan cells synth floorplan place repair cts route final clean
 
 all: place
 
@@ -16,6 +19,27 @@ signoff-ci:
 
 flow-ci:
 	$(MAKE) -C flow ci
+
+# Sign-off: the flow from RTL to GDS, the signoff command on its results, then our own checks on the
+# final layout. Each part runs even if one before it failed, and make fails if any did.
+signoff:
+	$(MAKE) -C flow final VARIANT=$(VARIANT)
+	$(MAKE) -k signoff-run own-checks VARIANT=$(VARIANT)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS)
+
+own-checks:
+	$(MAKE) -k scan-final xprop cells-final check-final VARIANT=$(VARIANT)
+
+scan-final:
+	scripts/scan_shift.sh $(FINAL) $(RESULTS)/scan_chains.txt build/dft/scan_$(VARIANT)
+
+cells-final:
+	CHECK_DB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_cells.tcl
+
+check-final:
+	$(MAKE) -C flow check-final VARIANT=$(VARIANT)
 
 # own checks
 bench:
@@ -31,7 +55,7 @@ cells:
 	CHECK_DB=$(PLACED) openroad -no_init -no_splash -exit scripts/check_cells.tcl
 
 # implementation
-synth floorplan place repair:
+synth floorplan place repair cts route final:
 	$(MAKE) -C flow $@
 
 -include model/model.mk

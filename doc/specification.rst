@@ -66,9 +66,9 @@ The pull queue, the source table and the arbiter work as one list engine and are
 Sizing
 ======
 
-The parameter ``NUM_SOURCES`` sets the number of sources. It is 512 by default and may be set from 384 to 512. It sizes the active, done and round-robin vectors and the used depth of HEAD, TAIL, DEF0 and DEF1 (``NUM_SOURCES`` / 4 words). The block has its ten macros at every allowed size.
+The parameter ``NUM_SOURCES`` sets the number of sources. It is 384 by default and may be set from 384 to 512. It sizes the active, done and round-robin vectors and the used depth of HEAD, TAIL, DEF0 and DEF1 (``NUM_SOURCES`` / 4 words). The block has its ten macros at every allowed size.
 
-We stop at 512 rather than 640 because every non-empty list keeps one spare slot at its tail for its next pull. At 512 sources one pull each already fills the 1,024 entries (512 pulls and 512 spares), and at 640 it would need 1,280. The pull queue therefore holds 1,024 pulls less one for each non-empty list, the repull list included. ``NUM_SOURCES`` is fixed after the first synthesis to come nearest the planned 50,000 cells within 384 to 512. Nothing is added to reach a size.
+We stop at 512 rather than 640 because every non-empty list keeps one spare slot at its tail for its next pull. At 512 sources one pull each already fills the 1,024 entries (512 pulls and 512 spares), and at 640 it would need 1,280. The pull queue therefore holds 1,024 pulls less one for each non-empty list, the repull list included. ``NUM_SOURCES`` is fixed after the first synthesis to come nearest the planned 50,000 cells within 384 to 512. At 512 the synthesized netlist had 57,337 cells and the placed design 54,717 logic cells (run r2), and at 384 synthesis gives 54,721 cells (run r3), so the default is 384. Nothing is added to reach a size.
 
 Memories
 ========

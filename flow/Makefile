@@ -35,7 +35,7 @@ OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
 RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 
-.PHONY: cells synth floorplan place repair ci ci-checks check-floorplan check-floorplan-case early vars paths congestion picture clean
+.PHONY: cells synth floorplan place repair cts grt route finish final check-final ci ci-checks check-floorplan check-floorplan-case early vars paths congestion picture clean
 
 cells: $(CELLS)/dont_use.txt
 
@@ -57,6 +57,25 @@ place: floorplan
 repair: place
 	$(ORFS) place_repair_timing
 
+# clock tree with its own repair, global route with repair, detailed route, fill, GDS
+cts: repair
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# the files that sign-off reads, with the flow's timing and stage times
+final: finish
+	@for file in 1_2_yosys.v 6_final.odb 6_final.gds scan_chains.txt; do \
+	  test -s $(RESULTS)/$$file || { echo "FLOW FAIL: $(RESULTS)/$$file is missing"; exit 1; }; done
+	@echo "final database of $(VARIANT): $(RESULTS)/6_final.odb"
+
 # CI: synthesis through global placement, then the checks and the early sign-off run. CI judges
 # constraints, legality, supplies and the floorplan, not timing, so its global placement is not
 # timing-driven: that saves 11 to 16 of its minutes.
@@ -74,6 +93,11 @@ ci-checks: vars
 	$(ENV) PSCH_MODE_SDC=constraints/psch_shift.sdc $(RUN) -log $(REPORTS)/ci_checks_shift.log flow/psch/ci_checks.tcl
 	$(ENV) $(RUN) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
 	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
+
+# the floorplan and scan targets, and those that sign-off does not measure, on the final layout
+check-final: vars
+	$(ENV) export PLACED=$(RESULTS)/6_final.odb && $(RUN) -log $(REPORTS)/check_floorplan_final.log scripts/check_floorplan.tcl
+	$(ENV) export PLACED=$(RESULTS)/6_final.odb && $(RUN) -log $(REPORTS)/check_targets.log scripts/check_targets.tcl
 
 check-floorplan: vars
 	$(ENV) $(RUN) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -2,10 +2,14 @@
 include = "signoff/psch.limits.toml"
 design = "design.json"
 
+# the flow's results of one variant (make signoff VARIANT=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/psch/synth.v"
-odb = "build/psch/final.odb"
-gds = "build/psch/final.gds"
+synth = "build/flow/results/asap7/psch/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/psch/$variant/6_final.odb"
+gds = "build/flow/results/asap7/psch/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +34,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# clock domain crossings: the token clock's Gray count and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pacer.tick_gray*"]
+to = ["u_pacer.u_tick_sync.*"]
+stages = 2
+reason = "the token clock's edge count in Gray code, one bit changing per token_clk edge, so a sample taken mid-change is the old or the new count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["token_rst_n"]
+to = ["u_pacer.u_token_reset_sync.*"]
+stages = 2
+modes = ["func"]
+reason = "the raw token reset, seen by the core clock as a level that tells whether the token clock's counter runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "token_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each clock domain"

@@ -68,6 +68,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
 export HOLD_SLACK_MARGIN ?= 20
 export SETUP_SLACK_MARGIN ?= 0
 
-# clock tree, timing repair after it from the SDC read again
+# Clock tree, with the SRAM clock pins taken off before it and hung on the register tree after it,
+# then timing repair from the SDC read again.
+export PRE_CTS_TCL = $(PSCH_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSCH_FLOW)/post_cts.tcl
