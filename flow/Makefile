@@ -27,7 +27,11 @@ endif
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/psch/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
   DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)" \
-  $(ORFS_ARGS)
+  CTS_ARGS="$(CTS_FLAGS) -buf_list {$$(cat $(CELLS)/clock_buffers.txt)}" $(ORFS_ARGS)
+
+# The tree builder's dummy loads come from any inverter, SLVT and x1 among them, outside the
+# approved clock cells, so there are none.
+CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 
