@@ -142,6 +142,81 @@ Hand-off views
 
 The SRAM macros have typical views only, so every Liberty figure through a macro is an estimate.
 
+Views
+-----
+
+The views of a variant are written from its final database by ``make -C flow views VARIANT=r3`` into ``build/views/r3/``, and ``make -C flow views-check VARIANT=r3`` reads them back. The inputs are the flow's ``6_final.odb`` and ``6_final.gds`` of that variant, unless ``VIEWS_DB`` and ``VIEWS_GDS`` name others. A missing input or a tool error stops the build. The check compares the pins of the LEF and of every Liberty view with the netlist's ports, and ``make -C flow views-check-case`` shows it failing on a LEF without ``txd_valid`` and on a Liberty view with ``txd_ready`` renamed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - file
+     - made by
+     - content
+   * - ``psch.gds``
+     - copy of ``6_final.gds``
+     - full layout
+   * - ``psch.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - outline, signal pins as placed, VDD and VSS on M9, obstructions over the whole block on M1 to M9
+   * - ``psch.v``
+     - ``write_verilog``
+     - final netlist without fill, tap and decap cells and without supply ports, as the flow's own final netlist
+   * - ``psch.sdc``
+     - ``flow/psch/views/sdc.tcl``
+     - ``constraints/psch_func.sdc`` without ``set_driving_cell``, the constraints the Liberty views were written from
+   * - ``psch_slow.spef``, ``psch_fast.spef``, ``psch_typ.spef``
+     - ``extract_parasitics`` with the platform's rules
+     - one extraction under three names, because the kit's rules hold a single model
+   * - ``psch_slow.lib``, ``psch_fast.lib``, ``psch_typ.lib``
+     - ``write_timing_model``
+     - SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, TT at 0.70 V and 25 C
+   * - ``psch.pins``
+     - copy of ``flow/psch.pins``
+     - pin order
+   * - ``approved_cells.txt``
+     - copy of ``flow/approved_cells.txt``
+     - cells the netlist may use
+
+Each Liberty view is written in an OpenROAD session of its own, with only its corner's libraries and its own SPEF loaded. With several corners in one session, ``write_timing_model`` gives every view the slow corner's clock-to-output, which would hide hold misses at the top. The SDC leaves out the driving cell because ``write_timing_model`` would count the clock port's driver into every arc, and the top adds its own drivers.
+
+The SRAM macros have typical views only, which the flow loads at every corner, so any Liberty figure that rests on them is an estimate. For each corner the build lists the ports whose worst path starts or ends at an SRAM in ``logs/sram_ports_CORNER.txt``. On r2 all three lists are empty, since every stream port has its register by the pin.
+
+The views carry no on-chip variation. On the r2 database a late derate of 2.0 on cells and nets left every setup, hold and clock path figure of the slow view as it was and moved no clock-to-output by more than 28 ps, so the top derates psch as it derates its other cells. Note that ``write_timing_model`` gives VDD and VSS as plain input pins, with no timing. The abstract obstructs every layer up to M9 over the whole block, so the top routes no signal across it and meets VDD and VSS on the M9 straps.
+
+Until r3 is routed, the views have been tried only on the placed database of r2, with ``VIEWS_STAGE=placed`` and ``VIEWS_DB`` set to its ``3_6_place_repair_timing.odb``. That stage estimates the SPEF from placement, keeps the clocks ideal and copies no GDS. The figures below are from that trial and will change with the clock tree. Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values, and clock-to-output is at the smallest load of the table, 1.44 fF. The trial's netlist, LEF and Liberty views all have the same 351 signal pins, and each Liberty view has 357 timing arc sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``hdr_valid`` setup, hold
+     - ``desc_valid`` setup, hold
+     - ``desc_ready`` clock-to-output
+     - ``tok_valid`` clock-to-output
+     - longest clock path
+   * - slow
+     - 297, -115 ps
+     - 79, -38 ps
+     - 283 ps
+     - 434 ps
+     - 123 ps
+   * - fast
+     - 139, -53 ps
+     - 41, -17 ps
+     - 134 ps
+     - 250 ps
+     - 60 ps
+   * - typ
+     - 198, -76 ps
+     - 60, -27 ps
+     - 188 ps
+     - 320 ps
+     - 82 ps
+
+In r2 the scan outputs are still tied low, so its views have no scan arcs. The extraction, the GDS copy and propagated clocks are tried on psch only once a routed database exists.
+
 Limits
 ------
 
