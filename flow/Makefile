@@ -139,3 +139,6 @@ clean:
 # any ORFS target, for example make orfs-do-2_2_floorplan_macro
 orfs-%: cells
 	$(ORFS) $*
+
+# hand-off views of a variant's final database
+include $(ROOT)/flow/views.mk
