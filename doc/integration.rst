@@ -107,44 +107,6 @@ VDD and VSS are pins on M9, at the block's own M8 and M9 mesh. The chip grid con
 Hand-off views
 --------------
 
-``make handoff`` builds the block from a clean checkout and writes the views into ``build/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - note
-   * - layout
-     - ``psch.gds``
-     - full layout, on the kit's layers
-   * - abstract
-     - ``psch.lef``
-     - outline, pins as in the pin order file, VDD and VSS on M9, obstructions
-   * - timing model
-     - ``psch_ss.lib``, ``psch_tt.lib``, ``psch_ff.lib``
-     - Liberty for each corner, SS at 0.63 V and 100 C first
-   * - netlist
-     - ``psch.v``
-     - final netlist with scan chains
-   * - parasitics
-     - ``psch.spef``
-     - extracted from the routed layout
-   * - constraints
-     - ``psch_func.sdc``, ``psch_shift.sdc``
-     - one for each mode
-   * - pin order
-     - ``psch.pins``
-     - a copy of ``flow/psch.pins``
-   * - approved cells
-     - ``approved_cells.txt``
-     - the generated list that every instance comes from
-
-The SRAM macros have typical views only, so every Liberty figure through a macro is an estimate.
-
-Views
------
-
 The views of a variant are written from its final database by ``make -C flow views VARIANT=r3`` into ``build/views/r3/``, and ``make -C flow views-check VARIANT=r3`` reads them back. The inputs are the flow's ``6_final.odb`` and ``6_final.gds`` of that variant, unless ``VIEWS_DB`` and ``VIEWS_GDS`` name others. A missing input or a tool error stops the build. The check compares the pins of the LEF and of every Liberty view with the netlist's ports, and ``make -C flow views-check-case`` shows it failing on a LEF without ``txd_valid`` and on a Liberty view with ``txd_ready`` renamed.
 
 .. list-table::
