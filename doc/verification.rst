@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 512, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
+The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 384, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
 
 ``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert``, three build threads) and runs every run below, or the plusargs it is given, with its logs in ``build/verif/bench``. It exits nonzero when a run fails. The RTL's concurrent assertions are compiled in, so a failed assertion stops its run and fails it. ``BENCH_BUILD`` moves the build folder and ``BENCH_RTL`` runs the bench on a copy of the RTL, such as one with a mutant applied.
 
@@ -34,6 +34,8 @@ Pacing bound
 
 The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token in the first cycle it is shown on the east port, because the block holds a shown token until its transfer. The block credits each tick later than the bench, so B' is below the true bucket only by charges that have not yet reached it. A paced token shown while B' + 2 x ``TICK_CREDIT`` is not above zero passes only as one of the two tokens that may follow a passing one on the same reading, which holds when it can have left the pacer within two cycles after the passing one was shown. A token shown right after a transfer may have waited in the skid register, so it can have left as early as the cycle its predecessor was first shown, and otherwise one cycle before it is shown. Any other such token left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field the bound uses the larger credit and limit and charges nothing.
 
+With ``BURST_LIMIT`` 8, ``TICK_CREDIT`` 128 and a charge of 84 bytes for each 64-byte token, a tick lifts any bucket above -120 bytes straight to 8. The bucket is positive again one tick after one token, and two or three ticks after two or three tokens that left on one reading, so a backlog gets about one token a tick. Credit that reaches the bucket several ticks at once is cut by the cap, so a tick count that stalls and catches up lowers that rate, and a limit that is held wrongly as 0 stops paced tokens altogether. The ``control`` run holds the rate to 900 tokens per 1,000 ticks.
+
 Runs
 ----
 
@@ -56,7 +58,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R4
      - ``repull_latency_cycles``, ``pull_txd_latency_cycles``
    * - ``+test=random +seed=1``, ``2``, ``3``
-     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or 512), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
+     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
      - R5
      -
    * - ``+test=reset``
@@ -64,7 +66,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round, and round robin alternates their grants, so their pull tokens must alternate. A deficit bit that is not corrected gives one of them several tokens in a row.
      - R6
      -
    * - ``+test=rates``
@@ -76,7 +78,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - S5
      - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
    * - ``+test=lists``
-     - With the token port stopped, data headers for all 512 sources and more until a header waits 300 cycles at the port, then everything drained: at least 512 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. The fill is then repeated and must take exactly as many headers as the first.
+     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 2,047, are granted one a cycle while bursts of four new lists arrive, three in other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of five entries while commits go on. The fill is then repeated and must take exactly as many headers as the first.
      - R1, R9, S1, S3
      -
    * - ``+test=transmit``
@@ -84,9 +86,9 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R3, R10, S4
      -
    * - ``+test=control``
-     - Every register's reset value, writes of all ones to every writable register with the masks read back, refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000.
+     - Every register's reset value, writes of all ones to every writable register with the masks read back, refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
      - R4, R5
-     - ``paced_rate_permille``
+     - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``
    * - every run
      - The ordering rules, the output hold rule, the pacing bound, the starvation bound and the end-of-test drain and read-back above.
      -
@@ -130,6 +132,28 @@ Not covered by the bench
 ------------------------
 
 R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. For S3 the bench cannot choose the pull-queue bank of a slot, so it relies on one header a cycle while grants run (``workload``, ``rates``, ``lists``) to meet bank conflicts. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
+
+Mutants
+-------
+
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - ``u_pacer.limit[3]`` stuck at 0
+     - Killed by the ``BURST_LIMIT`` 8 phase of ``control``. The stored limit is then 0, the bucket is capped at 0 and no paced token leaves (0 tokens per 1,000 ticks).
+   * - ``syndrome == column`` stuck at 0 in ``u_def0_decode``, data bit 3
+     - Killed by the DEF0 bit sweep of ``errors``. A flip of bit 3 leaves a deficit of 8 or 9 instead of 0 or 1, and source 324 sends two pull tokens in a row.
+   * - ``u_pacer.u_tick_sync.stage_1[0]`` stuck at 1
+     - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase misses too (943 per 1,000 credited bytes), though with little margin.
+   * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
+     - Survives. When a commit needs an entry and entry 5 is open with a lower one, it takes both, and the two copies take the same writes and drain the same value, so nothing changes at the ports but how soon the buffer counts as busy. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. That needs five live entries at the moment the one that would drain is claimed by a new list in the same word, and the copies of the first case usually hold entry 5. The stress of ``lists`` fills the buffer to seven entries, but no run reaches that state. The assertion ``head_buffer_room`` would fire on it in ``scripts/run_bench.sh``.
+   * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
+     - Not observable at the ports. The rotation only picks the bank whose prefetched free slot an enqueue takes first. All four banks start alike, so the mutant behaves as the design does with its banks renumbered, and only the slot numbers differ. They reach the ports only in the word field of a PQ error token, and the interface does not say which slot a pull takes.
 
 Results
 -------

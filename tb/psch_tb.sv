@@ -104,6 +104,13 @@ package psch_bench_pkg;
     longint      release_cycle = 0;
     bit          reset_low_last = 1'b0;
     int          others_served[NUM_CLASSES];
+
+    // Two backlogged sources with a quantum of one unit and pulls of one
+    // unit must take turns, one pull token each per round.
+    bit          turns_on = 1'b0;
+    int          turn_sources[2];
+    int          turn_last = -1;
+    int          turn_tokens = 0;
     int          next_tag = 0;
     int          psn_next[NUM_SOURCES];
 
@@ -120,13 +127,11 @@ package psch_bench_pkg;
       if (message != "") fail(message);
     endfunction
 
-    // A check that leaves the stimulus and the model intact records its
-    // first miss here, and the run goes on to its other checks.
+    // A check that leaves the stimulus and the model intact prints its miss
+    // here and keeps the first for the last line, and the run goes on.
     function void defer(string message);
-      if (deferred == "") begin
-        deferred = $sformatf("%s (cycle %0d)", message, cycle);
-        $display("MISMATCH test=%s seed=%0d cycle=%0d: %s", test_name, seed, cycle, message);
-      end
+      $display("MISMATCH test=%s seed=%0d cycle=%0d: %s", test_name, seed, cycle, message);
+      if (deferred == "") deferred = $sformatf("%s (cycle %0d)", message, cycle);
     endfunction
 
     task pass();
@@ -199,6 +204,14 @@ package psch_bench_pkg;
       end
       if (vif.tok_ready) begin
         token_count++;
+        if (turns_on && tok_data[1:0] == TOKEN_PULL
+            && (int'(tok_data[13:2]) == turn_sources[0] || int'(tok_data[13:2]) == turn_sources[1])) begin
+          if (int'(tok_data[13:2]) == turn_last)
+            fail($sformatf("deficit rounds: source %0d sent two pull tokens in a row while source %0d was backlogged, both with quantum and cost 1",
+                           turn_last, turn_sources[0] + turn_sources[1] - turn_last));
+          turn_last = tok_data[13:2];
+          turn_tokens++;
+        end
         check(model.token(tok_data, cycle));
           last_token_latency = token_shown - 1 - model.matched_cycle;
         token_waiting = 1'b0;
@@ -1048,6 +1061,70 @@ package psch_bench_pkg;
       drain();
     endtask
 
+    // A single error in each bit of one DEF0 field, read by the first grant
+    // after a hold. Sources 324 and 360 share that field in two words and
+    // take turns while both are backlogged, so a deficit bit that is not
+    // corrected lets one of them send several pull tokens in a row.
+    task deficit_bit_sweep();
+      int          pair[$];
+      logic [63:0] mask;
+      int          previous;
+      int          waited;
+      bit          used;
+
+      pair = '{324, 360};
+      foreach (pair[i]) begin
+        set_quantum(pair[i], 1);
+        backlog_lengths[pair[i]] = 16;
+      end
+      drain();
+
+      for (int position = 0; position < 16; position++) begin
+        used = 1'b0;
+        for (int attempt = 0; attempt < 3 && !used; attempt++) begin
+          backlog_sources = pair;
+          backlog_depth = 30;
+          backlog_repulls = 0;
+          backlog_on = 1'b1;
+          fork
+            backlog_feed();
+          join_none
+          wait_cycles(100);
+          turn_sources = '{pair[0], pair[1]};
+          turn_last = -1;
+          turns_on = 1'b1;
+          token_hold = 1'b1;
+          wait_cycles(60);
+
+          mask = '0;
+          mask[16 * (pair[0] % 4) + position] = 1'b1;
+          previous = psch_fault_pkg::flips_done;
+          arm_flip("u_def0.", mask);
+          token_hold = 1'b0;
+          waited = 0;
+          while (psch_fault_pkg::flips_done == previous && waited < 500) begin
+            @(negedge vif.clk);
+            waited++;
+          end
+          if (psch_fault_pkg::flips_done == previous) fail("no DEF0 read after a hold of two backlogged sources");
+          wait_cycles(200);
+          turns_on = 1'b0;
+          backlog_on = 1'b0;
+          drain();
+          count_after_flip(REG_CORRECTED + MEMORY_DEF0, used);
+          if (!used) $display("errors: DEF0 bit %0d flip was replaced by a buffered write, attempt %0d", position, attempt);
+        end
+        if (!used) fail($sformatf("three single errors in DEF0 bit %0d were never counted", position));
+      end
+      $display("errors: %0d pull tokens of two sources with quantum 1 took turns", turn_tokens);
+
+      foreach (pair[i]) begin
+        set_quantum(pair[i], DEFAULT_QUANTUM);
+        backlog_lengths[pair[i]] = 64;
+      end
+      check_status();
+    endtask
+
     task test_errors();
       int             sources[$];
       int             source;
@@ -1130,6 +1207,8 @@ package psch_bench_pkg;
           liveness(live);
         end
       end
+
+      deficit_bit_sweep();
 
       // transmit banks: a corrected descriptor, then a poisoned one
       for (int bank = 0; bank < 2; bank++) begin
@@ -1446,6 +1525,37 @@ package psch_bench_pkg;
       drain(40000);
     endtask
 
+    // Four backlogged sources in four words keep a HEAD write going every
+    // cycle, and bursts of four new lists add their own HEAD writes, three
+    // in other words and the last in the word of a backlogged source. The
+    // HEAD write buffer fills past its busy mark while commits go on.
+    task head_buffer_stress();
+      int backlogged[$];
+      int filler;
+
+      backlogged = '{100, 140, 180, 220};
+      foreach (backlogged[i]) set_quantum(backlogged[i], 2047);
+      drain();
+      token_hold = 1'b1;
+      for (int k = 0; k < 150; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
+      wait_sent();
+      wait_cycles(20);
+      token_hold = 1'b0;
+      wait_cycles(50);
+
+      filler = 0;
+      for (int burst = 0; burst < 40; burst++) begin
+        for (int k = 0; k < 3; k++) begin
+          send_data(4 * (60 + filler % 30) + 1 + (filler / 30) % 3, 64);
+          filler++;
+        end
+        send_data(backlogged[$urandom_range(3)] + 1 + $urandom_range(2), 64);
+        wait_cycles(20);
+      end
+      drain();
+      foreach (backlogged[i]) set_quantum(backlogged[i], DEFAULT_QUANTUM);
+    endtask
+
     task test_lists();
       int capacity_first;
       int capacity_again;
@@ -1500,6 +1610,8 @@ package psch_bench_pkg;
       end
       backlog_on = 1'b0;
       drain();
+
+      head_buffer_stress();
 
       // odd fields: lengths 0 and 16,383, sources out of range
       send_data(12, 0);
@@ -1741,6 +1853,32 @@ package psch_bench_pkg;
       rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
       $display("control: paced at %0d per 1000 of the credited bytes with a credit of 300", rate);
       if (rate < 950) defer($sformatf("paced traffic used %0d per 1000 of the credited bytes", rate));
+      drain();
+
+      // A burst limit of 8, below one token's charge of 84. Every tick lifts
+      // a bucket above -120 to the limit, so a backlog of 64-byte pulls gets
+      // about one token a tick, and credit that reaches the bucket in bursts
+      // is lost to the cap.
+      config_write(REG_TICK_CREDIT, 128);
+      config_write(REG_OVERHEAD, 20);
+      config_write(REG_BURST_LIMIT, 8);
+      drain();
+      wait_cycles(PACING_SETTLE_CYCLES + 10);
+      backlog_sources = '{260, 261};
+      backlog_depth = 40;
+      backlog_repulls = 0;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(300);
+      ticks_before = token_ticks;
+      tokens_before = model.pull_tokens;
+      wait_cycles(1000);
+      rate = int'((model.pull_tokens - tokens_before) * 1000 / (token_ticks - ticks_before));
+      backlog_on = 1'b0;
+      $display("FIGURE capped_tokens_per_tick_permille %0d", rate);
+      if (rate < 900) defer($sformatf("with a burst limit of 8 a backlog got %0d tokens per 1000 ticks", rate));
       drain();
       config_write(REG_TICK_CREDIT, 128);
       config_write(REG_OVERHEAD, 20);
