@@ -3,6 +3,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD ?= $(ROOT)/build/flow
 VARIANT ?= base
+THREADS ?= 8
 APPROVED ?= $(ROOT)/flow/approved_cells.txt
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -22,10 +23,11 @@ SNAPSHOT_FILES := $(shell mkdir -p $(SNAPSHOT) && git -C $(ROOT) archive $(RTL_C
 ORFS_ARGS += VERILOG_FILES="$(addprefix $(SNAPSHOT)/,$(SNAPSHOT_FILES))"
 endif
 
-# Eight threads for every step, one step at a time. The platform overwrites DONT_USE_CELLS from its own config,
+# A fixed thread count for every step (eight unless THREADS says otherwise), one step at a time, so that
+# runs repeat exactly. The platform overwrites DONT_USE_CELLS from its own config,
 # so the approved list reaches ORFS on the command line.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(ROOT)/flow/psch/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
+  DESIGN_CONFIG=$(ROOT)/flow/psch/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$$(cat $(CELLS)/dont_use.txt)" CTS_BUF_LIST="$$(cat $(CELLS)/clock_buffers.txt)" \
   CTS_ARGS="$(CTS_FLAGS) -buf_list {$$(cat $(CELLS)/clock_buffers.txt)}" $(ORFS_ARGS)
 
@@ -37,7 +39,7 @@ OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 
 # Checks run in the flow's own environment, which ORFS writes out as vars.sh.
 ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
-RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
+RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: cells synth floorplan place repair cts grt route finish final check-final ci ci-checks check-floorplan check-floorplan-case early vars paths congestion picture clean
 
