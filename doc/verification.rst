@@ -149,7 +149,7 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
    * - ``syndrome == column`` stuck at 0 in ``u_def0_decode``, data bit 3
      - Killed by the DEF0 bit sweep of ``errors``. A flip of bit 3 leaves a deficit of 8 or 9 instead of 0 or 1, and source 324 sends two pull tokens in a row.
    * - ``u_pacer.u_tick_sync.stage_1[0]`` stuck at 1
-     - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase misses too (943 per 1,000 credited bytes), though with little margin.
+     - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase depends on the phase of the ticks here (943 per 1,000 credited bytes in ``scripts/run_bench.sh``, 1,019 in the sign-off's run), so it cannot be relied on.
    * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
      - Survives. When a commit needs an entry and entry 5 is open with a lower one, it takes both, and the two copies take the same writes and drain the same value, so nothing changes at the ports but how soon the buffer counts as busy. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. That needs five live entries at the moment the one that would drain is claimed by a new list in the same word, and the copies of the first case usually hold entry 5. The stress of ``lists`` fills the buffer to seven entries, but no run reaches that state. The assertion ``head_buffer_room`` would fire on it in ``scripts/run_bench.sh``.
    * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
@@ -158,7 +158,7 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
 Results
 -------
 
-The figures and misses below are from ``scripts/run_bench.sh`` on the RTL as committed with this plan, at a clock period of 1.25 ns. All twelve runs take about 17 s together after a build of about 70 s.
+The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit fc11d0c, at the default of 384 sources and a clock period of 1.25 ns. Its verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -166,53 +166,59 @@ The figures and misses below are from ``scripts/run_bench.sh`` on the RTL as com
 
    * - run
      - result
-     - figures, or first mismatch
+     - figures
    * - ``workload``
      - pass
-     - ``stream_rate_permille`` 971 (headers 999, descriptors 1000, tokens 971, transmit descriptors 1000), against the goal of 1,000
+     - ``stream_rate_permille`` 1000, 4,497 cycles
    * - ``latency``
      - pass
      - ``repull_latency_cycles`` 8, ``pull_txd_latency_cycles`` 4
-   * - ``random`` seed 1
-     - fail
-     - cycle 39,703: a class 3 descriptor waits at the port with ``desc_ready`` low for 20,000 cycles although class 3 holds none, behind a 65th descriptor taken for the full class 6
-   * - ``random`` seed 2
-     - fail
-     - cycle 34,896: class 6 holds 2 descriptors and 1 waiting pull and releases nothing, behind a 65th descriptor taken for the full class 2
-   * - ``random`` seed 3
+   * - ``random`` seeds 1 to 3
      - pass
      -
    * - ``reset``
-     - fail
-     - 46 paced tokens left with the bucket empty, the first at cycle 1,052 with the bound at -299 bytes; every reset check passed
+     - pass
+     -
    * - ``errors``
-     - fail
-     - every injection case passed (eight TAIL double errors gave 2 error tokens and ``LOST_ERRORS`` 6); the closing random traffic then stopped at cycle 44,720 on the same full-ring fault as ``random``
+     - pass
+     - 832 pull tokens checked for turns in the DEF0 bit sweep
    * - ``rates``
      - pass
      - one source 476, two 951, three 960, 64 sources 1000, repull list and one source 979
    * - ``fairness``
-     - fail
-     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988; 26 paced tokens left with the bucket empty, the first at cycle 20,084 with the bound at -700 bytes
+     - pass
+     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988
    * - ``lists``
      - pass
      -
    * - ``transmit``
-     - fail
-     - cycle 5,491: class 3 with a ring of 512 took 513 descriptors
+     - pass
+     -
    * - ``control``
-     - fail
-     - ``paced_rate_permille`` 1034; 155 paced tokens left with the bucket empty, the first at cycle 3,259 with the bound at -327 bytes
+     - pass
+     - ``paced_rate_permille`` 1021, ``capped_tokens_per_tick_permille`` 1014
 
-Verilator's line coverage over the twelve runs reaches 637 of the RTL's 642 points. The five missed are in the arbiter, where a second new error arrives in the cycle that another one is reported. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. Branch coverage is measured by the sign-off, not here.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The misses have three causes.
+   * - sign-off check
+     - result
+     - bar
+   * - lines
+     - 1,295 of 1,308 (99.0%)
+     - 90%
+   * - branches
+     - 435 of 439 (99.1%)
+     - 90%
+   * - mutants, all
+     - 29 of 30 caught (96.7%)
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20 caught (95%)
+     - 14 of 20
 
-The transmit queue takes a descriptor into its skid buffer although the ring of its class is full, so a class holds one more than 2 x ``CLASS_HALF``. That descriptor then holds every descriptor behind it, of any class, until a pull of its own class arrives. The interface lets ``desc_ready`` fall only while the descriptor's own class ring is full, and has a class with a stored descriptor and a waiting pull send it.
-
-The token output reads the bucket's positive flag three cycles after the charges that it makes, so up to three paced tokens leave on one positive reading and the bucket falls to about -3 times a token's charge. The interface lets a paced token leave only while the bucket is above zero. The long-run rate is right (``paced_rate_permille`` 1034 and ``lone_source_line_permille`` 988), but the bucket is overdrawn.
-
-Each repull costs two empty cycles on the token port even with 128 sources backlogged. With 2% trimmed headers the workload reaches 971 tokens per 1,000 cycles, and with data and pull headers alone it reaches 1,000.
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. The mutants that survive are the HEAD buffer allocation bit and the pull-queue rotation reset of the table above, and the three others of the earlier run are caught by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
 Own checks
 ----------
