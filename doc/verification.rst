@@ -220,6 +220,32 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
 
 The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. The mutants that survive are the HEAD buffer allocation bit and the pull-queue rotation reset of the table above, and the three others of the earlier run are caught by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
+Four-state check
+----------------
+
+``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, from both resets and then under 4,000 cycles of random traffic. From the last reset cycle on, no ready or valid output may be unknown, and no token or transmit descriptor may be unknown while its valid is high. ``make signoff`` calls it after the flow. It exits 0 only when the run prints ``XPROP PASS``, and 1 on any unknown output, a run that moves no traffic, a missing tool or file, a patch that does not apply, a compile error, a crash, or a run longer than ``XPROP_TIMEOUT`` seconds (600 by default). ``--case NAME`` applies ``tests/cases/xprop_NAME.patch`` to a copy of the RTL in the build folder (``build/verif/xprop``), and ``--slang`` runs the design as yosys-slang elaborates it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - result
+   * - ``scripts/xprop_check.sh``
+     - ``XPROP PASS 4010 cycles``, 2,397 headers and 704 descriptors in, 1,654 tokens and 324 descriptors out, exit 0, 26 s
+   * - ``scripts/xprop_check.sh --case unreset_valid``
+     - ``tok_valid unknown at cycle 12`` to 14, ``XPROP FAIL: 3 unknown outputs``, exit 1
+   * - ``XPROP_TIMEOUT=2 scripts/xprop_check.sh``
+     - ``XPROP FAIL: vvp timed out after 2 s``, exit 1
+   * - ``scripts/xprop_check.sh --slang``
+     - ``XPROP PASS 4010 cycles`` with the same traffic, exit 0, 44 s
+   * - the same with ``iverilog`` off the path
+     - ``XPROP FAIL: iverilog not found``, exit 1
+   * - a patch whose hunk matches nothing
+     - ``XPROP FAIL: ... does not apply``, exit 1
+
+The case removes the reset of the token output's valid register. Its unknown value lasts only until the first cycle with ``tok_ready`` high, so a short run or another seed could miss such a register. The runs are on the RTL of commit 92312cd with seed 1, and Icarus skips the RTL's concurrent assertions.
+
 Own checks
 ----------
 

@@ -1,26 +1,56 @@
 #!/bin/sh
 # Four-state reset and traffic run of the psch RTL in Icarus.
-# Usage: scripts/xprop_check.sh [--slang] [PATCH]
-#   --slang  run the design as elaborated by yosys-slang, for RTL that Icarus does not take
-#   PATCH    applied to a copy of the RTL first
+# Usage: scripts/xprop_check.sh [--slang] [--case NAME | PATCH]
+#   --slang      run the design as elaborated by yosys-slang, for RTL that Icarus does not take
+#   --case NAME  apply tests/cases/xprop_NAME.patch, a planted fault that must make the check fail
+#   PATCH        applied to a copy of the RTL first
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${XPROP_BUILD:-$root/build/dft/xprop}
+build=${XPROP_BUILD:-$root/build/verif/xprop}
 seed=${XPROP_SEED:-1}
+seconds=${XPROP_TIMEOUT:-600}
 frontend=icarus
-if [ "$1" = "--slang" ]; then
-  frontend=slang
+patch_file=""
+
+fail() {
+  echo "XPROP FAIL: $*"
+  exit 1
+}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --slang) frontend=slang ;;
+    --case)
+      [ $# -ge 2 ] || fail "--case needs a name"
+      patch_file=$root/tests/cases/xprop_$2.patch
+      shift ;;
+    -*) fail "unknown option $1" ;;
+    *) patch_file=$(realpath "$1") ;;
+  esac
   shift
+done
+if [ -n "$patch_file" ] && [ ! -f "$patch_file" ]; then
+  fail "no patch $patch_file"
 fi
+
+tools="python3 patch iverilog vvp timeout"
+if [ $frontend = slang ]; then
+  tools="$tools yosys"
+fi
+for tool in $tools; do
+  command -v $tool > /dev/null 2>&1 || fail "$tool not found"
+done
 start=$(date +%s)
 
 # sources from design.json, on a patched copy if asked
 rm -rf "$build/rtl"
 mkdir -p "$build/rtl"
-files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-(cd "$root" && cp $files "$build/rtl/")
-if [ $# -gt 0 ]; then
-  patch -s -d "$build" -p1 < "$(realpath "$1")"
+files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  || fail "cannot read the file list of design.json"
+(cd "$root" && cp $files "$build/rtl/") || fail "missing RTL files"
+if [ -n "$patch_file" ]; then
+  patch --batch -s -d "$build" -p1 < "$patch_file" || fail "$patch_file does not apply"
+  echo "RTL patched with $patch_file"
 fi
 sources=$(for file in $files; do echo "$build/rtl/$(basename "$file")"; done)
 
@@ -39,10 +69,8 @@ if [ $frontend = slang ]; then
   input logic SETN, input logic CLK); endmodule
 VERILOG
   yosys -q -l "$build/yosys.log" -p "read_slang $build/black_boxes.sv $(echo $sources) --top psch; \
-    hierarchy -top psch; bwmuxmap; write_verilog -noattr $build/psch_elaborated.v" > /dev/null 2>&1 || {
-    echo "XPROP FAIL: yosys-slang does not elaborate psch, see $build/yosys.log"
-    exit 1
-  }
+    hierarchy -top psch; bwmuxmap; write_verilog -noattr $build/psch_elaborated.v" > /dev/null 2>&1 \
+    || fail "yosys-slang does not elaborate psch, see $build/yosys.log"
   sources=$build/psch_elaborated.v
 fi
 
@@ -50,10 +78,18 @@ iverilog -g2012 -gsupported-assertions -o "$build/psch_xprop.vvp" -s psch_xprop_
   "$root/tb/psch_fault_pkg.sv" $sources "$root"/tb/models/*.sv "$root/tests/xprop/psch_xprop_tb.sv" \
   > "$build/compile.log" 2>&1 || {
   grep ": error:" "$build/compile.log" | awk -F': error: ' '!seen[$1]++' | sed "s|$build/||" | head -n 20
-  echo "XPROP FAIL: Icarus does not compile psch, see $build/compile.log"
-  exit 1
+  fail "Icarus does not compile psch, see $build/compile.log"
 }
-vvp -n "$build/psch_xprop.vvp" +seed=$seed > "$build/run.log" 2>&1 || true
+
+# A crash or time-out leaves no pass line, so only the line decides.
+status=0
+timeout "$seconds" vvp -n "$build/psch_xprop.vvp" +seed=$seed > "$build/run.log" 2>&1 || status=$?
 grep -v "finish called" "$build/run.log" | tail -n 12
-echo "xprop run ($frontend) took $(( $(date +%s) - start )) s"
-grep -q "^XPROP PASS" "$build/run.log"
+echo "xprop run ($frontend, seed $seed) took $(( $(date +%s) - start )) s"
+if [ $status -eq 124 ]; then
+  fail "vvp timed out after $seconds s"
+fi
+if [ $status -ne 0 ]; then
+  fail "vvp exited with status $status"
+fi
+grep -q "^XPROP PASS" "$build/run.log" || exit 1
