@@ -323,7 +323,7 @@ Sign-off already judges timing, clock slew, the registers at the ports, static d
      - every clock gate's SE on ``scan_en``
      - nets, through buffers
    * - SRAM clock pins
-     - each on a buffer fed from ``clk`` whose input net feeds registers directly or through one buffer
+     - each on a buffer fed from ``clk`` through buffers, on a net of the tree from which registers are reached through buffers and clock gates (a tree of the macros' own reaches none)
      - nets
    * - scan chains
      - nine, each whole, ``clk`` chains within one flop
@@ -355,47 +355,67 @@ Each script fails on a copy of a database with one fault planted by a file in ``
      - ``check_floorplan.tcl``
      - ``u_pull_queue.u_pq1.u_macro is R180, expected R0``
 
-Both scripts were run on the placed database of run r2 (``3_6_place_repair_timing.odb``) and on the clock tree trial on r2's placement (``pre_cts.tcl``, ``clock_tree_synthesis`` and ``sram_clocks.tcl``, no repair), into a copy of which the chains were stitched by ``flow/psch/scan_chains.tcl``. Run r2 was placed before the chains were stitched in the flow, and it has no clock tree. Neither database is routed, so the signal wire rule was run only on the planted case.
+Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on a clock tree trial on r3's placement (``pre_cts.tcl``, ``clock_tree_synthesis`` with ``-dont_use_dummy_load``, ``post_cts.tcl`` without its repair). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - item
      - r2 placed
-     - clock tree trial
+     - r3 placed
+     - r3 clock tree trial
    * - utilization, start and now
      - 51.9% and 51.4%
-     - 51.9% and 52.6%
-   * - core, die
-     - 194.94 x 130.14 um (1.498), 199.26 x 134.46 um (1.482)
-     - the same
+     - 51.9% and 51.5%
+     - 51.9% and 52.5%
+   * - core (aspect ratio)
+     - 194.94 x 130.14 um (1.498)
+     - 193.27 x 129.06 um (1.497)
+     - as r3
+   * - die (aspect ratio), margin
+     - 199.26 x 134.46 um (1.482), 2.16 um
+     - 197.59 x 133.38 um (1.481), 2.16 um
+     - as r3
    * - PQ inset, TXQ offset, corridor
      - 25.00 um, 0.00 um, 46.13 um
-     - the same
-   * - hdr and tok pins
-     - 46.6 to 87.9 um, in the corridor of 44.2 to 90.3 um
-     - the same
+     - 25.00 um, 0.00 um, 45.02 um
+     - as r3
+   * - hdr and tok pins, corridor
+     - 46.6 to 87.9 um, 44.2 to 90.3 um
+     - 46.2 to 87.2 um, 44.2 to 89.2 um
+     - as r3
    * - farthest stream port register
      - 10.0 um
-     - 10.0 um
+     - 9.9 um
+     - 9.9 um
    * - scan chains
-     - fail, none stitched
-     - nine whole, 1,044 to 1,045 ``clk`` flops and 4 ``token_clk`` flops
+     - none stitched
+     - nine whole, 8 x 1,029 ``clk`` flops and 4 ``token_clk`` flops
+     - as r3
    * - supplies
      - pass
      - pass
+     - pass
    * - clock tree cells
-     - fail, no tree
-     - fail, 1,711 cells, 281 of them inverters that the tree builder added as dummy loads (106 INVx2 LVT, 63 INVx3 SLVT, one INVx1 LVT and 19 other kinds)
+     - no tree
+     - no tree
+     - 1,172, all BUFx4, BUFx8 and BUFx12 LVT
    * - clock gate test enables
      - 146 on ``scan_en``
      - 146 on ``scan_en``
+     - 146 on ``scan_en``
    * - SRAM clock pins on the register tree
-     - fail, no tree
-     - fail, 12 of 14 pins hang beside leaf buffers that drive clock gates only
-   * - ``check_floorplan.tcl``, ``check_targets.tcl``
-     - fail (chains), fail (tree, SRAM clocks, chains)
-     - pass, fail (tree cells, SRAM clocks)
+     - no tree
+     - no tree
+     - 14 of 14
+   * - ``check_floorplan.tcl``
+     - fail (chains)
+     - pass
+     - pass
+   * - ``check_targets.tcl``
+     - fail (tree, SRAM clocks, chains)
+     - fail (tree, SRAM clocks)
+     - pass
 
-The two misses of the trial are real. The tree builder adds dummy loads at unbalanced leaves from any cell it may use, and ``scripts/check_cells.tcl`` fails on the same SLVT inverters. ``sram_clocks.tcl`` takes every sequential cell for a register, so clock gates count, and eight of the ten macros were hung on the gates' branch of the tree.
+An earlier trial on r2's placement, with the tree builder's dummy loads allowed, failed the clock tree cells with 1,711 cells, 281 of them inverters added as dummy loads (106 INVx2 LVT, 63 INVx3 SLVT, one INVx1 LVT and 19 other kinds), and ``scripts/check_cells.tcl`` failed on the same SLVT inverters. ``-dont_use_dummy_load`` removes them.

@@ -278,12 +278,35 @@ if {[llength $gates]} {
   judge "clock gate test enables" "all on scan_en" "not measured: no clock gate on a clock tree" 0
 }
 
-# SRAM clock pins, from the nets: each must be driven by a buffer on clk whose input net also feeds the
-# registers of the tree, directly or through one buffer
-proc feeds_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]]} {
-      return 1
+# SRAM clock pins, from the nets: each must be driven by a buffer on clk whose input net is a net of the
+# register tree, one from which registers are reached through buffers and clock gates. A tree of the
+# macros' own would reach none.
+proc reaches_registers {net skip} {
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $skip} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        return 1
+      }
+      if {[is_repeater $master] || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
     }
   }
   return 0
@@ -305,22 +328,8 @@ foreach inst [$block getInsts] {
     set on_tree 0
     if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [port_behind $driver] eq "clk"} {
       foreach input [[$driver getInst] getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-          continue
-        }
-        set parent [$input getNet]
-        if {[feeds_registers $parent]} {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_registers [$input getNet] [$driver getInst]]} {
           set on_tree 1
-        }
-        foreach sibling [$parent getITerms] {
-          set sibling_inst [$sibling getInst]
-          if {[$sibling isInputSignal] && $sibling_inst ne [$driver getInst] && [is_repeater [$sibling_inst getMaster]]} {
-            foreach output [$sibling_inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [feeds_registers [$output getNet]]} {
-                set on_tree 1
-              }
-            }
-          }
         }
       }
     }
