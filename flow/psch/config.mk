@@ -64,8 +64,9 @@ export POST_RESIZE_TCL = $(PSCH_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PSCH_FLOW)/connect.tcl
-# margins in ps, the libraries' unit
-export HOLD_SLACK_MARGIN ?= 20
+# Margins in ps, the libraries' unit. A hold margin of 20 ps made 6,448 endpoints to repair after the
+# clock tree of run r3, against 1,434 that miss at zero.
+export HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
 
 # Clock tree, with the SRAM clock pins taken off before it and hung on the register tree after it,

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # the macros' clock pins that pre_cts.tcl took off, each on a buffer of its own on the register tree
 source $::env(PSCH_FLOW)/sram_clocks.tcl
-psch_hang_sram_clocks $::psch_sram_clock_pins BUFx12_ASAP7_75t_L 0.3
+psch_hang_sram_clocks $::psch_sram_clock_pins BUFx12_ASAP7_75t_L 0.3 10
 global_connect
 detailed_placement
 estimate_parasitics -placement

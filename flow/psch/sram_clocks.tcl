@@ -2,11 +2,14 @@
 #
 # The tree's leaves do not all arrive together, and an SRAM's 25 fF clock pins on a leaf's own net
 # would slow it. So each macro gets a clock buffer of its own beside its clock pins, fed from the
-# input net of a leaf buffer of the register tree. We pick the leaf so that the macro's clock
-# arrives with the median register: first by the leaf's own arrival, with each micrometre from the
-# macro's pins counted as a fraction of a picosecond, then once more after measuring what the wire
-# and the buffer add for that macro. The buffer is the largest of the tree's approved clock buffers,
-# since a register file's two clock pins load it with 50 fF.
+# input net of a leaf buffer of the register tree. The SRAMs need 50 ps of hold on every input, and
+# the registers that write them sit behind clock gates, whose branches the tree balances only
+# coarsely. So we aim each macro's clock a set lead before the median clock arrival of the
+# registers that drive its inputs. A leaf is picked by its own arrival, with each micrometre from
+# the macro's pins counted as a fraction of a picosecond, then picked again twice from what the
+# wire and the buffer were measured to add, and the best of the three is kept. The buffer is the
+# largest of the tree's approved clock buffers, since a register file's two clock pins load it
+# with 50 fF.
 
 proc psch_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -45,7 +48,7 @@ proc psch_leaf_root {buffer} {
   return ""
 }
 
-proc psch_hang_sram_clocks {pins buffer_master distance_weight} {
+proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if {$master eq "NULL"} {
@@ -120,7 +123,7 @@ proc psch_hang_sram_clocks {pins buffer_master distance_weight} {
     if {![dict exists $leaves $clock_net]} {
       utl::error FLW 953 "no register on an ungated leaf of $clock_net for $inst_name"
     }
-    set target [dict get $medians $clock_net]
+    set target [expr {[psch_writer_arrival $macro [dict get $medians $clock_net]] - $lead}]
     set leaf [psch_pick_leaf [dict get $leaves $clock_net] $target $x $y $distance_weight]
 
     # the macro's own clock buffer beside its clock pins
@@ -147,21 +150,34 @@ proc psch_hang_sram_clocks {pins buffer_master distance_weight} {
     incr count
   }
 
-  # what the wire and the buffer add, measured, and the leaf picked again with it
-  estimate_parasitics -placement
+  # what the wire and the buffer add, measured, and the leaf picked again with it; best of three
+  set best [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set next {}
+    foreach entry $hung {
+      lassign $entry inst_name iterm buffer x y target leaf clock_net
+      set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
+      if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 0]} {
+        dict set best $inst_name [list $error $leaf $arrival]
+      }
+      set added [expr {$arrival - [lindex $leaf 3]}]
+      set leaf [psch_pick_leaf [dict get $leaves $clock_net] [expr {$target - $added}] $x $y $distance_weight]
+      if {$pass < 2} {
+        psch_feed_buffer $buffer [lindex $leaf 2]
+      }
+      lappend next [list $inst_name $iterm $buffer $x $y $target $leaf $clock_net]
+    }
+    set hung $next
+  }
   foreach entry $hung {
     lassign $entry inst_name iterm buffer x y target leaf clock_net
-    set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
-    set added [expr {[get_property $pin arrival_max_rise] - [lindex $leaf 3]}]
-    set leaf [psch_pick_leaf [dict get $leaves $clock_net] [expr {$target - $added}] $x $y $distance_weight]
+    lassign [dict get $best $inst_name] error leaf arrival
     psch_feed_buffer $buffer [lindex $leaf 2]
+    utl::info FLW 955 "$inst_name: clock on [$buffer getName] from [[[$buffer findITerm A] getNet] getName], arriving at [format %.1f $arrival] ps against a target of [format %.1f $target] ps"
   }
   estimate_parasitics -placement
-  foreach entry $hung {
-    lassign $entry inst_name iterm buffer x y target leaf clock_net
-    set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
-    utl::info FLW 955 "$inst_name: clock on [$buffer getName] from [[[$buffer findITerm A] getNet] getName], arriving at [format %.1f $arrival] ps against the median register's [format %.1f $target] ps"
-  }
   return $count
 }
 
@@ -201,4 +217,58 @@ proc psch_feed_buffer {buffer leaf_buffer} {
       $iterm connect $parent_net
     }
   }
+}
+
+# median clock arrival of the registers that drive the macro's inputs, found by walking back through
+# at most six levels of logic, or the fallback where none is found
+proc psch_writer_arrival {macro fallback} {
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set arrivals {}
+  for {set level 0} {$level < 6 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [psch_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      if {[$master isSequential]} {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne ""} {
+              lappend arrivals $arrival
+            }
+          }
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $arrivals] == 0} {
+    return $fallback
+  }
+  set sorted [lsort -real $arrivals]
+  utl::info FLW 959 "[$macro getName]: [llength $sorted] registers drive its inputs, median clock arrival [format %.1f [lindex $sorted [expr {[llength $sorted] / 2}]]] ps"
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
