@@ -455,25 +455,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set next [scan_successors $net]
     if {[llength $next] != 1} {
       fail "scan chain $chain: [llength $flops] flops from scan_in, then [llength $next] scan inputs or ports where one is expected"
-        break
+      break
     }
     lassign [lindex $next 0] kind item
     if {$kind eq "port"} {
       if {$item ne "scan_out\[$chain\]"} {
         fail "scan chain $chain ends at $item"
-          }
+      }
       break
     }
     if {[dict exists $on_chain $item]} {
       fail "scan chain $chain reaches [$item getName] a second time"
-        break
+      break
     }
     dict set on_chain $item $chain
     lappend flops $item
     set net [[$item findITerm QN] getNet]
     if {$net eq "NULL"} {
       fail "scan chain $chain stops at [$item getName], whose QN is unconnected"
-        break
+      break
     }
   }
   lappend lengths [llength $flops]
@@ -501,6 +501,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # full scan: every flop is on a chain, but for the reset synchronizers, which have asynchronous set and reset
 set off_chain 0
 set synchronizer_flops 0
+set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![is_register $master]} {
@@ -513,8 +514,11 @@ foreach inst [$block getInsts] {
   } elseif {[$master findMTerm SETN] ne "NULL" && [$master findMTerm RESETN] ne "NULL"} {
     incr synchronizer_flops
   } else {
-    fail "flop [$inst getName] ([$master getName]) has no scan twin"
+    lappend plain_flops [$inst getName]
   }
+}
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] flops without scan input: [join [lrange $plain_flops 0 4] {, }]"
 }
 if {$off_chain} {
   fail "$off_chain scan flops are on no chain"
