@@ -2,6 +2,9 @@
 include = "signoff/psch.limits.toml"
 design = "design.json"
 
+# a flat block of 56,000 cells: every tool gets three times its usual time
+patience = 3
+
 # the flow's results of one variant (make signoff VARIANT=...)
 [vars]
 variant = "base"

@@ -1,0 +1,71 @@
+Flow r3: 384 sources, clock tree and SRAM clocks
+================================================
+
+Run ``r3`` took the RTL of commit 399ede3, with ``NUM_SOURCES`` at 384, through the whole flow (``make -C flow final VARIANT=r3``, eight threads). It is the first run with the scan chains stitched by the main flow, with the approved list set before every repair, and with a clock tree.
+
+Size
+----
+
+At 512 sources the older netlist of r2 had 57,337 synthesized cells and 54,717 placed logic cells. Once the bench's fault at 384 sources was found (a Verilator bug with arrays of queues whose size is not a power of two, worked around in the reference model), the default went to 384, which comes nearer the planned 50,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r3
+   * - synthesized cells
+     - 54,721
+   * - standard cell area at the floorplan, scan flops counted
+     - 7,612.2 um2
+   * - core, die
+     - 193.266 x 129.060 um at 51.9%, 197.586 x 133.380 um
+   * - logic cells placed, SLVT share
+     - 52,343, 15.7%
+   * - scan flops, chains
+     - 8,236, eight of 1,029 on clk and one of 4 on token_clk
+   * - setup WNS at placement, slow corner, ideal clocks
+     - +58.0 ps, no violation
+   * - hold buffers at placement, ideal clocks
+     - 66
+
+``scripts/check_cells.tcl`` passes on the placed database: the HB4xp67 hold buffers of r1 and r2 are gone, since ``flow/psch/dont_use.tcl`` now sets the approved list before the post-placement repair. ``scripts/scan_shift.sh`` flushed all nine chains of the placed netlist (283 s).
+
+Clock tree
+----------
+
+The tree builder put the SRAM clock pins on a macro tree of their own in the r2 trial. ``pre_cts.tcl`` now takes them off before the tree, and ``sram_clocks.tcl`` gives each macro a BUFx12 of its own on the register tree after it. The first tree of r3 aimed each SRAM at the median register (398.5 ps at the slow corner) and repaired hold to a 20 ps margin. The SRAMs came 26 ps late, and hold repair stalled::
+
+   [INFO RSZ-0046] Found 6448 endpoints with hold violations.
+        5640 |       0 |    4941 |  ... | -47.304 | -4884.159 | u_pull_queue.u_pq2.u_macro/wd_in[30]
+
+We stopped it and read the path. The PQ write data comes from the shared write pool, whose registers sit behind clock gates and arrived at 178 ps at the fast corner, while PQ2's clock arrived at 248 ps with the late derate, and the SRAM wants 50 ps of hold. Adding that delay would break the path's setup at the slow corner, so the repair could not mend it.
+
+Two changes were tried on copies of the placed database, with the tree built and no repair (hold endpoints below zero at the fast corner, no margin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst hold
+     - hold endpoints
+     - worst setup
+   * - SRAMs at the median register
+     - -71.2 ps
+     - 1,434
+     - -116.4 ps
+   * - clock gates swapped to LVT, SRAMs 30 ps early
+     - -87.0 ps
+     - 1,246
+     - -80.0 ps
+   * - SRAMs 10 ps before their own writers
+     - -70.6 ps
+     - 1,229
+     - -116.4 ps
+
+The LVT clock gates widened the spread of the gated registers (10th to 90th percentile 358 to 436 ps, against 367 to 422 ps with RVT), so the flow keeps the RTL's gates. Aiming each SRAM at the median clock of the registers that drive its inputs (364 ps for the PQs, whose writers are gated) moved the worst hold off the SRAMs onto scan inputs and port registers, which a buffer mends without harm to setup. The worst setup in both is a clock gate's enable in the write pool, which the repair mends by sizing. The flow now aims 10 ps before the writers and repairs hold to a 10 ps margin. With that, the tree's repair found 2,630 hold endpoints and closed them::
+
+   [INFO RSZ-0046] Found 2630 endpoints with hold violations.
+       final |       0 |    4130 |            0 |    +2.3% |  10.000 |   0.000 | u_tx_queue.g_skid[0].entry[37]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 4130 hold buffers.
+
+All 4,130 are BUFx2 RVT. The last buffer of a chain drives a scan input in 2,066 cases, against 138 register data inputs and 136 SRAM inputs (the rest drive logic gates). Chains stitched by place join registers of different clock branches, gated and free, and their short scan paths take most of the repair. Stitching that keeps each clock gate's registers together would save most of these buffers, and is not done yet.
