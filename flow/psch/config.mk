@@ -74,3 +74,9 @@ export SETUP_SLACK_MARGIN ?= 0
 export PRE_CTS_TCL = $(PSCH_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSCH_FLOW)/post_cts.tcl
+
+# routing
+# The kit's LEF has no antenna rules and the platform no diode, yet the repair after global routing
+# ran past 15 minutes on run r3 without a result, so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
