@@ -355,7 +355,7 @@ Each script fails on a copy of a database with one fault planted by a file in ``
      - ``check_floorplan.tcl``
      - ``u_pull_queue.u_pq1.u_macro is R180, expected R0``
 
-Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on a clock tree trial on r3's placement (``pre_cts.tcl``, ``clock_tree_synthesis`` with ``-dont_use_dummy_load``, ``post_cts.tcl`` without its repair). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case.
+Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on r3 after its clock tree and hold repair (``4_cts.odb``). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case.
 
 .. list-table::
    :header-rows: 1
@@ -364,11 +364,11 @@ Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_rep
    * - item
      - r2 placed
      - r3 placed
-     - r3 clock tree trial
+     - r3 after clock tree
    * - utilization, start and now
      - 51.9% and 51.4%
      - 51.9% and 51.5%
-     - 51.9% and 52.5%
+     - 51.9% and 53.7%
    * - core (aspect ratio)
      - 194.94 x 130.14 um (1.498)
      - 193.27 x 129.06 um (1.497)
@@ -400,7 +400,7 @@ Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_rep
    * - clock tree cells
      - no tree
      - no tree
-     - 1,172, all BUFx4, BUFx8 and BUFx12 LVT
+     - 1,169, all BUFx4, BUFx8 and BUFx12 LVT
    * - clock gate test enables
      - 146 on ``scan_en``
      - 146 on ``scan_en``
@@ -418,4 +418,4 @@ Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_rep
      - fail (tree, SRAM clocks)
      - pass
 
-An earlier trial on r2's placement, with the tree builder's dummy loads allowed, failed the clock tree cells with 1,711 cells, 281 of them inverters added as dummy loads (106 INVx2 LVT, 63 INVx3 SLVT, one INVx1 LVT and 19 other kinds), and ``scripts/check_cells.tcl`` failed on the same SLVT inverters. ``-dont_use_dummy_load`` removes them.
+A clock tree trial on r2's placement failed the clock tree cells with 1,711 cells, 281 of them inverters that the tree builder added as dummy loads (106 INVx2 LVT, 63 INVx3 SLVT, one INVx1 LVT and 19 other kinds), and ``scripts/check_cells.tcl`` failed on the same SLVT inverters. ``clock_tree_synthesis -dont_use_dummy_load`` leaves them out.
