@@ -144,3 +144,6 @@ orfs-%: cells
 
 # hand-off views of a variant's final database
 include $(ROOT)/flow/views.mk
+
+# scripted ECO on a variant's routed database
+include $(ROOT)/flow/eco.mk

@@ -1,0 +1,1 @@
+# scripted ECO on a variant's routed database
