@@ -114,6 +114,10 @@ package psch_bench_pkg;
     int          next_tag = 0;
     int          psn_next[NUM_SOURCES];
 
+    // last pull token seen, for stimulus timed against the grant order
+    int          pull_token_source = -1;
+    longint      pull_token_cycle = -1;
+
     // end of run
     function void fail(string message);
       if (finished) return;
@@ -204,6 +208,10 @@ package psch_bench_pkg;
       end
       if (vif.tok_ready) begin
         token_count++;
+        if (tok_data[1:0] == TOKEN_PULL) begin
+          pull_token_source = int'(tok_data[13:2]);
+          pull_token_cycle = cycle;
+        end
         if (turns_on && tok_data[1:0] == TOKEN_PULL
             && (int'(tok_data[13:2]) == turn_sources[0] || int'(tok_data[13:2]) == turn_sources[1])) begin
           if (int'(tok_data[13:2]) == turn_last)
@@ -1556,6 +1564,43 @@ package psch_bench_pkg;
       foreach (backlogged[i]) set_quantum(backlogged[i], DEFAULT_QUANTUM);
     endtask
 
+    // A burst of new lists against four sources granted in turn, timed so that
+    // entries 0 to 4 of the HEAD write buffer are full and entry 5 is free
+    // when the entry being written out is claimed by a new list in its word
+    // and a commit needs an entry of its own. The QUANTUM_DATA write (-1)
+    // takes one grant slot. The buffer's pattern repeats every 12 cycles, so
+    // the burst goes in at each offset from a pull token of source 4.
+    task head_buffer_overrun();
+      int backlogged[$];
+      int burst[$];
+      backlogged = '{4, 16, 24, 28};
+      burst = '{1, -1, 11, 11, 31, 7, 6, 20, 12, 5};
+      foreach (backlogged[i]) set_quantum(backlogged[i], 2047);
+      config_write(REG_QUANTUM_INDEX, 0);
+      drain();
+
+      for (int offset = 0; offset < 12; offset++) begin
+        longint start;
+        token_hold = 1'b1;
+        for (int k = 0; k < 32; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
+        wait_sent();
+        token_hold = 1'b0;
+        wait_cycles(40);
+        while (!(pull_token_source == 4 && pull_token_cycle == cycle)) @(negedge vif.clk);
+
+        start = cycle + offset;
+        foreach (burst[i]) begin
+          if (burst[i] < 0) send_header(config_header(take_tag(), REG_QUANTUM_DATA, 1'b1, DEFAULT_QUANTUM), start + i);
+          else begin
+            send_header(data_header(burst[i], 64, psn_next[burst[i]], 0), start + i);
+            psn_next[burst[i]]++;
+          end
+        end
+        drain();
+      end
+      foreach (backlogged[i]) set_quantum(backlogged[i], DEFAULT_QUANTUM);
+    endtask
+
     task test_lists();
       int capacity_first;
       int capacity_again;
@@ -1612,6 +1657,7 @@ package psch_bench_pkg;
       drain();
 
       head_buffer_stress();
+      head_buffer_overrun();
 
       // odd fields: lengths 0 and 16,383, sources out of range
       send_data(12, 0);
