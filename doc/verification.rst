@@ -136,7 +136,7 @@ R11 and R12 are timing and floorplan cases, checked by placed timing and the flo
 Mutants
 -------
 
-The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``.
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survives. ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` catches 30 of 30 mutants and 19 of 20 in control logic, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
    * - ``u_pacer.u_tick_sync.stage_1[0]`` stuck at 1
      - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase depends on the phase of the ticks here (943 per 1,000 credited bytes in ``scripts/run_bench.sh``, 1,019 in the sign-off's run), so it cannot be relied on.
    * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
-     - Survives. When a commit needs an entry and entry 5 is open with a lower one, it takes both, and the two copies take the same writes and drain the same value, so nothing changes at the ports but how soon the buffer counts as busy. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. That needs five live entries at the moment the one that would drain is claimed by a new list in the same word, and the copies of the first case usually hold entry 5. The stress of ``lists`` fills the buffer to seven entries, but no run reaches that state. The assertion ``head_buffer_room`` would fire on it in ``scripts/run_bench.sh``.
+     - Killed by the HEAD buffer overrun of ``lists``. When a commit needs an entry and entry 5 is open with a lower one, it takes both. The two copies take the same writes and drain the same value, so usually nothing changes at the ports. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. The entry being written out must then be claimed by a new list in its word in the same cycle. We found such a sequence with a bounded model check of the arbiter and source table, with the memories and the pull queue abstracted (a scratch harness, not in the repository). Sources 4, 16, 24 and 28, with quanta of 2,047, are granted in turn. Then data headers for sources 1, 11, 11, 31, 7, 6, 20, 12 and 5 and one ``QUANTUM_DATA`` write, which takes one grant slot, arrive back to back. The buffer's pattern under the four sources repeats every 12 cycles, so ``lists`` sends the burst at each of 12 offsets from a pull token of source 4. At the fifth offset the commit of source 16 finds no entry, and its next pull token repeats psn 937313 (cycle 12,247). With ``scripts/run_bench.sh`` the assertion ``head_buffer_room`` fires first. The design passes every offset, and ``lists`` now takes 1.2 s.
    * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
      - Not observable at the ports. The rotation only picks the bank whose prefetched free slot an enqueue takes first. All four banks start alike, so the mutant behaves as the design does with its banks renumbered, and only the slot numbers differ. They reach the ports only in the word field of a PQ error token, and the interface does not say which slot a pull takes.
 
