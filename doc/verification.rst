@@ -158,7 +158,7 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
 Results
 -------
 
-The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit fc11d0c, at the default of 384 sources and a clock period of 1.25 ns. Its verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
+The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 7e5d151, at the default of 384 sources and a clock period of 1.25 ns. Its verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988
    * - ``lists``
      - pass
-     -
+     - 16,419 cycles with the HEAD buffer overrun at 12 offsets
    * - ``transmit``
      - pass
      -
@@ -212,13 +212,13 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      - 435 of 439 (99.1%)
      - 90%
    * - mutants, all
-     - 29 of 30 caught (96.7%)
+     - 30 of 30 caught (100%)
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught (95%)
      - 14 of 20
 
-The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. The mutants that survive are the HEAD buffer allocation bit and the pull-queue rotation reset of the table above, and the three others of the earlier run are caught by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. The one mutant that survives is the pull-queue rotation reset of the table above, in the control draw. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
 Four-state check
 ----------------
