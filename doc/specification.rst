@@ -520,7 +520,7 @@ These are plan figures until the first synthesis, and the outline is fixed from 
      - 6 x 16.72 x 42 + 4 x 8.36 x 33.6 = 4,213 + 1,124
    * - standard cells
      - about 6,500 um2
-     - 35,000 to 45,000 cells at 512 sources, about 9,000 of them scan flops
+     - 35,000 to 45,000 cells at 512 sources, about 9,000 of them scan flops, by plan. Run r3 at 384 sources synthesized 54,721 cells of 6,903 um2, and 7,612 um2 once its 8,236 flops were scan flops
    * - core area at 52%
      - about 23,000 um2
      - (5,337 + 6,500) / 0.52 = 22,760
