@@ -1,1 +1,64 @@
-# scripted ECO on a variant's routed database
+# scripted ECO on a variant's routed database, written as the variant $(VARIANT)-eco
+
+ECO_VARIANT = $(VARIANT)-eco
+ECO_RESULTS = $(BUILD)/results/asap7/psch/$(ECO_VARIANT)
+ECO_OBJECTS = $(BUILD)/objects/asap7/psch/$(ECO_VARIANT)
+ECO_WORK ?= $(ROOT)/build/eco/$(ECO_VARIANT)
+ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
+
+# margins in ps, the libraries' unit
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
+
+# A folder with sign-off's slow.spef and fast.spef of the variant, absolute or from the project's
+# root, serves in place of our own extraction for the figures before the ECO and for the repair.
+ECO_SPEF_DIR ?=
+ECO_SPEF = $(abspath $(if $(filter /%,$(ECO_SPEF_DIR)),,$(ROOT)/)$(ECO_SPEF_DIR))
+ifeq ($(ECO_SPEF_DIR),)
+ECO_BEFORE = ECO_EXTRACT=1 ECO_SPEF_DIR=$(ECO_WORK)/before
+else
+ECO_BEFORE = ECO_EXTRACT=0 ECO_SPEF_DIR=$(ECO_SPEF)
+endif
+
+ECO_ENV = cd $(ROOT) && . $(ECO_OBJECTS)/vars.sh && export ECO_SDC=$(ECO_SDC) ECO_WORK=$(ECO_WORK) \
+  ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) &&
+ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
+
+.PHONY: eco
+
+# The repair and the routing run in sessions of their own, and the variant's final report and GDS
+# come from the flow's own targets. The source variant is only read.
+eco:
+	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(RESULTS)/$$file); done
+	@$(call ECO_NEED,$(ECO_SDC))
+	@if [ -n "$(ECO_SPEF_DIR)" ]; then for corner in slow fast; do $(call ECO_NEED,$(ECO_SPEF)/$$corner.spef); done; fi
+	rm -rf $(ECO_RESULTS) $(ECO_WORK) $(BUILD)/logs/asap7/psch/$(ECO_VARIANT) $(BUILD)/reports/asap7/psch/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	date +%s > $(ECO_WORK)/started
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) vars
+
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/before.txt $(ECO_BEFORE) && \
+	  $(RUN) -log $(ECO_WORK)/before.log flow/psch/eco/timing.tcl
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb $(ECO_BEFORE) && \
+	  $(RUN) -log $(ECO_WORK)/repair.log flow/psch/eco/repair.tcl
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb && \
+	  $(RUN) -log $(ECO_WORK)/route.log flow/psch/eco/route.tcl
+
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-6_report
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-gds
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+
+	$(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/after.txt \
+	  ECO_EXTRACT=1 ECO_SPEF_DIR=$(ECO_WORK)/after && \
+	  $(RUN) -log $(ECO_WORK)/after.log flow/psch/eco/timing.tcl
+
+	@for file in 6_final.odb 6_final.gds 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(ECO_RESULTS)/$$file); done
+	@echo "ECO of $(VARIANT) into $(ECO_VARIANT), worst slack and total negative slack in ps"
+	@echo "before, extracted:" && cat $(ECO_WORK)/before.txt
+	@echo "after the repair, estimated on changed nets:" && cat $(ECO_WORK)/estimate.txt
+	@echo "after, extracted:" && cat $(ECO_WORK)/after.txt
+	@grep "^ECO cells" $(ECO_WORK)/repair.log
+	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)/changes.txt"

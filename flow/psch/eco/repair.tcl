@@ -1,0 +1,102 @@
+# ECO timing repair at both corners on a routed database, written out as a netlist and placement patch
+
+source $::env(PSCH_FLOW)/eco/load.tcl
+eco_constrain $::env(ECO_SPEF_DIR)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+remove_fillers
+
+# On a routed database the repair estimates changed nets from the global routes that the database
+# keeps as guides, and those don't always reach every pin (RSZ-0074). This session writes no
+# database, so it drops the wires and routes globally afresh. Setting the source by hand, with no
+# estimate, keeps the extracted parasitics on every net that the repair leaves alone.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route
+est::set_parasitics_src global_routing
+
+# master, place and signal connections of a cell
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+set old_nets {}
+foreach net [$block getNets] {
+  dict set old_nets [$net getName] 1
+}
+
+# setup first, then hold with the setup margin kept
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+eco_report_slack $::env(ECO_WORK)/estimate.txt
+
+# Unchanged cells are locked, so that the legalizer moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The patch gives each new or changed cell in full, and each removed one by name.
+set patch [open $::env(ECO_PATCH) w]
+set changes [open $::env(ECO_CHANGES) w]
+set counts {added 0 resized 0 moved 0 rewired 0 removed 0}
+foreach net [$block getNets] {
+  if {![dict exists $old_nets [$net getName]]} {
+    puts $patch [list net [$net getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_state $inst]
+  if {![dict exists $before $name]} {
+    set kind added
+  } else {
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} continue
+    if {[lindex $old 0] ne [lindex $now 0]} {
+      set kind resized
+    } elseif {[lrange $old 1 2] ne [lrange $now 1 2]} {
+      set kind moved
+    } else {
+      set kind rewired
+    }
+  }
+  dict incr counts $kind
+  puts $changes "$kind $name [lindex $now 0]"
+  puts $patch [list cell $name {*}$now]
+}
+foreach name [dict keys $before] {
+  dict incr counts removed
+  puts $changes "removed $name"
+  puts $patch [list remove $name]
+}
+close $patch
+close $changes
+puts "ECO cells: [join [lmap {kind count} $counts {string cat "$count $kind"}] {, }]"

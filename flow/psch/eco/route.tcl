@@ -1,0 +1,116 @@
+# ECO patch on the routed database, then incremental global and detailed routing
+
+read_db $::env(ECO_DB)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# new nets, then cells, then removals
+set touched {}
+set file [open $::env(ECO_PATCH)]
+while {[gets $file line] >= 0} {
+  switch [lindex $line 0] {
+    net {
+      odb::dbNet_create $block [lindex $line 1]
+    }
+    cell {
+      lassign $line - name master location orient pins
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      } elseif {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+        if {$net ne "NULL"} {
+          lappend touched [$net getName]
+          $iterm disconnect
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $pins $pin]} {
+          $iterm connect [$block findNet [dict get $pins $pin]]
+          lappend touched [dict get $pins $pin]
+        }
+      }
+    }
+    remove {
+      set inst [$block findInst [lindex $line 1]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+close $file
+global_connect
+
+# Nets left without pins go. The others lose their wires, since the router keeps a wire that no
+# longer meets its pins.
+set destroyed 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: $destroyed net wires destroyed"
+global_route -end_incremental
+
+# detailed routing with the flow's own settings
+set route_args {}
+foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer REPAIR_PDN_VIA_LAYER -repair_pdn_vias
+    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+set drc_report $::env(ECO_WORK)/route_drc.rpt
+
+# A pin of an untouched cell can lose its access point once a neighbour moves (DRT-1231). Its
+# nets' wires then go too, and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $output]
+  if {$attempt > 2 || ![llength $pins]} {
+    error $message
+  }
+  foreach {line name} $pins {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+}
+if {$violations > 0 || ![design_is_routed]} {
+  error "ECO: detailed routing left $violations violations, see $drc_report"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_OUTPUT)
