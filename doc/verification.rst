@@ -355,7 +355,7 @@ Each script fails on a copy of a database with one fault planted by a file in ``
      - ``check_floorplan.tcl``
      - ``u_pull_queue.u_pq1.u_macro is R180, expected R0``
 
-Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on r3 after its clock tree and hold repair (``4_cts.odb``). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case.
+Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on r3 after its clock tree and hold repair (``4_cts.odb``). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case and on a nine-cell netlist routed on M2 to M7 by the same router, where it found 19 M1 pin accesses and nothing else.
 
 .. list-table::
    :header-rows: 1
