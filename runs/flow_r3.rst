@@ -69,3 +69,30 @@ The LVT clock gates widened the spread of the gated registers (10th to 90th perc
    [INFO RSZ-0032] Inserted 4130 hold buffers.
 
 All 4,130 are BUFx2 RVT. The last buffer of a chain drives a scan input in 2,066 cases, against 138 register data inputs and 136 SRAM inputs (the rest drive logic gates). Chains stitched by place join registers of different clock branches, gated and free, and their short scan paths take most of the repair. Stitching that keeps each clock gate's registers together would save most of these buffers, and is not done yet.
+
+ECO
+---
+
+The last timing misses after routing are mended by a scripted ECO on the routed database, ``make -C flow eco VARIANT=r3``, which writes the variant ``r3-eco``. A first session reads r3's ``6_final.odb`` with both corners, the functional SDC as after the tree, the approved list as dont-use and the parasitics of the routed wires. These come from our own extraction with the platform's rules, or from sign-off's ``slow.spef`` and ``fast.spef`` when ``ECO_SPEF_DIR`` names their folder. Setup is repaired first and hold after it, with margins of 0 and 5 ps (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), and the new and resized cells are legalized with every other cell locked. The session writes a patch that gives each new or changed cell with its master, place and connections, and names each removed one. A second session applies the patch to the routed database, destroys the wires of every net whose pins changed, routes those nets globally and in detail, and places the fillers again. The flow's own final report and GDS merge then run for ``r3-eco``, and the netlist and scan chains are copied from r3, so that ``signoff run signoff/psch.toml -D variant=r3-eco`` finds its files. The worst setup and hold slack of each corner are extracted before and after, and the changed cells are listed in ``build/eco/r3-eco/changes.txt``.
+
+The repair runs apart from the routing because of how OpenROAD treats a routed database. There ``repair_timing`` estimates the nets it changes from the global routes that the database keeps as guides, and those don't always reach every pin. On the flow's gcd example it stopped with RSZ-0074 after a few pin swaps, and without an open incremental router it crashed. The repair session writes no database, so it drops every wire and routes globally afresh. We set the parasitics source to global routing by hand, without an estimate, so that every net the repair leaves alone keeps its extracted parasitics.
+
+The stage fails on a missing input, and when the router leaves any violation or an unrouted net. Tried on gcd with a 1,060 ps clock and 25 ps of hold uncertainty, the stage added 22 hold buffers and resized one cell, and the router ended clean::
+
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table:: ECO trial on gcd, slow corner, extracted
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst setup slack
+     - -35.6 ps
+     - -35.1 ps
+   * - worst hold slack
+     - -36.6 ps
+     - +8.0 ps
+
+The setup miss is a path to an output port, which sizing did not mend. With the router stopped after its first pass, the same run failed on its 5 remaining violations, as it should. The repair session also ran on r3's global route, with parasitics estimated from the global routes in place of extraction and margins of 20 and 15 ps to give it work. It took 17 minutes on four threads, added 1,620 hold buffers and resized 44 cells, and its patch applied to the database gave every one of the 63,745 cells exactly the master, place and connections of the repaired session.
