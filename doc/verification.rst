@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 384, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
+The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 384, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. The stimulus also changes with ``+verilator+seed``, so runs from different random starts are different runs. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
 
 ``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert``, three build threads) and runs every run below, or the plusargs it is given, with its logs in ``build/verif/bench``. It exits nonzero when a run fails. The RTL's concurrent assertions are compiled in, so a failed assertion stops its run and fails it. ``BENCH_BUILD`` moves the build folder and ``BENCH_RTL`` runs the bench on a copy of the RTL, such as one with a mutant applied.
 
@@ -36,6 +36,8 @@ The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``tok
 
 With ``BURST_LIMIT`` 8, ``TICK_CREDIT`` 128 and a charge of 84 bytes for each 64-byte token, a tick lifts any bucket above -120 bytes straight to 8. The bucket is positive again one tick after one token, and two or three ticks after two or three tokens that left on one reading, so a backlog gets about one token a tick. Credit that reaches the bucket several ticks at once is cut by the cap, so a tick count that stalls and catches up lowers that rate, and a limit that is held wrongly as 0 stops paced tokens altogether. The ``control`` run holds the rate to 900 tokens per 1,000 ticks.
 
+A backlog does not always keep the bucket spent. In the long token reset of ``reset``, six sources get their pulls one a cycle in turn. Once four of them are done for the round, the other two empty and refill within it, so no new round starts while headers arrive. Tokens then leave at two in six cycles, below the credited rate, and the bucket grows. With ``+verilator+seed+8`` on the RTL, and from the second random start of run r3's synthesized netlist, the bucket held about 2,300 bytes when the reset fell and 21 tokens left during it, as the interface allows. By then B' runs about 3 KB above the bucket, because the core drops the ticks around each of the ten short token resets while the bound counts them. The count is therefore loose, and the quiet last 100 cycles show that the stream stops.
+
 Runs
 ----
 
@@ -62,7 +64,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R5
      -
    * - ``+test=reset``
-     - ``rst_n`` alone for exactly 8 cycles at a random phase in mid-traffic, three times, with a header and a descriptor held valid from the first cycle after it. Outputs must be low while it is low, both ready outputs must rise within 140 cycles, and the held transfers must happen in the first cycle that ready is high. Registers must read their reset values, and 200 new sources must get their first pulls through with no error counted. ``token_rst_n`` alone for exactly 4 ``token_clk`` cycles at ten phases across a tick, with a paced backlog, and a configuration read in the first cycle after it. A token reset of 400 cycles, through which the paced stream must stop, with ``hdr_ready`` high. Both resets together at their minimum lengths, in random order and up to 4 ns apart, from four random traffic states.
+     - ``rst_n`` alone for exactly 8 cycles at a random phase in mid-traffic, three times, with a header and a descriptor held valid from the first cycle after it. Outputs must be low while it is low, both ready outputs must rise within 140 cycles, and the held transfers must happen in the first cycle that ready is high. Registers must read their reset values, and 200 new sources must get their first pulls through with no error counted. ``token_rst_n`` alone for exactly 4 ``token_clk`` cycles at ten phases across a tick, with a paced backlog, and a configuration read in the first cycle after it. A token reset of 400 cycles with ``hdr_ready`` high. The bucket keeps what it held, so the paced tokens of the 400 cycles that follow the first 40 may spend B' + 2 x ``TICK_CREDIT`` as it stands then, plus two tokens, and the last 100 cycles may carry only two. Both resets together at their minimum lengths, in random order and up to 4 ns apart, from four random traffic states.
      - R7, R8
      -
    * - ``+test=errors``

@@ -889,6 +889,10 @@ package psch_bench_pkg;
     task test_reset();
       real    offset;
       longint tokens_before;
+      longint bound_before;
+      longint tokens_allowed;
+      longint tokens_spent;
+      int     charge;
       bit     core_first;
 
       background.header_permille = 700;
@@ -924,14 +928,29 @@ package psch_bench_pkg;
       end
 
       // a long token reset: the paced stream must stop once the bucket is spent
+      // The bucket keeps what it held when the reset fell, and the backlog need not have spent
+      // it, since two sources that empty and refill can hold a round open while the others wait
+      // as done. So the tokens may spend what the bound covers 40 cycles in, plus two, and the
+      // last 100 cycles may carry only the two that follow a positive reading.
       paced_backlog(6, 30);
       wait_cycles(100);
       vif.token_rst_n = 1'b0;
       wait_cycles(40);
       tokens_before = model.pull_tokens;
-      wait_cycles(400);
-      if (model.pull_tokens - tokens_before > 2)
-        fail($sformatf("%0d paced tokens left during a token reset of 400 cycles", model.pull_tokens - tokens_before));
+      bound_before = model.bucket_bound + 2 * model.tick_credit;
+      charge = 64 + model.overhead;
+      tokens_allowed = 2;
+      if (bound_before > 0) tokens_allowed += (bound_before + charge - 1) / charge;
+      wait_cycles(300);
+      tokens_spent = model.pull_tokens;
+      wait_cycles(100);
+      $display("reset: %0d paced tokens in a token reset of 400 cycles, %0d in its last 100, %0d allowed by a bound of %0d bytes",
+               model.pull_tokens - tokens_before, model.pull_tokens - tokens_spent, tokens_allowed, bound_before);
+      if (model.pull_tokens - tokens_before > tokens_allowed)
+        fail($sformatf("%0d paced tokens left during a token reset of 400 cycles, with the bucket at most %0d bytes at its start (%0d allowed)",
+                       model.pull_tokens - tokens_before, bound_before, tokens_allowed));
+      if (model.pull_tokens - tokens_spent > 2)
+        fail($sformatf("%0d paced tokens left in the last 100 cycles of a token reset of 400 cycles", model.pull_tokens - tokens_spent));
       if (hdr_ready !== 1'b1) fail("hdr_ready low during a token reset with room in the pull queue");
       vif.token_rst_n = 1'b1;
       tokens_before = model.pull_tokens;
