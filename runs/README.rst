@@ -47,8 +47,19 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 194.94 x 130.14 um
      - ``flow_r2.rst``
 
-Bench runs are recorded in ``doc/verification.rst``. The last whole bench, coverage and mutant run (``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants`` at commit fa7766a) passed all twelve runs, coverage and mutants, with five surviving mutants noted in ``doc/verification.rst``.
+   * - r3
+     - 399ede3
+     - global route, detailed route under way
+     - +0.01 ps
+     - 0
+     - 4,130 buffers after the tree, 247 at global route
+     - 0 (global route)
+     - not yet
+     - 193.27 x 129.06 um
+     - ``flow_r3.rst``
 
-The RTL has changed since r2 (the transmit queue's skid write, the repull count in the arbiter and the Icarus rewrites), so r2's figures are those of the older netlist. The next flow run takes the current RTL.
+Bench runs are recorded in ``doc/verification.rst``. The last run of sign-off's function checks (``signoff run signoff/psch.toml -D variant=r3 --only lock,design,bench,coverage,mutants,size`` at commit 71e270a) passed all six, with lines at 99.0%, branches at 99.1% and 30 of 30 and 19 of 20 mutants caught, the one survivor being the pull-queue rotation reset.
 
-``psch_placement.png`` is the detailed placement of r2, drawn by ``flow/psch/picture.tcl`` and ``flow/psch/picture.py``.
+The RTL changed after r2 (the transmit queue's skid write, the repull count in the arbiter, the Icarus rewrites and 384 sources), so r1 and r2 are figures of the older netlist. From r3 on the slack column is after the clock tree, with propagated clocks.
+
+``psch_placement.png`` is r3 after global routing, drawn by ``flow/psch/picture.tcl`` and ``flow/psch/picture.py``. ``make_signoff.rst`` records ``make signoff`` from a clean checkout.
