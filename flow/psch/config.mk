@@ -80,3 +80,4 @@ export POST_CTS_TCL = $(PSCH_FLOW)/post_cts.tcl
 # ran past 15 minutes on run r3 without a result, so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(PSCH_FLOW)/post_route.tcl
