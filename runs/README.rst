@@ -49,12 +49,12 @@ One row a run that decided something, newest last. Slack is setup at the slow co
 
    * - r3
      - 399ede3
-     - global route, detailed route under way
+     - detailed route, 0 violations
      - +0.01 ps
      - 0
      - 4,130 buffers after the tree, 247 at global route
      - 0 (global route)
-     - not yet
+     - 0 (router)
      - 193.27 x 129.06 um
      - ``flow_r3.rst``
 

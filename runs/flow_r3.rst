@@ -70,6 +70,47 @@ The LVT clock gates widened the spread of the gated registers (10th to 90th perc
 
 All 4,130 are BUFx2 RVT. The last buffer of a chain drives a scan input in 2,066 cases, against 138 register data inputs and 136 SRAM inputs (the rest drive logic gates). Chains stitched by place join registers of different clock branches, gated and free, and their short scan paths take most of the repair. Stitching that keeps each clock gate's registers together would save most of these buffers, and is not done yet.
 
+Global route
+------------
+
+Global routing found no overflow (``congestion.rpt``), with M2 the busiest layer at 41% of its capacity::
+
+   M2              534902        221085           41.33%             0 /  0 /  0
+   Total          3339381        726137           21.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 527944 um
+
+The repair with global-route parasitics found 32 setup endpoints, the worst a clock gate enable in the HEAD write buffer at -47.7 ps, and mended them by sizing (worst slack +0.01 ps after it). It then added 247 hold buffers for 249 endpoints. The antenna repair that follows ran past 15 minutes without a result on a kit whose LEF has no antenna rules, so we stopped the stage and now skip it (``SKIP_ANTENNA_REPAIR``). The stage took 17 minutes without it.
+
+Sign-off's logic checks ran on the global-route database as a trial, since detailed routing changes no connection (``signoff run`` with a copy of the configuration that names ``5_1_grt.odb``, ``--only structure,crossings,gatesim,equiv,rtl``). Structure, crossings and equivalence passed, and gate-level simulation failed one item of 24::
+
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  crossings    5 of 5 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 119 s
+   FAIL  gatesim      23 of 24 items passed, 314 s
+           fail synth/test=reset: fails from seed2: BENCH FAIL reset: 21 paced tokens left during a token reset of 400 cycles (cycle 6524)
+
+The synthesized netlist fails the reset run from one random start, while the scan netlist, which equivalence holds equal to it, passes from all four starts, as does the RTL. So the outcome depends on a state that the random start leaves and the resets do not settle, in the design or in the bench's bound.
+
+Detailed route
+--------------
+
+Detailed routing began with 21,006 violations after its first pass, most of them on M2 (end-of-line keep-out, spacing and shorts around the cell pins), and reached none after the seventh::
+
+   [INFO DRT-0199]   Number of violations = 21006.
+   [INFO DRT-0199]   Number of violations = 2533.
+   [INFO DRT-0199]   Number of violations = 1573.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:44:37, elapsed time = 02:01:53, memory = 20715.61 (MB), peak = 22984.5
+   Total wire length = 423560 um.
+   Total number of vias = 680036.
+
+It took 2 h 2 min on eight threads and 23 GB, twice the time we expected, partly because ``make signoff`` shared the machine for its first 40 minutes. ORFS then runs ``check_antennas`` before it writes the routed database, and that check again ran for many minutes on a kit without antenna rules. The flow now writes the database in ``POST_DETAIL_ROUTE_TCL`` (``flow/psch/post_route.tcl``), ahead of that check.
+
+``scripts/check_cells.tcl`` passes on the global-route database: 57,821 logic instances, 14.3% SLVT, 1,169 tree buffers, all from the approved list.
+
 ECO
 ---
 

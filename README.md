@@ -8,7 +8,7 @@ The picture is run r3 after global routing, coloured by unit, with the macros in
 
 ## Targets and results
 
-The design is not signed off. Run r3 took the RTL at 384 sources through placement, the clock tree and global routing with timing repaired at both corners, and is in detailed routing. The whole sign-off run on its GDS comes next.
+The design is not signed off. Run r3 took the RTL at 384 sources through placement, the clock tree and global routing with timing repaired at both corners, and its detailed route reached no violations after seven passes. Its GDS, the whole sign-off run on it, the hand-off views and the ECO stage come next.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,8 +21,8 @@ The design is not signed off. Run r3 took the RTL at 384 sources through placeme
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, commit 71e270a |
 | coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, commit 71e270a |
 | mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, commit 71e270a |
-| SLVT share of instances | 32% at most | 15.7% | r3 placed, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 (the HB4xp67 hold buffers of r1 and r2 are gone) | r3 placed, `scripts/check_cells.tcl` |
+| SLVT share of instances | 32% at most | 14.3% | r3 global route, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 (the HB4xp67 hold buffers of r1 and r2 are gone) | r3 global route, `scripts/check_cells.tcl` |
 | static IR drop per rail | 3% | not measured yet |  |
 | setup and hold at every corner and mode | no violation | not measured yet (needs sign-off's run on the routed layout) |  |
 
@@ -38,7 +38,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- Detailed routing, the GDS and the whole sign-off run of r3 are not finished, and the hand-off views have been tried only on the placed database of r2.
+- The GDS and the whole sign-off run of r3 are not finished, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
 - `make signoff` from a clean checkout ran through the clock tree (`runs/make_signoff.rst`) and was stopped at global routing to give run r3 the machine.
 - Hold repair after the tree took 4,130 buffers, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
