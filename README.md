@@ -30,13 +30,13 @@ Figures before sign-off's own extraction rest on the flow's estimates and on the
 
 ## RTL freeze
 
-We propose commit 399ede3 as the RTL freeze. It is the RTL that run r3 took from synthesis to GDS, and no file under `rtl/` has changed since. Its synthesized netlist has 54,721 cells of 6,903 um2 of standard cells (7,612 um2 once the 8,236 flops are scan flops), and the ten macros take 5,337 um2. At 52% starting utilization, macros and scan flops included, and 1.5 to 1, that gives a core of 193.27 x 129.06 um (24,943 um2) and a die of 197.59 x 133.38 um (26,354 um2), with 2.16 um of margin on every side. That die area is the outline we propose as the goal on `die_area_um2`. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+We propose commit 399ede3 as the RTL freeze. It is the RTL that run r3 took from synthesis through detailed routing, and no file under `rtl/` has changed since. Its synthesized netlist has 54,721 cells of 6,903 um2 of standard cells (7,612 um2 once the 8,236 flops are scan flops), and the ten macros take 5,337 um2. At 52% starting utilization, macros and scan flops included, and 1.5 to 1, that gives a core of 193.27 x 129.06 um (24,943 um2) and a die of 197.59 x 133.38 um (26,354 um2), with 2.16 um of margin on every side. That die area is the outline we propose as the goal on `die_area_um2`. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing on the placed netlist, clock trees from the approved clock cells with the SRAM clock pins on the register tree, and global routing without overflow with timing repaired.
 
-Open items stand in `signoff/pending` with their figures. The main ones:
+Known misses stand in `signoff/pending` with their figures. The open work:
 
 - The GDS and the whole sign-off run of r3 are not finished, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
 - `make signoff` from a clean checkout ran through the clock tree (`runs/make_signoff.rst`) and was stopped at global routing to give run r3 the machine.
