@@ -109,7 +109,7 @@ Detailed routing began with 21,006 violations after its first pass, most of them
 
 It took 2 h 2 min on eight threads and 23 GB, twice the time we expected, partly because ``make signoff`` shared the machine for its first 40 minutes. ORFS then runs ``check_antennas`` before it writes the routed database, and that check again ran for many minutes on a kit without antenna rules. The flow now writes the database in ``POST_DETAIL_ROUTE_TCL`` (``flow/psch/post_route.tcl``), ahead of that check.
 
-``scripts/check_cells.tcl`` passes on the global-route database: 57,821 logic instances, 14.3% SLVT, 1,169 tree buffers, all from the approved list.
+``scripts/check_cells.tcl`` passes on the global-route database: 57,821 logic instances, 14.3% SLVT, 1,169 tree buffers, all from the approved list. ``scripts/scan_shift.sh`` flushed all nine chains of the global-route netlist, hold buffers on the scan paths included (``SCAN PASS 3111 cycles``, 338 s).
 
 ECO
 ---
