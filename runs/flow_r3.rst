@@ -107,7 +107,7 @@ Detailed routing began with 21,006 violations after its first pass, most of them
    Total wire length = 423560 um.
    Total number of vias = 680036.
 
-It took 2 h 2 min on eight threads and 23 GB, twice the time we expected, partly because ``make signoff`` shared the machine for its first 40 minutes. ORFS then runs ``check_antennas`` before it writes the routed database, and that check again ran for many minutes on a kit without antenna rules. The flow now writes the database in ``POST_DETAIL_ROUTE_TCL`` (``flow/psch/post_route.tcl``), ahead of that check.
+It took 2 h 2 min on eight threads and 23 GB, twice the time we expected, partly because ``make signoff`` shared the machine for its first 40 minutes. ORFS then runs ``check_antennas`` before it writes the routed database, and that check took 40 minutes on a kit without antenna rules before it found nothing (``Found 0 net violations``, ``Found 0 pin violations``). The flow now writes the database in ``POST_DETAIL_ROUTE_TCL`` (``flow/psch/post_route.tcl``), ahead of that check. The routed design takes 13,544 um2, 54% of the core.
 
 ``scripts/check_cells.tcl`` passes on the global-route database: 57,821 logic instances, 14.3% SLVT, 1,169 tree buffers, all from the approved list. ``scripts/scan_shift.sh`` flushed all nine chains of the global-route netlist, hold buffers on the scan paths included (``SCAN PASS 3111 cycles``, 338 s).
 
