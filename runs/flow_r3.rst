@@ -111,6 +111,23 @@ It took 2 h 2 min on eight threads and 23 GB, twice the time we expected, partly
 
 ``scripts/check_cells.tcl`` passes on the global-route database: 57,821 logic instances, 14.3% SLVT, 1,169 tree buffers, all from the approved list. ``scripts/scan_shift.sh`` flushed all nine chains of the global-route netlist, hold buffers on the scan paths included (``SCAN PASS 3111 cycles``, 338 s).
 
+Final report
+------------
+
+The flow's own final report (``6_report``, both corners, its own extraction read once) gives::
+
+   tns max 0.00
+   worst slack max 5.26
+   max slew violation count 8388
+   setup violation count 0
+   hold violation count 7
+
+Of the slew misses, 8,382 are the SE pins of the scan flops, at 207,568 ps against the 320 ps limit::
+
+   u_ingress.i1_header[40]$_DFF_P_/SE    320.00 207568.75 -207248.75 (VIOLATED)
+
+``scan_en`` reaches every SE pin through no buffer. The flow's SDC is the func mode's, which holds ``scan_en`` at 0, so repair saw a constant net and left it alone. The flow must time a free ``scan_en`` so that repair builds its tree, while sign-off's modes keep their case analysis. The seven hold misses are for the ECO stage. Sign-off itself has not run on this layout.
+
 ECO
 ---
 
