@@ -122,7 +122,7 @@ The flow's own final report (``6_report``, both corners, its own extraction read
    setup violation count 0
    hold violation count 7
 
-Of the slew misses, 8,382 are the SE pins of the scan flops, at 207,568 ps against the 320 ps limit::
+Of the slew misses, 8,382 are SE pins, of the 8,236 scan flops and the 146 clock gates, at up to 207,569 ps against the 320 ps limit::
 
    u_ingress.i1_header[40]$_DFF_P_/SE    320.00 207568.75 -207248.75 (VIOLATED)
 

@@ -39,7 +39,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 Known misses stand in `signoff/pending` with their figures. The open work:
 
 - The GDS and the whole sign-off run of r3 are not finished, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
-- The flow's final report on r3 (both corners, its own extraction) gives setup +5.26 ps, 7 hold violations and 8,388 slew violations. The slew misses are the scan enable: `scan_en` drives all 8,382 SE pins unbuffered (207 ns of slew), because the flow's SDC holds `scan_en` at 0 and repair leaves a constant net alone. The flow must time a free `scan_en` so that repair builds its tree.
+- The flow's final report on r3 (both corners, its own extraction) gives setup +5.26 ps, 7 hold violations and 8,388 slew violations. The slew misses are the scan enable: `scan_en` drives all 8,382 SE pins (8,236 scan flops and 146 clock gates) unbuffered (207 ns of slew), because the flow's SDC holds `scan_en` at 0 and repair leaves a constant net alone. The flow must time a free `scan_en` so that repair builds its tree.
 - `make signoff` from a clean checkout ran through the clock tree (`runs/make_signoff.rst`) and was stopped at global routing to give run r3 the machine.
 - Hold repair after the tree took 4,130 buffers, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
