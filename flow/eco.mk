@@ -30,7 +30,7 @@ ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
 # The repair and the routing run in sessions of their own, and the variant's final report and GDS
 # come from the flow's own targets. The source variant is only read.
 eco:
-	@for file in 6_final.odb 6_final.sdc 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(RESULTS)/$$file); done
+	@for file in 6_final.odb 6_1_fill.sdc 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(RESULTS)/$$file); done
 	@$(call ECO_NEED,$(ECO_SDC))
 	@if [ -n "$(ECO_SPEF_DIR)" ]; then for corner in slow fast; do $(call ECO_NEED,$(ECO_SPEF)/$$corner.spef); done; fi
 	rm -rf $(ECO_RESULTS) $(ECO_WORK) $(BUILD)/logs/asap7/psch/$(ECO_VARIANT) $(BUILD)/reports/asap7/psch/$(ECO_VARIANT)
@@ -45,8 +45,8 @@ eco:
 	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb && \
 	  $(RUN) -log $(ECO_WORK)/route.log flow/psch/eco/route.tcl
 
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-6_report
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
