@@ -49,7 +49,7 @@ One row a run that decided something, newest last. Slack is setup at the slow co
 
    * - r3
      - 399ede3
-     - detailed route, 0 violations
+     - GDS, sign-off not run
      - +0.01 ps
      - 0
      - 4,130 buffers after the tree, 247 at global route

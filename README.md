@@ -8,7 +8,7 @@ The picture is run r3 after global routing, coloured by unit, with the macros in
 
 ## Targets and results
 
-The design is not signed off. Run r3 took the RTL at 384 sources through placement, the clock tree and global routing with timing repaired at both corners, and its detailed route reached no violations after seven passes. Its GDS, the whole sign-off run on it, the hand-off views and the ECO stage come next.
+The design is not signed off. Run r3 took the RTL at 384 sources through placement, the clock tree and global routing with timing repaired at both corners, its detailed route reached no violations after seven passes, and its GDS is written (`6_final.gds`). The whole sign-off run on it, the hand-off views and the ECO stage come next.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 
 Known misses stand in `signoff/pending` with their figures. The open work:
 
-- The GDS and the whole sign-off run of r3 are not finished, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
+- The whole sign-off run of r3's GDS has not run, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
 - The flow's final report on r3 (both corners, its own extraction) gives setup +5.26 ps, 7 hold violations and 8,388 slew violations. The slew misses are the scan enable: `scan_en` drives all 8,382 SE pins (8,236 scan flops and 146 clock gates) unbuffered (207 ns of slew), because the flow's SDC holds `scan_en` at 0 and repair leaves a constant net alone. The flow must time a free `scan_en` so that repair builds its tree.
 - `make signoff` from a clean checkout ran through the clock tree (`runs/make_signoff.rst`) and was stopped at global routing to give run r3 the machine.
 - Hold repair after the tree took 4,130 buffers, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
