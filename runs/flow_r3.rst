@@ -126,7 +126,7 @@ Of the slew misses, 8,382 are SE pins, of the 8,236 scan flops and the 146 clock
 
    u_ingress.i1_header[40]$_DFF_P_/SE    320.00 207568.75 -207248.75 (VIOLATED)
 
-``scan_en`` reaches every SE pin through no buffer. The flow's SDC is the func mode's, which holds ``scan_en`` at 0, so repair saw a constant net and left it alone. The flow must time a free ``scan_en`` so that repair builds its tree, while sign-off's modes keep their case analysis. The seven hold misses are for the ECO stage. Sign-off itself has not run on this layout.
+``scan_en`` reaches every SE pin through no buffer. The flow's SDC is the func mode's, which holds ``scan_en`` at 0, so repair saw a constant net and left it alone. The flow must time a free ``scan_en`` so that repair builds its tree, while sign-off's modes keep their case analysis. The seven hold misses are for the ECO stage. The GDS merge then wrote ``6_final.gds`` (87 MB) with the SRAM cells empty, since the kit ships no layout for them (``LEF Cell 'fakeram_256x64' ignored. Matches GDS_ALLOW_EMPTY.``). Sign-off itself has not run on this layout.
 
 ECO
 ---
