@@ -20,11 +20,13 @@ signoff-ci:
 flow-ci:
 	$(MAKE) -C flow ci
 
-# Sign-off: the flow from RTL to GDS, the signoff command on its results, then our own checks on the
-# final layout. Each part runs even if one before it failed, and make fails if any did.
+# Sign-off: the flow from RTL to GDS, the scripted ECO on its routed database (written as the variant
+# $(VARIANT)-eco), the signoff command on the ECO's results, then our own checks on that final layout.
+# Each of the last two runs even if the other failed, and make fails if either did.
 signoff:
 	$(MAKE) -C flow final VARIANT=$(VARIANT)
-	$(MAKE) -k signoff-run own-checks VARIANT=$(VARIANT)
+	$(MAKE) -C flow eco VARIANT=$(VARIANT)
+	$(MAKE) -k signoff-run own-checks VARIANT=$(VARIANT)-eco
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS)

@@ -9,6 +9,9 @@ ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 # margins in ps, the libraries' unit
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
+# register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
+# is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
+ECO_CLOCK_SLEW ?= 45
 
 # A folder with sign-off's slow.spef and fast.spef of the variant, absolute or from the project's
 # root, serves in place of our own extraction for the figures before the ECO and for the repair.
@@ -22,7 +25,8 @@ endif
 
 ECO_ENV = cd $(ROOT) && . $(ECO_OBJECTS)/vars.sh && export ECO_SDC=$(ECO_SDC) ECO_WORK=$(ECO_WORK) \
   ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) &&
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) &&
 ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
 
 .PHONY: eco

@@ -10,7 +10,8 @@ export PSCH_FLOW = $(PSCH_ROOT)/flow/psch
 # sources and constraints
 export VERILOG_FILES ?= $(addprefix $(PSCH_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PSCH_ROOT)/design.json'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PSCH_ROOT)/constraints/psch_func.sdc
+# The flow's SDC is the functional mode's with scan_en left free (see the file).
+export SDC_FILE = $(PSCH_ROOT)/constraints/psch_flow.sdc
 export PSCH_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 

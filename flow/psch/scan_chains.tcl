@@ -338,3 +338,8 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   utl::info FLW 947 "scan chain $chain: [llength [lindex $chains $chain]] flops on [dict get $clock_of [lindex $chains $chain 0]]"
 }
 close $chain_file
+
+# The chains take over scan_in[8] and the scan_out ports after the flow's buffer_ports, and scan_en
+# reaches every SE pin: each gets a buffer at its pin, and repair_design then builds scan_en's tree.
+source $::env(PSCH_FLOW)/electrical.tcl
+psch_buffer_ports $block BUFx2_ASAP7_75t_R

@@ -40,6 +40,16 @@ foreach net [$block getNets] {
   dict set old_nets [$net getName] 1
 }
 
+# Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
+# functional SDC holds scan_en by case analysis, which keeps repair_design off its net), and clock
+# leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
+source $::env(PSCH_FLOW)/electrical.tcl
+psch_buffer_ports $block BUFx2_ASAP7_75t_R
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
+
 # setup first, then hold with the setup margin kept
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -68,7 +78,7 @@ set changes [open $::env(ECO_CHANGES) w]
 set counts {added 0 resized 0 moved 0 rewired 0 removed 0}
 foreach net [$block getNets] {
   if {![dict exists $old_nets [$net getName]]} {
-    puts $patch [list net [$net getName]]
+    puts $patch [list net [$net getName] [$net getSigType]]
   }
 }
 foreach inst [$block getInsts] {

@@ -12,7 +12,10 @@ set file [open $::env(ECO_PATCH)]
 while {[gets $file line] >= 0} {
   switch [lindex $line 0] {
     net {
-      odb::dbNet_create $block [lindex $line 1]
+      set net [odb::dbNet_create $block [lindex $line 1]]
+      if {[llength $line] > 2} {
+        $net setSigType [lindex $line 2]
+      }
     }
     cell {
       lassign $line - name master location orient pins

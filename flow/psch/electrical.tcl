@@ -1,0 +1,175 @@
+# Electrical repairs that the flow's hooks and the ECO stage share: a buffer at each port that meets
+# logic directly, and clock leaf nets split where their sinks lie far apart.
+
+proc psch_output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Approved buffers and ties, by the kit's names.
+proc psch_is_buffer {master} { string match BUFx* [$master getName] }
+proc psch_is_tie {master} { string match TIE* [$master getName] }
+
+# A place for a new cell at (x, y) in DBU, kept inside the core; the legalizer moves it to a site.
+proc psch_place_new {block inst x y} {
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $inst setOrient R0
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Each signal port whose net reaches anything but one buffer (or only tie cells) gets a buffer of its
+# own at the port's pin. Clock ports are the tree's. The scan ports that the chains take over after
+# the flow's buffer_ports are the usual case; scan_en, held by case analysis there, is another.
+proc psch_buffer_ports {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 950 "buffer master $master_name is missing"
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set ties [llength [lmap iterm $iterms { if {[psch_is_tie [[$iterm getInst] getMaster]]} { set iterm } else continue }]]
+    if {$ties == [llength $iterms]} continue
+    if {[llength $iterms] == 1 && [psch_is_buffer [[[lindex $iterms 0] getInst] getMaster]]} continue
+
+    set key [string map {[ _ ] _} [$bterm getName]]
+    set inst [odb::dbInst_create $block $master psch_port_buffer_$key]
+    set inner [odb::dbNet_create $block psch_port_net_$key]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      set box [$block getCoreArea]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    psch_place_new $block $inst $x $y
+    lappend buffered [$bterm getName]
+  }
+  puts "psch_buffer_ports: [llength $buffered] ports buffered: $buffered"
+  return $buffered
+}
+
+# Worst slew at a pin over both edges, in the library's time unit, at the analysis corner.
+proc psch_pin_slew {pin} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew $edge max])}]
+    }
+  }
+  return $worst
+}
+
+# Clock leaf nets, each a buffer driving register clock pins only, get new buffers near their sinks
+# where a sink's slew passes slew_limit (seconds) or the net's half perimeter, driver included, passes
+# hpwl_limit (um). Sinks that lie within 30 um (half perimeter) get one buffer at their centre; wider
+# ones are halved along their longer side, each half behind a buffer of its own. The old leaf buffer
+# drives the new ones, so every sink of the net gains the same stage. On run r3 the tree builder had
+# left some leaf buffers 60 um from their sinks, which then saw up to 97 ps of slew.
+proc psch_split_clock_leaves {block master_name slew_limit hpwl_limit} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "buffer master $master_name is missing"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set slew [psch_pin_slew $pin]
+    set name [$net getName]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+
+  set split 0
+  set added 0
+  dict for {name slew} $worst {
+    set net [$block findNet $name]
+    set driver [psch_output_iterm $net]
+    if {$driver eq "" || ![psch_is_buffer [[$driver getInst] getMaster]]} continue
+    set sinks {}
+    set ok 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
+        set ok 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$ok || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set spread [expr {double($width + $height) / $dbu}]
+    lassign [$driver getAvgXY] found dx dy
+    lappend xs $dx
+    lappend ys $dy
+    set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$slew <= $slew_limit && $hpwl <= $hpwl_limit} continue
+
+    if {$spread <= 30 || [llength $sinks] < 4} {
+      set groups [list $sinks]
+    } else {
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set sorted [lsort -real -index $axis $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    set index 0
+    foreach group $groups {
+      set key "psch_leaf_split_${split}_$index"
+      set inst [odb::dbInst_create $block $master $key]
+      set leaf [odb::dbNet_create $block ${key}_net]
+      $leaf setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $leaf
+      psch_place_new $block $inst [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      incr index
+      incr added
+    }
+    puts [format "psch_split_clock_leaves: %s, %d sinks in %d groups, %.1f um half perimeter (sinks %.1f), worst slew %.1f ps" \
+      $name [llength $sinks] [llength $groups] $hpwl $spread [expr {$slew * 1e12}]]
+    incr split
+  }
+  puts "psch_split_clock_leaves: $split leaf nets, $added buffers added"
+  return $split
+}
