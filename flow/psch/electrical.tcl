@@ -34,10 +34,18 @@ proc psch_buffer_ports {block master_name} {
   if {$master eq "NULL"} {
     utl::error FLW 950 "buffer master $master_name is missing"
   }
+  # Clock ports are known by the SDC's clocks, since before the tree their nets are plain signals.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in $clock_ports} continue
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
     set ties [llength [lmap iterm $iterms { if {[psch_is_tie [[$iterm getInst] getMaster]]} { set iterm } else continue }]]
@@ -67,6 +75,7 @@ proc psch_buffer_ports {block master_name} {
     psch_place_new $block $inst $x $y
     lappend buffered [$bterm getName]
   }
+  global_connect
   puts "psch_buffer_ports: [llength $buffered] ports buffered: $buffered"
   return $buffered
 }
@@ -170,6 +179,7 @@ proc psch_split_clock_leaves {block master_name slew_limit hpwl_limit} {
       $name [llength $sinks] [llength $groups] $hpwl $spread [expr {$slew * 1e12}]]
     incr split
   }
+  global_connect
   puts "psch_split_clock_leaves: $split leaf nets, $added buffers added"
   return $split
 }

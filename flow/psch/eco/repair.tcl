@@ -43,12 +43,18 @@ foreach net [$block getNets] {
 # Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
 # functional SDC holds scan_en by case analysis, which keeps repair_design off its net), and clock
 # leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
+# The nets that these edits make are routed globally at once: repair_design, which estimates from
+# global routes here, crashed on a port buffer's net that had none (signal 11 in getPinGridPositions).
 source $::env(PSCH_FLOW)/electrical.tcl
+global_route -start_incremental
 psch_buffer_ports $block BUFx2_ASAP7_75t_R
+global_route -end_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
+global_route -end_incremental
 
 # setup first, then hold with the setup margin kept
 set setup_margin $::env(ECO_SETUP_MARGIN)
