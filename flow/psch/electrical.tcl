@@ -183,3 +183,76 @@ proc psch_split_clock_leaves {block master_name slew_limit hpwl_limit} {
   puts "psch_split_clock_leaves: $split leaf nets, $added buffers added"
   return $split
 }
+
+# A buffer tree for a net of many loads, built by place without timing: the loads are halved along
+# the longer side of their box until each group has at most max_fanout, each group gets a buffer at
+# its centre, and the buffers' inputs are grouped the same way at the next level, until the driver
+# has at most max_fanout loads. masters names the buffer of each level from the leaves up; the last
+# serves every higher level. It serves nets that no timing path crosses, such as scan_en, whose
+# every mode holds it constant; repair_design on a routed database took over half an hour here.
+proc psch_group_by_place {items max_fanout} {
+  if {[llength $items] <= $max_fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [psch_group_by_place [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+    [psch_group_by_place [lrange $sorted $half end] $max_fanout]]
+}
+
+proc psch_buffer_tree {block net_name masters max_fanout} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 952 "net $net_name is missing"
+  }
+  set driver [psch_output_iterm $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set key [string map {[ _ ] _} $net_name]
+  set level 0
+  set total 0
+  while {[llength $loads] > $max_fanout} {
+    set master_name [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 953 "buffer master $master_name is missing"
+    }
+    set next {}
+    set index 0
+    foreach group [psch_group_by_place $loads $max_fanout] {
+      set name "psch_tree_${key}_${level}_$index"
+      set inst [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block ${name}_net]
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      [$inst findITerm Y] connect $leaf
+      [$inst findITerm A] connect $net
+      psch_place_new $block $inst $x $y
+      lappend next [list [$inst findITerm A] $x $y]
+      incr index
+    }
+    puts "psch_buffer_tree: $net_name level $level, $index $master_name for [llength $loads] loads"
+    incr total $index
+    set loads $next
+    incr level
+  }
+  global_connect
+  return $total
+}

@@ -45,9 +45,19 @@ foreach net [$block getNets] {
 # leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
 # The nets that these edits make are routed globally at once: repair_design, which estimates from
 # global routes here, crashed on a port buffer's net that had none (signal 11 in getPinGridPositions).
+# repair_design alone spent over half an hour on scan_en's 8,383 loads without an end, so the scan
+# enable gets a tree by place first (no mode times it: each holds scan_en constant), and
+# repair_design then mends the rest, with scan_en free so that it sees the tree.
 source $::env(PSCH_FLOW)/electrical.tcl
 global_route -start_incremental
 psch_buffer_ports $block BUFx2_ASAP7_75t_R
+set port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_net [$port_net getName]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] == 1 && [psch_is_buffer [[[lindex $port_loads 0] getInst] getMaster]]} {
+  set scan_enable_net [[[[[lindex $port_loads 0] getInst] findITerm Y] getNet] getName]
+}
+psch_buffer_tree $block $scan_enable_net {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} 32
 global_route -end_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
