@@ -20,25 +20,46 @@ while {[gets $file line] >= 0} {
     cell {
       lassign $line - name master location orient pins
       set inst [$block findInst $name]
+      set new_inst 0
       if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set new_inst 1
       } elseif {[[$inst getMaster] getName] ne $master} {
         $inst swapMaster [[ord::get_db] findMaster $master]
+        set new_inst 1
       }
+      set moved [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
       $inst setOrient $orient
       $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
+      # Only the nets whose connection changes are touched: a scan flop whose SE moved to a new
+      # net keeps the wires of its other pins (on r3 every pin's net was rerouted at first, 18,732
+      # nets for 8,499 rewired cells).
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set wanted ""
+        if {[dict exists $pins $pin]} {
+          set wanted [dict get $pins $pin]
+        }
+        set current ""
         if {$net ne "NULL"} {
-          lappend touched [$net getName]
+          set current [$net getName]
+        }
+        if {$current eq $wanted} {
+          if {$current ne "" && ($moved || $new_inst)} {
+            lappend touched $current
+          }
+          continue
+        }
+        if {$net ne "NULL"} {
+          lappend touched $current
           $iterm disconnect
         }
-        set pin [[$iterm getMTerm] getName]
-        if {[dict exists $pins $pin]} {
-          $iterm connect [$block findNet [dict get $pins $pin]]
-          lappend touched [dict get $pins $pin]
+        if {$wanted ne ""} {
+          $iterm connect [$block findNet $wanted]
+          lappend touched $wanted
         }
       }
     }
