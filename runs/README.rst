@@ -49,7 +49,7 @@ One row a run that decided something, newest last. Slack is setup at the slow co
 
    * - r3
      - 399ede3
-     - GDS, sign-off not run
+     - GDS; whole sign-off run FAIL on slack, clocks and electrical (``signoff_r3.rst``)
      - +0.01 ps
      - 0
      - 4,130 buffers after the tree, 247 at global route
@@ -57,6 +57,16 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``flow_r3.rst``
+   * - r4
+     - 399ede3
+     - global route (clean checkout, flow SDC with ``scan_en`` free, stopped at detailed routing)
+     - +1.88 ps
+     - 0
+     - 4,513 buffers after the tree, 190 at global route
+     - 0 (global route)
+     - not run
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
 
 Bench runs are recorded in ``doc/verification.rst``. The last run of sign-off's function checks (``signoff run signoff/psch.toml -D variant=r3 --only lock,design,bench,coverage,mutants,size`` at commit 71e270a) passed all six, with lines at 99.0%, branches at 99.1% and 30 of 30 and 19 of 20 mutants caught, the one survivor being the pull-queue rotation reset.
 

@@ -154,3 +154,46 @@ The stage fails on a missing input, and when the router leaves any violation or 
      - +8.0 ps
 
 The setup miss is a path to an output port, which sizing did not mend. With the router stopped after its first pass, the same run failed on its 5 remaining violations, as it should. The repair session also ran on r3's global route, with parasitics estimated from the global routes in place of extraction and margins of 20 and 15 ps to give it work. It took 17 minutes on four threads, added 1,620 hold buffers and resized 44 cells, and its patch applied to the database gave every one of the 63,745 cells exactly the master, place and connections of the repaired session.
+
+ECO on r3
+---------
+
+Sign-off's whole run on r3 (``signoff_r3.rst``) failed on the unbuffered ``scan_en``, on ten scan ports that meet logic with no buffer, on 105 register clock pins over the 60 ps slew limit, and on one fast-corner hold path, short by 0.04 ps. The ECO stage now mends the first three before its timing repair (``flow/psch/electrical.tcl``):
+
+- a BUFx2 at each signal port whose net reaches anything but one buffer or tie cells; clock ports are left to the tree;
+- ``scan_en``'s tree, built by place: the 8,382 SE loads are halved along the longer side of their box until each group has at most 32, each group gets a BUFx4f at its centre, and the 446 BUFx4f inputs are grouped again under 16 BUFx8. ``repair_design`` alone ran for over half an hour on the 8,383-load net without an end, so it runs only after the tree, with ``scan_en`` free, for what else it finds. No mode times ``scan_en``, since each holds it constant;
+- every clock leaf net whose register clock pins see more than ``ECO_CLOCK_SLEW`` (45 ps at the slow corner, from sign-off's extraction) gets new buffers near its sinks: one BUFx8 where the sinks lie within 30 um, one for each half otherwise, all driven by the old leaf buffer.
+
+The nets that these edits make are routed globally at once. The first attempt left them without global routes, and ``repair_design`` then crashed (signal 11 in ``getPinGridPositions``) on a port buffer's net.
+
+The repair session ran on sign-off's own SPEF (``ECO_SPEF_DIR``). Before it, our timing of r3 agreed with sign-off's: setup +5.3 ps at the slow corner and hold -0.0 ps at the fast corner. It buffered 11 ports (``scan_en``, ``scan_in[8]`` and the nine ``scan_out``), built the 462-buffer tree, and ``repair_design`` then found 3 other slew misses (5 buffers, one resize). It split 22 leaf nets with 30 BUFx8: the worst had sinks within 10 x 10 um and its leaf buffer 60 um away, with 100 ps of slew at the slow corner. Moving those clocks made 90 hold misses into the pull queue's SRAM inputs, which 70 hold buffers mended; setup needed nothing::
+
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0039] Resized 1 instances.
+   [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+   psch_split_clock_leaves: 22 leaf nets, 30 buffers added
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 90 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   ECO cells: 578 added, 0 resized, 0 moved, 8499 rewired, 0 removed
+
+.. list-table:: Worst slack of r3 before the ECO (sign-off's extraction) and as the repair estimated it
+   :header-rows: 1
+
+   * - corner
+     - setup before
+     - hold before
+     - setup estimated
+     - hold estimated
+   * - slow
+     - +5.3 ps
+     - +11.4 ps
+     - +5.3 ps
+     - +20.2 ps
+   * - fast
+     - +277.2 ps
+     - -0.0 ps
+     - +277.2 ps
+     - +5.1 ps
+
+The routing session first destroyed the wires of every net on each changed cell, 18,732 nets for the 8,499 cells whose SE pin moved, clock nets among them, and its detailed route ran like a new one. We stopped it. It now touches only the nets whose connections change, and the new, resized and moved cells' nets: 101 nets lost their wires, beside the new ones.

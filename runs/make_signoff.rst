@@ -28,3 +28,37 @@ The first attempt stopped in synthesis after 255 s with ``ERROR: ABC failed with
      - 4,459 hold buffers, hold at +10.000 ps after repair
 
 We paused the run 14 minutes into global routing and then ended it, to give the detailed routing and the sign-off run of r3 the machine's cores and memory (r3's router alone held 21 GB). So this run gives no figure for routing, the GDS or sign-off, and no total time. Up to the clock tree it took 56 minutes on six threads. Its hold repair after the tree added 4,459 buffers, against 4,130 in r3 on eight threads, since the thread count changes global placement.
+
+Second clean run, r4
+--------------------
+
+We cloned commit 2089f20 into an empty folder and ran ``make signoff VARIANT=r4 THREADS=6`` there on 2026-12-25 from 10:03. It is the first run with the flow's own SDC, which leaves ``scan_en`` free (``constraints/psch_flow.sdc``), with a buffer at every scan port, and with far clock leaves split after the tree (``flow/psch/electrical.tcl``). An earlier start from commit 6875ebb was stopped in its clock tree step, because ``scan_en``'s paths into the token_clk scan flops then read -547 ps, which no repair could meet; the flow SDC now declares them false (its comment gives the reason).
+
+The run shared the machine with r3's ECO, whose detailed router held up to 22 GB. So that the two routers would not meet in memory, a watcher stopped r4 when its detailed route began, 105 minutes after the start, at 11:48. The run therefore gives no figure after global routing.
+
+.. list-table:: Stage times of r4, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 8 min 38 s
+     - 1_1 to 1_synth
+   * - floorplan
+     - 4 min 0 s
+     - macros, taps, power grid
+   * - placement
+     - 25 min 12 s
+     - global placement 16 min 0 s with the scan chains stitched and 18 scan ports buffered after it; resizing, detailed placement
+   * - repair after placement
+     - 3 min 24 s
+     - the side step ``3_6``
+   * - clock tree
+     - 17 min 28 s
+     - 38 leaf nets split with 56 BUFx8, 4,513 hold buffers
+   * - global route
+     - 21 min 15 s
+     - no overflow (M2 at 41.4%), setup repaired to +1.88 ps, 190 hold buffers to a 10 ps margin
+
+Figures of r4 after global routing, each an estimate (placement or global-route parasitics, typical-only SRAM views). The flow's global-route report gives setup +1.88 ps and hold +10.01 ps at the slow corner. A session of our own on ``5_1_grt.odb`` (slow corner, the functional SDC, placement parasitics) found no max slew violation and a worst register clock pin slew of 48.3 ps. ``scripts/scan_shift.sh`` passed on its netlist (``SCAN PASS 3111 cycles``, nine chains of 1,029 x 8 and 4 flops).

@@ -8,25 +8,30 @@ The picture is run r3 after global routing, coloured by unit, with the macros in
 
 ## Targets and results
 
-The design is not signed off. Run r3 took the RTL at 384 sources through placement, the clock tree and global routing with timing repaired at both corners, its detailed route reached no violations after seven passes, and its GDS is written (`6_final.gds`). The whole sign-off run on it, the hand-off views and the ECO stage come next.
+The design is not signed off. Sign-off's whole run on run r3's GDS (`runs/signoff_r3.rst`, 56 minutes) ended SIGNOFF FAIL: 25 checks passed, six had nothing to judge, and three failed. These were `slack` (one fast-corner hold path into the pull queue's pool SRAM, short by 0.04 ps), `clocks` (105 register clock pins over the 60 ps slew limit, behind leaf buffers that the tree builder left up to 60 um from their sinks), and `electrical` (`scan_en` driving all 8,382 SE pins with no buffer, and ten scan ports that meet logic directly). The scripted ECO on r3 (`make -C flow eco VARIANT=r3`, variant `r3-eco`, `runs/flow_r3.rst`) buffers the ports, builds `scan_en`'s tree, splits the far clock leaves and repairs hold; its repair session estimated setup +5.3 ps and hold +20.2 and +5.1 ps at the slow and fast corners. Its detailed routing has not finished, so sign-off has not run on its result.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +0.01 ps, hold 0 violations at a 10 ps margin, both corners, propagated clocks, global-route parasitics, estimate | r3, global route |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +5.26 ps, SRAM paths estimated | r3, sign-off |
+| hold at every corner and mode | no violation | -0.04 ps at FF (1 of 17,616 endpoints), +6.2 ps at TT, +11.4 ps at SS | r3, sign-off |
+| clock slew at TT | 60 ps | 96.5 ps (105 of 8,240 pins over) | r3, sign-off |
+| slew at every pin | 320 ps | 207.6 ns on the SE pins (8,388 pins over at SS) | r3, sign-off |
+| port skew of clk at SS | 62.5 ps | 22.4 ps | r3, sign-off |
+| static IR drop per rail | 3% | VDD 1.87%, VSS 2.93% | r3, sign-off |
+| power on the workload at TT | none set | 60.2 mW | r3, sign-off |
+| DRC, LVS, routing | clean | 258 rules with no marker, no open or short | r3, sign-off |
 | cells | about 50,000 | 54,721 synthesized, 52,343 placed logic cells (384 sources) | r3 |
 | SRAM macros | 10 to 12 | 10 | r3 |
 | outline and starting utilization | 1.5 to 1, 52% | core 193.27 x 129.06 um, die 197.59 x 133.38 um, 51.9% | r3 |
-| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, commit 71e270a |
-| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, commit 71e270a |
-| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, commit 71e270a |
-| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, commit 71e270a |
-| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, commit 71e270a |
+| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, r3's run |
+| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r3's run |
+| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r3's run |
+| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r3's run |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, r3's run |
 | SLVT share of instances | 32% at most | 14.3% | r3 global route, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 (the HB4xp67 hold buffers of r1 and r2 are gone) | r3 global route, `scripts/check_cells.tcl` |
-| static IR drop per rail | 3% | not measured yet |  |
-| setup and hold at every corner and mode | no violation | not measured yet (needs sign-off's run on the routed layout) |  |
+| instances outside the approved list | 0 | 0 | r3 global route, `scripts/check_cells.tcl` |
 
-Figures before sign-off's own extraction rest on the flow's estimates and on the typical-only SRAM views, and are estimates. `runs/README.rst` has the table of runs.
+Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, and the power) are estimates. `runs/README.rst` has the table of runs.
 
 ## RTL freeze
 
@@ -34,16 +39,16 @@ We propose commit 399ede3 as the RTL freeze. It is the RTL that run r3 took from
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing on the placed netlist, clock trees from the approved clock cells with the SRAM clock pins on the register tree, and global routing without overflow with timing repaired.
+Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, and a whole sign-off run on it. Of sign-off's logic and layout checks on r3, the gate-level simulations, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, supplies, routing, IR drop, DRC and LVS all passed.
 
 Known misses stand in `signoff/pending` with their figures. The open work:
 
-- The whole sign-off run of r3's GDS has not run, and the hand-off views have been tried only on the placed database of r2. Sign-off's logic checks ran as a trial on r3's global-route netlist, where structure, crossings, equivalence and the RTL comparison passed (the RTL comparison rests on 20,000 random cycles for 346 of 26,083 compare points).
-- The flow's final report on r3 (both corners, its own extraction) gives setup +5.26 ps, 7 hold violations and 8,388 slew violations. The slew misses are the scan enable: `scan_en` drives all 8,382 SE pins (8,236 scan flops and 146 clock gates) unbuffered (207 ns of slew), because the flow's SDC holds `scan_en` at 0 and repair leaves a constant net alone. The flow must time a free `scan_en` so that repair builds its tree.
-- `make signoff` from a clean checkout ran through the clock tree (`runs/make_signoff.rst`) and was stopped at global routing to give run r3 the machine.
-- Hold repair after the tree took 4,130 buffers, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
+- The ECO of r3 is being routed; sign-off has not judged it, nor have our own checks on the final layout or the hand-off views of it run (the views of r3 itself were written and read back).
+- The flow now does in its own steps what the ECO does on r3: its SDC (`constraints/psch_flow.sdc`) leaves `scan_en` free, so that the flow buffers it and repairs its paths; the scan chains' ports get buffers after stitching; and far clock leaves are split after the tree. A clean-checkout run of it, r4, reached global routing with setup +1.88 ps, hold +10.0 ps, no overflow, no max slew miss and a worst register clock slew of 48.3 ps (all estimates), and passed the scan shift simulation, but was stopped at detailed routing to keep the machine's memory for the ECO (`runs/make_signoff.rst`). `make signoff` has therefore not yet run from a clean checkout to its end.
+- Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
+- The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
-- CI took 26 minutes at commit a2109c3 against the 20 we aim at, and has not been timed since the move to 384 sources.
+- CI took 25 minutes 17 seconds at commit 6875ebb from an empty build folder and an empty HOME, beside two flow runs on the same machine, against the 20 we aim at; it has not been timed on an idle machine since the move to 384 sources.
 - The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
@@ -53,9 +58,9 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | command | does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), `signoff run` on its results, then our own checks on the final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, and the floorplan and target checks |
+| `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), `signoff run` on the ECO's results, then our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, and the floorplan and target checks |
 | `make -C flow final VARIANT=NAME` | the flow alone, into `build/flow` |
-| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco` |
+| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair and incremental routing |
 | `make -C flow views VARIANT=NAME` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order, approved cells) into `build/views/NAME` |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
 | `make model` | both Murphi models (needs the `rumur` package) |
