@@ -143,11 +143,13 @@ The views of a variant are written from its final database by ``make -C flow vie
 
 Each Liberty view is written in an OpenROAD session of its own, with only its corner's libraries and its own SPEF loaded. With several corners in one session, ``write_timing_model`` gives every view the slow corner's clock-to-output, which would hide hold misses at the top. The SDC leaves out the driving cell because ``write_timing_model`` would count the clock port's driver into every arc, and the top adds its own drivers.
 
-The SRAM macros have typical views only, which the flow loads at every corner, so any Liberty figure that rests on them is an estimate. For each corner the build lists the ports whose worst path starts or ends at an SRAM in ``logs/sram_ports_CORNER.txt``. On r2 all three lists are empty, since every stream port has its register by the pin.
+The SRAM macros have typical views only, which the flow loads at every corner, so any Liberty figure that rests on them is an estimate. For each corner the build lists the ports whose worst path starts or ends at an SRAM in ``logs/sram_ports_CORNER.txt``. On r2 and on r3 all three lists are empty, since every stream port has its register by the pin.
 
 The views carry no on-chip variation. On the r2 database a late derate of 2.0 on cells and nets left every setup, hold and clock path figure of the slow view as it was and moved no clock-to-output by more than 28 ps, so the top derates psch as it derates its other cells. Note that ``write_timing_model`` gives VDD and VSS as plain input pins, with no timing. The abstract obstructs every layer up to M9 over the whole block, so the top routes no signal across it and meets VDD and VSS on the M9 straps.
 
-Until r3 is routed, the views have been tried only on the placed database of r2, with ``VIEWS_STAGE=placed`` and ``VIEWS_DB`` set to its ``3_6_place_repair_timing.odb``. That stage estimates the SPEF from placement, keeps the clocks ideal and copies no GDS. The figures below are from that trial and will change with the clock tree. Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values, and clock-to-output is at the smallest load of the table, 1.44 fF. The trial's netlist, LEF and Liberty views all have the same 351 signal pins, and each Liberty view has 357 timing arc sets.
+The views of run r3 were written from its routed database on 2026-12-25 (``make -C flow views VARIANT=r3``, 12 minutes on two threads) and read back by ``make -C flow views-check VARIANT=r3``: the LEF and the netlist have 351 signal pins, and each Liberty view 353 pins (the signal pins with VDD and VSS) and 384 timing arc sets. No port's worst path starts or ends at an SRAM at any corner (the three ``sram_ports`` lists are empty). Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values at the smallest transitions of each table, and clock-to-output is at the smallest load of the table, 1.44 fF. These are the views of r3 before its ECO, whose tree changes only clock leaves inside the pull queue and the ingress stage.
+
+With the clock tree built, the views carry the tree's insertion delay: an input's hold requirement is positive and its setup requirement negative, because the registers see the edge 200 to 400 ps after the ``clk`` port. The top must allow for that latency (the views' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``) when it balances its own tree to psch.
 
 .. list-table::
    :header-rows: 1
@@ -157,27 +159,27 @@ Until r3 is routed, the views have been tried only on the placed database of r2,
      - ``desc_valid`` setup, hold
      - ``desc_ready`` clock-to-output
      - ``tok_valid`` clock-to-output
-     - longest clock path
+     - ``clk`` clock tree path, min to max
    * - slow
-     - 297, -115 ps
-     - 79, -38 ps
-     - 283 ps
-     - 434 ps
-     - 123 ps
+     - -44, 232 ps
+     - -155, 196 ps
+     - 555 ps
+     - 748 ps
+     - 263 to 394 ps
    * - fast
-     - 139, -53 ps
-     - 41, -17 ps
-     - 134 ps
-     - 250 ps
-     - 60 ps
+     - -64, 155 ps
+     - -110, 139 ps
+     - 308 ps
+     - 459 ps
+     - 160 to 219 ps
    * - typ
-     - 198, -76 ps
-     - 60, -27 ps
-     - 188 ps
-     - 320 ps
-     - 82 ps
+     - -59, 181 ps
+     - -127, 159 ps
+     - 397 ps
+     - 564 ps
+     - 197 to 281 ps
 
-In r2 the scan outputs are still tied low, so its views have no scan arcs. The extraction, the GDS copy and propagated clocks are tried on psch only once a routed database exists.
+Unlike r2's, whose scan outputs were still tied low, r3's views include the arcs of the stitched scan ports (384 timing arc sets against 357). They are the first views written from extracted parasitics, with the GDS copied and the clocks propagated.
 
 Limits
 ------
