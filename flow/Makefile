@@ -41,7 +41,7 @@ OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
 RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: cells synth floorplan place repair cts grt route finish final check-final ci ci-checks check-floorplan check-floorplan-case early vars paths congestion picture clean
+.PHONY: cells synth floorplan place repair cts grt route finish final check-final ci ci-checks ci-check-func ci-check-shift ci-check-floorplan ci-check-early check-floorplan check-floorplan-case early vars paths congestion picture clean
 
 cells: $(CELLS)/dont_use.txt
 
@@ -94,10 +94,18 @@ ci: cells
 
 PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb
 
-ci-checks: vars
-	$(ENV) PSCH_MODE_SDC=constraints/psch_func.sdc $(RUN) -log $(REPORTS)/ci_checks_func.log flow/psch/ci_checks.tcl
-	$(ENV) PSCH_MODE_SDC=constraints/psch_shift.sdc $(RUN) -log $(REPORTS)/ci_checks_shift.log flow/psch/ci_checks.tcl
+# The four checks are independent and run side by side (CI took 25 to 28 minutes with them one
+# after the other, 9 of them here, on a machine shared with flow runs).
+ci-checks:
+	$(MAKE) -j4 --no-print-directory ci-check-func ci-check-shift ci-check-floorplan ci-check-early PLACED=$(PLACED)
+
+ci-check-func ci-check-shift: ci-check-%: vars
+	$(ENV) PSCH_MODE_SDC=constraints/psch_$*.sdc $(RUN) -log $(REPORTS)/ci_checks_$*.log flow/psch/ci_checks.tcl
+
+ci-check-floorplan: vars
 	$(ENV) $(RUN) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+
+ci-check-early:
 	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
 
 # the floorplan and scan targets, and those that sign-off does not measure, on the final layout
