@@ -83,7 +83,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# On r3 every pin that lost its access point in the ECO's detailed routing (DRT-1231, six pins in
+# three attempts) lay within 0.9 to 4.3 um of a new BUFx4f of scan_en's tree, so those buffers are
+# legalized with two sites of padding on each side. Not yet tried in a routed ECO.
+set padded [get_cells -quiet {psch_tree_*}]
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 2 -right 2
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
