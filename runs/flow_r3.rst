@@ -197,3 +197,13 @@ The repair session ran on sign-off's own SPEF (``ECO_SPEF_DIR``). Before it, our
      - +5.1 ps
 
 The routing session first destroyed the wires of every net on each changed cell, 18,732 nets for the 8,499 cells whose SE pin moved, clock nets among them, and its detailed route ran like a new one. We stopped it. It now touches only the nets whose connections change, and the new, resized and moved cells' nets: 101 nets lost their wires, beside the new ones.
+
+Routing the ECO was the slow part. The first pass of the detailed router sweeps the whole block even when few nets are open, and took 29 to 31 minutes each time on eight threads with 20 to 23 GB. The 578 new cells sit in gaps that fill had taken, next to wires laid around that fill, so the router met thousands of violations around them::
+
+   attempt 1: 5,519 violations after the first pass, 1,435 after the second, then DRT-1231 in the third
+              (u_pull_queue.free_slots[884]$_SDFF_PN1_/D has no access point)
+   attempt 2: 6,772, then 2,684, then DRT-1231 in the third on three SI pins
+   attempt 3: 7,885, then 3,786, then DRT-1231 in the third on two pins, and the stage stopped
+              (route.tcl allows two restarts): Error: route.tcl, 127 DRT-1231
+
+So the ECO of r3 did not finish: it wrote no routed database, and sign-off has not judged it. The three attempts took about 3 h 50 min, from 09:50 to 13:40. Each DRT-1231 ends the command only at the end of its pass, and ``route.tcl`` then destroys the wires of that cell's nets and starts the router again, from its first pass. The pins that lose their access are on cells that the ECO did not touch, and a separate ``pin_access`` run on the patched database found every pin accessible before routing, so the loss comes from the router's own rip-up. Every one of the six pins lay within 0.9 to 4.3 um of a new BUFx4f of ``scan_en``'s tree (measured on the patch's places). The repair session now legalizes those buffers with two sites of padding on each side; on r3 that legalizes with a largest move of 5.2 um, and a routed ECO with it has not run. Destroying the wires of the nets next to each new cell before routing would be the next step if pins still lose their access.

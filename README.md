@@ -8,7 +8,7 @@ The picture is run r3 after global routing, coloured by unit, with the macros in
 
 ## Targets and results
 
-The design is not signed off. Sign-off's whole run on run r3's GDS (`runs/signoff_r3.rst`, 56 minutes) ended SIGNOFF FAIL: 25 checks passed, six had nothing to judge, and three failed. These were `slack` (one fast-corner hold path into the pull queue's pool SRAM, short by 0.04 ps), `clocks` (105 register clock pins over the 60 ps slew limit, behind leaf buffers that the tree builder left up to 60 um from their sinks), and `electrical` (`scan_en` driving all 8,382 SE pins with no buffer, and ten scan ports that meet logic directly). The scripted ECO on r3 (`make -C flow eco VARIANT=r3`, variant `r3-eco`, `runs/flow_r3.rst`) buffers the ports, builds `scan_en`'s tree, splits the far clock leaves and repairs hold; its repair session estimated setup +5.3 ps and hold +20.2 and +5.1 ps at the slow and fast corners. Its detailed routing has not finished, so sign-off has not run on its result.
+The design is not signed off. Sign-off's whole run on run r3's GDS (`runs/signoff_r3.rst`, 56 minutes) ended SIGNOFF FAIL: 25 checks passed, six had nothing to judge, and three failed. These were `slack` (one fast-corner hold path into the pull queue's pool SRAM, short by 0.04 ps), `clocks` (105 register clock pins over the 60 ps slew limit, behind leaf buffers that the tree builder left up to 60 um from their sinks), and `electrical` (`scan_en` driving all 8,382 SE pins with no buffer, and ten scan ports that meet logic directly). The scripted ECO on r3 (`make -C flow eco VARIANT=r3`, variant `r3-eco`, `runs/flow_r3.rst`) buffers the ports, builds `scan_en`'s tree, splits the far clock leaves and repairs hold; its repair session estimated setup +5.3 ps and hold +20.2 and +5.1 ps at the slow and fast corners. Its detailed routing did not finish: three attempts (about 3 h 50 min) each stopped on a pin that lost its access point next to a new buffer (DRT-1231), so no ECO layout exists and the figures below are r3's own.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,12 +43,12 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 
 Known misses stand in `signoff/pending` with their figures. The open work:
 
-- The ECO of r3 is being routed; sign-off has not judged it, nor have our own checks on the final layout or the hand-off views of it run (the views of r3 itself were written and read back).
+- The ECO of r3 did not route (DRT-1231 three times, `runs/flow_r3.rst`); the repair session now pads the new tree buffers, which has not yet been routed. Sign-off has not judged any layout with the four misses mended, and our own checks and the hand-off views ran on r3 itself (all checks pass there; the views were written and read back).
 - The flow now does in its own steps what the ECO does on r3: its SDC (`constraints/psch_flow.sdc`) leaves `scan_en` free, so that the flow buffers it and repairs its paths; the scan chains' ports get buffers after stitching; and far clock leaves are split after the tree. A clean-checkout run of it, r4, reached global routing with setup +1.88 ps, hold +10.0 ps, no overflow, no max slew miss and a worst register clock slew of 48.3 ps (all estimates), and passed the scan shift simulation, but was stopped at detailed routing to keep the machine's memory for the ECO (`runs/make_signoff.rst`). `make signoff` has therefore not yet run from a clean checkout to its end.
 - Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
-- CI took 25 minutes 17 seconds at commit 6875ebb from an empty build folder and an empty HOME, beside two flow runs on the same machine, against the 20 we aim at; it has not been timed on an idle machine since the move to 384 sources.
+- CI took 22 minutes 43 seconds at commit ab3a9c8 from an empty build folder and an empty HOME, beside the ECO's detailed route on eight threads, against the 20 we aim at (25 min 17 s at 6875ebb beside two flow runs, before the placed-database checks ran side by side). It has not been timed on an idle machine since the move to 384 sources.
 - The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
