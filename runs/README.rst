@@ -57,6 +57,16 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``flow_r3.rst``
+   * - r3-eco
+     - 399ede3
+     - ECO repair of r3; detailed routing stopped three times on DRT-1231, no layout
+     - +5.3 ps (repair's estimate)
+     - 0
+     - 70 buffers, +5.1 ps at the fast corner (estimate)
+     - not read
+     - 7,885 after the first pass of the last attempt
+     - 193.27 x 129.06 um
+     - ``flow_r3.rst``
    * - r4
      - 399ede3
      - global route (clean checkout, flow SDC with ``scan_en`` free, stopped at detailed routing)
