@@ -104,34 +104,41 @@ foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via
 }
 set drc_report $::env(ECO_WORK)/route_drc.rpt
 
-# A pin of an untouched cell can lose its access point once a neighbour moves (DRT-1231). Its
-# nets' wires then go too, and the router starts again.
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $output]
-  if {$attempt > 2 || ![llength $pins]} {
-    error $message
-  }
-  foreach {line name} $pins {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# An empty patch leaves the routing as it was: the router would otherwise sweep the whole block for
+# nothing (about 30 minutes a pass on r3).
+set patch_lines [exec wc -l < $::env(ECO_PATCH)]
+if {$patch_lines == 0} {
+  puts "ECO: empty patch, no detailed routing"
+} else {
+  # A pin of an untouched cell can lose its access point once a neighbour moves (DRT-1231). Its
+  # nets' wires then go too, and the router starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $output]
+    if {$attempt > 2 || ![llength $pins]} {
+      error $message
+    }
+    foreach {line name} $pins {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
-}
 
-set violations 0
-if {[file exists $drc_report]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
-}
-if {$violations > 0 || ![design_is_routed]} {
-  error "ECO: detailed routing left $violations violations, see $drc_report"
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+  }
+  if {$violations > 0 || ![design_is_routed]} {
+    error "ECO: detailed routing left $violations violations, see $drc_report"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

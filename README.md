@@ -48,7 +48,7 @@ Known misses stand in `signoff/pending` with their figures. The open work:
 - Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
-- CI took 22 minutes 43 seconds at commit ab3a9c8 from an empty build folder and an empty HOME, beside the ECO's detailed route on eight threads, against the 20 we aim at (25 min 17 s at 6875ebb beside two flow runs, before the placed-database checks ran side by side). It has not been timed on an idle machine since the move to 384 sources.
+- CI on the landing of commit 608a4be took 1,130 s (18 min 50 s) against the 20 minutes we aim at, so the margin is 70 s. On this machine beside a detailed route on eight threads it took 22 min 43 s at commit ab3a9c8; synthesis alone takes 8 to 9 minutes.
 - The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
