@@ -34,7 +34,7 @@ Second clean run, r4
 
 We cloned commit 2089f20 into an empty folder and ran ``make signoff VARIANT=r4 THREADS=6`` there on 2026-12-25 from 10:03. It is the first run with the flow's own SDC, which leaves ``scan_en`` free (``constraints/psch_flow.sdc``), with a buffer at every scan port, and with far clock leaves split after the tree (``flow/psch/electrical.tcl``). An earlier start from commit 6875ebb was stopped in its clock tree step, because ``scan_en``'s paths into the token_clk scan flops then read -547 ps, which no repair could meet; the flow SDC now declares them false (its comment gives the reason).
 
-The run shared the machine with r3's ECO, whose detailed router held up to 22 GB. So that the two routers would not meet in memory, a watcher stopped r4 when its detailed route began, 105 minutes after the start, at 11:48. The run therefore gives no figure after global routing.
+The run shared the machine with r3's ECO, whose detailed router held up to 22 GB. So that the two routers would not meet in memory, a watcher stopped r4 when its detailed route began, 105 minutes after the start, at 11:48. At 14:17 we pulled commit 608a4be into the clone, whose flow files are those of 2089f20, and ran ``make -C flow final VARIANT=r4 THREADS=8``, which started again from the saved global-route database. The rest of ``make signoff`` then ran as its own steps: the sign-off run on r4 itself (``signoff_r4.rst``) and our own checks beside the ECO (``flow_r4.rst``).
 
 .. list-table:: Stage times of r4, from the flow's logs
    :header-rows: 1
@@ -62,3 +62,22 @@ The run shared the machine with r3's ECO, whose detailed router held up to 22 GB
      - no overflow (M2 at 41.4%), setup repaired to +1.88 ps, 190 hold buffers to a 10 ps margin
 
 Figures of r4 after global routing, each an estimate (placement or global-route parasitics, typical-only SRAM views). The flow's global-route report gives setup +1.88 ps and hold +10.01 ps at the slow corner. A session of our own on ``5_1_grt.odb`` (slow corner, the functional SDC, placement parasitics) found no max slew violation and a worst register clock pin slew of 48.3 ps. ``scripts/scan_shift.sh`` passed on its netlist (``SCAN PASS 3111 cycles``, nine chains of 1,029 x 8 and 4 flops).
+
+.. list-table:: Stage times of r4 after the restart, eight threads, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - detailed route
+     - 1 h 49 min 45 s
+     - 0 violations at the end, 23.5 GB peak memory; 13,464 violations after the first pass, 1,348 after the third
+   * - fill cells, metal fill, GDS merge
+     - 1 min 17 s
+     - ``5_3``, ``6_1``
+   * - final report
+     - 10 min 4 s
+     - setup +10.09 ps at the slow corner, no max slew, capacitance or fanout violator (worst slew slack 2.5 ps)
+
+From the start to the GDS r4 took 105 minutes on six threads up to global routing and 2 h 6 min on eight from the restart at 14:17 to the GDS at 16:23, so about 3 h 51 min of run time, with the 2 h 29 min pause left out. Its final layout has 148,923 instances with fill (24,121 um2), 13,603 um2 of cells and macros, 55% of the core by the flow's report.
+

@@ -2,36 +2,38 @@
 
 `psch` is the receiver-driven pull scheduler and the sender request queues of one 400 GbE NIC port. Data headers from the receive parser become pull tokens, one per packet, shared between 384 sources by deficit round robin, paced to the line rate by a token clock, with repulls for trimmed packets ahead of every source. Posted transmit descriptors wait in eight class rings and leave one for each pull that a remote receiver sends. Every SRAM word carries a Hsiao SEC-DED code. The block is one flat ASAP7 hard macro with ten SRAM macros, to close at 800 MHz at SS on a yield-approved cell list, and the NIC carries two of them.
 
-![Placement of psch, run r3](runs/psch_placement.png)
+![Final layout of psch, run r4](runs/psch_r4_final.png)
 
-The picture is run r3 after global routing, coloured by unit, with the macros in grey and the clock and repair buffers in light grey. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`).
+The picture is run r4's final layout, coloured by unit, with the macros in grey and the clock and repair buffers in light grey (`runs/psch_placement.png` has run r3 after global routing). `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`).
 
 ## Targets and results
 
-The design is not signed off. Sign-off's whole run on run r3's GDS (`runs/signoff_r3.rst`, 56 minutes) ended SIGNOFF FAIL: 25 checks passed, six had nothing to judge, and three failed. These were `slack` (one fast-corner hold path into the pull queue's pool SRAM, short by 0.04 ps), `clocks` (105 register clock pins over the 60 ps slew limit, behind leaf buffers that the tree builder left up to 60 um from their sinks), and `electrical` (`scan_en` driving all 8,382 SE pins with no buffer, and ten scan ports that meet logic directly). The scripted ECO on r3 (`make -C flow eco VARIANT=r3`, variant `r3-eco`, `runs/flow_r3.rst`) buffers the ports, builds `scan_en`'s tree, splits the far clock leaves and repairs hold; its repair session estimated setup +5.3 ps and hold +20.2 and +5.1 ps at the slow and fast corners. Its detailed routing did not finish: three attempts (about 3 h 50 min) each stopped on a pin that lost its access point next to a new buffer (DRT-1231), so no ECO layout exists and the figures below are r3's own.
+The design is not signed off. Run r4, the flow from a clean checkout with `scan_en` buffered by the flow, its scan ports buffered and its far clock leaves split (`runs/make_signoff.rst`), reached GDS, and sign-off's whole run on it (`runs/signoff_r4.rst`, about 41 minutes) ended SIGNOFF FAIL on one miss: 18 pins of one net over the 320 ps slew limit at the fast corner, worst 327.4 ps. Its other three failing items were pending rows for r3's misses, under which nothing failed any more. Setup, hold, clock slew, port skew, port buffers, DRC, LVS, routing, power and IR drop all passed. The scripted ECO on r4 (`make -C flow eco VARIANT=r4`, variant `r4-eco`, `runs/flow_r4.rst`) splits that net with a BUFx24 and adds nine hold buffers.
+
+The earlier run r3 (`runs/signoff_r3.rst`) failed slack, clock slew and electrical checks, and its ECO did not route (`runs/flow_r3.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +5.26 ps, SRAM paths estimated | r3, sign-off |
-| hold at every corner and mode | no violation | -0.04 ps at FF (1 of 17,616 endpoints), +6.2 ps at TT, +11.4 ps at SS | r3, sign-off |
-| clock slew at TT | 60 ps | 96.5 ps (105 of 8,240 pins over) | r3, sign-off |
-| slew at every pin | 320 ps | 207.6 ns on the SE pins (8,388 pins over at SS) | r3, sign-off |
-| port skew of clk at SS | 62.5 ps | 22.4 ps | r3, sign-off |
-| static IR drop per rail | 3% | VDD 1.87%, VSS 2.93% | r3, sign-off |
-| power on the workload at TT | none set | 60.2 mW | r3, sign-off |
-| DRC, LVS, routing | clean | 258 rules with no marker, no open or short | r3, sign-off |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +10.09 ps, SRAM paths estimated | r4, sign-off |
+| hold at every corner and mode | no violation | +0.25 ps at FF, +10.1 ps at TT, +21.1 ps at SS | r4, sign-off |
+| clock slew at TT | 60 ps | 36.6 ps (0 of 8,240 pins over) | r4, sign-off |
+| slew at every pin | 320 ps | 317.5 ps at SS, 314.6 ps at TT, 327.4 ps at FF (18 pins over) | r4, sign-off |
+| port skew of clk at SS | 62.5 ps | 29.2 ps | r4, sign-off |
+| static IR drop per rail | 3% | VDD 1.93%, VSS 2.93% (estimate) | r4, sign-off |
+| power on the workload at TT | none set | 60.2 mW | r4, sign-off |
+| DRC, LVS, routing | clean | 258 rules with no marker, no open or short | r4, sign-off |
 | cells | about 50,000 | 54,721 synthesized, 52,343 placed logic cells (384 sources) | r3 |
 | SRAM macros | 10 to 12 | 10 | r3 |
 | outline and starting utilization | 1.5 to 1, 52% | core 193.27 x 129.06 um, die 197.59 x 133.38 um, 51.9% | r3 |
-| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, r3's run |
-| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r3's run |
-| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r3's run |
-| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r3's run |
-| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, r3's run |
-| SLVT share of instances | 32% at most | 14.3% | r3 global route, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 | r3 global route, `scripts/check_cells.tcl` |
+| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, r4's run |
+| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r4's run |
+| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r4's run |
+| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r3's run (passed again in r4's) |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, r3's and r4's runs |
+| SLVT share of instances | 32% at most | 14.1% | r4 final, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 | r4 final, `scripts/check_cells.tcl` |
 
-Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, and the power) are estimates. `runs/README.rst` has the table of runs.
+Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs.
 
 ## RTL freeze
 
@@ -39,12 +41,13 @@ We propose commit 399ede3 as the RTL freeze. It is the RTL that run r3 took from
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, and a whole sign-off run on it. Of sign-off's logic and layout checks on r3, the gate-level simulations, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, supplies, routing, IR drop, DRC and LVS all passed.
+Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, and whole sign-off runs on r3 and r4. On r4, 25 of sign-off's checks passed, among them setup and hold at every corner and mode, clock slew and port skew, the gate-level simulations, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, supplies, routing, power, IR drop, DRC and LVS; our own checks passed on r4's final layout too.
 
 Known misses stand in `signoff/pending` with their figures. The open work:
 
-- The ECO of r3 did not route (DRT-1231 three times, `runs/flow_r3.rst`); the repair session now pads the new tree buffers, which has not yet been routed. Sign-off has not judged any layout with the four misses mended, and our own checks and the hand-off views ran on r3 itself (all checks pass there; the views were written and read back).
-- The flow now does in its own steps what the ECO does on r3: its SDC (`constraints/psch_flow.sdc`) leaves `scan_en` free, so that the flow buffers it and repairs its paths; the scan chains' ports get buffers after stitching; and far clock leaves are split after the tree. A clean-checkout run of it, r4, reached global routing with setup +1.88 ps, hold +10.0 ps, no overflow, no max slew miss and a worst register clock slew of 48.3 ps (all estimates), and passed the scan shift simulation, but was stopped at detailed routing to keep the machine's memory for the ECO (`runs/make_signoff.rst`). `make signoff` has therefore not yet run from a clean checkout to its end.
+- r4 misses the slew limit at the fast corner on one net (18 pins, worst 327.4 ps against 320). The ECO variant r4-eco splits it; until sign-off has run on r4-eco, the row stays.
+- `make signoff` has run from a clean checkout to the GDS (r4), but in pieces: the flow was paused at detailed routing for 2 h 29 min and restarted from the saved global route, and the sign-off run, our own checks and the ECO then ran as separate commands (`runs/make_signoff.rst`).
+- The ECO of r3 did not route (DRT-1231 three times, `runs/flow_r3.rst`). r4's flow does in its own steps what that ECO did, so r3's ECO is not pursued.
 - Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
