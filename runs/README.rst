@@ -69,17 +69,21 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - ``flow_r3.rst``
    * - r4
      - 399ede3
-     - global route (clean checkout, flow SDC with ``scan_en`` free, stopped at detailed routing)
-     - +1.88 ps
+     - GDS from a clean checkout (flow SDC with ``scan_en`` free); whole sign-off run FAIL on the fast-corner slew of one net only (``signoff_r4.rst``)
+     - +10.09 ps (sign-off)
      - 0
-     - 4,513 buffers after the tree, 190 at global route
+     - 4,513 buffers after the tree, 190 at global route; +0.25 ps at FF (sign-off)
      - 0 (global route)
-     - not run
+     - 0 (router)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
-
-Bench runs are recorded in ``doc/verification.rst``. The last run of sign-off's function checks (``signoff run signoff/psch.toml -D variant=r3 --only lock,design,bench,coverage,mutants,size`` at commit 71e270a) passed all six, with lines at 99.0%, branches at 99.1% and 30 of 30 and 19 of 20 mutants caught, the one survivor being the pull-queue rotation reset.
-
-The RTL changed after r2 (the transmit queue's skid write, the repull count in the arbiter, the Icarus rewrites and 384 sources), so r1 and r2 are figures of the older netlist. From r3 on the slack column is after the clock tree, with propagated clocks.
-
-``psch_placement.png`` is r3 after global routing, drawn by ``flow/psch/picture.tcl`` and ``flow/psch/picture.py``. ``make_signoff.rst`` records ``make signoff`` from a clean checkout.
+   * - r4-eco
+     - 399ede3
+     - ECO of r4: one BUFx24 on the net over the slew limit, nine hold buffers
+     - +10.1 ps (repair's estimate)
+     - 0
+     - 9 buffers, +5.1 ps at the fast corner (estimate)
+     - not read
+     - routing
+     - 193.27 x 129.06 um
+     - ``flow_r4.rst``

@@ -110,6 +110,20 @@ set patch_lines [exec wc -l < $::env(ECO_PATCH)]
 if {$patch_lines == 0} {
   puts "ECO: empty patch, no detailed routing"
 } else {
+  # The tree's nets carry the tree builder's non-default rule (double spacing). Read back from a
+  # routed database, their pin connections next to the supply rails broke that rule for the router
+  # (796 of the 797 markers left after 64 passes in r4's ECO, each a clock net against VDD or VSS
+  # on M1 or M2), though the flow's own routing of them had ended clean. Sign-off holds those nets
+  # to the LEF's spacing, so the rule is dropped before the ECO's routing.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "ECO: non-default rule cleared on $cleared nets"
+
   # A pin of an untouched cell can lose its access point once a neighbour moves (DRT-1231). Its
   # nets' wires then go too, and the router starts again.
   for {set attempt 1} {1} {incr attempt} {
