@@ -111,10 +111,10 @@ if {$patch_lines == 0} {
   puts "ECO: empty patch, no detailed routing"
 } else {
   # The tree's nets carry the tree builder's non-default rule (double spacing). Read back from a
-  # routed database, their pin connections next to the supply rails broke that rule for the router
-  # (796 of the 797 markers left after 64 passes in r4's ECO, each a clock net against VDD or VSS
-  # on M1 or M2), though the flow's own routing of them had ended clean. Sign-off holds those nets
-  # to the LEF's spacing, so the rule is dropped before the ECO's routing.
+  # routed database, their wires broke that rule for the router: of the 797 markers left after 64
+  # passes in r4's ECO, 792 had a clock net on one side and 704 a supply rail on the other, all on
+  # M1 or M2, though the flow's own routing of them had ended clean. Sign-off holds those nets to
+  # the LEF's spacing, so the rule is dropped before the ECO's routing.
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
