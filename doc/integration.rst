@@ -147,7 +147,7 @@ The SRAM macros have typical views only, which the flow loads at every corner, s
 
 The views carry no on-chip variation. On the r2 database a late derate of 2.0 on cells and nets left every setup, hold and clock path figure of the slow view as it was and moved no clock-to-output by more than 28 ps, so the top derates psch as it derates its other cells. Note that ``write_timing_model`` gives VDD and VSS as plain input pins, with no timing. The abstract obstructs every layer up to M9 over the whole block, so the top routes no signal across it and meets VDD and VSS on the M9 straps.
 
-The views of run r3 were written from its routed database on 2026-12-25 (``make -C flow views VARIANT=r3``, 12 minutes on two threads) and read back by ``make -C flow views-check VARIANT=r3``: the LEF and the netlist have 351 signal pins, and each Liberty view 353 pins (the signal pins with VDD and VSS) and 384 timing arc sets. No port's worst path starts or ends at an SRAM at any corner (the three ``sram_ports`` lists are empty). Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values at the smallest transitions of each table, and clock-to-output is at the smallest load of the table, 1.44 fF. These are the views of r3 before its ECO, whose tree changes only clock leaves inside the pull queue and the ingress stage.
+The views of run r3 were written from its routed database on 2026-12-25 (``make -C flow views VARIANT=r3``, 12 minutes on two threads) and read back by ``make -C flow views-check VARIANT=r3``: the LEF and the netlist have 351 signal pins, and each Liberty view 353 pins (the signal pins with VDD and VSS) and 384 timing arc sets. No port's worst path starts or ends at an SRAM at any corner (the three ``sram_ports`` lists are empty). Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values at the smallest transitions of each table, and clock-to-output is at the smallest load of the table, 1.44 fF. These are the views of r3 before its ECO, whose tree changes only clock leaves inside the pull queue and the ingress stage. The views of r4-eco, the layout that sign-off last judged, were written and read back the same way on 2026-12-25 (``make -C flow views views-check VARIANT=r4-eco``, in the clean clone that ran r4): 351 signal pins in the LEF and the netlist, 353 pins and 384 timing arc sets in each Liberty view, no port's worst path at an SRAM. The figures in this section are still r3's; r4-eco's have not been read out into it.
 
 With the clock tree built, the views carry the tree's insertion delay: an input's hold requirement is positive and its setup requirement negative, because the registers see the edge 200 to 400 ps after the ``clk`` port. The top must allow for that latency (the views' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``) when it balances its own tree to psch.
 

@@ -359,6 +359,8 @@ Each script fails on a copy of a database with one fault planted by a file in ``
 
 On r3's final layout (``6_final.odb``, routed, with fill), ``make -k own-checks VARIANT=r3`` ran all four of our checks on 2026-12-25, and each passed: the scan shift simulation (``SCAN PASS 3111 cycles``), the four-state check (``XPROP PASS 4010 cycles``), ``check_cells.tcl`` (57,821 logic instances, 14.3% SLVT, 1,169 tree buffers) and both layout scripts. ``check_floorplan.tcl`` found 58,644 routed signal nets on M2 to M7, with M1 only in 191,118 pin accesses, and a placed utilization of 53.8%; ``check_targets.tcl`` passed all 18 items, among them a final utilization of 53.8% against the 62% allowed. That layout is r3 before its ECO, with ``scan_en`` unbuffered; the checks have not run on the ECO's layout.
 
+On r4's final layout and on r4-eco's, ``make -k own-checks`` ran all four checks on 2026-12-25 in the clean clone that ran r4, and each passed: ``SCAN PASS 3111 cycles``, ``XPROP PASS 4010 cycles``, ``CHECK CELLS PASS`` (14.1% SLVT on both) and both layout scripts (placed utilization 54.0%, 18 of 18 targets). On r4-eco the layout scripts first failed because the ECO's results folder held no ``2_floorplan.odb``, which they compare with; the ECO now copies it there, and the scripts passed once the file was copied by hand.
+
 Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on r3 after its clock tree and hold repair (``4_cts.odb``). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case and on a nine-cell netlist routed on M2 to M7 by the same router, where it found 19 M1 pin accesses and nothing else.
 
 .. list-table::

@@ -53,7 +53,9 @@ eco:
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-6_report
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-gds
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	# the netlist and chains that sign-off and the scan test read, and the floorplan that our
+	# floorplan and target checks compare the final layout with
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
 
 	$(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/after.txt \
 	  ECO_EXTRACT=1 ECO_SPEF_DIR=$(ECO_WORK)/after && \

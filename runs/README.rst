@@ -79,11 +79,11 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - ``make_signoff.rst``
    * - r4-eco
      - 399ede3
-     - ECO of r4: one BUFx24 on the net over the slew limit, nine hold buffers
-     - +10.1 ps (repair's estimate)
+     - ECO of r4 (one BUFx24 on the net over the slew limit, nine hold buffers), routed clean on the second try; whole sign-off run PASS (``signoff_r4_eco.rst``)
+     - +10.09 ps (sign-off)
      - 0
-     - 9 buffers, +5.1 ps at the fast corner (estimate)
+     - 9 buffers; +5.09 ps at FF (sign-off)
      - not read
-     - routing
+     - 0 (router, second try)
      - 193.27 x 129.06 um
      - ``flow_r4.rst``

@@ -23,6 +23,11 @@ Figures in ps from the ECO's own sessions: ``before`` from our extraction of r4'
      - +25.0
      - +316.0
      - +5.1
+   * - after routing, extracted (second try)
+     - +10.1
+     - +25.0
+     - +316.0
+     - +5.1
 
 The repair (``ECO cells: 10 added, 0 resized, 0 moved, 89 rewired, 0 removed``): no port needed a buffer and ``scan_en`` already had its tree from the flow, so neither edit added a cell; ``repair_design`` found one slew violation and put a BUFx24 (``load_slew13868``) on ``net8100``, taking 89 of its 100 loads, the net whose pins sign-off's fast corner put at up to 327.4 ps (``signoff_r4.rst``); no clock leaf was over 45 ps, so none was split; no setup path failed; nine hold endpoints under the 5 ps margin got a BUFx2 each. The patch has 109 lines.
 
@@ -42,4 +47,4 @@ The routing session now clears the non-default rule on every net before the rout
 Routing, second try
 -------------------
 
-With the rule cleared (``ECO: non-default rule cleared on 306 nets``, ``ECO: 10 net wires destroyed``), the router's first pass ended with 17 violations, the second with 1, the third with 1 and the fourth with 0; the session ran from 18:50 to 19:13 on twelve threads. No pin lost its access point.
+With the rule cleared (``ECO: non-default rule cleared on 306 nets``, ``ECO: 10 net wires destroyed``), the router's first pass ended with 17 violations, the second with 1, the third with 1 and the fourth with 0; the session ran from 18:50 to 19:13 on twelve threads, 14 min 54 s of it in the router. No pin lost its access point. The final report and GDS of ``r4-eco`` followed from the flow's own targets, and our extraction of the result gave the figures in the last row of the table above, equal to the repair's estimate.

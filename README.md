@@ -8,30 +8,30 @@ The picture is run r4's final layout, coloured by unit, with the macros in grey 
 
 ## Targets and results
 
-The design is not signed off. Run r4, the flow from a clean checkout with `scan_en` buffered by the flow, its scan ports buffered and its far clock leaves split (`runs/make_signoff.rst`), reached GDS, and sign-off's whole run on it (`runs/signoff_r4.rst`, about 41 minutes) ended SIGNOFF FAIL on one miss: 18 pins of one net over the 320 ps slew limit at the fast corner, worst 327.4 ps. Its other three failing items were pending rows for r3's misses, under which nothing failed any more. Setup, hold, clock slew, port skew, port buffers, DRC, LVS, routing, power and IR drop all passed. The scripted ECO on r4 (`make -C flow eco VARIANT=r4`, variant `r4-eco`, `runs/flow_r4.rst`) splits that net with a BUFx24 and adds nine hold buffers.
+The design is signed off: sign-off's whole run on r4-eco ended `SIGNOFF PASS psch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with nothing pending (`runs/signoff_r4_eco.rst`). r4-eco is the scripted ECO (`make -C flow eco VARIANT=r4`, `runs/flow_r4.rst`) on run r4, the flow from a clean checkout (`runs/make_signoff.rst`). The ECO added one BUFx24 on the only net that r4's own sign-off run had found over the slew limit (18 pins at the fast corner, worst 327.4 ps against 320, `runs/signoff_r4.rst`) and nine hold buffers, and routed them clean. That run was made in the clean clone, where the `lock` check has nothing to compare; in the project's checkout `signoff lock` passes.
 
 The earlier run r3 (`runs/signoff_r3.rst`) failed slack, clock slew and electrical checks, and its ECO did not route (`runs/flow_r3.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +10.09 ps, SRAM paths estimated | r4, sign-off |
-| hold at every corner and mode | no violation | +0.25 ps at FF, +10.1 ps at TT, +21.1 ps at SS | r4, sign-off |
-| clock slew at TT | 60 ps | 36.6 ps (0 of 8,240 pins over) | r4, sign-off |
-| slew at every pin | 320 ps | 317.5 ps at SS, 314.6 ps at TT, 327.4 ps at FF (18 pins over) | r4, sign-off |
-| port skew of clk at SS | 62.5 ps | 29.2 ps | r4, sign-off |
-| static IR drop per rail | 3% | VDD 1.93%, VSS 2.93% (estimate) | r4, sign-off |
-| power on the workload at TT | none set | 60.2 mW | r4, sign-off |
-| DRC, LVS, routing | clean | 258 rules with no marker, no open or short | r4, sign-off |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +10.09 ps, SRAM paths estimated | r4-eco, sign-off |
+| hold at every corner and mode | no violation | +5.09 ps at FF, +13.0 ps at TT, +25.0 ps at SS | r4-eco, sign-off |
+| clock slew at TT | 60 ps | 36.6 ps (0 of 8,240 pins over) | r4-eco, sign-off |
+| slew at every pin | 320 ps | 301.1 ps at SS, 295.1 ps at TT, 308.8 ps at FF | r4-eco, sign-off |
+| port skew of clk at SS | 62.5 ps | 29.2 ps | r4-eco, sign-off |
+| static IR drop per rail | 3% | VDD 1.93%, VSS 2.93% (estimate) | r4-eco, sign-off |
+| power on the workload at TT | none set | 60.2 mW | r4-eco, sign-off |
+| DRC, LVS, routing | clean | 258 rules with no marker, no open or short | r4-eco, sign-off |
 | cells | about 50,000 | 54,721 synthesized, 52,343 placed logic cells (384 sources) | r3 |
 | SRAM macros | 10 to 12 | 10 | r3 |
 | outline and starting utilization | 1.5 to 1, 52% | core 193.27 x 129.06 um, die 197.59 x 133.38 um, 51.9% | r3 |
-| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, r4's run |
-| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r4's run |
-| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r4's run |
-| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r3's run (passed again in r4's) |
-| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, r3's and r4's runs |
-| SLVT share of instances | 32% at most | 14.1% | r4 final, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 | r4 final, `scripts/check_cells.tcl` |
+| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload`, r4-eco's run |
+| trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r4-eco's run |
+| pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r4-eco's run |
+| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r3's run (passed again in r4's and r4-eco's) |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, r3's, r4's and r4-eco's runs |
+| SLVT share of instances | 32% at most | 14.1% | r4-eco final, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 | r4-eco final, `scripts/check_cells.tcl` |
 
 Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs.
 
@@ -41,15 +41,15 @@ We propose commit 399ede3 as the RTL freeze. It is the RTL that run r3 took from
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, and whole sign-off runs on r3 and r4. On r4, 25 of sign-off's checks passed, among them setup and hold at every corner and mode, clock slew and port skew, the gate-level simulations, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, supplies, routing, power, IR drop, DRC and LVS; our own checks passed on r4's final layout too.
+Closed: the specification and interface, the two Murphi models (`make model`), the full RTL at 384 sources, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, 99% of lines and branches covered, 30 of 30 and 19 of 20 mutants caught), the four-state check, the approved cell list with its check, both constraint files, scan chains stitched by the flow with the shift simulation passing, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, the scripted ECO, and whole sign-off runs on r3, r4 and r4-eco, the last of them SIGNOFF PASS. Our own checks passed on r4's and r4-eco's final layouts, and the hand-off views of r4-eco were written and read back.
 
-Known misses stand in `signoff/pending` with their figures. The open work:
+`signoff/pending` is empty. What is still open:
 
-- r4 misses the slew limit at the fast corner on one net (18 pins, worst 327.4 ps against 320). The ECO variant r4-eco splits it; until sign-off has run on r4-eco, the row stays.
-- `make signoff` has run from a clean checkout to the GDS (r4), but in pieces: the flow was paused at detailed routing for 2 h 29 min and restarted from the saved global route, and the sign-off run, our own checks and the ECO then ran as separate commands (`runs/make_signoff.rst`).
-- The ECO of r3 did not route (DRT-1231 three times, `runs/flow_r3.rst`). r4's flow does in its own steps what that ECO did, so r3's ECO is not pursued.
+- `make signoff` has run from a clean checkout to a signed-off layout, but in pieces: r4's flow was paused at detailed routing for 2 h 29 min and restarted from the saved global route, and the sign-off runs, our own checks and the ECO then ran as separate commands, the ECO's routing a second time by hand after its fix (`runs/make_signoff.rst`, `runs/flow_r4.rst`). One uninterrupted `make signoff` has not run.
+- The ECO's first routing of r4 ended with 797 markers, most of them the tree's clock nets against the rails under the tree builder's non-default rule; the routing session now clears that rule first, and then routed clean in four passes. It also stopped once on a pin without an access point (DRT-1231) 28 um from any new cell, so the padding that the repair puts around new `scan_en` tree buffers, written after r3's ECO, does not address that stop; the second try had none.
+- Hold at the fast corner is +5.09 ps on r4-eco, and was +0.25 ps on r4 before the ECO's nine hold buffers.
 - Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
-- The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks; the split after the tree mends the slew, not the cause.
+- The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks in r3; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
 - CI on the landing of commit 608a4be took 1,130 s (18 min 50 s) against the 20 minutes we aim at, so the margin is 70 s. On this machine beside a detailed route on eight threads it took 22 min 43 s at commit ab3a9c8; synthesis alone takes 8 to 9 minutes.
 - The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
