@@ -5,7 +5,7 @@ Sign-off run on r4-eco
 
    SIGNOFF PASS psch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every check that judged passed, the pending list was empty, and so this is the layout that is signed off. Of the checks with nothing to judge: ``lock`` was not applicable because the clone lives outside the folder that holds the locked limits (``there is no ../shared/lock, so nothing was compared``); in the project's checkout ``signoff lock`` gave ``LOCK PASS`` at 19:56 the same day. ``record`` wrote its 28 figures to ``runs/signoff.csv`` (``28 figures were written to runs/signoff.csv, not compared``), which is committed with this record. The others have no entry in this design (frozen, rebuilt, levels, faults) or no rule in the kit (antenna).
+Every check that judged passed, the pending list was empty, and so this is the layout that is signed off. Of the checks with nothing to judge: ``lock`` was not applicable because the clone lives outside the folder that holds the locked limits (``there is no ../shared/lock, so nothing was compared``); in the project's checkout ``signoff lock`` gave ``LOCK PASS`` the same evening. ``record`` wrote its 28 figures to ``runs/signoff.csv`` (``28 figures were written to runs/signoff.csv, not compared``), which is committed with this record. The others have no entry in this design (frozen, rebuilt, levels, faults) or no rule in the kit (antenna).
 
 The report's lines, notes included::
 
