@@ -107,3 +107,12 @@ Paths that touch the SRAMs, the power and the IR drop rest on the SRAMs' typical
    * - cell area, utilization
      - 8,143.7 um2, 54.5%
      - 8,142.6 um2, 54.5%
+
+Second run, in the project's checkout
+-------------------------------------
+
+``signoff run signoff/psch.toml -D variant=r4-eco -j 10`` ran again from the project's own checkout at commit 122fb56 (pending empty, ``runs/signoff.csv`` as recorded above), on the same four files of r4-eco linked into its ``build/`` folder, from about 19:55 to 20:25 on 2026-12-25. There the lock is compared and the record is checked against the file. Verdict::
+
+   SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``PASS  lock         2 of 2 items passed, 0 s`` and ``PASS  record       30 of 30 items passed, 0 s``.

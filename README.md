@@ -8,7 +8,7 @@ The picture is run r4's final layout, coloured by unit, with the macros in grey 
 
 ## Targets and results
 
-The design is signed off: sign-off's whole run on r4-eco ended `SIGNOFF PASS psch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with nothing pending (`runs/signoff_r4_eco.rst`). r4-eco is the scripted ECO (`make -C flow eco VARIANT=r4`, `runs/flow_r4.rst`) on run r4, the flow from a clean checkout (`runs/make_signoff.rst`). The ECO added one BUFx24 on the only net that r4's own sign-off run had found over the slew limit (18 pins at the fast corner, worst 327.4 ps against 320, `runs/signoff_r4.rst`) and nine hold buffers, and routed them clean. That run was made in the clean clone, where the `lock` check has nothing to compare; in the project's checkout `signoff lock` passes.
+The design is signed off: sign-off's whole run on r4-eco ended `SIGNOFF PASS psch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with nothing pending (`runs/signoff_r4_eco.rst`). r4-eco is the scripted ECO (`make -C flow eco VARIANT=r4`, `runs/flow_r4.rst`) on run r4, the flow from a clean checkout (`runs/make_signoff.rst`). The ECO added one BUFx24 on the only net that r4's own sign-off run had found over the slew limit (18 pins at the fast corner, worst 327.4 ps against 320, `runs/signoff_r4.rst`) and nine hold buffers, and routed them clean. That run was made in the clean clone, where the `lock` check has nothing to compare; a second whole run from the project's checkout, on the same files, gave `SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and the record passing.
 
 The earlier run r3 (`runs/signoff_r3.rst`) failed slack, clock slew and electrical checks, and its ECO did not route (`runs/flow_r3.rst`).
 
