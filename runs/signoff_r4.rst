@@ -5,7 +5,7 @@ Sign-off run on r4
 
    SIGNOFF FAIL psch (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-One real miss is left: the slew at the fast corner on one net. The other three failing items are pending rows written for r3 under which nothing fails any more, and which sign-off then asks to remove (``nothing fails under the pending row ...: remove the row``). The ``lock`` check was not applicable in the clone, since it lives outside the folder that holds the locked limits (``there is no ../shared/lock, so nothing was compared``); the checkout of the project compares them (``LOCK PASS``). Paths that touch the SRAMs rest on their typical-only views, so the slack figures are estimates.
+One real miss is left: the slew at the fast corner on one net. The other three failing items are pending rows written for r3 under which nothing fails any more, and which sign-off then asks to remove (``nothing fails under the pending row ...: remove the row``). The ``lock`` check was not applicable in the clone, since it lives outside the folder that holds the locked limits (the report: nothing was compared); the checkout of the project compares them (``LOCK PASS``). Paths that touch the SRAMs rest on their typical-only views, so the slack figures are estimates.
 
 The report's own lines for what failed::
 

@@ -5,12 +5,12 @@ Sign-off run on r4-eco
 
    SIGNOFF PASS psch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every check that judged passed, the pending list was empty, and so this is the layout that is signed off. Of the checks with nothing to judge: ``lock`` was not applicable because the clone lives outside the folder that holds the locked limits (``there is no ../shared/lock, so nothing was compared``); in the project's checkout ``signoff lock`` gave ``LOCK PASS`` the same evening. ``record`` wrote its 28 figures to ``runs/signoff.csv`` (``28 figures were written to runs/signoff.csv, not compared``), which is committed with this record. The others have no entry in this design (frozen, rebuilt, levels, faults) or no rule in the kit (antenna).
+Every check that judged passed, the pending list was empty, and so this is the layout that is signed off. Of the checks with nothing to judge: ``lock`` was not applicable because the clone lives outside the folder that holds the locked limits (the report: nothing was compared); in the project's checkout ``signoff lock`` gave ``LOCK PASS`` the same evening. ``record`` wrote its 28 figures to ``runs/signoff.csv`` (``28 figures were written to runs/signoff.csv, not compared``), which is committed with this record. The others have no entry in this design (frozen, rebuilt, levels, faults) or no rule in the kit (antenna).
 
-The report's lines, notes included::
+The report's lines, notes included; the reason on the lock line names a folder outside the project, and stands here in words of our own in brackets::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone), so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 44 s
