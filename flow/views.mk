@@ -82,6 +82,7 @@ views-check:
 	@for file in psch.lef psch.v $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib); do \
 	  $(call VIEWS_NEED,$(VIEWS_DIR)/$$file); done
 	$(call VIEWS_CHECK,$(VIEWS_DIR))
+	python3 $(ROOT)/scripts/view_figures.py $(VIEWS_DIR) $(VARIANT) > $(VIEWS_DIR)/figures.rst
 
 # The check must fail on a LEF that lacks a pin and on a Liberty view with a pin renamed.
 VIEWS_CASE = $(ROOT)/build/views/cases/$(VARIANT)
