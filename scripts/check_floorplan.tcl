@@ -23,9 +23,7 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-proc um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
-}
+source [file join [file dirname [file normalize [info script]]] netlist_procs.tcl]
 
 # flow settings
 set settings {}
@@ -49,19 +47,6 @@ foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
 }
 
 # utilization: the floorplan at 52% of the core, macros included, and at most 10 points more once placed
-proc utilization {block} {
-  set core [$block getCoreArea]
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master isFiller]} {
-      continue
-    }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-  }
-  return [expr {100.0 * $used / [$core area]}]
-}
-
 set target 52.0
 set floorplan [file join [file dirname $placed] 2_floorplan.odb]
 if {[file exists $floorplan]} {
@@ -239,13 +224,6 @@ pass "bus bit order"
 
 # stream ports: a register within 20 um (Manhattan, pin to cell centre), traced through buffers and
 # inverters, or through up to two gates for ports such as valid and ready that pass a load enable first
-proc is_register {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")}]
-}
-
-proc is_repeater {master} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
-}
 
 proc registers_at {net direction gates} {
   set found {}
@@ -348,55 +326,6 @@ if {[llength $unused]} {
 # scan chains
 proc is_scan_flop {master} {
   return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" && [is_register $master]}]
-}
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# the input port behind a pin, through buffers, inverters and (for clocks) clock gates
-proc port_behind {iterm through_gates} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[is_repeater $master]} {
-      set next [single_input $inst]
-    } elseif {$through_gates && [string match ICG* [$master getName]]} {
-      set next [$inst findITerm CLK]
-    } else {
-      return ""
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
 }
 
 # Scan inputs and scan_out ports that a net reaches through buffers and inverters. Hold buffers

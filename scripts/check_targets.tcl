@@ -19,22 +19,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 puts "targets of [$block getName] in $::env(PLACED)"
 
-proc um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
-}
-
-# Cells and macros over the core, as the floorplan is sized. Taps, fill and decaps are left out.
-proc utilization {block} {
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master isFiller]} {
-      continue
-    }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-  }
-  return [expr {100.0 * $used / [[$block getCoreArea] area]}]
-}
+source [file join [file dirname [file normalize [info script]]] netlist_procs.tcl]
 
 # starting utilization, from the floorplan database that the flow writes beside the final one
 set floorplan [file join [file dirname $::env(PLACED)] 2_floorplan.odb]
@@ -167,49 +152,6 @@ foreach {port edge} {clk south token_clk north} {
 
 # clock trees, from the nets: each clock is followed from its port through buffers, inverters and
 # clock gates, and every other pin that it reaches is a sink
-proc is_repeater {master} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
-}
-
-proc is_register {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# the input port behind a pin, through buffers and inverters
-proc port_behind {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_repeater [[$driver getInst] getMaster]]} {
-      return ""
-    }
-    set net ""
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
-      }
-    }
-    if {$net eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 set tree_masters [dict create]
 set gates {}
 foreach port {clk token_clk} {
