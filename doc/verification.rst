@@ -251,7 +251,7 @@ The case removes the reset of the token output's valid register. Its unknown val
 Own checks
 ----------
 
-Two scripts hold the layout to the targets that sign-off does not judge. Each reads the database named by ``PLACED`` and the floorplan database ``2_floorplan.odb`` that the flow writes beside it, runs from the repository root as ``openroad -no_init -exit SCRIPT``, and exits nonzero on any failure, including a figure that it cannot measure. ``scripts/check_floorplan.tcl`` is CI's floorplan and scan check on the placed database (``make -C flow check-floorplan``). Both run on the final database after ``signoff run``.
+Two scripts hold the layout to the targets that sign-off does not judge. Each reads the database named by ``PLACED`` and the floorplan database ``2_floorplan.odb`` that the flow writes beside it, runs from the repository root as ``openroad -no_init -exit SCRIPT``, and exits nonzero on any failure, including a figure that it cannot measure. ``scripts/check_floorplan.tcl`` is CI's floorplan and scan check on the placed database (``make -C flow check-floorplan``). Both run on the final database after ``signoff run``. The netlist procedures that both use (the port behind a pin through buffers, the driver of a net, the utilization over the core) stand once in ``scripts/netlist_procs.tcl``, which each sources.
 
 Sign-off already judges timing, clock slew, the registers at the ports, static drop, taps, legality, routing and the top signal layer, and it reports the clock skew and insertion delay (``clock_skew_ns``, ``clock_latency_ns``), for which the specification sets no bound. ``scripts/check_cells.tcl`` holds the approved list, the clock class of tree cells and the SLVT share. No script here repeats those.
 
