@@ -51,7 +51,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 - Hold repair after the tree took 4,130 buffers in r3 and 4,513 in r4, most of them on scan inputs, because the chains are stitched by place across clock gate branches. Stitching that keeps a gate's registers together is not written yet.
 - The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks in r3; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
-- CI on the landing of commit 608a4be took 1,130 s (18 min 50 s) against the 20 minutes we aim at, so the margin is 70 s. On this machine beside a detailed route on eight threads it took 22 min 43 s at commit ab3a9c8; synthesis alone takes 8 to 9 minutes.
+- CI on the landing of commit 30f2cdb took 982 s (16 min 22 s) against the 20 minutes we aim at, and 1,130 s at 608a4be, so the margin has been as small as 70 s. On this machine beside a detailed route on eight threads it took 22 min 43 s at commit ab3a9c8; synthesis alone takes 8 to 9 minutes.
 - The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
