@@ -225,7 +225,7 @@ The lines and branches not reached are in the arbiter, where a second new error 
 Four-state check
 ----------------
 
-``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, from both resets and then under 4,000 cycles of random traffic. From the last reset cycle on, no ready or valid output may be unknown, and no token or transmit descriptor may be unknown while its valid is high. ``make signoff`` calls it after the flow. It exits 0 only when the run prints ``XPROP PASS``, and 1 on any unknown output, a run that moves no traffic, a missing tool or file, a patch that does not apply, a compile error, a crash, or a run longer than ``XPROP_TIMEOUT`` seconds (600 by default). ``--case NAME`` applies ``tests/cases/xprop_NAME.patch`` to a copy of the RTL in the build folder (``build/verif/xprop``), and ``--slang`` runs the design as yosys-slang elaborates it.
+``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, from both resets and then under 4,000 cycles of random traffic. From the last reset cycle on, no ready or valid output may be unknown, and no token or transmit descriptor may be unknown while its valid is high. ``make signoff`` calls it after the flow. The traffic runs once for each seed in ``XPROP_SEEDS`` (1 to 8 by default) on one compiled image. It exits 0 only when every seed's run prints ``XPROP PASS``, and 1 on any unknown output, a run that moves no traffic, a missing tool or file, a patch that does not apply, a compile error, a crash, or a run longer than ``XPROP_TIMEOUT`` seconds (600 by default). ``--case NAME`` applies ``tests/cases/xprop_NAME.patch`` to a copy of the RTL in the build folder (``build/verif/xprop``), and ``--slang`` runs the design as yosys-slang elaborates it.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +234,21 @@ Four-state check
    * - command
      - result
    * - ``scripts/xprop_check.sh``
-     - ``XPROP PASS 4010 cycles``, 2,397 headers and 704 descriptors in, 1,654 tokens and 324 descriptors out, exit 0, 26 s
+     - ``XPROP PASS 4010 cycles`` for each of seeds 1 to 8, then ``XPROP PASS on seeds 1 2 3 4 5 6 7 8``, exit 0, 172 s beside a flow run on eight threads; seed 1 took 2,397 headers and 704 descriptors in and sent 1,654 tokens and 324 descriptors out, and the other seeds 2,400 to 2,434 headers, 689 to 773 descriptors, 1,567 to 1,691 tokens and 277 to 331 descriptors
    * - ``scripts/xprop_check.sh --case unreset_valid``
-     - ``tok_valid unknown at cycle 12`` to 14, ``XPROP FAIL: 3 unknown outputs``, exit 1
+     - ``tok_valid unknown at cycle 12`` to 14, ``XPROP FAIL: 3 unknown outputs``, then ``XPROP FAIL: no pass line with seed 1``, exit 1
    * - ``XPROP_TIMEOUT=2 scripts/xprop_check.sh``
-     - ``XPROP FAIL: vvp timed out after 2 s``, exit 1
+     - ``XPROP FAIL: vvp timed out after 2 s with seed 1``, exit 1
+   * - ``XPROP_SEEDS=" " scripts/xprop_check.sh``
+     - ``XPROP FAIL: XPROP_SEEDS names no seed``, exit 1 (the first version of the seed loop passed here with no run, and was mended)
    * - ``scripts/xprop_check.sh --slang``
-     - ``XPROP PASS 4010 cycles`` with the same traffic, exit 0, 44 s
+     - ``XPROP PASS 4010 cycles`` for each seed with the same traffic, ``XPROP PASS on seeds 1 2 3 4 5 6 7 8``, exit 0, 304 s
    * - the same with ``iverilog`` off the path
      - ``XPROP FAIL: iverilog not found``, exit 1
    * - a patch whose hunk matches nothing
      - ``XPROP FAIL: ... does not apply``, exit 1
 
-The case removes the reset of the token output's valid register. Its unknown value lasts only until the first cycle with ``tok_ready`` high, so a short run or another seed could miss such a register. The runs are on the RTL of commit 92312cd with seed 1, and Icarus skips the RTL's concurrent assertions.
+The case removes the reset of the token output's valid register. Its unknown value lasts only until the first cycle with ``tok_ready`` high, so a short run or another seed could miss such a register. The first four runs, and the one with the seed list empty, are on the RTL of 399ede3 (2026-12-25, with the eight-seed loop); the rows of the missing tool and the patch that does not apply are from the RTL of commit 92312cd, when the check ran seed 1 alone. Icarus skips the RTL's concurrent assertions.
 
 Own checks
 ----------

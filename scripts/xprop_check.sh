@@ -1,13 +1,15 @@
 #!/bin/sh
 # Four-state reset and traffic run of the psch RTL in Icarus.
 # Usage: scripts/xprop_check.sh [--slang] [--case NAME | PATCH]
+# The traffic runs once for each seed in XPROP_SEEDS (default 1 to 8), all on one compiled image;
+# the check passes only when every seed's run prints XPROP PASS.
 #   --slang      run the design as elaborated by yosys-slang, for RTL that Icarus does not take
 #   --case NAME  apply tests/cases/xprop_NAME.patch, a planted fault that must make the check fail
 #   PATCH        applied to a copy of the RTL first
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${XPROP_BUILD:-$root/build/verif/xprop}
-seed=${XPROP_SEED:-1}
+seeds=${XPROP_SEEDS:-1 2 3 4 5 6 7 8}
 seconds=${XPROP_TIMEOUT:-600}
 frontend=icarus
 patch_file=""
@@ -81,15 +83,20 @@ iverilog -g2012 -gsupported-assertions -o "$build/psch_xprop.vvp" -s psch_xprop_
   fail "Icarus does not compile psch, see $build/compile.log"
 }
 
-# A crash or time-out leaves no pass line, so only the line decides.
-status=0
-timeout "$seconds" vvp -n "$build/psch_xprop.vvp" +seed=$seed > "$build/run.log" 2>&1 || status=$?
-grep -v "finish called" "$build/run.log" | tail -n 12
-echo "xprop run ($frontend, seed $seed) took $(( $(date +%s) - start )) s"
-if [ $status -eq 124 ]; then
-  fail "vvp timed out after $seconds s"
-fi
-if [ $status -ne 0 ]; then
-  fail "vvp exited with status $status"
-fi
-grep -q "^XPROP PASS" "$build/run.log" || exit 1
+# A crash or time-out leaves no pass line, so only the line decides, seed by seed.
+[ -n "$(echo $seeds)" ] || fail "XPROP_SEEDS names no seed"
+for seed in $seeds; do
+  status=0
+  log="$build/run_$seed.log"
+  timeout "$seconds" vvp -n "$build/psch_xprop.vvp" +seed=$seed > "$log" 2>&1 || status=$?
+  grep -v "finish called" "$log" | tail -n 12
+  echo "xprop run ($frontend, seed $seed) ended $(( $(date +%s) - start )) s after the start"
+  if [ $status -eq 124 ]; then
+    fail "vvp timed out after $seconds s with seed $seed"
+  fi
+  if [ $status -ne 0 ]; then
+    fail "vvp exited with status $status with seed $seed"
+  fi
+  grep -q "^XPROP PASS" "$log" || fail "no pass line with seed $seed, see $log"
+done
+echo "XPROP PASS on seeds $(echo $seeds)"

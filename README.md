@@ -52,7 +52,7 @@ Closed: the specification and interface, the two Murphi models (`make model`), t
 - The tree builder left leaf buffers of the pull queue's gated pool-entry clocks up to 60 um from their sinks in r3; the split after the tree mends the slew, not the cause.
 - The deficit rounds allow two sources whose lists empty and refill in turn to hold a round open, so that backlogged sources which have used their deficit wait (about 190 cycles in the reset run). The interface allows it, and no test bounds that wait.
 - CI on the landing of commit 30f2cdb took 982 s (16 min 22 s) against the 20 minutes we aim at, and 1,130 s at 608a4be, so the margin has been as small as 70 s. On this machine beside a detailed route on eight threads it took 22 min 43 s at commit ab3a9c8; synthesis alone takes 8 to 9 minutes.
-- The four-state check uses one seed, and Icarus skips the RTL's concurrent assertions.
+- The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
 
