@@ -179,6 +179,6 @@ All three runs used the RTL of commit a8488eb. The patch in ``tests/cases/xprop_
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-The shift test is zero-delay, so it says nothing about shift timing or hold, which are left to static timing in shift mode. It checks the chains of one netlist, which must be run again after the clock tree and after every ECO that touches a flip-flop, and it does not check capture, the ``scan_en`` transitions or test coverage. The chain script has been run through global placement and resizing only, because detailed placement of the current floorplan fails with DPL-0036 on 317 cells, as it does without the hook.
+The shift test is zero-delay, so it says nothing about shift timing or hold, which are left to static timing in shift mode. It checks the chains of one netlist, which must be run again after the clock tree and after every ECO that touches a flip-flop, and it does not check capture, the ``scan_en`` transitions or test coverage. When this section was first written the chain script had run through global placement and resizing only; it has since run in every flow run from r3 on, and the shift test passed on the final layouts of r3, r4 and r4-eco (``doc/verification.rst``).
 
-The unknown-value run is one seed of 4,000 cycles, and its stimulus reaches neither error injection nor ring resizing. It sees only the four control outputs and the data under valid, so an unknown inside the block that never reaches them is not found. Icarus skips the RTL's concurrent assertions, which it does not support, and they are not part of either run.
+The unknown-value check runs eight seeds of 4,000 cycles each (seed 1 alone until 2026-12-25), and its stimulus reaches neither error injection nor ring resizing. It sees only the four control outputs and the data under valid, so an unknown inside the block that never reaches them is not found. Icarus skips the RTL's concurrent assertions, which it does not support, and they are not part of either run.
