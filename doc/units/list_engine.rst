@@ -373,7 +373,7 @@ The error output is a register with one waiting entry behind it, since a grant e
 Reset and sweep
 ~~~~~~~~~~~~~~~
 
-Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active and done to zero, the pointer to source 0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
+Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active and done to zero, the pointer to source 0, the bank rotation r to bank 0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
 
 Throughput
 ~~~~~~~~~~
