@@ -520,6 +520,13 @@ package psch_bench_pkg;
       psch_fault_pkg::flip_next_read = 1'b1;
     endtask
 
+    task plant_flip(string target, int address, logic [63:0] mask);
+      psch_fault_pkg::flip_target = target;
+      psch_fault_pkg::flip_address = address;
+      psch_fault_pkg::flip_mask = mask;
+      psch_fault_pkg::flip_stored = 1'b1;
+    endtask
+
     function logic [63:0] flip_mask(int width, int offset, bit double_error);
       logic [63:0] mask;
       int first;
@@ -1346,6 +1353,57 @@ package psch_bench_pkg;
       check_status();
       check_static_registers();
       config_access(REG_ID, 1'b0, 0, response);
+
+      first_slot_after_reset();
+    endtask
+
+    // The first data header after a core reset is stored at slot 0 (PQ0
+    // word 0). A quantum of 1 gives its source 64 done visits before the
+    // grant, each reading the entry, and we plant the double error between
+    // the write and the pull's departure.
+    task first_slot_after_reset();
+      int     source;
+      int     waited;
+      int     flips_before;
+      longint pulls_before;
+      int     live[$];
+
+      drain();
+      vif.rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      vif.rst_n = 1'b1;
+      wait_ready_after_reset(1'b0);
+      source = 57;
+      set_quantum(source, 1);
+      drain();
+
+      model.errors_expected.push_back('{MEMORY_PQ, 0, source});
+      pulls_before = model.pull_tokens;
+      send_data(source, 1024);
+      wait_sent();
+      wait_cycles(30);
+      flips_before = psch_fault_pkg::flips_done;
+      plant_flip("u_pq0.", 0, flip_mask(64, 0, 1'b1));
+
+      waited = 0;
+      while (model.errors_expected.size() > 0) begin
+        @(negedge vif.clk);
+        waited++;
+        if (model.pull_tokens != pulls_before)
+          fail($sformatf("first pull after a core reset left as a pull token of source %0d %0d cycles after a double error was planted in slot 0 (PQ0 word 0), so it was not held there",
+                         source, waited));
+        if (waited > 2000)
+          fail($sformatf("no error token for slot 0 (PQ0 word 0) %0d cycles after a double error was planted under the first pull after a core reset",
+                         waited));
+      end
+      if (psch_fault_pkg::flips_done == flips_before) fail("the double error was never planted in PQ0 word 0");
+      $display("errors: first pull after a core reset read slot 0 with a double error after %0d cycles", waited);
+      model.uncorrectable[MEMORY_PQ]++;
+      settle_lost_list(source);
+      set_quantum(source, DEFAULT_QUANTUM);
+      check_status();
+      live = '{source};
+      liveness(live);
     endtask
 
     // ------------------------------------------------------------------
