@@ -138,7 +138,7 @@ R11 and R12 are timing and floorplan cases, checked by placed timing and the flo
 Mutants
 -------
 
-The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survives. ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` catches 30 of 30 mutants and 19 of 20 in control logic, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks pass.
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +155,12 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
    * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
      - Killed by the HEAD buffer overrun of ``lists``. When a commit needs an entry and entry 5 is open with a lower one, it takes both. The two copies take the same writes and drain the same value, so usually nothing changes at the ports. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. The entry being written out must then be claimed by a new list in its word in the same cycle. We found such a sequence with a bounded model check of the arbiter and source table, with the memories and the pull queue abstracted (a scratch harness, not in the repository). Sources 4, 16, 24 and 28, with quanta of 2,047, are granted in turn. Then data headers for sources 1, 11, 11, 31, 7, 6, 20, 12 and 5 and one ``QUANTUM_DATA`` write, which takes one grant slot, arrive back to back. The buffer's pattern under the four sources repeats every 12 cycles, so ``lists`` sends the burst at each of 12 offsets from a pull token of source 4. At the fifth offset the commit of source 16 finds no entry, and its next pull token repeats psn 937313 (cycle 12,247). With ``scripts/run_bench.sh`` the assertion ``head_buffer_room`` fires first. The design passes every offset, and ``lists`` now takes 1.2 s.
    * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
-     - Not observable at the ports. The rotation only picks the bank whose prefetched free slot an enqueue takes first. All four banks start alike, so the mutant behaves as the design does with its banks renumbered, and only the slot numbers differ. They reach the ports only in the word field of a PQ error token, and the interface does not say which slot a pull takes.
+     - Killed by the last phase of ``errors`` since commit d0837ea. The rotation only picks the bank whose prefetched free slot an enqueue takes first, and all four banks start alike, so the mutant behaves as the design does with its banks renumbered. Only the slot numbers differ, and they reach the ports in the address of a PQ error token. The list engine's specification now gives the rotation's reset value (bank 0), so the first data header after a core reset takes slot 0. The phase resets the core, gives source 57 a quantum of 1, sends one header and plants a double error in PQ0 word 0 while the source's done visits read the entry. It requires an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sits in PQ2 word 0 and leaves as a pull token 364 cycles after the fault was planted, and ``errors`` fails (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sends the token after 11 cycles. The phase checks slot A only; slot B (PQ1 word 0) leaves with the dropped list unchecked.
 
 Results
 -------
 
-The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 7e5d151, at the default of 384 sources and a clock period of 1.25 ns. Its verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
+The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 7e5d151, at the default of 384 sources and a clock period of 1.25 ns, except the mutant rows, which are from the same command on commit d0837ea. Each verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      -
    * - ``errors``
      - pass
-     - 832 pull tokens checked for turns in the DEF0 bit sweep
+     - 832 pull tokens checked for turns in the DEF0 bit sweep; since commit d0837ea also the first slot after a core reset, by a planted double error
    * - ``rates``
      - pass
      - one source 476, two 951, three 960, 64 sources 1000, repull list and one source 979
@@ -217,10 +217,10 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      - 30 of 30 caught (100%)
      - 26 of 30
    * - mutants, control logic
-     - 19 of 20 caught (95%)
+     - 20 of 20 caught (100%)
      - 14 of 20
 
-The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. The one mutant that survives is the pull-queue rotation reset of the table above, in the control draw. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. No mutant survives. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
 Four-state check
 ----------------
