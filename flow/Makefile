@@ -140,6 +140,7 @@ congestion: vars
 	$(ENV) export CONGESTION_REPORT=$(REPORTS)/congestion.rpt && $(RUN) -log $(REPORTS)/congestion.log flow/psch/congestion.tcl
 
 picture: vars
+	mkdir -p $(REPORTS)
 	$(ENV) export PICTURE_DB=$(PLACED) PICTURE_BOXES=$(REPORTS)/placement.boxes && $(RUN) flow/psch/picture.tcl
 	$${PYTHON_EXE:-python3} psch/picture.py $(REPORTS)/placement.boxes $(REPORTS)/placement.png
 

@@ -87,3 +87,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router, second try)
      - 193.27 x 129.06 um
      - ``flow_r4.rst``
+   * - r5
+     - 399ede3
+     - GDS from a clean checkout of 30f2cdb, in one uninterrupted ``make signoff`` that went on through the ECO, sign-off and our own checks (``make_signoff.rst``)
+     - +22.32 ps (flow's final report)
+     - 0
+     - 4,325 buffers after the tree, 180 at global route
+     - 0 (global route)
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r5-eco
+     - 399ede3
+     - ECO of r5 (one hold buffer), routed clean in three passes; whole sign-off run PASS (``signoff_r5_eco.rst``)
+     - +22.27 ps (sign-off)
+     - 0
+     - 1 buffer; +5.43 ps at FF (sign-off)
+     - not read
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

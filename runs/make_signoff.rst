@@ -81,3 +81,57 @@ Figures of r4 after global routing, each an estimate (placement or global-route 
 
 From the start to the GDS r4 took 105 minutes on six threads up to global routing and 2 h 6 min on eight from the restart at 14:17 to the GDS at 16:23, so about 3 h 51 min of run time, with the 2 h 29 min pause left out. Its final layout has 148,923 instances with fill (24,121 um2), 13,603 um2 of cells and macros, 55% of the core by the flow's report.
 
+
+Third clean run, r5, uninterrupted
+----------------------------------
+
+We cloned commit 30f2cdb into an empty folder, with ``build/`` an empty folder, and ran ``make signoff VARIANT=r5 THREADS=8 SIGNOFF_JOBS=8`` there on 2026-12-25 from 20:50:10 to 01:03:31, with nothing else routing on the machine. It ran through without a stop or a hand step: the flow to GDS, the scripted ECO on the routed database (the variant ``r5-eco``), the sign-off run on the ECO's results and our own checks. ``make`` exited 0 after 4 h 13 min 20 s (``real 253m20.442s``). Its last lines::
+
+   SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS 3111 cycles
+   XPROP PASS 4010 cycles
+   CHECK CELLS PASS
+   check_floorplan: passed
+   check_targets: passed
+
+.. list-table:: Stage times of r5, from the file times and the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 6 min 25 s
+     - with the cell lists; ABC 231 s
+   * - floorplan
+     - 4 min 17 s
+     - macros, taps, power grid
+   * - placement
+     - 18 min 47 s
+     - global placement 9 min 51 s, with the scan chains stitched after it
+   * - repair after placement
+     - 3 min 23 s
+     - the side step ``3_6``
+   * - clock tree
+     - 15 min 13 s
+     - 4,325 hold buffers
+   * - global route
+     - 16 min 35 s
+     - no overflow, 180 hold buffers, setup +5.90 ps at the slow corner (estimate)
+   * - detailed route
+     - 1 h 35 min 13 s
+     - 0 violations after seven passes (20,726, 2,440, 1,359, 35, 3, 3, 0), 23.7 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 11 min 29 s
+     - setup +22.32 ps at the slow corner
+   * - ECO
+     - 48 min 29 s
+     - one hold buffer on ``scan_in[7]`` (fast-corner hold +3.3 to +5.5 ps by its own estimate); its detailed route 17 min 38 s, three passes (55, 9, 0)
+   * - sign-off run
+     - 28 min
+     - ``SIGNOFF PASS``, ``signoff_r5_eco.rst``
+   * - own checks
+     - 5 min 12 s
+     - scan shift, four-state, cells, floorplan and targets
+
+From the start to the GDS r5 took 2 h 51 min 22 s. The thread count changes global placement, so r5's layout differs from r4's: 4,325 hold buffers after the tree against 4,513, and 22.3 ps of setup slack at sign-off against 10.1 ps.
