@@ -363,6 +363,8 @@ On r3's final layout (``6_final.odb``, routed, with fill), ``make -k own-checks 
 
 On r4's final layout and on r4-eco's, ``make -k own-checks`` ran all four checks on 2026-12-25 in the clean clone that ran r4, and each passed: ``SCAN PASS 3111 cycles``, ``XPROP PASS 4010 cycles``, ``CHECK CELLS PASS`` (14.1% SLVT on both) and both layout scripts (placed utilization 54.0%, 18 of 18 targets). On r4-eco the layout scripts first failed because the ECO's results folder held no ``2_floorplan.odb``, which they compare with; the ECO now copies it there, and the scripts passed once the file was copied by hand.
 
+On r5-eco, ``make signoff`` in the clean clone of 30f2cdb ran all four checks as its last step on 2026-12-26, and each passed (``SCAN PASS 3111 cycles``, ``XPROP PASS 4010 cycles`` with seed 1, ``CHECK CELLS PASS`` with 14.2% SLVT, both layout scripts). ``make -k own-checks VARIANT=r5-eco`` then ran them again from the project's checkout at commit 4880889, with the four-state check on eight seeds and the layout scripts on their shared procedures, and each passed in 6 min 28 s: ``SCAN PASS 3111 cycles``, ``XPROP PASS on seeds 1 2 3 4 5 6 7 8``, ``CHECK CELLS PASS`` (58,227 logic instances, 8,252 of them SLVT), ``check_floorplan.tcl`` (59,050 routed signal nets on M2 to M7, placed utilization 54.0%) and ``check_targets.tcl`` (18 of 18 targets).
+
 Both scripts were run on the placed databases of runs r2 and r3 (``3_6_place_repair_timing.odb``, 512 and 384 sources) and on r3 after its clock tree and hold repair (``4_cts.odb``). Run r2 was placed before the chains were stitched in the flow. None of the three is routed, so the signal wire rule was run only on the planted case and on a nine-cell netlist routed on M2 to M7 by the same router, where it found 19 M1 pin accesses and nothing else.
 
 .. list-table::
