@@ -14,16 +14,16 @@ psch,bench_three_source_rate_permille,960
 psch,bench_two_source_rate_permille,951
 psch,bench_workload_end_ns,5084
 psch,bench_workload_start_ns,3584
-psch,cell_area_um2,8143.69
+psch,cell_area_um2,8121.73
 psch,core_area_um2,24942.9
 psch,die_area_um2,26354
 psch,excepted_endpoints,40
 psch,exceptions,14
-psch,hold_slack_ns,0.00509
+psch,hold_slack_ns,0.005427
 psch,max_delays_ns,1.25
 psch,period_ns,1.25
-psch,power_mw,60.2051
-psch,setup_slack_ns,0.010091
+psch,power_mw,60.2048
+psch,setup_slack_ns,0.022266
 psch,synth_cells,54711
 psch,timed_endpoints,35482
-psch,wire_length_um,425387
+psch,wire_length_um,425979

@@ -110,3 +110,12 @@ Paths that touch the SRAMs, the power and the IR drop rest on the SRAMs' typical
    * - DRC markers in the rules that stock blocks break too (not judged)
      - 20,672
      - 20,076
+
+Second run, in the project's checkout
+-------------------------------------
+
+``signoff run signoff/psch.toml -D variant=r5-eco -j 8 --record`` ran again from the project's own checkout at commit 5279d92, on the same files of r5-eco linked into its ``build/`` folder, from 01:04 to 01:39 on 2026-12-26. That commit has the bench of d0837ea, whose last ``errors`` phase kills the rotation-reset mutant. Verdict::
+
+   SIGNOFF PASS psch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``PASS  lock         2 of 2 items passed, 0 s`` and ``PASS  mutants      2 of 2 items passed, 916 s``, now 30 of 30 and 20 of 20 caught with no survivor. The layout figures equal the first run's. ``record`` wrote its 28 figures to ``runs/signoff.csv`` (``28 figures were written to runs/signoff.csv, not compared``), which is committed with this record and now holds r5-eco's figures in place of r4-eco's.

@@ -8,7 +8,7 @@ The picture is run r5-eco's final layout, coloured by unit, with the macros in g
 
 ## Targets and results
 
-The design is signed off. One uninterrupted `make signoff VARIANT=r5` from a clean checkout of commit 30f2cdb built the layout from the RTL to GDS, ran the scripted ECO on it (the variant r5-eco, one hold buffer), ran sign-off on the ECO's results and then our own checks, and exited 0 after 4 h 13 min (`runs/make_signoff.rst`). Sign-off's verdict was `SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending (`runs/signoff_r5_eco.rst`), and every one of our own checks passed. The figures below are r5-eco's.
+The design is signed off. One uninterrupted `make signoff VARIANT=r5` from a clean checkout of commit 30f2cdb built the layout from the RTL to GDS, ran the scripted ECO on it (the variant r5-eco, one hold buffer), ran sign-off on the ECO's results and then our own checks, and exited 0 after 4 h 13 min (`runs/make_signoff.rst`). Sign-off's verdict was `SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending (`runs/signoff_r5_eco.rst`), and every one of our own checks passed. A second whole sign-off run on the same files from the project's checkout at 5279d92, with the newer bench, gave `SIGNOFF PASS psch: 28 passed` (record written, so not compared), with 20 of 20 control mutants caught; `runs/signoff.csv` holds its figures. The figures below are r5-eco's.
 
 The layout signed off before it, r4-eco (`runs/signoff_r4_eco.rst`), came from a clean checkout too, but in pieces: r4's flow was paused at detailed routing and restarted, and its ECO was routed a second time by hand after a fix (`runs/flow_r4.rst`).
 
@@ -31,7 +31,7 @@ The earlier run r3 (`runs/signoff_r3.rst`) failed slack, clock slew and electric
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency`, r5-eco's run |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r5-eco's run |
 | coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r5-eco's run |
-| mutants caught | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants on d0837ea (19 of 20 with the bench of 30f2cdb in r5-eco's run) |
+| mutants caught | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants, r5-eco's second run at 5279d92 (19 of 20 with the bench of 30f2cdb in the first) |
 | SLVT share of instances | 32% at most | 14.2% | r5-eco final, `scripts/check_cells.tcl` |
 | instances outside the approved list | 0 | 0 | r5-eco final, `scripts/check_cells.tcl` |
 
