@@ -89,3 +89,10 @@ max = 10
 [[goal]]
 figure = "bench_pull_txd_latency_cycles"
 max = 8
+
+# outline at the RTL freeze: 52% starting utilization of standard cells (flops as scan flops) and
+# macros, 1.5 wide to 1 high, gives a core of 193.27 x 129.06 um and a die of 197.59 x 133.38 um
+# (26,354 um2); the bound is that die, rounded up to the next 100 um2
+[[goal]]
+figure = "die_area_um2"
+max = 26400
