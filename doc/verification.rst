@@ -265,6 +265,8 @@ Sign-off already judges timing, clock slew, the registers at the ports, static d
      - rule
    * - flow settings
      - ``MIN_ROUTING_LAYER`` M2 and ``MAX_ROUTING_LAYER`` M7 in ``flow/psch/config.mk``
+   * - outline
+     - die 0 0 197.586 133.380 um and core 2.160 2.160 195.426 131.220 um, the outline frozen with the RTL
    * - utilization
      - cells and macros over the core (taps, fill and decaps left out), 52% within 1 point at the floorplan, then 51% to 62%
    * - macros
@@ -358,6 +360,9 @@ Each script fails on a copy of a database with one fault planted by a file in ``
    * - ``rotated_macro.tcl``, PQ1 turned by 180 degrees (``make -C flow check-floorplan-case``)
      - ``check_floorplan.tcl``
      - ``u_pull_queue.u_pq1.u_macro is R180, expected R0``
+   * - ``wider_die.tcl``, the die one site wider than the frozen outline (same target)
+     - ``check_floorplan.tcl``
+     - ``die is 0.000 0.000 197.640 133.380 um, expected the frozen 0 0 197.586 133.380 um``
 
 On r3's final layout (``6_final.odb``, routed, with fill), ``make -k own-checks VARIANT=r3`` ran all four of our checks on 2026-12-25, and each passed: the scan shift simulation (``SCAN PASS 3111 cycles``), the four-state check (``XPROP PASS 4010 cycles``), ``check_cells.tcl`` (57,821 logic instances, 14.3% SLVT, 1,169 tree buffers) and both layout scripts. ``check_floorplan.tcl`` found 58,644 routed signal nets on M2 to M7, with M1 only in 191,118 pin accesses, and a placed utilization of 53.8%; ``check_targets.tcl`` passed all 18 items, among them a final utilization of 53.8% against the 62% allowed. That layout is r3 before its ECO, with ``scan_en`` unbuffered; the checks have not run on the ECO's layout.
 

@@ -119,7 +119,8 @@ check-floorplan: vars
 early:
 	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
 
-# The floorplan check must fail on a copy of the placed database with one macro turned.
+# The floorplan check must fail on a copy of the placed database with one macro turned, and on one
+# with a die wider than the frozen outline.
 CASE = $(BUILD)/cases/rotated_macro
 check-floorplan-case: vars
 	mkdir -p $(CASE)
@@ -127,6 +128,9 @@ check-floorplan-case: vars
 	$(ENV) BAD_DB=$(CASE)/placed.odb $(RUN) tests/cases/rotated_macro.tcl
 	$(ENV) export PLACED=$(CASE)/placed.odb && ! $(RUN) -log $(CASE)/check_floorplan.log scripts/check_floorplan.tcl
 	grep -q "u_pull_queue.u_pq1.u_macro is R180, expected R0" $(CASE)/check_floorplan.log
+	$(ENV) BAD_DB=$(CASE)/wider.odb $(RUN) tests/cases/wider_die.tcl
+	$(ENV) export PLACED=$(CASE)/wider.odb && ! $(RUN) -log $(CASE)/check_floorplan_wider.log scripts/check_floorplan.tcl
+	grep -q "die is .* expected the frozen" $(CASE)/check_floorplan_wider.log
 
 vars: cells
 	$(ORFS) vars

@@ -46,6 +46,20 @@ foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   }
 }
 
+# outline: the die and core frozen with the RTL, in um
+set frozen_die {0 0 197.586 133.380}
+set frozen_core {2.160 2.160 195.426 131.220}
+foreach {name box expected} [list die $die $frozen_die core $core $frozen_core] {
+  set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted [lmap value $expected {expr {round($value * $dbu)}}]
+  if {$actual ne $wanted} {
+    fail [format "%s is %s um, expected the frozen %s um" $name \
+      [lmap value $actual {format %.3f [expr {double($value) / $dbu}]}] $expected]
+  } else {
+    pass "$name at the frozen outline $expected um"
+  }
+}
+
 # utilization: the floorplan at 52% of the core, macros included, and at most 10 points more once placed
 set target 52.0
 set floorplan [file join [file dirname $placed] 2_floorplan.odb]

@@ -39,8 +39,9 @@ export LAYER_PARASITICS_FILE = $(PSCH_FLOW)/setup.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PSCH_FLOW)/floorplan.tcl
-export PSCH_UTILIZATION = 52
-export PSCH_ASPECT = 1.5
+# the outline frozen with the RTL, 52% starting utilization at 1.5 to 1 (die 197.586 x 133.380 um)
+export PSCH_CORE_WIDTH = 193.266
+export PSCH_CORE_HEIGHT = 129.060
 export FOOTPRINT_TCL = $(PSCH_FLOW)/pins.tcl
 export PSCH_PINS = $(PSCH_ROOT)/flow/psch.pins
 export POST_FLOORPLAN_TCL = $(PSCH_FLOW)/scan_flops.tcl

@@ -1,4 +1,4 @@
-# core and die from the synthesized netlist
+# frozen core and die, with the starting utilization that the synthesized netlist gives in them
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,21 +31,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization and aspect ratio, on whole sites and rows
+# The outline was frozen with the RTL: 52% of standard cells (flops as scan flops) and macros at
+# 1.5 to 1, on whole sites and rows. Later netlists keep it, so placements stay comparable.
+set core_width $::env(PSCH_CORE_WIDTH)
+set core_height $::env(PSCH_CORE_HEIGHT)
+
+# The margin leaves room for the pins outside the rows, and keeps the core on the site grid.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
     break
   }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(PSCH_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $::env(PSCH_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height / 2) * 2 * $row_height}]
-
-# The margin leaves room for the pins outside the rows, and keeps the core on the site grid.
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -56,6 +54,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 utl::info FLW 911 [format "%d cells of %.1f um2 (flops as scan flops), %d macros of %.1f um2" \
   $cells $cell_area $macros $macro_area]
-utl::info FLW 912 [format "core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" \
+utl::info FLW 912 [format "core %.3f x %.3f um at %.1f%% starting utilization, die %.3f x %.3f um" \
   $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] \
   $die_width $die_height]
