@@ -329,7 +329,32 @@ Receive scheduling
 
 A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
 
-Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L, its length divided by 16 and rounded up. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes the lesser of D + Q and ``DEFICIT_LIMIT``, and s is done for the round. A new round starts when no active source is eligible. A source whose list empties keeps D = min(Q, ``DEFICIT_LIMIT``) for its next pull. After reset every deficit is 0 and every quantum 256 (4,096 bytes). Over many rounds each backlogged source therefore receives pull bytes in proportion to its quantum, for any mix of packet lengths, as long as every quantum is at least the longest packet's cost.
+Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L, its length divided by 16 and rounded up. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - case
+     - condition
+     - effect
+   * - send
+     - D ≥ L, and another pull follows in the list
+     - the head pull is sent and D falls by L
+   * - send and empty
+     - D ≥ L, and the head pull is the last of the list
+     - the head pull is sent, D becomes min(Q, ``DEFICIT_LIMIT``) for the next round, and s is done
+   * - no send
+     - D < L
+     - nothing is sent, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done
+
+A new round starts, and every done bit is cleared, when no active source is eligible. A source whose list empties is done for the rest of the round, so if its list refills it waits for the next round. After reset every deficit is 0 and every quantum 256 (4,096 bytes). Over many rounds each backlogged source therefore receives pull bytes in proportion to its quantum, for any mix of packet lengths, as long as every quantum is at least the longest packet's cost.
+
+With pacing off and ``tok_ready`` held high, a backlogged source waits at most W cycles between two of its pull tokens, where
+
+  W = 2 x SUM over the other active sources s of (floor((Q_s + 1,023) / L_s) + 2) + 16
+
+with Q_s the quantum of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
 
 One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 

@@ -494,8 +494,11 @@ begin
         active[l] := false;
         undefine head[l];
         undefine tail[l];
+        -- an emptying commit ends the source's round
         if l != REPULL then
+          assert !done[l] "quantum added twice in a round";
           new_deficit := minimum(QUANTUM, DEFICIT_LIMIT);
+          done[l] := true;
         end;
       end;
 

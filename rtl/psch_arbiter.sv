@@ -915,7 +915,9 @@ module psch_arbiter
 
   assign enqueue_bit = e2_data ? e2_source_bit[NUM_SOURCES-1:0] : '0;
 
-  assign done_set = g4_valid & ~g4_repull & ~g4_error & ~g4_send;
+  // A commit that empties its list ends the source's round as well, so a source that
+  // refills waits for the next round instead of holding this one open.
+  assign done_set = g4_valid & ~g4_repull & ~g4_error & (~g4_send | g4_empty);
   assign active_clear = g4_valid & ~g4_repull & (g4_error | commit_empty);
 
   always_ff @(posedge clk) begin

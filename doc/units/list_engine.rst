@@ -176,7 +176,7 @@ The commit compares 16 D with the pull's length in bytes, which is the same test
      - get the new head and D - L
    * - empty
      - D ≥ L, next slot holds no pull
-     - token, DEF0[s] = min(Q, ``DEFICIT_LIMIT``), H and the next slot freed, ``active[s]`` cleared, the HEAD buffer field of s cancelled
+     - token, DEF0[s] = min(Q, ``DEFICIT_LIMIT``), ``done[s]`` set, H and the next slot freed, ``active[s]`` cleared, the HEAD buffer field of s cancelled
      - killed
    * - done
      - D < L
@@ -285,7 +285,7 @@ Deficit rounds
 
 The rule is the one in the interface document. A source is eligible while ``active[s]`` is set and ``done[s]`` is clear, and G0 picks among the eligible sources except the one it picked in the previous cycle. When no active source is eligible, every done bit is cleared at the end of that cycle, and G0 picks no source in it, so a round change costs one cycle. No source grant can be in flight then, because a grant in flight keeps its source active and not done until its commit, and a commit that sets the done bit kills the younger grants of its source. A done commit and a new round therefore never meet in one cycle, which an assertion checks.
 
-A commit that ends the round of its source kills its younger grants, which were picked before the done bit was set. Otherwise they would add the quantum a second time in the same round. DEF0 holds D from 0 to 2,047. After reset every D is 0, so the first visit of each source is a done visit that loads min(Q, ``DEFICIT_LIMIT``), unless its first pull has length 0. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
+The done bit is set by a commit that sends nothing and by one that empties its list (``done_set``). A source that empties is then inactive and done, and if its list refills within the round it waits until the next. A commit that ends the round of its source kills its younger grants, which were picked before the done bit was set. Otherwise they would add the quantum a second time in the same round. DEF0 holds D from 0 to 2,047. After reset every D is 0, so the first visit of each source is a done visit that loads min(Q, ``DEFICIT_LIMIT``), unless its first pull has length 0. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
 
 Round robin
 ~~~~~~~~~~~
@@ -301,7 +301,7 @@ Repull list
 
 Trimmed headers go onto the repull list in the pull queue, whose head and tail slots and ``repull_nonempty`` are flops. Its entries carry the trimmed header's source. The arbiter counts the repulls that no grant has claimed yet. A repull transfer in I1 adds one and a repull pick in G0 takes one, so a repull in E1 already counts. G0 picks the repull list ahead of every source whenever the count is above zero and the list was not picked in the previous cycle. A repull in E1 may be picked because its enqueue commits without fail, and the grant reads the head flop only in G2, after the enqueue's E2. The count's zero test is registered next to the count, so the G0 select sees a single flop for the repull list.
 
-Every repull grant therefore finds a pull of its own. G0 must not pick the list merely because it might still hold a pull, because a second grant behind the last repull is killed by the commit that empties the list and leaves an empty token cycle. In the bench's workload run (``+test=workload``, 128 backlogged sources, about 2% trimmed headers) the token stream carries 1,200 tokens in 1,200 cycles, one a cycle.
+Every repull grant therefore finds a pull of its own. G0 must not pick the list merely because it might still hold a pull, because a second grant behind the last repull is killed by the commit that empties the list and leaves an empty token cycle. In the bench's workload run (``+test=workload``, 128 backlogged sources, about 2% trimmed headers) the token stream carried 1,200 tokens in 1,200 cycles before an emptying commit ended its source's round, and carries 1,189 now, the loss being the one round change that falls in the window.
 
 A repull commit that empties the list leaves no younger repull grant in G1 or G2, since such a grant would hold a claim on a pull behind it. The only repull pick it can meet is one in G0 for a repull in E1, which starts the list again in E2 before that pick reads the head flop. The empty commit of the repull list is therefore not recorded as a kill. A double error in a repull commit drops the list together with a repull in E2 that joins it in the same cycle, and kills every repull grant in flight. The count then starts again from the repulls in E1 and I1. Repulls have no deficit and no round, and the error source of the repull list is all ones.
 

@@ -122,7 +122,7 @@ The plan leaves some points open, and the models fix them as below. The RTL shou
 * HEAD takes the commit's write directly. A new list's head write always enters the queue and is written in the next cycle without a commit write. HEAD reads are forwarded from the queue as it stands at the start of G1.
 * The repull head and tail flops are read at the same stages as HEAD and TAIL.
 * I1 takes the lowest free slot as A and the next lowest as B. Every dequeue frees H, and an emptying one frees the next slot as well.
-* A list that empties leaves D = min(Q, ``DEFICIT_LIMIT``), following the round rule of the interface. Only a visit that sends nothing adds the quantum and ends the source's round.
+* In the pipeline model a commit that empties its list leaves D = min(Q, ``DEFICIT_LIMIT``) and ends its source's round, following the round rule of the interface, and only a visit that sends nothing adds the quantum. The message model keeps the earlier rule, in which a source whose list empties stays eligible for the rest of the round.
 * A new round starts when no active source is eligible, and G0 may pick in the same cycle. The last pick stays excluded even when that grant was killed.
 
 A second pair of runs takes the list engine's own choices, which the plan does not state. G0 picks the repull list as soon as a repull enqueue is in E1 or E2, that grant reads the repull head flop in G2, and a round change takes a cycle in which G0 picks no source. Both runs pass. The list engine's word-merged HEAD, TAIL and DEF0 buffers, its shared write pool, ``head_busy`` and its credit counter are not modelled.
@@ -130,7 +130,7 @@ A second pair of runs takes the list engine's own choices, which the plan does n
 Results
 -------
 
-The figures are from one ``make model`` run and one ``make model-bugs`` run on the 15-core development machine, with four threads for the clean runs and one for the variants, so that each trace is the shortest. A whole ``make model`` took 4 min 14 s with the C compiles.
+The figures are from one ``make model`` run and one ``make model-bugs`` run on the 15-core development machine, after the pipeline model took the emptying commit into the round rule. The clean runs have four threads and the variants one, so that each trace is the shortest, and both runs were held to three cores. A whole ``make model`` took 5 min 23 s with the C compiles, and each verifier stays well inside its time-out of five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -144,27 +144,27 @@ The figures are from one ``make model`` run and one ``make model-bugs`` run on t
    * - ``messages``
      - as written
      - 1,525,488
-     - 59 s
+     - 46 s
      - pass
    * - ``pipeline``
      - as written, 4 slots
-     - 888,732
-     - 49 s
+     - 1,292,664
+     - 70 s
      - pass
    * - ``pipeline_wide``
      - 5 slots, no drain check
-     - 2,413,156
-     - 26 s
+     - 3,367,122
+     - 45 s
      - pass
    * - ``pipeline_engine``
      - list engine choices, 4 slots
-     - 914,200
-     - 51 s
+     - 1,314,256
+     - 68 s
      - pass
    * - ``pipeline_engine_wide``
      - list engine choices, 5 slots, no drain check
-     - 2,521,154
-     - 27 s
+     - 3,462,578
+     - 45 s
      - pass
 
 The clean runs reach a head and deficit forward behind a continuing commit, a head forward behind a continuing commit, a PQ read forwarded from a write queue, and, at five slots, a queued head write held back by a commit write. They never reach a PQ write queue or the head write queue with two entries, so the queue-room part of ``enq_ready`` never binds and is not checked here. At these sizes at most two headers can be in flight, because each takes two slots. The bench covers it with a header every cycle into one bank while grants read that bank (design review S3).
@@ -192,7 +192,7 @@ Each variant removes one fix. The cycles count from the one in which the first h
      - a single trimmed header with nothing else queued gives exactly one repull token
    * - ``messages_done_forward`` and ``pipeline_done_forward``, a done commit forwards instead of killing (S5)
      - quantum added twice in a round
-     - In the pipeline trace, one data header for source 1 (cost 2) in cycle 0 and one for source 0 in cycle 5, which keeps the round open. Source 1 is picked in cycles 3 and 5. The commit in cycle 7 sends nothing and raises D to 1, and the younger grant commits in cycle 9 with D = 1 and adds the quantum again.
+     - In the pipeline trace, one data header for source 0 (cost 1) in cycle 0 and one for source 1 in cycle 4, which keeps the round open. Source 0 is picked in cycles 3 and 5. The commit in cycle 7 sends nothing and raises D to 1, and the younger grant commits in cycle 9, sends with D = 1 and empties the list, which loads the next round's quantum within the same round.
      - a source of long pulls backlogged against one of short pulls, with byte shares in the ratio of the quanta
    * - ``pipeline_squash_at_g2``, the commit compares with G2 only (S2)
      - new round with a source grant in flight
