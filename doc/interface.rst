@@ -329,7 +329,7 @@ Receive scheduling
 
 A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
 
-Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L, its length divided by 16 and rounded up. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
+Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ With pacing off and ``tok_ready`` held high, a backlogged source waits at most W
 
   W = 2 x SUM over the other active sources s of (floor((Q_s + 1,023) / L_s) + 2) + 16
 
-with Q_s the quantum of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
+with Q_s the quantum of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, since it was refilled with D below the cost of a pull, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
 
 One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 

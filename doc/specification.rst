@@ -249,13 +249,15 @@ An enqueue commit and a grant commit for the same source in one cycle are ordere
 Receive scheduling
 ==================
 
-The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, and a pull costs L, its length divided by 16 and rounded up. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done for the round. G0 grants only sources that are active and not done. When no active source is left eligible, every done bit is cleared and a new round starts. A commit that empties a source's list ends its round too. It writes D = min(Q, ``DEFICIT_LIMIT``) and sets the done bit, so a list that refills waits for the next round, and its first pull there leaves on its first visit. For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
+The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, and a pull costs L = max(1, ceil(length / 16)), so even a pull of length 0 costs one unit. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done for the round. G0 grants only sources that are active and not done. When no active source is left eligible, every done bit is cleared and a new round starts. A commit that empties a source's list ends its round too. It writes D = min(Q, ``DEFICIT_LIMIT``) and sets the done bit, so a list that refills waits for the next round, and its first pull there leaves on its first visit. For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
 
 An earlier plan sent at most one pull per visit, and that defeated the deficit counters. A 64-byte source then got 64 bytes a visit against 4,096 for a 4,096-byte source, 1/64 of its share. A quantum of 4 would even out the bytes, but a lone 4,096-byte source is visited only every second cycle and would need 64 visits for each pull, 204.8 Gb/s or half the line rate. No quantum gave both, so the quantum is now added once per round, and a source stays eligible until its deficit falls below its next pull's cost.
 
 A commit that ends a source's round squashes the younger grants of that source in flight, as above. Otherwise a grant issued before the done bit was seen would add the quantum a second time in the same round, and a source of long pulls would get twice its share.
 
 The done bit at an emptying commit closes a gap in the first rule. A source whose list emptied used to stay eligible, so a source whose pulls arrived just fast enough to empty and refill its list kept sending within one round, and every source that had gone done waited until it fell behind. The arbiter now sets the done bit in G4 on the same term as for a visit that sends nothing, which costs one gate. The price is throughput at the end of a round while backlogs drain. The last few eligible sources leave grant slots empty, because each is granted at most every second cycle and an emptying commit kills its younger grants, and the round change adds one cycle and the four pipeline stages before the next round's first commit. In the bench's workload run (``+test=workload`` of the bench as frozen at commit 399ede3, on this RTL), where 128 sources drain their lists, one round change fell in the 1,200-cycle window and the token stream carried 1,189 tokens instead of 1,200.
+
+A pull of length 0 once cost nothing. Such a pull left even with D = 0 and took nothing from D, so a source that sent only zero-length pulls never ran out of deficit, never became done and held its round open for as long as they came. The commit now charges it one unit (see the grant pipeline of the list engine).
 
 The byte shares hold while every quantum and ``DEFICIT_LIMIT`` are at least the cost of the longest pull, which is 1,024 for 16,383 bytes. A pull whose cost is above ``DEFICIT_LIMIT``, or a source with a quantum of 0, is never sent, and that list stalls. Software keeps both at or above the longest cost in use.
 

@@ -827,10 +827,14 @@ module psch_arbiter
   logic [DEFICIT_BITS:0]   refill_sum;
   logic [DEFICIT_BITS-1:0] g3_refill;
   logic [DEFICIT_BITS-1:0] g3_restart;
+  logic [DEFICIT_BITS-1:0] g3_deficit_less;
+  logic                    g3_deficit_zero;
 
   assign refill_sum = {1'b0, g3_deficit} + {1'b0, g3_quantum};
   assign g3_refill = (refill_sum > {1'b0, deficit_limit}) ? deficit_limit : refill_sum[DEFICIT_BITS-1:0];
   assign g3_restart = (g3_quantum > deficit_limit) ? deficit_limit : g3_quantum;
+  assign g3_deficit_less = g3_deficit - 1'b1;
+  assign g3_deficit_zero = g3_deficit == '0;
 
   // G4 stage registers
   logic                    g4_def0_single;
@@ -841,6 +845,8 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] g4_deficit;
   logic [DEFICIT_BITS-1:0] g4_refill;
   logic [DEFICIT_BITS-1:0] g4_restart;
+  logic [DEFICIT_BITS-1:0] g4_deficit_less;
+  logic                    g4_deficit_zero;
   logic                    g4_clk;
 
   always_ff @(posedge clk) begin
@@ -878,16 +884,24 @@ module psch_arbiter
     g4_deficit <= g3_deficit;
     g4_refill <= g3_refill;
     g4_restart <= g3_restart;
+    g4_deficit_less <= g3_deficit_less;
+    g4_deficit_zero <= g3_deficit_zero;
   end
 
-  // G4: commit. D >= ceil(length / 16) is compared as 16 D >= length, and the
-  // subtraction of the cost takes the rounding bit as its borrow.
+  // G4: commit. A pull costs max(1, ceil(length / 16)). D >= ceil(length / 16) is
+  // compared as 16 D >= length, and the subtraction of the cost takes the rounding bit as
+  // its borrow. The one-unit cost of a zero length comes in late: a zero deficit never
+  // sends, and a zero length takes D - 1 from G3, so the compare and the subtraction
+  // stay as they were.
   logic g4_send;
+  logic g4_length_zero;
   logic list_continues;
 
-  assign g4_send = g4_repull | ({g4_deficit, 4'b0} >= {1'b0, g4_length});
+  assign g4_length_zero = ~|g4_length;
+  assign g4_send = g4_repull | (({g4_deficit, 4'b0} >= {1'b0, g4_length}) & ~g4_deficit_zero);
   assign g4_error = g4_head_error | g4_pq_error;
-  assign deficit_after_send = g4_deficit - g4_length[LENGTH_BITS-1:4] - DEFICIT_BITS'(|g4_length[3:0]);
+  assign deficit_after_send = g4_length_zero ? g4_deficit_less
+                            : g4_deficit - g4_length[LENGTH_BITS-1:4] - DEFICIT_BITS'(|g4_length[3:0]);
 
   assign commit_valid = g4_valid;
   assign commit_repull = g4_repull;
