@@ -65,7 +65,10 @@
       "+test=fairness",
       "+test=lists",
       "+test=transmit",
-      "+test=control"
+      "+test=control",
+      "+test=rounds",
+      "+test=limits",
+      "+test=token_reset"
     ],
     "timescale": "1ns/1ps"
   },

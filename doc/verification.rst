@@ -15,7 +15,7 @@ The bench samples all four streams at each rising edge of ``clk`` and drives its
 Every transfer goes to the reference model, which keeps these expectations:
 
 - a queue of pulls for each source, in the order of its data headers, and one queue of repulls in the order of the trimmed headers,
-- the outstanding configuration requests in order, with the response that each must get, computed from a register model in request order,
+- the outstanding configuration requests in order, with the response that each must get, computed from a register model in request order, which refuses the writes that the register rules refuse (``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0 or above ``DEFICIT_LIMIT`` - 1,023, ``DEFICIT_LIMIT`` below 1,024, judged on the register field),
 - for each class the posted descriptors in order and the count of waiting pulls, saturating at 1,023,
 - the error tokens that an injection must produce, and the poisoned descriptors it may produce,
 - every counter, and an upper bound on the pacing bucket.
@@ -52,7 +52,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - review cases
      - figures
    * - ``+test=workload``
-     - Pacing off by a ``CONTROL`` write, quanta of 2,047 for 128 sources, each source primed with one pull, then 768 pulls, 192 descriptors and 960 waiting pulls preloaded with the east ports held. Then all four streams run for 1,400 cycles: headers are 48% data, 48% pull, 2% trimmed and 2% configuration reads, frame lengths 64 bytes (40%), 65 to 1,518 and 1,519 to 4,096 bytes, descriptor classes balanced. The rate of each stream is measured over 1,200 cycles after 200 of warm-up. This run gives the activity for power.
+     - Pacing off by a ``CONTROL`` write, quanta of 1,024 (the largest that the reset limit allows) for 128 sources, each source primed with one pull, then 768 pulls, 192 descriptors and 960 waiting pulls preloaded with the east ports held. Then all four streams run for 1,400 cycles: headers are 48% data, 48% pull, 2% trimmed and 2% configuration reads, frame lengths 64 bytes (40%), 65 to 1,518 and 1,519 to 4,096 bytes, descriptor classes balanced. The rate of each stream is measured over 1,200 cycles after 200 of warm-up. This run gives the activity for power.
      - R2
      - ``stream_rate_permille`` (least of the four), ``workload_start_ns`` and ``workload_end_ns`` (the measured window)
    * - ``+test=latency``
@@ -60,7 +60,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R4
      - ``repull_latency_cycles``, ``pull_txd_latency_cycles``
    * - ``+test=random +seed=1``, ``2``, ``3``
-     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
+     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Limits are written from 1,280 to 2,047 and quanta from 64 to the largest that the lowest limit still waiting at the port allows, so every write is taken and a 16,383-byte pull needs at most four rounds. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
      - R5
      -
    * - ``+test=reset``
@@ -80,7 +80,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - S5
      - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
    * - ``+test=lists``
-     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 2,047, are granted one a cycle while bursts of four new lists arrive, three in other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of five entries while commits go on. The fill is then repeated and must take exactly as many headers as the first.
+     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of four new lists arrive, three in other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of five entries while commits go on. The fill is then repeated and must take exactly as many headers as the first.
      - R1, R9, S1, S3
      -
    * - ``+test=transmit``
@@ -88,13 +88,36 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R3, R10, S4
      -
    * - ``+test=control``
-     - Every register's reset value, writes of all ones to every writable register with the masks read back, refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
+     - Every register's reset value, writes of all ones to every writable register with the masks read back (the ``QUANTUM_DATA`` write of 2,047 must be refused), refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
      - R4, R5
      - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``
+   * - ``+test=rounds``
+     - Pacing off, ``tok_ready`` high. Sources 64 to 67 backlogged with quanta 128, 256, 512 and 1,024 and pulls of 64 bytes, of 64, 256 or 1,024 bytes, of 4,096 bytes, and of 512, 1,504 or 9,008 bytes, against sources 200 to 202, which get a 64-byte data header every nine cycles each and so empty and refill all the time. Over 10,000 cycles after 2,000 of warm-up, each backlogged source's longest wait between two pull tokens must stay within W, and the cost shares must meet the quanta as below. Then sources 1 and 2 with 4,096-byte pulls and quanta of 256 against source 3 with zero-length pulls, 64 queued and one more every second cycle: over 8,000 cycles sources 1 and 2 must stay within W (2,590 cycles), and source 3 must send 254 to 258 zero-length pulls between two pull tokens of source 1.
+     - L1, L2
+     - ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
+   * - ``+test=limits``
+     - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Last, the limit is lowered from 2,047 to 1,100 while source 50 waits done with a deficit of 2,044 and a 16,383-byte pull at its head, and the source may spend at most 1,108 units until its next done visit. Then source 50 (quantum 1,024, 77 in force) and source 51 (quantum 40) must share 77 to 40.
+     - L3, L5, L6
+     - ``limits_paced_rate_permille``, ``limits_share_error_permille``, ``limits_lowered_burst_units``, ``limits_lowered_share_error_permille``
+   * - ``+test=token_reset``
+     - Pacing on at the reset values. After 400 idle cycles the bucket is full, and 1,400 data headers of four sources arrive one a cycle, with a read of ``ID`` and a pull header behind them. ``token_rst_n`` falls after the fourth pull token and stays low for 10 us. At most floor(B / 84) + 3 paced tokens may be shown after the fall, ``hdr_ready`` may fall only once the pull queue holds 1,011 pulls, and after the rise paced tokens must come back within 200 cycles and use 900 per 1,000 of the credited bytes. Every pull must leave in order, and the read and the pull header must be answered. Then, with pacing off and all four streams busy, a token reset of 40 ``token_clk`` cycles, during which every stream must move at least 300 transfers per 1,000 cycles.
+     - L4
+     - ``token_reset_tokens`` and ``token_reset_tokens_allowed``, ``token_reset_pulls_held``, ``token_reset_resume_cycles``, ``token_reset_rate_permille``, ``short_token_reset_rate_permille``
    * - every run
      - The ordering rules, the output hold rule, the pacing bound, the starvation bound and the end-of-test drain and read-back above.
      -
      - ``cycles``
+
+Round and register rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wait bound is the interface's W, computed for each backlogged source from the quanta and smallest costs of every other source that can be active, the refilling ones included. In ``rounds`` this gives 2,728, 2,664, 3,292 and 3,176 cycles for sources 64 to 67. A wait still open at the end of the window counts as well, so a source that is never served again fails.
+
+For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c, and r is the same for every source to within one. One pull at each end of the window may still be in flight, which adds 2c. The units over Q of two sources may thus differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q. The least served source must also have had four times that many rounds, so that the tolerance is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and on the RTL of commit d51b494 each backlogged source was served for 86 rounds, within 0.31 of each other. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
+
+In the lowered-limit case source 50 is done when the write lands, so it has no grant in flight, and we still allow two 64-byte grants (8 units). Its burst ends at the first gap of more than three cycles between its pull tokens, because two backlogged sources are granted in turn every second cycle. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case.
+
+In the token reset, B is the bench's bucket bound at the fall plus two ticks, with no cap. A tick counted just before the fall can reach the core after it, and with the bucket at ``BURST_LIMIT`` the cap then absorbs the charges of tokens that left in the meantime. With the bucket full at the reset values this allows 102 tokens, and the RTL sends 101, where floor(``BURST_LIMIT`` / 84) + 3 would allow 100. The count starts in the second cycle after the fall, because a token shown in the first left the paced FIFO before it. The pull queue holds 1,024 entries less one spare tail for each of the four lists and one more, and up to 8 headers can be inside the block on their way to it, so ``hdr_ready`` must stay high below 1,011 pulls held.
 
 Ordering rules
 --------------
@@ -138,7 +161,7 @@ R11 and R12 are timing and floorplan cases, checked by placed timing and the flo
 Mutants
 -------
 
-The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the twelve runs on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed.
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +244,27 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      - 14 of 20
 
 The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. No mutant survives. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+
+The three runs of the round and register rules were run with ``scripts/run_bench.sh`` on the RTL of commit e33f661, which predates those rules, and on the RTL of commit d51b494, where an emptying commit ends its source's round. Each run takes about 1 s. On e33f661 the other runs pass with the quanta and limits above, apart from ``control``, whose all-ones ``QUANTUM_DATA`` write the rules now refuse (``response to address 04 write 1 expected error bit 1, seen 0``). ``workload`` gives 995 there with quanta of 1,024, against 1,000 with 2,047.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - RTL of e33f661
+     - RTL of d51b494
+   * - ``rounds``
+     - fail: sources 64 to 67 wait 10,000 cycles (W 2,664 to 3,292) and get no units, sources 1 and 2 wait 8,000 cycles (W 2,590) while source 3 sends 4,000 zero-length pulls
+     - fail: the first part passes (worst wait 37 per 1,000 of W, shares exact), sources 1 and 2 still wait 8,000 cycles
+   * - ``limits``
+     - fail: all seven refused writes are taken, the write of 2,047 too, and source 50 spends 1,424 units after the limit falls to 1,100 (allowed 1,108), shares 953 to 46 per 1,000 against 658 to 341; the 2 to 1 shares and the paced traffic pass
+     - fail, as on e33f661
+   * - ``token_reset``
+     - pass: 101 tokens after the fall (102 allowed), ``hdr_ready`` low at 1,027 pulls held, tokens back 15 cycles after the rise, 993 per 1,000 of the credit, the slowest stream at 500 per 1,000 in the short reset
+     - pass, with the same figures apart from the slowest stream in the short reset (487 per 1,000)
+
+On a copy of the RTL of e33f661 whose tick counter ignores ``token_rst_n`` and whose core never stops crediting, ``token_reset`` fails with 1,395 tokens after the fall.
 
 Four-state check
 ----------------

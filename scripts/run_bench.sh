@@ -45,7 +45,10 @@ else
 +test=fairness
 +test=lists
 +test=transmit
-+test=control"
++test=control
++test=rounds
++test=limits
++test=token_reset"
 fi
 
 rm -f $build/failed

@@ -151,9 +151,13 @@ package psch_reference_pkg;
     return word;
   endfunction
 
+  // a zero-length pull costs one unit like a 16-byte one
   function automatic int cost_units(int length);
-    return (length + 15) / 16;
+    return (length == 0) ? 1 : (length + 15) / 16;
   endfunction
+
+  // largest pull cost, of 16,383 bytes
+  localparam int COST_MAX = 1024;
 
   class psch_reference;
 
@@ -213,12 +217,17 @@ package psch_reference_pkg;
     longint transmit_tokens;
     longint paced_bytes;
     longint bytes_by_source[NUM_SOURCES];
+    longint units_by_source[NUM_SOURCES];
+    longint pulls_by_source[NUM_SOURCES];
     longint released_by_class[NUM_CLASSES];
 
     // last match, for latency
     longint matched_cycle;
 
     bit quiet;
+
+    // requests whose response the bench checks itself, by tag
+    bit unchecked_tag[int];
 
     function new();
       reset();
@@ -261,6 +270,7 @@ package psch_reference_pkg;
         poison_expected[c] = 0;
       end
       response_token.delete();
+      unchecked_tag.delete();
 
       bucket_bound = 0;
       pacing_settle_until = 0;
@@ -344,9 +354,27 @@ package psch_reference_pkg;
           || address == REG_OVERHEAD || address == REG_BURST_LIMIT;
     endfunction
 
+    // A write that would stop grants is refused. The rules apply to the
+    // register field, so bits above it play no part.
+    function bit write_refused(int address, logic [31:0] data);
+      if (address == REG_DEFICIT_LIMIT) return data[10:0] < COST_MAX;
+      if (address == REG_QUANTUM_DATA) return data[10:0] == 0 || int'(data[10:0]) > deficit_limit - (COST_MAX - 1);
+      if (address == REG_TICK_CREDIT) return data[11:0] == 0;
+      if (address == REG_BURST_LIMIT) return data[19:0] == 0;
+      return 0;
+    endfunction
+
+    // quantum that a grant uses, which a lowered limit can cut below the written one
+    function int quantum_in_force(int source);
+      int ceiling;
+      ceiling = deficit_limit - (COST_MAX - 1);
+      return (quantum[source] < ceiling) ? quantum[source] : ceiling;
+    endfunction
+
     // a write applied in request order; returns 1 when refused
     function bit apply_write(int address, logic [31:0] data);
       int class_id;
+      if (write_refused(address, data)) return 1;
       if (address == REG_CONTROL) control = data[1:0];
       else if (address == REG_DEFICIT_LIMIT) deficit_limit = data[10:0];
       else if (address == REG_QUANTUM_INDEX) quantum_index = data[8:0];
@@ -446,6 +474,13 @@ package psch_reference_pkg;
         end
       end
 
+      if (unchecked_tag.exists(tag)) begin
+        unchecked_tag.delete(tag);
+        request.error_either = 1;
+        request.check_data = 0;
+        request.data_limit = 0;
+      end
+
       requests.push_back(request);
     endfunction
 
@@ -531,6 +566,8 @@ package psch_reference_pkg;
           void'(pulls[source].pop_front());
           pull_tokens++;
           bytes_by_source[source] += expected.length;
+          units_by_source[source] += cost_units(expected.length);
+          pulls_by_source[source]++;
           matched_cycle = expected.cycle;
           return "";
         end

@@ -118,6 +118,11 @@ package psch_bench_pkg;
     int          pull_token_source = -1;
     longint      pull_token_cycle = -1;
 
+    // longest wait between two pull tokens of each watched source
+    bit          gap_watch[NUM_SOURCES];
+    longint      gap_last[NUM_SOURCES];
+    longint      gap_worst[NUM_SOURCES];
+
     // end of run
     function void fail(string message);
       if (finished) return;
@@ -211,6 +216,11 @@ package psch_bench_pkg;
         if (tok_data[1:0] == TOKEN_PULL) begin
           pull_token_source = int'(tok_data[13:2]);
           pull_token_cycle = cycle;
+          if (pull_token_source < NUM_SOURCES && gap_watch[pull_token_source]) begin
+            if (cycle - gap_last[pull_token_source] > gap_worst[pull_token_source])
+              gap_worst[pull_token_source] = cycle - gap_last[pull_token_source];
+            gap_last[pull_token_source] = cycle;
+          end
         end
         if (turns_on && tok_data[1:0] == TOKEN_PULL
             && (int'(tok_data[13:2]) == turn_sources[0] || int'(tok_data[13:2]) == turn_sources[1])) begin
@@ -595,8 +605,8 @@ package psch_bench_pkg;
       order.shuffle();
       for (int i = 0; i < 128; i++) workload_sources.push_back(order[i]);
 
-      // quanta that cover a window of traffic without deficit top-ups
-      foreach (workload_sources[i]) set_quantum(workload_sources[i], 2047);
+      // the largest quanta that the reset limit allows
+      foreach (workload_sources[i]) set_quantum(workload_sources[i], 1024);
       drain();
 
       // one pull per source leaves every deficit at its quantum
@@ -722,14 +732,31 @@ package psch_bench_pkg;
       return $urandom_range(1, traffic.length_max);
     endfunction
 
+    // Largest quantum that a write can carry and be taken. The limit in
+    // force when it arrives may be a lower one still waiting at the port.
+    // Limits are written from 1,280 up, which keeps this at 257 or more, so
+    // that a 16,383-byte pull needs at most four rounds.
+    function int quantum_ceiling();
+      int limit;
+      limit = model.deficit_limit;
+      foreach (header_queue[i])
+        if (header_queue[i].data[1:0] == KIND_CONFIG && header_queue[i].data[18]
+            && header_queue[i].data[17:10] == REG_DEFICIT_LIMIT && int'(header_queue[i].data[42:32]) < limit)
+          limit = header_queue[i].data[42:32];
+      if (vif.hdr_valid && vif.hdr_data[1:0] == KIND_CONFIG && vif.hdr_data[18]
+          && vif.hdr_data[17:10] == REG_DEFICIT_LIMIT && int'(vif.hdr_data[42:32]) < limit)
+        limit = vif.hdr_data[42:32];
+      return limit - (COST_MAX - 1);
+    endfunction
+
     task traffic_config(traffic_t traffic);
       int pick;
       pick = $urandom_range(99);
       if (pick < 50) config_read($urandom_range(8'h3F));
       else if (pick < 55) config_read($urandom_range(8'h40, 8'hFF));
       else if (pick < 70) config_write(REG_QUANTUM_INDEX, traffic_sources[$urandom_range(traffic_sources.size() - 1)]);
-      else if (pick < 80) config_write(REG_QUANTUM_DATA, $urandom_range(64, 2047));
-      else if (pick < 85) config_write(REG_DEFICIT_LIMIT, $urandom_range(1024, 2047));
+      else if (pick < 80) config_write(REG_QUANTUM_DATA, $urandom_range(64, quantum_ceiling()));
+      else if (pick < 85) config_write(REG_DEFICIT_LIMIT, $urandom_range(1280, 2047));
       else if (pick < 90) config_write(REG_CONTROL, traffic.pacer_writes ? 2 | $urandom_range(1) : 2 * $urandom_range(1));
       else if (pick < 95 && traffic.pacer_writes) begin
         case ($urandom_range(2))
@@ -798,7 +825,7 @@ package psch_bench_pkg;
         traffic = random_traffic(flavour);
         if (flavour == 2) traffic.header_permille = $urandom_range(200, 500);
         pick_sources(traffic.source_count);
-        for (int i = 0; i < 4; i++) set_quantum(traffic_sources[$urandom_range(traffic_sources.size() - 1)], $urandom_range(64, 2047));
+        for (int i = 0; i < 4; i++) set_quantum(traffic_sources[$urandom_range(traffic_sources.size() - 1)], $urandom_range(64, quantum_ceiling()));
         header_gap_permille = $urandom_range(0, 300);
         descriptor_gap_permille = $urandom_range(0, 300);
         token_stall_permille = (flavour == 0) ? $urandom_range(300, 700) : $urandom_range(0, 400);
@@ -1619,7 +1646,7 @@ package psch_bench_pkg;
       int filler;
 
       backlogged = '{100, 140, 180, 220};
-      foreach (backlogged[i]) set_quantum(backlogged[i], 2047);
+      foreach (backlogged[i]) set_quantum(backlogged[i], 1024);
       drain();
       token_hold = 1'b1;
       for (int k = 0; k < 150; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
@@ -1652,7 +1679,7 @@ package psch_bench_pkg;
       int burst[$];
       backlogged = '{4, 16, 24, 28};
       burst = '{1, -1, 11, 11, 31, 7, 6, 20, 12, 5};
-      foreach (backlogged[i]) set_quantum(backlogged[i], 2047);
+      foreach (backlogged[i]) set_quantum(backlogged[i], 1024);
       config_write(REG_QUANTUM_INDEX, 0);
       drain();
 
@@ -2010,6 +2037,704 @@ package psch_bench_pkg;
       check_status();
     endtask
 
+    // ------------------------------------------------------------------
+    // rounds: wait bound and shares against lists that empty and refill
+    // ------------------------------------------------------------------
+
+    function void watch_gaps(int sources[$]);
+      foreach (gap_watch[s]) gap_watch[s] = 1'b0;
+      foreach (sources[i]) begin
+        gap_watch[sources[i]] = 1'b1;
+        gap_last[sources[i]] = cycle;
+        gap_worst[sources[i]] = 0;
+      end
+    endfunction
+
+    // a gap still open at the end of the window counts as well
+    function void close_gaps();
+      foreach (gap_watch[s])
+        if (gap_watch[s]) begin
+          if (cycle - gap_last[s] > gap_worst[s]) gap_worst[s] = cycle - gap_last[s];
+          gap_watch[s] = 1'b0;
+        end
+    endfunction
+
+    // the interface's wait bound W for sources[index] against all the others
+    function longint wait_bound(int index, int quanta[$], int least_costs[$]);
+      longint total;
+      total = 0;
+      foreach (quanta[i])
+        if (i != index) total += (quanta[i] + COST_MAX - 1) / least_costs[i] + 2;
+      return 2 * total + 16;
+    endfunction
+
+    function void check_gaps(string name, int sources[$], int quanta[$], int least_costs[$], output int worst_permille);
+      longint bound;
+      int     permille;
+      worst_permille = 0;
+      foreach (sources[i]) begin
+        bound = wait_bound(i, quanta, least_costs);
+        permille = int'(gap_worst[sources[i]] * 1000 / bound);
+        if (permille > worst_permille) worst_permille = permille;
+        $display("%s: source %0d waited at most %0d cycles between pull tokens, bound %0d", name, sources[i],
+                 gap_worst[sources[i]], bound);
+        if (gap_worst[sources[i]] > bound)
+          defer($sformatf("%s: backlogged source %0d waited %0d cycles between two pull tokens, bound W = %0d",
+                          name, sources[i], gap_worst[sources[i]], bound));
+      end
+    endfunction
+
+    // Every backlogged source gains its quantum Q once a round, and its
+    // deficit stays within 0 to Q + c - 1 (c its largest cost), so over a
+    // window it is charged r Q units give or take Q + c, where r is the same
+    // for every source to within one round. One pull of each source may be
+    // in flight at either end of the window, which adds 2c. The units over
+    // Q, the rounds each source was served for, therefore differ between
+    // two sources by at most 1 + e_a + e_b, with e = (Q + 3c) / Q.
+    function void check_shares(string name, int sources[$], int quanta[$], int most_costs[$], longint units_before[$],
+                               longint bytes_before[$], output int error_permille);
+      real    rounds[$];
+      real    slack[$];
+      real    least;
+      real    most;
+      real    first;
+      real    second;
+      real    tolerance;
+      longint units;
+      longint total_bytes;
+      int     total_quanta;
+      int     share;
+      int     expected;
+      total_bytes = 0;
+      total_quanta = 0;
+      foreach (sources[i]) begin
+        total_bytes += model.bytes_by_source[sources[i]] - bytes_before[i];
+        total_quanta += quanta[i];
+      end
+      error_permille = 0;
+      first = 0.0;
+      second = 0.0;
+      foreach (sources[i]) begin
+        units = model.units_by_source[sources[i]] - units_before[i];
+        rounds.push_back(real'(units) / quanta[i]);
+        slack.push_back(real'(quanta[i] + 3 * most_costs[i]) / quanta[i]);
+        if (slack[i] > first) begin
+          second = first;
+          first = slack[i];
+        end
+        else if (slack[i] > second) second = slack[i];
+        share = (total_bytes == 0) ? 0 : int'((model.bytes_by_source[sources[i]] - bytes_before[i]) * 1000 / total_bytes);
+        expected = quanta[i] * 1000 / total_quanta;
+        if (share - expected > error_permille) error_permille = share - expected;
+        if (expected - share > error_permille) error_permille = expected - share;
+        $display("%s: source %0d quantum %0d, %0d units, %0d bytes, %0.2f rounds, byte share %0d against %0d per 1000",
+                 name, sources[i], quanta[i], units, model.bytes_by_source[sources[i]] - bytes_before[i], rounds[i],
+                 share, expected);
+      end
+      tolerance = 1.0 + first + second;
+      least = rounds[0];
+      most = rounds[0];
+      foreach (rounds[i]) begin
+        if (rounds[i] < least) least = rounds[i];
+        if (rounds[i] > most) most = rounds[i];
+      end
+      $display("%s: rounds spread %0.2f, tolerance %0.2f, byte shares off by up to %0d per 1000", name, most - least,
+               tolerance, error_permille);
+      if (most - least > tolerance)
+        defer($sformatf("%s: units over quantum spread from %0.2f to %0.2f rounds, tolerance %0.2f (byte shares off by %0d per 1000)",
+                        name, least, most, tolerance, error_permille));
+      else if (least < 4.0 * tolerance)
+        defer($sformatf("%s: the least served source had %0.2f rounds in the window, too few against a tolerance of %0.2f",
+                        name, least, tolerance));
+    endfunction
+
+    function void snapshot_units(int sources[$], output longint units[$], output longint bytes[$]);
+      units.delete();
+      bytes.delete();
+      foreach (sources[i]) begin
+        units.push_back(model.units_by_source[sources[i]]);
+        bytes.push_back(model.bytes_by_source[sources[i]]);
+      end
+    endfunction
+
+    int  round_backlogged[$];
+    int  round_depth[$];
+    int  round_choice[4][3];
+    int  round_refill[$];
+    int  round_refill_period = 9;
+    bit  rounds_on = 1'b0;
+
+    task rounds_feed();
+      longint due[$];
+      foreach (round_refill[i]) due.push_back(cycle + 4 + i * round_refill_period / round_refill.size());
+      while (rounds_on) begin
+        foreach (round_refill[i])
+          if (cycle + 1 >= due[i]) begin
+            send_data(round_refill[i], 64);
+            due[i] += round_refill_period;
+          end
+        foreach (round_backlogged[i])
+          if (model.pulls[round_backlogged[i]].size() < round_depth[i] && header_queue.size() < 2)
+            send_data(round_backlogged[i], round_choice[i][$urandom_range(2)]);
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Four backlogged sources with mixed lengths and unequal quanta, against
+    // three sources that get a 64-byte data header every nine cycles each.
+    // Every length is a multiple of 16 bytes, so byte and cost shares agree.
+    task rounds_refilling();
+      int     quanta[$];
+      int     least_costs[$];
+      int     most_costs[$];
+      int     all_quanta[$];
+      int     all_least[$];
+      longint units_before[$];
+      longint bytes_before[$];
+      longint refill_before;
+      int     dry[4];
+      int     gap_permille;
+      int     share_permille;
+
+      round_backlogged = '{64, 65, 66, 67};
+      quanta = '{128, 256, 512, 1024};
+      round_choice = '{'{64, 64, 64}, '{64, 256, 1024}, '{4096, 4096, 4096}, '{512, 1504, 9008}};
+      least_costs = '{4, 4, 256, 32};
+      most_costs = '{4, 64, 256, 563};
+      round_depth = '{48, 80, 12, 48};
+      round_refill = '{200, 201, 202};
+      foreach (round_backlogged[i]) set_quantum(round_backlogged[i], quanta[i]);
+      foreach (round_refill[i]) set_quantum(round_refill[i], DEFAULT_QUANTUM);
+      drain();
+
+      // W counts every other source that can be active, the refilling ones included
+      all_quanta = quanta;
+      all_least = least_costs;
+      foreach (round_refill[i]) begin
+        all_quanta.push_back(DEFAULT_QUANTUM);
+        all_least.push_back(4);
+      end
+
+      rounds_on = 1'b1;
+      fork
+        rounds_feed();
+      join_none
+      wait_cycles(2000);
+
+      snapshot_units(round_backlogged, units_before, bytes_before);
+      refill_before = 0;
+      foreach (round_refill[i]) refill_before += model.pulls_by_source[round_refill[i]];
+      watch_gaps(round_backlogged);
+      foreach (dry[i]) dry[i] = 0;
+      repeat (10000) begin
+        @(negedge vif.clk);
+        foreach (round_backlogged[i]) if (model.pulls[round_backlogged[i]].size() == 0) dry[i]++;
+      end
+      close_gaps();
+      rounds_on = 1'b0;
+      foreach (round_refill[i]) refill_before -= model.pulls_by_source[round_refill[i]];
+      $display("rounds: the three refilling sources sent %0d pull tokens in the window of 10000 cycles", -refill_before);
+
+      foreach (dry[i])
+        if (dry[i] > 0)
+          defer($sformatf("rounds: source %0d held no pull for %0d cycles of the window, so it was not backlogged",
+                          round_backlogged[i], dry[i]));
+      check_gaps("rounds", round_backlogged, all_quanta, all_least, gap_permille);
+      $display("FIGURE rounds_gap_permille %0d", gap_permille);
+      check_shares("rounds", round_backlogged, quanta, most_costs, units_before, bytes_before, share_permille);
+      $display("FIGURE rounds_share_error_permille %0d", share_permille);
+      drain(60000);
+      foreach (round_backlogged[i]) set_quantum(round_backlogged[i], DEFAULT_QUANTUM);
+    endtask
+
+    // Sources 1 and 2 with 4,096-byte pulls against source 3 with a growing
+    // backlog of zero-length pulls. At one unit a pull, source 3 sends
+    // exactly its quantum of pulls between two tokens of source 1. We allow
+    // two either way for a grant at the ends of a round that we cannot see.
+    task rounds_zero_length();
+      int     sources[$];
+      int     quanta[$];
+      int     costs[$];
+      int     most_costs[$];
+      longint units_before[$];
+      longint bytes_before[$];
+      longint next_zero;
+      longint zero_before;
+      int     per_round[$];
+      int     gap_permille;
+      int     share_permille;
+      int     least;
+      int     most;
+      longint total;
+
+      sources = '{1, 2, 3};
+      quanta = '{256, 256, 256};
+      costs = '{256, 256, 1};
+      most_costs = '{256, 256, 1};
+      foreach (sources[i]) set_quantum(sources[i], quanta[i]);
+      drain();
+
+      for (int k = 0; k < 64; k++) send_data(3, 0);
+      for (int k = 0; k < 4; k++) begin
+        send_data(1, 4096);
+        send_data(2, 4096);
+      end
+      next_zero = cycle + 80;
+      backlog_on = 1'b1;
+      fork
+        while (backlog_on) begin
+          if (header_queue.size() < 2) begin
+            send_header(data_header(3, 0, psn_next[3], $urandom_range(7)), next_zero);
+            psn_next[3]++;
+            next_zero += 2;
+            if (model.pulls[1].size() < 4) send_data(1, 4096);
+            else if (model.pulls[2].size() < 4) send_data(2, 4096);
+          end
+          @(negedge vif.clk);
+        end
+      join_none
+      wait_cycles(1500);
+
+      snapshot_units(sources, units_before, bytes_before);
+      watch_gaps(sources[0:1]);
+      zero_before = -1;
+      repeat (8000) begin
+        @(negedge vif.clk);
+        if (pull_token_cycle == cycle && pull_token_source == 1) begin
+          if (zero_before >= 0) per_round.push_back(int'(model.pulls_by_source[3] - zero_before));
+          zero_before = model.pulls_by_source[3];
+        end
+        if (model.pulls[3].size() == 0) fail("zero length: source 3 ran out of pulls, the stimulus is wrong");
+      end
+      close_gaps();
+      backlog_on = 1'b0;
+
+      check_gaps("zero length", sources[0:1], quanta, costs, gap_permille);
+      $display("FIGURE zero_length_gap_permille %0d", gap_permille);
+      check_shares("zero length", sources, quanta, most_costs, units_before, bytes_before, share_permille);
+
+      // the first round measured may have begun before the window
+      if (per_round.size() > 0) void'(per_round.pop_front());
+      least = 1 << 30;
+      most = 0;
+      total = 0;
+      foreach (per_round[i]) begin
+        if (per_round[i] < least) least = per_round[i];
+        if (per_round[i] > most) most = per_round[i];
+        total += per_round[i];
+      end
+      if (per_round.size() > 0)
+        $display("zero length: %0d rounds between pull tokens of source 1, %0d to %0d zero-length pulls of source 3 in each",
+                 per_round.size(), least, most);
+      if (per_round.size() < 5)
+        defer($sformatf("zero length: only %0d rounds of source 1 in 8000 cycles, %0d pulls of source 3 in the window",
+                        per_round.size(), model.pulls_by_source[3] - units_before[2]));
+      else begin
+        $display("FIGURE zero_length_pulls_per_round %0d", total / per_round.size());
+        if (least < quanta[2] - 2 || most > quanta[2] + 2)
+          defer($sformatf("zero length: source 3 sent %0d to %0d zero-length pulls a round with quantum %0d, so a pull did not cost one unit",
+                          least, most, quanta[2]));
+      end
+      drain(60000);
+    endtask
+
+    task test_rounds();
+      pacing_off();
+      rounds_refilling();
+      rounds_zero_length();
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // limits: refused register writes, exact shares, a lowered limit
+    // ------------------------------------------------------------------
+
+    // A write and a read back that the bench judges itself. When the block
+    // takes a value that it should refuse, we report it and write the old
+    // value back, so that the block and the model agree again.
+    task rule_write(int address, int value, bit refused, string name);
+      logic [63:0] response;
+      logic [63:0] readback;
+      int          expected;
+      int          restore;
+      expected = refused ? model.register_value(address) : value;
+      model.unchecked_tag[next_tag] = 1'b1;
+      config_access(address, 1'b1, value, response);
+      model.unchecked_tag[next_tag] = 1'b1;
+      config_access(address, 1'b0, 0, readback);
+      $display("limits: %s gave error %0d data %0d, read back %0d", name, response[19], response[63:32], readback[63:32]);
+      if (response[19] != refused || response[63:32] != expected || readback[63:32] != expected) begin
+        defer($sformatf("%s: response error %0d data %0d, read back %0d, expected error %0d and %0d",
+                        name, response[19], response[63:32], readback[63:32], refused, expected));
+        restore = model.register_value(address);
+        model.unchecked_tag[next_tag] = 1'b1;
+        config_access(address, 1'b1, restore, response);
+        if (response[63:32] != restore) fail($sformatf("%s: the old value %0d could not be written back", name, restore));
+      end
+    endtask
+
+    task limits_refused();
+      logic [63:0] response;
+      longint      ticks_before;
+      longint      bytes_before;
+      int          rate;
+
+      // pacing on at the reset values, four sources of 64-byte pulls
+      backlog_sources = '{30, 31, 32, 33};
+      backlog_depth = 40;
+      backlog_repulls = 0;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(300);
+
+      rule_write(REG_BURST_LIMIT, 0, 1'b1, "BURST_LIMIT 0");
+      rule_write(REG_TICK_CREDIT, 0, 1'b1, "TICK_CREDIT 0");
+      config_write(REG_QUANTUM_INDEX, 90);
+      rule_write(REG_QUANTUM_DATA, 0, 1'b1, "QUANTUM_DATA 0");
+      rule_write(REG_QUANTUM_DATA, 1025, 1'b1, "QUANTUM_DATA 1025 with DEFICIT_LIMIT 2047");
+      rule_write(REG_QUANTUM_DATA, 1024, 1'b0, "QUANTUM_DATA 1024 with DEFICIT_LIMIT 2047");
+      rule_write(REG_DEFICIT_LIMIT, 1023, 1'b1, "DEFICIT_LIMIT 1023");
+      rule_write(REG_DEFICIT_LIMIT, 0, 1'b1, "DEFICIT_LIMIT 0");
+      rule_write(REG_DEFICIT_LIMIT, 1500, 1'b0, "DEFICIT_LIMIT 1500");
+      rule_write(REG_QUANTUM_DATA, 478, 1'b1, "QUANTUM_DATA 478 with DEFICIT_LIMIT 1500");
+      rule_write(REG_QUANTUM_DATA, 477, 1'b0, "QUANTUM_DATA 477 with DEFICIT_LIMIT 1500");
+      rule_write(REG_DEFICIT_LIMIT, 2047, 1'b0, "DEFICIT_LIMIT 2047");
+      rule_write(REG_QUANTUM_DATA, DEFAULT_QUANTUM, 1'b0, "QUANTUM_DATA 256");
+      config_write(REG_QUANTUM_INDEX, 0);
+
+      // paced traffic goes on, and a later read is answered
+      wait_cycles(PACING_SETTLE_CYCLES + 100);
+      ticks_before = token_ticks;
+      bytes_before = model.paced_bytes;
+      wait_cycles(1000);
+      rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
+      backlog_on = 1'b0;
+      $display("FIGURE limits_paced_rate_permille %0d", rate);
+      if (rate < 900) defer($sformatf("limits: after the refused writes paced traffic used %0d per 1000 of the credited bytes", rate));
+      config_access(REG_ID, 1'b0, 0, response);
+      drain();
+    endtask
+
+    task share_phase(string name, int sources[$], int length, int cycles, output int error_permille);
+      int     quanta[$];
+      int     most_costs[$];
+      longint units_before[$];
+      longint bytes_before[$];
+      foreach (sources[i]) begin
+        quanta.push_back(model.quantum_in_force(sources[i]));
+        most_costs.push_back(cost_units(length));
+        backlog_lengths[sources[i]] = length;
+      end
+      backlog_sources = sources;
+      backlog_depth = 6;
+      backlog_repulls = 0;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      wait_cycles(500);
+      snapshot_units(sources, units_before, bytes_before);
+      wait_cycles(cycles);
+      backlog_on = 1'b0;
+      check_shares(name, sources, quanta, most_costs, units_before, bytes_before, error_permille);
+      drain();
+      foreach (sources[i]) backlog_lengths[sources[i]] = 64;
+    endtask
+
+    // Pulls of 16,383 bytes cost 1,024 units, the largest quantum that a
+    // limit of 2,047 allows. The quantum of 2,047 that the old rules took
+    // lost its carry-over at the ceiling and gave 1 to 1.
+    task limits_exact_shares();
+      int pair[$];
+      int error_permille;
+      pair = '{40, 41};
+      set_quantum(40, 1024);
+      set_quantum(41, 512);
+      drain();
+      share_phase("exact shares", pair, 16383, 4000, error_permille);
+      $display("FIGURE limits_share_error_permille %0d", error_permille);
+
+      set_quantum(41, 1024);
+      config_write(REG_QUANTUM_INDEX, 40);
+      rule_write(REG_QUANTUM_DATA, 2047, 1'b1, "QUANTUM_DATA 2047 with DEFICIT_LIMIT 2047");
+      drain();
+      share_phase("exact shares after the refused write", pair, 16383, 2000, error_permille);
+      set_quantum(40, DEFAULT_QUANTUM);
+      set_quantum(41, DEFAULT_QUANTUM);
+      drain();
+    endtask
+
+    // Source 50 has quantum 1,024 and a deficit of 1,024 from its last
+    // emptying commit. A 64-byte pull takes 4, a 16,383-byte one finds 1,020
+    // and refills to 2,044, and the source is done for the round that source
+    // 51 holds open. We lower the limit to 1,100 then, so that the next round
+    // may spend 1,100 units (1,024 + 19 x 4), not 2,044. The source waits
+    // done while the write lands, so no grant of it is in flight, and we
+    // still allow two 64-byte grants (8 units) for one that the pipeline
+    // might hold. The burst ends at the first gap of more than three cycles,
+    // because two sources backlogged alone are granted every second cycle.
+    task limits_lowered();
+      logic [63:0] response;
+      int          lowered;
+      int          allowed;
+      int          burst_units;
+      int          burst_tokens;
+      longint      last_token;
+      longint      first_cycle;
+      longint      pulls_before;
+      int          waited;
+      int          pair[$];
+      int          error_permille;
+
+      lowered = 1100;
+      allowed = lowered + 8;
+      set_quantum(50, 1024);
+      set_quantum(51, 1024);
+      send_data(50, 64);
+      send_data(51, 64);
+      drain();
+
+      token_hold = 1'b1;
+      for (int k = 0; k < 120; k++) send_data(51, 64);
+      send_data(50, 64);
+      send_data(50, 16383);
+      for (int k = 0; k < 100; k++) send_data(50, 64);
+      wait_sent();
+      wait_cycles(20);
+      backlog_sources = '{51};
+      backlog_depth = 120;
+      backlog_repulls = 0;
+      backlog_lengths[51] = 64;
+      backlog_on = 1'b1;
+      fork
+        backlog_feed();
+      join_none
+      pulls_before = model.pulls_by_source[50];
+      token_hold = 1'b0;
+      waited = 0;
+      while (model.pulls_by_source[50] == pulls_before) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 2000) fail("lowered limit: source 50 sent no pull token");
+      end
+      wait_cycles(20);
+      config_access(REG_DEFICIT_LIMIT, 1'b1, lowered, response);
+      if (model.pulls_by_source[50] != pulls_before + 1)
+        defer($sformatf("lowered limit: source 50 sent %0d pull tokens before the write took effect, the stimulus needs it done with its long pull at the head",
+                        model.pulls_by_source[50] - pulls_before));
+
+      burst_units = 0;
+      burst_tokens = 0;
+      last_token = -1;
+      first_cycle = -1;
+      waited = 0;
+      while (last_token < 0 || cycle - last_token <= 3) begin
+        @(negedge vif.clk);
+        if (pull_token_cycle == cycle && pull_token_source == 50) begin
+          if (first_cycle < 0) first_cycle = cycle;
+          burst_units += cost_units(int'(tok_data[27:14]));
+          burst_tokens++;
+          last_token = cycle;
+        end
+        waited++;
+        if (waited > 5000) fail("lowered limit: source 50 sent no burst after the write");
+      end
+      $display("lowered limit: source 50 sent %0d pulls, %0d units, from cycle %0d until its next done visit, limit %0d",
+               burst_tokens, burst_units, first_cycle, lowered);
+      $display("FIGURE limits_lowered_burst_units %0d", burst_units);
+      if (burst_units > allowed)
+        defer($sformatf("lowered limit: source 50 spent %0d units in the round after DEFICIT_LIMIT fell to %0d, allowed %0d",
+                        burst_units, lowered, allowed));
+      backlog_on = 1'b0;
+      drain();
+
+      // quantum in force min(Q, 1,100 - 1,023) = 77 against a quantum of 40
+      config_write(REG_QUANTUM_INDEX, 50);
+      config_access(REG_QUANTUM_DATA, 1'b0, 0, response);
+      if (response[63:32] != 1024)
+        defer($sformatf("lowered limit: QUANTUM_DATA of source 50 reads %0d, written 1024", response[63:32]));
+      set_quantum(51, 40);
+      drain();
+      pair = '{50, 51};
+      share_phase("lowered limit", pair, 64, 3000, error_permille);
+      $display("FIGURE limits_lowered_share_error_permille %0d", error_permille);
+
+      config_write(REG_DEFICIT_LIMIT, DEFAULT_DEFICIT_LIMIT);
+      set_quantum(50, DEFAULT_QUANTUM);
+      set_quantum(51, DEFAULT_QUANTUM);
+      drain();
+    endtask
+
+    task test_limits();
+      limits_refused();
+      pacing_off();
+      limits_exact_shares();
+      limits_lowered();
+      check_status();
+      check_static_registers();
+    endtask
+
+    // ------------------------------------------------------------------
+    // token_reset: a long token reset with pacing on, a short one without
+    // ------------------------------------------------------------------
+
+    bit streams_on = 1'b0;
+
+    task streams_feed();
+      int turn;
+      turn = 0;
+      while (streams_on) begin
+        if (header_queue.size() < 2) begin
+          if (turn % 2 == 0) send_data(80 + (turn / 2) % 4, 64);
+          else send_header(pull_header(balanced_pull_class()));
+          turn++;
+        end
+        if (descriptor_queue.size() < 2) send_descriptor(random_descriptor(), balanced_class());
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // The bucket fills while the block is idle, then 1,400 data headers of
+    // four sources arrive one a cycle, with a read and a pull header behind
+    // them. token_rst_n falls after the first few paced tokens and stays low
+    // for 10 us. A queued header waits in I0 to E2 and the skid buffer, so
+    // hdr_ready must stay high until the pulls held come within 8 of the
+    // pull queue's 1,024 entries less one spare tail a list and one more.
+    task token_reset_long();
+      int          sources[$];
+      logic [63:0] response;
+      int          tag;
+      longint      bound;
+      longint      allowed;
+      longint      tokens_at_fall;
+      longint      fall_cycle;
+      longint      rise_cycle;
+      longint      resume_cycle;
+      longint      first_low;
+      int          held_at_low;
+      int          room;
+      longint      ticks_before;
+      longint      bytes_before;
+      int          rate;
+      int          transmit_before;
+
+      sources = '{70, 71, 72, 73};
+      send_descriptor(random_descriptor(), 2);
+      wait_sent();
+      wait_cycles(400);
+
+      for (int k = 0; k < 350; k++) foreach (sources[i]) send_data(sources[i], 64);
+      tag = next_tag;
+      config_read(REG_ID);
+      send_header(pull_header(2));
+      transmit_before = model.transmit_tokens;
+      while (model.pull_tokens < 4) @(negedge vif.clk);
+
+      // Ticks counted just before the fall still cross to the core after
+      // it, and the cap can absorb the charges of tokens that leave in the
+      // meantime. So B is the bench's bound at the fall plus two ticks, with
+      // no cap.
+      bound = model.bucket_bound + 2 * model.tick_credit;
+      allowed = bound / (64 + model.overhead) + 3;
+      vif.token_rst_n = 1'b0;
+      fall_cycle = cycle;
+
+      // A token shown in the next cycle left the paced FIFO at the edge
+      // before the fall, so the count starts one cycle later.
+      @(negedge vif.clk);
+      tokens_at_fall = model.pull_tokens;
+
+      room = PQ_ENTRIES - sources.size() - 1 - 8;
+      first_low = -1;
+      held_at_low = 0;
+      while ($realtime < fall_cycle * clk_period_ns + 10000.0) begin
+        @(negedge vif.clk);
+        if (!hdr_ready && first_low < 0) begin
+          first_low = cycle;
+          held_at_low = model.pending_pulls();
+          if (held_at_low < room)
+            defer($sformatf("token reset: hdr_ready fell at cycle %0d with %0d pulls held, the pull queue has room for %0d",
+                            cycle, held_at_low, room));
+        end
+      end
+      $display("token reset: %0d paced tokens after token_rst_n fell, %0d allowed by a bucket of at most %0d bytes",
+               model.pull_tokens - tokens_at_fall, allowed, bound);
+      $display("token reset: hdr_ready fell at cycle %0d, %0d cycles after token_rst_n, with %0d pulls held",
+               first_low, first_low - fall_cycle, held_at_low);
+      $display("FIGURE token_reset_tokens %0d", model.pull_tokens - tokens_at_fall);
+      $display("FIGURE token_reset_tokens_allowed %0d", allowed);
+      $display("FIGURE token_reset_pulls_held %0d", model.pending_pulls());
+      if (model.pull_tokens - tokens_at_fall > allowed)
+        defer($sformatf("token reset: %0d paced tokens left after token_rst_n fell with the bucket at most %0d bytes, allowed %0d",
+                        model.pull_tokens - tokens_at_fall, bound, allowed));
+      if (model.response_token.exists(tag))
+        $display("token reset: the read behind the data headers was answered during the token reset");
+
+      vif.token_rst_n = 1'b1;
+      rise_cycle = cycle;
+      while (pull_token_cycle < rise_cycle) begin
+        @(negedge vif.clk);
+        if (cycle - rise_cycle > 200) fail("token reset: no paced token in 200 cycles after token_rst_n rose");
+      end
+      resume_cycle = pull_token_cycle;
+      $display("FIGURE token_reset_resume_cycles %0d", resume_cycle - rise_cycle);
+      wait_cycles(100);
+      ticks_before = token_ticks;
+      bytes_before = model.paced_bytes;
+      wait_cycles(800);
+      rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
+      $display("FIGURE token_reset_rate_permille %0d", rate);
+      if (rate < 900) defer($sformatf("token reset: paced tokens used %0d per 1000 of the credited bytes after token_rst_n rose", rate));
+
+      drain(40000);
+      if (!model.response_token.exists(tag)) fail("token reset: the read behind the data headers was never answered");
+      if (model.transmit_tokens == transmit_before) fail("token reset: the pull header behind the data headers released no descriptor");
+    endtask
+
+    // With pacing off a token reset of 40 token cycles stops no stream.
+    task token_reset_short();
+      longint counts_before[4];
+      longint counts_after[4];
+      longint start;
+      int     rate;
+      int     least;
+      string  names[4];
+      pacing_off();
+      streams_on = 1'b1;
+      fork
+        streams_feed();
+      join_none
+      wait_cycles(300);
+      counts_before = '{header_count, descriptor_count, token_count, transmit_count};
+      start = cycle;
+      vif.token_rst_n = 1'b0;
+      #(40 * token_period_ns);
+      vif.token_rst_n = 1'b1;
+      @(negedge vif.clk);
+      counts_after = '{header_count, descriptor_count, token_count, transmit_count};
+      streams_on = 1'b0;
+      names = '{"hdr", "desc", "tok", "txd"};
+      least = 1000;
+      for (int i = 0; i < 4; i++) begin
+        rate = int'((counts_after[i] - counts_before[i]) * 1000 / (cycle - start));
+        $display("token reset with pacing off: %s %0d transfers in %0d cycles", names[i], counts_after[i] - counts_before[i],
+                 cycle - start);
+        if (rate < least) least = rate;
+        if (rate < 300) defer($sformatf("token reset with pacing off: %s moved %0d per 1000 cycles", names[i], rate));
+      end
+      $display("FIGURE short_token_reset_rate_permille %0d", least);
+      drain();
+    endtask
+
+    task test_token_reset();
+      token_reset_long();
+      check_status();
+      token_reset_short();
+      check_status();
+    endtask
+
     function new(virtual psch_bench_if bus);
       vif = bus;
       model = new();
@@ -2036,6 +2761,9 @@ package psch_bench_pkg;
         "lists": test_lists();
         "transmit": test_transmit();
         "control": test_control();
+        "rounds": test_rounds();
+        "limits": test_limits();
+        "token_reset": test_token_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
