@@ -243,7 +243,7 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - ``DEFICIT_LIMIT``
      - RW
      - 2047
-     - ceiling of every deficit, 11 bits, in 16-byte units
+     - ceiling of every deficit, 11 bits, in 16-byte units, 1,024 to 2,047
    * - 0x03
      - ``QUANTUM_INDEX``
      - RW
@@ -253,12 +253,12 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - ``QUANTUM_DATA``
      - RW
      - 256
-     - quantum of that source, 11 bits, in 16-byte units, held in DEF1
+     - quantum of that source, 11 bits, in 16-byte units, 1 to ``DEFICIT_LIMIT`` - 1,023, held in DEF1
    * - 0x05
      - ``TICK_CREDIT``
      - RW
      - 128
-     - bytes added to the bucket on each token-clock tick, 12 bits
+     - bytes added to the bucket on each token-clock tick, 12 bits, 1 to 4,095
    * - 0x06
      - ``OVERHEAD``
      - RW
@@ -268,7 +268,7 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - ``BURST_LIMIT``
      - RW
      - 8192
-     - ceiling of the bucket in bytes, 20 bits
+     - ceiling of the bucket in bytes, 20 bits, 1 to 1,048,575
    * - 0x08 + c
      - ``CLASS_BASE[c]``
      - RW
@@ -320,16 +320,23 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - 0
      - error tokens dropped at a full error token buffer
 
-A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. Rings that overlap corrupt each other's descriptors, so software keeps them apart. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512.
+A refused write sets the response's error bit and leaves the register unchanged, and the response carries the unchanged value. Traffic and later configuration accesses go on as usual. Writes that would stop grants or paced tokens are refused, judged on the value that the register would hold, which is the low bits of the write data that fit its field:
 
-The ring and quantum writes take effect for the first descriptor or grant that follows the response. ``QUANTUM_DATA`` reads the value held in DEF1 for the source in ``QUANTUM_INDEX``.
+- ``DEFICIT_LIMIT`` below 1,024, the cost of the longest pull,
+- ``QUANTUM_DATA`` of 0, or above ``DEFICIT_LIMIT`` - 1,023 as ``DEFICIT_LIMIT`` stands at the write,
+- ``TICK_CREDIT`` of 0,
+- ``BURST_LIMIT`` of 0.
+
+For example, 0x800 written to ``QUANTUM_DATA`` would store 0 and is refused, and the response then carries the quantum held in DEF1. At the reset ``DEFICIT_LIMIT`` of 2,047 a quantum can be 1 to 1,024. A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too, judged on the whole 32-bit write data. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. Rings that overlap corrupt each other's descriptors, so software keeps them apart. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512.
+
+The ring and quantum writes take effect for the first descriptor or grant that follows the response. ``QUANTUM_DATA`` reads the value held in DEF1 for the source in ``QUANTUM_INDEX``, which is the value written, even where scheduling uses a smaller quantum in force (see Receive scheduling).
 
 Receive scheduling
 ------------------
 
 A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
 
-Each source has a deficit D and a quantum Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
+Each source has a deficit D and a quantum in force Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +355,15 @@ Each source has a deficit D and a quantum Q, both in 16-byte units, and each pul
      - D < L
      - nothing is sent, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done
 
-A new round starts, and every done bit is cleared, when no active source is eligible. A source whose list empties is done for the rest of the round, so if its list refills it waits for the next round. After reset every deficit is 0 and every quantum 256 (4,096 bytes). Over many rounds each backlogged source therefore receives pull bytes in proportion to its quantum, for any mix of packet lengths, as long as every quantum is at least the longest packet's cost.
+A new round starts, and every done bit is cleared, when no active source is eligible. A source whose list empties is done for the rest of the round, so if its list refills it waits for the next round. After reset every deficit is 0 and every quantum 256 (4,096 bytes).
+
+The quantum in force of s is Q = min(``QUANTUM_DATA`` of s, ``DEFICIT_LIMIT`` - 1,023). Since a larger quantum is refused at the write, Q differs from the written quantum only after ``DEFICIT_LIMIT`` has been lowered. A refill happens only when D < L ≤ 1,024, so D + Q ≤ 1,023 + ``DEFICIT_LIMIT`` - 1,023 = ``DEFICIT_LIMIT``, and the ceiling never discards deficit carried over from a round. Over many rounds every backlogged source therefore receives pull bytes in exact proportion to its quantum in force, for any mix of packet lengths. For example, with the reset quanta a source of 64-byte pulls (L = 4) sends 64 pulls a round and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes a round.
 
 With pacing off and ``tok_ready`` held high, a backlogged source waits at most W cycles between two of its pull tokens, where
 
   W = 2 x SUM over the other active sources s of (floor((Q_s + 1,023) / L_s) + 2) + 16
 
-with Q_s the quantum of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, since it was refilled with D below the cost of a pull, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
+with Q_s the quantum in force of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, since it was refilled with D below the cost of a pull, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
 
 One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 

@@ -120,13 +120,22 @@ module psch_registers #(
                 | at_tick_credit | at_overhead | at_burst_limit | at_class_base | at_class_half | at_counter;
 
   // refused writes
+  // A write that would stop grants or paced tokens is refused as well, judged on the field
+  // that it would store. DEFICIT_LIMIT is never below 1,024, so DEFICIT_LIMIT - 1,023 is
+  // its low ten bits plus one.
   logic half_in_range;
+  logic quantum_in_range;
   logic refused;
 
   assign half_in_range = cfg_wdata != 32'd0 && cfg_wdata <= 32'd256;
+  assign quantum_in_range = cfg_wdata[10:0] != 11'd0 && cfg_wdata[10:0] <= {1'b0, deficit_limit[9:0]} + 11'd1;
   assign refused = at_read_only
                  | ((at_class_base | at_class_half) & ~class_empty[class_index])
-                 | (at_class_half & ~half_in_range);
+                 | (at_class_half & ~half_in_range)
+                 | (at_deficit_limit & ~cfg_wdata[10])
+                 | (at_quantum_data & ~quantum_in_range)
+                 | (at_tick_credit & (cfg_wdata[11:0] == 12'd0))
+                 | (at_burst_limit & (cfg_wdata[19:0] == 20'd0));
 
   // configuration registers
   logic [NUM_COUNTERS-1:0][15:0] counter;
@@ -297,8 +306,9 @@ module psch_registers #(
   logic        rsp_error;
   logic [31:0] rsp_value;
 
-  assign quantum_read = accept & at_quantum_data & ~cfg_write;
-  assign quantum_write = accept_write & at_quantum_data;
+  // a refused quantum write reads DEF1, so its response carries the quantum held
+  assign quantum_read = accept & at_quantum_data & (~cfg_write | refused);
+  assign quantum_write = accept_write & at_quantum_data & ~refused;
   assign response_error = ~in_map | (cfg_write & refused);
 
   always_comb begin

@@ -23,18 +23,22 @@ Access to each register
      - read
      - write
      - error bit
-   * - ``CONTROL``, ``DEFICIT_LIMIT``, ``QUANTUM_INDEX``, ``TICK_CREDIT``, ``OVERHEAD``, ``BURST_LIMIT``
+   * - ``CONTROL``, ``QUANTUM_INDEX``, ``OVERHEAD``
      - value
      - stores the low bits of the write data that fit the field and drops the rest
      - 0
+   * - ``DEFICIT_LIMIT``, ``TICK_CREDIT``, ``BURST_LIMIT``
+     - value
+     - stores as above, unless refused
+     - 1 if refused
    * - ``CLASS_BASE[c]``, ``CLASS_HALF[c]``
      - value
      - stores as above, unless refused
      - 1 if refused
    * - ``QUANTUM_DATA``
      - DEF1 value, read through the arbiter
-     - sends bits 10:0 to the arbiter
-     - 0
+     - sends bits 10:0 to the arbiter, unless refused, and a refused write reads DEF1 for its response
+     - 1 if refused
    * - ``ID``, ``WAITING[c]``, ``STORED[c]``
      - value
      - refused, nothing changes
@@ -48,7 +52,7 @@ Access to each register
      - ignored
      - 1
 
-A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``class_empty[c]`` from the transmit queue is low. A write to ``CLASS_HALF[c]`` is refused as well when the whole 32-bit write data is 0 or more than 256. As an example, writing 0x1805 to ``DEFICIT_LIMIT`` stores 0x005 and answers 5, while writing 0x101 to ``CLASS_HALF[2]`` is refused and answers the old size with the error bit set.
+A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``class_empty[c]`` from the transmit queue is low. A write to ``CLASS_HALF[c]`` is refused as well when the whole 32-bit write data is 0 or more than 256. The other refusals keep grants and paced tokens going and look at the field that the write would store. A ``DEFICIT_LIMIT`` write is refused when bit 10 is clear (below 1,024), a ``TICK_CREDIT`` write when bits 11:0 are 0, and a ``BURST_LIMIT`` write when bits 19:0 are 0. A ``QUANTUM_DATA`` write is refused when bits 10:0 are 0 or above ``DEFICIT_LIMIT`` - 1,023. Because the limit's bit 10 is always set, the bound is its low ten bits plus one, so the check is an incrementer on the register and one 11-bit compare with the write data. As an example, writing 0x1C05 to ``DEFICIT_LIMIT`` stores 0x405 and answers 1,029, writing 0x1805 would store 5 and is refused with the old limit in the answer, and writing 0x101 to ``CLASS_HALF[2]`` is refused and answers the old size with the error bit set.
 
 The interface specification calls ``ID``, ``WAITING`` and ``STORED`` read only. We answer a write to them with the error bit, as a write that the register refuses.
 
@@ -57,7 +61,7 @@ Quantum access
 
 A ``QUANTUM_DATA`` read raises ``quantum_rd_valid`` for one cycle after the request is taken, with ``quantum_rd_source`` equal to ``QUANTUM_INDEX``. From that edge ``cfg_ready`` is low. The arbiter answers with ``quantum_rd_done`` for one cycle and the value on ``quantum_rd_data``, and the response is presented from that edge. The arbiter must answer every read exactly once, and the unit waits for as long as it takes.
 
-A ``QUANTUM_DATA`` write raises ``quantum_wr_valid`` for one cycle after the request is taken, with ``quantum_wr_source`` equal to ``QUANTUM_INDEX`` and ``quantum_wr_data`` equal to bits 10:0 of the write data. The response is presented at the same time and does not wait for the table. A read of the same source can follow one cycle after the write pulse, so the arbiter must return the written value from then on.
+A refused ``QUANTUM_DATA`` write is handled as a read. It raises ``quantum_rd_valid``, and its response, with the error bit and the write bit set, carries the quantum that DEF1 holds. Any other ``QUANTUM_DATA`` write raises ``quantum_wr_valid`` for one cycle after the request is taken, with ``quantum_wr_source`` equal to ``QUANTUM_INDEX`` and ``quantum_wr_data`` equal to bits 10:0 of the write data. The response is presented at the same time and does not wait for the table. A read of the same source can follow one cycle after the write pulse, so the arbiter must return the written value from then on.
 
 Counters
 ~~~~~~~~
