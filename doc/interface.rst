@@ -336,7 +336,7 @@ Receive scheduling
 
 A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
 
-Each source has a deficit D and a quantum in force Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round, and a grant of s ends in one of three ways.
+Each source has a deficit D and a quantum in force Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round. A grant of s reads the deficit in force, min(D, ``DEFICIT_LIMIT``), which is the D of the table below, so a lowered ``DEFICIT_LIMIT`` caps every deficit from its source's next grant on, and grants already in flight may use either value. A grant ends in one of three ways.
 
 .. list-table::
    :header-rows: 1

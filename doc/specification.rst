@@ -261,6 +261,8 @@ A pull of length 0 once cost nothing. Such a pull left even with D = 0 and took 
 
 The registers refuse the settings that would stall a list or the pacer: a ``DEFICIT_LIMIT`` below 1,024, the cost of the longest pull (16,383 bytes), a quantum of 0, and a ``TICK_CREDIT`` or ``BURST_LIMIT`` of 0. Every pull can then be sent once its source has gathered the deficit over enough rounds.
 
+G3 also takes the deficit in force, min(D, ``DEFICIT_LIMIT``), from the D that G2 decoded or forwarded, and everything after it (the compare, D - L, the refill, the zero tests) uses that value. Without it a deficit gathered under a higher limit stayed in force after the limit was lowered, and its source went on sending on it. DEF0 keeps the larger value until the source's next commit writes one back. The compare and the multiplexer run from G3's registers ahead of the refill add, so G4 and the forwarding paths see only registered values.
+
 The shares are exact because the grant uses the quantum in force, min(Q, ``DEFICIT_LIMIT`` - 1,023), which G3 takes before the refill. A source that refills has D below the cost of its pull, so at most 1,023, and D + Q never passes ``DEFICIT_LIMIT``. When the quantum could go up to the limit itself, the ceiling cut the carry-over whenever D + Q passed it. For example, a quantum of 2,047 at the reset limit with 16,383-byte pulls sent one pull (1,024 units) a round, half its share, because every refill from D = 1,023 was cut from 3,070 to 2,047. The registers refuse a quantum above ``DEFICIT_LIMIT`` - 1,023 at the write, so the quantum in force differs from the written one only after ``DEFICIT_LIMIT`` is lowered. ``DEFICIT_LIMIT`` is never below 1,024, so its bit 10 is always set and ``DEFICIT_LIMIT`` - 1,023 is its low ten bits plus one. The registers unit and the arbiter both take that bound from the register with a small incrementer. The same bound makes the refill's clamp to ``DEFICIT_LIMIT`` and the restart's clamp redundant, so G3 has lost both, and an assertion checks that the refill stays within the limit.
 
 G0 takes the repull list ahead of every source whenever it holds a pull, except in the cycle after it was granted. The repull list lives in the pull queue with its head and tail in flops, and its entries carry their source. Repulls have no deficit and no round. One source, like the repull list, is granted at most every second cycle, so one token a cycle needs two eligible sources, or a source and the repull list. A one-cycle spacing would close the SRAM read, the decode, the deficit compare and the PQ address mux in one loop of about 1,000 ps, which leaves no margin.

@@ -823,11 +823,14 @@ module psch_arbiter
     g3_quantum <= g2_quantum;
   end
 
-  // G3: quantum in force, refill and restart values ahead of the commit. The quantum in
-  // force is min(Q, DEFICIT_LIMIT - 1,023). DEFICIT_LIMIT is never below 1,024, so that
-  // bound is its low ten bits plus one. A refill comes only with D below the longest
-  // pull's cost of 1,024, so D + Q stays within DEFICIT_LIMIT and needs no clamp, and
-  // the restart value min(Q, DEFICIT_LIMIT) is the quantum in force itself.
+  // G3: deficit and quantum in force, refill and restart values ahead of the commit. The
+  // deficit in force is min(D, DEFICIT_LIMIT), so a lowered limit caps D at the source's
+  // next grant. The quantum in force is min(Q, DEFICIT_LIMIT - 1,023), and as
+  // DEFICIT_LIMIT is never below 1,024 that bound is its low ten bits plus one. A refill
+  // comes only with D below the longest pull's cost of 1,024, so D + Q stays within
+  // DEFICIT_LIMIT and needs no clamp, and the restart value min(Q, DEFICIT_LIMIT) is the
+  // quantum in force itself.
+  logic [DEFICIT_BITS-1:0] g3_deficit_in_force;
   logic [DEFICIT_BITS-1:0] quantum_bound;
   logic [DEFICIT_BITS-1:0] g3_quantum_in_force;
   logic [DEFICIT_BITS:0]   refill_sum;
@@ -836,12 +839,13 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] g3_deficit_less;
   logic                    g3_deficit_zero;
 
+  assign g3_deficit_in_force = (g3_deficit > deficit_limit) ? deficit_limit : g3_deficit;
   assign quantum_bound = {1'b0, deficit_limit[DEFICIT_BITS-2:0]} + 1'b1;
   assign g3_quantum_in_force = (g3_quantum > {1'b0, deficit_limit[DEFICIT_BITS-2:0]}) ? quantum_bound : g3_quantum;
-  assign refill_sum = {1'b0, g3_deficit} + {1'b0, g3_quantum_in_force};
+  assign refill_sum = {1'b0, g3_deficit_in_force} + {1'b0, g3_quantum_in_force};
   assign g3_refill = refill_sum[DEFICIT_BITS-1:0];
   assign g3_restart = g3_quantum_in_force;
-  assign g3_deficit_less = g3_deficit - 1'b1;
+  assign g3_deficit_less = g3_deficit_in_force - 1'b1;
   assign g3_deficit_zero = g3_deficit == '0;
 
   // G4 stage registers
@@ -889,7 +893,7 @@ module psch_arbiter
   );
 
   always_ff @(posedge g4_clk) begin
-    g4_deficit <= g3_deficit;
+    g4_deficit <= g3_deficit_in_force;
     g4_refill <= g3_refill;
     g4_restart <= g3_restart;
     g4_deficit_less <= g3_deficit_less;
@@ -1071,7 +1075,7 @@ module psch_arbiter
   limit_covers_longest_pull: assert property (@(posedge clk) disable iff (rst)
     deficit_limit[DEFICIT_BITS-1]);
   refill_within_limit: assert property (@(posedge clk) disable iff (rst)
-    !(g3_valid && !g3_repull && !g3_deficit[DEFICIT_BITS-1] && (refill_sum > {1'b0, deficit_limit})));
+    !(g3_valid && !g3_repull && !g3_deficit_in_force[DEFICIT_BITS-1] && (refill_sum > {1'b0, deficit_limit})));
   round_not_during_commit: assert property (@(posedge clk) disable iff (rst)
     !(new_round && done_set));
   deficit_buffer_room: assert property (@(posedge clk) disable iff (rst)

@@ -154,7 +154,7 @@ Grant pipeline
    * - G3
      - PQ data
      - none
-     - the entry comes from the write pool if its write is still waiting there. The quantum in force Q = min(Q, ``DEFICIT_LIMIT`` - 1,023) is taken, D + Q is registered as the refill and Q as the restart value, and D - 1 and D = 0 are registered for the cost of a zero-length pull. Killed as in G2.
+     - the entry comes from the write pool if its write is still waiting there. The deficit in force D = min(D, ``DEFICIT_LIMIT``) and the quantum in force Q = min(Q, ``DEFICIT_LIMIT`` - 1,023) are taken, D + Q is registered as the refill and Q as the restart value, and D - 1 and D = 0 are registered for the cost of a zero-length pull. Killed as in G2.
    * - G4
      - valid bit of the next slot
      - HEAD and DEF0 buffers, valid and free bitmaps, active and done, the token
@@ -285,7 +285,7 @@ Deficit rounds
 
 The rule is the one in the interface document. A source is eligible while ``active[s]`` is set and ``done[s]`` is clear, and G0 picks among the eligible sources except the one it picked in the previous cycle. When no active source is eligible, every done bit is cleared at the end of that cycle, and G0 picks no source in it, so a round change costs one cycle. No source grant can be in flight then, because a grant in flight keeps its source active and not done until its commit, and a commit that sets the done bit kills the younger grants of its source. A done commit and a new round therefore never meet in one cycle, which an assertion checks.
 
-The done bit is set by a commit that sends nothing and by one that empties its list (``done_set``). A source that empties is then inactive and done, and if its list refills within the round it waits until the next. A commit that ends the round of its source kills its younger grants, which were picked before the done bit was set. Otherwise they would add the quantum a second time in the same round. DEF0 holds D from 0 to 2,047. After reset every D is 0, and every pull costs at least one unit, so the first visit of each source is a done visit that loads its quantum in force. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
+The done bit is set by a commit that sends nothing and by one that empties its list (``done_set``). A source that empties is then inactive and done, and if its list refills within the round it waits until the next. A commit that ends the round of its source kills its younger grants, which were picked before the done bit was set. Otherwise they would add the quantum a second time in the same round. DEF0 holds D from 0 to 2,047. A D above a lowered ``DEFICIT_LIMIT`` stays in DEF0 until its source's next grant, which reads min(D, ``DEFICIT_LIMIT``) in G3 and writes back a value within the limit. After reset every D is 0, and every pull costs at least one unit, so the first visit of each source is a done visit that loads its quantum in force. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
 
 Round robin
 ~~~~~~~~~~~
