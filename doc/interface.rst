@@ -431,9 +431,17 @@ Resets
    * - ``token_rst_n`` low
      - 4 cycles of ``token_clk``
      - the tick counter
-     - the core ignores ticks while it is low and for 3 core cycles after, so the bucket gains nothing; queued pulls and tokens are kept
+     - the core ignores ticks while it sees the reset and for 3 core cycles after, so the bucket gains nothing, and paced tokens stop once it is spent (below); queued pulls and tokens are kept
 
-Both resets may be asserted together, in any order and at any time, from any state. While ``rst_n`` is low, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` are low, and a transfer in flight on any stream is lost. The two ready outputs stay low until the sweep ends, at most 140 cycles after ``rst_n`` rises, and the first header or descriptor can then be taken in the first cycle that ready is high. ``token_rst_n`` alone stops no stream.
+Both resets may be asserted together, in any order and at any time, from any state. While ``rst_n`` is low, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` are low, and a transfer in flight on any stream is lost. The two ready outputs stay low until the sweep ends, at most 140 cycles after ``rst_n`` rises, and the first header or descriptor can then be taken in the first cycle that ready is high.
+
+A token reset stops the paced tokens while pacing is on, because the bucket gains nothing while ``token_rst_n`` is low. After ``token_rst_n`` falls at most
+
+  floor(B / (Lmin + ``OVERHEAD``)) + 3
+
+further pull or repull tokens leave, where Lmin is the smallest length among them and B is the bucket when ``token_rst_n`` falls together with the ticks that the core still credits after the fall, at most three of ``TICK_CREDIT`` bytes. B is never more than ``BURST_LIMIT`` plus those ticks, so at the reset values at most floor((8,192 + 384) / 84) + 3 = 105 tokens of 64-byte pulls leave. The + 3 counts the tokens that leave on one positive reading of the bucket. After that the paced token buffer fills and no more grants are made, so data headers queue in the pull queue. Once the pull queue is full ``hdr_ready`` falls, and pull headers and configuration headers behind a data header wait as well. The transmit-descriptor stream then stops too, because no more pull headers get in. Responses and error tokens are never paced, so those already inside the block still leave.
+
+Nothing is lost. The core counts ticks again from the fifth ``clk`` edge after ``token_rst_n`` rises (two synchronizer edges and three edges of hold-off, one edge more if the synchronizer's first stage goes metastable). The token-domain counter starts again two ``token_clk`` edges after the rise and steps at the third, so the first new tick reaches the bucket within about 13 ``clk`` cycles of the rise. Paced tokens resume as soon as the bucket is above zero again, and every queued pull leaves in the usual order. With pacing off (``CONTROL`` bit 0 clear) a token reset stops no stream.
 
 Latency
 -------

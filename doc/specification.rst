@@ -276,7 +276,7 @@ Pacing
 
 The link runs at 400 Gb/s, and ``token_clk`` at 390.625 MHz is that rate over 1,024 bits, so each tick stands for 128 bytes of line time. ``TICK_CREDIT`` is 128 at reset. A frame takes its length plus 20 bytes of preamble and gap on the line, so ``OVERHEAD`` is 20 and a 64-byte frame costs 84. Every tick adds 128 bytes to the bucket B, so tokens of 64-byte frames leave at 128 / 84 tokens a tick, which is 390.625 MHz x 1.524 = 595.2 M/s, the same as 400 Gb/s over 84 x 8 bits. The core could send 800 M/s, so for short frames the pacer sets the rate.
 
-A paced token leaves only while B is above zero and then takes length + ``OVERHEAD`` from B. B therefore lies between -16,637 (1 - 16,383 - 255) and ``BURST_LIMIT``, and the bucket is 21 bits signed. Responses and error tokens are not paced.
+A paced token leaves only while B is above zero and then takes length + ``OVERHEAD`` from B. The pacer's view of B is up to two cycles old, so up to three tokens can leave on one positive reading, and B therefore lies between -49,913 (1 - 3 x (16,383 + 255)) and ``BURST_LIMIT`` (at most 1,048,575). The bucket is 21 bits signed, -1,048,576 to 1,048,575, which holds both ends. Responses and error tokens are not paced.
 
 ``token_clk`` is less than half of ``clk`` (2.56 ns against 1.25 ns), so the 4-bit Gray count advances at most once between two core samples. The core converts the synchronized count to binary and credits one tick for each step that its baseline is behind.
 
@@ -395,7 +395,7 @@ Resets
 
 From the first clean edge ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` are low, and a transfer in flight on any stream is lost. The ready outputs rise when the sweep ends, and a header or descriptor can be taken in that first cycle.
 
-**Token reset alone.** The counter is cleared at the first token edge after the assertion. The core's copy of ``token_rst_n`` passes two flops before it stops the ticks, while the count passes three (two synchronizer stages and the count register), so the ignore reaches the compare no later than the cleared count, even when the copy's first stage goes metastable. Four token cycles (10.24 ns) are at least three clean token edges, and about eight ``clk`` cycles, so neither synchronizer can miss the pulse. The cleared count has settled in the core long before the ignore window ends. Pulls and tokens stay queued, and paced tokens still leave while the bucket is positive.
+**Token reset alone.** The counter is cleared at the first token edge after the assertion. The core's copy of ``token_rst_n`` passes two flops before it stops the ticks, while the count passes three (two synchronizer stages and the count register), so the ignore reaches the compare no later than the cleared count, even when the copy's first stage goes metastable. Four token cycles (10.24 ns) are at least three clean token edges, and about eight ``clk`` cycles, so neither synchronizer can miss the pulse. The cleared count has settled in the core long before the ignore window ends. Pulls and tokens stay queued. Paced tokens still leave while the bucket is positive, and since it gains nothing they stop once it is spent, which with pacing on stops the grants and, once the pull queue fills, the header stream (the interface document gives the bound). Ticks count again from the fifth core edge after the pin rises, and the queued pulls then leave in order as the bucket refills.
 
 **Both together.** Both resets may be asserted in any order and overlap in any way. The core ignores ticks while either is seen and for three cycles after the later release, and then takes one baseline. Each domain's argument above holds on its own, because neither reset lengthens or shortens the other's synchronizer.
 

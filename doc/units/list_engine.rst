@@ -467,4 +467,4 @@ Every enqueue takes two slots, so a full pull queue holds 1,023 pulls less one p
 
 HEAD takes one write for every pull. With every source in a different HEAD word and short lists, one header and one grant a cycle fill its write port, and ``enq_ready`` and G0 then share it.
 
-At 512 sources the error source of the repull list (all ones) is also source 511, so an error token with source 4,095 can stand for either list.
+The error source is 12 bits wide, the width of the header's source field. A source's list reports its number zero-extended (511 at most), and the repull list reports all ones (4,095), so no source can be mistaken for the repull list at any size.

@@ -30,7 +30,9 @@ Only one bit of the Gray count changes at a time, so each sample reads either th
 Token-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-A token reset clears the Gray count, and a jump such as 1101 to 0000 read as a normal step would credit up to 15 phantom ticks. The core therefore ignores ticks while its synchronized copy of ``token_rst_n`` is low and for three cycles after it rises, and meanwhile loads the tick count into the baseline at every edge, so the count that it reads after the three cycles is the new baseline. The bucket gains nothing over the reset, and queued pulls and tokens are kept.
+A token reset clears the Gray count, and a jump such as 1101 to 0000 read as a normal step would credit up to 15 phantom ticks. The core therefore ignores ticks while its synchronized copy of ``token_rst_n`` is low and for three cycles after it rises, and meanwhile loads the tick count into the baseline at every edge, so the count that it reads after the three cycles is the new baseline. The bucket gains nothing over the reset, and queued pulls and tokens are kept. With pacing on, paced tokens therefore stop once the bucket is spent, and the interface specification bounds how many still leave. The settle counter is held at three while ``token_running`` is low and counts down from the first edge that sees it high, so ticks count again from the fifth ``clk`` edge after the pin rises: two for the synchronizer (three if its first stage goes metastable) and three for the hold-off.
+
+A tick that the core had already seen before ``token_running`` fell still reaches the bucket, because the tick, step and bucket registers follow the compare. Counting from the fall of the pin, a Gray step is credited only if it reached the tick count register before the ignore did, and it lands in the bucket up to three edges later, so at most three ticks arrive after the fall (two without a metastable first stage).
 
 The cleared count can never be credited. The token-domain synchronizer must assert before the counter clears, so the cleared count enters the core's Gray synchronizer no earlier than ``token_rst_n`` enters its own. The extra tick count register then puts the cleared count at the compare no earlier than the cycle in which the core sees the reset, even when the reset's first sample goes metastable and resolves late. When the reset ends the counter starts again from 0 with single steps, which would be harmless in any case, and the three cycles add margin.
 

@@ -42,7 +42,7 @@ In each cycle where the skid register is empty, one token is picked and pushed.
 2. Otherwise a waiting response or error token is picked.
 3. Otherwise the head of the paced FIFO is picked if ``bucket_positive`` is high.
 
-A paced token therefore waits while any response or error token waits, and while the bucket is not positive. When a paced token is pushed, ``charge_valid`` pulses in the next cycle with its length on ``charge_length``, for both pulls and repulls, together with ``gnt_credit_return``.
+A paced token therefore waits while any response or error token waits, and while the bucket is not positive. During a token reset with pacing on the bucket gains nothing, so the paced FIFO stops once the bucket is spent and fills, and the arbiter's credits then stop the grants. Responses and error tokens still leave. When a paced token is pushed, ``charge_valid`` pulses in the next cycle with its length on ``charge_length``, for both pulls and repulls, together with ``gnt_credit_return``.
 
 Output register and skid
 ~~~~~~~~~~~~~~~~~~~~~~~~
