@@ -249,7 +249,7 @@ An enqueue commit and a grant commit for the same source in one cycle are ordere
 Receive scheduling
 ==================
 
-The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, and a pull costs L = max(1, ceil(length / 16)), so even a pull of length 0 costs one unit. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done for the round. G0 grants only sources that are active and not done. When no active source is left eligible, every done bit is cleared and a new round starts. A commit that empties a source's list ends its round too. It writes D = min(Q, ``DEFICIT_LIMIT``) and sets the done bit, so a list that refills waits for the next round, and its first pull there leaves on its first visit. For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
+The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, both taken in force as below, and a pull costs L = max(1, ceil(length / 16)), so even a pull of length 0 costs one unit. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done for the round. G0 grants only sources that are active and not done. When no active source is left eligible, every done bit is cleared and a new round starts. A commit that empties a source's list ends its round too. It writes D = min(Q, ``DEFICIT_LIMIT``) and sets the done bit, so a list that refills waits for the next round, and its first pull there leaves on its first visit. For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
 
 An earlier plan sent at most one pull per visit, and that defeated the deficit counters. A 64-byte source then got 64 bytes a visit against 4,096 for a 4,096-byte source, 1/64 of its share. A quantum of 4 would even out the bytes, but a lone 4,096-byte source is visited only every second cycle and would need 64 visits for each pull, 204.8 Gb/s or half the line rate. No quantum gave both, so the quantum is now added once per round, and a source stays eligible until its deficit falls below its next pull's cost.
 

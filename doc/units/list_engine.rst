@@ -443,6 +443,8 @@ The RTL carries these assertions, which the simulators check and synthesis drops
      - a source grant in G4 belongs to an active source that is not done
    * - ``round_not_during_commit``
      - a new round never starts in a cycle with a done commit
+   * - ``limit_covers_longest_pull``, ``refill_within_limit``
+     - ``DEFICIT_LIMIT`` is never below 1,024, and a refill from a deficit in force below 1,024 stays within ``DEFICIT_LIMIT``, so the unclamped refill is exact
    * - ``head_cancelled``, ``head_replaced``
      - after an emptying commit the HEAD buffer holds no field of its source, and after a continuing commit it holds exactly the commit's next slot
    * - ``words_apart``, ``deficit_words_apart``
