@@ -369,8 +369,11 @@ begin
       active[l] := false;
       undefine head[l];
       undefine tail[l];
+      -- an emptying commit ends the source's round
       if l != REPULL then
+        assert !done[l] "quantum added twice in a round";
         deficit[l] := minimum(QUANTUM, DEFICIT_LIMIT);
+        done[l] := true;
       end;
       if SQUASH_ON_EMPTY then
         squash(l);

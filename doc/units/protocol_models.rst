@@ -122,7 +122,7 @@ The plan leaves some points open, and the models fix them as below. The RTL shou
 * HEAD takes the commit's write directly. A new list's head write always enters the queue and is written in the next cycle without a commit write. HEAD reads are forwarded from the queue as it stands at the start of G1.
 * The repull head and tail flops are read at the same stages as HEAD and TAIL.
 * I1 takes the lowest free slot as A and the next lowest as B. Every dequeue frees H, and an emptying one frees the next slot as well.
-* In the pipeline model a commit that empties its list leaves D = min(Q, ``DEFICIT_LIMIT``) and ends its source's round, following the round rule of the interface, and only a visit that sends nothing adds the quantum. The message model keeps the earlier rule, in which a source whose list empties stays eligible for the rest of the round.
+* In both models a commit that empties its list leaves D = min(Q, ``DEFICIT_LIMIT``) and ends its source's round, following the round rule of the interface, and only a visit that sends nothing adds the quantum.
 * A new round starts when no active source is eligible, and G0 may pick in the same cycle. The last pick stays excluded even when that grant was killed.
 
 A second pair of runs takes the list engine's own choices, which the plan does not state. G0 picks the repull list as soon as a repull enqueue is in E1 or E2, that grant reads the repull head flop in G2, and a round change takes a cycle in which G0 picks no source. Both runs pass. The list engine's word-merged HEAD, TAIL and DEF0 buffers, its shared write pool, ``head_busy`` and its credit counter are not modelled.
@@ -130,7 +130,7 @@ A second pair of runs takes the list engine's own choices, which the plan does n
 Results
 -------
 
-The figures are from one ``make model`` run and one ``make model-bugs`` run on the 15-core development machine, after the pipeline model took the emptying commit into the round rule. The clean runs have four threads and the variants one, so that each trace is the shortest, and both runs were held to three cores. A whole ``make model`` took 5 min 23 s with the C compiles, and each verifier stays well inside its time-out of five minutes.
+The figures are from one ``make model`` run and one ``make model-bugs`` run on the 15-core development machine, after the pipeline model took the emptying commit into the round rule. The message model took the same rule afterwards, and its four runs were repeated alone (its clean run in 61 s, each variant still stopping on its error). The clean runs have four threads and the variants one, so that each trace is the shortest, and both runs were held to three cores. A whole ``make model`` took 5 min 23 s with the C compiles, and each verifier stays well inside its time-out of five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +143,8 @@ The figures are from one ``make model`` run and one ``make model-bugs`` run on t
      - result
    * - ``messages``
      - as written
-     - 1,525,488
-     - 46 s
+     - 1,979,124
+     - 61 s
      - pass
    * - ``pipeline``
      - as written, 4 slots
