@@ -207,6 +207,6 @@ The block has these limits by design, and the chip must live with them.
    * - waiting pulls
      - A class counts at most 1,023 waiting pulls. Further pulls of that class are dropped and counted.
    * - deficit settings
-     - Every quantum and ``DEFICIT_LIMIT`` must be at least the cost of the longest pull in use, or that source's list stalls.
+     - ``DEFICIT_LIMIT`` is at least 1,024 (the longest pull's cost), and a quantum is 1 to ``DEFICIT_LIMIT`` - 1,023, so at most 1,024 at the reset limit. Other writes are refused with the error bit. Each round a source has one grant that sends nothing, and a source whose quantum is below the cost of its pulls needs several rounds, and so several such grants, to gather one pull's cost.
    * - uncorrectable errors
      - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.
