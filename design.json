@@ -59,16 +59,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=reset",
+      "+test=reset,token_reset",
       "+test=errors",
       "+test=rates",
-      "+test=fairness",
+      "+test=fairness,rounds",
       "+test=lists",
       "+test=transmit",
-      "+test=control",
-      "+test=rounds",
-      "+test=limits",
-      "+test=token_reset"
+      "+test=control,limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,7 +32,7 @@ Register values that change with traffic (``WAITING``, ``STORED`` and the counte
 Pacing bound
 ~~~~~~~~~~~~
 
-The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token in the first cycle it is shown on the east port, because the block holds a shown token until its transfer. The block credits each tick later than the bench, so B' is below the true bucket only by charges that have not yet reached it. A paced token shown while B' + 2 x ``TICK_CREDIT`` is not above zero passes only as one of the two tokens that may follow a passing one on the same reading, which holds when it can have left the pacer within two cycles after the passing one was shown. A token shown right after a transfer may have waited in the skid register, so it can have left as early as the cycle its predecessor was first shown, and otherwise one cycle before it is shown. Any other such token left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field the bound uses the larger credit and limit and charges nothing.
+The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``token_clk`` edge while both resets are high, up to ``BURST_LIMIT``, starts from 0 when ``rst_n`` rises, and takes length + ``OVERHEAD`` for each paced token in the first cycle it is shown on the east port, because the block holds a shown token until its transfer. The block credits each tick later than the bench, so B' is below the true bucket only by charges that have not yet reached it. A paced token shown while B' + 2 x ``TICK_CREDIT`` is not above zero passes only as one of the two tokens that may follow a passing one on the same reading, which holds when it can have left the pacer within two cycles after the passing one was shown. A token shown right after a transfer may have waited in the skid register, so it can have left as early as the cycle its predecessor was first shown, and otherwise one cycle before it is shown. Any other such token left with the bucket empty. The two ticks cover a count that the core may take just before its baseline after a core reset. Phantom ticks after a token reset, or credit during one, would show up here. For 64 cycles after a write to ``CONTROL`` or a pacer field that is taken, the bound uses the larger credit and limit and charges nothing. A refused write changes nothing, so it leaves the bound as it is.
 
 With ``BURST_LIMIT`` 8, ``TICK_CREDIT`` 128 and a charge of 84 bytes for each 64-byte token, a tick lifts any bucket above -120 bytes straight to 8. The bucket is positive again one tick after one token, and two or three ticks after two or three tokens that left on one reading, so a backlog gets about one token a tick. Credit that reaches the bucket several ticks at once is cut by the cap, so a tick count that stalls and catches up lowers that rate, and a limit that is held wrongly as 0 stops paced tokens altogether. The ``control`` run holds the rate to 900 tokens per 1,000 ticks.
 
@@ -42,6 +42,8 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` only when every check passed. A check that leaves the stimulus and the model intact (the pacing bound, rate and latency limits, fairness) records its first miss and lets the run finish. Every other mismatch ends the run at once. Either way the run ends with ``BENCH FAIL`` and the first mismatch, with its cycle.
+
+The sign-off allows twelve runs, so one run can take several tests in turn, as in ``+test=fairness,rounds``. Each test after the first starts from a core and token reset with the driver settings at their defaults, as it would in a run of its own, and ``+test=rounds`` alone still works. The tests ``rounds``, ``limits`` and ``token_reset`` follow ``fairness``, ``control`` and ``reset`` in this way.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,7 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - R4
      - ``repull_latency_cycles``, ``pull_txd_latency_cycles``
    * - ``+test=random +seed=1``, ``2``, ``3``
-     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Limits are written from 1,280 to 2,047 and quanta from 64 to the largest that the lowest limit still waiting at the port allows, so every write is taken and a 16,383-byte pull needs at most four rounds. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
+     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Limits are written from 1,280 to 2,047 and quanta from 64 to the largest that the lowest limit still waiting at the port allows, so these writes are taken and a 16,383-byte pull needs at most four rounds. About one configuration header in six is followed by a write that the rules refuse at any limit and a read of the same register: ``DEFICIT_LIMIT`` below 1,024, ``QUANTUM_DATA`` of 0 or above the highest limit that can be in force less 1,023, ``TICK_CREDIT`` or ``BURST_LIMIT`` of 0, and ``CLASS_HALF`` of 0 or above 256, half of them with noise above the field. Both responses must carry the old value and the write its error bit. A run with no refused write fails. Seeds 1 to 3 refuse 76, 56 and 28 writes. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
      - R5
      -
    * - ``+test=reset``
@@ -91,16 +93,16 @@ Each run ends with ``BENCH PASS`` only when every check passed. A check that lea
      - Every register's reset value, writes of all ones to every writable register with the masks read back (the ``QUANTUM_DATA`` write of 2,047 must be refused), refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
      - R4, R5
      - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``
-   * - ``+test=rounds``
-     - Pacing off, ``tok_ready`` high. Sources 64 to 67 backlogged with quanta 128, 256, 512 and 1,024 and pulls of 64 bytes, of 64, 256 or 1,024 bytes, of 4,096 bytes, and of 512, 1,504 or 9,008 bytes, against sources 200 to 202, which get a 64-byte data header every nine cycles each and so empty and refill all the time. Over 10,000 cycles after 2,000 of warm-up, each backlogged source's longest wait between two pull tokens must stay within W, and the cost shares must meet the quanta as below. Then sources 1 and 2 with 4,096-byte pulls and quanta of 256 against source 3 with zero-length pulls, 64 queued and one more every second cycle: over 8,000 cycles sources 1 and 2 must stay within W (2,590 cycles), and source 3 must send 254 to 258 zero-length pulls between two pull tokens of source 1.
+   * - ``rounds``, in ``+test=fairness,rounds``
+     - Pacing off, ``tok_ready`` high. Sources 64 to 67 backlogged with quanta 128, 256, 512 and 1,024 and pulls of 64 bytes, of 64, 256 or 1,024 bytes, of 4,096 bytes, and of 512, 1,504 or 9,008 bytes, against sources 200 to 202, which get a 64-byte data header every nine cycles each and so empty and refill all the time. Over 10,000 cycles after 2,000 of warm-up, each backlogged source's longest wait between two pull tokens must stay within W, and the cost shares must meet the quanta as below. Then sources 1 and 2 with 4,096-byte pulls and quanta of 256 against source 3 with zero-length pulls, 64 queued and one more every second cycle: over 21,000 cycles sources 1 and 2 must stay within W (2,590 cycles), and source 3 must send 254 to 258 zero-length pulls between two pull tokens of source 1.
      - L1, L2
      - ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
-   * - ``+test=limits``
+   * - ``limits``, in ``+test=control,limits``
      - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Last, the limit is lowered from 2,047 to 1,100 while source 50 waits done with a deficit of 2,044 and a 16,383-byte pull at its head, and the source may spend at most 1,108 units until its next done visit. Then source 50 (quantum 1,024, 77 in force) and source 51 (quantum 40) must share 77 to 40.
      - L3, L5, L6
      - ``limits_paced_rate_permille``, ``limits_share_error_permille``, ``limits_lowered_burst_units``, ``limits_lowered_share_error_permille``
-   * - ``+test=token_reset``
-     - Pacing on at the reset values. After 400 idle cycles the bucket is full, and 1,400 data headers of four sources arrive one a cycle, with a read of ``ID`` and a pull header behind them. ``token_rst_n`` falls after the fourth pull token and stays low for 10 us. At most floor(B / 84) + 3 paced tokens may be shown after the fall, ``hdr_ready`` may fall only once the pull queue holds 1,011 pulls, and after the rise paced tokens must come back within 200 cycles and use 900 per 1,000 of the credited bytes. Every pull must leave in order, and the read and the pull header must be answered. Then, with pacing off and all four streams busy, a token reset of 40 ``token_clk`` cycles, during which every stream must move at least 300 transfers per 1,000 cycles.
+   * - ``token_reset``, in ``+test=reset,token_reset``
+     - Pacing on at the reset values. After 400 idle cycles the bucket is full, and 1,400 data headers of four sources arrive one a cycle, with a read of ``ID`` and a pull header behind them. ``token_rst_n`` falls after the fourth pull token and stays low for 10 us. At most floor(B / 84) + 3 paced tokens may be shown after the fall, with B the bucket bound at the fall plus three ticks (105 with the bucket full), ``hdr_ready`` may fall only once the pull queue holds 1,011 pulls, and after the rise paced tokens must come back within 200 cycles and use 900 per 1,000 of the credited bytes. Every pull must leave in order, and the read and the pull header must be answered. Then, with pacing off and all four streams busy, a token reset of 40 ``token_clk`` cycles, during which every stream must move at least 300 transfers per 1,000 cycles.
      - L4
      - ``token_reset_tokens`` and ``token_reset_tokens_allowed``, ``token_reset_pulls_held``, ``token_reset_resume_cycles``, ``token_reset_rate_permille``, ``short_token_reset_rate_permille``
    * - every run
@@ -115,9 +117,11 @@ The wait bound is the interface's W, computed for each backlogged source from th
 
 For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c, and r is the same for every source to within one. One pull at each end of the window may still be in flight, which adds 2c. The units over Q of two sources may thus differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q. The least served source must also have had four times that many rounds, so that the tolerance is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and on the RTL of commit d51b494 each backlogged source was served for 86 rounds, within 0.31 of each other. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
 
-In the lowered-limit case source 50 is done when the write lands, so it has no grant in flight, and we still allow two 64-byte grants (8 units). Its burst ends at the first gap of more than three cycles between its pull tokens, because two backlogged sources are granted in turn every second cycle. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case.
+In the zero-length case the tolerance is 9 rounds, because sources 1 and 2 spend their whole quantum on one pull (e = 4), so the least served source needs 36 rounds. Source 3 sends its 256 pulls a round alone for most of the round, and one source is granted at most every second cycle, so a round lasts about 2 x (256 + 5) = 522 cycles. The window is therefore 21,000 cycles, which holds about 40 rounds. The first version of the run used 8,000 cycles, about 15 rounds, and failed on the RTL for that reason alone.
 
-In the token reset, B is the bench's bucket bound at the fall plus two ticks, with no cap. A tick counted just before the fall can reach the core after it, and with the bucket at ``BURST_LIMIT`` the cap then absorbs the charges of tokens that left in the meantime. With the bucket full at the reset values this allows 102 tokens, and the RTL sends 101, where floor(``BURST_LIMIT`` / 84) + 3 would allow 100. The count starts in the second cycle after the fall, because a token shown in the first left the paced FIFO before it. The pull queue holds 1,024 entries less one spare tail for each of the four lists and one more, and up to 8 headers can be inside the block on their way to it, so ``hdr_ready`` must stay high below 1,011 pulls held.
+In the lowered-limit case source 50 is done when the write lands, so it has no grant in flight, and we still allow two 64-byte grants (8 units). Its burst ends at the first gap of more than three cycles between its pull tokens, because two backlogged sources are granted in turn every second cycle. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case. Each of these writes waits until every request queued before it has been taken, because the old value that it expects comes from the model. The first version read it too early and expected 512 for source 40, the old quantum of source 41, where the block answered with the 1,024 that source 40 holds.
+
+In the token reset, B follows the interface. It is the bench's bucket bound at the fall, which never exceeds ``BURST_LIMIT``, plus the three ticks that the core may still credit after the fall. With the bucket full at the reset values this allows floor((8,192 + 384) / 84) + 3 = 105 tokens, the interface's figure, and the RTL sends 100 or 101, depending on the phase of the ticks. The count starts in the second cycle after the fall, because a token shown in the first left the paced FIFO before it. The pull queue holds 1,024 entries less one spare tail for each of the four lists and one more, and up to 8 headers can be inside the block on their way to it, so ``hdr_ready`` must stay high below 1,011 pulls held.
 
 Ordering rules
 --------------
@@ -161,7 +165,9 @@ R11 and R12 are timing and floorplan cases, checked by placed timing and the flo
 Mutants
 -------
 
-The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed.
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed. On the RTL of the round and register rules (commit 5828ae6), the current bench with its twelve runs again caught 30 of 30 and 20 of 20 (see Results).
+
+The five earlier survivors were applied again to copies of the RTL of commit 5828ae6 with the same edits and run with ``scripts/run_bench.sh``. Each is still caught, by the same run as before: the limit bit and the tick count bit by ``control`` (0 and 750 tokens per 1,000 ticks), DEF0 bit 3 and the rotation reset by ``errors``, and the HEAD buffer allocation bit by ``lists``. With an emptying commit now ending the round, the overrun is still reached. The assertion ``head_buffer_room`` fires first, and in a build without assertions (``--no-assert``, as the sign-off reads the RTL) the commit of source 16 repeats psn 937313 at cycle 12,272.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +189,7 @@ The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) d
 Results
 -------
 
-The figures below are from ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 7e5d151, at the default of 384 sources and a clock period of 1.25 ns, except the mutant rows, which are from the same command on commit d0837ea. Each verdict is PARTIAL, since only those five checks ran, and all five pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
+The figures below are from ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` on 2026-12-26, with the RTL of commit 5828ae6 (unchanged up to 20a7b4d) and the current bench, at the default of 384 sources and a clock period of 1.25 ns. The verdict is PARTIAL, since only those four checks ran, and all four pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -194,56 +200,63 @@ The figures below are from ``signoff run signoff/psch.toml --only lock,design,be
      - figures
    * - ``workload``
      - pass
-     - ``stream_rate_permille`` 1000, 4,497 cycles
+     - ``stream_rate_permille`` 990, 4,497 cycles
    * - ``latency``
      - pass
      - ``repull_latency_cycles`` 8, ``pull_txd_latency_cycles`` 4
    * - ``random`` seeds 1 to 3
      - pass
-     -
-   * - ``reset``
+     - 76, 56 and 28 refused writes
+   * - ``reset,token_reset``
      - pass
-     -
+     - ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,030, ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 993, ``short_token_reset_rate_permille`` 487
    * - ``errors``
      - pass
-     - 832 pull tokens checked for turns in the DEF0 bit sweep; since commit d0837ea also the first slot after a core reset, by a planted double error
+     - 832 pull tokens checked for turns in the DEF0 bit sweep, and the first slot after a core reset, by a planted double error
    * - ``rates``
      - pass
      - one source 476, two 951, three 960, 64 sources 1000, repull list and one source 979
-   * - ``fairness``
+   * - ``fairness,rounds``
      - pass
-     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988
+     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988, ``rounds_gap_permille`` 37, ``rounds_share_error_permille`` 1, ``zero_length_gap_permille`` 201, ``zero_length_pulls_per_round`` 256
    * - ``lists``
      - pass
-     - 16,419 cycles with the HEAD buffer overrun at 12 offsets
+     - 16,454 cycles with the HEAD buffer overrun at 12 offsets
    * - ``transmit``
      - pass
      -
-   * - ``control``
+   * - ``control,limits``
      - pass
-     - ``paced_rate_permille`` 1021, ``capped_tokens_per_tick_permille`` 1014
+     - ``paced_rate_permille`` 987, ``capped_tokens_per_tick_permille`` 1012, ``limits_paced_rate_permille`` 997, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,100, ``limits_lowered_share_error_permille`` 1
+
+Three figures moved with the rules. ``stream_rate_permille`` was 1,000 with quanta of 2,047 on the RTL of commit 7e5d151, 995 with quanta of 1,024 on the RTL of e33f661, and is 990 since an emptying commit ends its source's round. ``paced_rate_permille`` and ``capped_tokens_per_tick_permille`` were 1,021 and 1,014, and moved because the all-ones ``QUANTUM_DATA`` write of ``control`` is now refused.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - sign-off check
-     - result
+     - bench of d0837ea, RTL of d0837ea
+     - this bench, RTL of 5828ae6
      - bar
    * - lines
      - 1,295 of 1,308 (99.0%)
+     - 1,299 of 1,312 (99.0%)
      - 90%
    * - branches
      - 435 of 439 (99.1%)
+     - 437 of 441 (99.1%)
      - 90%
    * - mutants, all
+     - 30 of 30 caught (100%)
      - 30 of 30 caught (100%)
      - 26 of 30
    * - mutants, control logic
      - 20 of 20 caught (100%)
+     - 20 of 20 caught (100%)
      - 14 of 20
 
-The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. No mutant survives. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. No mutant survives. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
 The three runs of the round and register rules were run with ``scripts/run_bench.sh`` on the RTL of commit e33f661, which predates those rules, and on the RTL of commit d51b494, where an emptying commit ends its source's round. Each run takes about 1 s. On e33f661 the other runs pass with the quanta and limits above, apart from ``control``, whose all-ones ``QUANTUM_DATA`` write the rules now refuse (``response to address 04 write 1 expected error bit 1, seen 0``). ``workload`` gives 995 there with quanta of 1,024, against 1,000 with 2,047.
 
@@ -265,6 +278,30 @@ The three runs of the round and register rules were run with ``scripts/run_bench
      - pass, with the same figures apart from the slowest stream in the short reset (487 per 1,000)
 
 On a copy of the RTL of e33f661 whose tick counter ignores ``token_rst_n`` and whose core never stops crediting, ``token_reset`` fails with 1,395 tokens after the fall.
+
+On the RTL of commit 5828ae6 the first bench of these rules failed in two runs, both for faults of the bench, and ``random`` no longer wrote refused values. The current bench mends them as follows (``scripts/run_bench.sh``, each test alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - test
+     - first bench (commit 5a4b11c)
+     - this bench
+   * - ``rounds``
+     - fail: ``the least served source had 15.31 rounds in the window, too few against a tolerance of 9.00``, from a zero-length window of 8,000 cycles
+     - pass: 39 rounds of source 1 in 21,000 cycles, each with exactly 256 zero-length pulls of source 3, spread 0.79 rounds against 9.00
+   * - ``limits``
+     - fail: ``QUANTUM_DATA 2047 with DEFICIT_LIMIT 2047: response error 1 data 1024, read back 1024, expected error 1 and 512``
+     - pass: the refused write answers with the 1,024 that source 40 holds
+   * - ``token_reset``
+     - pass: 101 tokens after the fall, 102 allowed by a bound of two ticks
+     - pass: 101 tokens, 104 allowed by the interface's bound of three ticks (100 of 105 after ``reset`` in one run)
+   * - ``random``
+     - pass, with no refused write
+     - pass, with 76, 56 and 28 refused writes under traffic
+
+The refusal check in ``random`` was seen to fail on a copy of the bench whose model takes a ``TICK_CREDIT`` of 0: ``response to address 05 write 1 expected error bit 0, seen 1`` at cycle 445 of seed 2.
 
 Four-state check
 ----------------

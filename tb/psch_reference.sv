@@ -220,6 +220,7 @@ package psch_reference_pkg;
     longint units_by_source[NUM_SOURCES];
     longint pulls_by_source[NUM_SOURCES];
     longint released_by_class[NUM_CLASSES];
+    longint refused_writes;
 
     // last match, for latency
     longint matched_cycle;
@@ -464,7 +465,8 @@ package psch_reference_pkg;
         refused = apply_write(address, word[63:32]);
         request.error = refused;
         request.data = register_value(address);
-        if (pacing_register(address)) pacing_write();
+        if (refused) refused_writes++;
+        else if (pacing_register(address)) pacing_write();
       end
       else begin
         request.data = register_value(address);
@@ -594,7 +596,7 @@ package psch_reference_pkg;
           response_tokens++;
           response_token[request.tag] = word;
           matched_cycle = request.cycle;
-          if (pacing_register(request.address) && request.write) pacing_settle_until = cycle + PACING_SETTLE_CYCLES;
+          if (pacing_register(request.address) && request.write && !request.error) pacing_settle_until = cycle + PACING_SETTLE_CYCLES;
           if (word[9:2] != request.tag || word[17:10] != request.address || word[18] != request.write)
             return $sformatf("response expected tag %0d address %h write %0d, seen tag %0d address %h write %0d",
                              request.tag, request.address, request.write, word[9:2], word[17:10], word[18]);

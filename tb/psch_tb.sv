@@ -43,6 +43,7 @@ package psch_bench_pkg;
     real  clk_period_ns = 1.25;
     real  token_period_ns = 2.56;
     psch_reference model;
+    string         run_name = "workload";
     string         test_name = "workload";
     int            seed = 1;
     longint        cycle = 0;
@@ -149,9 +150,9 @@ package psch_bench_pkg;
         defer($sformatf("%0d paced tokens left with the bucket empty, the first %s", model.pacing_failures, model.pacing_failure));
       $display("FIGURE cycles %0d", cycle);
       $display("run %s seed %0d: %0d headers, %0d descriptors, %0d tokens, %0d transmit descriptors",
-               test_name, seed, header_count, descriptor_count, token_count, transmit_count);
+               run_name, seed, header_count, descriptor_count, token_count, transmit_count);
       finished = 1'b1;
-      if (deferred != "") $display("BENCH FAIL %s: %s", test_name, deferred);
+      if (deferred != "") $display("BENCH FAIL %s: %s", run_name, deferred);
       else $display("BENCH PASS");
       $finish;
     endtask
@@ -719,6 +720,7 @@ package psch_bench_pkg;
       int source_count;
       int length_max;
       bit pacer_writes;
+      bit refused_writes;
     } traffic_t;
 
     int traffic_sources[$];
@@ -732,22 +734,83 @@ package psch_bench_pkg;
       return $urandom_range(1, traffic.length_max);
     endfunction
 
-    // Largest quantum that a write can carry and be taken. The limit in
-    // force when it arrives may be a lower one still waiting at the port.
-    // Limits are written from 1,280 up, which keeps this at 257 or more, so
-    // that a 16,383-byte pull needs at most four rounds.
-    function int quantum_ceiling();
+    // Lowest and highest DEFICIT_LIMIT that a write queued now can meet:
+    // the model's, and those of the limit writes still waiting at the port
+    // that will be taken.
+    function void note_limit(logic [127:0] header, inout int lowest, inout int highest);
       int limit;
-      limit = model.deficit_limit;
-      foreach (header_queue[i])
-        if (header_queue[i].data[1:0] == KIND_CONFIG && header_queue[i].data[18]
-            && header_queue[i].data[17:10] == REG_DEFICIT_LIMIT && int'(header_queue[i].data[42:32]) < limit)
-          limit = header_queue[i].data[42:32];
-      if (vif.hdr_valid && vif.hdr_data[1:0] == KIND_CONFIG && vif.hdr_data[18]
-          && vif.hdr_data[17:10] == REG_DEFICIT_LIMIT && int'(vif.hdr_data[42:32]) < limit)
-        limit = vif.hdr_data[42:32];
-      return limit - (COST_MAX - 1);
+      if (header[1:0] != KIND_CONFIG || !header[18] || header[17:10] != REG_DEFICIT_LIMIT) return;
+      limit = header[42:32];
+      if (limit < COST_MAX) return;
+      if (limit < lowest) lowest = limit;
+      if (limit > highest) highest = limit;
     endfunction
+
+    function void pending_limits(output int lowest, output int highest);
+      lowest = model.deficit_limit;
+      highest = model.deficit_limit;
+      foreach (header_queue[i]) note_limit(header_queue[i].data, lowest, highest);
+      if (vif.hdr_valid) note_limit(vif.hdr_data, lowest, highest);
+    endfunction
+
+    // Largest quantum that a write can carry and be taken. Limits are
+    // written from 1,280 up, which keeps this at 257 or more, so that a
+    // 16,383-byte pull needs at most four rounds.
+    function int quantum_ceiling();
+      int lowest;
+      int highest;
+      pending_limits(lowest, highest);
+      return lowest - (COST_MAX - 1);
+    endfunction
+
+    // A write that the register rules refuse, whatever limit it meets, and
+    // a read of the same register behind it. The model refuses it too, so
+    // the response must carry the error bit and the old value. Half of them
+    // carry noise above the field, which plays no part.
+    task refused_write();
+      int          lowest;
+      int          highest;
+      int          address;
+      logic [31:0] value;
+      logic [31:0] field;
+      pending_limits(lowest, highest);
+      value = $urandom;
+      case ($urandom_range(5))
+        0: begin
+          address = REG_DEFICIT_LIMIT;
+          value[10] = 1'b0;
+          field = 32'h7FF;
+        end
+        1: begin
+          address = REG_QUANTUM_DATA;
+          value[10:0] = 0;
+          field = 32'h7FF;
+        end
+        2: begin
+          address = REG_QUANTUM_DATA;
+          value[10:0] = $urandom_range(highest - (COST_MAX - 1) + 1, 2047);
+          field = 32'h7FF;
+        end
+        3: begin
+          address = REG_TICK_CREDIT;
+          value[11:0] = 0;
+          field = 32'hFFF;
+        end
+        4: begin
+          address = REG_BURST_LIMIT;
+          value[19:0] = 0;
+          field = 32'hF_FFFF;
+        end
+        default: begin
+          address = REG_CLASS_HALF + $urandom_range(7);
+          value = $urandom_range(1) ? 0 : $urandom_range(257, 32'hFFFF_FFFF);
+          field = 32'hFFFF_FFFF;
+        end
+      endcase
+      if ($urandom_range(1)) value &= field;
+      config_write(address, value);
+      config_read(address);
+    endtask
 
     task traffic_config(traffic_t traffic);
       int pick;
@@ -766,6 +829,7 @@ package psch_bench_pkg;
         endcase
       end
       else config_read(REG_QUANTUM_DATA);
+      if (traffic.refused_writes && $urandom_range(5) == 0) refused_write();
     endtask
 
     task run_traffic(traffic_t traffic, int cycles);
@@ -811,6 +875,7 @@ package psch_bench_pkg;
       traffic.source_count = counts[$urandom_range(4)];
       traffic.length_max = (flavour == 2) ? 256 : ($urandom_range(1) ? 1518 : 16383);
       traffic.pacer_writes = flavour == 2;
+      traffic.refused_writes = 1'b0;
       return traffic;
     endfunction
 
@@ -823,6 +888,7 @@ package psch_bench_pkg;
       if (flavour != 2) pacing_off();
       for (int phase = 0; phase < 4; phase++) begin
         traffic = random_traffic(flavour);
+        traffic.refused_writes = 1'b1;
         if (flavour == 2) traffic.header_permille = $urandom_range(200, 500);
         pick_sources(traffic.source_count);
         for (int i = 0; i < 4; i++) set_quantum(traffic_sources[$urandom_range(traffic_sources.size() - 1)], $urandom_range(64, quantum_ceiling()));
@@ -848,6 +914,8 @@ package psch_bench_pkg;
       descriptor_gap_permille = 0;
       check_status();
       check_static_registers();
+      $display("random: %0d writes refused", model.refused_writes);
+      if (model.refused_writes == 0) defer("random: no write was refused, the stimulus is wrong");
     endtask
 
     // ------------------------------------------------------------------
@@ -2251,6 +2319,10 @@ package psch_bench_pkg;
     // backlog of zero-length pulls. At one unit a pull, source 3 sends
     // exactly its quantum of pulls between two tokens of source 1. We allow
     // two either way for a grant at the ends of a round that we cannot see.
+    // Source 3 is alone for most of a round and granted every second cycle,
+    // so a round lasts about 2 x (256 + 5) = 522 cycles. The share check
+    // needs 36 rounds (four times its tolerance of 9), and 21,000 cycles
+    // give 40.
     task rounds_zero_length();
       int     sources[$];
       int     quanta[$];
@@ -2266,6 +2338,7 @@ package psch_bench_pkg;
       int     least;
       int     most;
       longint total;
+      int     window;
 
       sources = '{1, 2, 3};
       quanta = '{256, 256, 256};
@@ -2298,7 +2371,8 @@ package psch_bench_pkg;
       snapshot_units(sources, units_before, bytes_before);
       watch_gaps(sources[0:1]);
       zero_before = -1;
-      repeat (8000) begin
+      window = 21000;
+      repeat (window) begin
         @(negedge vif.clk);
         if (pull_token_cycle == cycle && pull_token_source == 1) begin
           if (zero_before >= 0) per_round.push_back(int'(model.pulls_by_source[3] - zero_before));
@@ -2327,8 +2401,8 @@ package psch_bench_pkg;
         $display("zero length: %0d rounds between pull tokens of source 1, %0d to %0d zero-length pulls of source 3 in each",
                  per_round.size(), least, most);
       if (per_round.size() < 5)
-        defer($sformatf("zero length: only %0d rounds of source 1 in 8000 cycles, %0d pulls of source 3 in the window",
-                        per_round.size(), model.pulls_by_source[3] - units_before[2]));
+        defer($sformatf("zero length: only %0d rounds of source 1 in %0d cycles, %0d pulls of source 3 in the window",
+                        per_round.size(), window, model.pulls_by_source[3] - units_before[2]));
       else begin
         $display("FIGURE zero_length_pulls_per_round %0d", total / per_round.size());
         if (least < quanta[2] - 2 || most > quanta[2] + 2)
@@ -2352,11 +2426,28 @@ package psch_bench_pkg;
     // A write and a read back that the bench judges itself. When the block
     // takes a value that it should refuse, we report it and write the old
     // value back, so that the block and the model agree again.
+    task wait_config_taken();
+      bit queued;
+      int waited;
+      waited = 0;
+      do begin
+        queued = vif.hdr_valid && vif.hdr_data[1:0] == KIND_CONFIG;
+        foreach (header_queue[i]) if (header_queue[i].data[1:0] == KIND_CONFIG) queued = 1'b1;
+        if (queued) @(negedge vif.clk);
+        waited++;
+        if (waited > 5000) fail("configuration requests held at the port for 5000 cycles");
+      end while (queued);
+    endtask
+
     task rule_write(int address, int value, bit refused, string name);
       logic [63:0] response;
       logic [63:0] readback;
       int          expected;
       int          restore;
+
+      // Configuration requests still queued at the port must reach the
+      // model before we read the old value from it.
+      wait_config_taken();
       expected = refused ? model.register_value(address) : value;
       model.unchecked_tag[next_tag] = 1'b1;
       config_access(address, 1'b1, value, response);
@@ -2632,11 +2723,12 @@ package psch_bench_pkg;
       transmit_before = model.transmit_tokens;
       while (model.pull_tokens < 4) @(negedge vif.clk);
 
-      // Ticks counted just before the fall still cross to the core after
-      // it, and the cap can absorb the charges of tokens that leave in the
-      // meantime. So B is the bench's bound at the fall plus two ticks, with
-      // no cap.
-      bound = model.bucket_bound + 2 * model.tick_credit;
+      // Up to three ticks counted before the fall still reach the core after
+      // it, so B is the bench's bound at the fall, at most BURST_LIMIT, plus
+      // three ticks.
+      bound = model.bucket_bound;
+      if (bound > model.burst_limit) bound = model.burst_limit;
+      bound += 3 * model.tick_credit;
       allowed = bound / (64 + model.overhead) + 3;
       vif.token_rst_n = 1'b0;
       fall_cycle = cycle;
@@ -2740,33 +2832,60 @@ package psch_bench_pkg;
       model = new();
     endfunction
 
+    // Each test of a run after the first starts from a core and token
+    // reset, with the driver knobs at their defaults, as it would alone.
+    task restart_block();
+      header_gap_permille = 0;
+      descriptor_gap_permille = 0;
+      token_stall_permille = 0;
+      transmit_stall_permille = 0;
+      token_hold = 1'b0;
+      transmit_hold = 1'b0;
+      foreach (backlog_lengths[s]) backlog_lengths[s] = 64;
+      start_block();
+    endtask
+
+    // One run takes one test or several, as in +test=fairness,rounds.
     task run();
-      void'($value$plusargs("test=%s", test_name));
+      string tests[$];
+      int    first;
+      void'($value$plusargs("test=%s", run_name));
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
       foreach (psn_next[s]) psn_next[s] = $urandom;
       foreach (others_served[c]) others_served[c] = 0;
       foreach (backlog_lengths[s]) backlog_lengths[s] = 64;
-      $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+      $display("run %s seed %0d, clk period %0.3f ns", run_name, seed, clk_period_ns);
+
+      first = 0;
+      for (int i = 0; i <= run_name.len(); i++)
+        if (i == run_name.len() || run_name[i] == ",") begin
+          tests.push_back(run_name.substr(first, i - 1));
+          first = i + 1;
+        end
 
       start_block();
-      case (test_name)
-        "workload": test_workload();
-        "latency": test_latency();
-        "random": test_random();
-        "reset": test_reset();
-        "errors": test_errors();
-        "rates": test_rates();
-        "fairness": test_fairness();
-        "lists": test_lists();
-        "transmit": test_transmit();
-        "control": test_control();
-        "rounds": test_rounds();
-        "limits": test_limits();
-        "token_reset": test_token_reset();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
-      drain();
+      foreach (tests[i]) begin
+        test_name = tests[i];
+        if (i > 0) restart_block();
+        case (test_name)
+          "workload": test_workload();
+          "latency": test_latency();
+          "random": test_random();
+          "reset": test_reset();
+          "errors": test_errors();
+          "rates": test_rates();
+          "fairness": test_fairness();
+          "lists": test_lists();
+          "transmit": test_transmit();
+          "control": test_control();
+          "rounds": test_rounds();
+          "limits": test_limits();
+          "token_reset": test_token_reset();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        drain();
+      end
       pass();
     endtask
 
