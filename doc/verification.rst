@@ -165,7 +165,7 @@ R11 and R12 are timing and floorplan cases, checked by placed timing and the flo
 Mutants
 -------
 
-The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed. On the RTL of the round and register rules (commit 5828ae6), the current bench with its twelve runs again caught 30 of 30 and 20 of 20 (see Results).
+The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed. On the RTL of the round and register rules (commit 5828ae6), the bench of commit b1d55db with its twelve runs again caught 30 of 30 and 20 of 20 (see Results).
 
 The five earlier survivors were applied again to copies of the RTL of commit 5828ae6 with the same edits and run with ``scripts/run_bench.sh``. Each is still caught, by the same run as before: the limit bit and the tick count bit by ``control`` (0 and 750 tokens per 1,000 ticks), DEF0 bit 3 and the rotation reset by ``errors``, and the HEAD buffer allocation bit by ``lists``. With an emptying commit now ending the round, the overrun is still reached. The assertion ``head_buffer_room`` fires first, and in a build without assertions (``--no-assert``, as the sign-off reads the RTL) the commit of source 16 repeats psn 937313 at cycle 12,272.
 
@@ -189,7 +189,7 @@ The five earlier survivors were applied again to copies of the RTL of commit 582
 Results
 -------
 
-The figures below are from ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` on 2026-12-26, with the RTL of commit 5828ae6 (unchanged up to 20a7b4d) and the current bench, at the default of 384 sources and a clock period of 1.25 ns. The verdict is PARTIAL, since only those four checks ran, and all four pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
+The figures below are from ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` on 2026-12-26, with the RTL of commit 5828ae6 (unchanged up to 20a7b4d) and the bench of commit b1d55db, at the default of 384 sources and a clock period of 1.25 ns. The verdict is PARTIAL, since only those four checks ran, and all four pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ The three runs of the round and register rules were run with ``scripts/run_bench
 
 On a copy of the RTL of e33f661 whose tick counter ignores ``token_rst_n`` and whose core never stops crediting, ``token_reset`` fails with 1,395 tokens after the fall.
 
-On the RTL of commit 5828ae6 the first bench of these rules failed in two runs, both for faults of the bench, and ``random`` no longer wrote refused values. The current bench mends them as follows (``scripts/run_bench.sh``, each test alone).
+On the RTL of commit 5828ae6 the first bench of these rules failed in two runs, both for faults of the bench, and ``random`` no longer wrote refused values. The bench of commit b1d55db mends them as follows (``scripts/run_bench.sh``, each test alone).
 
 .. list-table::
    :header-rows: 1
