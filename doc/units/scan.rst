@@ -1,12 +1,12 @@
 Scan
 ----
 
-Every flip-flop of psch is a scan flip-flop except the four stages of the two reset synchronizers (``DFFASRHQNx1``), which need their asynchronous controls and have no scan twin in the kit. The 8,360 scan flip-flops (``SDFHx1`` to ``SDFHx4``) form nine chains. Chains 0 to 7 hold the flip-flops on ``clk``, including those behind clock gates, and chain 8 holds those on ``token_clk``, so no chain changes clock and no lockup latch is needed. The clock gates take ``scan_en`` on their test enable, so every gated register shifts with the rest.
+Every flip-flop of psch is a scan flip-flop except the four stages of the two reset synchronizers (``DFFASRHQNx1``), which need their asynchronous controls and have no scan twin in the kit. The 8,236 scan flip-flops (``SDFHx1`` to ``SDFHx4``) form nine chains. Chains 0 to 7 hold the flip-flops on ``clk``, including those behind clock gates, and chain 8 holds those on ``token_clk``, so no chain changes clock and no lockup latch is needed. The clock gates take ``scan_en`` on their test enable, so every gated register shifts with the rest.
 
 Chains
 ~~~~~~
 
-The lengths below come from global placement of the base floorplan (57,823 cells) with the chain script as its post-placement hook, in the run whose netlist the shift test below used.
+The figures below come from global placement in run l9, which took the netlist and floorplan of r5 and ran the chain script as the post-placement hook. The script reports them in FLW-0947.
 
 .. list-table::
    :header-rows: 1
@@ -14,76 +14,90 @@ The lengths below come from global placement of the base floorplan (57,823 cells
    * - chain
      - clock
      - flip-flops
+     - clock groups
      - scan_out after n shifts
      - column (um from the die's west edge)
      - chain wire (um)
    * - 0
      - ``clk``
-     - 1,045
+     - 1,029
+     - 19
      - inverted
-     - 2 to 22
-     - 1,871
+     - 2 to 21
+     - 2,385
    * - 1
      - ``clk``
-     - 1,045
+     - 1,029
+     - 16
      - inverted
-     - 22 to 45
-     - 1,891
+     - 21 to 46
+     - 2,788
    * - 2
      - ``clk``
-     - 1,045
+     - 1,029
+     - 26
      - inverted
-     - 45 to 65
-     - 1,917
+     - 46 to 71
+     - 2,612
    * - 3
      - ``clk``
-     - 1,045
+     - 1,029
+     - 28
      - inverted
-     - 65 to 100
-     - 1,947
+     - 71 to 103
+     - 2,982
    * - 4
      - ``clk``
-     - 1,044
-     - as shifted in
-     - 100 to 129
-     - 1,867
+     - 1,029
+     - 55
+     - inverted
+     - 104 to 131
+     - 3,308
    * - 5
      - ``clk``
-     - 1,044
-     - as shifted in
-     - 129 to 146
-     - 1,771
+     - 1,029
+     - 72
+     - inverted
+     - 131 to 145
+     - 3,025
    * - 6
      - ``clk``
-     - 1,044
-     - as shifted in
-     - 146 to 171
-     - 1,972
+     - 1,029
+     - 67
+     - inverted
+     - 145 to 168
+     - 3,320
    * - 7
      - ``clk``
-     - 1,044
-     - as shifted in
-     - 171 to 196
-     - 1,975
+     - 1,029
+     - 38
+     - inverted
+     - 168 to 194
+     - 3,162
    * - 8
      - ``token_clk``
      - 4
+     - 1
      - as shifted in
-     - 132 to 136
-     - 177
+     - 118 to 121
+     - 187
 
-The kit's scan flip-flop has only an inverting output, so each flip-flop inverts the bit that it passes on. A chain of n flip-flops returns ``scan_in`` inverted n times after n shifts, and the odd chains 0 to 3 therefore return it inverted. Chain wire is the Manhattan distance from ``scan_in`` through every flip-flop to ``scan_out`` at global placement, 15.4 mm in all. Chain 8 is short, but its ports are on the south edge and the tick counter sits near the pacer in the middle of the core, so most of its wire is the two port legs.
+The kit's scan flip-flop has only an inverting output, so each flip-flop inverts the bit that it passes on. A chain of n flip-flops returns ``scan_in`` inverted n times after n shifts, and chains 0 to 7, with an odd length, therefore return it inverted. A clock group is the set of flip-flops behind one clock gate, or those on the clock without a gate. Chain wire is the Manhattan distance from ``scan_in`` through every flip-flop to ``scan_out`` at global placement, 23.8 mm in all. Chain 8 is short, but its ports are on the south edge and the tick counter sits near the pacer in the middle of the core, so most of its wire is the two port legs.
 
 Stitching
 ~~~~~~~~~
 
 The flow swaps every plain flip-flop for its scan twin after the floorplan (``flow/psch/scan_flops.tcl``). It ties SE to ``scan_en`` and, until the chains exist, SI to the flip-flop's own QN. ``flow/psch/scan_chains.tcl`` then stitches the chains after global placement, once every cell has a location. In this flow the placement step that skips the I/Os has nothing to do, since the pins are placed with the floorplan, so at its hook no cell is placed yet. The script therefore runs at the end of global placement, and resizing and detailed placement follow it as usual. The script adds no cells and moves none.
 
-The script finds the clock of each register by walking back from its clock pin through buffers, inverters and clock gates to a port, by the cell pins' use in the LEF and the Liberty cell functions. It stops with an error on a register that reaches no clock port, one on an inverted clock, or a scan flip-flop whose SE does not come from ``scan_en``. The registers on ``clk`` are sorted by x and cut into eight columns of equal count, so the chains are balanced within one flip-flop. Each column is split into an even number of strips about 1.2 flip-flop pitches wide, and the chain runs north up the first strip, south down the next and so on. It thus starts and ends at the south edge, where the scan ports are. The columns go from west to east to chains 0 to 7, the order of their ``scan_in`` pins along the south edge. Chain 8 is ordered the same way in one column.
+The script finds the clock of each register by walking back from its clock pin through buffers, inverters and clock gates to a port, by the cell pins' use in the LEF and the Liberty cell functions. The first gate on the way gives the register's clock group. The script stops with an error on a register that reaches no clock port, one on an inverted clock, or a scan flip-flop whose SE does not come from ``scan_en``.
+
+The registers on ``clk`` are sorted by x and cut into eight columns of equal count, so the chains are balanced within one flip-flop. The columns go from west to east to chains 0 to 7, the order of their ``scan_in`` pins along the south edge. In each column the chain first takes the flip-flops without a gate. They are split into an even number of strips about 1.2 flip-flop pitches wide, and the chain runs north up the first strip, south down the next and so on, so it comes back to the south edge. Then the chain takes the flip-flops of each gate as one run, the groups ordered by their centre: north through the west half of the column and back south through the east half, ending at the south edge where ``scan_out`` is. Inside a group the chain runs the same way in an odd number of strips, and it enters the group at whichever end lies nearest the flip-flop before. Chain 8 is ordered the same way in one column.
+
+We order by group because a chain link between two groups is where hold repair has work to do. After the tree the gated clocks of the 146 gates arrive tens of picoseconds apart, and a QN to SI link whose capturing flip-flop is clocked later than the launching one needs hold buffers, while the flip-flops of one gate share a few nearby leaves. With the order by location alone the chains changed group 3,108 times on the placement of run l9-base. With the order by group they change 313 times in run l9, once between each pair of runs. The price is chain wire, since a group's flip-flops lie among those of other groups: on the placement of l9-base the order by group gives 24.2 mm against 14.6 mm by location alone. The hold buffers and timing after the tree are in the run record "Flow l9: scan chains by clock gate".
 
 A chain must not end on a flip-flop that captures data from the other clock, because ``scan_out`` would then be timed from the first stage of a synchronizer. The script finds such flip-flops by spreading each clock's register outputs forward through the logic to the next registers. On this netlist they are the four first stages of the tick counter's synchronizer. A chain whose last flip-flop is one of them swaps it with the nearest earlier flip-flop that is not.
 
-Stitching connects ``scan_in[n]`` to the first SI, each QN to the next SI and the last QN to ``scan_out[n]``. The RTL ties ``scan_out`` low, so the tie cell of each port is removed, and a buffer or tie cell that the old SI connections leave without loads is removed as well. The script reports the length of each chain in FLW-0947 and writes the order to ``scan_chains.txt`` in the results folder, one line a flip-flop:
+Stitching connects ``scan_in[n]`` to the first SI, each QN to the next SI and the last QN to ``scan_out[n]``. The RTL ties ``scan_out`` low, so the tie cell of each port is removed, and a buffer or tie cell that the old SI connections leave without loads is removed as well. The script reports each chain's length, clock groups and wire in FLW-0947 and writes the order to ``scan_chains.txt`` in the results folder, one line a flip-flop:
 
 .. code-block:: text
 
@@ -116,22 +130,25 @@ The shift has three runs, each as long as the longest chain plus 8 cycles. The f
    * - netlist
      - time
      - result
-   * - global placement and resizing with the chain hook (3,159 cycles)
-     - 352 s
+   * - clock tree database of run l9 (3,111 cycles)
+     - 330 s
      - ``SCAN PASS``, every chain as in the table above
    * - the same netlist, chain 3 cut at position 500 (SI tied low)
-     - 288 s
-     - ``SCAN FAIL chain 3: 1045 flops, 551 of 2115 scan_out bits wrong, 274 flops wrong``, exit 1
+     - 214 s
+     - ``SCAN FAIL chain 3: 1029 flops, 539 of 2083 scan_out bits wrong, 268 flops wrong``, exit 1
    * - the same netlist, chain 5 with positions 700 and 702 swapped
-     - 309 s
-     - ``SCAN FAIL chain 5: 1044 flops, 0 of 2116 scan_out bits wrong, 2 flops wrong``, exit 1
+     - 215 s
+     - ``SCAN PASS``, exit 0 (a miss, see below)
+   * - the same netlist, chain 5 with positions 702 and 704 swapped
+     - 211 s
+     - ``SCAN FAIL chain 5: 1029 flops, 0 of 2083 scan_out bits wrong, 2 flops wrong``, exit 1
 
-The times include about 20 s for writing and compiling the netlist, with two runs at a time on the machine. The broken netlists are made by ``tests/cases/scan_break.py``::
+The times include about 20 s for writing and compiling the netlist, with up to three runs at a time on the machine. The broken netlists are made by ``tests/cases/scan_break.py``::
 
    tests/cases/scan_break.py cut NETLIST.v scan_chains.txt 3 500 cut.v
    tests/cases/scan_break.py swap NETLIST.v scan_chains.txt 5 700 swap.v
 
-A swap keeps the chain's length, so only the flip-flop check sees it.
+A swap keeps the chain's length, so only the flip-flop check sees it, and only when the two flip-flops load different bits of the random run. With chains of 1,029 flip-flops, positions 700 and 702 of chain 5 both load a 0, so the planted swap passes. It was caught when the chains held 1,044 flip-flops, and it is caught two places further on (the last row). In chain 5, 489 of the 1,027 swaps of two flip-flops two places apart go unseen in the same way. This is a listed miss of the shift test: it needs loads that tell every position apart, such as one load for each bit of the position.
 
 Reset and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +196,6 @@ All three runs used the RTL of commit a8488eb. The patch in ``tests/cases/xprop_
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-The shift test is zero-delay, so it says nothing about shift timing or hold, which are left to static timing in shift mode. It checks the chains of one netlist, which must be run again after the clock tree and after every ECO that touches a flip-flop, and it does not check capture, the ``scan_en`` transitions or test coverage. When this section was first written the chain script had run through global placement and resizing only; it has since run in every flow run from r3 on, and the shift test passed on the final layouts of r3, r4 and r4-eco (``doc/verification.rst``).
+The shift test is zero-delay, so it says nothing about shift timing or hold, which are left to static timing in shift mode. It checks the chains of one netlist, which must be run again after the clock tree and after every ECO that touches a flip-flop, and it does not check capture, the ``scan_en`` transitions or test coverage. When this section was first written the chain script had run through global placement and resizing only; it has since run in every flow run from r3 on, and the shift test passed on the final layouts of r3, r4 and r4-eco (``doc/verification.rst``). The order by clock group has run in run l9 only, through the clock tree, and the shift test passed on that database. The order cannot see clock arrival, which exists only once the tree is built, so a link between two groups can still need hold buffers (155 of them did in l9).
 
 The unknown-value check runs eight seeds of 4,000 cycles each (seed 1 alone until 2026-12-25), and its stimulus reaches neither error injection nor ring resizing. It sees only the four control outputs and the data under valid, so an unknown inside the block that never reaches them is not found. Icarus skips the RTL's concurrent assertions, which it does not support, and they are not part of either run.

@@ -32,9 +32,11 @@ proc scan_driver {net} {
 
 # Walk back from a pin through buffers, inverters and clock gates to an input port. A gate is
 # followed through its clock input and a buffer or inverter through its only input, so the answer
-# is the port and the number of inversions, or nothing where the net leads elsewhere.
+# is the port, the number of inversions and the first gate passed (empty if none), or nothing
+# where the net leads elsewhere.
 proc scan_trace_to_port {iterm} {
   set inversions 0
+  set gate ""
   set net [$iterm getNet]
   for {set depth 0} {$depth < 100} {incr depth} {
     if {$net eq "NULL"} {
@@ -42,7 +44,7 @@ proc scan_trace_to_port {iterm} {
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inversions]
+        return [list [$bterm getName] $inversions $gate]
       }
     }
     set driver [scan_driver $net]
@@ -61,6 +63,9 @@ proc scan_trace_to_port {iterm} {
     set cell [sta::find_liberty_cell [$master getName]]
     if {$clock_mterm ne ""} {
       set next [$inst getITerm $clock_mterm]
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
     } elseif {[llength $inputs] == 1 && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
       set next [lindex $inputs 0]
       if {[$cell is_inverter]} {
@@ -74,10 +79,11 @@ proc scan_trace_to_port {iterm} {
   return {}
 }
 
-# sequential cells and their clocks
+# sequential cells, their clocks and clock gates
 set scan_flops {}
 set left_out [dict create]
 set clock_of [dict create]
+set gate_of [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -104,11 +110,12 @@ foreach inst [$block getInsts] {
   if {$source eq {}} {
     utl::error FLW 941 "no clock port found behind [$inst getName]"
   }
-  lassign $source clock_port inversions
+  lassign $source clock_port inversions gate_name
   if {$inversions % 2} {
     utl::error FLW 942 "[$inst getName] is clocked by an inverted $clock_port"
   }
   dict set clock_of $inst $clock_port
+  dict set gate_of $inst $gate_name
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     lappend scan_flops $inst
   } else {
@@ -122,7 +129,7 @@ dict for {master count} $left_out {
 # scan enable
 foreach inst $scan_flops {
   set source [scan_trace_to_port [$inst findITerm SE]]
-  if {$source ne [list scan_en 0]} {
+  if {[lrange $source 0 1] ne [list scan_en 0]} {
     utl::error FLW 944 "SE of [$inst getName] does not come from scan_en"
   }
 }
@@ -173,10 +180,48 @@ foreach clock [lsort -unique [dict values $clock_of]] {
   }
 }
 
-# Serpentine order in columns: the flops are cut by x into one column for each chain, and each
-# column into an even number of strips run north and south in turn, so a chain starts and ends
-# at the south edge where its ports are. Strips 1.2 flop pitches wide gave the shortest chains.
-proc scan_order {flops sizes dbu} {
+# Manhattan distance of two points in database units
+proc scan_distance {from to} {
+  return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+# Serpentine through a set of flops: strips cut by x from west to east, run north and south in
+# turn from the given direction. Strips 1.2 flop pitches wide gave the shortest chains.
+proc scan_serpentine {entries parity direction dbu} {
+  set x_values [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set y_values [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+  set x_min [lindex $x_values 0]
+  set x_max [lindex $x_values end]
+  set area [expr {double($x_max - $x_min + $dbu) * ([lindex $y_values end] - [lindex $y_values 0] + $dbu)}]
+  set pitch [expr {1.2 * sqrt($area / [llength $entries])}]
+  set ratio [expr {($x_max - $x_min) / $pitch}]
+  if {$parity eq "even"} {
+    set strips [expr {max(2, 2 * int(round($ratio / 2.0)))}]
+  } else {
+    set strips [expr {max(1, 2 * int(round(($ratio - 1) / 2.0)) + 1)}]
+  }
+  set width [expr {double($x_max - $x_min + 1) / $strips}]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members {}
+    foreach entry $entries {
+      if {min($strips - 1, int(([lindex $entry 1] - $x_min) / $width)) == $strip} {
+        lappend members $entry
+      }
+    }
+    set north [expr {($strip % 2 == 0) == ($direction eq "north")}]
+    lappend order {*}[lsort -integer [expr {$north ? "-increasing" : "-decreasing"}] -index 2 $members]
+  }
+  return $order
+}
+
+# Chains by column and clock gate. The flops are cut by x into one column for each chain. In each
+# column the flops without a gate come first, in an even number of strips from and back to the
+# south edge. The flops of each gate then follow as one run, so the skew between gates after the
+# tree meets the chain only where one run ends and the next begins. The runs go north through the
+# column's west half and south through its east half, by their centre, each entered from the end
+# nearest the flop before.
+proc scan_order {flops sizes gate_of dbu} {
   set located {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -188,27 +233,50 @@ proc scan_order {flops sizes dbu} {
   foreach size $sizes {
     set column [lrange $located $start [expr {$start + $size - 1}]]
     incr start $size
-    set x_min [lindex $column 0 1]
-    set x_max [lindex $column end 1]
-    set y_values [lsort -integer [lmap entry $column {lindex $entry 2}]]
-    set area [expr {double($x_max - $x_min + $dbu) * ([lindex $y_values end] - [lindex $y_values 0] + $dbu)}]
-    set pitch [expr {1.2 * sqrt($area / max($size, 1))}]
-    set strips [expr {max(2, 2 * int(round(($x_max - $x_min) / $pitch / 2.0)))}]
-    set width [expr {double($x_max - $x_min + 1) / $strips}]
+    set middle [expr {([lindex $column 0 1] + [lindex $column end 1]) / 2.0}]
+
+    set groups [dict create]
+    foreach entry $column {
+      dict lappend groups [dict get $gate_of [lindex $entry 0]] $entry
+    }
     set order {}
-    for {set strip 0} {$strip < $strips} {incr strip} {
-      set members {}
-      foreach entry $column {
-        if {min($strips - 1, int(([lindex $entry 1] - $x_min) / $width)) == $strip} {
-          lappend members $entry
-        }
+    if {[dict exists $groups ""]} {
+      set order [scan_serpentine [dict get $groups ""] even north $dbu]
+      dict unset groups ""
+    }
+
+    set west {}
+    set east {}
+    dict for {gate members} $groups {
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach entry $members {
+        set x_sum [expr {$x_sum + [lindex $entry 1]}]
+        set y_sum [expr {$y_sum + [lindex $entry 2]}]
       }
-      set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-      foreach entry [lsort -integer $direction -index 2 $members] {
-        lappend order [lindex $entry 0]
+      set centre [list $gate [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+      if {[lindex $centre 1] < $middle} {
+        lappend west $centre
+      } else {
+        lappend east $centre
       }
     }
-    lappend chains $order
+    foreach centre [concat [lsort -real -increasing -index 2 $west] [lsort -real -decreasing -index 2 $east]] {
+      set members [dict get $groups [lindex $centre 0]]
+      set best {}
+      foreach direction {north south} {
+        set forward [scan_serpentine $members odd $direction $dbu]
+        foreach run [list $forward [lreverse $forward]] {
+          set distance [expr {[llength $order] ? [scan_distance [lrange [lindex $order end] 1 2] [lrange [lindex $run 0] 1 2]] : 0}]
+          if {$best eq {} || $distance < $shortest} {
+            set best $run
+            set shortest $distance
+          }
+        }
+      }
+      lappend order {*}$best
+    }
+    lappend chains [lmap entry $order {lindex $entry 0}]
   }
   return $chains
 }
@@ -234,12 +302,12 @@ set by_pin {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend by_pin [list $chain [lindex [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 1]]
 }
-set columns [scan_order $core_flops $sizes $dbu]
+set columns [scan_order $core_flops $sizes $gate_of $dbu]
 set chains [lrepeat [expr {$core_chains + 1}] {}]
 foreach entry [lsort -integer -index 1 $by_pin] column $columns {
   lset chains [lindex $entry 0] $column
 }
-lset chains $core_chains [lindex [scan_order $token_flops [list [llength $token_flops]] $dbu] 0]
+lset chains $core_chains [lindex [scan_order $token_flops [list [llength $token_flops]] $gate_of $dbu] 0]
 
 # chain ends off crossings
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
@@ -298,7 +366,20 @@ puts $chain_file "chain position instance"
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set previous [scan_port_net $block "scan_in\[$chain\]"]
   set position 0
+  set location [lrange [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 1 2]
+  set wire 0
+  set runs 0
+  set group none
   foreach inst [lindex $chains $chain] {
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr wire [scan_distance $location $centre]
+    set location $centre
+    if {[dict get $gate_of $inst] ne $group} {
+      set group [dict get $gate_of $inst]
+      incr runs
+    }
+
     set scan_input [$inst findITerm SI]
     set old_net [$scan_input getNet]
     $scan_input disconnect
@@ -318,6 +399,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
 
   # the last QN takes over scan_out from its tie cell
   set port [$block findBTerm "scan_out\[$chain\]"]
+  incr wire [scan_distance $location [lrange [$port getFirstPinLocation] 1 2]]
   set tied [$port getNet]
   $port disconnect
   $port connect $previous
@@ -335,7 +417,9 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   if {[llength [$previous getBTerms]] == 1} {
     $previous rename "scan_out\[$chain\]"
   }
-  utl::info FLW 947 "scan chain $chain: [llength [lindex $chains $chain]] flops on [dict get $clock_of [lindex $chains $chain 0]]"
+  set gates [llength [lsort -unique [lmap inst [lindex $chains $chain] {dict get $gate_of $inst}]]]
+  utl::info FLW 947 [format "scan chain %d: %d flops on %s, %d clock groups in %d runs, %.0f um" $chain \
+    [llength [lindex $chains $chain]] [dict get $clock_of [lindex $chains $chain 0]] $gates $runs [expr {double($wire) / $dbu}]]
 }
 close $chain_file
 
