@@ -21,9 +21,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [get_ports {hdr_ready desc_ready scan_out[*]}]
@@ -43,6 +40,11 @@ set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # clk: scan chains 0 to 7 and scan enable
+# scan_en is left free here, with the same 30% budget as the chains. The tester switches it between
+# the last shift edge and the capture edge, so its tree to the scan flops' SE pins and the clock
+# gates' test enables must be timed, and both the SI and the D input of every scan flop are timed too.
+# Its paths to the token_clk scan flops are timed from clk, because both clocks come from the same
+# tester cycle in this mode.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 3000 $core_scan_in

@@ -6,12 +6,17 @@ ECO_OBJECTS = $(BUILD)/objects/asap7/psch/$(ECO_VARIANT)
 ECO_WORK ?= $(ROOT)/build/eco/$(ECO_VARIANT)
 ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 
-# margins in ps, the libraries' unit
+# Margins in ps, the libraries' unit. Sign-off must read hold of at least +6 ps, since a chip's flat
+# timing reads hold inside a block 4 to 6 ps worse than the block alone. On r5 the repair's estimate
+# at the fast corner (+5.5 ps) was 0.1 ps above sign-off's figure (+5.43 ps), so the hold margin is
+# 6 ps plus that gap, rounded up to a whole picosecond.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 7
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
+# restarts of the detailed router after it stops on a pin without an access point (DRT-1231)
+ECO_ROUTE_RETRIES ?= 2
 
 # A folder with sign-off's slow.spef and fast.spef of the variant, absolute or from the project's
 # root, serves in place of our own extraction for the figures before the ECO and for the repair.
@@ -26,7 +31,7 @@ endif
 ECO_ENV = cd $(ROOT) && . $(ECO_OBJECTS)/vars.sh && export ECO_SDC=$(ECO_SDC) ECO_WORK=$(ECO_WORK) \
   ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) &&
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) &&
 ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
 
 .PHONY: eco
@@ -68,3 +73,4 @@ eco:
 	@echo "after, extracted:" && cat $(ECO_WORK)/after.txt
 	@grep "^ECO cells" $(ECO_WORK)/repair.log
 	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)/changes.txt"
+
