@@ -425,6 +425,13 @@ Each script fails on a copy of a database with one fault planted by a file in ``
    PLACED=DB BAD_DB=build/checks/shifted_txq/bad.odb openroad -no_init -exit tests/cases/shifted_transmit_queue.tcl
    PLACED=build/checks/shifted_txq/bad.odb openroad -no_init -exit scripts/check_targets.tcl
 
+The scan shift simulation fails in the same way on copies of a run's chain order file into which ``tests/cases/scan_order.py`` plants a swap or a cut, with ``RESULTS`` the run's results folder:
+
+.. code-block:: sh
+
+   tests/cases/scan_order.py swap RESULTS/scan_chains.txt 5 700 702 build/dft/cases/swap.txt
+   scripts/scan_shift.sh RESULTS/6_final.odb build/dft/cases/swap.txt build/dft/cases/swap
+
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
@@ -444,6 +451,17 @@ Each script fails on a copy of a database with one fault planted by a file in ``
    * - ``wider_die.tcl``, the die one site wider than the frozen outline (same target)
      - ``check_floorplan.tcl``
      - ``die is 0.000 0.000 197.640 133.380 um, expected the frozen 0 0 197.586 133.380 um``
+   * - ``scan_order.py swap``, positions 700 and 702 of chain 5 swapped, which take equal bits of the random run
+     - ``scan_shift.sh``
+     - ``SCAN FAIL chain 5: 1029 flops, 0 of 2107 scan_out bits wrong, 1093 of 2697009 flop reads wrong``
+   * - ``scan_order.py swap``, positions 300 and 301 of chain 2 swapped
+     - ``scan_shift.sh``
+     - ``SCAN FAIL chain 2: 1029 flops, 0 of 2107 scan_out bits wrong, 4637 of 2697009 flop reads wrong``
+   * - ``scan_order.py drop``, position 500 of chain 3 left out
+     - ``scan_shift.sh``
+     - ``SCAN FAIL chain 3: 1028 flops, 1592 of 2108 scan_out bits wrong, 979704 of 2694902 flop reads wrong``
+
+The scan shift simulation now reads every flip-flop at every cycle, which finds any flip-flop of a chain that is not where the order file puts it (see "Scan", section "Shift test"). On r5-eco's final database it passed on 2026-12-26 with ``SCAN PASS 3135 cycles`` in 377 s, where the first version took 234 s for 3,111 cycles, and it failed on each of the three planted order files above. The first version passed on both planted swaps.
 
 On r3's final layout (``6_final.odb``, routed, with fill), ``make -k own-checks VARIANT=r3`` ran all four of our checks on 2026-12-25, and each passed: the scan shift simulation (``SCAN PASS 3111 cycles``), the four-state check (``XPROP PASS 4010 cycles``), ``check_cells.tcl`` (57,821 logic instances, 14.3% SLVT, 1,169 tree buffers) and both layout scripts. ``check_floorplan.tcl`` found 58,644 routed signal nets on M2 to M7, with M1 only in 191,118 pin accesses, and a placed utilization of 53.8%; ``check_targets.tcl`` passed all 18 items, among them a final utilization of 53.8% against the 62% allowed. That layout is r3 before its ECO, with ``scan_en`` unbuffered; the checks have not run on the ECO's layout.
 

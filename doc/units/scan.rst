@@ -121,34 +121,65 @@ Shift test
 
 Here RESULTS is the flow's results folder (``build/flow/results/asap7/psch/base``). The script takes a Verilog netlist or a database, from which it writes the netlist with OpenROAD, and the chain order file of the same run. The cells are the kit's own models, compiled a second and third time renamed for LVT and SLVT, and the macros are the models in ``tb/models``. In the copies of the sequential models we drop the gates that only feed timing checks and give each register output 10 ps, so that a flip-flop behind a deeper clock tree or a clock gate cannot take its neighbour's new value in the zero-delay simulation.
 
-The shift has three runs, each as long as the longest chain plus 8 cycles. The first run is a walking one in zeros (the one at cycle 5 + n on chain n), the second a pseudo-random run for each chain, and the third zeros, which shift the random run out. Throughout, each ``scan_out`` must equal the bit applied n shifts earlier, inverted n times, where n is the chain's length in the order file. When the random run is loaded, every flip-flop in the order file must hold the bit that its position gives. The first test finds a cut, short, long or inverted chain, and the second a netlist whose chain order differs from the order file. A failing chain is named in a ``SCAN FAIL`` line and the script exits non-zero.
+The shift has three runs, each as long as the longest chain plus 16 cycles. The first run is a walking one in zeros (the one at cycle 5 + n on chain n), the second a pseudo-random run for each chain, and the third zeros, which shift the random run out. Throughout, each ``scan_out`` must equal the bit applied n shifts earlier, inverted n times, where n is the chain's length in the order file. At every falling edge of the clock, every flip-flop in the order file that has taken a bit of the run must also hold the bit that its position gives: at position p, QN is the bit applied p + 1 shifts earlier, inverted p + 1 times. The first test finds a cut, short, long or inverted chain, and the second a netlist whose chain order differs from the order file. A failing chain is named in a ``SCAN FAIL`` line and the script exits non-zero.
+
+The reads at every cycle make the second test complete within a chain. The walking run is long enough that the one passes the last flip-flop of the longest chain with zeros still behind it. Two flip-flops an odd number of places apart then differ throughout the zeros, because one more inversion lies between them, and two an even number apart differ in the cycle when the one reaches either of them. A flip-flop that is not where the order file puts it therefore reads wrong during the walking run, whatever bits the random run gives it. Loads coded by position would also do it, one for each bit of the position, but for chains of up to 2,047 flip-flops their 11 extra runs of a chain's length would make the shift about four times as long. The reads add about 60% to the run time (below).
+
+The first version of the test read the flip-flops once, when the random run was loaded, and missed a swap of two flip-flops that loaded equal bits. With chains of 1,029 flip-flops, 489 of the 1,027 swaps of positions p and p + 2 in chain 5 went unseen, among them positions 700 and 702. On the clock tree database of run l9 that version passed in 330 s, failed with chain 3 cut at position 500 (``539 of 2083 scan_out bits wrong, 268 flops wrong``) and with positions 702 and 704 of chain 5 swapped (``2 flops wrong``), and passed with positions 700 and 702 swapped. The runs below are on the final database of r5-eco, on 2026-12-26, with the order file of that run or a copy with one fault planted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 15 10 35
 
-   * - netlist
+   * - netlist and order file
+     - test
      - time
      - result
-   * - clock tree database of run l9 (3,111 cycles)
-     - 330 s
-     - ``SCAN PASS``, every chain as in the table above
-   * - the same netlist, chain 3 cut at position 500 (SI tied low)
-     - 214 s
-     - ``SCAN FAIL chain 3: 1029 flops, 539 of 2083 scan_out bits wrong, 268 flops wrong``, exit 1
-   * - the same netlist, chain 5 with positions 700 and 702 swapped
-     - 215 s
-     - ``SCAN PASS``, exit 0 (a miss, see below)
-   * - the same netlist, chain 5 with positions 702 and 704 swapped
-     - 211 s
-     - ``SCAN FAIL chain 5: 1029 flops, 0 of 2083 scan_out bits wrong, 2 flops wrong``, exit 1
+   * - final database, order file of the run
+     - first version
+     - 234 s
+     - ``SCAN PASS 3111 cycles``
+   * - the same
+     - every cycle
+     - 377 s
+     - ``SCAN PASS 3135 cycles``
+   * - order file with positions 700 and 702 of chain 5 swapped, which take equal bits of the random run
+     - first version
+     - 269 s
+     - ``SCAN PASS 3111 cycles``, a miss
+   * - the same
+     - every cycle
+     - 389 s
+     - ``SCAN FAIL chain 5: 1029 flops, 0 of 2107 scan_out bits wrong, 1093 of 2697009 flop reads wrong``
+   * - order file with positions 300 and 301 of chain 2 swapped, which take equal bits of the random run
+     - first version
+     - 254 s
+     - ``SCAN PASS 3111 cycles``, a miss
+   * - the same
+     - every cycle
+     - 378 s
+     - ``SCAN FAIL chain 2: 1029 flops, 0 of 2107 scan_out bits wrong, 4637 of 2697009 flop reads wrong``
+   * - order file with position 500 of chain 3 left out
+     - every cycle
+     - 402 s
+     - ``SCAN FAIL chain 3: 1028 flops, 1592 of 2108 scan_out bits wrong, 979704 of 2694902 flop reads wrong``
+   * - netlist with positions 700 and 702 of chain 5 swapped, order file of the run
+     - every cycle
+     - 349 s
+     - ``SCAN FAIL chain 5: 1029 flops, 0 of 2107 scan_out bits wrong, 1093 of 2697009 flop reads wrong``
 
-The times include about 20 s for writing and compiling the netlist, with up to three runs at a time on the machine. The broken netlists are made by ``tests/cases/scan_break.py``::
+The first two rows read the database, and the others the netlist that OpenROAD wrote from it. Each time includes about 10 s for compiling, and the first two also the writing of the netlist. Two runs shared the machine at a time. Each exit status was 1 on ``SCAN FAIL`` and 0 on ``SCAN PASS``. The planted files are made by ``tests/cases/scan_order.py`` and the broken netlist by ``tests/cases/scan_break.py``::
 
-   tests/cases/scan_break.py cut NETLIST.v scan_chains.txt 3 500 cut.v
-   tests/cases/scan_break.py swap NETLIST.v scan_chains.txt 5 700 swap.v
+   tests/cases/scan_order.py swap RESULTS/scan_chains.txt 5 700 702 swap.txt
+   tests/cases/scan_order.py swap RESULTS/scan_chains.txt 2 300 301 adjacent.txt
+   tests/cases/scan_order.py drop RESULTS/scan_chains.txt 3 500 cut.txt
+   scripts/scan_shift.sh RESULTS/6_final.odb swap.txt
+   tests/cases/scan_break.py swap NETLIST.v RESULTS/scan_chains.txt 5 700 swap.v
+   tests/cases/scan_break.py cut NETLIST.v RESULTS/scan_chains.txt 3 500 cut.v
 
-A swap keeps the chain's length, so only the flip-flop check sees it, and only when the two flip-flops load different bits of the random run. With chains of 1,029 flip-flops, positions 700 and 702 of chain 5 both load a 0, so the planted swap passes. It was caught when the chains held 1,044 flip-flops, and it is caught two places further on (the last row). In chain 5, 489 of the 1,027 swaps of two flip-flops two places apart go unseen in the same way. This is a listed miss of the shift test: it needs loads that tell every position apart, such as one load for each bit of the position.
+``scan_order.py drop`` moves the later flip-flops of the chain up one place, as a flip-flop cut out of the netlist would leave them. ``scan_break.py swap`` at position p turns p - 1 to p + 3 into p - 1, p + 2, p + 1, p, p + 3, and ``cut`` ties the flip-flop's SI low.
+
+Between chains the walking run is not enough. Two flip-flops exchanged between chains keep both lengths, and if the walking ones reach them in the same cycle and they lie an even number of places apart, only the random run tells them apart. It will almost surely do so, but not by construction.
 
 Reset and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~

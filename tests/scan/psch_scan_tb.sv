@@ -9,9 +9,12 @@ module psch_scan_tb;
   // chain lengths, LONGEST and check_flops() from the chain order file
   `include "scan_chains.svh"
 
-  // Each chain takes a walking one and then a pseudo-random run, each longer than the longest
-  // chain. The flops are read when the random run is loaded, and zeros then shift it out.
-  localparam int SEGMENT = LONGEST + 8;
+  // Each chain takes a walking one, a pseudo-random run and zeros, and every flop is read at every
+  // cycle. The walking one starts at cycle 5 + chain, and its run is long enough that the one passes
+  // the last flop of the longest chain before the random bits come in. Every flop is then the only
+  // one that holds the one at some cycle, so a swap of any two flops fails even when they take equal
+  // bits of the random run.
+  localparam int SEGMENT = LONGEST + 16;
   localparam int LOADED = 2 * SEGMENT;
   localparam int CYCLES = 3 * SEGMENT;
 
@@ -56,7 +59,9 @@ module psch_scan_tb;
   int   stream_errors [CHAINS];
   int   state_errors [CHAINS];
   int   checked [CHAINS];
+  int   reads [CHAINS];
   int   random_state [CHAINS];
+  int   cycle_now;
 
   function automatic logic pattern_bit(input int chain, input int cycle);
     if (cycle < SEGMENT) begin
@@ -89,17 +94,30 @@ module psch_scan_tb;
     end
   endtask
 
-  // The flop at position p took the bit applied p cycles before the load, inverted p times.
+  // At the falling edge before scan_in takes bit c, the flop at position p holds bit c - 1 - p,
+  // inverted p times. Its QN is read once that bit has reached it.
   task automatic check_flop(input int chain, input int position, input logic qn, input string name);
     logic expected;
-    expected = ~(applied[chain][LOADED - 1 - position] ^ logic'(position % 2));
+    if (cycle_now - 1 - position < 0) begin
+      return;
+    end
+    expected = ~(applied[chain][cycle_now - 1 - position] ^ logic'(position % 2));
+    reads[chain]++;
     if (qn !== expected) begin
       if (state_errors[chain] < REPORT_LIMIT) begin
-        $display("chain %0d position %0d: %s QN %b, expected %b", chain, position, name, qn, expected);
+        $display("chain %0d position %0d after %0d shifts: %s QN %b, expected %b", chain, position,
+                 cycle_now, name, qn, expected);
       end
       state_errors[chain]++;
     end
   endtask
+
+  // flop reads in a full run, each flop from the cycle after its first bit
+  function automatic longint expected_reads(input int chain);
+    longint length;
+    length = chain_length(chain);
+    return length * CYCLES - length * (length - 1) / 2;
+  endfunction
 
   initial begin
     int failed;
@@ -107,35 +125,39 @@ module psch_scan_tb;
       stream_errors[chain] = 0;
       state_errors[chain] = 0;
       checked[chain] = 0;
+      reads[chain] = 0;
       random_state[chain] = 7919 * (chain + 1);
     end
 
     // shift
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      cycle_now = cycle;
       check_stream(cycle);
-      if (cycle == LOADED) begin
-        check_flops();
-      end
+      check_flops();
       for (int chain = 0; chain < CHAINS; chain++) begin
         applied[chain][cycle] = pattern_bit(chain, cycle);
         scan_in[chain] = applied[chain][cycle];
       end
     end
     @(negedge clk);
+    cycle_now = CYCLES;
     check_stream(CYCLES);
+    check_flops();
 
     // verdict per chain
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (stream_errors[chain] > 0 || state_errors[chain] > 0 || checked[chain] < 2 * SEGMENT) begin
-        $display("SCAN FAIL chain %0d: %0d flops, %0d of %0d scan_out bits wrong, %0d flops wrong",
-                 chain, chain_length(chain), stream_errors[chain], checked[chain], state_errors[chain]);
+      if (stream_errors[chain] > 0 || state_errors[chain] > 0 || checked[chain] < 2 * SEGMENT
+          || reads[chain] != expected_reads(chain)) begin
+        $display("SCAN FAIL chain %0d: %0d flops, %0d of %0d scan_out bits wrong, %0d of %0d flop reads wrong",
+                 chain, chain_length(chain), stream_errors[chain], checked[chain], state_errors[chain],
+                 reads[chain]);
         failed++;
       end
       else begin
-        $display("chain %0d: %0d flops, %0d scan_out bits and every flop as expected", chain,
-                 chain_length(chain), checked[chain]);
+        $display("chain %0d: %0d flops, %0d scan_out bits and %0d flop reads as expected", chain,
+                 chain_length(chain), checked[chain], reads[chain]);
       end
     end
     if (failed == 0) begin
