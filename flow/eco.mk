@@ -15,7 +15,8 @@ ECO_HOLD_MARGIN ?= 7
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
-# restarts of the detailed router after it stops on a pin without an access point (DRT-1231)
+# restarts of the detailed router after it stops on a pin without an access point (DRT-1231) or
+# ends with markers
 ECO_ROUTE_RETRIES ?= 2
 
 # A folder with sign-off's slow.spef and fast.spef of the variant, absolute or from the project's

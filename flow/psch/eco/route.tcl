@@ -125,51 +125,67 @@ if {$patch_lines == 0} {
   puts "ECO: non-default rule cleared on $cleared nets"
 
   # A pin of an untouched cell can lose its access point once a neighbour moves (DRT-1231), and the
-  # router then stops at the end of its pass. The nets on the named cells lose their wires too, and
-  # the router starts again, at most ECO_ROUTE_RETRIES times.
+  # router then stops. The nets on the cells it names lose their wires and the router starts again.
+  # Markers left at the end are handled alike: on l8 a rerouted net and an untouched neighbour held
+  # four shorts through 60 passes, so both nets of each marker lose their wires. Each start sweeps the
+  # whole block, so there are at most ECO_ROUTE_RETRIES restarts.
   set retries $::env(ECO_ROUTE_RETRIES)
   for {set attempt 0} {1} {incr attempt} {
     file delete $drc_report
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} break
-    set cells {}
-    foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $output] {
-      lappend cells $name
-    }
-    set cells [lsort -unique $cells]
-    if {![llength $cells]} {
-      error "ECO: detailed routing stopped: $message"
-    }
-    if {$attempt >= $retries} {
-      error "ECO: detailed routing stopped on DRT-1231 at [join $cells {, }] with no restart left ($retries allowed)"
-    }
-    set cleared {}
-    foreach name $cells {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $name, which the database does not hold"
+
+    set nets {}
+    if {$failed} {
+      set cells {}
+      foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $output] {
+        lappend cells $name
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend cleared [$net getName]
+      set cells [lsort -unique $cells]
+      if {![llength $cells]} {
+        error "ECO: detailed routing stopped: $message"
+      }
+      set reason "DRT-1231 at [join $cells {, }]"
+      foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "ECO: DRT-1231 names $name, which the database does not hold"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
         }
       }
+    } else {
+      set violations 0
+      if {[file exists $drc_report]} {
+        set markers [exec cat $drc_report]
+        set violations [regexp -all -line {^\s*violation type} $markers]
+        foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
+          lappend nets $name
+        }
+      }
+      if {$violations == 0} break
+      set reason "$violations violations (see $drc_report)"
     }
-    puts "ECO: restart [expr {$attempt + 1}] of $retries after DRT-1231 at [join $cells {, }],\
+    if {$attempt >= $retries} {
+      error "ECO: detailed routing stopped on $reason with no restart left ($retries allowed)"
+    }
+
+    set cleared {}
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared $name
+      }
+    }
+    puts "ECO: restart [expr {$attempt + 1}] of $retries after $reason,\
       wires destroyed on [llength $cleared] nets: [join $cleared {, }]"
   }
 
-  set violations 0
-  if {[file exists $drc_report]} {
-    set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
-  }
-  if {$violations > 0} {
-    error "ECO: detailed routing left $violations violations, see $drc_report"
-  }
   if {![design_is_routed]} {
     error "ECO: detailed routing left nets unrouted"
   }
