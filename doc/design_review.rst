@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, and again after the list engine and the release rules changed. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, and once more on the signed-off design of run r5 (rows L1 to L11), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,60 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - Scheduling runs in rounds. The quantum is added once a round, a source stays eligible until its deficit is below its next pull's cost, and a commit that ends a round squashes that source's younger grants.
      - bench, 64-byte and 4,096-byte sources backlogged with byte shares measured, and a lone 4,096-byte source at line rate (``+test=fairness``). Murphi pipeline model (``make model``).
+   * - L1
+     - A source whose list emptied got D = min(Q, ``DEFICIT_LIMIT``) back and stayed eligible. Two sources that each keep one pull and refill in turn were never done, so no round ended and backlogged sources that were done waited without bound (10,000 cycles in the bench window on the RTL of 399ede3).
+     - serious
+     - A commit that empties its list ends the source's round (done bit), and the source restarts with D = min(Q, ``DEFICIT_LIMIT``). The interface states the wait bound W. Keeping D at the emptying instead was tried: it passed W but let a refilling source take a full quantum each round and dropped the lone-source and one-source repull rates by 1 per 1,000.
+     - bench, three sources emptying and refilling against four backlogged sources for 10,000 cycles, with W and byte shares checked (``+test=rounds``). Both Murphi models (``make model``).
+   * - L2
+     - A pull of length 0 cost 0, so a backlog of them was always sent and never done and held the round open alone.
+     - serious
+     - Every pull costs at least one unit, c = max(1, ceil(length / 16)).
+     - bench, a growing zero-length backlog against two sources of 4,096-byte pulls, with W and 256 zero-length pulls a round checked (``+test=rounds``)
+   * - L3
+     - ``BURST_LIMIT`` or ``TICK_CREDIT`` of 0 was accepted. Paced tokens stopped, the pull queue filled, ``hdr_ready`` fell, and the configuration packet that would undo it could never get in. A quantum of 0 or a ``DEFICIT_LIMIT`` below a pull's cost did the same through one source's list.
+     - serious
+     - Writes of ``BURST_LIMIT`` or ``TICK_CREDIT`` of 0, a quantum of 0 or above ``DEFICIT_LIMIT`` - 1,023, and a ``DEFICIT_LIMIT`` below 1,024 are refused with the error bit and leave the register unchanged.
+     - bench, each such write refused, then paced traffic and a read go on (``+test=limits``), and refused writes among the random runs' traffic (``+test=random``)
+   * - L4
+     - With ``token_rst_n`` held low for 10 us and pacing on, the bucket emptied after about 100 tokens, the pull queue filled and every stream stopped, against the interface's rule that a token reset alone stops no stream.
+     - serious
+     - Documents corrected: the interface states the bound on tokens after the fall (105 of 64 bytes at the reset values), that headers then stop once the pull queue is full, that nothing is lost, and when ticks count again. With pacing off a token reset stops no stream. The RTL already behaved so.
+     - bench, a 10 us token reset in mid-traffic with the bound, the order and the recovery checked, and a short one with pacing off (``+test=token_reset``)
+   * - L5
+     - With ``DEFICIT_LIMIT`` at 2,047 and 16,383-byte pulls, the refill's ceiling discarded carry-over: quanta of 2,047 and 1,024 gave shares of 1 to 1.
+     - serious
+     - The quantum in force is min(Q, ``DEFICIT_LIMIT`` - 1,023) and a larger quantum is refused, so a refill never passes the ceiling and shares follow the quanta exactly. The interface states the condition.
+     - bench, two sources of 16,383-byte pulls at quanta 1,024 and 512 with shares of 2 to 1, and the write of 2,047 refused (``+test=limits``)
+   * - L6
+     - A lowered ``DEFICIT_LIMIT`` left larger deficits in force, so a source sent about 32 KB more before the new ceiling applied.
+     - minor
+     - G3 takes the deficit in force, min(D, ``DEFICIT_LIMIT``), so a lowered limit applies from each source's next grant.
+     - bench, the limit lowered from 2,047 to 1,100 under a source with D = 2,044, which then spends at most 1,108 units, and shares under the lowered limit (``+test=limits``)
+   * - L7
+     - ``scan_en`` was held by case analysis in both sign-off modes, so its tree to the SE pins of 8,236 scan flops and the 146 clock gates' test enables was timed nowhere. A late SE pin fails a pattern at the change between shift and capture.
+     - serious
+     - The shift mode leaves ``scan_en`` free with its 30% budget against ``clk`` at the 10 ns shift period. The functional mode keeps it at 0.
+     - sign-off's timing checks on r5-eco's files with the new shift SDC (``runs/signoff_l7_scan_en.rst``: worst SE hold +15.6 ps at FF), then the closing run
+   * - L8
+     - Hold at FF was +5.43 ps in r5-eco, while a chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
+     - serious
+     - The ECO repairs hold to a margin of 7 ps, which is 6 ps plus the 0.1 ps by which its own estimate read above sign-off's figure on r5.
+     - the ECO of r5 with the new margin (``runs/eco_l8.rst``), then the closing run
+   * - L9
+     - The scan chains ran in strips across the branches of 146 clock gates whose clocks arrive up to about 85 ps apart, so hold repair after the tree added 4,325 buffers in r5, most of them on scan inputs.
+     - serious
+     - Each column's flops are stitched in runs of one clock gate, so a chain changes clock group about 310 times instead of about 3,100. The far leaf buffers of the pool-entry clocks come from bit-sliced placement around the pull queue macros, and the split after the tree stays.
+     - clock tree on r5's floorplan, 1,593 hold buffers against 4,412 with the old order (``runs/flow_l9_scan_groups.rst``). Scan shift simulation, which fails on every swap or cut in a chain (``scripts/scan_shift.sh``)
+   * - L10
+     - The ECO's detailed route can stop on DRT-1231 (a pin without an access point) on nets that it did not touch, and its retry had a fixed count and no plain failure.
+     - minor
+     - The route restarts at most ``ECO_ROUTE_RETRIES`` times after destroying the wires of the named cells' nets, and fails naming the cells when no restart is left.
+     - the ECO of r5 with the new settings, which met DRT-1231 once and routed clean after one restart (``runs/eco_l8.rst``), then the closing run
+   * - L11
+     - The layout picture coloured cells by unit without a legend, and most of it read as grey.
+     - minor
+     - The picture carries a legend of the units with their cell area, and says what stays grey (clock tree, ``scan_en`` tree, port logic).
+     - picture of the closing run
+
+The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.
