@@ -7,7 +7,7 @@ PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks bench xprop scan cells synth floorplan place repair cts route final clean
+.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks views views-check release bench xprop scan cells synth floorplan place repair cts route final clean
 
 all: place
 
@@ -21,18 +21,19 @@ flow-ci:
 	$(MAKE) -C flow ci
 
 # Sign-off: the flow from RTL to GDS, the scripted ECO on its routed database (written as the variant
-# $(VARIANT)-eco), the signoff command on the ECO's results, then our own checks on that final layout.
-# Each of the last two runs even if the other failed, and make fails if either did.
+# $(VARIANT)-eco), the hand-off views of the ECO's results, the signoff command on them, then our own
+# checks on that final layout and its views. Each of the last three runs even if another failed, and
+# make fails if any did.
 signoff:
 	$(MAKE) -C flow final VARIANT=$(VARIANT)
 	$(MAKE) -C flow eco VARIANT=$(VARIANT)
-	$(MAKE) -k signoff-run own-checks VARIANT=$(VARIANT)-eco
+	$(MAKE) -k views signoff-run own-checks VARIANT=$(VARIANT)-eco
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS)
 
 own-checks:
-	$(MAKE) -k scan-final xprop cells-final check-final VARIANT=$(VARIANT)
+	$(MAKE) -k scan-final xprop cells-final check-final views-check VARIANT=$(VARIANT)
 
 scan-final:
 	scripts/scan_shift.sh $(FINAL) $(RESULTS)/scan_chains.txt build/dft/scan_$(VARIANT)
@@ -42,6 +43,19 @@ cells-final:
 
 check-final:
 	$(MAKE) -C flow check-final VARIANT=$(VARIANT)
+
+# hand-off views of the final layout, written ahead of sign-off, and their checks
+views:
+	$(MAKE) -C flow views VARIANT=$(VARIANT)
+
+views-check:
+	$(MAKE) -C flow views-check VARIANT=$(VARIANT)
+
+# every view of a variant, packed with a manifest; GDS, netlists and SPEF never leave build/
+RELEASE = build/release/$(VARIANT)
+release: views
+	python3 flow/psch/views/release.py build/views/$(VARIANT) $(RELEASE) \
+	  "Views of psch, variant $(VARIANT), from make release" $$($(MAKE) -s --no-print-directory -C flow views-files VARIANT=$(VARIANT))
 
 # own checks
 bench:

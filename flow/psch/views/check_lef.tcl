@@ -47,12 +47,13 @@ dict for {name direction} $pins {
   if {![dict exists $ports $name]} { lappend errors "pin $name of psch.lef is no port of psch.v" }
 }
 
-# obstructions on every routing layer up to M9
+# obstructions on M1 to M8, none on M9
 set obstructed {}
 foreach box [$master getObstructions] { dict set obstructed [[$box getTechLayer] getName] 1 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   if {![dict exists $obstructed $layer]} { lappend errors "psch.lef has no obstruction on $layer" }
 }
+if {[dict exists $obstructed M9]} { lappend errors "psch.lef has an obstruction on M9" }
 
 # ports for the Liberty check, the LEF's supply pins last
 set list [open $::env(VIEWS_DIR)/logs/ports.txt w]

@@ -37,3 +37,22 @@ set estimates [open $::env(VIEWS_DIR)/logs/sram_ports_$corner.txt w]
 dict for {port pin} $macros { puts $estimates "$port $pin" }
 close $estimates
 puts "[dict size $macros] ports have arcs through the SRAMs"
+
+# The library's comment names the make target and the arcs that rest on the SRAMs' typical-only
+# views, which are estimates at every corner.
+if {[dict size $macros]} {
+  set note "Arcs of [join [dict keys $macros] {, }] rest on the SRAMs' typical-only views and are estimates."
+} else {
+  set note "No port's worst path starts or ends at an SRAM, so no arc rests on their typical-only views."
+}
+set file $::env(VIEWS_DIR)/psch_$corner.lib
+set in [open $file]
+set text [read $in]
+close $in
+set comment "  comment : \"$::env(VIEWS_HEADER). $note\" ;"
+if {![regsub -line {^\s*comment\s*:\s*"";\s*$} $text $comment text]} {
+  error "no empty comment in $file to take the note"
+}
+set out [open $file w]
+puts -nonewline $out $text
+close $out
