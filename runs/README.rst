@@ -107,3 +107,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - l7
+     - 399ede3
+     - sign-off's timing checks on r5-eco's files with ``scan_en`` free in the shift mode
+     - +22.27 ps (sign-off)
+     - 0
+     - +5.43 ps at FF; ``scan_en`` to SE pins +15.6 ps at FF (sign-off)
+     - not read
+     - not read
+     - 193.27 x 129.06 um
+     - ``signoff_l7_scan_en.rst``
+   * - l9
+     - 399ede3
+     - r5's floorplan, global placement again (4 threads) with chains stitched by clock-gate group, clock tree
+     - -1.87 ps after the tree (own STA, placement parasitics)
+     - not read
+     - 1,593 buffers against 4,412 with the old order (l9-base) and 4,325 in r5; +8.60 ps after the tree
+     - not read
+     - not read
+     - 193.27 x 129.06 um
+     - ``flow_l9_scan_groups.rst``
