@@ -127,3 +127,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - not read
      - 193.27 x 129.06 um
      - ``flow_l9_scan_groups.rst``
+   * - l8-eco
+     - 399ede3
+     - ECO of r5 with a hold margin of 7 ps (12 hold buffers), first route failed on 7 markers, second routed clean by hand with those nets' wires destroyed; sign-off's timing checks
+     - +22.27 ps (sign-off)
+     - 0
+     - 12 buffers; +7.30 ps at FF, +14.24 at TT, +24.56 at SS, both modes (sign-off)
+     - not read
+     - 0 (router, second try)
+     - 193.27 x 129.06 um
+     - ``eco_l8.rst``
