@@ -37,9 +37,9 @@ VIEWS_PYTHON = $${PYTHON_EXE:-python3}
 # the files of a variant's views, and those that are committed under views/
 VIEWS_FILES = psch.gds psch.lef psch.v psch_physical.v psch.sdc psch_pins.txt psch_vt.txt \
   psch_scan_chains.txt approved_cells.txt approved_cells.py \
-  $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib psch_$(corner).spef)
+  $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib psch_$(corner)_min.lib psch_$(corner).spef)
 VIEWS_COMMITTED = psch.lef psch.sdc psch_pins.txt psch_scan_chains.txt approved_cells.txt \
-  $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib)
+  $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib psch_$(corner)_min.lib)
 
 .PHONY: views views-files views-inputs views-copies views-layout views-parasitics views-liberty views-tables \
   views-check views-check-lef views-check-liberty views-check-case views-update
@@ -92,18 +92,21 @@ views-parasitics: views-copies
 # take no derate at the top, so its setup and hold constraints then come from the block's derated
 # timing in a second session. Its clock-to-output tables follow the driver cell's table and missed
 # the block's own arrival by up to 27 ps at 10 fF on r5-eco, so they get the block's arrival at each
-# load from that session too.
+# load from that session too. The model holds the latest arrival only, which a top would also read
+# for hold at the neighbours, so an early view (psch_CORNER_min.lib, for read_liberty -min) carries
+# the earliest.
 views-liberty: $(addprefix views-liberty-,$(VIEWS_CORNERS))
 
 views-liberty-%: views-parasitics views-layout
-	rm -f $(VIEWS_DIR)/psch_$*.lib
+	rm -f $(VIEWS_DIR)/psch_$*.lib $(VIEWS_DIR)/psch_$*_min.lib
 	$(VIEWS_ENV) export VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" && \
 	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/liberty_$*.log flow/psch/views/timing_model.tcl
 	$(VIEWS_ENV) export VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/block_$*.txt \
 	  VIEWS_LOADS="$$(python3 flow/psch/views/liberty_timing.py loads $(VIEWS_DIR)/psch_$*.lib)" && \
 	  $(VIEWS_STA) flow/psch/views/block_timing.tcl > $(VIEWS_LOGS)/block_$*.log 2>&1 || { tail -5 $(VIEWS_LOGS)/block_$*.log; exit 1; }
-	python3 $(ROOT)/flow/psch/views/liberty_timing.py adjust $(VIEWS_DIR)/psch_$*.lib $(VIEWS_WORK)/block_$*.txt
+	python3 $(ROOT)/flow/psch/views/liberty_timing.py adjust $(VIEWS_DIR)/psch_$*.lib $(VIEWS_WORK)/block_$*.txt \
+	  $(VIEWS_DIR)/psch_$*_min.lib
 
 # pin table from the LEF, scan chains for test
 VIEWS_CHAINS ?= $(RESULTS)/scan_chains.txt
@@ -128,17 +131,28 @@ VIEWS_CHECK_LEF = $(VIEWS_ENV) export VIEWS_DIR=$(1) && mkdir -p $(1)/logs && \
   $(VIEWS_PYTHON) flow/psch/views/check_gds.py $(1)/psch.lef $(VIEWS_GDS) && \
   python3 flow/psch/views/pin_table.py $(1)/psch.lef flow/psch.pins $(1)/psch_pins.txt
 
+# The Liberty check derives the block's port slacks afresh, in a session of its own for each corner
+# with none of the adjustment's scripts or files, and sets beside them the slacks that OpenSTA reads
+# from the views placed in an empty top with the boundary SDC: the late and early views as a pair,
+# then each alone, since the pair times hold with the early view's constraints only.
+VIEWS_SECOND_LOAD = 46.08
 VIEWS_CHECK_LIBERTY = $(VIEWS_ENV) export VIEWS_DIR=$(1) VIEWS_CORNERS="$(2)" && mkdir -p $(1)/logs $(1)/check && \
   $(VIEWS_STA) flow/psch/views/check_liberty.tcl && \
   for corner in $(2); do \
     case $$corner in slow) libs="$(VIEWS_LIBS_slow)" ;; fast) libs="$(VIEWS_LIBS_fast)" ;; typ) libs="$(VIEWS_LIBS_typ)" ;; \
       *) echo "views: no libraries for corner $$corner" >&2; exit 1 ;; esac; \
-    VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_FIGURES=$(1)/check/block_$$corner.txt \
-      VIEWS_LOADS="$$(python3 flow/psch/views/liberty_timing.py loads $(1)/psch_$$corner.lib)" \
-      $(VIEWS_STA) flow/psch/views/block_timing.tcl > $(1)/logs/check_block_$$corner.log 2>&1 || \
-      { tail -5 $(1)/logs/check_block_$$corner.log; exit 1; }; \
-    python3 flow/psch/views/liberty_timing.py check $(1)/psch_$$corner.lib $(1)/check/block_$$corner.txt \
-      $(1)/check/liberty_$$corner.txt || exit 1; \
+    for side in block model late early; do \
+      VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
+        VIEWS_PORTS=$(1)/check/$${side}_$$corner.txt VIEWS_SECOND_LOAD=$(VIEWS_SECOND_LOAD) \
+        $(VIEWS_STA) flow/psch/views/port_slacks.tcl > $(1)/logs/check_$${side}_$$corner.log 2>&1 || \
+        { tail -5 $(1)/logs/check_$${side}_$$corner.log; exit 1; }; \
+    done; \
+    python3 flow/psch/views/compare_ports.py $(1)/check/block_$$corner.txt $(1)/check/model_$$corner.txt \
+      $(1)/check/ports_$$corner.txt || exit 1; \
+    python3 flow/psch/views/compare_ports.py $(1)/check/block_$$corner.txt $(1)/check/late_$$corner.txt \
+      $(1)/check/ports_late_$$corner.txt hold@ || exit 1; \
+    python3 flow/psch/views/compare_ports.py $(1)/check/block_$$corner.txt $(1)/check/early_$$corner.txt \
+      $(1)/check/ports_early_$$corner.txt setup@ || exit 1; \
   done
 
 views-check: views-check-lef views-check-liberty
@@ -151,16 +165,18 @@ views-check-lef:
 	$(call VIEWS_CHECK_LEF,$(VIEWS_DIR))
 
 views-check-liberty:
-	@for file in psch.v $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib psch_$(corner).spef); do \
+	@for file in psch.v psch.sdc $(foreach corner,$(VIEWS_CORNERS),psch_$(corner).lib psch_$(corner)_min.lib psch_$(corner).spef); do \
 	  $(call VIEWS_NEED,$(VIEWS_DIR)/$$file); done
 	$(call VIEWS_CHECK_LIBERTY,$(VIEWS_DIR),$(VIEWS_CORNERS))
 
 # Planted faults, each of which a check must catch: a LEF without txd_valid, a LEF with hdr_valid
-# moved by one track, a pin table with two bits swapped, a Liberty view with txd_ready renamed, and
-# a slow view whose hold on desc_valid is 5 ps short of the block's.
+# moved by one track, a pin table with two bits swapped, a Liberty view with txd_ready renamed, a
+# slow view whose hold on desc_valid is 5 ps short of the block's, and a slow early view whose
+# clock-to-output of txd_valid is 5 ps later than the block's earliest.
 VIEWS_CASE = $(ROOT)/build/views/cases/$(VARIANT)
 VIEWS_CASE_SETUP = rm -rf $(VIEWS_CASE)/$(1) && mkdir -p $(VIEWS_CASE)/$(1)/logs && \
-  cp $(VIEWS_DIR)/psch.lef $(VIEWS_DIR)/psch.v $(VIEWS_DIR)/psch_pins.txt $(VIEWS_DIR)/psch_*.lib $(VIEWS_CASE)/$(1)/ && \
+  cp $(VIEWS_DIR)/psch.lef $(VIEWS_DIR)/psch.v $(VIEWS_DIR)/psch.sdc $(VIEWS_DIR)/psch_pins.txt $(VIEWS_DIR)/psch_*.lib \
+    $(VIEWS_CASE)/$(1)/ && \
   cp $(VIEWS_DIR)/logs/ports.txt $(VIEWS_CASE)/$(1)/logs/ 2>/dev/null; \
   for corner in $(VIEWS_CORNERS); do ln -sf $(VIEWS_DIR)/psch_$$corner.spef $(VIEWS_CASE)/$(1)/; done
 views-check-case:
@@ -190,7 +206,14 @@ views-check-case:
 	  m=re.search(r'pin\(\"desc_valid\"\)(?:.|\n)*?hold_rising;\s*rise_constraint\(scalar\) \{\s*values\(\"([-\d.]+)\"', t); \
 	  open(p,'w').write(t[:m.start(1)]+'%.5f'%(float(m.group(1))-5)+t[m.end(1):])" $(VIEWS_CASE)/short_hold/psch_slow.lib
 	! ( $(call VIEWS_CHECK_LIBERTY,$(VIEWS_CASE)/short_hold,slow) ) > $(VIEWS_CASE)/short_hold.log 2>&1
-	grep "desc_valid hold clk rise: the view states" $(VIEWS_CASE)/short_hold.log
+	grep "desc_valid hold rise: the views give" $(VIEWS_CASE)/short_hold.log
+	$(call VIEWS_CASE_SETUP,early_output)
+	python3 -c "import re,sys; p=sys.argv[1]; t=open(p).read(); \
+	  m=re.search(r'pin\(\"txd_valid\"\)(?:.|\n)*?cell_rise\(\w+\) \{\s*index_1\(\"[^\"]*\"\);\s*values\(\"([^\"]*)\"', t); \
+	  new=','.join('%.5f'%(float(v)+5) for v in m.group(1).split(',')); \
+	  open(p,'w').write(t[:m.start(1)]+new+t[m.end(1):])" $(VIEWS_CASE)/early_output/psch_slow_min.lib
+	! ( $(call VIEWS_CHECK_LIBERTY,$(VIEWS_CASE)/early_output,slow) ) > $(VIEWS_CASE)/early_output.log 2>&1
+	grep "txd_valid hold@sdc rise: the views give" $(VIEWS_CASE)/early_output.log
 
 # Included ahead of the first target, this fragment would otherwise set the default goal.
 .DEFAULT_GOAL := $(VIEWS_DEFAULT_GOAL)

@@ -8,9 +8,10 @@ read_spef $::env(VIEWS_DIR)/psch_$corner.spef
 
 # The SDC is read as sign-off reads it, with its port clocks and loads noted on the way. Driving
 # cells stay out, as for the views. Without clock_tree_built the budgets are plain clock delays,
-# which are replaced by zero delays below. The loads are set only after a first search at no load:
-# a driver's reduced parasitics keep the load of the first search, and a later, smaller load then
-# leaves its delay where it was (seen on r5-eco at 10 and then 1.44 fF).
+# which are replaced by zero delays below. OpenSTA reduces a net's parasitics at the port load of
+# its first search and keeps them when set_load changes that load, so the SPEF is read again after
+# every change of load (on r5-eco, scan_out[7] timed at 2 fF and then at 46.08 fF arrived 7.7 ps
+# early).
 set port_clocks {}
 set loads {}
 set drivers 0
@@ -32,10 +33,21 @@ proc set_driving_cell {args} { incr ::drivers }
 proc set_load {args} {
   foreach port [get_ports [lindex $args end]] { dict set ::loads [get_full_name $port] [lindex $args end-1] }
 }
+
+# A bound from a port that ignores clock latency is checked at the top without the latency too, so
+# the port's setup is counted from the clock pin's edge, not from the register's. The SDC's text
+# names these ports, since OpenSTA's set_max_delay can't be wrapped like the commands above.
+set unlatched {}
+set in [open $::env(VIEWS_FUNC_SDC)]
+foreach {line ports} [regexp -all -inline -line {^\s*set_max_delay\s.*-ignore_clock_latency.*-from \[get_ports \{?([^\]\}]+)\}?\]} [read $in]] {
+  foreach port [get_ports $ports] { dict set unlatched [get_full_name $port] 1 }
+}
+close $in
 read_sdc $::env(VIEWS_FUNC_SDC)
 set_propagated_clock [all_clocks]
 if {!$drivers} { error "$::env(VIEWS_FUNC_SDC) sets no driving cell" }
 if {![dict size $port_clocks]} { error "$::env(VIEWS_FUNC_SDC) gives no port a clock" }
+puts "bounds without clock latency from [lsort [dict keys $unlatched]]"
 
 # The model leaves uncertainty to the top, so it is zero here, and every port delay is zero.
 set_clock_uncertainty 0 [all_clocks]
@@ -71,6 +83,7 @@ proc input_figures {out pass port} {
         set clock [get_name [get_property $end endpoint_clock]]
         set arrival [$end data_arrival_time]
         set latency [$end target_clk_delay]
+        if {[$end is_path_delay] && [dict exists $::unlatched $port]} { set latency 0 }
         set margin [$end margin]
         set value [expr {$side eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
         if {![dict exists $worst $clock] || $value > [dict get $worst $clock]} { dict set worst $clock $value }
@@ -101,8 +114,8 @@ proc output_figures {out pass port} {
   }
 }
 
-# The latest arrival at every output at each load of the view's tables, for the clock of its
-# output delay. Paths from inputs arrive at 0 and never set it.
+# The latest and the earliest arrival at every output at each load of the view's tables, for the
+# clock of its output delay. A path from an input could only lower the earliest; any are listed.
 proc output_tables {out port_clocks} {
   set outputs {}
   dict for {port clocks} $port_clocks {
@@ -113,13 +126,18 @@ proc output_tables {out port_clocks} {
   }
   foreach load $::env(VIEWS_LOADS) {
     sdc_set_load $load [get_ports [dict keys $outputs]]
+    read_spef $::env(VIEWS_DIR)/psch_$::corner.spef
     sta::worst_slack_cmd max
     dict for {port clock} $outputs {
       set pin [sta::get_port_pin [get_ports $port]]
       foreach rf {rise fall} {
-        set arrival [get_property $pin arrival_max_$rf]
-        if {![string is double -strict $arrival]} { error "no arrival at $port at $load fF" }
-        puts $out "table $port clock_to_output@$load $clock $rf [format %.3f $arrival]"
+        set late [get_property $pin arrival_max_$rf]
+        set early [get_property $pin arrival_min_$rf]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+          error "no arrival at $port at $load fF"
+        }
+        puts $out "table $port clock_to_output@$load $clock $rf [format %.3f $late]"
+        puts $out "table $port clock_to_output_min@$load $clock $rf [format %.3f $early]"
       }
     }
   }
@@ -157,6 +175,7 @@ foreach pass {derated model} {
   if {$pass eq "model"} {
     unset_timing_derate
     dict for {port load} $loads { sdc_set_load $load [get_ports $port] }
+    read_spef $::env(VIEWS_DIR)/psch_$corner.spef
   }
   dict for {port clocks} $port_clocks {
     if {[get_property [get_ports $port] direction] eq "input"} {

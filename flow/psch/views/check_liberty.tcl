@@ -1,12 +1,11 @@
-# Liberty views against the netlist's ports
+# Liberty views, late and early, against the netlist's ports
 set list [open $::env(VIEWS_DIR)/logs/ports.txt]
 set ports {}
 foreach line [split [string trim [read $list]] \n] { dict set ports {*}$line }
 close $list
 
 set failed 0
-foreach corner $::env(VIEWS_CORNERS) {
-  set library psch_$corner
+foreach library [concat {*}[lmap corner $::env(VIEWS_CORNERS) { list psch_$corner psch_${corner}_min }]] {
   read_liberty $::env(VIEWS_DIR)/$library.lib
   set cell [get_lib_cells -quiet $library/psch]
   if {$cell eq ""} { error "$library.lib holds no cell psch" }

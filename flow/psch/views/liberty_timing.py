@@ -1,26 +1,18 @@
 #!/usr/bin/env python3
-"""Liberty view of psch against the block's own port timing at the same corner.
+"""Liberty views of psch adjusted to the block's own port timing at the same corner.
 
 Usage: liberty_timing.py loads LIB
-       liberty_timing.py adjust LIB FIGURES
-       liberty_timing.py check LIB FIGURES REPORT
+       liberty_timing.py adjust LIB FIGURES EARLY_LIB
 
 FIGURES comes from block_timing.tcl. loads prints the load index of the clock-to-output tables.
 adjust sets the setup constraints of LIB to the block's derated setup, raises each hold constraint
-to at least the block's derated hold, and puts the block's own clock-to-output at each load into
-the tables. check compares every port arc and constraint with the block's figures and fails on a
-missing arc or a difference beyond the tolerance.
+to at least the block's derated hold, and puts the block's latest clock-to-output at each load into
+the tables. It then writes EARLY_LIB, the same view with the earliest clock-to-output instead, for
+early analysis (read_liberty -min).
 """
-import bisect
 import collections
 import re
 import sys
-
-# setup (derated), clock-to-output and clock tree paths: the larger of 2 ps and 1% of the figure
-TOLERANCE_PS = 2.0
-TOLERANCE_SHARE = 0.01
-# hold: never below the block's derated hold, beyond rounding
-HOLD_ROUNDING_PS = 0.01
 
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output",
          "min_clock_tree_path": "min_clock_tree_path", "max_clock_tree_path": "max_clock_tree_path"}
@@ -72,21 +64,6 @@ def arcs(text):
     return found
 
 
-def at_load(value, load):
-    if not isinstance(value, tuple):
-        return value
-    index, values = value
-    if load <= index[0]:
-        position = 1
-    elif load >= index[-1]:
-        position = len(index) - 1
-    else:
-        position = bisect.bisect_right(index, load)
-    x0, x1 = index[position - 1], index[position]
-    y0, y1 = values[position - 1], values[position]
-    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
-
-
 def figures(path):
     block = {}
     loads = {}
@@ -116,7 +93,38 @@ def table_index(text):
     return list(indexes.pop())
 
 
-def adjust(lib_path, figures_path):
+def tables(text, block, kind):
+    """Edits that put the block's figures of kind at each load into every clock-to-output table."""
+    edits = []
+    largest = 0.0
+    for (pin, arc_kind, clock, transition), (value, span) in arcs(text).items():
+        if arc_kind != "clock_to_output":
+            continue
+        index, values = value
+        table = []
+        for load, old in zip(index, values):
+            figure = block.get(("table", pin, f"{kind}@{load:.2f}", clock, transition))
+            if figure is None:
+                raise ValueError(f"{pin} {kind} {clock} {transition}: no block figure at {load} fF")
+            table.append(figure)
+            largest = max(largest, abs(figure - old))
+        edits.append((span, ",".join(f"{figure:.5f}" for figure in table)))
+    return edits, largest
+
+
+def edit(text, edits):
+    for (start, end), new in sorted(edits, reverse=True):
+        text = text[:start] + new + text[end:]
+    return text
+
+
+def output_capacitance(text):
+    """Text with every output pin's capacitance at zero, and the number of pins changed."""
+    return re.subn(r"(pin\s*\(\s*\"?[^\")]+\"?\s*\)\s*\{\s*direction\s*:\s*output\s*;\s*capacitance\s*:\s*)[-\d.]+",
+                   lambda match: match.group(1) + "0.0000", text)
+
+
+def adjust(lib_path, figures_path, early_path):
     text = open(lib_path).read()
     block, _ = figures(figures_path)
     edits = []
@@ -134,112 +142,50 @@ def adjust(lib_path, figures_path):
                 changed[kind] += 1
                 largest[kind] = max(largest[kind], abs(new - value))
         elif kind == "clock_to_output":
-            index, values = value
-            table = []
-            for load, old in zip(index, values):
-                figure = block.get(("table", pin, f"clock_to_output@{load:.2f}", clock, transition))
-                if figure is None:
-                    raise ValueError(f"{label}: no block figure at {load} fF")
-                table.append(figure)
-                largest[kind] = max(largest[kind], abs(figure - old))
-            edits.append((span, ",".join(f"{figure:.5f}" for figure in table)))
             changed[kind] += 1
-    for (start, end), new in sorted(edits, reverse=True):
-        text = text[:start] + new + text[end:]
+    late, largest["clock_to_output"] = tables(text, block, "clock_to_output")
+    text = edit(text, edits + late)
+
+    # A top adds an output pin's capacitance to the load it reads the table at, but the block's
+    # arrival already counts the port's own wire.
+    text, outputs = output_capacitance(text)
+    if not outputs:
+        raise ValueError(f"{lib_path}: no output pin capacitance")
     note = (" Setup and hold constraints are the block's with the sign-off derates (hold never below the"
-            " model's), and clock-to-output tables the block's own arrival at each load.")
-    text, count = re.subn(r'(comment\s*:\s*"[^"]*)"', lambda match: match.group(1) + note + '"', text, count=1)
+            " model's), clock-to-output tables the block's own latest arrival at each external load,"
+            " and output pins have no capacitance.")
+    comment = r'(comment\s*:\s*"[^"]*)"'
+    late_text, count = re.subn(comment, lambda match: match.group(1) + note + '"', text, count=1)
     if not count:
         raise ValueError(f"{lib_path}: no comment to take the note")
     with open(lib_path, "w") as out:
-        out.write(text)
+        out.write(late_text)
     print(f"{lib_path}: " + ", ".join(f"{changed[kind]} {kind} arcs changed by up to {largest[kind]:.2f} ps"
-                                      for kind in ("setup", "hold", "clock_to_output")))
+                                      for kind in ("setup", "hold", "clock_to_output"))
+          + f", {outputs} output pin capacitances zeroed")
 
-
-def check(lib_path, figures_path, report_path):
-    library = arcs(open(lib_path).read())
-    block, loads = figures(figures_path)
-    errors = []
-    worst = collections.defaultdict(lambda: (0.0, ""))
-    lines = ["arc lib_ps block_ps difference_ps limit_ps"]
-
-    def note(kind, difference, label):
-        if abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, label)
-
-    for key, (value, _) in sorted(library.items()):
-        pin, kind, clock, transition = key
-        label = f"{pin} {kind} {clock} {transition}"
-        model = block.get(("model", pin, kind, clock, transition))
-        if model is None:
-            errors.append(f"{label}: the block has no such path")
-            continue
-        if kind == "clock_to_output":
-            if pin not in loads:
-                errors.append(f"{label}: the SDC sets no load on {pin}")
-                continue
-            value = at_load(value, loads[pin])
-        elif isinstance(value, tuple):
-            errors.append(f"{label}: a table where a single value was expected")
-            continue
-        if kind == "setup":
-            derated = block.get(("derated", pin, kind, clock, transition))
-            if derated is None:
-                errors.append(f"{label}: no derated setup figure")
-                continue
-            note("setup against model", value - model, label)
-            model = derated
-        difference = value - model
-        if kind == "hold":
-            derated = block.get(("derated", pin, kind, clock, transition))
-            if derated is None:
-                errors.append(f"{label}: no derated hold figure")
-                continue
-            difference = value - derated
-            lines.append(f"{label} {value:.3f} {derated:.3f} {difference:.3f} >={-HOLD_ROUNDING_PS}")
-            note("hold against derated", difference, label)
-            note("hold against model", value - model, label)
-            if difference < -HOLD_ROUNDING_PS:
-                errors.append(f"{label}: the view states {value:.3f} ps of hold, the derated block needs {derated:.3f}")
-            continue
-        limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(model))
-        lines.append(f"{label} {value:.3f} {model:.3f} {difference:.3f} {limit:.3f}")
-        note(kind, difference, label)
-        if abs(difference) > limit:
-            errors.append(f"{label}: {value:.3f} ps in the view, {model:.3f} in the block")
-    for (run, pin, kind, clock, transition) in sorted(block):
-        if run == "model" and kind != "clock_to_output_min" and (pin, kind, clock, transition) not in library:
-            errors.append(f"{pin} {kind} {clock} {transition}: the view has no such arc")
-
-    # earliest clock-to-output, which the view does not hold
-    spread = 0.0
-    for (run, pin, kind, clock, transition), value in block.items():
-        if run == "model" and kind == "clock_to_output":
-            early = block.get(("model", pin, "clock_to_output_min", clock, transition))
-            if early is not None:
-                spread = max(spread, value - early)
-
-    with open(report_path, "w") as out:
-        out.write("\n".join(lines) + "\n")
-    print(f"{lib_path}: {len(library)} arcs against {figures_path}")
-    for kind, (difference, label) in sorted(worst.items()):
-        print(f"  worst {kind:24s} {difference:+8.3f} ps  {label}")
-    print(f"  clock-to-output, latest less earliest path of the block, up to {spread:.1f} ps")
-    for error in errors[:20]:
-        print(error)
-    if errors:
-        sys.exit(f"LIBERTY TIMING FAIL: {len(errors)} arcs")
+    # early view: the same constraints, with the earliest arrival in the tables
+    early, spread = tables(text, block, "clock_to_output_min")
+    early_text = edit(text, early)
+    note = (" Early view for read_liberty -min: setup and hold constraints as in the late view, with the"
+            " sign-off derates, clock-to-output tables the block's own earliest arrival at each external"
+            " load, and output pins have no capacitance.")
+    early_text, count = re.subn(comment, lambda match: match.group(1) + note + '"', early_text, count=1)
+    name = re.search(r"^library\s*\((\w+)\)", early_text, re.M)
+    if not count or not name:
+        raise ValueError(f"{lib_path}: no comment or library name for the early view")
+    early_text = early_text[:name.start(1)] + name.group(1) + "_min" + early_text[name.end(1):]
+    with open(early_path, "w") as out:
+        out.write(early_text)
+    print(f"{early_path}: {len(early)} clock-to-output arcs, up to {spread:.2f} ps below the late view")
 
 
 def main():
     try:
         if len(sys.argv) == 3 and sys.argv[1] == "loads":
             print(" ".join(f"{load:.2f}" for load in table_index(open(sys.argv[2]).read())))
-        elif len(sys.argv) == 4 and sys.argv[1] == "adjust":
+        elif len(sys.argv) == 5 and sys.argv[1] == "adjust":
             adjust(*sys.argv[2:])
-        elif len(sys.argv) == 5 and sys.argv[1] == "check":
-            check(*sys.argv[2:])
         else:
             sys.exit(__doc__.split("\n\n")[1])
     except (OSError, ValueError) as error:
