@@ -54,11 +54,12 @@ stages = 2
 modes = ["func"]
 reason = "the raw token reset, seen by the core clock as a level that tells whether the token clock's counter runs"
 
+# The shift mode leaves scan_en free, so the resets' paths into the synchronizers are searched there too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "token_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage reset synchronizer in each clock domain"
+modes = ["func", "shift"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each clock domain; the synchronizers stay off the scan chains, so shift mode has the same crossings"
 
 # ports that the formats leave unused
 [[allow]]
