@@ -131,26 +131,26 @@ The plan was reviewed before any design work by working concrete cases through i
      - ``scan_en`` was held by case analysis in both sign-off modes, so its tree to the SE pins of 8,236 scan flops and the 146 clock gates' test enables was timed nowhere. A late SE pin fails a pattern at the change between shift and capture.
      - serious
      - The shift mode leaves ``scan_en`` free with its 30% budget against ``clk`` at the 10 ns shift period. The functional mode keeps it at 0.
-     - sign-off's timing checks on r5-eco's files with the new shift SDC (``runs/signoff_l7_scan_en.rst``: worst SE hold +15.6 ps at FF), then the closing run
+     - sign-off's timing checks on r5-eco's files with the new shift SDC (``runs/signoff_l7_scan_en.rst``: worst SE hold +15.6 ps at FF), and the closing run r6-eco, whose shift mode reads SE hold of at least +12.7 ps at FF on a flop and +103.3 ps on a clock gate, and SE setup of at least +6,280 ps at SS
    * - L8
      - Hold at FF was +5.43 ps in r5-eco, while a chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
      - serious
      - The ECO repairs hold to a margin of 7 ps, which is 6 ps plus the 0.1 ps by which its own estimate read above sign-off's figure on r5.
-     - the ECO of r5 with the new margin (``runs/eco_l8.rst``), then the closing run
+     - the ECO of r5 with the new margin, +7.30 ps at FF (``runs/eco_l8.rst``). The closing run r6-eco read +4.2 ps at FF at one pull queue SRAM data input, after the ECO's estimate of +7.1 ps, so the row stays open in ``signoff/pending``.
    * - L9
      - The scan chains ran in strips across the branches of 146 clock gates whose clocks arrive up to about 85 ps apart, so hold repair after the tree added 4,325 buffers in r5, most of them on scan inputs.
      - serious
      - Each column's flops are stitched in runs of one clock gate, so a chain changes clock group about 310 times instead of about 3,100. The far leaf buffers of the pool-entry clocks come from bit-sliced placement around the pull queue macros, and the split after the tree stays.
-     - clock tree on r5's floorplan, 1,593 hold buffers against 4,412 with the old order (``runs/flow_l9_scan_groups.rst``). Scan shift simulation, which fails on every swap or cut in a chain (``scripts/scan_shift.sh``)
+     - clock tree on r5's floorplan, 1,593 hold buffers against 4,412 with the old order (``runs/flow_l9_scan_groups.rst``), and 1,962 in the closing run r6 against 4,325 in r5. Scan shift simulation, which fails on every swap or cut in a chain (``scripts/scan_shift.sh``)
    * - L10
      - The ECO's detailed route can stop on DRT-1231 (a pin without an access point) on nets that it did not touch, and its retry had a fixed count and no plain failure.
      - minor
      - The route restarts at most ``ECO_ROUTE_RETRIES`` times after destroying the wires of the named cells' nets, and fails naming the cells when no restart is left.
-     - the ECO of r5 with the new settings, which met DRT-1231 once and routed clean after one restart (``runs/eco_l8.rst``), then the closing run
+     - the ECO of r5 with the new settings, which met DRT-1231 once and went on after one restart (``runs/eco_l8.rst``). The closing run's ECO routed clean in four passes without a restart.
    * - L11
      - The layout picture coloured cells by unit without a legend, and most of it read as grey.
      - minor
      - The picture carries a legend of the units with their cell area, and says what stays grey (clock tree, ``scan_en`` tree, port logic).
-     - picture of the closing run
+     - picture of the closing run (``runs/psch_r6_eco_final.png``)
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

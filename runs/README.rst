@@ -137,3 +137,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router, second try)
      - 193.27 x 129.06 um
      - ``eco_l8.rst``
+   * - r6
+     - 5828ae6
+     - uninterrupted ``make signoff`` from a clean checkout of 88d4ff3: the flow to GDS at the frozen outline (2 h 33 min)
+     - +11.70 ps (final report, estimate)
+     - 0
+     - 1,962 buffers after the tree, 259 at global route
+     - 0
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r6-eco
+     - 5828ae6
+     - ECO of r6 (55 hold buffers), routed clean in four passes; sign-off FAIL on crossings in shift mode, then a second sign-off run with the entry mended (``signoff_r6_eco.rst``)
+     - +11.66 ps (sign-off)
+     - 0
+     - 55 buffers; +4.2 ps at FF, +14.6 ps at TT, +26.0 ps at SS (sign-off)
+     - not read
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

@@ -135,3 +135,42 @@ We cloned commit 30f2cdb into an empty folder, with ``build/`` an empty folder, 
      - scan shift, four-state, cells, floorplan and targets
 
 From the start to the GDS r5 took 2 h 51 min 22 s. The thread count changes global placement, so r5's layout differs from r4's: 4,325 hold buffers after the tree against 4,513, and 22.3 ps of setup slack at sign-off against 10.1 ps.
+
+Closing run, r6, uninterrupted
+------------------------------
+
+r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with the scan chains stitched by clock-gate group, ``scan_en`` timed in shift mode, the ECO's hold margin of 7 ps and its router restarts. We cloned commit 88d4ff3 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r6 THREADS=10 SIGNOFF_JOBS=10`` there on 2026-12-26 from 04:30:41. A first start from ce31151 at 04:16 was stopped by hand during synthesis, before the ECO's routing session learned to restart on markers (``eco_l8.rst``), so that the closing run would carry that change. Nothing else ran a router on the machine during r6, though helpers' timing and view runs of up to eight threads shared it.
+
+.. list-table:: Stage times of r6, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 5 min 59 s
+     - 55,607 cells
+   * - floorplan
+     - 3 min 17 s
+     - the frozen outline, 52.1% starting utilization
+   * - placement
+     - 17 min 32 s
+     - global placement 11 min 4 s, with the chains stitched after it
+   * - repair after placement
+     - 2 min 43 s
+     - the side step ``3_6``
+   * - clock tree
+     - 9 min 46 s
+     - 1,962 hold buffers (4,325 in r5)
+   * - global route
+     - 11 min 43 s
+     - no overflow, 259 hold buffers, setup +3.52 ps at the slow corner (estimate)
+   * - detailed route
+     - 1 h 22 min 9 s
+     - 0 violations after five passes (20,532, 2,634, 1,804, 18, 0), 24.4 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 8 min 9 s
+     - setup +11.70 ps at the slow corner
+   * - ECO
+     - 40 min
+     - 55 hold buffers (fast-corner hold +0.1 ps before, +7.1 ps by its estimate, +4.2 ps by its own extraction after routing); its detailed route 15 min 30 s, four passes (53, 5, 5, 0), no restart

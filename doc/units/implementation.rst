@@ -289,7 +289,7 @@ Make targets
    * - ``paths``
      - the worst setup path into each unit (``flow/psch/unit_paths.tcl``)
    * - ``congestion``, ``picture``
-     - global route of ``PLACED`` for its congestion only, and a placement picture with flops coloured by unit
+     - global route of ``PLACED`` for its congestion only, and a picture of ``PLACED`` with every cell coloured by unit (a gate takes the unit of the nearest register or SRAM that it feeds) and a legend of unit areas and of what stays grey
 
 ``VARIANT=NAME`` selects the build folder and ``RTL_COMMIT=HASH`` takes the RTL of one commit, so that edits that land in ``rtl/`` meanwhile don't restart a run.
 
