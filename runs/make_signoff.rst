@@ -174,3 +174,20 @@ r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with t
    * - ECO
      - 40 min
      - 55 hold buffers (fast-corner hold +0.1 ps before, +7.1 ps by its estimate, +4.2 ps by its own extraction after routing); its detailed route 15 min 30 s, four passes (53, 5, 5, 0), no restart
+   * - sign-off run
+     - 36 min
+     - ``SIGNOFF FAIL``, failed crossings, goals and record (``signoff_r6_eco.rst``)
+   * - own checks
+     - 10 min
+     - scan shift (388 s), four-state, cells, floorplan and targets, all passed
+
+``make`` exited 2 after 3 h 59 min 16 s (``real 239m16.339s``), on the failed sign-off. Its last lines::
+
+   SIGNOFF FAIL psch (not signed off): 26 passed; failed: crossings, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS 3141 cycles
+   XPROP PASS 4010 cycles
+   CHECK CELLS PASS
+   check_floorplan: passed
+   check_targets: passed
+
+From the start to the GDS r6 took 2 h 33 min 20 s, 18 minutes less than r5, on ten threads against eight and with 1,962 hold buffers after the tree against 4,325. Setup at sign-off is +11.66 ps against r5-eco's +22.27 ps. The final utilization is 52.1% at the start, and SLVT is 13.3% of 56,756 logic instances.

@@ -14,6 +14,8 @@ The design is not signed off at the frozen RTL of 5828ae6 yet. The closing run, 
 - goals: the workload's stream rate was 990 per 1,000 cycles against 1,000 (`signoff/pending`).
 - record: `runs/signoff.csv` still held r5-eco's figures, which a second run with `--record` replaced.
 
+Our own checks passed on r6-eco in the same run: the scan shift simulation (`SCAN PASS 3141 cycles`), the four-state check on eight seeds, the approved-cell and SLVT check, and the floorplan and target checks. `make` exited 2 after 3 h 59 min, because sign-off failed.
+
 The second sign-off run on the same files, from the checkout with the crossing entry, is recorded in `runs/signoff_r6_eco.rst`. Every slack, slew, skew, drop, DRC, LVS, equivalence, bench, coverage and mutant check passed in both runs. The figures below are r6-eco's.
 
 | target | specification | measured | run |
@@ -26,7 +28,7 @@ The second sign-off run on the same files, from the checkout with the crossing e
 | static IR drop per rail | 3% | VDD 2.04%, VSS 2.93% (estimate) | r6-eco, sign-off |
 | power on the workload at TT | none set | 60.0 mW (estimate) | r6-eco, sign-off |
 | DRC, LVS, routing | clean | 258 rules with no marker on 56 of 280 windows, no open or short | r6-eco, sign-off |
-| cells | about 50,000 | 55,597 synthesized, CELLS_FINAL | r6 and r6-eco, sign-off and `scripts/check_cells.tcl` |
+| cells | about 50,000 | 55,597 synthesized, 56,756 logic instances in the final layout with the tree and repair buffers (384 sources) | r6 and r6-eco, sign-off and `scripts/check_cells.tcl` |
 | SRAM macros | 10 to 12 | 10 | r6-eco |
 | outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 52.1% | r6-eco, sign-off goals and `scripts/check_floorplan.tcl` |
 | stream rate, all four streams | 1,000 per 1,000 cycles | 990 (open) | sign-off bench, `+test=workload`, r6-eco's run |
@@ -34,7 +36,7 @@ The second sign-off run on the same files, from the checkout with the crossing e
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency`, r6-eco's run |
 | coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage, r6-eco's run |
 | mutants caught | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants, r6-eco's run |
-| SLVT share of instances | 32% at most | SLVT_FINAL | r6-eco final, `scripts/check_cells.tcl` |
+| SLVT share of instances | 32% at most | 13.3% | r6-eco final, `scripts/check_cells.tcl` |
 | instances outside the approved list | 0 | 0 | r6-eco final, `scripts/check_cells.tcl` |
 
 Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs. The last layout signed off, r5-eco at the RTL of 399ede3, is recorded in `runs/signoff_r5_eco.rst`.
@@ -67,10 +69,10 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | command | does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), `signoff run` on the ECO's results, then our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, and the floorplan and target checks |
+| `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), the hand-off views of the ECO's results, `signoff run` on them, then our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, the floorplan and target checks, and the checks of the views |
 | `make -C flow final VARIANT=NAME` | the flow alone, into `build/flow` |
 | `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair and incremental routing |
-| `make -C flow views VARIANT=NAME` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order, approved cells) into `build/views/NAME` |
+| `make -C flow views VARIANT=NAME` | the hand-off views (GDS, netlists, LEF, late and early Liberty for each corner, SPEF, SDC, pin table, scan chains, approved cells and Vt counts) into `build/views/NAME`; `make release VARIANT=NAME` packs them with a manifest |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make xprop`, `make scan` | the four-state check of the RTL, and the scan shift test of the placed netlist |
