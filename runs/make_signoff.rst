@@ -190,4 +190,4 @@ r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with t
    check_floorplan: passed
    check_targets: passed
 
-From the start to the GDS r6 took 2 h 33 min 20 s, 18 minutes less than r5, on ten threads against eight and with 1,962 hold buffers after the tree against 4,325. Setup at sign-off is +11.66 ps against r5-eco's +22.27 ps. The final utilization is 52.1% at the start, and SLVT is 13.3% of 56,756 logic instances.
+From the start to the GDS r6 took 2 h 33 min 20 s, 18 minutes less than r5, on ten threads against eight and with 1,962 hold buffers after the tree against 4,325. Setup at sign-off is +11.66 ps against r5-eco's +22.27 ps. The starting utilization is 52.1%, and SLVT is 13.3% of 56,756 logic instances.
