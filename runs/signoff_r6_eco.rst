@@ -84,4 +84,12 @@ Hold at the fast corner is +4.16 ps, at ``u_pull_queue.u_pq1.u_macro/wd_in[51]``
 Second run
 ----------
 
-SECOND_RUN
+``signoff run signoff/psch.toml -D variant=r6-eco -j 8 --record`` ran again on the same files (hard links of r6-eco's results) from the project's checkout at 7ca0fd9, with the crossing entry for the shift mode, from 07:58 to 08:33 on 2026-12-26. Every check but goals passed, crossings among them, and it wrote r6-eco's figures to ``runs/signoff.csv``::
+
+   PASS  crossings    7 of 7 items passed, 214 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail bench_stream_rate_permille: 990 (at least 1000)
+   N/A   record       42 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL psch (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The row for the stream rate in ``signoff/pending`` was written while this run was going, and the run judged goals as failed. Whether a run that starts with the row in place gives ``SIGNOFF OPEN`` has not been seen.

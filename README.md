@@ -16,7 +16,7 @@ The design is not signed off at the frozen RTL of 5828ae6 yet. The closing run, 
 
 Our own checks passed on r6-eco in the same run: the scan shift simulation (`SCAN PASS 3141 cycles`), the four-state check on eight seeds, the approved-cell and SLVT check, and the floorplan and target checks. `make` exited 2 after 3 h 59 min, because sign-off failed.
 
-The second sign-off run on the same files, from the checkout with the crossing entry, is recorded in `runs/signoff_r6_eco.rst`. Every slack, slew, skew, drop, DRC, LVS, equivalence, bench, coverage and mutant check passed in both runs. The figures below are r6-eco's.
+The second sign-off run on the same files, from the checkout with the crossing entry (7ca0fd9), gave `SIGNOFF FAIL psch (not signed off): 27 passed; failed: goals` and wrote r6-eco's figures to `runs/signoff.csv` (`runs/signoff_r6_eco.rst`). Every slack, slew, skew, drop, DRC, LVS, equivalence, bench, coverage and mutant check passed in both runs. The figures below are r6-eco's.
 
 | target | specification | measured | run |
 |---|---|---|---|
