@@ -51,10 +51,10 @@ Closed: the specification and interface with the round and register rules of the
 
 What is still open:
 
-- The closing run r6 ran uninterrupted, but its sign-off failed one check: crossings found three reset crossings in shift mode with no entry, because `scan_en` is now free there. The entry was extended at 7ca0fd9, and a second sign-off run of the same files from the checkout then gave the verdict below. A whole `make signoff` at a commit that carries the entry has not run.
+- The closing run r6 ran uninterrupted, but its sign-off failed crossings, goals and record. Crossings found three reset crossings in shift mode with no entry, because `scan_en` is now free there; the entry was extended at 7ca0fd9, and the second sign-off run passed crossings. A whole `make signoff` at a commit that carries the entry has not run.
 - Hold at the fast corner is +4.2 ps on r6-eco, at one pull queue SRAM data input, under the +6 ps that we leave for a chip's flat timing (`signoff/pending`). The ECO estimated +7.1 ps there and its routing took 2.9 ps back. Most of the ECO's 55 buffers sit on SRAM data inputs, whose macro clocks arrive up to about 50 ps after the registers that launch into them.
 - The views of release 1.0 are not written yet: `make signoff` now writes and checks them (since 3706f3f), but no closing run has done so, nothing is committed under `views/`, and `signoff/psch.toml` lists no `[[rebuilt]]` view.
-- The stream rate of the workload run is 990 per 1,000 cycles. An emptying commit now ends its source's round, and one round change falls in the run's window. The same bench gives 995 on the RTL of 399ede3, whose quanta of 2,047 gave 1,000 before they became refused writes.
+- The stream rate of the workload run is 990 per 1,000 cycles, which fails the goal of 1,000 (`signoff/pending`). An emptying commit now ends its source's round, and one round change falls in the run's window. The same bench gives 995 on the RTL of 399ede3, whose quanta of 2,047 gave 1,000 before they became refused writes.
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
 - The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause.
