@@ -255,7 +255,7 @@ An earlier plan sent at most one pull per visit, and that defeated the deficit c
 
 A commit that ends a source's round squashes the younger grants of that source in flight, as above. Otherwise a grant issued before the done bit was seen would add the quantum a second time in the same round, and a source of long pulls would get twice its share.
 
-The done bit at an emptying commit closes a gap in the first rule. A source whose list emptied used to stay eligible, so a source whose pulls arrived just fast enough to empty and refill its list kept sending within one round, and every source that had gone done waited until it fell behind. The arbiter now sets the done bit in G4 on the same term as for a visit that sends nothing, which costs one gate. The price is throughput at the end of a round while backlogs drain. The last few eligible sources leave grant slots empty, because each is granted at most every second cycle and an emptying commit kills its younger grants, and the round change adds one cycle and the four pipeline stages before the next round's first commit. In the bench's workload run (``+test=workload`` of the bench as frozen at commit 399ede3, on this RTL), where 128 sources drain their lists, one round change fell in the 1,200-cycle window and the token stream carried 1,189 tokens instead of 1,200.
+The done bit at an emptying commit closes a gap in the first rule. A source whose list emptied used to stay eligible, so a source whose pulls arrived just fast enough to empty and refill its list kept sending within one round, and every source that had gone done waited until it fell behind. The arbiter now sets the done bit in G4 on the same term as for a visit that sends nothing, which costs one gate. The price is throughput at the end of a round while backlogs drain. The last few eligible sources leave grant slots empty, because each is granted at most every second cycle and an emptying commit kills its younger grants, and the round change adds one cycle and the four pipeline stages before the next round's first commit. In the bench's workload run (``+test=workload`` of the bench as frozen at commit 399ede3, on this RTL), where 128 sources drain their lists, one round change fell in the 1,200-cycle window and the token stream carried 1,189 tokens instead of 1,200. The paced FIFO now absorbs that gap. It has 16 entries, of which four carry the grants in flight, and the rest fill while responses and error tokens take the east port, which they do ahead of paced tokens. In the same run the token stream then carried all 1,200 tokens. The header stream had a gap of its own there, since HEAD takes one write per pull and bursts of new lists beside commits to scattered words filled its write buffer to the busy mark. That buffer now has twelve entries, busy from nine (see the list engine).
 
 A pull of length 0 once cost nothing. Such a pull left even with D = 0 and took nothing from D, so a source that sent only zero-length pulls never ran out of deficit, never became done and held its round open for as long as they came. The commit now charges it one unit (see the grant pipeline of the list engine).
 

@@ -41,7 +41,7 @@ A backlog does not always keep the bucket spent. In the long token reset of ``re
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` only when every check passed. A check that leaves the stimulus and the model intact (the pacing bound, rate and latency limits, fairness) records its first miss and lets the run finish. Every other mismatch ends the run at once. Either way the run ends with ``BENCH FAIL`` and the first mismatch, with its cycle.
+Each run ends with ``BENCH PASS`` only when every check passed. A check that leaves the stimulus and the model intact (the pacing bound, rate and latency limits, fairness, the pull queue capacity) records its first miss and lets the run finish. Every other mismatch ends the run at once. Either way the run ends with ``BENCH FAIL`` and the first mismatch, with its cycle.
 
 The sign-off allows twelve runs, so one run can take several tests in turn, as in ``+test=fairness,rounds``. Each test after the first starts from a core and token reset with the driver settings at their defaults, as it would in a run of its own, and ``+test=rounds`` alone still works. The tests ``rounds``, ``limits`` and ``token_reset`` follow ``fairness``, ``control`` and ``reset`` in this way.
 
@@ -82,7 +82,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - S5
      - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
    * - ``+test=lists``
-     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the pull queue holds. Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of four new lists arrive, three in other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of five entries while commits go on. The fill is then repeated and must take exactly as many headers as the first.
+     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the interface allows (see Pull queue capacity below). Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of nine new lists arrive, eight in 36 other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of nine entries while commits go on. A second source in each backlogged word gets one pull after each burst, so a head write that lands in the wrong word or field shows in its tokens. Then a burst timed against the HEAD buffer's 12-cycle pattern goes in at each of 12 offsets, followed by 150 random bursts of eight headers for sources in the first nine words. The fill is then repeated and must take exactly as many headers as the first.
      - R1, R9, S1, S3
      -
    * - ``+test=transmit``
@@ -122,6 +122,15 @@ In the zero-length case the tolerance is 9 rounds, because sources 1 and 2 spend
 In the lowered-limit case source 50 is done when the write lands, so it has no grant in flight, and we still allow two 64-byte grants (8 units). Its burst ends at the first gap of more than three cycles between its pull tokens, because two backlogged sources are granted in turn every second cycle. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case. Each of these writes waits until every request queued before it has been taken, because the old value that it expects comes from the model. The first version read it too early and expected 512 for source 40, the old quantum of source 41, where the block answered with the 1,024 that source 40 holds.
 
 In the token reset, B follows the interface. It is the bench's bucket bound at the fall, which never exceeds ``BURST_LIMIT``, plus the three ticks that the core may still credit after the fall. With the bucket full at the reset values this allows floor((8,192 + 384) / 84) + 3 = 105 tokens, the interface's figure, and the RTL sends 100 or 101, depending on the phase of the ticks. The count starts in the second cycle after the fall, because a token shown in the first left the paced FIFO before it. The pull queue holds 1,024 entries less one spare tail for each of the four lists and one more, and up to 8 headers can be inside the block on their way to it, so ``hdr_ready`` must stay high below 1,011 pulls held.
+
+Pull queue capacity
+~~~~~~~~~~~~~~~~~~~
+
+The ``lists`` fill holds ``tok_ready`` low and sends data headers round robin over all 384 sources until ``hdr_ready`` stays low. The interface bounds the pulls that the block then holds. The pull queue takes 1,024 entries less a spare tail for each of the 384 lists and one more, because the newest enqueue appended, which leaves 639 pulls. The grants that went out at the start of the fill wait in the paced FIFO (16 entries) and in the output and skid registers, 18 pulls, and three more headers wait in the input stages. The bench therefore allows 639 + 18 + 3 = 660 pulls, with each term kept as its own constant. The grants at the start of the fill empty the lists of the first sources, and the fill refills them long before it stops, so all 384 lists are in the pull queue when the check is made.
+
+The block takes exactly 660. The interface first counted two headers in the input stages, and with that bound ``lists`` failed with ``660 pulls held in 384 lists, 659 allowed`` (``scripts/run_bench.sh`` on 2026-12-26, on the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12). That run is also the check seen to fail. A copy of the bench that read the design's state at the check found 639 pulls in the pull queue with one free slot and 384 active lists, 16 tokens in the paced FIFO, both output registers full, and three headers in the ingress: one data header in I1 waiting on ``enq_ready`` and two in the ingress skid buffer. The interface now gives three, and the bound has no slack either way.
+
+The HEAD write buffer phase was measured in the same way. With the earlier bursts of four new lists the buffer reached six entries at most, and ``head_busy`` never rose at its new mark of nine. Bursts of nine new lists, eight of them spread over 36 words so that they rarely merge, fill all 12 entries, and ``head_busy`` is high in 63 cycles of the phase (45 from another random start). The overrun bursts that follow reach seven entries at most. The fixed burst was timed for the buffer of eight entries, and the random bursts after it only partly make up for that (see Mutants).
 
 Ordering rules
 --------------
@@ -186,6 +195,21 @@ The five earlier survivors were applied again to copies of the RTL of commit 582
    * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
      - Killed by the last phase of ``errors`` since commit d0837ea. The rotation only picks the bank whose prefetched free slot an enqueue takes first, and all four banks start alike, so the mutant behaves as the design does with its banks renumbered. Only the slot numbers differ, and they reach the ports in the address of a PQ error token. The list engine's specification now gives the rotation's reset value (bank 0), so the first data header after a core reset takes slot 0. The phase resets the core, gives source 57 a quantum of 1, sends one header and plants a double error in PQ0 word 0 while the source's done visits read the entry. It requires an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sits in PQ2 word 0 and leaves as a pull token 364 cycles after the fault was planted, and ``errors`` fails (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sends the token after 11 cycles. The phase checks slot A only; slot B (PQ1 word 0) leaves with the dropped list unchecked.
 
+On the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12, the sign-off's function checks (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-26) were run on a copy of the project whose bench already allowed three input-stage headers. With the bench as it stood before the changes below, two mutants survived, both in the HEAD write buffer, and 28 of 30 and 20 of 20 were caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - ``head_fields[46]`` stuck at 0 in ``|head_fields[i]`` (``u_source_table.head_live``, entry 11, field 2)
+     - Killed by the HEAD write buffer phase of ``lists``. Entry 11 is reached only with the buffer full. An entry that holds field 2 alone then looks empty, is neither written out nor cancelled, and is taken again for another word with its field 2 still set. Every new list of a burst used to be in the same field, and the field-2 sources of the backlogged words held no list, so we think the stale field was always overwritten before it could be read. The bursts now mix the fields, and a second source in each backlogged word keeps a list. With the mutant applied by hand (``--no-assert``, three random starts) the run fails with ``pull token of source 318 expected length 64 psn 155866 class 1, seen length 64 psn 896665``, and the sign-off's draw on the copy kills it too.
+   * - bit 5 of ``below | (below << step)`` inverted in ``u_source_table.next_allocate``
+     - Survives. This is the HEAD buffer allocation bit of the earlier draw, for the 12-entry buffer. A scratch copy of the bench counted the cycles in which the design's commit would lose its entry to the mutant (entries 0 to 4 held, entry 5 free) and found a few in the random bursts. With the mutant applied, none occurs, because the mutant also takes entry 5 whenever a lower entry is free, so entry 5 is seldom free while entries 0 to 4 are held. The bench as it stands kills the same inversion made at the first or second step of the loop, but not at the third or fourth, which we take to be this one. A sequence for the 12-entry buffer needs a new bounded model check like the one that found the fixed burst.
+
+With the bench as it stands, the same four checks on the copy passed on 2026-12-26. They caught 29 of 30 and 20 of 20 mutants, with lines at 1,299 of 1,312 (99.0%) and branches at 437 of 441 (99.1%), the same lines and branches as before.
+
 Results
 -------
 
@@ -228,6 +252,39 @@ The figures below are from ``signoff run signoff/psch.toml --only design,bench,c
    * - ``control,limits``
      - pass
      - ``paced_rate_permille`` 987, ``capped_tokens_per_tick_permille`` 1012, ``limits_paced_rate_permille`` 997, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,100, ``limits_lowered_share_error_permille`` 1
+
+The paced FIFO then grew from 8 to 16 entries, and the HEAD write buffer from 8 entries to 12 with its busy mark from 5 to 9 (design review, finding L12). ``scripts/run_bench.sh`` on 2026-12-26, on the RTL of commit 6f41db1 with that change and this bench, passes all twelve runs. The figures that changed are below, and every other figure is as in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - run
+     - figure
+     - paced FIFO of 8
+     - paced FIFO of 16
+   * - ``workload``
+     - ``stream_rate_permille``
+     - 990
+     - 1000
+   * - ``reset,token_reset``
+     - ``token_reset_pulls_held``, ``token_reset_resume_cycles``, ``token_reset_rate_permille``
+     - 1,030, 14, 993
+     - 1,038, 15, 996
+   * - ``rates``
+     - two sources, three sources, repull list and one source
+     - 951, 960, 979
+     - 952, 961, 982
+   * - ``control,limits``
+     - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``, ``limits_paced_rate_permille``
+     - 987, 1012, 997
+     - 997, 1014, 1001
+   * - ``lists``
+     - ``cycles``
+     - 16,454
+     - 62,601
+
+In ``workload`` all four streams now move 1,200 transfers in the 1,200 cycles of the window. ``token_reset_pulls_held`` grew by the eight new FIFO entries, which hold granted pulls while the token reset stops the paced tokens. ``lists`` is longer because of its larger bursts of new lists and the 150 random bursts, and takes about 3 s.
 
 Three figures moved with the rules. ``stream_rate_permille`` was 1,000 with quanta of 2,047 on the RTL of commit 7e5d151, 995 with quanta of 1,024 on the RTL of e33f661, and is 990 since an emptying commit ends its source's round. ``paced_rate_permille`` and ``capped_tokens_per_tick_permille`` were 1,021 and 1,014, and moved because the all-ones ``QUANTUM_DATA`` write of ``control`` is now refused.
 

@@ -85,6 +85,7 @@ module psch_arbiter
   localparam int GROUPS = (NUM_SOURCES + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_SOURCES = GROUPS * GROUP_SIZE;
   localparam int DEF0_ENTRIES = 2;
+  localparam int CREDIT_BITS = $clog2(PACED_FIFO_DEPTH + 1);
 
   // bit i is set when any bit below i is set
   function automatic logic [GROUP_SIZE-1:0] below_position(input logic [GROUP_SIZE-1:0] bits);
@@ -268,7 +269,7 @@ module psch_arbiter
   end
 
   // G0: credits and holds
-  logic [3:0]              fifo_free;
+  logic [CREDIT_BITS-1:0]  fifo_free;
   logic [2:0]              in_flight;
   logic                    grant_allowed;
   logic                    last_repull;
@@ -314,7 +315,7 @@ module psch_arbiter
   end
 
   assign in_flight = 3'(g1_valid) + 3'(g2_valid) + 3'(g3_valid) + 3'(g4_valid);
-  assign grant_allowed = init_done & ~operation_issue & (fifo_free > 4'(in_flight)) & ~(head_busy & enq_valid);
+  assign grant_allowed = init_done & ~operation_issue & (fifo_free > CREDIT_BITS'(in_flight)) & ~(head_busy & enq_valid);
   assign repull_request = repull_ready & ~last_repull;
 
   // G0: round robin over eligible sources
@@ -960,9 +961,9 @@ module psch_arbiter
   // token FIFO credits
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_free <= 4'(PACED_FIFO_DEPTH);
+      fifo_free <= CREDIT_BITS'(PACED_FIFO_DEPTH);
     end else begin
-      fifo_free <= fifo_free - 4'(commit_dequeue) + 4'(gnt_credit_return);
+      fifo_free <= fifo_free - CREDIT_BITS'(commit_dequeue) + CREDIT_BITS'(gnt_credit_return);
     end
   end
 
@@ -1087,7 +1088,7 @@ module psch_arbiter
   repull_grant_listed: assert property (@(posedge clk) disable iff (rst)
     !(g4_valid && g4_repull && !repull_nonempty));
   credits_cover_flight: assert property (@(posedge clk) disable iff (rst)
-    fifo_free >= 4'(in_flight) && fifo_free <= 4'(PACED_FIFO_DEPTH));
+    fifo_free >= CREDIT_BITS'(in_flight) && fifo_free <= CREDIT_BITS'(PACED_FIFO_DEPTH));
   one_quantum_read: assert property (@(posedge clk) disable iff (rst)
     !(quantum_rd_valid && quantum_read_pending));
   error_not_lost: assert property (@(posedge clk) disable iff (rst)

@@ -72,8 +72,9 @@ package psch_pkg;
   localparam logic [7:0] DEFAULT_OVERHEAD = 8'd20;
   localparam logic [19:0] DEFAULT_BURST_LIMIT = 20'd8192;
 
-  // token output buffering
-  localparam int PACED_FIFO_DEPTH = 8;
+  // token output buffering. The paced FIFO's room beyond the four grants in flight
+  // carries the token stream through the grant gaps of a round change.
+  localparam int PACED_FIFO_DEPTH = 16;
   localparam int RESPONSE_FIFO_DEPTH = 4;
 
   // cycles of the table sweep after the core reset

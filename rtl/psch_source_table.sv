@@ -57,8 +57,11 @@ module psch_source_table
   localparam int WORD_BITS = 7;
   localparam int FIELD_BITS = 16;
   localparam int TAIL_ENTRIES = 2;
-  localparam int HEAD_ENTRIES = 8;
-  localparam int HEAD_BUSY_ENTRIES = 5;
+  // HEAD takes one write per pull, so bursts of new lists beside commits to scattered
+  // words queue here. Below the busy mark there is room for the four enqueues still on
+  // their way.
+  localparam int HEAD_ENTRIES = 12;
+  localparam int HEAD_BUSY_ENTRIES = 9;
 
   function automatic logic [3:0] field_bit(input logic [1:0] field);
     logic [3:0] bits;
@@ -430,15 +433,15 @@ module psch_source_table
 
   // live entries, counted in a tree
   always_comb begin
-    logic [3:0][1:0] pair;
-    logic [1:0][2:0] quad;
-    for (int i = 0; i < 4; i++) begin
+    logic [5:0][1:0] pair;
+    logic [2:0][2:0] quad;
+    for (int i = 0; i < 6; i++) begin
       pair[i] = 2'(head_live[2*i]) + 2'(head_live[2*i+1]);
     end
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       quad[i] = 3'(pair[2*i]) + 3'(pair[2*i+1]);
     end
-    head_count = 4'(quad[0]) + 4'(quad[1]);
+    head_count = 4'(quad[0]) + 4'(quad[1]) + 4'(quad[2]);
   end
 
   assign head_several = |(head_live & below_head(head_live));

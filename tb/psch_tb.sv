@@ -37,6 +37,14 @@ package psch_bench_pkg;
   // ahead of a class that has just become ready.
   localparam int STARVATION_LIMIT = 40;
 
+  // granted pulls and headers held beyond the pull queue with tok_ready low
+  localparam int PACED_FIFO_ENTRIES = 16;
+  localparam int OUTPUT_REGISTERS = 2;
+  localparam int INPUT_STAGE_HEADERS = 3;
+
+  // bursts of new lists at random offsets after the fixed HEAD buffer overrun
+  localparam int RANDOM_BURSTS = 150;
+
   class psch_bench;
 
     virtual psch_bench_if vif;
@@ -1682,6 +1690,9 @@ package psch_bench_pkg;
       longint granted;
       int     turn;
       int     stuck;
+      int     queue_pulls;
+      int     granted_pulls;
+      int     held_limit;
       token_hold = 1'b1;
       previous = header_count;
       turn = 0;
@@ -1699,16 +1710,27 @@ package psch_bench_pkg;
       $display("lists: %0d data headers taken before hdr_ready stayed low", taken);
       if (taken < NUM_SOURCES) fail($sformatf("only %0d data headers taken, fewer than one for each of %0d sources", taken, NUM_SOURCES));
       if (model.active_sources() != NUM_SOURCES) fail($sformatf("%0d sources hold pulls, not all %0d", model.active_sources(), NUM_SOURCES));
-      if (model.pending_pulls() > PQ_ENTRIES - NUM_SOURCES + 16)
-        fail($sformatf("%0d pulls held in %0d lists, beyond the pull queue", model.pending_pulls(), NUM_SOURCES));
+
+      // capacity as the interface gives it
+      // The pulls granted at the start of the fill belong to the first sources, which the
+      // fill has refilled since, so every source holds a list and the newest enqueue appended.
+      queue_pulls = PQ_ENTRIES - model.active_sources() - 1;
+      granted_pulls = PACED_FIFO_ENTRIES + OUTPUT_REGISTERS;
+      held_limit = queue_pulls + granted_pulls + INPUT_STAGE_HEADERS;
+      $display("lists: %0d pulls held, at most %0d allowed (%0d in the pull queue, %0d granted, %0d in the input stages)",
+               model.pending_pulls(), held_limit, queue_pulls, granted_pulls, INPUT_STAGE_HEADERS);
+      if (model.pending_pulls() > held_limit)
+        defer($sformatf("%0d pulls held in %0d lists, %0d allowed", model.pending_pulls(), model.active_sources(), held_limit));
       token_hold = 1'b0;
       drain(40000);
     endtask
 
     // Four backlogged sources in four words keep a HEAD write going every
-    // cycle, and bursts of four new lists add their own HEAD writes, three
+    // cycle, and bursts of nine new lists add their own HEAD writes, eight
     // in other words and the last in the word of a backlogged source. The
-    // HEAD write buffer fills past its busy mark while commits go on.
+    // HEAD write buffer fills past its busy mark while commits go on. A second
+    // source in each backlogged word keeps a list too, so that a head write
+    // that lands in the wrong word or field shows up in its tokens.
     task head_buffer_stress();
       int backlogged[$];
       int filler;
@@ -1725,11 +1747,12 @@ package psch_bench_pkg;
 
       filler = 0;
       for (int burst = 0; burst < 40; burst++) begin
-        for (int k = 0; k < 3; k++) begin
-          send_data(4 * (60 + filler % 30) + 1 + (filler / 30) % 3, 64);
+        for (int k = 0; k < 8; k++) begin
+          send_data(4 * (60 + filler % 36) + 1 + (filler / 36 + filler) % 3, 64);
           filler++;
         end
         send_data(backlogged[$urandom_range(3)] + 1 + $urandom_range(2), 64);
+        foreach (backlogged[i]) send_data(backlogged[i] + 2, 64);
         wait_cycles(20);
       end
       drain();
@@ -1742,6 +1765,8 @@ package psch_bench_pkg;
     // and a commit needs an entry of its own. The QUANTUM_DATA write (-1)
     // takes one grant slot. The buffer's pattern repeats every 12 cycles, so
     // the burst goes in at each offset from a pull token of source 4.
+    // The burst was found for a buffer of eight entries, so random bursts of
+    // eight headers in the first nine words follow it.
     task head_buffer_overrun();
       int backlogged[$];
       int burst[$];
@@ -1751,8 +1776,19 @@ package psch_bench_pkg;
       config_write(REG_QUANTUM_INDEX, 0);
       drain();
 
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int offset = 0; offset < 12 + RANDOM_BURSTS; offset++) begin
         longint start;
+        if (offset >= 12) begin
+          burst = {};
+          for (int k = 0; k < 8; k++) begin
+            int source;
+            if (k == 1 && $urandom_range(1)) source = -1;
+            else begin
+              do source = $urandom_range(35); while (source inside {backlogged});
+            end
+            burst.push_back(source);
+          end
+        end
         token_hold = 1'b1;
         for (int k = 0; k < 32; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
         wait_sent();
@@ -1760,7 +1796,7 @@ package psch_bench_pkg;
         wait_cycles(40);
         while (!(pull_token_source == 4 && pull_token_cycle == cycle)) @(negedge vif.clk);
 
-        start = cycle + offset;
+        start = cycle + offset % 12;
         foreach (burst[i]) begin
           if (burst[i] < 0) send_header(config_header(take_tag(), REG_QUANTUM_DATA, 1'b1, DEFAULT_QUANTUM), start + i);
           else begin

@@ -39,7 +39,7 @@ The engine's ports to the rest of the block are fixed by the top level. ``enq_re
    * - ``head_busy``
      - source table
      - arbiter, pull queue
-     - the HEAD write buffer holds five entries or more
+     - the HEAD write buffer holds nine of its twelve entries or more
    * - ``g1_valid``, ``g1_repull``, ``g1_source``
      - arbiter
      - source table
@@ -253,9 +253,9 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
      - the G1 read
      - held by ``enq_ready`` and ``head_busy``
 
-Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 4, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 8.
+Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 8, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 12.
 
-A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head is written only when another entry is there too, since commits in round-robin order tend to fill the other fields of its word next. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle.
+A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head is written only when another entry is there too, since commits in round-robin order tend to fill the other fields of its word next. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has twelve entries and is busy from nine, which leaves four for the new lists already on their way, as derived above. It had eight entries and a mark of five at first. With those, new lists in bursts beside commits to scattered words took the buffer to its mark in the bench's workload run, where 128 sources drain their lists. The header stream lost 3 of the 1,200 cycles of the window, and 10 once the paced FIFO had 16 entries, since more grants then wrote HEAD. With twelve entries the buffer held at most eight there and the stream lost none (design review, finding L12).
 
 A commit that empties its list cancels the HEAD field of its source in the buffer, and a continuing commit replaces it. No older head write of a source can therefore reach the table or a read after the source's commit. Without this, HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant of s would send A again.
 
@@ -421,10 +421,10 @@ Size
      - 1,615
      - active and done (1,024), the round-robin select, the DEF0 buffer, the G3 and G4 registers
    * - source table
-     - 761
-     - the HEAD buffer (8 x 75) and the TAIL buffer (2 x 75)
+     - 1,061
+     - the HEAD buffer (12 x 75) and the TAIL buffer (2 x 75)
 
-The same yosys mapping at 512 sources gives about 41,000 cells for the engine before scan insertion and buffering. The engine has 66 clock gates, one on every 16-bit field of the write buffers and one on every other bank of 16 bits or more with a common load enable.
+The same yosys mapping at 512 sources gives about 41,000 cells for the engine before scan insertion and buffering. The engine has 82 clock gates, one on every 16-bit field of the write buffers and one on every other bank of 16 bits or more with a common load enable.
 
 Checks
 ~~~~~~
