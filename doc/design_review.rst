@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, and once more on the signed-off design of run r5 (rows L1 to L11), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, and once more on the signed-off design of run r5 (rows L1 to L11) and after the closing run r6 (row L12), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +135,8 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L8
      - Hold at FF was +5.43 ps in r5-eco, while a chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
      - serious
-     - The ECO repairs hold to a margin of 7 ps, which is 6 ps plus the 0.1 ps by which its own estimate read above sign-off's figure on r5.
-     - the ECO of r5 with the new margin, +7.30 ps at FF (``runs/eco_l8.rst``). The closing run r6-eco read +4.2 ps at FF at one pull queue SRAM data input, after the ECO's estimate of +7.1 ps, so the row stays open in ``signoff/pending``.
+     - The ECO repairs hold to a margin of 10 ps. That is 6 ps plus the larger gap by which its own estimate read above sign-off's figure (0.1 ps on r5, 2.9 ps on r6), rounded up, and 1 ps because that gap has varied so much. A margin of 7 ps was tried first.
+     - the ECO of r5 with a margin of 7 ps, +7.30 ps at FF (``runs/eco_l8.rst``). The closing run r6-eco, also at 7 ps, read +4.2 ps at FF at one pull queue SRAM data input after the ECO's estimate of +7.1 ps, so the row stays open in ``signoff/pending`` until a closing run with the margin of 10 ps.
    * - L9
      - The scan chains ran in strips across the branches of 146 clock gates whose clocks arrive up to about 85 ps apart, so hold repair after the tree added 4,325 buffers in r5, most of them on scan inputs.
      - serious
@@ -152,5 +152,10 @@ The plan was reviewed before any design work by working concrete cases through i
      - minor
      - The picture carries a legend of the units with their cell area, and says what stays grey (clock tree, ``scan_en`` tree, port logic).
      - picture of the closing run (``runs/psch_r6_eco_final.png``)
+   * - L12
+     - Found by the closing run r6: the stream rate was 990 per 1,000 against the specification's 1,000. A round change leaves about ten grant slots empty, since the last eligible sources are granted only every second cycle and an emptying commit kills their younger grants, and the eight-entry paced FIFO could not cover the gap. The header stream lost cycles while bursts of new lists and commits to scattered words held the HEAD write buffer at its busy mark. Quanta capped at 1,024 (L5) and the done bit at an emptying (L1) put more round changes into the window.
+     - serious
+     - The paced FIFO has 16 entries and the HEAD write buffer twelve, busy from nine, so both gaps are absorbed. Each alone left the other stream short (token stream 992 with the larger HEAD buffer alone, header stream 991 with the larger FIFO alone).
+     - bench, workload run at 1,000 per 1,000 on all four streams (``+test=workload``), the whole bench, and the lists run's bound on granted pulls held with ``tok_ready`` low
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

@@ -7,11 +7,13 @@ ECO_WORK ?= $(ROOT)/build/eco/$(ECO_VARIANT)
 ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 
 # Margins in ps, the libraries' unit. Sign-off must read hold of at least +6 ps, since a chip's flat
-# timing reads hold inside a block 4 to 6 ps worse than the block alone. On r5 the repair's estimate
-# at the fast corner (+5.5 ps) was 0.1 ps above sign-off's figure (+5.43 ps), so the hold margin is
-# 6 ps plus that gap, rounded up to a whole picosecond.
+# timing reads hold inside a block 4 to 6 ps worse than the block alone. The repair estimates its
+# changed nets from global routes, and detailed routing then moved the worst endpoint by 0.1 ps on r5
+# (+5.5 estimated, +5.43 at sign-off) and by 2.9 ps on r6 (+7.1 estimated, +4.16 at sign-off, at an
+# SRAM data input). So the hold margin is 6 ps plus the larger gap, rounded up to 9 ps, and one more
+# picosecond because the gap has varied that much between two runs.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 7
+ECO_HOLD_MARGIN ?= 10
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
