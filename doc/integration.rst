@@ -8,6 +8,8 @@ Placement
 
 The port's receive parser abuts the west edge, and the header and descriptor streams join it pin to pin with no channel between. The transmit builder sits east across a routing channel and takes the token and transmit-descriptor streams. The token clock and its reset come in on the north edge, and the core clock, the core reset and scan on the south.
 
+Both instances are placed in the same orientation, north up (R0). A mirrored copy would swap the west and east edges, or reverse the bit order along them, and its pins would no longer meet the parser's and the builder's. The outline is the die, 197.586 x 133.380 um. The block's rows, taps and fill end 2.16 um inside it on every side, and its signal pins lie on the outline, so the parser can abut the west edge and the chip needs no placement halo of its own around psch. Over the block the chip routes only on M8 between psch's supply straps and on M9 away from its supply pins (see Abstract below). The chip's DRC must still cover the seam, since no run here has placed psch beside other cells.
+
 The committed pin order file is ``flow/psch.pins``. It names every signal pin with its edge, layer and place along the edge. The west and east buses are in the neighbours' bit order, bit 0 at the south end of each bus, with ``hdr_*`` and ``tok_*`` in the middle third of their edges and ``desc_*`` and ``txd_*`` in the lower third. The flow places the block's pins from this file, and the parser's and builder's pins are placed from the same file so that they line up.
 
 Port budgets
@@ -103,6 +105,11 @@ Supplies
 --------
 
 VDD and VSS are pins on M9, at the block's own M8 and M9 mesh. The chip grid connects to them there. The block's static IR drop is held to 3% of each rail inside the block, with each SRAM taken at 1.5 mW. The drop of the chip grid up to the M9 pins adds to this, so it must come out of the chip's own share. Block signals use M1 to M7.
+
+Cells
+-----
+
+The block uses only cells of the yield-approved list, ``views/approved_cells.txt``, which ``scripts/approved_cells.py`` generates from the installed libraries, and no instance outside it. The list holds for every step that adds or changes cells. The chip's own buffering and repair on the nets to psch's pins and near its outline must keep to the same list, since those cells sit in the same placement region and the same yield argument covers them.
 
 Hand-off views
 --------------
@@ -301,5 +308,9 @@ The block has these limits by design, and the chip must live with them.
      - A class counts at most 1,023 waiting pulls. Further pulls of that class are dropped and counted.
    * - deficit settings
      - ``DEFICIT_LIMIT`` is at least 1,024 (the longest pull's cost), and a quantum is 1 to ``DEFICIT_LIMIT`` - 1,023, so at most 1,024 at the reset limit. Other writes are refused with the error bit. Each round a source has one grant that sends nothing, and a source whose quantum is below the cost of its pulls needs several rounds, and so several such grants, to gather one pull's cost.
+   * - round changes
+     - At the end of a deficit round the last eligible sources are granted only every second cycle and the new round's first grant needs the four pipeline stages, so the grant stream has a gap of up to about ten cycles. The paced FIFO's 16 entries carry the token stream through it once they have filled, which they do while responses and error tokens take the port, or whenever pacing holds tokens back. A stream of pull tokens alone at one a cycle with pacing off, and the FIFO empty, shows the gap.
+   * - HEAD writes
+     - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. A burst that the twelve-entry write buffer cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles.
    * - uncorrectable errors
      - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.
