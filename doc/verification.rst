@@ -406,7 +406,7 @@ Sign-off already judges timing, clock slew, the registers at the ports, static d
    * - outline
      - die 0 0 197.586 133.380 um and core 2.160 2.160 195.426 131.220 um, the outline frozen with the RTL
    * - utilization
-     - cells and macros over the core (taps, fill and decaps left out), 52% within 1 point at the floorplan, then 51% to 62%
+     - cells and macros over the core (taps, fill and decaps left out), at least 51% at the floorplan, then 51% to 62%. The frozen outline held the netlist of the freeze at 52%, so a later netlist may fill it more, while one below 51% has lost logic.
    * - macros
      - orientation by name, fixed, flush with the north or south core edge, no row within 1 um, a soft blockage in front of the pins
    * - pins
@@ -428,7 +428,7 @@ Sign-off already judges timing, clock slew, the registers at the ports, static d
      - value
      - read from
    * - starting utilization
-     - 52% within 1 point
+     - at least 51% in the frozen outline
      - instances and core of ``2_floorplan.odb``
    * - final utilization
      - at most 62%

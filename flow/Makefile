@@ -119,8 +119,8 @@ check-floorplan: vars
 early:
 	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
 
-# The floorplan check must fail on a copy of the placed database with one macro turned, and on one
-# with a die wider than the frozen outline.
+# The floorplan check must fail on a copy of the placed database with one macro turned, on one with a
+# die wider than the frozen outline, and beside a floorplan that lost one standard cell in six.
 CASE = $(BUILD)/cases/rotated_macro
 check-floorplan-case: vars
 	mkdir -p $(CASE)
@@ -131,6 +131,11 @@ check-floorplan-case: vars
 	$(ENV) BAD_DB=$(CASE)/wider.odb $(RUN) tests/cases/wider_die.tcl
 	$(ENV) export PLACED=$(CASE)/wider.odb && ! $(RUN) -log $(CASE)/check_floorplan_wider.log scripts/check_floorplan.tcl
 	grep -q "die is .* expected the frozen" $(CASE)/check_floorplan_wider.log
+	mkdir -p $(CASE)/emptier
+	$(ENV) FLOORPLAN=$(RESULTS)/2_floorplan.odb BAD_DB=$(CASE)/emptier/2_floorplan.odb $(RUN) tests/cases/emptier_floorplan.tcl
+	ln -sf $(PLACED) $(CASE)/emptier/placed.odb
+	$(ENV) export PLACED=$(CASE)/emptier/placed.odb && ! $(RUN) -log $(CASE)/check_floorplan_emptier.log scripts/check_floorplan.tcl
+	grep -q "floorplan utilization .* at least 51% expected" $(CASE)/check_floorplan_emptier.log
 
 vars: cells
 	$(ORFS) vars

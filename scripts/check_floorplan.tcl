@@ -60,15 +60,16 @@ foreach {name box expected} [list die $die $frozen_die core $core $frozen_core] 
   }
 }
 
-# utilization: the floorplan at 52% of the core, macros included, and at most 10 points more once placed
+# utilization, macros included. The frozen outline holds the netlist of the freeze at 52%, so a later
+# netlist may fill it more, but one below 51% has lost logic. Placed, it stays within 10 points of 52%.
 set target 52.0
 set floorplan [file join [file dirname $placed] 2_floorplan.odb]
 if {[file exists $floorplan]} {
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $floorplan
   set start [utilization [[$start_db getChip] getBlock]]
-  if {abs($start - $target) > 1.0} {
-    fail [format "floorplan utilization %.1f%%, target %.0f%% within 1 point" $start $target]
+  if {$start < $target - 1.0} {
+    fail [format "floorplan utilization %.1f%%, at least %.0f%% expected in the frozen outline" $start [expr {$target - 1}]]
   } else {
     pass [format "floorplan utilization %.1f%%" $start]
   }

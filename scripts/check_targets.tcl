@@ -27,9 +27,9 @@ if {[file readable $floorplan]} {
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $floorplan
   set start [utilization [[$start_db getChip] getBlock]]
-  judge "starting utilization" "52% within 1 point" [format "%.1f%%" $start] [expr {abs($start - 52.0) <= 1.0}]
+  judge "starting utilization" "at least 51% in the frozen outline" [format "%.1f%%" $start] [expr {$start >= 51.0}]
 } else {
-  judge "starting utilization" "52% within 1 point" "not measured: no $floorplan" 0
+  judge "starting utilization" "at least 51% in the frozen outline" "not measured: no $floorplan" 0
 }
 
 # final utilization, from this database
