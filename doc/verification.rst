@@ -1,11 +1,11 @@
 Verification
 ============
 
-The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 384, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. The stimulus also changes with ``+verilator+seed``, so runs from different random starts are different runs. It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
+The top-level testbench ``psch_tb`` (``tb/psch_tb.sv``) checks the block at its ports against the interface document, with a reference model (``tb/psch_reference.sv``) as its scoreboard. It instantiates ``psch`` as ``dut`` with its default ``NUM_SOURCES`` of 384, drives ``clk`` at the period given by ``+period_ns`` (1.25 ns in every run) and ``token_clk`` at 2.56 ns, and selects one test with ``+test=NAME`` and, where it matters, ``+seed=N``. The bench seeds its random stimulus from ``+seed`` alone, so ``+verilator+seed`` leaves the stimulus as it is (``lists`` and ``random`` gave the same cycles and output for Verilator seeds 1, 7 and 123,456). It looks at nothing inside the design. Faults reach the memories only through the macro models and ``psch_fault_pkg``.
 
 ``scripts/run_bench.sh`` builds the bench with Verilator (``--binary --timing --assert``, three build threads) and runs every run below, or the plusargs it is given, with its logs in ``build/verif/bench``. It exits nonzero when a run fails. The RTL's concurrent assertions are compiled in, so a failed assertion stops its run and fails it. ``BENCH_BUILD`` moves the build folder and ``BENCH_RTL`` runs the bench on a copy of the RTL, such as one with a mutant applied.
 
-The sign-off's own bench check builds without ``--assert``, so only this script checks the assertions.
+The sign-off's own bench check builds without ``--assert``. Verilator 5.046 compiles concurrent assertions in without it as well (seen in a small test of its own), so those runs should stop on a failed assertion too, but we have not checked that on the sign-off's build.
 
 Testbench
 ---------
@@ -82,7 +82,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - S5
      - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
    * - ``+test=lists``
-     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the interface allows (see Pull queue capacity below). Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of nine new lists arrive, eight in 36 other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of nine entries while commits go on. A second source in each backlogged word gets one pull after each burst, so a head write that lands in the wrong word or field shows in its tokens. Then a burst timed against the HEAD buffer's 12-cycle pattern goes in at each of 12 offsets, followed by 150 random bursts of eight headers for sources in the first nine words. The fill is then repeated and must take exactly as many headers as the first.
+     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the interface allows (see Pull queue capacity below). Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of nine new lists arrive, eight in 36 other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of nine entries while commits go on. A second source in each backlogged word gets one pull after each burst, so a head write that lands in the wrong word or field shows in its tokens. Then two bursts timed against the HEAD buffer's 12-cycle patterns go in at each of 12 offsets, the first after two pulls of source 40 that empty the buffer, followed by 150 random bursts of eight headers for sources in the first nine words. The fill is then repeated and must take exactly as many headers as the first.
      - R1, R9, S1, S3
      -
    * - ``+test=transmit``
@@ -130,7 +130,7 @@ The ``lists`` fill holds ``tok_ready`` low and sends data headers round robin ov
 
 The block takes exactly 660. The interface first counted two headers in the input stages, and with that bound ``lists`` failed with ``660 pulls held in 384 lists, 659 allowed`` (``scripts/run_bench.sh`` on 2026-12-26, on the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12). That run is also the check seen to fail. A copy of the bench that read the design's state at the check found 639 pulls in the pull queue with one free slot and 384 active lists, 16 tokens in the paced FIFO, both output registers full, and three headers in the ingress: one data header in I1 waiting on ``enq_ready`` and two in the ingress skid buffer. The interface now gives three, and the bound has no slack either way.
 
-The HEAD write buffer phase was measured in the same way. With the earlier bursts of four new lists the buffer reached six entries at most, and ``head_busy`` never rose at its new mark of nine. Bursts of nine new lists, eight of them spread over 36 words so that they rarely merge, fill all 12 entries, and ``head_busy`` is high in 63 cycles of the phase (45 from another random start). The overrun bursts that follow reach seven entries at most. The fixed burst was timed for the buffer of eight entries, and the random bursts after it only partly make up for that (see Mutants).
+The HEAD write buffer phase was measured in the same way. With the earlier bursts of four new lists the buffer reached six entries at most, and ``head_busy`` never rose at its new mark of nine. Bursts of nine new lists, eight of them spread over 36 words so that they rarely merge, fill all 12 entries, and ``head_busy`` is high in 63 cycles of the phase. The overrun bursts that follow reach seven entries at most, and the first fixed burst five. That burst brings the buffer with the mutant of its entry choice to the state that loses a head write (see Mutants). The second fixed burst was timed for the buffer of eight entries.
 
 Ordering rules
 --------------
@@ -206,9 +206,13 @@ On the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12, th
    * - ``head_fields[46]`` stuck at 0 in ``|head_fields[i]`` (``u_source_table.head_live``, entry 11, field 2)
      - Killed by the HEAD write buffer phase of ``lists``. Entry 11 is reached only with the buffer full. An entry that holds field 2 alone then looks empty, is neither written out nor cancelled, and is taken again for another word with its field 2 still set. Every new list of a burst used to be in the same field, and the field-2 sources of the backlogged words held no list, so we think the stale field was always overwritten before it could be read. The bursts now mix the fields, and a second source in each backlogged word keeps a list. With the mutant applied by hand (``--no-assert``, three random starts) the run fails with ``pull token of source 318 expected length 64 psn 155866 class 1, seen length 64 psn 896665``, and the sign-off's draw on the copy kills it too.
    * - bit 5 of ``below | (below << step)`` inverted in ``u_source_table.next_allocate``
-     - Survives. This is the HEAD buffer allocation bit of the earlier draw, for the 12-entry buffer. A scratch copy of the bench counted the cycles in which the design's commit would lose its entry to the mutant (entries 0 to 4 held, entry 5 free) and found a few in the random bursts. With the mutant applied, none occurs, because the mutant also takes entry 5 whenever a lower entry is free, so entry 5 is seldom free while entries 0 to 4 are held. The bench as it stands kills the same inversion made at the first or second step of the loop, but not at the third or fourth, which we take to be this one. A sequence for the 12-entry buffer needs a new bounded model check like the one that found the fixed burst.
+     - Killed by the first fixed burst of ``lists``. This is the HEAD buffer allocation bit of the earlier draw, for the 12-entry buffer. At the third and at the fourth step of the loop the inversion changes bit 5 of the result alone, so both act alike. The burst of the 8-entry buffer and the random bursts never brought the mutant to the state that loses a head write (entries 0 to 4 held, entry 5 free), because the mutant also takes entry 5 whenever a lower entry is free.
 
-With the bench as it stands, the same four checks on the copy passed on 2026-12-26. They caught 29 of 30 and 20 of 20 mutants, with lines at 1,299 of 1,312 (99.0%) and branches at 437 of 441 (99.1%), the same lines and branches as before.
+       We rebuilt the scratch harness of the earlier draw (not in the repository) for 12 entries: the arbiter and the mutant source table, with constants for the memories, a length count for each source in place of the pull queue, and sources 4, 16, 24 and 28 backlogged from reset. A bounded model check of its assertion that no commit loses its head write (SymbiYosys with ``abc bmc3``, 4 minutes) failed at step 26, on data headers for sources 1, 31, 1, 0, 0, 6, 10, 27, 29 and 25 back to back.
+
+       In ``lists`` the four sources hold the buffer in one of two patterns, depending on whether the head that it keeps while the grants wait for the stopped token port sits in entry 0 or entry 5, and the burst works from only one of them. Two pulls of source 40 now empty the buffer before the backlog goes in, so the other pattern always follows. A ``QUANTUM_DATA`` write 11 cycles ahead of the data headers, found by simulating the harness from that pattern, moves the buffer onto the one that the burst needs. At offset 5 the commit of source 16 then finds no entry, and its next pull token repeats a psn. A build with ``--no-assert`` fails with ``pull token of source 16 expected length 64 psn 937351 class 1, seen length 64 psn 937350 class 5`` at cycle 13,309, and ``scripts/run_bench.sh`` stops at the assertion ``head_buffer_room`` at 16,611 ns. ``+seed=2`` to ``5`` fail in the same way, and the inversions at the first, second and fourth step fail ``lists`` too. The design passes all of these runs.
+
+With the bench of commit 6e9e410, the same four checks on the copy passed on 2026-12-26. They caught 29 of 30 and 20 of 20 mutants, with lines at 1,299 of 1,312 (99.0%) and branches at 437 of 441 (99.1%), the same lines and branches as before. With the first fixed burst added to ``lists``, ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 3`` on a copy of commit 581a570 with this bench passed all four checks on 2026-12-26. It caught 30 of 30 and 20 of 20 mutants, the allocation bit by ``lists``, with the same lines and branches.
 
 Results
 -------
@@ -282,9 +286,9 @@ The paced FIFO then grew from 8 to 16 entries, and the HEAD write buffer from 8 
    * - ``lists``
      - ``cycles``
      - 16,454
-     - 62,601
+     - 66,945
 
-In ``workload`` all four streams now move 1,200 transfers in the 1,200 cycles of the window. ``token_reset_pulls_held`` grew by the eight new FIFO entries, which hold granted pulls while the token reset stops the paced tokens. ``lists`` is longer because of its larger bursts of new lists and the 150 random bursts, and takes about 3 s.
+In ``workload`` all four streams now move 1,200 transfers in the 1,200 cycles of the window. ``token_reset_pulls_held`` grew by the eight new FIFO entries, which hold granted pulls while the token reset stops the paced tokens. ``lists`` is longer because of its larger bursts of new lists, the 150 random bursts and the fixed burst for the 12-entry buffer, and takes about 3 s. Two runs of ``scripts/run_bench.sh`` on 2026-12-26 with the first fixed burst took 12.9 s and 14.4 s for all twelve runs.
 
 Three figures moved with the rules. ``stream_rate_permille`` was 1,000 with quanta of 2,047 on the RTL of commit 7e5d151, 995 with quanta of 1,024 on the RTL of e33f661, and is 990 since an emptying commit ends its source's round. ``paced_rate_permille`` and ``capped_tokens_per_tick_permille`` were 1,021 and 1,014, and moved because the all-ones ``QUANTUM_DATA`` write of ``control`` is now refused.
 

@@ -42,7 +42,7 @@ package psch_bench_pkg;
   localparam int OUTPUT_REGISTERS = 2;
   localparam int INPUT_STAGE_HEADERS = 3;
 
-  // bursts of new lists at random offsets after the fixed HEAD buffer overrun
+  // bursts of new lists at random offsets after the fixed HEAD buffer overruns
   localparam int RANDOM_BURSTS = 150;
 
   class psch_bench;
@@ -1759,26 +1759,38 @@ package psch_bench_pkg;
       foreach (backlogged[i]) set_quantum(backlogged[i], DEFAULT_QUANTUM);
     endtask
 
-    // A burst of new lists against four sources granted in turn, timed so that
+    // Bursts of new lists against four sources granted in turn, timed so that
     // entries 0 to 4 of the HEAD write buffer are full and entry 5 is free
     // when the entry being written out is claimed by a new list in its word
-    // and a commit needs an entry of its own. The QUANTUM_DATA write (-1)
-    // takes one grant slot. The buffer's pattern repeats every 12 cycles, so
-    // the burst goes in at each offset from a pull token of source 4.
-    // The burst was found for a buffer of eight entries, so random bursts of
-    // eight headers in the first nine words follow it.
+    // and a commit needs an entry of its own. A QUANTUM_DATA write (-1) takes
+    // one grant slot. Under the four sources the buffer settles into one of two
+    // patterns, each repeating every 12 cycles, so each fixed burst goes in at
+    // each offset from a pull token of source 4.
+    //
+    // The first burst is for the buffer of 12 entries. Two pulls of source 40
+    // empty the buffer before the backlog goes in, so the pattern is the same
+    // every time, and the write moves it onto the one from which the data
+    // headers 11 cycles later reach that state. The second burst was found for
+    // eight entries. Random bursts of eight headers in the first nine words
+    // follow.
     task head_buffer_overrun();
       int backlogged[$];
       int burst[$];
+      int delay;
       backlogged = '{4, 16, 24, 28};
-      burst = '{1, -1, 11, 11, 31, 7, 6, 20, 12, 5};
+      burst = '{-1, 1, 31, 1, 0, 0, 6, 10, 27, 29, 25};
+      delay = 11;
       foreach (backlogged[i]) set_quantum(backlogged[i], 1024);
       config_write(REG_QUANTUM_INDEX, 0);
       drain();
 
-      for (int offset = 0; offset < 12 + RANDOM_BURSTS; offset++) begin
+      for (int offset = 0; offset < 24 + RANDOM_BURSTS; offset++) begin
         longint start;
-        if (offset >= 12) begin
+        if (offset == 12) begin
+          burst = '{1, -1, 11, 11, 31, 7, 6, 20, 12, 5};
+          delay = 0;
+        end
+        if (offset >= 24) begin
           burst = {};
           for (int k = 0; k < 8; k++) begin
             int source;
@@ -1789,6 +1801,11 @@ package psch_bench_pkg;
             burst.push_back(source);
           end
         end
+        if (offset < 12) begin
+          send_data(40, 64);
+          send_data(40, 64);
+          drain();
+        end
         token_hold = 1'b1;
         for (int k = 0; k < 32; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
         wait_sent();
@@ -1798,9 +1815,11 @@ package psch_bench_pkg;
 
         start = cycle + offset % 12;
         foreach (burst[i]) begin
-          if (burst[i] < 0) send_header(config_header(take_tag(), REG_QUANTUM_DATA, 1'b1, DEFAULT_QUANTUM), start + i);
+          longint slot;
+          slot = start + i + (i > 0 ? delay : 0);
+          if (burst[i] < 0) send_header(config_header(take_tag(), REG_QUANTUM_DATA, 1'b1, DEFAULT_QUANTUM), slot);
           else begin
-            send_header(data_header(burst[i], 64, psn_next[burst[i]], 0), start + i);
+            send_header(data_header(burst[i], 64, psn_next[burst[i]], 0), slot);
             psn_next[burst[i]]++;
           end
         end
