@@ -10,6 +10,17 @@ proc psch_output_iterm {net} {
   return ""
 }
 
+# The first name base_N for which neither a cell base_N nor a net base_N_net exists. The ECO splits
+# leaves again on a database whose tree step has split some already (run r7), and odb returns NULL
+# for a name that is taken.
+proc psch_free_name {block base} {
+  set number 0
+  while {[$block findInst ${base}_$number] ne "NULL" || [$block findNet ${base}_${number}_net] ne "NULL"} {
+    incr number
+  }
+  return ${base}_$number
+}
+
 # Approved buffers and ties, by the kit's names.
 proc psch_is_buffer {master} { string match BUFx* [$master getName] }
 proc psch_is_tie {master} { string match TIE* [$master getName] }
@@ -156,7 +167,7 @@ proc psch_split_clock_leaves {block master_name slew_limit hpwl_limit} {
     }
     set index 0
     foreach group $groups {
-      set key "psch_leaf_split_${split}_$index"
+      set key [psch_free_name $block psch_leaf_split]
       set inst [odb::dbInst_create $block $master $key]
       set leaf [odb::dbNet_create $block ${key}_net]
       $leaf setSigType CLOCK
