@@ -157,3 +157,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - l12
+     - 6f41db1 with the paced FIFO of 16 and the HEAD write buffer of 12 (then 6e9e410)
+     - global route, stopped during its hold repair once the closing run r7 began; a trial of the L12 netlist's timing (58,678 cells, 54.1% at the start)
+     - +1.69 ps after the tree, +0.37 ps at global route (estimates)
+     - 0
+     - 2,042 buffers after the tree (margin 10 ps)
+     - not read
+     - not run
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r7
+     - 6e9e410 (clone of 3e0f3d8)
+     - GDS; the ECO stopped on a name clash of a clock leaf split (fixed at 2257e0c)
+     - -5.87 ps in the flow's final report, -5.9 ps by the ECO's extraction
+     - -11.6 ps (ECO's extraction)
+     - 2,223 buffers after the tree, 188 at global route; -3.2 ps at FF before the ECO
+     - 0
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

@@ -191,3 +191,43 @@ r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with t
    check_targets: passed
 
 From the start to the GDS r6 took 2 h 33 min 20 s, 18 minutes less than r5, on ten threads against eight and with 1,962 hold buffers after the tree against 4,325. Setup at sign-off is +11.66 ps against r5-eco's +22.27 ps. The starting utilization is 52.1%, and SLVT is 13.3% of 56,756 logic instances.
+
+Closing run r7: stopped at the ECO
+----------------------------------
+
+r7 was to be the closing run of the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12 (design review L12), the ECO's hold margin of 10 ps (L8) and the utilization rule of the frozen outline. We cloned commit 3e0f3d8 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r7 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-26 from 10:25:41. A first start from 581a570 at 10:02 was stopped by hand during placement, because CI's floorplan check then still held the starting utilization to 52% within a point, which the larger netlist (54.1%) fails. CI, a bench run and the trial l12 shared the machine for parts of the run.
+
+.. list-table:: Stage times of r7, from the flow's logs and file times
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 6 min 30 s
+     - 58,678 cells
+   * - floorplan
+     - 3 min 20 s
+     - the frozen outline, 54.1% starting utilization
+   * - placement
+     - 20 min 48 s
+     - global placement 15 min 36 s
+   * - detailed placement, repair after placement, clock tree
+     - 22 min 46 s
+     - 2,223 hold buffers after the tree, setup +19.8 ps at the slow corner (estimate)
+   * - global route
+     - 15 min 12 s
+     - no overflow, 188 hold buffers, setup +0.85 ps (estimate)
+   * - detailed route
+     - 1 h 26 min 16 s
+     - 0 violations after seven passes (22,481, 2,799, 1,849, 26, 1, 1, 0), 25.4 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 14 min 55 s
+     - setup -5.87 ps (``u_pull_queue.g4_next_low[26]`` to ``free_slots[926]``) and hold -5.74 ps in the flow's final report
+   * - ECO
+     - 8 min
+     - stopped: ``Error: repair.tcl, 66 invalid command name "NULL"``
+
+``make`` exited 2 after 2 h 58 min 17 s (``real 178m17.292s``), when the ECO stopped. The ECO's timing before its repair, from its own extraction, read setup -5.9 ps (TNS -11.6 ps) at the slow corner and hold -3.2 ps (TNS -4.3 ps) at the fast corner.
+
+The ECO splits clock leaf nets whose register clock pins see more than 45 ps of slew, and on r7 it found one, where r6 had none. It named the new buffer ``psch_leaf_split_0_0``, which the split after the tree had already used, so ``odb::dbNet_create`` returned NULL and the next call on it stopped the session (found by running the ECO again with the call in a ``catch``: ``"$leaf setSigType CLOCK" (procedure "psch_split_clock_leaves" line 62)``). The split now takes the first free name (2257e0c). r7 is not a closing run any more, and a whole ``make signoff`` at a commit with the fix has not run.
