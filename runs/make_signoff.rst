@@ -231,3 +231,26 @@ r7 was to be the closing run of the RTL with the paced FIFO of 16 entries and th
 ``make`` exited 2 after 2 h 58 min 17 s (``real 178m17.292s``), when the ECO stopped. The ECO's timing before its repair, from its own extraction, read setup -5.9 ps (TNS -11.6 ps) at the slow corner and hold -3.2 ps (TNS -4.3 ps) at the fast corner.
 
 The ECO splits clock leaf nets whose register clock pins see more than 45 ps of slew, and on r7 it found one, where r6 had none. It named the new buffer ``psch_leaf_split_0_0``, which the split after the tree had already used, so ``odb::dbNet_create`` returned NULL and the next call on it stopped the session (found by running the ECO again with the call in a ``catch``: ``"$leaf setSigType CLOCK" (procedure "psch_split_clock_leaves" line 62)``). The split now takes the first free name (2257e0c). r7 is not a closing run any more, and a whole ``make signoff`` at a commit with the fix has not run.
+
+The ECO was then run again by hand in r7's clone, with the fixed split copied in (``make -C flow eco VARIANT=r7 THREADS=12``, from 14:00). Its repair split two clock leaves (3 buffers, worst leaf slew 48.9 ps) and added 8 hold buffers for 291 endpoints, and its detailed route ended with 0 violations after three passes (25, 16, 0). Its figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup before, extracted
+     - setup, repair's estimate
+     - hold before, extracted
+     - hold, repair's estimate
+   * - slow
+     - -5.9 (TNS -11.6)
+     - +66.2
+     - +5.9
+     - +25.8
+   * - fast
+     - +315.0
+     - +348.5
+     - -3.2 (TNS -4.3)
+     - +10.0
+
+The flow's final report of r7-eco then read setup -54.25 ps (TNS -408.8 ps) at the slow corner, on ``u_source_table.u_head.u_macro`` to ``u_pull_queue.u_pq3.u_macro/wd_in[1]``, and -11.50 ps on a second path. The repair estimated setup 72 ps better than the extraction that it starts from, so it found no setup path to mend and lengthened some with hold buffers. On r6 the two setup figures agreed (+11.7 ps). The cause of the difference on r7 is not found yet, and the ECO's own extraction after routing (``after.txt``) and sign-off were not run on r7-eco before this record was written.

@@ -8,7 +8,7 @@ The picture is r6-eco's final layout, the last that went through sign-off, with 
 
 ## Targets and results
 
-The design is not signed off at its current RTL. Since the last sign-off runs, the paced FIFO has 16 entries and the HEAD write buffer 12 (finding L12 of `doc/design_review.rst`), so that the bench's workload run moves one transfer a cycle on all four streams, and the ECO repairs hold to a margin of 10 ps (L8). The closing run r7, one `make signoff VARIANT=r7 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 3e0f3d8, built the layout to GDS in 2 h 50 min with no overflow and no routing violation, and then stopped in its ECO on a name clash of a clock leaf split (`runs/make_signoff.rst`). The split takes free names since 2257e0c. ECO_RESULT_LINE
+The design is not signed off at its current RTL. Since the last sign-off runs, the paced FIFO has 16 entries and the HEAD write buffer 12 (finding L12 of `doc/design_review.rst`), so that the bench's workload run moves one transfer a cycle on all four streams, and the ECO repairs hold to a margin of 10 ps (L8). The closing run r7, one `make signoff VARIANT=r7 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 3e0f3d8, built the layout to GDS in 2 h 50 min with no overflow and no routing violation, and then stopped in its ECO on a name clash of a clock leaf split (`runs/make_signoff.rst`). The split takes free names since 2257e0c. The ECO, run again by hand on r7's routed database with the fix, routed clean, but its layout reads setup -54.25 ps at the slow corner in the flow's final report (HEAD SRAM to a pull queue SRAM data input), against -5.87 ps before it, so r7-eco is not a candidate for sign-off either.
 
 Sign-off's function checks on the current sources (`signoff run signoff/psch.toml --only design,bench,coverage,mutants` at 3e88205) pass: the stream rate is 1,000 per 1,000 cycles, lines and branches are 99.0% and 99.1% covered, and 30 of 30 and 20 of 20 mutants are caught.
 
@@ -50,8 +50,8 @@ Closed: the specification and interface with the round and register rules of the
 What is still open:
 
 - No whole `make signoff` has run at a commit with the L12 buffers and the leaf split fix. The closing run r7 stopped in its ECO (`runs/make_signoff.rst`).
-- Hold at the fast corner was +4.2 ps on r6-eco, at one pull queue SRAM data input, under the +6 ps that we leave for a chip's flat timing (`signoff/pending`). The ECO's margin is now 10 ps. HOLD_LINE Most ECO and tree hold buffers sit on SRAM data inputs, whose macro clocks arrive up to about 50 ps after the registers that launch into them.
-- r7's flow reached the GDS with setup at -5.87 ps in the flow's own final report (the pull queue's slot bitmap update), which the ECO's setup repair has to close. Setup at global route was +0.85 ps by estimate, against +3.52 ps in r6.
+- Hold at the fast corner was +4.2 ps on r6-eco, at one pull queue SRAM data input, under the +6 ps that we leave for a chip's flat timing (`signoff/pending`). The ECO's margin is now 10 ps. On r7 the ECO's estimate gave hold +10.0 ps at FF, and its figures after routing were not read before this record was written. Most ECO and tree hold buffers sit on SRAM data inputs, whose macro clocks arrive up to about 50 ps after the registers that launch into them.
+- Setup on the L12 RTL: r7's flow reached the GDS at -5.87 ps in its final report (the pull queue's slot bitmap update). The ECO's repair session then estimated setup at +66.2 ps, where its own extraction before had read -5.9 ps, so it found no setup path to mend and its 8 hold buffers and 3 leaf split buffers left -54.25 ps after routing. On r6 the two figures agreed (+11.7 ps). Why the repair's estimate parted from the extraction on r7 is not found yet. Setup at global route was +0.85 ps by estimate, against +3.52 ps in r6.
 - The starting utilization is 54.1% in the frozen outline, 2.1 points above the requirements' 52%, because of the L12 buffers.
 - The views of release 1.0 are not written yet: `make signoff` writes and checks them, but no closing run has reached that step, nothing is committed under `views/`, and `signoff/psch.toml` lists no `[[rebuilt]]` view. The four further drc draws and `signoff run --release` have not run.
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
