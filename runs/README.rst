@@ -177,3 +177,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - r7-eco
+     - 6e9e410
+     - ECO of r7 run by hand with the split fix (3 split buffers, 8 hold buffers), routed clean in three passes; not signed off
+     - -54.25 ps in the flow's final report (repair's estimate +66.2 ps)
+     - -408.8 ps (flow's final report)
+     - +10.0 ps at FF by the repair's estimate; not read after routing
+     - not read
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
