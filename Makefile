@@ -7,7 +7,7 @@ PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks views views-check release bench xprop scan cells synth floorplan place repair cts route final clean
+.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks layout-checks views views-check release bench xprop scan cells synth floorplan place repair cts route final clean
 
 all: place
 
@@ -21,19 +21,25 @@ flow-ci:
 	$(MAKE) -C flow ci
 
 # Sign-off: the flow from RTL to GDS, the scripted ECO on its routed database (written as the variant
-# $(VARIANT)-eco), the hand-off views of the ECO's results, the signoff command on them, then our own
-# checks on that final layout and its views. Each of the last three runs even if another failed, and
+# $(VARIANT)-eco), the hand-off views of the ECO's results, then side by side the signoff command on
+# them, our own checks of the final layout and the checks of the views. The views come first, since
+# sign-off holds the committed views to them. Each step after the ECO runs even if another failed, and
 # make fails if any did.
 signoff:
 	$(MAKE) -C flow final VARIANT=$(VARIANT)
 	$(MAKE) -C flow eco VARIANT=$(VARIANT)
-	$(MAKE) -k views signoff-run own-checks VARIANT=$(VARIANT)-eco
+	views=0; $(MAKE) views VARIANT=$(VARIANT)-eco || views=1; \
+	  $(MAKE) -k -j3 signoff-run layout-checks views-check VARIANT=$(VARIANT)-eco && exit $$views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS)
 
 own-checks:
-	$(MAKE) -k scan-final xprop cells-final check-final views-check VARIANT=$(VARIANT)
+	$(MAKE) -k -j1 layout-checks views-check VARIANT=$(VARIANT)
+
+# one at a time, since they share the machine with sign-off
+layout-checks:
+	$(MAKE) -k -j1 scan-final xprop cells-final check-final VARIANT=$(VARIANT)
 
 scan-final:
 	scripts/scan_shift.sh $(FINAL) $(RESULTS)/scan_chains.txt build/dft/scan_$(VARIANT)
@@ -45,8 +51,10 @@ check-final:
 	$(MAKE) -C flow check-final VARIANT=$(VARIANT)
 
 # hand-off views of the final layout, written ahead of sign-off, and their checks
+# the three corners' timing models in sessions of their own, side by side
+VIEWS_JOBS ?= 3
 views:
-	$(MAKE) -C flow views VARIANT=$(VARIANT)
+	$(MAKE) -C flow -j$(VIEWS_JOBS) views VARIANT=$(VARIANT)
 
 views-check:
 	$(MAKE) -C flow views-check VARIANT=$(VARIANT)

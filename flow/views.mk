@@ -44,8 +44,9 @@ VIEWS_COMMITTED = psch.lef psch.sdc psch_pins.txt psch_scan_chains.txt approved_
 .PHONY: views views-files views-inputs views-copies views-layout views-parasitics views-liberty views-tables \
   views-check views-check-lef views-check-liberty views-check-case views-update
 
-# one OpenROAD session at a time, even under make -j
-.NOTPARALLEL: views views-liberty views-check views-check-case
+# one OpenROAD session at a time, even under make -j, except the corners of the timing models, whose
+# sessions are apart and write files of their own
+.NOTPARALLEL: views views-check views-check-case
 
 views: views-copies views-layout views-liberty views-tables
 	@cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do test -s $$file || { echo "views: $$file is missing" >&2; exit 1; }; done

@@ -44,3 +44,32 @@ proc eco_report_slack {file} {
   close $channel
   puts [exec cat $file]
 }
+
+# The repair's timer must read the worst slacks of the extraction before the ECO, within the 0.1 ps
+# that the figures' one decimal leaves, or the repair would mend the wrong paths.
+proc eco_check_agreement {file} {
+  set channel [open $file]
+  set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
+  close $channel
+  if {[llength $rows] != [llength $::env(CORNERS)]} {
+    error "eco: $file has [llength $rows] corners, not [llength $::env(CORNERS)]"
+  }
+  set worst 0
+  foreach row $rows {
+    if {[llength $row] != 5 || [lindex $row 0] ni $::env(CORNERS)} {
+      error "eco: unparsed line in $file: $row"
+    }
+    lassign $row corner setup setup_tns hold hold_tns
+    foreach {side figure} [list max $setup min $hold] {
+      set now [sta::worst_slack -corner $corner -$side]
+      set gap [expr {abs($now - $figure)}]
+      puts [format "eco agreement: %s %s %.2f ps against %.1f ps before the ECO" $corner $side $now $figure]
+      if {$gap > $worst} {
+        set worst $gap
+      }
+    }
+  }
+  if {$worst > 0.1} {
+    error [format "eco: the repair's timing differs from the extraction before the ECO by %.2f ps" $worst]
+  }
+}

@@ -9,8 +9,12 @@ remove_fillers
 
 # On a routed database the repair estimates changed nets from the global routes that the database
 # keeps as guides, and those don't always reach every pin (RSZ-0074). This session writes no
-# database, so it drops the wires and routes globally afresh. Setting the source by hand, with no
-# estimate, keeps the extracted parasitics on every net that the repair leaves alone.
+# database, so it drops the wires and routes globally afresh. global_route deletes every net's
+# parasitics: on r7 the timer then read no wire capacitance at all, setup +87.4 ps and hold -48.8 ps
+# against -5.9 and -3.2 ps by extraction, so the repair saw no setup path to mend, and the routed
+# result read setup -54.25 ps. So the extraction is read again after it, the
+# source is set by hand with no estimate, and the timer must then agree with the figures before the
+# ECO. The nets that the repair changes are estimated from their global routes.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -18,6 +22,8 @@ foreach net [$block getNets] {
 }
 global_route
 est::set_parasitics_src global_routing
+eco_read_parasitics $::env(ECO_SPEF_DIR)
+eco_check_agreement $::env(ECO_WORK)/before.txt
 
 # master, place and signal connections of a cell
 proc cell_state {inst} {
