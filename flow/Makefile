@@ -89,7 +89,15 @@ CI_ARGS = GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 ci: cells
 	$(ORFS) synth $(CI_ARGS)
 	$(ORFS) floorplan $(CI_ARGS)
-	$(ORFS) 3_3_place_gp $(CI_ARGS)
+	@# The two steps ahead of global placement change nothing here: the footprint places every pin,
+	@# so the first skips its placement ("All pins are placed") and the second has no pin to place.
+	@# In CI at 3e0f3d8 both wrote the floorplan's database unchanged (same checksum), in a session
+	@# of about 50 s each, so CI takes that database for them. The floorplan check fails on any pin
+	@# off its side or layer.
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp $(CI_ARGS)
+	@test -s $(RESULTS)/3_3_place_gp.odb || { echo "ci: no 3_3_place_gp.odb" >&2; exit 1; }
 	$(MAKE) ci-checks PLACED=$(RESULTS)/3_3_place_gp.odb
 
 PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb

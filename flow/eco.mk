@@ -77,3 +77,13 @@ eco:
 	@grep "^ECO cells" $(ECO_WORK)/repair.log
 	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)/changes.txt"
 
+
+# Planted case of the repair's agreement check, on a variant whose ECO has run: the repair's first
+# steps without reading the extraction again after global_route must stop the session.
+.PHONY: eco-check-case
+eco-check-case:
+	@$(call ECO_NEED,$(ECO_WORK)/before.txt)
+	@$(call ECO_NEED,$(RESULTS)/6_final.odb)
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb $(ECO_BEFORE) && \
+	  ! $(RUN) -log $(ECO_WORK)/case_agreement.log flow/psch/eco/case_agreement.tcl > /dev/null
+	grep "the repair's timing differs from the extraction before the ECO" $(ECO_WORK)/case_agreement.log

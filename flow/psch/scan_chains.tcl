@@ -79,6 +79,22 @@ proc scan_trace_to_port {iterm} {
   return {}
 }
 
+# The same walk, once for each net: the answer depends only on the pin's net. scan_en's net has
+# over 8,000 loads before its tree, and the walk looks for its driver among them at every SE pin:
+# without the cache the scan enable check took 121 s in CI's placement step, and 0.1 s with it.
+set ::scan_source_of [dict create]
+proc scan_source {iterm} {
+  global scan_source_of
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {![dict exists $scan_source_of $net]} {
+    dict set scan_source_of $net [scan_trace_to_port $iterm]
+  }
+  return [dict get $scan_source_of $net]
+}
+
 # sequential cells, their clocks and clock gates
 set scan_flops {}
 set left_out [dict create]
@@ -106,7 +122,7 @@ foreach inst [$block getInsts] {
   if {$gate} {
     continue
   }
-  set source [scan_trace_to_port [$inst getITerm $clock_mterm]]
+  set source [scan_source [$inst getITerm $clock_mterm]]
   if {$source eq {}} {
     utl::error FLW 941 "no clock port found behind [$inst getName]"
   }
@@ -128,7 +144,7 @@ dict for {master count} $left_out {
 
 # scan enable
 foreach inst $scan_flops {
-  set source [scan_trace_to_port [$inst findITerm SE]]
+  set source [scan_source [$inst findITerm SE]]
   if {[lrange $source 0 1] ne [list scan_en 0]} {
     utl::error FLW 944 "SE of [$inst getName] does not come from scan_en"
   }
