@@ -521,6 +521,9 @@ The scan shift simulation fails in the same way on copies of a run's chain order
    * - ``scan_order.py drop``, position 500 of chain 3 left out
      - ``scan_shift.sh``
      - ``SCAN FAIL chain 3: 1028 flops, 1592 of 2108 scan_out bits wrong, 979704 of 2694902 flop reads wrong``
+   * - ``flow/psch/eco/case_agreement.tcl``, the ECO repair's first steps on a routed database without reading the extraction again after ``global_route`` (``make -C flow eco-check-case VARIANT=NAME`` once the ECO of NAME has run)
+     - ``eco_check_agreement`` in the ECO's repair
+     - ``the repair's timing differs from the extraction before the ECO by ...`` (93.26 ps on r7, run by hand on 2026-12-26)
 
 The scan shift simulation now reads every flip-flop at every cycle, which finds any flip-flop of a chain that is not where the order file puts it (see "Scan", section "Shift test"). On r5-eco's final database it passed on 2026-12-26 with ``SCAN PASS 3135 cycles`` in 377 s, where the first version took 234 s for 3,111 cycles, and it failed on each of the three planted order files above. The first version passed on both planted swaps.
 

@@ -254,3 +254,44 @@ The ECO was then run again by hand in r7's clone, with the fixed split copied in
      - +10.0
 
 The flow's final report of r7-eco then read setup -54.25 ps (TNS -408.8 ps) at the slow corner, on ``u_source_table.u_head.u_macro`` to ``u_pull_queue.u_pq3.u_macro/wd_in[1]``, and -11.50 ps on a second path. The repair estimated setup 72 ps better than the extraction that it starts from, so it found no setup path to mend and lengthened some with hold buffers. On r6 the two setup figures agreed (+11.7 ps). The cause of the difference on r7 is not found yet, and the ECO's own extraction after routing (``after.txt``) and sign-off were not run on r7-eco before this record was written.
+
+Cause of r7-eco's setup miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session of our own on r7's routed database (``6_final.odb`` of r7, with the ECO's own extraction of it, the functional SDC, six threads) ran the repair's first steps one at a time and read the worst slacks after each, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup, slow
+     - hold, fast
+     - wire capacitance of one sample net (``place8011/Y``)
+   * - the extraction and the SDC are read
+     - -5.87
+     - -3.15
+     - 17.55 fF
+   * - fill cells removed, every signal wire destroyed
+     - -5.87
+     - -3.15
+     - 17.55 fF
+   * - ``global_route``
+     - +87.36
+     - -48.76
+     - 0
+   * - ``est::set_parasitics_src global_routing``
+     - +87.36
+     - -48.76
+     - 0
+   * - the extraction read again
+     - -5.87
+     - -3.15
+     - 17.55 fF
+   * - the clock leaf split, with incremental global routing
+     - -5.87
+     - -3.15
+     - 17.55 fF
+
+``global_route`` deletes the parasitics of every net, so the repair on r7 timed a layout with no wire load at all: no setup path to mend, and hold misses at the SRAM inputs that the extraction does not show (-48.8 ps at ``u_source_table.u_tail.u_macro/raddr_in[5]``, whose wires were then free). The ECO script had assumed that setting the source by hand kept the extracted parasitics on unchanged nets, which r6's ECO seemed to bear out (its repair started from hold +0.055 ps against +0.1 ps extracted); we did not find why r6 kept them. Since 1cbe154 the repair reads the extraction again after ``global_route``, and stops unless its timer then agrees with the figures before the ECO within 0.1 ps (``eco_check_agreement``). ``make -C flow eco-check-case`` runs the repair's first steps without the second reading and must stop; by hand on r7 it stopped with ``the repair's timing differs from the extraction before the ECO by 93.26 ps``.
+
+The fixed repair session, run by hand on r7's database on three threads (not routed, since r8's router was due on the machine), agreed with the extraction (setup -5.87 against -5.9, hold -3.15 against -3.2), added one buffer on a slew miss, split no clock leaf, mended the six setup endpoints by resizing two cells (setup +5.2 ps by its estimate), and added 51 hold buffers for 50 endpoints (hold +10.0 ps at the fast corner by its estimate).
