@@ -14,8 +14,10 @@ all: place
 # CI: sign-off's function checks beside the flow through global placement
 ci: signoff-ci flow-ci
 
+# The function checks run at a lower priority, since synthesis (one thread, 4 to 7 minutes of ABC)
+# is the head of CI's longest chain and shared the cores with them.
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	nice -n 10 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 flow-ci:
 	$(MAKE) -C flow ci
