@@ -85,5 +85,5 @@ eco-check-case:
 	@$(call ECO_NEED,$(ECO_WORK)/before.txt)
 	@$(call ECO_NEED,$(RESULTS)/6_final.odb)
 	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb $(ECO_BEFORE) && \
-	  ! $(RUN) -log $(ECO_WORK)/case_agreement.log flow/psch/eco/case_agreement.tcl > /dev/null
+	  ! $(RUN) flow/psch/eco/case_agreement.tcl > $(ECO_WORK)/case_agreement.log 2>&1
 	grep "the repair's timing differs from the extraction before the ECO" $(ECO_WORK)/case_agreement.log

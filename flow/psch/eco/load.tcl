@@ -45,6 +45,20 @@ proc eco_report_slack {file} {
   puts [exec cat $file]
 }
 
+# Fill cells out, every signal wire destroyed and the block routed globally afresh, with the
+# parasitics' source set to the global routes without an estimate. global_route deletes every
+# net's parasitics, which the caller must read again.
+proc eco_route_globally {block} {
+  remove_fillers
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route
+  est::set_parasitics_src global_routing
+}
+
 # The repair's timer must read the worst slacks of the extraction before the ECO, within the 0.1 ps
 # that the figures' one decimal leaves, or the repair would mend the wrong paths.
 proc eco_check_agreement {file} {

@@ -5,7 +5,6 @@ eco_constrain $::env(ECO_SPEF_DIR)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-remove_fillers
 
 # On a routed database the repair estimates changed nets from the global routes that the database
 # keeps as guides, and those don't always reach every pin (RSZ-0074). This session writes no
@@ -15,13 +14,7 @@ remove_fillers
 # result read setup -54.25 ps. So the extraction is read again after it, the
 # source is set by hand with no estimate, and the timer must then agree with the figures before the
 # ECO. The nets that the repair changes are estimated from their global routes.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route
-est::set_parasitics_src global_routing
+eco_route_globally $block
 eco_read_parasitics $::env(ECO_SPEF_DIR)
 eco_check_agreement $::env(ECO_WORK)/before.txt
 
