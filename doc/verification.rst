@@ -15,7 +15,7 @@ The bench samples all four streams at each rising edge of ``clk`` and drives its
 Every transfer goes to the reference model, which keeps these expectations:
 
 - a queue of pulls for each source, in the order of its data headers, and one queue of repulls in the order of the trimmed headers,
-- the outstanding configuration requests in order, with the response that each must get, computed from a register model in request order, which refuses the writes that the register rules refuse (``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0 or above ``DEFICIT_LIMIT`` - 1,023, ``DEFICIT_LIMIT`` below 1,024, judged on the register field),
+- the outstanding configuration requests in order, with the response that each must get, computed from a register model in request order, which refuses the writes that the register rules refuse (``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0 or above ``DEFICIT_LIMIT`` - 1,023, ``DEFICIT_LIMIT`` below 1,024, judged on the register field, and ``CLASS_HALF`` of 0 or above 256, judged on the whole write, or a ``CLASS_BASE`` or ``CLASS_HALF`` write while its class holds descriptors),
 - for each class the posted descriptors in order and the count of waiting pulls, saturating at 1,023,
 - the error tokens that an injection must produce, and the poisoned descriptors it may produce,
 - every counter, and an upper bound on the pacing bucket.
@@ -98,7 +98,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - L1, L2
      - ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
    * - ``limits``, in ``+test=control,limits``
-     - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Last, the limit is lowered from 2,047 to 1,100 while source 50 waits done with a deficit of 2,044 and a 16,383-byte pull at its head, and the source may spend at most 1,108 units until its next done visit. Then source 50 (quantum 1,024, 77 in force) and source 51 (quantum 40) must share 77 to 40.
+     - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Next, the limit is lowered from 2,047 to 1,100 while source 50 waits done with a deficit of 2,044 and a 16,383-byte pull at its head, and the source may spend at most 1,108 units until its next done visit. Then source 50 (quantum 1,024, 77 in force) and source 51 (quantum 40) must share 77 to 40. Last, legal ``CLASS_HALF`` and ``CLASS_BASE`` writes to class 2 with one descriptor stored, and to class 5 with 45 while classes 0, 1 and 6 post and pull beside it, must come back with the error bit and the old value and read back unchanged, and the stored descriptors must then leave in order. Once the class is empty the same writes must be taken, and the class must hold exactly its new ring and three skid descriptors while the class below it grows over the old words and fills, which a ring left at its old base would corrupt.
      - L3, L5, L6
      - ``limits_paced_rate_permille``, ``limits_share_error_permille``, ``limits_lowered_burst_units``, ``limits_lowered_share_error_permille``
    * - ``token_reset``, in ``+test=reset,token_reset``
@@ -363,6 +363,27 @@ On the RTL of commit 5828ae6 the first bench of these rules failed in two runs, 
      - pass, with 76, 56 and 28 refused writes under traffic
 
 The refusal check in ``random`` was seen to fail on a copy of the bench whose model takes a ``TICK_CREDIT`` of 0: ``response to address 05 write 1 expected error bit 0, seen 1`` at cycle 445 of seed 2.
+
+The ring writes at the end of ``limits`` were seen to fail on three copies of the RTL of commit 6e9e410, each with one line changed, with ``scripts/run_bench.sh`` and ``BENCH_RTL`` on 2026-12-26. No other run moves a base while another class holds descriptors in the old words, so a transmit queue that never sees ``CLASS_BASE`` passes all of them. The only other ring writes of legal values that must be refused are those of ``transmit``, made with 515 descriptors stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - copy of the RTL
+     - first mismatch of ``control,limits``
+     - other runs
+   * - ``STORED[c]`` left out of the refusal for ``CLASS_BASE``
+     - ``response to address 0a write 1 expected error bit 1, seen 0`` (cycle 22,775)
+     - ``transmit`` fails too, at its full ring, and the rest were not run
+   * - ring writes refused only from two stored descriptors up
+     - ``response to address 12 write 1 expected error bit 1, seen 0`` (cycle 22,763)
+     - all pass
+   * - the transmit queue given the reset bases in place of ``CLASS_BASE``
+     - ``transmit descriptor 0002a289481a8fd0 of class 2 released with no pull waiting`` (cycle 23,148)
+     - all pass
+
+With this bench on the RTL of commit 6e9e410, ``scripts/run_bench.sh`` passed all twelve runs in 15.6 s, and ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` passed all four checks on 2026-12-26 with lines at 1,299 of 1,312, branches at 437 of 441, and 30 of 30 and 20 of 20 mutants caught. None of the 50 mutants of that draw is in the ring refusal, and ``control,limits`` was the first run to fail for two of them.
 
 Four-state check
 ----------------

@@ -2713,11 +2713,186 @@ package psch_bench_pkg;
       drain();
     endtask
 
+    // ring writes against stored descriptors
+    int  ring_traffic_classes[$];
+    bit  ring_traffic_on = 1'b0;
+    bit  ring_traffic_descriptors = 1'b1;
+
+    // a descriptor and its pull together, so the other classes stay balanced
+    task ring_traffic_feed();
+      int class_id;
+      while (ring_traffic_on) begin
+        if (ring_traffic_descriptors && descriptor_queue.size() < 2 && header_queue.size() < 2) begin
+          class_id = ring_traffic_classes[$urandom_range(ring_traffic_classes.size() - 1)];
+          send_descriptor(random_descriptor(), class_id);
+          send_header(pull_header(class_id));
+        end
+        if (header_queue.size() < 2 && $urandom_range(3) == 0) send_data($urandom_range(300, 303), 64);
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // The model judges each response as usual. The bench also checks that
+    // the outcome is the one the step intends, so that a class that emptied
+    // before its write, or kept a descriptor after it, is reported.
+    task ring_write(int address, int value, bit refused);
+      logic [63:0] response;
+      logic [63:0] readback;
+      int          class_id;
+      int          expected;
+      int          stored;
+      string       name;
+
+      class_id = address % 8;
+      name = $sformatf("%s[%0d] %0d", (address < REG_CLASS_HALF) ? "CLASS_BASE" : "CLASS_HALF", class_id, value);
+      wait_config_taken();
+      stored = model.posted[class_id].size();
+      expected = refused ? model.register_value(address) : value;
+      config_access(address, 1'b1, value, response);
+      config_access(address, 1'b0, 0, readback);
+      $display("ring writes: %s with %0d stored gave error %0d data %0d, read back %0d", name, stored, response[19],
+               response[63:32], readback[63:32]);
+      if (response[19] != refused || response[63:32] != expected || readback[63:32] != expected)
+        fail($sformatf("%s with %0d stored: response error %0d data %0d, read back %0d, expected error %0d and %0d",
+                       name, stored, response[19], response[63:32], readback[63:32], refused, expected));
+    endtask
+
+    task wait_class_posted(int class_id, int count);
+      int waited;
+      waited = 0;
+      while (model.posted[class_id].size() != count) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 3000)
+          fail($sformatf("ring writes: class %0d holds %0d descriptors after 3000 cycles, expected %0d", class_id,
+                         model.posted[class_id].size(), count));
+      end
+    endtask
+
+    task wait_class_empty(int class_id);
+      int waited;
+      waited = 0;
+      while (model.posted[class_id].size() > 0 || model.waiting[class_id] > 0) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 5000)
+          fail($sformatf("ring writes: class %0d kept %0d descriptors and %0d pulls for 5000 cycles", class_id,
+                         model.posted[class_id].size(), model.waiting[class_id]));
+      end
+    endtask
+
+    // Class class_id holds some descriptors while its ring writes are
+    // refused, then gives them back in order from the old ring. Empty, it
+    // takes the same writes. The neighbour below it then grows over the old
+    // words and fills while the class fills its new ring up to the skid
+    // buffer. Had the class kept its old base, the two would overwrite each
+    // other, and its new size shows in the count it takes. The neighbour
+    // keeps its own base, so a base that never reaches the rings is caught.
+    task ring_move(int class_id, int stored, int base, int half, int neighbour, int neighbour_half);
+      logic [63:0] response;
+      longint      released;
+      int          capacity;
+
+      // refused while stored
+      for (int i = 0; i < stored; i++) send_descriptor(random_descriptor(), class_id);
+      wait_class_posted(class_id, stored);
+      wait_cycles(20);
+      model.quiet = 1'b1;
+      config_access(REG_STORED + class_id, 1'b0, 0, response);
+      model.quiet = 1'b0;
+      if (response[63:32] != stored)
+        fail($sformatf("ring writes: STORED[%0d] reads %0d, %0d posted", class_id, response[63:32], stored));
+      ring_write(REG_CLASS_HALF + class_id, half, 1'b1);
+      ring_write(REG_CLASS_BASE + class_id, base, 1'b1);
+
+      // the old ring gives them back
+      released = model.released_by_class[class_id];
+      for (int i = 0; i < stored; i++) send_header(pull_header(class_id));
+      wait_class_empty(class_id);
+      if (model.released_by_class[class_id] != released + stored)
+        fail($sformatf("ring writes: class %0d released %0d of its %0d descriptors", class_id,
+                       model.released_by_class[class_id] - released, stored));
+
+      // taken once empty
+      ring_write(REG_CLASS_HALF + class_id, half, 1'b0);
+      ring_write(REG_CLASS_BASE + class_id, base, 1'b0);
+
+      // new ring in use
+      ring_write(REG_CLASS_HALF + neighbour, neighbour_half, 1'b0);
+      capacity = 2 * half + SKID_DESCRIPTORS;
+      ring_traffic_descriptors = 1'b0;
+      for (int i = 0; i < 2 * neighbour_half; i++) send_descriptor(random_descriptor(), neighbour);
+      for (int i = 0; i <= capacity; i++) send_descriptor(random_descriptor(), class_id);
+      wait_class_posted(class_id, capacity);
+      wait_cycles(100);
+      if (model.posted[class_id].size() != capacity)
+        fail($sformatf("ring writes: class %0d with a ring of %0d took %0d descriptors, expected %0d", class_id, 2 * half,
+                       model.posted[class_id].size(), capacity));
+      if (!vif.desc_valid || desc_ready || vif.desc_data[50:48] != class_id)
+        fail($sformatf("ring writes: the descriptor after class %0d's ring of %0d and the skid buffer was not held at the port",
+                       class_id, 2 * half));
+      released = model.released_by_class[neighbour];
+      for (int i = 0; i < 2 * neighbour_half; i++) send_header(pull_header(neighbour));
+      for (int i = 0; i <= capacity; i++) send_header(pull_header(class_id));
+      ring_traffic_descriptors = 1'b1;
+      wait_class_empty(class_id);
+      wait_class_empty(neighbour);
+      if (model.released_by_class[neighbour] != released + 2 * neighbour_half)
+        fail($sformatf("ring writes: class %0d released %0d of its %0d descriptors", neighbour,
+                       model.released_by_class[neighbour] - released, 2 * neighbour_half));
+    endtask
+
+    // Class 7 shrinks to words 224 to 231, which leaves room for class 2 to
+    // move to 232 to 243 and class 5 to 244 to 253. Class 2 moves alone with
+    // one descriptor stored, class 5 with 45 while classes 0, 1 and 6 post
+    // and pull beside it and sources 300 to 303 get pulls. Their descriptors
+    // pause while class 5 fills its new ring, because a descriptor of another
+    // class in the skid buffer would change the count it takes.
+    task limits_ring_writes();
+      longint others_before;
+      longint tokens_before;
+      longint others_released;
+
+      ring_write(REG_CLASS_HALF + 7, 8, 1'b0);
+      ring_move(2, 1, 232, 12, 1, 64);
+      drain();
+
+      ring_traffic_classes = '{0, 1, 6};
+      ring_traffic_descriptors = 1'b1;
+      ring_traffic_on = 1'b1;
+      transmit_stall_permille = 250;
+      token_stall_permille = 100;
+      fork
+        ring_traffic_feed();
+      join_none
+      wait_cycles(200);
+      others_before = model.released_by_class[0] + model.released_by_class[1] + model.released_by_class[6];
+      tokens_before = model.pull_tokens;
+      ring_move(5, 45, 244, 10, 4, 64);
+      others_released = model.released_by_class[0] + model.released_by_class[1] + model.released_by_class[6] - others_before;
+      $display("ring writes: classes 0, 1 and 6 released %0d descriptors and sources 300 to 303 sent %0d pull tokens while class 5 moved",
+               others_released, model.pull_tokens - tokens_before);
+      if (others_released == 0 || model.pull_tokens == tokens_before)
+        fail("ring writes: no traffic beside class 5");
+      ring_traffic_on = 1'b0;
+      transmit_stall_permille = 0;
+      token_stall_permille = 0;
+      drain();
+      balance_classes();
+
+      // reset layout
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        ring_write(REG_CLASS_BASE + c, 32 * c, 1'b0);
+        ring_write(REG_CLASS_HALF + c, DEFAULT_CLASS_HALF, 1'b0);
+      end
+    endtask
+
     task test_limits();
       limits_refused();
       pacing_off();
       limits_exact_shares();
       limits_lowered();
+      limits_ring_writes();
       check_status();
       check_static_registers();
     endtask
