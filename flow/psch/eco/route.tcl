@@ -28,10 +28,14 @@ while {[gets $file line] >= 0} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         set new_inst 1
       }
+      # A cell that is only rewired keeps its place and status: on r8 a hold buffer at an SRAM
+      # input rewired u_arbiter.u_def0.u_macro, which then lost its FIRM status.
       set moved [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
-      $inst setOrient $orient
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
+      if {$moved || $new_inst} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+      }
       # Only the nets whose connection changes are touched: a scan flop whose SE moved to a new
       # net keeps the wires of its other pins (on r3 every pin's net was rerouted at first, 18,732
       # nets for 8,499 rewired cells).
