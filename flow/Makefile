@@ -41,7 +41,7 @@ OBJECTS = $(BUILD)/objects/asap7/psch/$(VARIANT)
 ENV = cd $(ROOT) && . $(OBJECTS)/vars.sh && export PLACED=$(PLACED) PSCH_ROOT=$(ROOT) &&
 RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: cells synth floorplan place repair cts grt route finish final check-final ci ci-checks ci-check-func ci-check-shift ci-check-floorplan ci-check-early check-floorplan check-floorplan-case early vars paths congestion picture clean
+.PHONY: cells synth floorplan place repair cts grt route finish final check-final check-final-floorplan check-final-targets ci ci-checks ci-check-func ci-check-shift ci-check-floorplan ci-check-early check-floorplan check-floorplan-case early vars paths congestion picture clean
 
 cells: $(CELLS)/dont_use.txt
 
@@ -117,8 +117,13 @@ ci-check-early:
 	cd $(ROOT) && signoff run signoff/psch.toml --early $(PLACED)
 
 # the floorplan and scan targets, and those that sign-off does not measure, on the final layout
-check-final: vars
+# two targets, so that make -k runs the second when the first fails (r8-eco's targets went unchecked)
+check-final: check-final-floorplan check-final-targets
+
+check-final-floorplan: vars
 	$(ENV) export PLACED=$(RESULTS)/6_final.odb && $(RUN) -log $(REPORTS)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+check-final-targets: vars
 	$(ENV) export PLACED=$(RESULTS)/6_final.odb && $(RUN) -log $(REPORTS)/check_targets.log scripts/check_targets.tcl
 
 check-floorplan: vars
