@@ -187,3 +187,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - r8
+     - 6e9e410
+     - ``make signoff VARIANT=r8 THREADS=12`` from a clean clone of 1cbe154, GDS in 2 h 44 min, then its ECO, views and sign-off (4 h 8 min in all)
+     - -10.51 ps in the flow's final report
+     - -56.84 ps (flow's final report)
+     - -3.03 ps (flow's final report), 2,223 buffers after the tree, 194 at global route
+     - none
+     - 0 (router, seven passes)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r8-eco
+     - 6e9e410
+     - r8's scripted ECO (101 hold buffers, 6 cells resized), routed clean in four passes; sign-off from 1cbe154 failed only on record, and from a089c03 with ``--record`` gave SIGNOFF PASS
+     - +2.20 ps (sign-off)
+     - 0
+     - +8.20 ps at FF (sign-off)
+     - none
+     - 0 on 56 of 280 windows (sign-off)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``, ``signoff_r8_eco.rst``

@@ -295,3 +295,89 @@ A session of our own on r7's routed database (``6_final.odb`` of r7, with the EC
 ``global_route`` deletes the parasitics of every net, so the repair on r7 timed a layout with no wire load at all: no setup path to mend, and hold misses at the SRAM inputs that the extraction does not show (-48.8 ps at ``u_source_table.u_tail.u_macro/raddr_in[5]``, whose wires were then free). The ECO script had assumed that setting the source by hand kept the extracted parasitics on unchanged nets, which r6's ECO seemed to bear out (its repair started from hold +0.055 ps against +0.1 ps extracted); we did not find why r6 kept them. Since 1cbe154 the repair reads the extraction again after ``global_route``, and stops unless its timer then agrees with the figures before the ECO within 0.1 ps (``eco_check_agreement``). ``make -C flow eco-check-case`` runs the repair's first steps without the second reading and must stop; by hand on r7 it stopped with ``the repair's timing differs from the extraction before the ECO by 93.26 ps``.
 
 The fixed repair session, run by hand on r7's database on three threads (not routed, since r8's router was due on the machine), agreed with the extraction (setup -5.87 against -5.9, hold -3.15 against -3.2), added one buffer on a slew miss, split no clock leaf, mended the six setup endpoints by resizing two cells (setup +5.2 ps by its estimate), and added 51 hold buffers for 50 endpoints (hold +10.0 ps at the fast corner by its estimate).
+
+Run r8: the first whole make signoff of the L12 RTL
+---------------------------------------------------
+
+r8 carries the L12 RTL, the ECO's hold margin of 10 ps, the leaf split with free names and the ECO's second reading of the extraction with its agreement check. We cloned commit 1cbe154 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r8 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-26 from 15:36:26. CI runs, a bench helper's runs on four threads and two repair sessions of our own on r7's database (three and four threads) shared the machine during parts of it, and no other router ran.
+
+r8 cannot be the closing run, whatever its verdict: its sign-off compares the run's figures with ``runs/signoff.csv`` of 1cbe154, which still held r6-eco's, and the L12 RTL moves the cell count, the area and the timed endpoints by more than the record check's 2%. ``make signoff`` records the closing run's own figures since a8c7df6.
+
+.. list-table:: Stage times of r8, from the flow's logs and file times
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 9 min 38 s
+     - 58,668 cells, ABC beside a CI run
+   * - floorplan
+     - 4 min 38 s
+     - the frozen outline, 54.1% starting utilization
+   * - placement
+     - 23 min 0 s
+     - global placement 14 min 9 s
+   * - detailed placement, repair after placement, clock tree
+     - 18 min 22 s
+     - 2,223 hold buffers after the tree
+   * - global route
+     - 15 min 6 s
+     - no overflow, 194 hold buffers, setup +0.38 ps at the slow corner (estimate)
+   * - detailed route
+     - 1 h 22 min 37 s
+     - 0 violations after seven passes (22,097, 2,775, 1,980, 21, 5, 5, 0), 25.5 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 10 min 53 s
+     - setup -10.51 ps (TNS -56.84 ps, ``u_pull_queue.g4_next_low[26]`` to ``free_slots[926]``, as in r7) and hold -3.03 ps in the flow's final report
+   * - ECO
+     - 40 min
+     - 1 slew buffer, 6 cells resized, 101 hold buffers; its detailed route four passes (462, 21, 19, 0)
+
+From the start to the GDS r8 took 2 h 44 min 43 s. The ECO's repair agreed with its extraction before it within 0.05 ps at both corners, and its figures in ps were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before, extracted
+     - repair's estimate
+     - after routing, extracted
+   * - slow, setup
+     - -10.5 (TNS -56.8)
+     - +2.5
+     - +2.2
+   * - slow, hold
+     - +5.2
+     - +30.1
+     - +30.2
+   * - fast, setup
+     - +313.7
+     - +313.7
+     - +313.7
+   * - fast, hold
+     - -0.6 (TNS -1.1)
+     - +10.0
+     - +8.2
+
+Routing took 0.3 ps of setup and 1.8 ps of hold back from the repair's estimate, against 2.9 ps of hold on r6. The flow's final report of r8-eco reads setup +2.20 ps.
+
+The views took 18 minutes with the three corners side by side, and sign-off, our layout checks and the views' checks then ran side by side. ``make`` exited 2 after 4 h 7 min 35 s (``real 247m34.975s``). Its last lines::
+
+   SIGNOFF FAIL psch (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS 3390 cycles
+   XPROP PASS on seeds 1 2 3 4 5 6 7 8
+   CHECK CELLS PASS
+   check_floorplan: 1 failures
+   PORT TIMING FAIL: 2 figures
+
+Three of its checks failed:
+
+record
+   As expected above: 39 of 44 items passed, with ``synth_cells``, ``cell_area_um2``, ``timed_endpoints`` and ``wire_length_um`` over 2% from r6-eco's record (for example ``wire_length_um: 4.6298e+05, recorded as 4.3239e+05``). A second sign-off run of r8-eco from a089c03 with ``--record`` gave ``SIGNOFF PASS psch: 28 passed`` (``signoff_r8_eco.rst``), and ``runs/signoff.csv`` now holds its figures.
+
+check_floorplan
+   ``FAIL: u_arbiter.u_def0.u_macro is PLACED, not fixed``. A hold buffer of the ECO at a DEF0 input rewired the macro, and the ECO's routing session set every cell of its patch to PLACED, the macro too. A rewired cell now keeps its place and status (354dd06); applied to r8-eco's patch by hand, the session leaves all ten macros FIRM. The target check did not run after it, since both were one make target. They are two now, and ``check_targets.tcl`` passed on r8-eco's final database when run by hand (``check_targets: passed``, final utilization 55.6%, 1,347 clock tree cells, 170 clock gates on ``scan_en``).
+
+views-check
+   ``txd_data[39] hold@sdc fall: the views give 369.918 ps of slack, the block 369.577 (allowed 365.881 to 369.677)``, and the same for the rising edge, at the slow corner. The SDC loads ``txd_*`` with 10 fF, and the views' clock-to-output tables have points at 5.76 and 11.52 fF, so a top interpolates there, and on this port the early table then reads an arrival 0.34 ps later than the block's own. The fast and typical corners were not checked, since the check stops at the first corner that fails.
