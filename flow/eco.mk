@@ -12,7 +12,9 @@ ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 # (+5.5 estimated, +5.43 at sign-off) and by 2.9 ps on r6 (+7.1 estimated, +4.16 at sign-off, at an
 # SRAM data input). So the hold margin is 6 ps plus the larger gap, rounded up to 9 ps, and one more
 # picosecond because the gap has varied that much between two runs.
-ECO_SETUP_MARGIN ?= 0
+# Routing after the repair took 0.3 ps of setup back on r8 (+2.5 estimated, +2.2 after) and none on r6,
+# so setup is repaired to 2 ps, six times the larger gap.
+ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 10
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
