@@ -176,7 +176,7 @@ A second session (``flow/psch/views/block_timing.tcl`` in OpenSTA, reading ``psc
 
 - Setup constraints are set to the block's figures with the sign-off derates (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs), and hold constraints are raised to them. Flat timing of the chip derates psch's own tree and paths, but a top applies no derate to a macro's check arcs, so ``write_timing_model``'s figures were up to 28 ps short for setup and 24 ps short for hold (r5-eco, slow).
 - ``rst_n`` and ``token_rst_n`` are bounded with ``set_max_delay -ignore_clock_latency``, and the top keeps that bound. Their setup constraints therefore count from the clock pin's edge without the tree's latency. As ``write_timing_model`` writes them, they counted from the register's clock, which at the top gave ``rst_n`` 285 ps more setup slack than the block has (r5-eco, slow).
-- Clock-to-output tables hold the block's own latest arrival at each load of the table, from 1.44 to 92.16 fF. ``write_timing_model`` scales the last driver's table instead, which read up to 27 ps high at 10 fF. Output pins are given no capacitance, because the table's load is the external one and the block's arrival already counts the port's own wire. With ``write_timing_model``'s 0.17 to 1.02 fF the top would read every table that much further out.
+- Clock-to-output tables hold the block's own latest arrival at each load of the table, which is ``write_timing_model``'s index from 1.44 to 92.16 fF with the SDC's output loads of 2 and 10 fF added, so a top at the SDC's load reads the block's arrival without interpolation. ``write_timing_model`` scales the last driver's table instead, which read up to 27 ps high at 10 fF. Output pins are given no capacitance, because the table's load is the external one and the block's arrival already counts the port's own wire. With ``write_timing_model``'s 0.17 to 1.02 fF the top would read every table that much further out.
 - The early views equal the late views except that their clock-to-output tables hold the earliest arrival. A top that reads only the late view times hold at the neighbours with the latest arrival, which overstates hold slack by up to 234 ps (``txd_valid``), 228 ps (``tok_valid``) and 138 ps (``hdr_ready``) on r5-eco at the slow corner.
 
 The chip reads the views of a corner as a pair, for example::
@@ -246,7 +246,7 @@ The Liberty check derives the block's timing again in an OpenSTA session of its 
    * - clock tree paths
      - within the larger of 2 ps and 1%
 
-The 0.1 ps covers the straight lines of the early table between its points, which lie up to 0.03 ps above the block's own curve at the SDC's loads of 2 and 10 fF. ``check/ports_CORNER.txt``, ``ports_late_CORNER.txt`` and ``ports_early_CORNER.txt`` list every figure of both sides. ``make -C flow views-check-case`` plants six faults, each of which must fail its check: a LEF without ``txd_valid``, ``hdr_valid`` moved by 48 nm, two bits swapped in the pin table, ``txd_ready`` renamed in a Liberty view, the hold of ``desc_valid`` 5 ps short in the slow view, and the early clock-to-output of ``txd_valid`` 5 ps late in the slow early view.
+The 0.1 ps was set for the straight lines of the early table between its points, which on r5-eco lay up to 0.03 ps above the block's own curve at the SDC's loads, and on r8-eco 0.34 ps. Those loads are now points of the tables. ``check/ports_CORNER.txt``, ``ports_late_CORNER.txt`` and ``ports_early_CORNER.txt`` list every figure of both sides. ``make -C flow views-check-case`` plants six faults, each of which must fail its check: a LEF without ``txd_valid``, ``hdr_valid`` moved by 48 nm, two bits swapped in the pin table, ``txd_ready`` renamed in a Liberty view, the hold of ``desc_valid`` 5 ps short in the slow view, and the early clock-to-output of ``txd_valid`` 5 ps late in the slow early view.
 
 On r5-eco every check passes at all three corners (``make -C flow views-check VARIANT=r5-eco``). Each corner compares 1,968 figures. The input setup and hold slacks of the views agree with the block's within 0.001 ps, the latest clock-to-output within 0.23 ps at the SDC's load and 0.001 ps at 46.08 fF, the earliest lies at most 0.03 ps later than the block's, and the clock tree paths agree exactly. Each planted fault fails its check, the short hold of ``desc_valid`` in the late view alone and the late early table of ``txd_valid`` in the pair of views.
 

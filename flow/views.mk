@@ -93,7 +93,9 @@ views-parasitics: views-copies
 # take no derate at the top, so its setup and hold constraints then come from the block's derated
 # timing in a second session. Its clock-to-output tables follow the driver cell's table and missed
 # the block's own arrival by up to 27 ps at 10 fF on r5-eco, so they get the block's arrival at each
-# load from that session too. The model holds the latest arrival only, which a top would also read
+# load from that session too. The SDC's output loads are added to the tables' index, because read
+# between 5.76 and 11.52 fF the early table of r8-eco gave txd_data[39] 0.34 ps more hold slack at
+# 10 fF than the block has. The model holds the latest arrival only, which a top would also read
 # for hold at the neighbours, so an early view (psch_CORNER_min.lib, for read_liberty -min) carries
 # the earliest.
 views-liberty: $(addprefix views-liberty-,$(VIEWS_CORNERS))
@@ -102,9 +104,9 @@ views-liberty-%: views-parasitics views-layout
 	rm -f $(VIEWS_DIR)/psch_$*.lib $(VIEWS_DIR)/psch_$*_min.lib
 	$(VIEWS_ENV) export VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" && \
 	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/liberty_$*.log flow/psch/views/timing_model.tcl
-	$(VIEWS_ENV) export VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
-	  VIEWS_FIGURES=$(VIEWS_WORK)/block_$*.txt \
-	  VIEWS_LOADS="$$(python3 flow/psch/views/liberty_timing.py loads $(VIEWS_DIR)/psch_$*.lib)" && \
+	$(VIEWS_ENV) loads="$$(python3 flow/psch/views/liberty_timing.py loads $(VIEWS_DIR)/psch_$*.lib $(VIEWS_FUNC_SDC))" && \
+	  export VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) \
+	  VIEWS_FIGURES=$(VIEWS_WORK)/block_$*.txt VIEWS_LOADS="$$loads" && \
 	  $(VIEWS_STA) flow/psch/views/block_timing.tcl > $(VIEWS_LOGS)/block_$*.log 2>&1 || { tail -5 $(VIEWS_LOGS)/block_$*.log; exit 1; }
 	python3 $(ROOT)/flow/psch/views/liberty_timing.py adjust $(VIEWS_DIR)/psch_$*.lib $(VIEWS_WORK)/block_$*.txt \
 	  $(VIEWS_DIR)/psch_$*_min.lib

@@ -49,6 +49,13 @@ if {!$drivers} { error "$::env(VIEWS_FUNC_SDC) sets no driving cell" }
 if {![dict size $port_clocks]} { error "$::env(VIEWS_FUNC_SDC) gives no port a clock" }
 puts "bounds without clock latency from [lsort [dict keys $unlatched]]"
 
+# The SDC's loads must be points of the tables, so that a top reads the block's arrival there exactly.
+dict for {port load} $loads {
+  if {[lsearch -exact -real $::env(VIEWS_LOADS) $load] < 0} {
+    error "$port has a load of $load fF in the SDC, which is not among the table loads $::env(VIEWS_LOADS)"
+  }
+}
+
 # The model leaves uncertainty to the top, so it is zero here, and every port delay is zero.
 set_clock_uncertainty 0 [all_clocks]
 dict for {port clocks} $port_clocks {

@@ -18,10 +18,9 @@ HOLD_BELOW_PS = 2.0
 # clock-to-output and clock latency: the larger of these, either way (early: only below)
 DELAY_PS = 2.0
 DELAY_SHARE = 0.01
-# The early table is read between its points at the SDC's loads (2 and 10 fF), and its straight
-# lines lie up to 0.03 ps above the block's curve on r5-eco, so the early hold slack may exceed the
-# block's by this much.
-EARLY_PS = 0.1
+# The SDC's loads (2 and 10 fF) are points of the early table, so its hold slack there may exceed
+# the block's only by rounding. Read between points, the table gave 0.34 ps too much on r8-eco.
+EARLY_PS = 0.01
 
 
 def read(path):

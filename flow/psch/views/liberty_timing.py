@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Liberty views of psch adjusted to the block's own port timing at the same corner.
 
-Usage: liberty_timing.py loads LIB
+Usage: liberty_timing.py loads LIB SDC
        liberty_timing.py adjust LIB FIGURES EARLY_LIB
 
-FIGURES comes from block_timing.tcl. loads prints the load index of the clock-to-output tables.
-adjust sets the setup constraints of LIB to the block's derated setup, raises each hold constraint
-to at least the block's derated hold, and puts the block's latest clock-to-output at each load into
-the tables. It then writes EARLY_LIB, the same view with the earliest clock-to-output instead, for
-early analysis (read_liberty -min).
+FIGURES comes from block_timing.tcl. loads prints the load index of the clock-to-output tables
+together with the output loads of SDC. adjust sets the setup constraints of LIB to the block's
+derated setup, raises each hold constraint to at least the block's derated hold, and writes the
+block's latest clock-to-output into the tables at each load of their index and at the SDC's loads.
+It then writes EARLY_LIB, the same view with the earliest clock-to-output instead, for early
+analysis (read_liberty -min).
 """
 import collections
 import re
@@ -31,7 +32,8 @@ def group_end(text, open_at):
 
 
 def arcs(text):
-    """(pin, kind, clock, transition) -> (value or (index, values), start and end of the values text)."""
+    """(pin, kind, clock, transition) -> (value or (index, values), span of the values text, span of
+    the index text or None)."""
     found = {}
     for pin in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
         pin_end = group_end(text, pin.end() - 1)
@@ -55,12 +57,15 @@ def arcs(text):
                 index = re.search(r'index_1\s*\(\s*"([^"]*)"\s*\)', table_body)
                 transition = "rise" if table.group(1) in ("rise_constraint", "cell_rise") else "fall"
                 key = (pin.group(1), KINDS[kind.group(1)], clock, transition)
+                offset = start + table.end()
                 if index:
                     value = ([float(value) for value in index.group(1).split(",")], numbers)
+                    index_span = (offset + index.start(1), offset + index.end(1))
                 else:
                     value = numbers[0]
-                span = (start + table.end() + values.start(1), start + table.end() + values.end(1))
-                found[key] = (value, span)
+                    index_span = None
+                span = (offset + values.start(1), offset + values.end(1))
+                found[key] = (value, span, index_span)
     return found
 
 
@@ -86,28 +91,61 @@ def figures(path):
 
 
 def table_index(text):
-    indexes = {tuple(index) for (_, kind, _, _), (value, _) in arcs(text).items()
+    indexes = {tuple(index) for (_, kind, _, _), (value, _, _) in arcs(text).items()
                if kind == "clock_to_output" for index in [value[0]] if isinstance(value, tuple)}
     if len(indexes) != 1:
         raise ValueError(f"clock-to-output tables have {len(indexes)} load indexes, not one")
     return list(indexes.pop())
 
 
-def tables(text, block, kind):
-    """Edits that put the block's figures of kind at each load into every clock-to-output table."""
+def sdc_loads(path):
+    """Loads that set_load puts on ports in an SDC file, in its own capacitance unit."""
+    loads = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not re.search(r"\bset_load\b", line.split("#")[0]):
+                continue
+            match = re.fullmatch(r"\s*set_load\s+(?:-pin_load\s+)?(\d+(?:\.\d*)?)\s+\[get_ports\s+(?:\{[^{}]+\}|[^\s\[\]{}]+)\]\s*",
+                                 line.rstrip("\n"))
+            if not match:
+                raise ValueError(f"{path}:{number}: set_load line not understood: {line.strip()}")
+            load = float(match.group(1))
+            if abs(load - round(load, 2)) > 1e-9:
+                raise ValueError(f"{path}:{number}: load {match.group(1)} has more than two decimals")
+            loads.add(round(load, 2))
+    if not loads:
+        raise ValueError(f"{path}: no set_load on any port")
+    return loads
+
+
+def interpolate(index, values, load):
+    """The table read at load as OpenSTA reads it, on straight lines beyond its ends too."""
+    segment = 0
+    while segment < len(index) - 2 and load > index[segment + 1]:
+        segment += 1
+    left, right = index[segment], index[segment + 1]
+    low, high = values[segment], values[segment + 1]
+    return low + (high - low) * (load - left) / (right - left)
+
+
+def tables(text, block, kind, extra_loads):
+    """Edits that put the block's figures of kind into every clock-to-output table, at each load of
+    its index and at extra_loads, and the largest change from the old table read at those loads."""
     edits = []
     largest = 0.0
-    for (pin, arc_kind, clock, transition), (value, span) in arcs(text).items():
+    for (pin, arc_kind, clock, transition), (value, span, index_span) in arcs(text).items():
         if arc_kind != "clock_to_output":
             continue
         index, values = value
+        loads = sorted(set(round(load, 2) for load in index) | set(extra_loads))
         table = []
-        for load, old in zip(index, values):
+        for load in loads:
             figure = block.get(("table", pin, f"{kind}@{load:.2f}", clock, transition))
             if figure is None:
                 raise ValueError(f"{pin} {kind} {clock} {transition}: no block figure at {load} fF")
             table.append(figure)
-            largest = max(largest, abs(figure - old))
+            largest = max(largest, abs(figure - interpolate(index, values, load)))
+        edits.append((index_span, ",  ".join(f"{load:.5f}" for load in loads)))
         edits.append((span, ",".join(f"{figure:.5f}" for figure in table)))
     return edits, largest
 
@@ -126,11 +164,14 @@ def output_capacitance(text):
 
 def adjust(lib_path, figures_path, early_path):
     text = open(lib_path).read()
-    block, _ = figures(figures_path)
+    block, port_loads = figures(figures_path)
+    extra_loads = {round(load, 2) for load in port_loads.values()}
+    if not extra_loads:
+        raise ValueError(f"{figures_path}: no port loads")
     edits = []
     changed = collections.Counter()
     largest = collections.defaultdict(float)
-    for (pin, kind, clock, transition), (value, span) in arcs(text).items():
+    for (pin, kind, clock, transition), (value, span, _) in arcs(text).items():
         label = f"{pin} {kind} {clock} {transition}"
         if kind in ("setup", "hold"):
             derated = block.get(("derated", pin, kind, clock, transition))
@@ -143,7 +184,7 @@ def adjust(lib_path, figures_path, early_path):
                 largest[kind] = max(largest[kind], abs(new - value))
         elif kind == "clock_to_output":
             changed[kind] += 1
-    late, largest["clock_to_output"] = tables(text, block, "clock_to_output")
+    late, largest["clock_to_output"] = tables(text, block, "clock_to_output", extra_loads)
     text = edit(text, edits + late)
 
     # A top adds an output pin's capacitance to the load it reads the table at, but the block's
@@ -153,7 +194,7 @@ def adjust(lib_path, figures_path, early_path):
         raise ValueError(f"{lib_path}: no output pin capacitance")
     note = (" Setup and hold constraints are the block's with the sign-off derates (hold never below the"
             " model's), clock-to-output tables the block's own latest arrival at each external load,"
-            " and output pins have no capacitance.")
+            " the SDC's output loads among them, and output pins have no capacitance.")
     comment = r'(comment\s*:\s*"[^"]*)"'
     late_text, count = re.subn(comment, lambda match: match.group(1) + note + '"', text, count=1)
     if not count:
@@ -165,11 +206,11 @@ def adjust(lib_path, figures_path, early_path):
           + f", {outputs} output pin capacitances zeroed")
 
     # early view: the same constraints, with the earliest arrival in the tables
-    early, spread = tables(text, block, "clock_to_output_min")
+    early, spread = tables(text, block, "clock_to_output_min", extra_loads)
     early_text = edit(text, early)
     note = (" Early view for read_liberty -min: setup and hold constraints as in the late view, with the"
             " sign-off derates, clock-to-output tables the block's own earliest arrival at each external"
-            " load, and output pins have no capacitance.")
+            " load, the SDC's output loads among them, and output pins have no capacitance.")
     early_text, count = re.subn(comment, lambda match: match.group(1) + note + '"', early_text, count=1)
     name = re.search(r"^library\s*\((\w+)\)", early_text, re.M)
     if not count or not name:
@@ -182,8 +223,9 @@ def adjust(lib_path, figures_path, early_path):
 
 def main():
     try:
-        if len(sys.argv) == 3 and sys.argv[1] == "loads":
-            print(" ".join(f"{load:.2f}" for load in table_index(open(sys.argv[2]).read())))
+        if len(sys.argv) == 4 and sys.argv[1] == "loads":
+            index = {round(load, 2) for load in table_index(open(sys.argv[2]).read())}
+            print(" ".join(f"{load:.2f}" for load in sorted(index | sdc_loads(sys.argv[3]))))
         elif len(sys.argv) == 5 and sys.argv[1] == "adjust":
             adjust(*sys.argv[2:])
         else:
