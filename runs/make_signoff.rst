@@ -380,4 +380,4 @@ check_floorplan
    ``FAIL: u_arbiter.u_def0.u_macro is PLACED, not fixed``. A hold buffer of the ECO at a DEF0 input rewired the macro, and the ECO's routing session set every cell of its patch to PLACED, the macro too. A rewired cell now keeps its place and status (354dd06); applied to r8-eco's patch by hand, the session leaves all ten macros FIRM. The target check did not run after it, since both were one make target. They are two now, and ``check_targets.tcl`` passed on r8-eco's final database when run by hand (``check_targets: passed``, final utilization 55.6%, 1,347 clock tree cells, 170 clock gates on ``scan_en``).
 
 views-check
-   ``txd_data[39] hold@sdc fall: the views give 369.918 ps of slack, the block 369.577 (allowed 365.881 to 369.677)``, and the same for the rising edge, at the slow corner. The SDC loads ``txd_*`` with 10 fF, and the views' clock-to-output tables have points at 5.76 and 11.52 fF, so a top interpolates there, and on this port the early table then reads an arrival 0.34 ps later than the block's own. The fast and typical corners were not checked, since the check stops at the first corner that fails.
+   ``txd_data[39] hold@sdc fall: the views give 369.918 ps of slack, the block 369.577 (allowed 365.881 to 369.677)``, and the same for the rising edge, at the slow corner. The SDC loads ``txd_*`` with 10 fF, and the views' clock-to-output tables have points at 5.76 and 11.52 fF, so a top interpolates there, and on this port the early table then reads an arrival 0.34 ps later than the block's own. The fast and typical corners were not checked, since the check stops at the first corner that fails. The tables now carry the SDC's loads of 2 and 10 fF as points (67f237a), and the early tolerance is rounding (0.01 ps) rather than 0.1 ps. r8-eco's views built again with the change pass the check at all three corners, with every output figure within 0.001 ps of the block's, and the planted cases are still caught.

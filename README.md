@@ -46,8 +46,8 @@ Closed: the specification and interface with the round and register rules of the
 
 What is still open:
 
-- No whole `make signoff` has passed at one commit with the L12 RTL. r8 came closest: sign-off failed only on its record, and two of our own checks failed, each on a cause since mended (354dd06 and the views' table points). The closing run must be made again from a clean checkout, and release 1.0 follows it.
-- The views' port timing check failed on r8-eco at the slow corner (`txd_data[39]`, the early view 0.34 ps optimistic for hold at the SDC's 10 fF, between the tables' points), and its fast and typical corners were not checked.
+- No whole `make signoff` has passed at one commit with the L12 RTL. r8 came closest: sign-off failed only on its record, and two of our own checks failed, each on a cause since mended (354dd06 and 67f237a). The closing run must be made again from a clean checkout, and release 1.0 follows it.
+- The views' port timing check failed on r8-eco at the slow corner (`txd_data[39]`, the early view 0.34 ps optimistic for hold at the SDC's 10 fF, between the tables' points). The tables now carry the SDC's loads as points, and r8-eco's views built again pass at all three corners, but a top at any other load still reads straight lines between points, up to about 0.34 ps off the block's own arrival.
 - The views of release 1.0 are not committed: nothing stands under `views/`, `signoff/psch.toml` lists no `[[rebuilt]]` view, and the four further drc draws and `signoff run --release` have not run.
 - Setup on r8-eco is +2.20 ps. Its ECO repaired setup to a margin of 0 ps and its routing took 0.3 ps back, so the ECO now repairs to 2 ps (e6a8994). The worst path before the ECO, in r7 and r8 alike, is the pull queue's free slot update (`g4_next_low` to `free_slots`), whose decoded fanout is buffered across the pull queue's area.
 - The starting utilization is 54.1% in the frozen outline, 2.1 points above the requirements' 52%, because of the L12 buffers.
