@@ -37,4 +37,4 @@ The two placement steps before global placement wrote the floorplan's database u
 
 With both changes, CI from a fresh clone with an empty HOME took 1,121 s at 87301e1, beside the closing run r8 on twelve threads: synthesis 545 s (ABC 417 s, slower beside r8), the netlist read and the floorplan 294 s, global placement with its hook 151 s, the checks 130 s. Everything after synthesis took 576 s, against 772 s before. The function checks now run at a lower priority (``nice``), since they shared the cores with synthesis, the head of the longest chain.
 
-At a089c03, with the function checks at the lower priority, CI took 1,048 s beside r8's detailed route (ABC 333 s), and at 0c27fb5 744 s with only a views run of three two-thread sessions beside it (ABC 253 s, global placement 35 s, the scan chain hook 13 s, the early sign-off run 84 s).
+At a089c03, with the function checks at the lower priority, CI took 1,048 s beside r8's detailed route (ABC 333 s), and at 0c27fb5 744 s with only a views run of three two-thread sessions beside it (ABC 253 s, global placement 35 s, the scan chain hook 13 s, the early sign-off run 84 s). At b96f1e7, with nothing else on the machine, it took 662 s.

@@ -56,7 +56,7 @@ What is still open:
 - The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 30 ps off their targets, and most tree and ECO hold buffers sit on SRAM data inputs.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench.
-- CI from a fresh clone with an empty HOME took 744 s here at 0c27fb5 with only a views run of six threads beside it, and 1,048 s at a089c03 beside r8's detailed route on twelve threads. It took 1,458 s on the landing's machine at b1a126e, before the cuts of `runs/flow_ci.rst`. Synthesis, mostly ABC on one thread (253 to 417 s), is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 662 s here at b96f1e7 with nothing else running, 744 s at 0c27fb5 with only a views run of six threads beside it, and 1,048 s at a089c03 beside r8's detailed route on twelve threads. It took 1,458 s on the landing's machine at b1a126e, before the cuts of `runs/flow_ci.rst`. Synthesis, mostly ABC on one thread (253 to 417 s), is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
