@@ -94,7 +94,7 @@ Resets
      - reset of the port's link clock domain
      - 4 cycles of ``token_clk``
 
-The two may be asserted in any order and at any time. A transfer in flight on any stream when ``rst_n`` falls is lost, so the parser and the builder should be reset with the block, or drop what they had in flight. After ``rst_n`` rises the block sweeps its tables, and ``hdr_ready`` and ``desc_ready`` stay low for at most 140 cycles. The neighbours simply wait for ready. While ``token_rst_n`` is low the pacing credit stops growing, so with pacing on the pull and repull tokens stop once the bucket is spent, at most floor(B / (smallest length + ``OVERHEAD``)) + 3 tokens after the fall, as the interface specification derives (105 tokens of 64-byte pulls at the reset values with a full bucket). A long token reset then fills the pull queue and holds ``hdr_ready`` low, so the parser's headers of every kind wait, and the transmit-descriptor stream stops behind them. Nothing is lost, and everything resumes once ``token_rst_n`` rises and the first new ticks refill the bucket, within about 13 core cycles. With pacing off a token reset stops no stream. After a scan test both resets must be asserted before functional traffic.
+The two may be asserted in any order and at any time. A transfer in flight on any stream when ``rst_n`` falls is lost, so the parser and the builder should be reset with the block, or drop what they had in flight. After ``rst_n`` rises the block sweeps its tables, and ``hdr_ready`` and ``desc_ready`` stay low for at most 140 cycles. The neighbours simply wait for ready. While ``token_rst_n`` is low the pacing credit stops growing, so with pacing on the pull and repull tokens stop once the bucket is spent, at most floor(B / (smallest length + ``OVERHEAD``)) + 3 tokens after the fall, as the interface specification derives (105 tokens of 64-byte pulls at the reset values with a full bucket). A long token reset then fills the pull queue and holds ``hdr_ready`` low, so the parser's headers of every kind wait, and the transmit-descriptor stream stops behind them. Nothing is lost, and everything resumes once ``token_rst_n`` rises and the first new ticks refill the bucket. The first new tick reaches the bucket at most 13 core clock edges after the rise (14 if the synchronizer's first stage goes metastable), and a paced token that it allows is loaded into the east output register two edges later. With pacing off a token reset stops no stream. After a scan test both resets must be asserted before functional traffic.
 
 Scan
 ----

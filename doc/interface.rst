@@ -248,7 +248,7 @@ Registers are 32 bits wide, word addressed, with unused bits reading zero. Count
      - ``QUANTUM_INDEX``
      - RW
      - 0
-     - source whose quantum ``QUANTUM_DATA`` reaches, 9 bits
+     - source whose quantum ``QUANTUM_DATA`` reaches, 9 bits, and indices from ``NUM_SOURCES`` to 511 reach quanta that no source uses
    * - 0x04
      - ``QUANTUM_DATA``
      - RW
@@ -327,7 +327,7 @@ A refused write sets the response's error bit and leaves the register unchanged,
 - ``TICK_CREDIT`` of 0,
 - ``BURST_LIMIT`` of 0.
 
-For example, 0x800 written to ``QUANTUM_DATA`` would store 0 and is refused, and the response then carries the quantum held in DEF1. At the reset ``DEFICIT_LIMIT`` of 2,047 a quantum can be 1 to 1,024. A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too, judged on the whole 32-bit write data. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. Rings that overlap corrupt each other's descriptors, so software keeps them apart. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512.
+For example, 0x800 written to ``QUANTUM_DATA`` would store 0 and is refused, and the response then carries the quantum held in DEF1. At the reset ``DEFICIT_LIMIT`` of 2,047 a quantum can be 1 to 1,024. A write to ``CLASS_BASE[c]`` or ``CLASS_HALF[c]`` is refused while ``STORED[c]`` is not zero, and a write of 0 or more than 256 to ``CLASS_HALF[c]`` is refused too, judged on the whole 32-bit write data. Class c's ring holds 2 x ``CLASS_HALF[c]`` descriptors at words ``CLASS_BASE[c]`` to ``CLASS_BASE[c] + CLASS_HALF[c] - 1`` (modulo 256) of both banks. The reset values give each class 64 descriptors. Base 0 and half 256 give one class all 512. The block writes a ring only for descriptors of its own class, so the ring of an empty class can overlap others harmlessly. Two rings may overlap only while at most one of their classes holds descriptors, so software posts no descriptor to a class whose ring overlaps that of a class holding descriptors.
 
 The ring and quantum writes take effect for the first descriptor or grant that follows the response. ``QUANTUM_DATA`` reads the value held in DEF1 for the source in ``QUANTUM_INDEX``, which is the value written, even where scheduling uses a smaller quantum in force (see Receive scheduling).
 
@@ -365,6 +365,8 @@ With pacing off and ``tok_ready`` held high, a backlogged source waits at most W
 
 with Q_s the quantum in force of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, since it was refilled with D below the cost of a pull, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
 
+W holds for a source whose quantum in force is at least the cost of each of its pulls. A source with a smaller quantum Q, whose pulls cost up to L, waits at most (ceil(L / Q) + 1) x W, because one pull then takes up to ceil(L / Q) rounds, each with a visit that sends nothing and a round change. For example, a source alone with ``QUANTUM_DATA`` of 1 and 64-byte pulls (L = 4) has W = 16 and may wait up to 80 cycles.
+
 One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 
 Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. The pacer registers its view of B, so that view can be up to two cycles old, and B can therefore fall below zero by the charges of at most three tokens that left on one positive reading. The long-run rate is unchanged. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
@@ -401,6 +403,8 @@ Ordering and conflicts
      - order is free, each class is served round robin among the ready ones
    * - configuration requests
      - responses leave in the order of the requests; a write takes effect before the next request is read
+   * - a read or clearing write of ``REPULLS``, ``DROPPED_SOURCE`` or ``DROPPED_PULLS`` and the events of earlier headers
+     - the access takes in every event of a header at least five headers ahead of it, and for the four headers just ahead the order is free
    * - a response or error token against a pull token
      - order is free, and the response buffer is served first when both are ready
    * - a configuration write in mid-traffic
@@ -441,12 +445,12 @@ A token reset stops the paced tokens while pacing is on, because the bucket gain
 
 further pull or repull tokens leave, where Lmin is the smallest length among them and B is the bucket when ``token_rst_n`` falls together with the ticks that the core still credits after the fall, at most three of ``TICK_CREDIT`` bytes. B is never more than ``BURST_LIMIT`` plus those ticks, so at the reset values at most floor((8,192 + 384) / 84) + 3 = 105 tokens of 64-byte pulls leave. The + 3 counts the tokens that leave on one positive reading of the bucket. After that the paced token buffer fills and no more grants are made, so data headers queue in the pull queue. Once the pull queue is full ``hdr_ready`` falls, and pull headers and configuration headers behind a data header wait as well. The transmit-descriptor stream then stops too, because no more pull headers get in. Responses and error tokens are never paced, so those already inside the block still leave.
 
-Nothing is lost. The core counts ticks again from the fifth ``clk`` edge after ``token_rst_n`` rises (two synchronizer edges and three edges of hold-off, one edge more if the synchronizer's first stage goes metastable). The token-domain counter starts again two ``token_clk`` edges after the rise and steps at the third, so the first new tick reaches the bucket within about 13 ``clk`` cycles of the rise. Paced tokens resume as soon as the bucket is above zero again, and every queued pull leaves in the usual order. With pacing off (``CONTROL`` bit 0 clear) a token reset stops no stream.
+Nothing is lost. The core counts ticks again from the fifth ``clk`` edge after ``token_rst_n`` rises (two synchronizer edges and three edges of hold-off, one edge more if the synchronizer's first stage goes metastable). The token-domain counter starts again two ``token_clk`` edges after the rise and steps at the third, so the first new tick reaches the bucket at most 13 ``clk`` edges after the rise (14 if the synchronizer's first stage goes metastable). A paced token that it allows is loaded into the east output register two edges later, and every queued pull then leaves in the usual order. With pacing off (``CONTROL`` bit 0 clear) a token reset stops no stream.
 
 Latency
 -------
 
-Latency is counted in ``clk`` cycles from the edge at which a header is taken at the west port to the first edge at which its result is presented on the east port, without contention from other traffic and with pacing off.
+Latency is counted in ``clk`` cycles from the edge at which the header is taken at the west port to the edge that loads its result into the east output register, without contention from other traffic and with pacing off.
 
 .. list-table::
    :header-rows: 1

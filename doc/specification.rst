@@ -213,11 +213,11 @@ Three pipelines carry the traffic, and the repull path joins the first two. The 
      - issue the TXQ read for the next ready class
    * -
      - P2
-     - decode into the txd FIFO, then the east output register
+     - decode into the east output register, or into the txd FIFO while that register is held
 
 A data header for an idle source takes the new-list path in E2. A is written with the pull and next slot B, HEAD[s] = A goes to the head write queue, TAIL[s] = B, and ``active[s]`` is set. For a live list the pull goes into the spare tail slot T with next slot B, TAIL[s] = B, and A returns to the free bitmap. I1 takes two slots either way, and E2, not I1, makes the choice, so two headers for a new source in consecutive cycles cannot both start a list. A PQ write takes its bank's port unless a grant reads that bank in the same cycle, and then it waits in that bank's write queue of eight entries. Grant reads are forwarded from the write queues on an address match.
 
-The latencies without contention and with pacing off are these, counted from the west input register to the east output register.
+The latencies without contention and with pacing off are these, counted as in the interface document from the edge that takes the header into the west input register to the edge that loads its result into the east output register.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The latencies without contention and with pacing off are these, counted from the
      - 10 cycles
    * - pull header to transmit descriptor
      - I0, I1, P1, P2, output register
-     - 5 cycles
+     - 4 cycles
      - 8 cycles
 
 Hazards in the list engine

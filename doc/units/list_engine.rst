@@ -248,7 +248,7 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
      - the G1 read
      - always
    * - HEAD
-     - 8
+     - 12
      - two, a continuing commit and a new list
      - the G1 read
      - held by ``enq_ready`` and ``head_busy``
@@ -333,7 +333,7 @@ The engine's part is 5 cycles from the transfer to ``gnt_valid``, which the unit
 Token FIFO credits
 ~~~~~~~~~~~~~~~~~~
 
-The arbiter counts the free entries of the paced token FIFO, starting at 8 after every reset. A token sent at a commit takes one and ``gnt_credit_return`` gives one back. G0 picks only while the free entries exceed the valid grants in G1 to G4, so every grant that commits finds room. A killed grant or a done visit simply leaves the count of grants in flight.
+The arbiter counts the free entries of the paced token FIFO, starting at 16 after every reset. A token sent at a commit takes one and ``gnt_credit_return`` gives one back. G0 picks only while the free entries exceed the valid grants in G1 to G4, so every grant that commits finds room. A killed grant or a done visit simply leaves the count of grants in flight.
 
 Quantum access
 ~~~~~~~~~~~~~~

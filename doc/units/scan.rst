@@ -184,7 +184,7 @@ Between chains the walking run is not enough. Two flip-flops exchanged between c
 Reset and unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, with the models in ``tb/models`` for the macros and kit cells. Both resets are held for 10 core cycles, and then 4,000 cycles of random traffic follow with every kind of header, descriptors on all classes and random ready on both east ports. Configuration writes go only to ``CONTROL``, ``DEFICIT_LIMIT``, ``QUANTUM_INDEX``, ``QUANTUM_DATA`` and the pacer fields, because overlapping rings or a zero quantum would read unwritten SRAM words, which the interface does not allow. From the last reset cycle on, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` must never be unknown, and ``tok_data`` and ``txd_data`` must be known whenever their valid is high. ``scan_out`` is not checked. A run that sends no token or no transmit descriptor fails as well.
+``scripts/xprop_check.sh`` runs ``tests/xprop/psch_xprop_tb.sv`` on the RTL of ``design.json`` in Icarus, four-state, with the models in ``tb/models`` for the macros and kit cells. Both resets are held for 10 core cycles, and then 4,000 cycles of random traffic follow with every kind of header, descriptors on all classes and random ready on both east ports. Configuration writes go only to ``CONTROL``, ``DEFICIT_LIMIT``, ``QUANTUM_INDEX``, ``QUANTUM_DATA`` and the pacer fields, because rings that overlap while both of their classes hold descriptors, or a zero quantum, would read unwritten SRAM words, which the interface does not allow. From the last reset cycle on, ``hdr_ready``, ``desc_ready``, ``tok_valid`` and ``txd_valid`` must never be unknown, and ``tok_data`` and ``txd_data`` must be known whenever their valid is high. ``scan_out`` is not checked. A run that sends no token or no transmit descriptor fails as well.
 
 Icarus 13.0 does not elaborate the RTL yet (checked at commit a8488eb). It rejects a variable index into a packed array of vectors when a further bit or part select follows, as in ``pool_slot[i][PQ_POINTER_BITS-1:WORD_BITS]``, at these lines:
 

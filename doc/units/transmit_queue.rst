@@ -82,7 +82,7 @@ The bank of a class's next descriptor therefore depends on the reads of other cl
 
 For example, let class 2 get descriptors A, B and C in three cycles whose reads use banks 1, 1 and 0. A and B go to bank 0 and C to bank 1. A's order bit is 0 and B's is 1. Class 2 is then read from bank 0 (A), then from bank 0 as A's bit says (B), then from bank 1 as B's bit says (C).
 
-The rings never overlap, so every word belongs to at most one class and the order bits are shared by all classes. That is 512 flip-flops in 32 clock-gated groups of 16, against 4,096 for a separate order vector in each class able to hold 512. A bit is read only after the write of the descriptor that follows its word has set it, so the bits have no reset.
+Two rings overlap only while at most one of their classes holds descriptors, so every word in use belongs to one class and the order bits are shared by all classes. That is 512 flip-flops in 32 clock-gated groups of 16, against 4,096 for a separate order vector in each class able to hold 512. A bit is read only after the write of the descriptor that follows its word has set it, so the bits have no reset.
 
 We did not fix the bank by the descriptor's position in its class, although that needs no order bits. With a fixed bank, a read must find a ready class whose next descriptor lies in the bank that the write does not take. When every ready class's next descriptor is in the write's bank, the read is lost. With descriptors and pulls both posted in the repeating class pattern A, A, B and served in round-robin order, the fixed placement settles into losing one read cycle in three.
 
@@ -173,7 +173,7 @@ Latency
    * - t + 4
      - ``txd_valid`` is high
 
-That is 5 cycles counted as the stage table of the pipelines counts them, against the limit of 8. It holds when the class has a written descriptor and credit, and no ready class comes before it in round-robin order. A descriptor taken at a rising edge can be read from the second cycle after that edge, and it is released at once if a pull of its class is waiting or arrives in that cycle.
+The header is taken at edge t and its descriptor is loaded into the output register at edge t + 4, so the path takes 4 cycles against the limit of 8. It holds when the class has a written descriptor and credit, and no ready class comes before it in round-robin order. A descriptor taken at a rising edge can be read from the second cycle after that edge, and it is released at once if a pull of its class is waiting or arrives in that cycle.
 
 Checks
 ~~~~~~
