@@ -61,7 +61,7 @@
       "+test=random +seed=3",
       "+test=reset,token_reset",
       "+test=errors",
-      "+test=rates",
+      "+test=rates,sustained",
       "+test=fairness,rounds",
       "+test=lists",
       "+test=transmit",

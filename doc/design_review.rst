@@ -125,8 +125,8 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L6
      - A lowered ``DEFICIT_LIMIT`` left larger deficits in force, so a source sent about 32 KB more before the new ceiling applied.
      - minor
-     - G3 takes the deficit in force, min(D, ``DEFICIT_LIMIT``), so a lowered limit applies from each source's next grant.
-     - bench, the limit lowered from 2,047 to 1,100 under a source with D = 2,044, which then spends at most 1,108 units, and shares under the lowered limit (``+test=limits``)
+     - Under the round rule of row L13 every deficit written is at most 1,024, so D stays within every ``DEFICIT_LIMIT`` and G3 needs no clamp (assertion ``deficit_within_limit``).
+     - bench, the limit lowered from 2,047 to 1,100 under a waiting source, which then spends at most 1,108 units, and shares under the lowered limit (``+test=limits``)
    * - L7
      - ``scan_en`` was held by case analysis in both sign-off modes, so its tree to the SE pins of 8,236 scan flops and the 146 clock gates' test enables was timed nowhere. A late SE pin fails a pattern at the change between shift and capture.
      - serious
@@ -155,7 +155,22 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L12
      - Found by the closing run r6: the stream rate was 990 per 1,000 against the specification's 1,000. A round change leaves about ten grant slots empty, since the last eligible sources are granted only every second cycle and an emptying commit kills their younger grants, and the eight-entry paced FIFO could not cover the gap. The header stream lost cycles while bursts of new lists and commits to scattered words held the HEAD write buffer at its busy mark. Quanta capped at 1,024 (L5) and the done bit at an emptying (L1) put more round changes into the window.
      - serious
-     - The paced FIFO has 16 entries and the HEAD write buffer twelve, busy from nine, so both gaps are absorbed. Each alone left the other stream short (token stream 992 with the larger HEAD buffer alone, header stream 991 with the larger FIFO alone).
-     - bench, workload run at 1,000 per 1,000 on all four streams (``+test=workload``), the whole bench, and the lists run's bound on granted pulls held with ``tok_ready`` low
+     - The paced FIFO has 16 entries and the HEAD write buffer twelve, busy from nine. The FIFO carries the token stream through a round change only when it was filled beforehand, which sustained traffic does not do (rows L13 and L15).
+     - bench, the lists run's bound on granted pulls held with ``tok_ready`` low (``+test=lists``), and the workload run as measured since row L15
+   * - L13
+     - In sustained traffic with pacing off the token stream fell below one a cycle. Two sources at the reset quantum with 400 pulls of 64 bytes each sent tokens in runs of 128 with 7-cycle gaps, 0.950 a cycle. 128 sources under a header and a descriptor every cycle gave 982 to 999 tokens per 1,000 cycles. At a round end the last eligible sources were granted every second cycle, an emptying or done commit killed their younger grants, and the new round's first commit came four stages after the round change.
+     - serious
+     - Rounds overlap. A grant whose deficit is short refills and sends in one visit and ends the source's round. In a slot that no eligible source can use, a done source is granted for its next round (``done_next`` per source). G0 passes over sources with a grant in G2 to G4 while another can be taken. The interface's deficit table and round rules state it, with the one-source rate, latencies, shares and the wait bound unchanged.
+     - bench, two backlogged sources with a token in every cycle (``+test=rates``: 1,000 per 1,000, no gap at a round change, against 955 and 7 cycles before), and 128 sources in windows of 1,000 cycles (``+test=sustained``: 1,000 in every window, seeds 1 to 5). Murphi pipeline model with the new round rule (``make model``).
+   * - L14
+     - With a data header into active lists in every cycle and grants reading the pull queue at one a cycle, ``hdr_ready`` fell in up to 5 cycles of 1,000. Entries waiting behind grant reads of their bank took the write pool to 5 or 6 of its 8 entries, while ``enq_ready`` wanted at most 4.
+     - serious
+     - The write pool has twelve entries and ``enq_ready`` allows up to eight, which still leaves one for each of the four enqueues on their way.
+     - bench, headers into lists kept in one bank with 16 grant reads in a row, ``hdr_ready`` high in every window (``+test=sustained``, 165 cycles low before)
+   * - L15
+     - The stream-rate goal was measured while the paced FIFO drained a preload made with the east readies low, which carried the token stream through round changes that sustained traffic leaves open.
+     - serious
+     - The workload run builds its backlog with the east readies high and counts three windows of 1,000 cycles of sustained traffic, and the goal is the least of the twelve counts.
+     - bench, ``+test=workload`` (``stream_rate_permille`` 990 on the RTL before L13 and L14, 1,000 after)
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

@@ -307,10 +307,12 @@ The block has these limits by design, and the chip must live with them.
    * - waiting pulls
      - A class counts at most 1,023 waiting pulls. Further pulls of that class are dropped and counted.
    * - deficit settings
-     - ``DEFICIT_LIMIT`` is at least 1,024 (the longest pull's cost), and a quantum is 1 to ``DEFICIT_LIMIT`` - 1,023, so at most 1,024 at the reset limit. Other writes are refused with the error bit. Each round a source has one grant that sends nothing, and a source whose quantum is below the cost of its pulls needs several rounds, and so several such grants, to gather one pull's cost.
+     - ``DEFICIT_LIMIT`` is at least 1,024 (the longest pull's cost), and a quantum is 1 to ``DEFICIT_LIMIT`` - 1,023, so at most 1,024 at the reset limit. Other writes are refused with the error bit. A source whose quantum is below the cost of its pulls needs several rounds to gather one pull's cost, with a grant that sends nothing in each.
    * - round changes
-     - At the end of a deficit round the last eligible sources are granted only every second cycle and the new round's first grant needs the four pipeline stages, so the grant stream has a gap of up to about ten cycles. The paced FIFO's 16 entries carry the token stream through it once they have filled, which they do while responses and error tokens take the port, or whenever pacing holds tokens back. A stream of pull tokens alone at one a cycle with pacing off, and the FIFO empty, shows the gap.
+     - Rounds overlap, so a round change leaves no gap in the token stream while two or more sources are backlogged. With pacing off and ``tok_ready`` high, two backlogged sources get 1,000 tokens per 1,000 cycles with no cycle lost at a round change, and 128 sources in sustained traffic 1,000 per 1,000 in every window (bench ``+test=rates,sustained``, 2026-12-27).
    * - HEAD writes
      - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. A burst that the twelve-entry write buffer cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles.
+   * - pull-queue bank conflicts
+     - A data header waits in the write pool while grants read its PQ bank. The pool keeps ``hdr_ready`` high through runs of 16 grant reads of one bank (bench ``+test=sustained``), and in a trial with runs of 32 it fell in up to 34 cycles of 1,000. Such runs need many lists whose head slots all lie in one bank, which the rotating slot order makes unlikely.
    * - uncorrectable errors
      - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.

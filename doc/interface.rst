@@ -336,7 +336,7 @@ Receive scheduling
 
 A data header for source s queues a pull on s's list. A source is active while its list holds a pull. The block grants active sources in round-robin order and sends one pull token for each grant that its deficit allows. Trimmed headers queue repulls on one repull list, which is granted ahead of every source.
 
-Each source has a deficit D and a quantum in force Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round. A grant of s reads the deficit in force, min(D, ``DEFICIT_LIMIT``), which is the D of the table below, so a lowered ``DEFICIT_LIMIT`` caps every deficit from its source's next grant on, and grants already in flight may use either value. A grant ends in one of three ways.
+Each source has a deficit D and a quantum in force Q, both in 16-byte units, and each pull a cost L = max(1, ceil(length / 16)) in the same units. A pull of length 0 therefore costs 1, and the longest pull (16,383 bytes) costs 1,024. The token of a zero-length pull still carries length 0. Scheduling runs in rounds. A source is eligible while it is active and not yet done in the current round. D never exceeds 1,024, so it stays within ``DEFICIT_LIMIT`` whatever the limit is set to. A grant of s ends in one of four ways, with D and Q as they stand at the grant.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +348,17 @@ Each source has a deficit D and a quantum in force Q, both in 16-byte units, and
    * - send
      - D ≥ L, and another pull follows in the list
      - the head pull is sent and D falls by L
+   * - refill and send
+     - D < L ≤ D + Q, and another pull follows in the list
+     - the head pull is sent, D becomes D + Q - L, and the round of s ends
    * - send and empty
-     - D ≥ L, and the head pull is the last of the list
-     - the head pull is sent, D becomes min(Q, ``DEFICIT_LIMIT``) for the next round, and s is done
+     - D + Q ≥ L, and the head pull is the last of the list
+     - the head pull is sent, D becomes min(Q, ``DEFICIT_LIMIT``), and the round of s ends
    * - no send
-     - D < L
-     - nothing is sent, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done
+     - D + Q < L
+     - nothing is sent, D becomes D + Q, and the round of s ends
 
-A new round starts, and every done bit is cleared, when no active source is eligible. A source whose list empties is done for the rest of the round, so if its list refills it waits for the next round. After reset every deficit is 0 and every quantum 256 (4,096 bytes).
+Once its round has ended, s is done. In a cycle in which no eligible source can be granted, a done source whose next round has not ended yet can be granted for that next round, by the same table, so rounds overlap and a source still gets one quantum a round. Among the sources that can be granted in a cycle, one whose earlier grant is still in the grant pipeline (up to four cycles) is passed over while another can be taken. A new round starts when no active source is eligible, and a source is then done exactly when its next round had already ended. A source whose list empties is done for the rest of the round, so if its list refills it waits for its next round. After reset every deficit is 0 and every quantum 256 (4,096 bytes).
 
 The quantum in force of s is Q = min(``QUANTUM_DATA`` of s, ``DEFICIT_LIMIT`` - 1,023). Since a larger quantum is refused at the write, Q differs from the written quantum only after ``DEFICIT_LIMIT`` has been lowered. A refill happens only when D < L ≤ 1,024, so D + Q ≤ 1,023 + ``DEFICIT_LIMIT`` - 1,023 = ``DEFICIT_LIMIT``, and the ceiling never discards deficit carried over from a round. Over many rounds every backlogged source therefore receives pull bytes in exact proportion to its quantum in force, for any mix of packet lengths. For example, with the reset quanta a source of 64-byte pulls (L = 4) sends 64 pulls a round and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes a round.
 
@@ -363,11 +366,11 @@ With pacing off and ``tok_ready`` held high, a backlogged source waits at most W
 
   W = 2 x SUM over the other active sources s of (floor((Q_s + 1,023) / L_s) + 2) + 16
 
-with Q_s the quantum in force of s and L_s the smallest cost among the pulls of s. A source starts its round with D below 1,024 + Q_s, since it was refilled with D below the cost of a pull, so the floor is the most pulls it can send in one round. The 2 inside the sum adds its grant that sends nothing and one pull of the next round, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
+with Q_s the quantum in force of s and L_s the smallest cost among the pulls of s. A quantum is added to D only when D is below the cost of a pull, so one quantum pays for at most the floor's count of pulls. The 2 inside the sum adds the grants that the source has in flight when its round ends, the factor 2 holds because one source is granted at most every second cycle, and the 16 cycles cover the grant pipeline and the output. For example, three other sources backlogged at the reset quantum with 64-byte pulls (L = 4) give W = 2 x 3 x (319 + 2) + 16 = 1,942 cycles.
 
 W holds for a source whose quantum in force is at least the cost of each of its pulls. A source with a smaller quantum Q, whose pulls cost up to L, waits at most (ceil(L / Q) + 1) x W, because one pull then takes up to ceil(L / Q) rounds, each with a visit that sends nothing and a round change. For example, a source alone with ``QUANTUM_DATA`` of 1 and 64-byte pulls (L = 4) has W = 16 and may wait up to 80 cycles.
 
-One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
+One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. Two backlogged sources get one token a cycle, across round changes too, with pacing off and ``tok_ready`` high. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 
 Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. The pacer registers its view of B, so that view can be up to two cycles old, and B can therefore fall below zero by the charges of at most three tokens that left on one positive reading. The long-run rate is unchanged. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
 

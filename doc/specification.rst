@@ -215,7 +215,7 @@ Three pipelines carry the traffic, and the repull path joins the first two. The 
      - P2
      - decode into the east output register, or into the txd FIFO while that register is held
 
-A data header for an idle source takes the new-list path in E2. A is written with the pull and next slot B, HEAD[s] = A goes to the head write queue, TAIL[s] = B, and ``active[s]`` is set. For a live list the pull goes into the spare tail slot T with next slot B, TAIL[s] = B, and A returns to the free bitmap. I1 takes two slots either way, and E2, not I1, makes the choice, so two headers for a new source in consecutive cycles cannot both start a list. A PQ write takes its bank's port unless a grant reads that bank in the same cycle, and then it waits in that bank's write queue of eight entries. Grant reads are forwarded from the write queues on an address match.
+A data header for an idle source takes the new-list path in E2. A is written with the pull and next slot B, HEAD[s] = A goes to the head write queue, TAIL[s] = B, and ``active[s]`` is set. For a live list the pull goes into the spare tail slot T with next slot B, TAIL[s] = B, and A returns to the free bitmap. I1 takes two slots either way, and E2, not I1, makes the choice, so two headers for a new source in consecutive cycles cannot both start a list. A PQ write takes its bank's port unless a grant reads that bank in the same cycle, and then it waits in the write pool, a queue for each bank in twelve shared entries. Grant reads are forwarded from the write queues on an address match.
 
 The latencies without contention and with pacing off are these, counted as in the interface document from the edge that takes the header into the west input register to the edge that loads its result into the east output register.
 
@@ -238,34 +238,36 @@ The latencies without contention and with pacing off are these, counted as in th
 Hazards in the list engine
 --------------------------
 
-Grants of one source are at least two cycles apart, so up to two younger grants of a source can be in flight when an older one commits. The commit in G4 compares its source with every younger grant in G0 to G3. If it emptied the list or ended the source's round, every match is squashed. Otherwise each match gets the new head and deficit forwarded. A younger grant that missed the compare would use the old head, send a duplicate token and free slots twice.
+Grants of one source are at least two cycles apart, so up to two younger grants of a source can be in flight when an older one commits. The commit in G4 compares its source with every younger grant in G0 to G3. If it sent nothing, emptied the list or ended the source's next round, every match is squashed. Otherwise each match gets the new head and deficit forwarded. A younger grant that missed the compare would use the old head, send a duplicate token and free slots twice.
 
 HEAD has one write port, shared by grant commits and the head write queue. A commit that dequeues also cancels any write still queued for its source, because that write is older than the head the commit writes. Without the cancel, a queued HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant would send A again.
 
 An enqueue commit and a grant commit for the same source in one cycle are ordered enqueue first, so the grant sees the valid bit that the enqueue sets. A grant that empties a list and an enqueue that refills it therefore lose no pull.
 
-``hdr_ready`` falls while the free slots, the write queues or the response buffer could not take every header already in I0, the skid buffer, I1, E1 and E2 together with the one arriving. The write queues are eight deep, so bank conflicts alone never lower ``hdr_ready`` at one header a cycle.
+``hdr_ready`` falls while the free slots, the write queues or the response buffer could not take every header already in I0, the skid buffer, I1, E1 and E2 together with the one arriving. The write pool takes new headers while it holds up to eight entries, so bank conflicts alone do not lower ``hdr_ready`` at one header a cycle unless the grants read one bank for much longer than 16 cycles in a row (see the integration notes).
 
 Receive scheduling
 ==================
 
-The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, both taken in force as below, and a pull costs L = max(1, ceil(length / 16)), so even a pull of length 0 costs one unit. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise it sends nothing, D becomes min(D + Q, ``DEFICIT_LIMIT``), and s is done for the round. G0 grants only sources that are active and not done. When no active source is left eligible, every done bit is cleared and a new round starts. A commit that empties a source's list ends its round too. It writes D = min(Q, ``DEFICIT_LIMIT``) and sets the done bit, so a list that refills waits for the next round, and its first pull there leaves on its first visit. For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
+The rule is the one in the interface document. Each source has a deficit D and a quantum Q in 16-byte units, both taken in force as below, and a pull costs L = max(1, ceil(length / 16)), so even a pull of length 0 costs one unit. A grant of s sends its head pull if D is at least L, and D falls by L. Otherwise the grant refills D by one quantum and ends the round of s. If D + Q covers L, the same grant sends the pull and writes D + Q - L, and otherwise it sends nothing and writes D + Q. A commit that empties a list ends the source's round too and writes D = min(Q, ``DEFICIT_LIMIT``). For example, with the reset quantum of 256 a source of 64-byte pulls (L = 4) sends 64 pulls a round, and a source of 4,096-byte pulls (L = 256) sends one, so both get 4,096 bytes.
 
-An earlier plan sent at most one pull per visit, and that defeated the deficit counters. A 64-byte source then got 64 bytes a visit against 4,096 for a 4,096-byte source, 1/64 of its share. A quantum of 4 would even out the bytes, but a lone 4,096-byte source is visited only every second cycle and would need 64 visits for each pull, 204.8 Gb/s or half the line rate. No quantum gave both, so the quantum is now added once per round, and a source stays eligible until its deficit falls below its next pull's cost.
+The quantum is added once a round, not one pull sent a visit. With one pull a visit a 64-byte source would get 64 bytes against 4,096 for a 4,096-byte source, 1/64 of its share, and a quantum small enough to even out the bytes would leave a lone 4,096-byte source at half the line rate.
 
-A commit that ends a source's round squashes the younger grants of that source in flight, as above. Otherwise a grant issued before the done bit was seen would add the quantum a second time in the same round, and a source of long pulls would get twice its share.
+The arbiter keeps two bits per source: ``done`` when its round has ended and ``done_next`` when its next round has ended as well. G0 grants active sources that are not done, in round-robin order after the pointer. In a cycle in which none of them can be granted, because none is left or the only one was granted in the cycle before, G0 grants an active source that is done but not ``done_next``, lowest index first, for its next round. These grants take only slots that no eligible source can use, so they need no order of their own. In both kinds G0 prefers a source with no grant in G2 to G4, since a commit that empties a list kills the younger grants of its source and leaves their slots without a token. When no active source is left that is not done, a new round starts: ``done`` takes the value of ``done_next``, and ``done_next`` is cleared. Rounds therefore overlap, and two backlogged sources keep one grant a cycle through the end of a round.
 
-The done bit at an emptying commit closes a gap in the first rule. A source whose list emptied used to stay eligible, so a source whose pulls arrived just fast enough to empty and refill its list kept sending within one round, and every source that had gone done waited until it fell behind. The arbiter now sets the done bit in G4 on the same term as for a visit that sends nothing, which costs one gate. The price is throughput at the end of a round while backlogs drain. The last few eligible sources leave grant slots empty, because each is granted at most every second cycle and an emptying commit kills its younger grants, and the round change adds one cycle and the four pipeline stages before the next round's first commit. In the bench's workload run (``+test=workload`` of the bench as frozen at commit 399ede3, on this RTL), where 128 sources drain their lists, one round change fell in the 1,200-cycle window and the token stream carried 1,189 tokens instead of 1,200. The paced FIFO now absorbs that gap. It has 16 entries, of which four carry the grants in flight, and the rest fill while responses and error tokens take the east port, which they do ahead of paced tokens. In the same run the token stream then carried all 1,200 tokens. The header stream had a gap of its own there, since HEAD takes one write per pull and bursts of new lists beside commits to scattered words filled its write buffer to the busy mark. That buffer now has twelve entries, busy from nine (see the list engine).
+G4 reads from ``done[s]`` whether its grant belongs to the source's current round or its next one. The bit is looked up in G3 and registered. Only a round change can move it between G3 and G4, since the source's own older commits are at least two cycles ahead. A commit that ends a round sets ``done`` for a grant of the current round and ``done_next`` for a grant of the next round. In the cycle of a round change, a next-round commit that ends its round sets the new ``done`` bit directly.
 
-A pull of length 0 once cost nothing. Such a pull left even with D = 0 and took nothing from D, so a source that sent only zero-length pulls never ran out of deficit, never became done and held its round open for as long as they came. The commit now charges it one unit (see the grant pipeline of the list engine).
+A commit that ends the round with a send leaves the younger grants of its source in flight. They commit in the source's next round, with the deficit forwarded from the commit. A commit that sends nothing, empties the list or ends the source's next round squashes them, as above. Otherwise a grant could commit two rounds ahead and add a third quantum, and a source of long pulls would get more than its share. The assertion ``commit_within_next_round`` checks that no grant commits with both bits set, and ``next_round_as_done`` that the registered bit equals ``done[s]`` at the commit.
+
+The done bit at an emptying commit keeps a source whose pulls arrive just fast enough to empty and refill its list from sending again and again within one round while backlogged sources wait (design review, finding L1). A list that refills waits for its next round, which it can start early in a slot that the others leave empty. A pull of length 0 costs one unit for the same reason, since a source of zero-length pulls must still run out of deficit (finding L2).
 
 The registers refuse the settings that would stall a list or the pacer: a ``DEFICIT_LIMIT`` below 1,024, the cost of the longest pull (16,383 bytes), a quantum of 0, and a ``TICK_CREDIT`` or ``BURST_LIMIT`` of 0. Every pull can then be sent once its source has gathered the deficit over enough rounds.
 
-G3 also takes the deficit in force, min(D, ``DEFICIT_LIMIT``), from the D that G2 decoded or forwarded, and everything after it (the compare, D - L, the refill, the zero tests) uses that value. Without it a deficit gathered under a higher limit stayed in force after the limit was lowered, and its source went on sending on it. DEF0 keeps the larger value until the source's next commit writes one back. The compare and the multiplexer run from G3's registers ahead of the refill add, so G4 and the forwarding paths see only registered values.
+Every deficit that a commit writes is at most 1,024: below the pull's cost after a refill that sends or one that does not, and the quantum in force after an emptying. D therefore never exceeds ``DEFICIT_LIMIT``, and a lowered limit needs no clamp of D. An assertion (``deficit_within_limit``) checks the bound at G3. The refill add and the zero tests run from G3's registers, so G4 and the forwarding paths see only registered values.
 
-The shares are exact because the grant uses the quantum in force, min(Q, ``DEFICIT_LIMIT`` - 1,023), which G3 takes before the refill. A source that refills has D below the cost of its pull, so at most 1,023, and D + Q never passes ``DEFICIT_LIMIT``. When the quantum could go up to the limit itself, the ceiling cut the carry-over whenever D + Q passed it. For example, a quantum of 2,047 at the reset limit with 16,383-byte pulls sent one pull (1,024 units) a round, half its share, because every refill from D = 1,023 was cut from 3,070 to 2,047. The registers refuse a quantum above ``DEFICIT_LIMIT`` - 1,023 at the write, so the quantum in force differs from the written one only after ``DEFICIT_LIMIT`` is lowered. ``DEFICIT_LIMIT`` is never below 1,024, so its bit 10 is always set and ``DEFICIT_LIMIT`` - 1,023 is its low ten bits plus one. The registers unit and the arbiter both take that bound from the register with a small incrementer. The same bound makes the refill's clamp to ``DEFICIT_LIMIT`` and the restart's clamp redundant, so G3 has lost both, and an assertion checks that the refill stays within the limit.
+The shares are exact because the grant uses the quantum in force, min(Q, ``DEFICIT_LIMIT`` - 1,023), which G3 takes before the refill. A source that refills has D below the cost of its pull, so at most 1,023, and D + Q never passes ``DEFICIT_LIMIT``. If the quantum could go up to the limit itself, the ceiling would cut the carry-over whenever D + Q passed it. For example, a quantum of 2,047 at the reset limit with 16,383-byte pulls would send one pull (1,024 units) a round, half its share, because every refill from D = 1,023 would be cut from 3,070 to 2,047. The registers refuse a quantum above ``DEFICIT_LIMIT`` - 1,023 at the write, so the quantum in force differs from the written one only after ``DEFICIT_LIMIT`` is lowered. ``DEFICIT_LIMIT`` is never below 1,024, so its bit 10 is always set and ``DEFICIT_LIMIT`` - 1,023 is its low ten bits plus one. The registers unit and the arbiter both take that bound from the register with a small incrementer. The same bound makes a clamp of the refill or the restart to ``DEFICIT_LIMIT`` redundant, so G3 has none, and an assertion checks that the refill stays within the limit.
 
-G0 takes the repull list ahead of every source whenever it holds a pull, except in the cycle after it was granted. The repull list lives in the pull queue with its head and tail in flops, and its entries carry their source. Repulls have no deficit and no round. One source, like the repull list, is granted at most every second cycle, so one token a cycle needs two eligible sources, or a source and the repull list. A one-cycle spacing would close the SRAM read, the decode, the deficit compare and the PQ address mux in one loop of about 1,000 ps, which leaves no margin.
+G0 takes the repull list ahead of every source whenever it holds a pull, except in the cycle after it was granted. The repull list lives in the pull queue with its head and tail in flops, and its entries carry their source. Repulls have no deficit and no round. One source, like the repull list, is granted at most every second cycle, so one token a cycle needs two active sources, or a source and the repull list. A one-cycle spacing would close the SRAM read, the decode, the deficit compare and the PQ address mux in one loop of about 1,000 ps, which leaves no margin.
 
 .. include:: units/ingress.rst
 

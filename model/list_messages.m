@@ -17,6 +17,7 @@ const
   DECIDE_AT_COMMIT: true;
   SQUASH_ON_EMPTY: true;
   SQUASH_ON_DONE: true;
+  SQUASH_ON_NEXT_ROUND_END: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -27,6 +28,9 @@ type
   count_t: 0..SLOTS;
   deficit_t: 0..DEFICIT_LIMIT;
   waiting_t: 0..WAITING_LIMIT;
+
+  -- rounds from the current one, for the scoreboard
+  round_t: 0..2;
 
   pull_t: record
     owner: list_t;
@@ -59,6 +63,7 @@ var
   active: array [list_t] of boolean;
   deficit: array [source_t] of deficit_t;
   done: array [source_t] of boolean;
+  done_next: array [source_t] of boolean;
   pointer: source_t;
   last_pick: pick_t;
 
@@ -67,6 +72,7 @@ var
   enqueue_count: 0..ENQUEUE_DEPTH;
   grants: array [0..TOKEN_DEPTH-1] of list_t;
   grant_count: 0..TOKEN_DEPTH;
+  grant_rounds: array [0..TOKEN_DEPTH-1] of round_t;
   tokens: array [0..TOKEN_DEPTH-1] of pull_t;
   token_count: 0..TOKEN_DEPTH;
   response_count: 0..RESPONSE_DEPTH;
@@ -76,6 +82,7 @@ var
 
   -- scoreboard, ids count from the oldest pull still queued
   queued: array [list_t] of 0..ID_LIMIT;
+  refills: array [source_t] of round_t;
   draining: boolean;
 
 
@@ -84,11 +91,6 @@ var
 function cost(s: source_t): deficit_t;
 begin
   return s + 1;
-end;
-
-function minimum(a: 0..DEFICIT_LIMIT+QUANTUM; b: 0..DEFICIT_LIMIT+QUANTUM): 0..DEFICIT_LIMIT+QUANTUM;
-begin
-  if a < b then return a; else return b; end;
 end;
 
 function free_count(): count_t;
@@ -264,13 +266,23 @@ rule "grant issue"
 var pick: pick_t;
     s: source_t;
 begin
-  -- new round
+  -- new round, in which each source's next round becomes its current one
   if forall t: source_t do !active[t] | done[t] end then
     for t: source_t do
-      done[t] := false;
+      assert !active[t] | refills[t] > 0 "new round before a source's refill";
+      done[t] := done_next[t];
+      done_next[t] := false;
+      if refills[t] > 0 then refills[t] := refills[t] - 1; end;
+    end;
+    for k := 0 to TOKEN_DEPTH - 1 do
+      if k < grant_count & grants[k] != REPULL then
+        assert grant_rounds[k] > 0 "new round with a current-round grant in flight";
+        grant_rounds[k] := grant_rounds[k] - 1;
+      end;
     end;
   end;
 
+  -- repull list, then primary requests round robin, then secondary ones
   pick := LISTS;
   if active[REPULL] & last_pick != REPULL then
     pick := REPULL;
@@ -279,6 +291,13 @@ begin
       s := (pointer + k) % SOURCES;
       if pick = LISTS & active[s] & !done[s] & s != last_pick then
         pick := s;
+        grant_rounds[grant_count] := 0;
+      end;
+    end;
+    for t: source_t do
+      if pick = LISTS & active[t] & done[t] & !done_next[t] & t != last_pick then
+        pick := t;
+        grant_rounds[grant_count] := 1;
       end;
     end;
   end;
@@ -306,33 +325,63 @@ begin
   for k := 0 to TOKEN_DEPTH - 1 do
     if k < grant_count & grants[k] != l then
       grants[kept] := grants[k];
+      if isundefined(grant_rounds[k]) then
+        undefine grant_rounds[kept];
+      else
+        grant_rounds[kept] := grant_rounds[k];
+      end;
       kept := kept + 1;
     end;
   end;
   for k := 0 to TOKEN_DEPTH - 1 do
     if k >= kept then
       undefine grants[k];
+      undefine grant_rounds[k];
     end;
   end;
   grant_count := kept;
+end;
+
+-- younger grants of a source whose round ended belong to the round after
+procedure move_round(l: list_t; round: round_t);
+begin
+  for k := 0 to TOKEN_DEPTH - 1 do
+    if k < grant_count & grants[k] = l then
+      grant_rounds[k] := round;
+    end;
+  end;
 end;
 
 rule "grant commit"
   grant_count > 0
 ==>
 var l: list_t;
+    round: round_t;
     h: slot_t;
     next: slot_t;
     send: boolean;
+    round_end: boolean;
+    next_round_end: boolean;
 begin
   l := grants[0];
+  if l != REPULL then
+    round := grant_rounds[0];
+  else
+    undefine round;
+  end;
   for k := 1 to TOKEN_DEPTH - 1 do
     if k < grant_count then
       grants[k - 1] := grants[k];
+      if isundefined(grant_rounds[k]) then
+        undefine grant_rounds[k - 1];
+      else
+        grant_rounds[k - 1] := grant_rounds[k];
+      end;
     end;
   end;
   grant_count := grant_count - 1;
   undefine grants[grant_count];
+  undefine grant_rounds[grant_count];
 
   assert active[l] "grant of an empty list";
   h := head[l];
@@ -340,18 +389,27 @@ begin
   assert pq[h].pull.owner = l "grant read another list's pull";
 
   -- deficit round rule
+  round_end := false;
+  next_round_end := false;
   if l = REPULL then
     send := true;
-  elsif deficit[l] >= cost(l) then
-    send := true;
-    deficit[l] := deficit[l] - cost(l);
   else
-    assert !done[l] "quantum added twice in a round";
-    send := false;
-    deficit[l] := minimum(deficit[l] + QUANTUM, DEFICIT_LIMIT);
-    done[l] := true;
-    if SQUASH_ON_DONE then
-      squash(l);
+    assert !(done[l] & done_next[l]) "grant committed with done and done_next both set";
+    assert round <= 1 "grant for a round beyond the next";
+    if deficit[l] >= cost(l) then
+      send := true;
+      deficit[l] := deficit[l] - cost(l);
+    elsif cost(l) <= deficit[l] + QUANTUM then
+      send := true;
+      deficit[l] := deficit[l] + QUANTUM - cost(l);
+      round_end := true;
+    else
+      send := false;
+      deficit[l] := deficit[l] + QUANTUM;
+      round_end := true;
+      if SQUASH_ON_DONE then
+        squash(l);
+      end;
     end;
   end;
 
@@ -371,14 +429,30 @@ begin
       undefine tail[l];
       -- an emptying commit ends the source's round
       if l != REPULL then
-        assert !done[l] "quantum added twice in a round";
-        deficit[l] := minimum(QUANTUM, DEFICIT_LIMIT);
-        done[l] := true;
+        deficit[l] := QUANTUM;
+        round_end := true;
       end;
       if SQUASH_ON_EMPTY then
         squash(l);
       end;
     end;
+  end;
+
+  -- one refill a round, for the grant's own round
+  if round_end then
+    assert refills[l] <= round "quantum added twice in a round";
+    assert refills[l] = round "refill for a round left out";
+    refills[l] := round + 1;
+    if done[l] then
+      next_round_end := true;
+      done_next[l] := true;
+    else
+      done[l] := true;
+    end;
+    if next_round_end & SQUASH_ON_NEXT_ROUND_END then
+      squash(l);
+    end;
+    move_round(l, round + 1);
   end;
 end;
 
@@ -448,12 +522,15 @@ begin
   for s: source_t do
     deficit[s] := 0;
     done[s] := false;
+    done_next[s] := false;
+    refills[s] := 0;
   end;
   pointer := SOURCES - 1;
   last_pick := LISTS;
   undefine enqueues;
   enqueue_count := 0;
   undefine grants;
+  undefine grant_rounds;
   grant_count := 0;
   undefine tokens;
   token_count := 0;

@@ -13,8 +13,12 @@ const
   HEAD_QUEUE_DEPTH: 4;
   TOKEN_DEPTH: 5;
 
-  -- fair drain and liveness, off for the larger safety run
+  -- fair drain and liveness, off for the larger safety runs
   CHECK_DRAIN: true;
+
+  -- environment, cut down for the largest run
+  TRIMMED_HEADERS: true;
+  PACER_STALLS: true;
 
   -- list engine choices, off for the plan's rules
   EARLY_REPULL_PICK: false;
@@ -22,6 +26,7 @@ const
 
   -- fixes, each cleared by one variant (the cancel needs three sources to matter)
   KILL_ON_DONE: true;
+  KILL_ON_NEXT_ROUND_END: true;
   SQUASH_ALL_STAGES: true;
   CANCEL_HEAD_WRITES: true;
   FORWARD_SAME_CYCLE_WRITE: true;
@@ -37,6 +42,9 @@ type
   id_t: 0..ID_MODULUS-1;
   count_t: 0..SLOTS;
   deficit_t: 0..DEFICIT_LIMIT;
+
+  -- rounds from the current one, for the scoreboard
+  round_t: 0..2;
 
   -- arrivals at I1: none, a data header for each source, a trimmed header
   arrival_t: 0..SOURCES+1;
@@ -68,6 +76,7 @@ type
     head: slot_t;
     deficit: deficit_t;
     entry: entry_t;
+    round: round_t;
   end;
 
   pq_write_t: record
@@ -98,6 +107,7 @@ var
   -- arbiter
   deficit: array [source_t] of deficit_t;
   done: array [source_t] of boolean;
+  done_next: array [source_t] of boolean;
   pointer: source_t;
   last_pick: pick_t;
   token_count: 0..TOKEN_DEPTH;
@@ -117,6 +127,7 @@ var
   shadow: array [slot_t] of entry_t;
   next_id: array [list_t] of id_t;
   expected_id: array [list_t] of id_t;
+  refills: array [source_t] of round_t;
   draining: boolean;
 
 
@@ -125,11 +136,6 @@ var
 function cost(s: source_t): deficit_t;
 begin
   return s + 1;
-end;
-
-function minimum(a: 0..DEFICIT_LIMIT+QUANTUM; b: 0..DEFICIT_LIMIT+QUANTUM): 0..DEFICIT_LIMIT+QUANTUM;
-begin
-  if a < b then return a; else return b; end;
 end;
 
 function bank(x: slot_t): bank_t;
@@ -284,6 +290,7 @@ var
   new_g3: grant_stage_t;
   new_g4: grant_stage_t;
   pick: pick_t;
+  secondary: boolean;
   new_round: boolean;
   s: source_t;
   l: list_t;
@@ -293,6 +300,11 @@ var
   target: slot_t;
   send: boolean;
   emptied: boolean;
+  round_end: boolean;
+  end_current: boolean;
+  end_next: boolean;
+  ended: source_t;
+  forward_round: round_t;
   new_head: slot_t;
   new_deficit: 0..DEFICIT_LIMIT+QUANTUM;
   pq_write_valid: boolean;
@@ -320,6 +332,9 @@ begin
   head_write_valid := false;
   undefine head_write;
   grant_head_write := false;
+  end_current := false;
+  end_next := false;
+  undefine ended;
   read_valid := false;
   undefine read_bank;
   next_valid_at_start := false;
@@ -363,20 +378,15 @@ begin
     next_valid_at_start := valid[g4.entry.next];
   end;
 
-  -- G0: repull list first, then round robin over eligible sources
+  -- G0: repull list first, then primary requests round robin, then secondary ones
+  new_round := forall t: source_t do !active[t] | done[t] end;
+  if new_round then
+    assert forall t: source_t do !active[t] | refills[t] > 0 end
+      "new round before a source's refill";
+  end;
   pick := LISTS;
-  new_round := false;
+  secondary := false;
   if token_count + grants_in_flight() + 1 <= TOKEN_DEPTH then
-    if forall t: source_t do !active[t] | done[t] end then
-      new_round := true;
-      assert !KILL_ON_DONE
-        | !((g1.valid & g1.list != REPULL) | (g2.valid & g2.list != REPULL)
-            | (g3.valid & g3.list != REPULL) | (g4.valid & g4.list != REPULL))
-        "new round with a source grant in flight";
-      for t: source_t do
-        done[t] := false;
-      end;
-    end;
     if last_pick != REPULL
        & (active[REPULL]
           | (EARLY_REPULL_PICK & ((e1.valid & e1.list = REPULL) | (e2.valid & e2.list = REPULL)))) then
@@ -388,6 +398,12 @@ begin
           pick := s;
         end;
       end;
+      for t: source_t do
+        if pick = LISTS & active[t] & done[t] & !done_next[t] & t != last_pick then
+          pick := t;
+          secondary := true;
+        end;
+      end;
     end;
   end;
   if pick != LISTS then
@@ -395,6 +411,7 @@ begin
     new_g1.list := pick;
     if pick != REPULL then
       pointer := pick;
+      if secondary then new_g1.round := 1; else new_g1.round := 0; end;
     end;
   end;
   last_pick := pick;
@@ -458,18 +475,24 @@ begin
     next := g4.entry.next;
 
     -- deficit round rule
+    round_end := false;
     if l = REPULL then
       send := true;
     else
+      assert !(done[l] & done_next[l]) "grant committed with done and done_next both set";
+      assert g4.round <= 1 "grant for a round beyond the next";
       assert g4.deficit = deficit[l] "grant used a stale deficit";
       if g4.deficit >= cost(l) then
         send := true;
         new_deficit := g4.deficit - cost(l);
+      elsif cost(l) <= g4.deficit + QUANTUM then
+        send := true;
+        new_deficit := g4.deficit + QUANTUM - cost(l);
+        round_end := true;
       else
-        assert !done[l] "quantum added twice in a round";
         send := false;
-        new_deficit := minimum(g4.deficit + QUANTUM, DEFICIT_LIMIT);
-        done[l] := true;
+        new_deficit := g4.deficit + QUANTUM;
+        round_end := true;
       end;
     end;
 
@@ -496,9 +519,8 @@ begin
         undefine tail[l];
         -- an emptying commit ends the source's round
         if l != REPULL then
-          assert !done[l] "quantum added twice in a round";
-          new_deficit := minimum(QUANTUM, DEFICIT_LIMIT);
-          done[l] := true;
+          new_deficit := QUANTUM;
+          round_end := true;
         end;
       end;
 
@@ -520,18 +542,34 @@ begin
       end;
     end;
 
+    -- one refill a round, for the grant's own round
     if l != REPULL then
+      assert new_deficit <= DEFICIT_LIMIT "refill above the deficit limit";
       deficit[l] := new_deficit;
+      forward_round := g4.round;
+      if round_end then
+        assert refills[l] <= g4.round "quantum added twice in a round";
+        assert refills[l] = g4.round "refill for a round left out";
+        refills[l] := g4.round + 1;
+        forward_round := g4.round + 1;
+        ended := l;
+        if done[l] then end_next := true; else end_current := true; end;
+      end;
     end;
 
     -- squash or forward to younger grants of the list
-    kill := emptied | (KILL_ON_DONE & !send);
+    -- A round end of a source already done kills too, so that no grant commits for
+    -- a round beyond the next.
+    kill := emptied | (KILL_ON_DONE & !send) | (KILL_ON_NEXT_ROUND_END & end_next);
     if new_g1.valid & new_g1.list = l & SQUASH_ALL_STAGES then
       if kill then
         clear_grant(new_g1);
       else
         new_g1.head := new_head;
-        if l != REPULL then new_g1.deficit := new_deficit; end;
+        if l != REPULL then
+          new_g1.deficit := new_deficit;
+          new_g1.round := forward_round;
+        end;
       end;
     end;
     if new_g2.valid & new_g2.list = l & SQUASH_ALL_STAGES then
@@ -539,7 +577,10 @@ begin
         clear_grant(new_g2);
       else
         new_g2.head := new_head;
-        if l != REPULL then new_g2.deficit := new_deficit; end;
+        if l != REPULL then
+          new_g2.deficit := new_deficit;
+          new_g2.round := forward_round;
+        end;
       end;
     end;
     if g2.valid & g2.list = l then
@@ -547,7 +588,10 @@ begin
         clear_grant(g2);
       else
         g2.head := new_head;
-        if l != REPULL then g2.deficit := new_deficit; end;
+        if l != REPULL then
+          g2.deficit := new_deficit;
+          g2.round := forward_round;
+        end;
       end;
     end;
     if new_g4.valid & new_g4.list = l & SQUASH_ALL_STAGES then
@@ -555,7 +599,10 @@ begin
         clear_grant(new_g4);
       else
         new_g4.head := new_head;
-        if l != REPULL then new_g4.deficit := new_deficit; end;
+        if l != REPULL then
+          new_g4.deficit := new_deficit;
+          new_g4.round := forward_round;
+        end;
       end;
     end;
   end;
@@ -621,6 +668,28 @@ begin
     token_count := token_count - 1;
   end;
 
+  -- done bits, shifted at a new round
+  if new_round then
+    assert !end_current "current round ended in a new round";
+    for t: source_t do
+      done[t] := done_next[t] | (end_next & t = ended);
+      done_next[t] := false;
+      if refills[t] > 0 then refills[t] := refills[t] - 1; end;
+    end;
+    assert !(new_g1.valid & new_g1.list != REPULL & new_g1.round = 0)
+      & !(new_g2.valid & new_g2.list != REPULL & new_g2.round = 0)
+      & !(new_g3.valid & new_g3.list != REPULL & new_g3.round = 0)
+      & !(new_g4.valid & new_g4.list != REPULL & new_g4.round = 0)
+      "new round with a current-round grant in flight";
+    if new_g1.valid & new_g1.list != REPULL then new_g1.round := new_g1.round - 1; end;
+    if new_g2.valid & new_g2.list != REPULL then new_g2.round := new_g2.round - 1; end;
+    if new_g3.valid & new_g3.list != REPULL then new_g3.round := new_g3.round - 1; end;
+    if new_g4.valid & new_g4.list != REPULL then new_g4.round := new_g4.round - 1; end;
+  else
+    if end_current then done[ended] := true; end;
+    if end_next then done_next[ended] := true; end;
+  end;
+
   -- advance
   e1 := new_e1;
   e2 := new_e2;
@@ -637,9 +706,10 @@ end;
 ruleset arrival: arrival_t; drain: boolean do
   rule "cycle"
     !draining
+    & (drain | PACER_STALLS)
     & (arrival = 0
        | (arrival <= SOURCES & enqueue_ready(arrival - 1))
-       | (arrival = SOURCES + 1 & enqueue_ready(REPULL)))
+       | (arrival = SOURCES + 1 & TRIMMED_HEADERS & enqueue_ready(REPULL)))
   ==>
   begin
     cycle(arrival, drain);
@@ -692,6 +762,8 @@ begin
   for s: source_t do
     deficit[s] := 0;
     done[s] := false;
+    done_next[s] := false;
+    refills[s] := 0;
   end;
   pointer := SOURCES - 1;
   last_pick := LISTS;

@@ -7,35 +7,37 @@ MODEL_CC := gcc -O2 -mcx16
 
 # Each run is a model with some constants set. A run with an expected error must
 # stop on that error, and any other run must finish clean.
-MODEL_RUNS := messages pipeline pipeline_wide pipeline_engine pipeline_engine_wide
+MODEL_RUNS := messages messages_three_grants pipeline pipeline_wide pipeline_six_slots \
+  pipeline_engine pipeline_engine_wide
 messages_MODEL := list_messages
+messages_three_grants_MODEL := list_messages
+messages_three_grants_SETTINGS := TOKEN_DEPTH=3
 pipeline_MODEL := list_pipeline
 pipeline_wide_MODEL := list_pipeline
 pipeline_wide_SETTINGS := SLOTS=5 CHECK_DRAIN=false
+pipeline_six_slots_MODEL := list_pipeline
+pipeline_six_slots_SETTINGS := SLOTS=6 CHECK_DRAIN=false TRIMMED_HEADERS=false PACER_STALLS=false
 pipeline_engine_MODEL := list_pipeline
 pipeline_engine_SETTINGS := EARLY_REPULL_PICK=true IDLE_ROUND_CHANGE=true
 pipeline_engine_wide_MODEL := list_pipeline
 pipeline_engine_wide_SETTINGS := $(pipeline_engine_SETTINGS) SLOTS=5 CHECK_DRAIN=false
 
 # variants with one fix removed
-MODEL_BUG_RUNS := messages_early_decision messages_no_squash messages_done_forward \
-  pipeline_squash_at_g2 pipeline_done_forward pipeline_late_pq_forward \
-  pipeline_one_tail_forward pipeline_grant_first
+MODEL_BUG_RUNS := messages_early_decision messages_no_squash messages_next_round_forward \
+  pipeline_squash_at_g2 pipeline_late_pq_forward \
+  pipeline_one_tail_forward pipeline_grant_first pipeline_next_round_forward
 messages_early_decision_MODEL := list_messages
 messages_early_decision_SETTINGS := DECIDE_AT_COMMIT=false
 messages_early_decision_EXPECT := no slot lost or owned twice
 messages_no_squash_MODEL := list_messages
 messages_no_squash_SETTINGS := SQUASH_ON_EMPTY=false
 messages_no_squash_EXPECT := grant of an empty list
-messages_done_forward_MODEL := list_messages
-messages_done_forward_SETTINGS := SQUASH_ON_DONE=false
-messages_done_forward_EXPECT := quantum added twice in a round
-pipeline_done_forward_MODEL := list_pipeline
-pipeline_done_forward_SETTINGS := KILL_ON_DONE=false
-pipeline_done_forward_EXPECT := quantum added twice in a round
+messages_next_round_forward_MODEL := list_messages
+messages_next_round_forward_SETTINGS := $(messages_three_grants_SETTINGS) SQUASH_ON_NEXT_ROUND_END=false
+messages_next_round_forward_EXPECT := grant committed with done and done_next both set
 pipeline_squash_at_g2_MODEL := list_pipeline
 pipeline_squash_at_g2_SETTINGS := SQUASH_ALL_STAGES=false
-pipeline_squash_at_g2_EXPECT := new round with a source grant in flight
+pipeline_squash_at_g2_EXPECT := new round with a current-round grant in flight
 pipeline_late_pq_forward_MODEL := list_pipeline
 pipeline_late_pq_forward_SETTINGS := FORWARD_SAME_CYCLE_WRITE=false
 pipeline_late_pq_forward_EXPECT := grant read a slot with no data
@@ -45,6 +47,9 @@ pipeline_one_tail_forward_EXPECT := append with no tail
 pipeline_grant_first_MODEL := list_pipeline
 pipeline_grant_first_SETTINGS := ENQUEUE_FIRST=false
 pipeline_grant_first_EXPECT := free of a slot that holds a pull
+pipeline_next_round_forward_MODEL := list_pipeline
+pipeline_next_round_forward_SETTINGS := $(pipeline_six_slots_SETTINGS) KILL_ON_NEXT_ROUND_END=false
+pipeline_next_round_forward_EXPECT := grant committed with done and done_next both set
 
 .PHONY: model model-bugs
 

@@ -1,11 +1,13 @@
 // Source arbiter: round robin with deficit rounds, grant pipeline control and DEF tables
 //
-// G0 picks the repull list or the next eligible source after the round-robin pointer,
-// G1 reads DEF0 and DEF1, G2 decodes them, G3 adds the quantum and G4 commits. At the
-// commit we send the head pull if the deficit covers it, write the deficit back, and kill
-// every younger grant of the same list unless the commit dequeued and left the list
-// non-empty. The unit also keeps active and done per source, sweeps the tables after
-// reset, serves the quantum accesses of the registers and queues the error tokens.
+// G0 picks the repull list or the next eligible source after the round-robin pointer, and
+// in a slot that no eligible source can take, a done source for its next round. G1 reads
+// DEF0 and DEF1, G2 decodes them, G3 adds the quantum and G4 commits. At the commit we send
+// the head pull if the deficit, or the deficit refilled by one quantum, covers it, write the
+// deficit back, and kill every younger grant of the same list unless the commit dequeued and
+// left the list non-empty. The unit also keeps active, done and done-next per source, sweeps
+// the tables after reset, serves the quantum accesses of the registers and queues the error
+// tokens.
 module psch_arbiter
   import psch_pkg::*;
 #(
@@ -210,6 +212,7 @@ module psch_arbiter
   // E2 decision from active as it stands
   logic [NUM_SOURCES-1:0] active;
   logic [NUM_SOURCES-1:0] done;
+  logic [NUM_SOURCES-1:0] done_next;
   logic                   e2_data;
   logic                   e2_active;
 
@@ -318,68 +321,122 @@ module psch_arbiter
   assign grant_allowed = init_done & ~operation_issue & (fifo_free > CREDIT_BITS'(in_flight)) & ~(head_busy & enq_valid);
   assign repull_request = repull_ready & ~last_repull;
 
-  // G0: round robin over eligible sources
-  logic [PADDED_SOURCES-1:0] request;
-  logic [GROUPS-1:0]         pointer_group;
-  logic [GROUPS-1:0]         pointer_after_group;
-  logic [GROUP_SIZE-1:0]     pointer_after_position;
-  logic [GROUPS-1:0]         group_request;
-  logic [GROUPS-1:0]         group_masked;
-  logic                      use_masked;
-  logic [GROUPS-1:0]         group_first_request;
-  logic [GROUPS-1:0]         group_first_masked;
-  logic [GROUPS-1:0]         group_first;
-  logic [GROUPS-1:0][GROUP_SIZE-1:0] first_request;
-  logic [GROUPS-1:0][GROUP_SIZE-1:0] first_masked;
-  logic [GROUP_SIZE-1:0]     position_request;
-  logic [GROUP_SIZE-1:0]     position_masked;
-  logic [GROUP_SIZE-1:0]     picked_position;
-  logic                      new_round;
+  // G0: round robin over eligible sources. Four requests are searched side by side:
+  // eligible and next-round sources, each first without the sources that still have a
+  // grant in G2 to G4 and then without the last pick only. A source with a grant in
+  // flight is taken last, because a commit that empties its list kills the younger grant.
+  localparam int LEVELS = 4;
+  localparam int LEVEL_FRESH = 0;
+  localparam int LEVEL_FRESH_NEXT = 1;
+  localparam int LEVEL_ELIGIBLE = 2;
+  localparam int LEVEL_NEXT = 3;
+
+  logic [GROUPS-1:0]                 pointer_group;
+  logic [GROUPS-1:0]                 pointer_after_group;
+  logic [GROUP_SIZE-1:0]             pointer_after_position;
+  logic [PADDED_SOURCES-1:0]         flight_source;
+  logic [2:0][GROUPS-1:0]            flight_group;
+  logic [2:0][GROUP_SIZE-1:0]        flight_position;
+  logic [LEVELS-1:0][PADDED_SOURCES-1:0] request;
+  logic [LEVELS-1:0][GROUPS-1:0]     group_request;
+  logic [LEVELS-1:0][GROUPS-1:0]     group_masked;
+  logic [LEVELS-1:0][GROUPS-1:0][GROUP_SIZE-1:0] first_request;
+  logic [LEVELS-1:0][GROUPS-1:0][GROUP_SIZE-1:0] first_masked;
+  logic [LEVELS-1:0][GROUPS-1:0]     level_group;
+  logic [LEVELS-1:0][GROUP_SIZE-1:0] level_position;
+  logic [LEVELS-1:0]                 level_any;
+  logic [GROUPS-1:0]                 group_first;
+  logic [GROUP_SIZE-1:0]             picked_position;
+  logic                              new_round;
 
   // the source picked in the previous cycle sits out this one
   for (genvar g = 0; g < GROUPS; g++) begin : g_last
     assign last_source[g*GROUP_SIZE +: GROUP_SIZE] = g1_position & {GROUP_SIZE{g1_group[g]}};
+    assign flight_source[g*GROUP_SIZE +: GROUP_SIZE] = (flight_position[0] & {GROUP_SIZE{flight_group[0][g]}})
+                                                     | (flight_position[1] & {GROUP_SIZE{flight_group[1][g]}})
+                                                     | (flight_position[2] & {GROUP_SIZE{flight_group[2][g]}});
+  end
+
+  // picks in G2, G3 and G4, as one-hots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_group <= '0;
+      flight_position <= '0;
+    end else begin
+      flight_group <= {flight_group[1:0], g1_group};
+      flight_position <= {flight_position[1:0], g1_position};
+    end
   end
 
   always_comb begin
     request = '0;
-    request[NUM_SOURCES-1:0] = active & ~done & ~last_source[NUM_SOURCES-1:0];
+    request[LEVEL_ELIGIBLE][NUM_SOURCES-1:0] = active & ~done & ~last_source[NUM_SOURCES-1:0];
+    request[LEVEL_NEXT][NUM_SOURCES-1:0] = active & done & ~done_next & ~last_source[NUM_SOURCES-1:0];
+    request[LEVEL_FRESH] = request[LEVEL_ELIGIBLE] & ~flight_source;
+    request[LEVEL_FRESH_NEXT] = request[LEVEL_NEXT] & ~flight_source;
   end
 
   assign new_round = ~|(active & ~done);
 
-  // Both searches, after the pointer and from the start, run in parallel and are
-  // chosen at the end, so the choice does not fan out into the group logic.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [GROUP_SIZE-1:0] group_bits;
-    logic [GROUP_SIZE-1:0] masked_bits;
+  // Each search, after the pointer and from the start, runs in parallel with the others,
+  // and the choice comes at the end, so it does not fan out into the group logic.
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [GROUP_SIZE-1:0] group_bits;
+      logic [GROUP_SIZE-1:0] masked_bits;
 
-    assign group_bits = request[g*GROUP_SIZE +: GROUP_SIZE];
-    assign masked_bits = group_bits & ({GROUP_SIZE{pointer_after_group[g]}} | ({GROUP_SIZE{pointer_group[g]}} & pointer_after_position));
-    assign group_request[g] = |group_bits;
-    assign group_masked[g] = |masked_bits;
-    assign first_request[g] = first_position(group_bits);
-    assign first_masked[g] = first_position(masked_bits);
+      assign group_bits = request[l][g*GROUP_SIZE +: GROUP_SIZE];
+      assign masked_bits = group_bits & ({GROUP_SIZE{pointer_after_group[g]}} | ({GROUP_SIZE{pointer_group[g]}} & pointer_after_position));
+      assign group_request[l][g] = |group_bits;
+      assign group_masked[l][g] = |masked_bits;
+      assign first_request[l][g] = first_position(group_bits);
+      assign first_masked[l][g] = first_position(masked_bits);
+    end
+
+    logic                  use_masked;
+    logic [GROUPS-1:0]     group_first_request;
+    logic [GROUPS-1:0]     group_first_masked;
+    logic [GROUP_SIZE-1:0] position_request;
+    logic [GROUP_SIZE-1:0] position_masked;
+
+    // Next-round picks take only slots that no eligible source can use, so they need no
+    // round-robin order of their own and search from source 0.
+    if (l == LEVEL_FRESH || l == LEVEL_ELIGIBLE) begin : g_round_robin
+      assign use_masked = |group_masked[l];
+    end else begin : g_from_start
+      assign use_masked = 1'b0;
+    end
+
+    assign group_first_request = group_request[l] & ~below_group(group_request[l]);
+    assign group_first_masked = group_masked[l] & ~below_group(group_masked[l]);
+
+    always_comb begin
+      position_request = '0;
+      position_masked = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        position_request = position_request | (first_request[l][g] & {GROUP_SIZE{group_first_request[g]}});
+        position_masked = position_masked | (first_masked[l][g] & {GROUP_SIZE{group_first_masked[g]}});
+      end
+    end
+
+    assign level_any[l] = |group_request[l];
+    assign level_group[l] = use_masked ? group_first_masked : group_first_request;
+    assign level_position[l] = use_masked ? position_masked : position_request;
   end
 
-  assign use_masked = |group_masked;
-  assign group_first_request = group_request & ~below_group(group_request);
-  assign group_first_masked = group_masked & ~below_group(group_masked);
-
   always_comb begin
-    position_request = '0;
-    position_masked = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      position_request = position_request | (first_request[g] & {GROUP_SIZE{group_first_request[g]}});
-      position_masked = position_masked | (first_masked[g] & {GROUP_SIZE{group_first_masked[g]}});
+    group_first = level_group[LEVEL_NEXT];
+    picked_position = level_position[LEVEL_NEXT];
+    for (int l = LEVELS - 2; l >= 0; l--) begin
+      if (level_any[l]) begin
+        group_first = level_group[l];
+        picked_position = level_position[l];
+      end
     end
   end
 
-  assign group_first = use_masked ? group_first_masked : group_first_request;
-  assign picked_position = use_masked ? position_masked : position_request;
-
   assign pick_repull = grant_allowed & repull_request;
-  assign pick_source = grant_allowed & ~repull_request & (|group_request);
+  assign pick_source = grant_allowed & ~repull_request & (level_any[LEVEL_ELIGIBLE] | level_any[LEVEL_NEXT]);
 
   // The pointer follows the pick one cycle late, from the G1 registers, to keep its
   // update out of the select loop. The pick of that cycle sits out as the last source.
@@ -739,6 +796,7 @@ module psch_arbiter
   logic                    g2_deficit_grant;
   logic                    g2_def0_used;
   logic [DEFICIT_BITS-1:0] deficit_after_send;
+  logic [DEFICIT_BITS-1:0] sent_deficit;
 
   assign def0_read_field = def0_read_data[FIELD_BITS*g2_source[1:0] +: FIELD_BITS];
   assign def1_read_field = def1_read_data[FIELD_BITS*g2_source[1:0] +: FIELD_BITS];
@@ -761,7 +819,7 @@ module psch_arbiter
 
   assign g2_deficit_grant = g2_valid & ~g2_repull;
   assign g2_def0_used = ~g2_deficit_forwarded & ~g2_forward;
-  assign g2_deficit = g2_forward ? deficit_after_send
+  assign g2_deficit = g2_forward ? sent_deficit
                     : g2_deficit_forwarded ? g2_deficit_forward
                     : def0_double ? '0
                     : def0_corrected;
@@ -824,14 +882,14 @@ module psch_arbiter
     g3_quantum <= g2_quantum;
   end
 
-  // G3: deficit and quantum in force, refill and restart values ahead of the commit. The
-  // deficit in force is min(D, DEFICIT_LIMIT), so a lowered limit caps D at the source's
-  // next grant. The quantum in force is min(Q, DEFICIT_LIMIT - 1,023), and as
-  // DEFICIT_LIMIT is never below 1,024 that bound is its low ten bits plus one. A refill
-  // comes only with D below the longest pull's cost of 1,024, so D + Q stays within
-  // DEFICIT_LIMIT and needs no clamp, and the restart value min(Q, DEFICIT_LIMIT) is the
-  // quantum in force itself.
-  logic [DEFICIT_BITS-1:0] g3_deficit_in_force;
+  // G3: quantum in force, refill and restart values ahead of the commit. The quantum in
+  // force is min(Q, DEFICIT_LIMIT - 1,023), and as DEFICIT_LIMIT is never below 1,024 that
+  // bound is its low ten bits plus one. A refill comes only with D below the longest
+  // pull's cost of 1,024, so D + Q stays within DEFICIT_LIMIT and needs no clamp, and the
+  // restart value min(Q, DEFICIT_LIMIT) is the quantum in force itself. Every value
+  // written to DEF0 is at most 1,024 (below the cost after a refill that sends, below the
+  // cost after one that does not, or the quantum in force), so D never exceeds
+  // DEFICIT_LIMIT either.
   logic [DEFICIT_BITS-1:0] quantum_bound;
   logic [DEFICIT_BITS-1:0] g3_quantum_in_force;
   logic [DEFICIT_BITS:0]   refill_sum;
@@ -840,13 +898,12 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] g3_deficit_less;
   logic                    g3_deficit_zero;
 
-  assign g3_deficit_in_force = (g3_deficit > deficit_limit) ? deficit_limit : g3_deficit;
   assign quantum_bound = {1'b0, deficit_limit[DEFICIT_BITS-2:0]} + 1'b1;
   assign g3_quantum_in_force = (g3_quantum > {1'b0, deficit_limit[DEFICIT_BITS-2:0]}) ? quantum_bound : g3_quantum;
-  assign refill_sum = {1'b0, g3_deficit_in_force} + {1'b0, g3_quantum_in_force};
+  assign refill_sum = {1'b0, g3_deficit} + {1'b0, g3_quantum_in_force};
   assign g3_refill = refill_sum[DEFICIT_BITS-1:0];
   assign g3_restart = g3_quantum_in_force;
-  assign g3_deficit_less = g3_deficit_in_force - 1'b1;
+  assign g3_deficit_less = g3_deficit - 1'b1;
   assign g3_deficit_zero = g3_deficit == '0;
 
   // G4 stage registers
@@ -860,13 +917,18 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] g4_restart;
   logic [DEFICIT_BITS-1:0] g4_deficit_less;
   logic                    g4_deficit_zero;
+  logic                    g4_next_round;
   logic                    g4_clk;
 
+  // A grant commits for the source's next round when the source is done in the round that
+  // stands at G4. Its own older commits are at least two cycles ahead, so only a round
+  // change in G3 can move the bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       g4_valid <= 1'b0;
       g4_repull <= 1'b0;
       g4_source <= '0;
+      g4_next_round <= 1'b0;
       g4_enqueue_same <= 1'b0;
       g4_def0_single <= 1'b0;
       g4_def0_double <= 1'b0;
@@ -877,6 +939,7 @@ module psch_arbiter
       g4_valid <= g3_live;
       g4_repull <= g3_repull;
       g4_source <= g3_source;
+      g4_next_round <= ~g3_repull & (new_round ? done_next[g3_source] : done[g3_source]);
       g4_enqueue_same <= e1_valid & same_list(e1_repull, e1_source, g3_repull, g3_source);
       g4_def0_single <= g3_def0_single;
       g4_def0_double <= g3_def0_double;
@@ -894,7 +957,7 @@ module psch_arbiter
   );
 
   always_ff @(posedge g4_clk) begin
-    g4_deficit <= g3_deficit_in_force;
+    g4_deficit <= g3_deficit;
     g4_refill <= g3_refill;
     g4_restart <= g3_restart;
     g4_deficit_less <= g3_deficit_less;
@@ -905,16 +968,27 @@ module psch_arbiter
   // compared as 16 D >= length, and the subtraction of the cost takes the rounding bit as
   // its borrow. The one-unit cost of a zero length comes in late: a zero deficit never
   // sends, and a zero length takes D - 1 from G3, so the compare and the subtraction
-  // stay as they were.
-  logic g4_send;
-  logic g4_length_zero;
-  logic list_continues;
+  // stay as they were. A deficit short of the cost is refilled by one quantum in the same
+  // visit, which sends if the refill covers the cost and ends the source's round either
+  // way. The refill is never zero, since the quantum in force is at least 1.
+  logic                    g4_send;
+  logic                    send_direct;
+  logic                    send_refill;
+  logic                    g4_length_zero;
+  logic                    list_continues;
+  logic                    round_end;
+  logic [DEFICIT_BITS-1:0] refill_after_send;
 
   assign g4_length_zero = ~|g4_length;
-  assign g4_send = g4_repull | (({g4_deficit, 4'b0} >= {1'b0, g4_length}) & ~g4_deficit_zero);
+  assign send_direct = ({g4_deficit, 4'b0} >= {1'b0, g4_length}) & ~g4_deficit_zero;
+  assign send_refill = ({g4_refill, 4'b0} >= {1'b0, g4_length}) & ~send_direct;
+  assign g4_send = g4_repull | send_direct | send_refill;
   assign g4_error = g4_head_error | g4_pq_error;
   assign deficit_after_send = g4_length_zero ? g4_deficit_less
                             : g4_deficit - g4_length[LENGTH_BITS-1:4] - DEFICIT_BITS'(|g4_length[3:0]);
+  assign refill_after_send = g4_length_zero ? g4_refill - 1'b1
+                           : g4_refill - g4_length[LENGTH_BITS-1:4] - DEFICIT_BITS'(|g4_length[3:0]);
+  assign sent_deficit = send_direct ? deficit_after_send : refill_after_send;
 
   assign commit_valid = g4_valid;
   assign commit_repull = g4_repull;
@@ -923,38 +997,50 @@ module psch_arbiter
   assign commit_empty = commit_dequeue & g4_empty;
   assign commit_error = g4_valid & g4_error;
   assign list_continues = commit_dequeue & ~g4_empty;
-  assign commit_kill = g4_valid & ~list_continues;
+
+  // A commit that ends the source's next round also kills its younger grants, so that no
+  // grant commits for a round beyond the next.
+  assign round_end = g4_valid & ~g4_repull & ~g4_error & (~send_direct | g4_empty);
+  assign commit_kill = g4_valid & (~list_continues | (round_end & g4_next_round));
 
   assign deficit_write = g4_valid & ~g4_repull & ~g4_error;
   assign deficit_value = ~g4_send ? g4_refill
                        : g4_empty ? g4_restart
-                       : deficit_after_send;
+                       : sent_deficit;
 
   assign gnt_valid = commit_dequeue;
   assign gnt_repull = g4_repull;
   assign gnt_source = g4_repull ? g4_pq_source : g4_source;
 
-  // active and done. A bit is set by any enqueue of an inactive source and cleared by one
-  // that met a bad tail, which needs no lookup of active on the wide update.
-  logic                   done_set;
+  // active, done and done-next. An active bit is set by any enqueue of an inactive source
+  // and cleared by one that met a bad tail, which needs no lookup of active on the wide
+  // update.
   logic                   active_clear;
   logic [NUM_SOURCES-1:0] enqueue_bit;
+  logic [NUM_SOURCES-1:0] round_end_bit;
 
   assign enqueue_bit = e2_data ? e2_source_bit[NUM_SOURCES-1:0] : '0;
+  assign active_clear = g4_valid & ~g4_repull & (g4_error | commit_empty);
+  assign round_end_bit = round_end ? source_bit(g4_source) : '0;
 
   // A commit that empties its list ends the source's round as well, so a source that
-  // refills waits for the next round instead of holding this one open.
-  assign done_set = g4_valid & ~g4_repull & ~g4_error & (~g4_send | g4_empty);
-  assign active_clear = g4_valid & ~g4_repull & (g4_error | commit_empty);
-
+  // refills waits for the next round instead of holding this one open. At a round change
+  // the next round's done bits move up, with a next-round commit of the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= '0;
       done <= '0;
+      done_next <= '0;
     end else begin
       active <= (active & ~(e2_tail_bad ? enqueue_bit : '0) & ~(active_clear ? source_bit(g4_source) : '0))
               | (~active & enqueue_bit);
-      done <= new_round ? '0 : (done | (done_set ? source_bit(g4_source) : '0));
+      if (new_round) begin
+        done <= done_next | (g4_next_round ? round_end_bit : '0);
+        done_next <= '0;
+      end else begin
+        done <= done | (g4_next_round ? '0 : round_end_bit);
+        done_next <= done_next | (g4_next_round ? round_end_bit : '0);
+      end
     end
   end
 
@@ -1066,8 +1152,10 @@ module psch_arbiter
   one_source_spacing: assert property (@(posedge clk) disable iff (rst)
     !(g2_valid && g3_valid && same_list(g2_repull, g2_source, g3_repull, g3_source))
     && !(g3_valid && g4_valid && same_list(g3_repull, g3_source, g4_repull, g4_source)));
-  commit_not_done: assert property (@(posedge clk) disable iff (rst)
-    !(g4_valid && !g4_repull && done[g4_source]));
+  commit_within_next_round: assert property (@(posedge clk) disable iff (rst)
+    !(g4_valid && !g4_repull && done[g4_source] && done_next[g4_source]));
+  next_round_as_done: assert property (@(posedge clk) disable iff (rst)
+    !(g4_valid && !g4_repull && (g4_next_round != done[g4_source])));
   deficit_words_apart: assert property (@(posedge clk) disable iff (rst)
     !(g1_deficit_read && def0_write_enable && (def0_write_word == g1_word))
     && !((g1_deficit_read || g1_operation_read) && def1_write_enable));
@@ -1076,9 +1164,11 @@ module psch_arbiter
   limit_covers_longest_pull: assert property (@(posedge clk) disable iff (rst)
     deficit_limit[DEFICIT_BITS-1]);
   refill_within_limit: assert property (@(posedge clk) disable iff (rst)
-    !(g3_valid && !g3_repull && !g3_deficit_in_force[DEFICIT_BITS-1] && (refill_sum > {1'b0, deficit_limit})));
+    !(g3_valid && !g3_repull && !g3_deficit[DEFICIT_BITS-1] && (refill_sum > {1'b0, deficit_limit})));
+  deficit_within_limit: assert property (@(posedge clk) disable iff (rst)
+    !(g3_valid && !g3_repull && (g3_deficit > DEFICIT_BITS'(1024))));
   round_not_during_commit: assert property (@(posedge clk) disable iff (rst)
-    !(new_round && done_set));
+    !(new_round && round_end && !g4_next_round));
   deficit_buffer_room: assert property (@(posedge clk) disable iff (rst)
     !(deficit_write && !(|(buffer_hit | buffer_allocate))));
   repull_ready_waiting: assert property (@(posedge clk) disable iff (rst)

@@ -63,8 +63,8 @@ module psch_pull_queue
   localparam int BANK_WORDS = PQ_ENTRIES / BANKS;
   localparam int WORD_BITS = 8;
   localparam int PREFETCH_DEPTH = 2;
-  localparam int POOL_ENTRIES = 8;
-  localparam int POOL_READY_ENTRIES = 4;
+  localparam int POOL_ENTRIES = 12;
+  localparam int POOL_READY_ENTRIES = 8;
   localparam int DATA_BITS = 57;
   localparam int HALF_BITS = PQ_POINTER_BITS / 2;
   localparam int HALF_SLOTS = 1 << HALF_BITS;

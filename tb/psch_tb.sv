@@ -31,6 +31,7 @@ package psch_bench_pkg;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int TOKEN_RESET_CYCLES = 4;
   localparam int REPULL_LATENCY_LIMIT = 10;
+  localparam int TURN_LIMIT = 4;
   localparam int TRANSMIT_LATENCY_LIMIT = 8;
 
   // Round robin over eight classes plus the txd FIFO and release pipeline
@@ -42,8 +43,32 @@ package psch_bench_pkg;
   localparam int OUTPUT_REGISTERS = 2;
   localparam int INPUT_STAGE_HEADERS = 3;
 
+  // headers in I0 to E2 and the skid buffer, which hdr_ready leaves room for
+  localparam int HEADERS_IN_BLOCK = 8;
+
   // bursts of new lists at random offsets after the fixed HEAD buffer overruns
   localparam int RANDOM_BURSTS = 150;
+
+  // Stream windows of workload and sustained, after one window to settle.
+  // The backlogs last through every window: the workload's headers are 10%
+  // pull headers, so its pull queue loses 100 pulls and its waiting counts
+  // 900 pulls every 1,000 cycles, and sustained has no pull headers at all.
+  localparam int STREAM_SOURCES = 128;
+  localparam int STREAM_WINDOW_CYCLES = 1000;
+  localparam int WORKLOAD_WINDOWS = 3;
+  localparam int WORKLOAD_BACKLOG = 720;
+  localparam int WORKLOAD_WAITING = 4400;
+  localparam int SUSTAINED_WINDOWS = 3;
+  localparam int SUSTAINED_BACKLOG = 600;
+  localparam int SUSTAINED_WAITING = 4400;
+
+  // Sustained phase B: grants read one bank for 16 in a row, lists of six
+  // pulls, and a data header only for a list that the model sees with three
+  // or more. That covers a pull granted and not yet shown, and one more
+  // grant before the header reaches E2.
+  localparam int BANK_RUN = 16;
+  localparam int BANK_DEPTH = 6;
+  localparam int ACTIVE_MARGIN = 3;
 
   class psch_bench;
 
@@ -106,6 +131,10 @@ package psch_bench_pkg;
     longint      token_count = 0;
     longint      transmit_count = 0;
     longint      token_ticks = 0;
+    longint      header_refused = 0;
+    longint      header_idle = 0;
+    longint      descriptor_refused = 0;
+    longint      descriptor_idle = 0;
     longint      first_hdr_ready = -1;
     longint      first_desc_ready = -1;
     longint      first_header_taken = -1;
@@ -115,11 +144,21 @@ package psch_bench_pkg;
     int          others_served[NUM_CLASSES];
 
     // Two backlogged sources with a quantum of one unit and pulls of one
-    // unit must take turns, one pull token each per round.
+    // unit send one pull token each per round. A source may be granted for
+    // its next round while the other still holds the current one open, and a
+    // grant picked in one round may commit two rounds later, so one source
+    // can send four tokens in a row (its rounds r to r + 3 between the
+    // other's rounds r + 1 and r + 2). Each source has sent every round
+    // before the current one and none beyond the next, so from any start the
+    // two counts stay within four of each other.
     bit          turns_on = 1'b0;
     int          turn_sources[2];
     int          turn_last = -1;
+    int          turn_run = 0;
+    int          turn_counts[2];
     int          turn_tokens = 0;
+    int          turn_longest = 0;
+    int          turn_widest = 0;
     int          next_tag = 0;
     int          psn_next[NUM_SOURCES];
 
@@ -205,6 +244,10 @@ package psch_bench_pkg;
           model.descriptor(vif.desc_data, cycle);
         end
         descriptor_stuck = (vif.desc_valid && !desc_ready) ? descriptor_stuck + 1 : 0;
+        if (!vif.hdr_valid) header_idle++;
+        else if (!hdr_ready) header_refused++;
+        if (!vif.desc_valid) descriptor_idle++;
+        else if (!desc_ready) descriptor_refused++;
 
         monitor_tokens();
         monitor_transmit();
@@ -233,11 +276,20 @@ package psch_bench_pkg;
         end
         if (turns_on && tok_data[1:0] == TOKEN_PULL
             && (int'(tok_data[13:2]) == turn_sources[0] || int'(tok_data[13:2]) == turn_sources[1])) begin
-          if (int'(tok_data[13:2]) == turn_last)
-            fail($sformatf("deficit rounds: source %0d sent two pull tokens in a row while source %0d was backlogged, both with quantum and cost 1",
-                           turn_last, turn_sources[0] + turn_sources[1] - turn_last));
+          if (int'(tok_data[13:2]) != turn_last) turn_run = 1;
+          else turn_run++;
           turn_last = tok_data[13:2];
+          turn_counts[turn_last == turn_sources[1]]++;
           turn_tokens++;
+          if (turn_run > turn_longest) turn_longest = turn_run;
+          if (turn_counts[0] - turn_counts[1] > turn_widest) turn_widest = turn_counts[0] - turn_counts[1];
+          if (turn_counts[1] - turn_counts[0] > turn_widest) turn_widest = turn_counts[1] - turn_counts[0];
+          if (turn_run > TURN_LIMIT)
+            fail($sformatf("deficit rounds: source %0d sent %0d pull tokens in a row while source %0d was backlogged, both with quantum and cost 1",
+                           turn_last, turn_run, turn_sources[0] + turn_sources[1] - turn_last));
+          if (turn_counts[0] - turn_counts[1] > TURN_LIMIT || turn_counts[1] - turn_counts[0] > TURN_LIMIT)
+            fail($sformatf("deficit rounds: sources %0d and %0d, both backlogged with quantum and cost 1, sent %0d and %0d pull tokens since the watch began",
+                           turn_sources[0], turn_sources[1], turn_counts[0], turn_counts[1]));
         end
         check(model.token(tok_data, cycle));
           last_token_latency = token_shown - 1 - model.matched_cycle;
@@ -559,7 +611,7 @@ package psch_bench_pkg;
     endfunction
 
     // ------------------------------------------------------------------
-    // workload: all four streams every cycle, pacing off
+    // stream windows: the four streams counted over windows of sustained traffic
     // ------------------------------------------------------------------
 
     int workload_sources[$];
@@ -584,14 +636,133 @@ package psch_bench_pkg;
       pull_bag.delete(index);
     endfunction
 
+    function int workload_source();
+      return workload_sources[$urandom_range(workload_sources.size() - 1)];
+    endfunction
+
+    function void pick_workload_sources();
+      int order[NUM_SOURCES];
+      foreach (order[s]) order[s] = s;
+      order.shuffle();
+      workload_sources.delete();
+      for (int i = 0; i < STREAM_SOURCES; i++) workload_sources.push_back(order[i]);
+    endfunction
+
+    // The waiting pulls go in first, while no descriptor is stored, and then
+    // data headers until the pull queue holds the backlog. DEFICIT_LIMIT
+    // stays at 1,024 meanwhile, which leaves a quantum in force of 1, so
+    // nearly every grant is a visit that sends nothing. The backlog thus
+    // builds with tok_ready high and the paced FIFO empty, and the windows
+    // see only what the traffic itself leaves in the FIFO.
+    task build_backlog(string name, int waiting, int backlog, bit mixed_lengths);
+      longint tokens_before;
+      longint start;
+      int     busy;
+
+      config_write(REG_DEFICIT_LIMIT, COST_MAX);
+      for (int i = 0; i < waiting; i++) send_header(pull_header(balanced_pull_class()));
+      wait_sent();
+
+      tokens_before = token_count;
+      start = cycle;
+      busy = 0;
+      while (model.pending_pulls() < backlog) begin
+        if (header_queue.size() < 2) send_data(workload_source(), mixed_lengths ? random_length() : 64);
+        @(negedge vif.clk);
+        busy = (token_taken == cycle) ? busy + 1 : 0;
+        if (cycle - start > 4 * backlog) fail($sformatf("%s: the backlog stopped at %0d pulls", name, model.pending_pulls()));
+      end
+      $display("%s: %0d waiting pulls, and %0d pulls queued in %0d cycles while %0d tokens left",
+               name, waiting, model.pending_pulls(), cycle - start, token_count - tokens_before);
+      if (busy > 20)
+        defer($sformatf("%s: a token left in each of the last %0d cycles of the backlog, so the paced FIFO may hold granted pulls",
+                        name, busy));
+      config_write(REG_DEFICIT_LIMIT, DEFAULT_DEFICIT_LIMIT);
+    endtask
+
+    longint window_transfers[4];
+    longint window_refused[2];
+    longint window_idle[2];
+    int     window_token_gap;
+    int     window_most_pulls;
+
+    // Transfers of each stream in one window, the cycles in which a header or
+    // descriptor was held at the port or none was offered, the longest run of
+    // cycles without a token and the most pulls held.
+    task stream_window(int length);
+      longint transfers_before[4];
+      longint refused_before[2];
+      longint idle_before[2];
+      int     run;
+
+      transfers_before = '{header_count, descriptor_count, token_count, transmit_count};
+      refused_before = '{header_refused, descriptor_refused};
+      idle_before = '{header_idle, descriptor_idle};
+      window_token_gap = 0;
+      window_most_pulls = 0;
+      run = 0;
+      repeat (length) begin
+        @(negedge vif.clk);
+        if (model.pending_pulls() > window_most_pulls) window_most_pulls = model.pending_pulls();
+        if (token_taken == cycle) run = 0;
+        else begin
+          run++;
+          if (run > window_token_gap) window_token_gap = run;
+        end
+      end
+      window_transfers = '{header_count - transfers_before[0], descriptor_count - transfers_before[1],
+                           token_count - transfers_before[2], transmit_count - transfers_before[3]};
+      window_refused = '{header_refused - refused_before[0], descriptor_refused - refused_before[1]};
+      window_idle = '{header_idle - idle_before[0], descriptor_idle - idle_before[1]};
+    endtask
+
+    function void show_window(string name, int window, int length);
+      int shortest;
+      int longest;
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (workload_sources[i]) begin
+        if (model.pulls[workload_sources[i]].size() < shortest) shortest = model.pulls[workload_sources[i]].size();
+        if (model.pulls[workload_sources[i]].size() > longest) longest = model.pulls[workload_sources[i]].size();
+      end
+      $display("%s: window %0d of %0d cycles: hdr %0d, desc %0d, tok %0d, txd %0d; hdr_ready low %0d, desc_ready low %0d, nothing offered %0d and %0d; longest token gap %0d, pulls held up to %0d and %0d at the end, %0d to %0d a list, %0d waiting",
+               name, window, length, window_transfers[0], window_transfers[1], window_transfers[2], window_transfers[3],
+               window_refused[0], window_refused[1], window_idle[0], window_idle[1], window_token_gap,
+               window_most_pulls, model.pending_pulls(), shortest, longest, waiting_pulls());
+    endfunction
+
+    // The stimulus must leave room in the pull queue and keep both west
+    // streams offered, so that neither stream stops for a reason of its own.
+    function void check_window_stimulus(string name, int window);
+      int room;
+      room = PQ_ENTRIES - STREAM_SOURCES - 2 - HEADERS_IN_BLOCK;
+      if (window_most_pulls > room)
+        defer($sformatf("%s: %0d pulls held in window %0d, above the %0d that leave the pull queue room for every header inside the block, the stimulus is wrong",
+                        name, window_most_pulls, window, room));
+      if (window_idle[0] > 0 || window_idle[1] > 0)
+        defer($sformatf("%s: no header in %0d cycles and no descriptor in %0d cycles of window %0d, the stimulus is wrong",
+                        name, window_idle[0], window_idle[1], window));
+    endfunction
+
+    function int waiting_pulls();
+      int total;
+      total = 0;
+      foreach (model.waiting[c]) total += model.waiting[c];
+      return total;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // workload: all four streams every cycle, pacing off
+    // ------------------------------------------------------------------
+
     task workload_feed();
       int pick;
       while (feeding) begin
         while (header_queue.size() < 4) begin
           pick = $urandom_range(99);
-          if (pick < 48) send_data(workload_sources[$urandom_range(workload_sources.size() - 1)], random_length());
+          if (pick < 86) send_data(workload_source(), random_length());
           else if (pick < 96) send_header(pull_header(balanced_pull_class()));
-          else if (pick < 98) send_trimmed(workload_sources[$urandom_range(workload_sources.size() - 1)], random_length());
+          else if (pick < 98) send_trimmed(workload_source(), random_length());
           else config_read($urandom_range(8'h3B));
         end
         while (descriptor_queue.size() < 4) send_descriptor(random_descriptor(), balanced_class());
@@ -600,62 +771,41 @@ package psch_bench_pkg;
     endtask
 
     task test_workload();
-      int      order[NUM_SOURCES];
-      longint  counts_before[4];
-      longint  counts_after[4];
-      longint  window_start;
-      real     window_start_ns;
-      int      rate;
-      int      least;
-      string   names[4];
+      real start_ns;
+      int  rate;
+      int  least;
 
       pacing_off();
-      foreach (order[s]) order[s] = s;
-      order.shuffle();
-      for (int i = 0; i < 128; i++) workload_sources.push_back(order[i]);
+      pick_workload_sources();
 
       // the largest quanta that the reset limit allows
       foreach (workload_sources[i]) set_quantum(workload_sources[i], 1024);
       drain();
 
-      // one pull per source leaves every deficit at its quantum
-      foreach (workload_sources[i]) send_data(workload_sources[i], 64);
-      drain();
+      build_backlog("workload", WORKLOAD_WAITING, WORKLOAD_BACKLOG, 1'b1);
 
-      // preload with the east port held
-      token_hold = 1'b1;
-      transmit_hold = 1'b1;
-      for (int i = 0; i < 24 * NUM_CLASSES; i++) send_descriptor(random_descriptor(), balanced_class());
-      for (int k = 0; k < 6; k++) foreach (workload_sources[i]) send_data(workload_sources[i], random_length());
-      for (int i = 0; i < 120 * NUM_CLASSES; i++) send_header(pull_header(balanced_pull_class()));
-      wait_sent();
-      wait_cycles(20);
-
-      // streaming
+      // streaming, with one window for the limit write to settle
       feeding = 1'b1;
       fork
         workload_feed();
       join_none
-      token_hold = 1'b0;
-      transmit_hold = 1'b0;
-      wait_cycles(200);
+      stream_window(STREAM_WINDOW_CYCLES);
+      show_window("workload", 0, STREAM_WINDOW_CYCLES);
 
-      counts_before = '{header_count, descriptor_count, token_count, transmit_count};
-      window_start = cycle;
-      window_start_ns = $realtime;
-      wait_cycles(1200);
-      counts_after = '{header_count, descriptor_count, token_count, transmit_count};
+      start_ns = $realtime;
+      least = 1000000;
+      for (int window = 1; window <= WORKLOAD_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        show_window("workload", window, STREAM_WINDOW_CYCLES);
+        check_window_stimulus("workload", window);
+        foreach (window_transfers[i]) begin
+          rate = int'(window_transfers[i] * 1000 / STREAM_WINDOW_CYCLES);
+          if (rate < least) least = rate;
+        end
+      end
       feeding = 1'b0;
 
-      names = '{"hdr", "desc", "tok", "txd"};
-      least = 1000000;
-      for (int i = 0; i < 4; i++) begin
-        rate = int'((counts_after[i] - counts_before[i]) * 1000 / (cycle - window_start));
-        $display("workload: %s %0d transfers in %0d cycles, %0d per 1000", names[i],
-                 counts_after[i] - counts_before[i], cycle - window_start, rate);
-        if (rate < least) least = rate;
-      end
-      $display("FIGURE workload_start_ns %0d", longint'(window_start_ns));
+      $display("FIGURE workload_start_ns %0d", longint'(start_ns));
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
       $display("FIGURE stream_rate_permille %0d", least);
 
@@ -1229,6 +1379,8 @@ package psch_bench_pkg;
           wait_cycles(100);
           turn_sources = '{pair[0], pair[1]};
           turn_last = -1;
+          turn_run = 0;
+          turn_counts = '{0, 0};
           turns_on = 1'b1;
           token_hold = 1'b1;
           wait_cycles(60);
@@ -1253,7 +1405,8 @@ package psch_bench_pkg;
         end
         if (!used) fail($sformatf("three single errors in DEF0 bit %0d were never counted", position));
       end
-      $display("errors: %0d pull tokens of two sources with quantum 1 took turns", turn_tokens);
+      $display("errors: %0d pull tokens of two sources with quantum 1, at most %0d of one source in a row and %0d apart",
+               turn_tokens, turn_longest, turn_widest);
 
       foreach (pair[i]) begin
         set_quantum(pair[i], DEFAULT_QUANTUM);
@@ -1563,12 +1716,73 @@ package psch_bench_pkg;
       drain();
     endtask
 
+    // Sources 10 and 201 at the reset quantum, each served once so that both
+    // start a round with their quantum, then 400 data headers of 64 bytes for
+    // each, one a cycle in turn. Each round of the two carries 128 tokens.
+    // Both lists hold pulls from their first enqueue until after the last
+    // header, so every cycle must carry a token. The span opens once each
+    // source has sent a token. The second source's first header is taken a
+    // cycle after the first's and passes I0 to E2, G0 to G4 and the output
+    // register in as many cycles, so before its first token only one list
+    // can be granted. The span closes when the last header is taken.
+    task round_change_pair();
+      int     pair[2];
+      longint sent_before[2];
+      longint headers_end;
+      longint start;
+      longint tokens_before;
+      longint empty;
+      longint first_empty;
+      int     run;
+      int     longest;
+      int     rate;
+
+      pair = '{10, 201};
+      foreach (pair[i]) send_data(pair[i], 64);
+      drain();
+
+      foreach (pair[i]) sent_before[i] = model.pulls_by_source[pair[i]];
+      headers_end = header_count + 800;
+      for (int k = 0; k < 400; k++) foreach (pair[i]) send_data(pair[i], 64);
+      while (model.pulls_by_source[pair[0]] == sent_before[0] || model.pulls_by_source[pair[1]] == sent_before[1]) begin
+        @(negedge vif.clk);
+        if (header_count > headers_end - 700) fail("round change: no pull token of one of the two sources after 100 headers");
+      end
+
+      start = cycle;
+      tokens_before = token_count;
+      empty = 0;
+      first_empty = -1;
+      run = 0;
+      longest = 0;
+      while (header_count < headers_end) begin
+        @(negedge vif.clk);
+        if (token_taken == cycle) run = 0;
+        else begin
+          empty++;
+          if (first_empty < 0) first_empty = cycle;
+          run++;
+          if (run > longest) longest = run;
+        end
+      end
+      rate = int'((token_count - tokens_before) * 1000 / (cycle - start));
+      $display("round change: sources %0d and %0d sent %0d tokens in the %0d cycles from cycle %0d, %0d cycles without one, longest gap %0d",
+               pair[0], pair[1], token_count - tokens_before, cycle - start, start + 1, empty, longest);
+      $display("FIGURE two_source_round_rate_permille %0d", rate);
+      $display("FIGURE round_change_gap_cycles %0d", longest);
+      if (empty > 0)
+        defer($sformatf("two sources with pulls queued: %0d of %0d cycles carried no token, the first at cycle %0d, the longest gap %0d cycles",
+                        empty, cycle - start, first_empty, longest));
+      drain();
+    endtask
+
     task test_rates();
       int rate;
       int one[$];
       int two[$];
       int many[$];
       pacing_off();
+      round_change_pair();
 
       one = '{5};
       two = '{6, 300};
@@ -1596,6 +1810,176 @@ package psch_bench_pkg;
       if (rate < 950) defer($sformatf("the repull list and one source got %0d tokens per 1000 cycles, below 950", rate));
 
       check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // sustained: 128 busy lists, a data header and a descriptor every cycle
+    // ------------------------------------------------------------------
+
+    bit sustained_on = 1'b0;
+    int bank_order[$];
+    int short_list_headers = 0;
+
+    // Random sources, so that lists empty now and then and rounds end.
+    task sustained_feed();
+      while (sustained_on) begin
+        while (header_queue.size() < 4) begin
+          if ($urandom_range(99) < 2) send_trimmed(workload_source(), 64);
+          else send_data(workload_source(), 64);
+        end
+        while (descriptor_queue.size() < 4) send_descriptor(random_descriptor(), balanced_class());
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // An enqueue takes its spare tail slot B from the bank after the one that
+    // the rotation points to, and the rotation moves on by one bank at every
+    // enqueue. Data headers that come round robin over the sources in a
+    // fixed order of 128 therefore keep each list's pulls in one bank, given
+    // by the source's place in the order modulo 4. We place sources 16j to
+    // 16j + 15 (in index order) on the places j modulo 4, so the grants,
+    // which visit the sources in index order, read one bank for 16 grants in
+    // a row while every fourth write goes to that bank.
+    function void arrange_bank_order();
+      int sorted[$];
+      int block;
+      sorted = workload_sources;
+      sorted.sort();
+      bank_order.delete();
+      for (int place = 0; place < STREAM_SOURCES; place++) begin
+        block = place % 4 + 4 * (place / 4 / BANK_RUN);
+        bank_order.push_back(sorted[block * BANK_RUN + place / 4 % BANK_RUN]);
+      end
+    endfunction
+
+    // Every header goes to a list that holds pulls, so no HEAD write of a
+    // new list joins the commits. A trimmed header goes in ahead of the
+    // next data header.
+    task bank_feed();
+      int place;
+      int source;
+      place = 0;
+      while (sustained_on) begin
+        while (header_queue.size() < 4) begin
+          source = bank_order[place % STREAM_SOURCES];
+          if ($urandom_range(99) < 2) send_trimmed(source, 64);
+          else begin
+            if (model.pulls[source].size() < ACTIVE_MARGIN) short_list_headers++;
+            send_data(source, 64);
+            place++;
+          end
+        end
+        while (descriptor_queue.size() < 4) send_descriptor(random_descriptor(), balanced_class());
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Phase A: 600 pulls of 64 bytes on random sources, then data headers on
+    // random sources, 2% of them trimmed, and a descriptor every cycle. Each
+    // window after the first must carry a token and a transmit descriptor in
+    // every cycle.
+    task sustained_busy();
+      int rate;
+      int least;
+      int longest;
+
+      pick_workload_sources();
+      build_backlog("sustained", SUSTAINED_WAITING, SUSTAINED_BACKLOG, 1'b0);
+      sustained_on = 1'b1;
+      fork
+        sustained_feed();
+      join_none
+      stream_window(STREAM_WINDOW_CYCLES);
+      show_window("sustained", 0, STREAM_WINDOW_CYCLES);
+
+      least = 1000000;
+      longest = 0;
+      for (int window = 1; window <= SUSTAINED_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        show_window("sustained", window, STREAM_WINDOW_CYCLES);
+        check_window_stimulus("sustained", window);
+        foreach (window_transfers[i]) begin
+          rate = int'(window_transfers[i] * 1000 / STREAM_WINDOW_CYCLES);
+          if (rate < least) least = rate;
+        end
+        if (window_transfers[2] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("sustained: %0d tokens in window %0d of %0d cycles, longest gap %0d cycles",
+                          window_transfers[2], window, STREAM_WINDOW_CYCLES, window_token_gap));
+        if (window_transfers[3] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("sustained: %0d transmit descriptors in window %0d of %0d cycles",
+                          window_transfers[3], window, STREAM_WINDOW_CYCLES));
+        if (window_token_gap > longest) longest = window_token_gap;
+      end
+      sustained_on = 1'b0;
+      $display("FIGURE sustained_rate_permille %0d", least);
+      $display("FIGURE sustained_token_gap_cycles %0d", longest);
+      check_status();
+    endtask
+
+    // Phase B: the 128 sources at the reset quantum, each served once, and
+    // six pulls of 64 bytes on each in the bank order, queued with tok_ready
+    // low. Then data headers in that order, 2% trimmed, and a descriptor
+    // every cycle. A round lasts 64 grants of each source, longer than the
+    // phase, so every source is granted once in each pass of the order and
+    // its list keeps its length. Two other sources fill the paced FIFO
+    // before the backlog goes in, because a grant that emptied a list of
+    // the 128 would leave that source done for the rest of the round. The
+    // write queues must absorb the bank conflicts, so hdr_ready must stay
+    // high in every window after the first.
+    task sustained_banks();
+      int low;
+      int filler[$];
+
+      pick_workload_sources();
+      arrange_bank_order();
+      foreach (workload_sources[i]) send_data(workload_sources[i], 64);
+      drain();
+      for (int i = 0; i < SUSTAINED_WAITING; i++) send_header(pull_header(balanced_pull_class()));
+      wait_sent();
+
+      for (int s = 0; filler.size() < 2; s++) if (!(s inside {workload_sources})) filler.push_back(s);
+      token_hold = 1'b1;
+      for (int k = 0; k < PACED_FIFO_ENTRIES + OUTPUT_REGISTERS + 4; k++) send_data(filler[k % 2], 64);
+      wait_sent();
+      wait_cycles(20);
+      for (int k = 0; k < BANK_DEPTH; k++) foreach (bank_order[i]) send_data(bank_order[i], 64);
+      wait_sent();
+      token_hold = 1'b0;
+      $display("banks: %0d waiting pulls and %0d pulls queued", waiting_pulls(), model.pending_pulls());
+
+      short_list_headers = 0;
+      sustained_on = 1'b1;
+      fork
+        bank_feed();
+      join_none
+      stream_window(STREAM_WINDOW_CYCLES);
+      show_window("banks", 0, STREAM_WINDOW_CYCLES);
+
+      low = 0;
+      for (int window = 1; window <= SUSTAINED_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        show_window("banks", window, STREAM_WINDOW_CYCLES);
+        check_window_stimulus("banks", window);
+        if (window_refused[0] > 0 || window_transfers[0] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("banks: hdr_ready low in %0d cycles of window %0d, %0d headers taken in %0d cycles",
+                          window_refused[0], window, window_transfers[0], STREAM_WINDOW_CYCLES));
+        low += window_refused[0];
+      end
+      sustained_on = 1'b0;
+      $display("banks: %0d data headers went to lists with fewer than %0d pulls", short_list_headers, ACTIVE_MARGIN);
+      if (short_list_headers > 0)
+        defer($sformatf("banks: %0d data headers went to lists with fewer than %0d pulls, the stimulus is wrong",
+                        short_list_headers, ACTIVE_MARGIN));
+      $display("FIGURE bank_hdr_ready_low_cycles %0d", low);
+      check_status();
+    endtask
+
+    task test_sustained();
+      pacing_off();
+      sustained_busy();
+      restart_block();
+      pacing_off();
+      sustained_banks();
     endtask
 
     // ------------------------------------------------------------------
@@ -2612,15 +2996,23 @@ package psch_bench_pkg;
       drain();
     endtask
 
-    // Source 50 has quantum 1,024 and a deficit of 1,024 from its last
-    // emptying commit. A 64-byte pull takes 4, a 16,383-byte one finds 1,020
-    // and refills to 2,044, and the source is done for the round that source
-    // 51 holds open. We lower the limit to 1,100 then, so that the next round
-    // may spend 1,100 units (1,024 + 19 x 4), not 2,044. The source waits
-    // done while the write lands, so no grant of it is in flight, and we
-    // still allow two 64-byte grants (8 units) for one that the pipeline
-    // might hold. The burst ends at the first gap of more than three cycles,
-    // because two sources backlogged alone are granted every second cycle.
+    // Under the round rules a deficit never exceeds 1,024, so a lowered limit
+    // acts through the quantum in force alone. Source 50 has the reset
+    // quantum and a deficit of 256 from its last emptying commit. A 64-byte
+    // pull takes 4, and a 16,383-byte one (cost 1,024) finds 252 and then
+    // 508, short of the cost with the quantum added both times, so its visits
+    // in the round that source 51 holds open and in the next one send nothing
+    // and leave it done for both at 764. We lower the limit to 1,100 then,
+    // which leaves a quantum in force of 77. The long pull leaves on the
+    // refill that first covers it, which brings D to at most 1,023 + 77 =
+    // 1,100 for it and the 64-byte pulls behind it. Those follow in the
+    // source's next round, which ends with one more pull on a refill, and a
+    // quantum of 256 in force would give 1,280. We allow 8 units beyond the
+    // 1,100 for that last pull and one grant in flight. The long pull may
+    // leave as a grant for the next round, and the source then waits for
+    // the round to change before its 64-byte pulls, so the burst ends at the
+    // first gap of more than three cycles after a 64-byte pull. Two sources
+    // backlogged alone are granted every second cycle.
     task limits_lowered();
       logic [63:0] response;
       int          lowered;
@@ -2636,7 +3028,7 @@ package psch_bench_pkg;
 
       lowered = 1100;
       allowed = lowered + 8;
-      set_quantum(50, 1024);
+      set_quantum(50, DEFAULT_QUANTUM);
       set_quantum(51, 1024);
       send_data(50, 64);
       send_data(51, 64);
@@ -2668,7 +3060,7 @@ package psch_bench_pkg;
       wait_cycles(20);
       config_access(REG_DEFICIT_LIMIT, 1'b1, lowered, response);
       if (model.pulls_by_source[50] != pulls_before + 1)
-        defer($sformatf("lowered limit: source 50 sent %0d pull tokens before the write took effect, the stimulus needs it done with its long pull at the head",
+        defer($sformatf("lowered limit: source 50 sent %0d pull tokens before the write took effect, the stimulus needs it done for two rounds with its long pull at the head",
                         model.pulls_by_source[50] - pulls_before));
 
       burst_units = 0;
@@ -2676,7 +3068,7 @@ package psch_bench_pkg;
       last_token = -1;
       first_cycle = -1;
       waited = 0;
-      while (last_token < 0 || cycle - last_token <= 3) begin
+      while (burst_tokens < 2 || cycle - last_token <= 3) begin
         @(negedge vif.clk);
         if (pull_token_cycle == cycle && pull_token_source == 50) begin
           if (first_cycle < 0) first_cycle = cycle;
@@ -2687,11 +3079,11 @@ package psch_bench_pkg;
         waited++;
         if (waited > 5000) fail("lowered limit: source 50 sent no burst after the write");
       end
-      $display("lowered limit: source 50 sent %0d pulls, %0d units, from cycle %0d until its next done visit, limit %0d",
+      $display("lowered limit: source 50 sent %0d pulls, %0d units, from cycle %0d to the first gap after its long pull and a 64-byte one, limit %0d",
                burst_tokens, burst_units, first_cycle, lowered);
       $display("FIGURE limits_lowered_burst_units %0d", burst_units);
       if (burst_units > allowed)
-        defer($sformatf("lowered limit: source 50 spent %0d units in the round after DEFICIT_LIMIT fell to %0d, allowed %0d",
+        defer($sformatf("lowered limit: source 50 spent %0d units on its long pull and the round after it, with DEFICIT_LIMIT lowered to %0d, allowed %0d",
                         burst_units, lowered, allowed));
       backlog_on = 1'b0;
       drain();
@@ -2699,8 +3091,8 @@ package psch_bench_pkg;
       // quantum in force min(Q, 1,100 - 1,023) = 77 against a quantum of 40
       config_write(REG_QUANTUM_INDEX, 50);
       config_access(REG_QUANTUM_DATA, 1'b0, 0, response);
-      if (response[63:32] != 1024)
-        defer($sformatf("lowered limit: QUANTUM_DATA of source 50 reads %0d, written 1024", response[63:32]));
+      if (response[63:32] != DEFAULT_QUANTUM)
+        defer($sformatf("lowered limit: QUANTUM_DATA of source 50 reads %0d, written %0d", response[63:32], DEFAULT_QUANTUM));
       set_quantum(51, 40);
       drain();
       pair = '{50, 51};
@@ -3105,6 +3497,7 @@ package psch_bench_pkg;
           "reset": test_reset();
           "errors": test_errors();
           "rates": test_rates();
+          "sustained": test_sustained();
           "fairness": test_fairness();
           "lists": test_lists();
           "transmit": test_transmit();

@@ -140,7 +140,7 @@ Grant pipeline
      - writes
      - forwards and kills
    * - G0
-     - active, done, the last pick, the pointer, credits, the repull count
+     - active, done, ``done_next``, the last pick, the pointer, credits, the repull count
      - the pick into G1 as a group and a position one-hot
      - none
    * - G1
@@ -150,17 +150,17 @@ Grant pipeline
    * - G2
      - HEAD, DEF0 and DEF1 data, and the PQ read of the head slot
      - none
-     - the read slot is G4's next slot on ``g2_forward``, the repull head flops for a repull, else H. The deficit becomes G4's D - L on ``g2_forward``. Killed by this cycle's commit or enqueue error.
+     - the read slot is G4's next slot on ``g2_forward``, the repull head flops for a repull, else H. The deficit becomes the value that G4 writes after its send on ``g2_forward``. Killed by this cycle's commit or enqueue error.
    * - G3
      - PQ data
      - none
-     - the entry comes from the write pool if its write is still waiting there. The deficit in force D = min(D, ``DEFICIT_LIMIT``) and the quantum in force Q = min(Q, ``DEFICIT_LIMIT`` - 1,023) are taken, D + Q is registered as the refill and Q as the restart value, and D - 1 and D = 0 are registered for the cost of a zero-length pull. Killed as in G2.
+     - the entry comes from the write pool if its write is still waiting there. The quantum in force Q = min(Q, ``DEFICIT_LIMIT`` - 1,023) is taken, D + Q is registered as the refill and Q as the restart value, and D - 1 and D = 0 are registered for the cost of a zero-length pull. ``done[s]``, or ``done_next[s]`` in the cycle of a round change, is registered as the grant's next-round bit. Killed as in G2.
    * - G4
      - valid bit of the next slot
-     - HEAD and DEF0 buffers, valid and free bitmaps, active and done, the token
+     - HEAD and DEF0 buffers, valid and free bitmaps, active, done and ``done_next``, the token
      - commits as below
 
-The commit compares 16 D with the pull's length in bytes, which is the same test as D against length / 16 rounded up, and it subtracts that cost with the rounding bit as the borrow, so no adder sits in front of the compare. A pull of length 0 costs one unit, and the commit gets that late. G3 registers D - 1 and a flag for D = 0 beside D, so in G4 a zero deficit blocks the send through one AND after the compare, and a zero length (a 14-input NOR of the registered length, beside the subtraction) selects D - 1 through a multiplexer after it. The compare and the subtraction are as before, and the new logic adds one gate to the send and one multiplexer to the forwarded D - L.
+The commit compares 16 D with the pull's length in bytes, which is the same test as D against length / 16 rounded up, and it subtracts that cost with the rounding bit as the borrow, so no adder sits in front of the compare. The refill R = D + Q from G3 gets the same compare and subtraction beside it, and the send is the OR of the two compares. A pull of length 0 costs one unit, and the commit gets that late. G3 registers D - 1 and a flag for D = 0 beside D, so in G4 a zero deficit blocks the direct send through one AND after the compare, and a zero length (a 14-input NOR of the registered length, beside the subtractions) selects D - 1 or R - 1 through a multiplexer after them. R is never 0, since the quantum in force is at least 1. A commit ends the source's round when it does not send directly from D or when it empties the list (``round_end``).
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +174,24 @@ The commit compares 16 D with the pull's length in bytes, which is the same test
      - D ≥ L (always for a repull), next slot holds a pull
      - token, HEAD[s] = next, DEF0[s] = D - L, H freed, valid[H] cleared
      - get the new head and D - L
+   * - refill and continue
+     - D < L ≤ R, next slot holds a pull
+     - token, HEAD[s] = next, DEF0[s] = R - L, H freed, valid[H] cleared, the round ends
+     - get the new head and R - L, and commit in the next round, except after a next-round commit, which kills them
    * - empty
-     - D ≥ L, next slot holds no pull
-     - token, DEF0[s] = Q, the quantum in force, ``done[s]`` set, H and the next slot freed, ``active[s]`` cleared, the HEAD buffer field of s cancelled
+     - R ≥ L, next slot holds no pull
+     - token, DEF0[s] = Q, the quantum in force, H and the next slot freed, ``active[s]`` cleared, the HEAD buffer field of s cancelled, the round ends
      - killed
    * - done
-     - D < L
-     - no token, DEF0[s] = D + Q, which never exceeds ``DEFICIT_LIMIT``, ``done[s]`` set
+     - R < L
+     - no token, DEF0[s] = R, which never exceeds ``DEFICIT_LIMIT``, the round ends
      - killed
    * - error
      - double error in the head or the entry
      - no token, nothing written or freed, ``active[s]`` cleared, error token
      - killed
 
-For the repull list the same rules hold without the deficit, and the continue and empty cases move the repull head flop or clear ``repull_nonempty``.
+For the repull list the same rules hold without the deficit, and the continue and empty cases move the repull head flop or clear ``repull_nonempty``. A round that ends sets ``done[s]`` for a grant of the current round and ``done_next[s]`` for a grant of the next round.
 
 Younger grants
 ~~~~~~~~~~~~~~
@@ -255,7 +259,7 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
 
 Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 8, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 12.
 
-A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head is written only when another entry is there too, since commits in round-robin order tend to fill the other fields of its word next. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has twelve entries and is busy from nine, which leaves four for the new lists already on their way, as derived above. It had eight entries and a mark of five at first. With those, new lists in bursts beside commits to scattered words took the buffer to its mark in the bench's workload run, where 128 sources drain their lists. The header stream lost 3 of the 1,200 cycles of the window, and 10 once the paced FIFO had 16 entries, since more grants then wrote HEAD. With twelve entries the buffer held at most eight there and the stream lost none (design review, finding L12).
+A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head is written only when another entry is there too, since commits in round-robin order tend to fill the other fields of its word next. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has twelve entries and is busy from nine, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
 
 A commit that empties its list cancels the HEAD field of its source in the buffer, and a continuing commit replaces it. No older head write of a source can therefore reach the table or a read after the source's commit. Without this, HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant of s would send A again.
 
@@ -264,9 +268,9 @@ DEF1 is written only by the sweep and by quantum writes, in cycles when G1 reads
 Write pool
 ~~~~~~~~~~
 
-A PQ bank does one access a cycle, and the G2 read has the port. E2 puts its entry into a pool of eight entries shared by the four banks, each entry holding its slot and the encoded word. In every cycle each bank that G2 does not read writes its first pending entry. An insert cancels a pending entry for the same slot, which can only be a stale write of a slot that has been freed and taken again, so a slot never has two pending writes and the order among entries does not matter. G3 forwards the entry from the pool when its slot is pending. It looks at the pool as it stands at the start of G3, which holds every write ordered before the read, the one from E2 in the read's own cycle included, and none after it.
+A PQ bank does one access a cycle, and the G2 read has the port. E2 puts its entry into a pool of twelve entries shared by the four banks, each entry holding its slot and the encoded word. In every cycle each bank that G2 does not read writes its first pending entry. An insert cancels a pending entry for the same slot, which can only be a stale write of a slot that has been freed and taken again, so a slot never has two pending writes and the order among entries does not matter. G3 forwards the entry from the pool when its slot is pending. It looks at the pool as it stands at the start of G3, which holds every write ordered before the read, the one from E2 in the read's own cycle included, and none after it.
 
-Each bank could hold all eight entries, so the pool gives a per-bank queue of eight at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most four entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. Slots are handed out rotating over the banks, so in a unit trial at one header and one grant a cycle the pool held at most six entries.
+Each bank could hold all twelve entries, so the pool gives a per-bank queue of twelve at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most eight entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. Slots are handed out rotating over the banks, yet at one header and one grant a cycle entries waiting behind grant reads of their bank take the pool to five or six, so a mark of eight keeps bank conflicts from lowering ``enq_ready``, through runs of 16 grant reads of one bank in the bench (design review, finding L14).
 
 Slots
 ~~~~~
@@ -278,19 +282,19 @@ The free bitmap has one bit per slot and is all ones after reset. Each bank keep
 enq_ready
 ~~~~~~~~~
 
-``enq_ready`` is a register. It is set for the next cycle when ``init_done`` is high, at least two slots will be prefetched, the write pool holds at most four entries and ``head_busy`` is low. Each condition leaves room for the four enqueues that can still arrive, as derived above. In the unit trial with random sources at one header and one grant a cycle, ``enq_ready`` was low in at most 2% of the cycles with a header waiting, all for the HEAD buffer.
+``enq_ready`` is a register. It is set for the next cycle when ``init_done`` is high, at least two slots will be prefetched, the write pool holds at most eight entries and ``head_busy`` is low. Each condition leaves room for the four enqueues that can still arrive, as derived above. In the unit trial with random sources at one header and one grant a cycle, ``enq_ready`` was low in at most 2% of the cycles with a header waiting, all for the HEAD buffer.
 
 Deficit rounds
 ~~~~~~~~~~~~~~
 
-The rule is the one in the interface document. A source is eligible while ``active[s]`` is set and ``done[s]`` is clear, and G0 picks among the eligible sources except the one it picked in the previous cycle. When no active source is eligible, every done bit is cleared at the end of that cycle, and G0 picks no source in it, so a round change costs one cycle. No source grant can be in flight then, because a grant in flight keeps its source active and not done until its commit, and a commit that sets the done bit kills the younger grants of its source. A done commit and a new round therefore never meet in one cycle, which an assertion checks.
+The rule is the one in the interface document, and the specification's receive scheduling gives the two bits per source. A source is eligible while ``active[s]`` is set and ``done[s]`` is clear, and G0 picks among the eligible sources except the one it picked in the previous cycle. When none is left, G0 picks an active source with ``done[s]`` set and ``done_next[s]`` clear, again except the last pick, for its next round. When no active source is eligible, ``done`` takes ``done_next`` at the end of that cycle and ``done_next`` is cleared, and G0 picks a next-round source in that same cycle, so a round change costs no slot. A commit of the current round never ends a round in the cycle of a round change, because its source is active and not done until then, which an assertion checks.
 
-The done bit is set by a commit that sends nothing and by one that empties its list (``done_set``). A source that empties is then inactive and done, and if its list refills within the round it waits until the next. A commit that ends the round of its source kills its younger grants, which were picked before the done bit was set. Otherwise they would add the quantum a second time in the same round. DEF0 holds D from 0 to 2,047. A D above a lowered ``DEFICIT_LIMIT`` stays in DEF0 until its source's next grant, which reads min(D, ``DEFICIT_LIMIT``) in G3 and writes back a value within the limit. After reset every D is 0, and every pull costs at least one unit, so the first visit of each source is a done visit that loads its quantum in force. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
+A round ends at a commit that does not send directly from D and at one that empties its list (``round_end``). A source that empties is then inactive and done, and if its list refills it waits for its next round. A commit that ends the next round kills the younger grants of its source, which were picked before ``done_next`` was set, so that none commits two rounds ahead. DEF0 holds D from 0 to 1,024, which is within every ``DEFICIT_LIMIT``. After reset every D is 0, and every pull costs at least one unit, so the first visit of each source refills its quantum in force and ends its first round. A double error in DEF0 reads as D = 0 and one in DEF1 as Q = 256.
 
 Round robin
 ~~~~~~~~~~~
 
-The request vector is active and not done and not the last pick, in 16 groups of 32 (12 to 16 groups for 384 to 512 sources). Two searches run side by side. One looks for the first request after the pointer and the other for the first request from source 0, each as a find-first over the groups and a find-first within every group, and the search after the pointer wins when it found one. The pick is registered as a group one-hot and a position one-hot, and G1 encodes them into the source. The last-pick mask is the AND of the two registered one-hots.
+The request vector is active and not done and not the last pick, in 16 groups of 32 (12 to 16 groups for 384 to 512 sources). Two searches run side by side. One looks for the first request after the pointer and the other for the first request from source 0, each as a find-first over the groups and a find-first within every group, and the search after the pointer wins when it found one. A third search, from source 0, runs beside them over the next-round requests (active, done, not ``done_next`` and not the last pick). Both requests are searched a second time without the sources that still have a grant in G2, G3 or G4, which three registered one-hot pairs below G1 give. G0 takes the first of four results that found a source: eligible without a grant in flight, next-round without one, eligible, next-round. A source with a grant in flight is thus picked only when no other can be, because a commit that empties its list kills the younger grant, and that slot carries no token. This matters at the end of a round, where the last eligible sources are picked often and many lists are short. The pick is registered as a group one-hot and a position one-hot, and G1 encodes them into the source. The last-pick mask is the AND of the two registered one-hots.
 
 The pointer follows the pick one cycle late. It is loaded from the G1 registers and kept as a group thermometer, a group one-hot and a position thermometer, so its update stays out of the select loop. The pick of the cycle in between is excluded as the last pick, so a steady round robin comes out the same as with an exact pointer. A source that becomes eligible just behind the last pick may wait for the round robin to come round again.
 
@@ -373,29 +377,31 @@ The error output is a register with one waiting entry behind it, since a grant e
 Reset and sweep
 ~~~~~~~~~~~~~~~
 
-Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active and done to zero, the pointer to source 0, the bank rotation r to bank 0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
+Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active, done and ``done_next`` to zero, the pointer to source 0, the bank rotation r to bank 0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
 
 Throughput
 ~~~~~~~~~~
 
-A unit trial of the three units with the macro models, 64-byte pulls, pacing off and an always-draining token FIFO gave these rates.
+The bench's ``rates`` run (``scripts/run_bench.sh +test=rates`` on 2026-12-27, on the RTL with overlapping rounds), with 64-byte pulls, pacing off and ``tok_ready`` high, gave these rates.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - traffic
-     - tokens a cycle
+     - tokens per 1,000 cycles
    * - one source with a long list
-     - 0.48
-   * - two sources of one HEAD word
-     - 0.95
-   * - random sources over all 512, one header a cycle
-     - 0.96 to 1.00
+     - 500
+   * - two sources
+     - 1,000
+   * - three sources
+     - 1,000
+   * - many sources
+     - 1,000
    * - repulls and one source
-     - 0.98
+     - 1,000
 
-One source gets at most one grant every second cycle, and it loses a few more cycles at each round change, where its done visit and the grants killed behind it cost about three grant slots. The same trial checked that sources with quanta of 64 and 16 units and mixed lengths got bytes in the ratio 3.97 to 1.
+One source gets at most one grant every second cycle. The ``fairness`` and ``rounds`` runs hold the byte shares to the quanta.
 
 Timing
 ~~~~~~
@@ -416,10 +422,10 @@ Size
      - largest parts
    * - pull queue
      - 3,020
-     - free and valid bitmaps (2,048) with their set and clear logic and the 1,024-bit lookup, the write pool (8 x 74)
+     - free and valid bitmaps (2,048) with their set and clear logic and the 1,024-bit lookup, the write pool (12 x 74)
    * - arbiter
      - 1,615
-     - active and done (1,024), the round-robin select, the DEF0 buffer, the G3 and G4 registers
+     - active, done and ``done_next`` (1,152 at 384 sources), the round-robin select and the next-round search, the DEF0 buffer, the G3 and G4 registers
    * - source table
      - 1,061
      - the HEAD buffer (12 x 75) and the TAIL buffer (2 x 75)
@@ -439,12 +445,14 @@ The RTL carries these assertions, which the simulators check and synthesis drops
      - property
    * - ``one_source_spacing``
      - G2 and G3, and G3 and G4, never hold grants of one list
-   * - ``grant_source_active``, ``commit_not_done``
-     - a source grant in G4 belongs to an active source that is not done
+   * - ``grant_source_active``, ``commit_within_next_round``, ``next_round_as_done``
+     - a source grant in G4 belongs to an active source whose next round has not ended, and its registered next-round bit equals ``done[s]``
    * - ``round_not_during_commit``
-     - a new round never starts in a cycle with a done commit
+     - a new round never starts in a cycle with a commit that ends a current round
    * - ``limit_covers_longest_pull``, ``refill_within_limit``
-     - ``DEFICIT_LIMIT`` is never below 1,024, and a refill from a deficit in force below 1,024 stays within ``DEFICIT_LIMIT``, so the unclamped refill is exact
+     - ``DEFICIT_LIMIT`` is never below 1,024, and a refill from a deficit below 1,024 stays within ``DEFICIT_LIMIT``, so the unclamped refill is exact
+   * - ``deficit_within_limit``
+     - the deficit read by a grant is at most 1,024, so it needs no clamp to ``DEFICIT_LIMIT``
    * - ``head_cancelled``, ``head_replaced``
      - after an emptying commit the HEAD buffer holds no field of its source, and after a continuing commit it holds exactly the commit's next slot
    * - ``words_apart``, ``deficit_words_apart``
