@@ -6,8 +6,26 @@
 source [file join $::env(PSCH_ROOT) constraints psch_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# The scan enable's input delay counts from clk, so with scan_en free its paths to the token_clk
-# scan flops became clk to token_clk paths that no repair can meet (-547 ps on the first run with
-# this file). Every mode holds scan_en constant, and the flow needs it free only for its buffer tree
-# and for the clk registers' setup and hold, so its paths into token_clk registers are false here.
-set_false_path -from [get_ports scan_en] -to [get_clocks token_clk]
+# scan_en against token_clk
+# The shift mode times scan_en from clk into the token_clk scan flops, both clocks at 10 ns. At 1250
+# and 2560 ps the nearest clk and token_clk edges lie 10 ps apart, which no repair can meet (-547 ps
+# on the first run with this file), so here those paths are timed from token_clk instead.
+# The maximum is scan_in[8]'s 30% of the token_clk period. It leaves 2560 - 75 - 768 = 1717 ps for the
+# path against 10000 - 30 - 3000 = 6970 ps in shift, so setup met here is met there unless clk's mean
+# arrival lags token_clk's by more than 5253 ps.
+# Shift hold counts from clk's mean arrival with -min 0 and 8 ps of uncertainty, as here from
+# token_clk's, so the minimum is clk's mean arrival less token_clk's, the least over the corners
+# (0 before the tree).
+set gaps [lmap corner [sta::scenes] {
+  expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival token_clk $corner]}
+}]
+set_input_delay {*}$token -add_delay -max 768 [get_ports scan_en]
+set_input_delay {*}$token -add_delay -min [tcl::mathfunc::min {*}$gaps] [get_ports scan_en]
+
+# The clk launch of scan_en into token_clk registers is false here, since the token_clk launch above
+# stands for it.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks token_clk]
+
+# The token_clk launch into clk registers would fall under the bound on the Gray counter's crossing.
+# It is false, since clk's own budget already times those paths more tightly than the shift mode does.
+set_false_path -from [get_clocks token_clk] -through [get_ports scan_en] -to [get_clocks clk]

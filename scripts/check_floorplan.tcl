@@ -36,13 +36,29 @@ while {[gets $file line] >= 0} {
 close $file
 
 # routing layers
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M5} {
   if {![dict exists $settings $name]} {
     fail "$name is not set in the flow settings"
   } elseif {[dict get $settings $name] ne $expected} {
     fail "$name is [dict get $settings $name], expected $expected"
   } else {
     pass "$name $expected"
+  }
+}
+
+# The global router reads its layer ranges from the database, where the floorplan's FASTROUTE_TCL
+# wrote them, so a setting that never reached the floorplan shows here.
+set tech [ord::get_db_tech]
+foreach {kind low high expected} [list signal [$block getMinRoutingLayer] [$block getMaxRoutingLayer] {M2 M7} \
+    clock [$block getMinLayerForClock] [$block getMaxLayerForClock] {M5 M7}] {
+  set names [lmap level [list $low $high] {
+    set layer [expr {$level > 0 ? [$tech findRoutingLayer $level] : "NULL"}]
+    expr {$layer eq "NULL" ? "unset" : [$layer getName]}
+  }]
+  if {$names ne $expected} {
+    fail "the database routes $kind nets on [join $names { to }], expected [join $expected { to }]"
+  } else {
+    pass "the database routes $kind nets on [join $expected { to }]"
   }
 }
 
@@ -564,7 +580,6 @@ if {$failures == $supply_failures} {
 
 # Signal wires run on M2 to M7. M1 is used only where a via or patch lands on a pin of the net's
 # own cells, and the via's enclosure may stand out of the pin by a few nm, so pins count a track wider.
-set tech [ord::get_db_tech]
 set lowest [[$tech findLayer M2] getRoutingLevel]
 set highest [[$tech findLayer M7] getRoutingLevel]
 set reach [expr {round(0.036 * $dbu)}]

@@ -78,6 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSCH_FLOW)/post_cts.tcl
 
 # routing
+# The clock tree's nets above the leaves are routed on M5 to M7, where setup.tcl estimates clock
+# wires. The global router leaves nets that reach register clock pins on the signal layers.
+export MIN_CLK_ROUTING_LAYER = M5
 # The kit's LEF has no antenna rules and the platform no diode, yet the repair after global routing
 # ran past 15 minutes on run r3 without a result, so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1

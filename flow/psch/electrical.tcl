@@ -39,7 +39,8 @@ proc psch_place_new {block inst x y} {
 
 # Each signal port whose net reaches anything but one buffer (or only tie cells) gets a buffer of its
 # own at the port's pin. Clock ports are the tree's. The scan ports that the chains take over after
-# the flow's buffer_ports are the usual case; scan_en, held by case analysis there, is another.
+# the flow's buffer_ports are the usual case. scan_en is another where the flow held it by case
+# analysis, as on run r3, since buffer_ports skips such inputs.
 proc psch_buffer_ports {block master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -199,8 +200,9 @@ proc psch_split_clock_leaves {block master_name slew_limit hpwl_limit} {
 # the longer side of their box until each group has at most max_fanout, each group gets a buffer at
 # its centre, and the buffers' inputs are grouped the same way at the next level, until the driver
 # has at most max_fanout loads. masters names the buffer of each level from the leaves up; the last
-# serves every higher level. It serves nets that no timing path crosses, such as scan_en, whose
-# every mode holds it constant; repair_design on a routed database took over half an hour here.
+# serves every higher level. It gives scan_en its first tree in the ECO, where repair_design alone
+# ran past half an hour on that net. The tree is not timed here: repair_design mends it afterwards,
+# and the ECO then checks the shift mode's hold on it.
 proc psch_group_by_place {items max_fanout} {
   if {[llength $items] <= $max_fanout} {
     return [list $items]

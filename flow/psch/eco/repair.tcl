@@ -45,8 +45,8 @@ foreach net [$block getNets] {
 # The nets that these edits make are routed globally at once: repair_design, which estimates from
 # global routes here, crashed on a port buffer's net that had none (signal 11 in getPinGridPositions).
 # repair_design alone spent over half an hour on scan_en's 8,383 loads without an end, so the scan
-# enable gets a tree by place first (no mode times it: each holds scan_en constant), and
-# repair_design then mends the rest, with scan_en free so that it sees the tree.
+# enable gets a tree by place first, and repair_design then mends the rest, with scan_en free so that
+# it sees the tree. Only the shift mode times scan_en's paths, and their hold is checked below.
 source $::env(PSCH_FLOW)/electrical.tcl
 global_route -start_incremental
 psch_buffer_ports $block BUFx2_ASAP7_75t_R
@@ -71,6 +71,73 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 eco_report_slack $::env(ECO_WORK)/estimate.txt
+
+# shift mode's hold on scan_en
+# The repair above runs in the functional mode, which holds scan_en at 0, yet the tree and
+# repair_design have changed every path from scan_en to an SE pin, a scan flop's or a clock gate's.
+# So the shift SDC is read over the functional one, which it sets again in full once scan_en is free,
+# and each SE pin that misses ECO_HOLD_MARGIN gets a buffer ahead of it, for up to four rounds. The
+# shift mode's setup on these paths has over 6 ns to spare.
+unset_case_analysis [get_ports scan_en]
+uplevel #0 [list source [file join $::env(PSCH_ROOT) constraints psch_shift.sdc]]
+set_propagated_clock [all_clocks]
+
+# {pin slack} of each scan_en endpoint below the margin
+proc scan_enable_misses {margin} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $paths]} {
+    utl::error FLW 960 "shift mode: no timed path from scan_en"
+  }
+  set misses {}
+  set worst {"" 1e30}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {$slack < $margin} {
+      dict set misses $pin $slack
+    }
+    if {$slack < [lindex $worst 1]} {
+      set worst [list [get_full_name $pin] $slack]
+    }
+  }
+  puts [format "eco shift hold: %d scan_en endpoints, %d below %s ps, worst %.1f ps at %s" \
+    [llength $paths] [dict size $misses] $margin [lindex $worst 1] [lindex $worst 0]]
+  return $misses
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set rounds 0
+set misses [scan_enable_misses $hold_margin]
+while {[dict size $misses] && $rounds < 4} {
+  set loads {}
+  foreach pin [dict keys $misses] {
+    if {[get_property $pin lib_pin_name] ne "SE"} {
+      utl::error FLW 961 "shift mode: scan_en misses hold at [get_full_name $pin], which is no SE pin"
+    }
+    dict lappend loads [get_nets -of_objects $pin] $pin
+  }
+  global_route -start_incremental
+  dict for {net pins} $loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pins -buffer_name psch_scan_hold_ \
+      -net_name psch_scan_hold_net_ -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+  }
+  global_route -end_incremental
+  incr rounds
+  puts "eco shift hold: round $rounds, [dict size $misses] SE pins on [dict size $loads] nets buffered"
+  set misses [scan_enable_misses $hold_margin]
+}
+if {[dict size $misses]} {
+  utl::error FLW 962 "shift mode: [dict size $misses] scan_en endpoints still miss hold after $rounds rounds"
+}
 
 # Unchanged cells are locked, so that the legalizer moves only new and resized ones.
 set locked {}
