@@ -149,6 +149,9 @@ check-floorplan-case: vars
 	ln -sf $(PLACED) $(CASE)/emptier/placed.odb
 	$(ENV) export PLACED=$(CASE)/emptier/placed.odb && ! $(RUN) -log $(CASE)/check_floorplan_emptier.log scripts/check_floorplan.tcl
 	grep -q "floorplan utilization .* at least 51% expected" $(CASE)/check_floorplan_emptier.log
+	$(ENV) BAD_DB=$(CASE)/clock_layers.odb $(RUN) tests/cases/clock_layers.tcl
+	$(ENV) export PLACED=$(CASE)/clock_layers.odb && ! $(RUN) -log $(CASE)/check_floorplan_clock_layers.log scripts/check_floorplan.tcl
+	grep -q "the database routes clock nets on M4 to M7, expected M5 to M7" $(CASE)/check_floorplan_clock_layers.log
 
 vars: cells
 	$(ORFS) vars
