@@ -49,6 +49,9 @@ package psch_bench_pkg;
   // bursts of new lists at random offsets after the fixed HEAD buffer overruns
   localparam int RANDOM_BURSTS = 150;
 
+  // bursts that fill all twelve HEAD buffer entries
+  localparam int HEAD_FULL_BURSTS = 12;
+
   // Stream windows of workload and sustained, after one window to settle.
   // The backlogs last through every window: the workload's headers are 10%
   // pull headers, so its pull queue loses 100 pulls and its waiting counts
@@ -2212,6 +2215,44 @@ package psch_bench_pkg;
       foreach (backlogged[i]) set_quantum(backlogged[i], DEFAULT_QUANTUM);
     endtask
 
+    // Bursts of fourteen new lists, one a cycle and each in a word of its
+    // own, while 24 backlogged sources in other words commit in turn. Nearly
+    // every cycle then brings two HEAD writes to words that the write buffer
+    // does not hold, and the enqueues already past enq_ready when the buffer
+    // turns busy fill all twelve entries. The new lists are all in field 2,
+    // so the entry allocated last holds a lone field. Each new source then
+    // gets a second pull, and a head write lost or left stale in the buffer
+    // shows as a wrong token at one of its grants. A burst starts 1 to 12
+    // cycles after a pull token of the lowest backlogged source, while the
+    // round robin is still among the backlogged sources.
+    task head_buffer_full();
+      int backlogged[$];
+      int word;
+      for (int i = 0; i < 24; i++) backlogged.push_back(4 * (48 + 2 * i) + i % 4);
+      word = 0;
+      drain();
+
+      for (int burst = 0; burst < HEAD_FULL_BURSTS; burst++) begin
+        longint start;
+        token_hold = 1'b1;
+        for (int k = 0; k < 6; k++) foreach (backlogged[i]) send_data(backlogged[i], 64);
+        wait_sent();
+        token_hold = 1'b0;
+        wait_cycles(20);
+        while (!(pull_token_source == backlogged[0] && pull_token_cycle == cycle)) @(negedge vif.clk);
+
+        start = cycle + 1 + burst;
+        for (int k = 0; k < 28; k++) begin
+          int source;
+          source = 4 * ((word + k % 14) % 48) + 2;
+          send_header(data_header(source, 64, psn_next[source], $urandom_range(7)), start + k);
+          psn_next[source]++;
+        end
+        word = (word + 14) % 48;
+        drain();
+      end
+    endtask
+
     task test_lists();
       int capacity_first;
       int capacity_again;
@@ -2269,6 +2310,7 @@ package psch_bench_pkg;
 
       head_buffer_stress();
       head_buffer_overrun();
+      head_buffer_full();
 
       // odd fields: lengths 0 and 16,383, sources out of range
       send_data(12, 0);
