@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, and once more on the signed-off design of run r5 (rows L1 to L11) and after the closing run r6 (row L12), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), and on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -172,5 +172,15 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - The workload run builds its backlog with the east readies high and counts three windows of 1,000 cycles of sustained traffic, and the goal is the least of the twelve counts.
      - bench, ``+test=workload`` (``stream_rate_permille`` 990 on the RTL before L13 and L14, 1,000 after)
+   * - L16
+     - The flow SDC cut every path from ``scan_en`` to ``token_clk`` because every mode held ``scan_en`` constant, and the ECO built the ``scan_en`` tree by place alone for the same reason. The shift mode times ``scan_en`` with its 30% budget into the ``token_clk`` chain and every clock gate's test enable, so placement and repair never saw paths that sign-off times, and nothing in the flow kept their shift-mode hold.
+     - minor
+     - The flow SDC times ``scan_en`` against ``token_clk`` with 768 ps, the 30% of ``scan_in[8]``, which leaves 1,717 ps against 6,970 ps in shift, and cuts only the launches from the other clock through the port. The ECO reads the shift SDC after its repair and buffers any SE pin below its hold margin, failing plainly if one is left.
+     - CI flow checks (``ci-check-func``, ``ci-check-shift``); the closing run's ECO and its sign-off in shift mode
+   * - L17
+     - ``setup.tcl`` estimated clock wires on M5, while the flow let the router take clock nets from M4 (0.189 against 0.172 fF/um), so every clock estimate before extraction was light where the router used M4.
+     - minor
+     - ``MIN_CLK_ROUTING_LAYER`` is M5, which the global router applies to the clock nets above the leaves. Leaf nets, which reach register clock pins, stay on the signal layers and are estimated on M5 until global routing.
+     - floorplan check of the setting and of the database's clock layer range, with a planted database on M4 (``make -C flow check-floorplan-case``); the closing run
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.
