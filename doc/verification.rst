@@ -36,7 +36,7 @@ The model keeps a bound B' on the bucket. It adds ``TICK_CREDIT`` at every ``tok
 
 With ``BURST_LIMIT`` 8, ``TICK_CREDIT`` 128 and a charge of 84 bytes for each 64-byte token, a tick lifts any bucket above -120 bytes straight to 8. The bucket is positive again one tick after one token, and two or three ticks after two or three tokens that left on one reading, so a backlog gets about one token a tick. Credit that reaches the bucket several ticks at once is cut by the cap, so a tick count that stalls and catches up lowers that rate, and a limit that is held wrongly as 0 stops paced tokens altogether. The ``control`` run holds the rate to 900 tokens per 1,000 ticks.
 
-A backlog does not always keep the bucket spent. In the long token reset of ``reset``, six sources get their pulls one a cycle in turn. Once four of them are done for the round, the other two empty and refill within it, so no new round starts while headers arrive. Tokens then leave at two in six cycles, below the credited rate, and the bucket grows. With ``+verilator+seed+8`` on the RTL, and from the second random start of run r3's synthesized netlist, the bucket held about 2,300 bytes when the reset fell and 21 tokens left during it, as the interface allows. By then B' runs about 3 KB above the bucket, because the core drops the ticks around each of the ten short token resets while the bound counts them. The count is therefore loose, and the quiet last 100 cycles show that the stream stops.
+In the long token reset of ``reset`` the paced tokens may spend what B' + 2 x ``TICK_CREDIT`` covers 40 cycles after the fall, plus two, because the bench cannot tell how much of the bucket the backlog has spent by then. On the RTL of commit 64ee6c4 no paced token left from then on with seeds 1 to 5 (``+test=reset``, 2026-12-27), against 38 to 44 allowed. B' then stood at 2,740 to 3,216 bytes, about 3 KB above the bucket, because the core drops the ticks around each of the ten short token resets while the bound counts them. The count is therefore loose, and the quiet last 100 cycles show that the stream stops.
 
 Runs
 ----
@@ -54,15 +54,15 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - review cases
      - figures
    * - ``+test=workload``
-     - Pacing off by a ``CONTROL`` write, quanta of 1,024 (the largest that the reset limit allows) for 128 sources, each source primed with one pull, then 768 pulls, 192 descriptors and 960 waiting pulls preloaded with the east ports held. Then all four streams run for 1,400 cycles: headers are 48% data, 48% pull, 2% trimmed and 2% configuration reads, frame lengths 64 bytes (40%), 65 to 1,518 and 1,519 to 4,096 bytes, descriptor classes balanced. The rate of each stream is measured over 1,200 cycles after 200 of warm-up. This run gives the activity for power.
+     - Pacing off by a ``CONTROL`` write, quanta of 1,024 (the largest that the reset limit allows) for 128 sources. The backlogs are built with both east ports ready and ``DEFICIT_LIMIT`` at 1,024, which leaves a quantum in force of 1, so nearly every visit sends nothing and the paced FIFO stays empty: 4,400 waiting pulls while no descriptor is stored, then data headers until 720 pulls are queued. The limit then goes back to 2,047, and a header and a descriptor are offered in every cycle with both east ports ready. Headers are 86% data, 10% pull, 2% trimmed and 2% configuration reads, frame lengths 64 bytes (40%), 65 to 1,518 and 1,519 to 4,096 bytes, descriptor classes balanced. Every 1,000 cycles the pull queue loses about 100 pulls and the waiting counts about 900, so both backlogs last, and a grant stream of one token a cycle keeps ahead of the data headers. After a window of 1,000 cycles to settle, each stream is counted in three windows of 1,000 cycles, which span round changes, and the figure is the least of the twelve counts. A low rate does not fail the run (the sign-off's goal judges it), but a window fails when the pulls held leave the pull queue no room for the headers inside the block or a west stream is not offered. This run gives the activity for power.
      - R2
-     - ``stream_rate_permille`` (least of the four), ``workload_start_ns`` and ``workload_end_ns`` (the measured window)
+     - ``stream_rate_permille`` (least window of the four streams), ``workload_start_ns`` and ``workload_end_ns`` (the three windows)
    * - ``+test=latency``
-     - Pacing off, no other traffic. Twelve trimmed headers, each drained alone, and sixteen pulls, each with one descriptor of its class stored 30 cycles earlier. Latency is counted as the interface defines it, from the edge that takes the header to the edge that first presents the result. The worst case of each is held to 10 and 8 cycles.
+     - Pacing off, no other traffic. Twelve trimmed headers, each drained alone, and sixteen pulls, each with one descriptor of its class stored 30 cycles earlier. Latency is counted as the interface defines it, from the edge at which the header is taken at the west port to the edge that loads its result into the east output register. The worst case of each is held to 10 and 8 cycles.
      - R4
      - ``repull_latency_cycles``, ``pull_txd_latency_cycles``
    * - ``+test=random +seed=1``, ``2``, ``3``
-     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Limits are written from 1,280 to 2,047 and quanta from 64 to the largest that the lowest limit still waiting at the port allows, so these writes are taken and a 16,383-byte pull needs at most four rounds. About one configuration header in six is followed by a write that the rules refuse at any limit and a read of the same register: ``DEFICIT_LIMIT`` below 1,024, ``QUANTUM_DATA`` of 0 or above the highest limit that can be in force less 1,023, ``TICK_CREDIT`` or ``BURST_LIMIT`` of 0, and ``CLASS_HALF`` of 0 or above 256, half of them with noise above the field. Both responses must carry the old value and the write its error bit. A run with no refused write fails. Seeds 1 to 3 refuse 76, 56 and 28 writes. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
+     - Four phases of random traffic, each with its own source count (1, 2, 9, 64 or all 384), header mix, lengths, out-of-range sources, descriptor rate, gaps and stall rates, and bursts with ``tok_ready`` or ``txd_ready`` held low. Configuration reads of any address, out-of-map ones included, and writes of quanta, ``DEFICIT_LIMIT`` and ``CONTROL`` in mid-traffic. Limits are written from 1,280 to 2,047 and quanta from 64 to the largest that the lowest limit still waiting at the port allows, so these writes are taken and a 16,383-byte pull needs at most four rounds. About one configuration header in six is followed by a write that the rules refuse at any limit and a read of the same register: ``DEFICIT_LIMIT`` below 1,024, ``QUANTUM_DATA`` of 0 or above the highest limit that can be in force less 1,023, ``TICK_CREDIT`` or ``BURST_LIMIT`` of 0, and ``CLASS_HALF`` of 0 or above 256, half of them with noise above the field. Both responses must carry the old value and the write its error bit. A run with no refused write fails. Seed 1 runs without pacing and with heavy stalls, seed 2 with mixed settings, seed 3 with pacing on, short frames and pacer field writes.
      - R5
      -
    * - ``+test=reset``
@@ -70,19 +70,23 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round, and round robin alternates their grants, so their pull tokens must alternate. A deficit bit that is not corrected gives one of them several tokens in a row.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip.
      - R6
      -
-   * - ``+test=rates``
-     - Pacing off, backlogs of 64-byte pulls kept full. Token rate with one source, two, three, 64, and the repull list with one source, over 1,000 cycles each, and four sources with lists of two pulls that empty all the time. One source must stay at or below one token every second cycle, and two sources, 64 sources and the repull list with one source must reach 950 per 1,000.
+   * - ``rates``, in ``+test=rates,sustained``
+     - Pacing off, both east ports ready. First, sources 10 and 201 at the reset quantum, each served once with one 64-byte pull so that both start a round with their quantum, get 400 data headers of 64 bytes each, one a cycle in turn. A round of the two carries 128 tokens, so the span crosses six round changes. Both lists hold pulls from the second source's first token until the last header is taken, and every cycle of that span must carry a token. The span starts at the second source's first token, because its first header comes a cycle after the first source's and takes as long through I0 to E2, G0 to G4 and the output register. Then, with backlogs of 64-byte pulls kept full, the token rate with one source, two, three, 64, and the repull list with one source, over 1,000 cycles each, and four sources with lists of two pulls that empty all the time. One source must stay at or below one token every second cycle, and two sources, 64 sources and the repull list with one source must reach 950 per 1,000.
      - R2, S2
-     - ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
+     - ``two_source_round_rate_permille`` and ``round_change_gap_cycles`` (the span), ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
+   * - ``sustained``, in ``+test=rates,sustained``
+     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed). An enqueue takes its spare tail slot from the bank after the one that the rotation points to, and the rotation moves one bank at every enqueue, so each list keeps its pulls in one bank. The order places sources 16j to 16j + 15 on the places j modulo 4, so the grants read one bank for 16 grants in a row while every fourth write goes to that bank. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). Each phase has three such windows, and in both a window fails when the pull queue runs short of room or a west stream is not offered.
+     - R2, S2, S3
+     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``
    * - ``+test=fairness``
      - Pacing off, a source of 64-byte pulls against a source of 4,096-byte pulls, both backlogged, with quanta 256 and 256, 256 and 512, and 512 and 256. Over 5,000 cycles each source's share of the pull bytes must lie within 50 per 1,000 of its quantum's share. Then, pacing on, a lone source of 4,096-byte pulls must use at least 950 per 1,000 of the credited line rate.
      - S5
      - ``fairness_error_permille`` (worst of the three), ``lone_source_line_permille``
    * - ``+test=lists``
-     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the interface allows (see Pull queue capacity below). Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of nine new lists arrive, eight in 36 other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of nine entries while commits go on. A second source in each backlogged word gets one pull after each burst, so a head write that lands in the wrong word or field shows in its tokens. Then two bursts timed against the HEAD buffer's 12-cycle patterns go in at each of 12 offsets, the first after two pulls of source 40 that empty the buffer, followed by 150 random bursts of eight headers for sources in the first nine words. The fill is then repeated and must take exactly as many headers as the first.
+     - With the token port stopped, data headers for all 384 sources and more until a header waits 300 cycles at the port, then everything drained: at least 384 must be taken, and no more than the interface allows (see Pull queue capacity below). Pairs, triples and quadruples of headers for idle sources back to back and 1 to 24 cycles apart, a third header 1 to 24 cycles after two back to back, and idle-source pairs while three other sources keep the grant commits busy. Lengths 0 and 16,383, sources out of range. Then four sources in four words, backlogged with quanta of 1,024, are granted one a cycle while bursts of nine new lists arrive, eight in 36 other words and one in the word of a backlogged source, which fills the HEAD write buffer past its busy mark of nine entries while commits go on. A second source in each backlogged word gets one pull after each burst, so a head write that lands in the wrong word or field shows in its tokens. Then two bursts timed against the HEAD buffer's 12-cycle patterns go in at each of 12 offsets, the first after two pulls of source 40 that empty the buffer, followed by 150 random bursts of eight headers for sources in the first nine words. Next, 24 sources in the even words 48 to 94, with six 64-byte pulls each, are granted one a cycle, and 14 data headers for idle field-2 sources in 14 of words 0 to 47 arrive back to back, then a second header for each. A new list and a commit then claim an entry in nearly every cycle, and the enqueues already past ``enq_ready`` when ``head_busy`` rises fill all 12 entries of the HEAD write buffer, the last with field 2 alone. The 12 bursts start 1 to 12 cycles after a pull token of the lowest backlogged source, and a copy of the bench that read the buffer found the full buffer with field 2 alone in entry 11 in 11 of them, for seeds 1 to 3. A head write lost or left stale in the buffer shows as a wrong pull token of a new source. The fill is then repeated and must take exactly as many headers as the first.
      - R1, R9, S1, S3
      -
    * - ``+test=transmit``
@@ -98,7 +102,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - L1, L2
      - ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
    * - ``limits``, in ``+test=control,limits``
-     - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Next, the limit is lowered from 2,047 to 1,100 while source 50 waits done with a deficit of 2,044 and a 16,383-byte pull at its head, and the source may spend at most 1,108 units until its next done visit. Then source 50 (quantum 1,024, 77 in force) and source 51 (quantum 40) must share 77 to 40. Last, legal ``CLASS_HALF`` and ``CLASS_BASE`` writes to class 2 with one descriptor stored, and to class 5 with 45 while classes 0, 1 and 6 post and pull beside it, must come back with the error bit and the old value and read back unchanged, and the stored descriptors must then leave in order. Once the class is empty the same writes must be taken, and the class must hold exactly its new ring and three skid descriptors while the class below it grows over the old words and fills, which a ring left at its old base would corrupt.
+     - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Next, source 50 at the reset quantum and source 51 at 1,024 are backlogged. Source 50 has a 16,383-byte pull at its head, and D + Q stays short of its cost in two visits, so source 50 waits done for the current round and the next with a deficit of 764 while the limit is lowered from 2,047 to 1,100. Under the round rules a deficit never exceeds 1,024, so a lowered limit acts through the quantum in force alone, here 77. The long pull and the 64-byte pulls of the round after it may then spend at most 1,108 units (1,023 + 77, with 8 for the pull on which that round ends and one grant in flight), where a quantum of 256 in force would spend 1,280. Then source 50 (quantum 256, 77 in force) and source 51 (quantum 40) must share 77 to 40. Last, legal ``CLASS_HALF`` and ``CLASS_BASE`` writes to class 2 with one descriptor stored, and to class 5 with 45 while classes 0, 1 and 6 post and pull beside it, must come back with the error bit and the old value and read back unchanged, and the stored descriptors must then leave in order. Once the class is empty the same writes must be taken, and the class must hold exactly its new ring and three skid descriptors while the class below it grows over the old words and fills, which a ring left at its old base would corrupt.
      - L3, L5, L6
      - ``limits_paced_rate_permille``, ``limits_share_error_permille``, ``limits_lowered_burst_units``, ``limits_lowered_share_error_permille``
    * - ``token_reset``, in ``+test=reset,token_reset``
@@ -115,11 +119,11 @@ Round and register rules
 
 The wait bound is the interface's W, computed for each backlogged source from the quanta and smallest costs of every other source that can be active, the refilling ones included. In ``rounds`` this gives 2,728, 2,664, 3,292 and 3,176 cycles for sources 64 to 67. A wait still open at the end of the window counts as well, so a source that is never served again fails.
 
-For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c, and r is the same for every source to within one. One pull at each end of the window may still be in flight, which adds 2c. The units over Q of two sources may thus differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q. The least served source must also have had four times that many rounds, so that the tolerance is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and on the RTL of commit d51b494 each backlogged source was served for 86 rounds, within 0.31 of each other. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
+For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c. One pull at each end of the window may still be in flight, which adds 2c. The bench allows the units over Q of two sources to differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q, where the 1 stands for a difference of one round in r. Because a source can end its next round while another is still in its current one, r can differ by two, so this tolerance is one round stricter than the argument allows. The least served source must also have had four times the tolerance in rounds, so that it is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and in the run of 2026-12-27 the four backlogged sources were served for 107.00 to 107.62 rounds, a spread of 0.62. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
 
-In the zero-length case the tolerance is 9 rounds, because sources 1 and 2 spend their whole quantum on one pull (e = 4), so the least served source needs 36 rounds. Source 3 sends its 256 pulls a round alone for most of the round, and one source is granted at most every second cycle, so a round lasts about 2 x (256 + 5) = 522 cycles. The window is therefore 21,000 cycles, which holds about 40 rounds. The first version of the run used 8,000 cycles, about 15 rounds, and failed on the RTL for that reason alone.
+In the zero-length case the tolerance is 9 rounds, because sources 1 and 2 spend their whole quantum on one pull (e = 4), so the least served source needs 36 rounds. Source 3 sends its 256 pulls a round alone for most of the round, and one source is granted at most every second cycle, so a round lasts about 2 x 256 = 512 cycles. The window is therefore 21,000 cycles, and in the run of 2026-12-27 it held 41 rounds of sources 1 and 2, which waited at most 514 cycles between two of their tokens.
 
-In the lowered-limit case source 50 is done when the write lands, so it has no grant in flight, and we still allow two 64-byte grants (8 units). Its burst ends at the first gap of more than three cycles between its pull tokens, because two backlogged sources are granted in turn every second cycle. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case. Each of these writes waits until every request queued before it has been taken, because the old value that it expects comes from the model. The first version read it too early and expected 512 for source 40, the old quantum of source 41, where the block answered with the 1,024 that source 40 holds.
+In the lowered-limit case source 50 is done for the current round and the next when the write lands. The commit that ended its next round killed its younger grants, so it has none in flight, and we still allow 8 units beyond the 1,100, two 64-byte pulls: one for the pull on which the round after the long pull ends with a refill, and one for a grant in flight. The burst starts at the long pull. That pull may leave as a grant for the next round, and the source then waits for the round change before its 64-byte pulls, so the burst ends at the first gap of more than three cycles after a 64-byte pull. Two backlogged sources alone are granted in turn every second cycle. In the run of 2026-12-27 source 50 sent the long pull and 13 pulls of 64 bytes, 1,076 units. A refused write that the block takes anyway is reported, and the old value is written back so that the block and the model agree again and the run can show every case. Each of these writes waits until every request queued before it has been taken, because the old value that it expects comes from the model.
 
 In the token reset, B follows the interface. It is the bench's bucket bound at the fall, which never exceeds ``BURST_LIMIT``, plus the three ticks that the core may still credit after the fall. With the bucket full at the reset values this allows floor((8,192 + 384) / 84) + 3 = 105 tokens, the interface's figure, and the RTL sends 100 or 101, depending on the phase of the ticks. The count starts in the second cycle after the fall, because a token shown in the first left the paced FIFO before it. The pull queue holds 1,024 entries less one spare tail for each of the four lists and one more, and up to 8 headers can be inside the block on their way to it, so ``hdr_ready`` must stay high below 1,011 pulls held.
 
@@ -169,14 +173,24 @@ Each case of the interface's ordering table is covered as follows.
 Not covered by the bench
 ------------------------
 
-R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. For S3 the bench cannot choose the pull-queue bank of a slot, so it relies on one header a cycle while grants run (``workload``, ``rates``, ``lists``) to meet bank conflicts. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
+R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
+
+For S3 the second phase of ``sustained`` steers headers into one bank. The bench predicts the bank of each list's pulls from the pull-queue rotation that the list engine's specification gives, and arranges the sources so that the grants read one bank 16 times in a row while every fourth write goes to it. Longer runs of one bank are not in the bench.
+
+These points are weak or open:
+
+- The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
+- Runs of 32 grant reads of one PQ bank lower ``hdr_ready``. A copy of the bench with such runs (``BANK_RUN`` 32), which also read the design's pool count, failed the second phase of ``sustained`` with seeds 1 to 3, with 973 to 995 headers in each checked window. The write pool stood above its ready mark of eight entries (at nine or ten of its 12) in exactly the cycles in which ``hdr_ready`` was low, and ``head_busy`` was never set.
+- The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
+- The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
+- The share tolerance of ``rounds`` and ``limits`` is one round stricter than its argument (see Round and register rules). It could fail a correct design but not pass a wrong one, and the measured spreads stay far inside it.
 
 Mutants
 -------
 
 The sign-off's mutant check (``signoff run signoff/psch.toml --only mutants``) draws 50 mutants and runs the bench runs of ``design.json`` on each. Five survived the bench of commit 55b3df5. Each was applied by hand to a copy of the RTL under ``build/verif/mutants`` and run with ``BENCH_RTL``. With the bench of commit 7e5d151 only the rotation reset survived, and ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`` caught 30 of 30 mutants and 19 of 20 in control logic. The bench of commit d0837ea catches the rotation reset too: ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on 2026-12-25 caught 30 of 30 and 20 of 20, with lines at 1,295 of 1,308 and branches at 435 of 439, and all five checks passed. On the RTL of the round and register rules (commit 5828ae6), the bench of commit b1d55db with its twelve runs again caught 30 of 30 and 20 of 20 (see Results).
 
-The five earlier survivors were applied again to copies of the RTL of commit 5828ae6 with the same edits and run with ``scripts/run_bench.sh``. Each is still caught, by the same run as before: the limit bit and the tick count bit by ``control`` (0 and 750 tokens per 1,000 ticks), DEF0 bit 3 and the rotation reset by ``errors``, and the HEAD buffer allocation bit by ``lists``. With an emptying commit now ending the round, the overrun is still reached. The assertion ``head_buffer_room`` fires first, and in a build without assertions (``--no-assert``, as the sign-off reads the RTL) the commit of source 16 repeats psn 937313 at cycle 12,272.
+The five earlier survivors were applied again to copies of the RTL of commit 5828ae6 with the same edits and run with ``scripts/run_bench.sh``. Each is still caught, by the same run as before: the limit bit and the tick count bit by ``control`` (0 and 750 tokens per 1,000 ticks), DEF0 bit 3 and the rotation reset by ``errors``, and the HEAD buffer allocation bit by ``lists``. With an emptying commit ending the round there, the overrun is still reached. The assertion ``head_buffer_room`` fires first, and in a build without assertions (``--no-assert``, as the sign-off reads the RTL) the commit of source 16 repeats psn 937313 at cycle 12,272.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +201,13 @@ The five earlier survivors were applied again to copies of the RTL of commit 582
    * - ``u_pacer.limit[3]`` stuck at 0
      - Killed by the ``BURST_LIMIT`` 8 phase of ``control``. The stored limit is then 0, the bucket is capped at 0 and no paced token leaves (0 tokens per 1,000 ticks).
    * - ``syndrome == column`` stuck at 0 in ``u_def0_decode``, data bit 3
-     - Killed by the DEF0 bit sweep of ``errors``. A flip of bit 3 leaves a deficit of 8 or 9 instead of 0 or 1, and source 324 sends two pull tokens in a row.
+     - Killed by the DEF0 bit sweep of ``errors``. A flip of bit 3 leaves a deficit of 8 or 9 instead of 0 or 1, and source 324 sends five pull tokens in a row, one more than the turns check allows.
    * - ``u_pacer.u_tick_sync.stage_1[0]`` stuck at 1
      - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase depends on the phase of the ticks here (943 per 1,000 credited bytes in ``scripts/run_bench.sh``, 1,019 in the sign-off's run), so it cannot be relied on.
    * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
      - Killed by the HEAD buffer overrun of ``lists``. When a commit needs an entry and entry 5 is open with a lower one, it takes both. The two copies take the same writes and drain the same value, so usually nothing changes at the ports. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. The entry being written out must then be claimed by a new list in its word in the same cycle. We found such a sequence with a bounded model check of the arbiter and source table, with the memories and the pull queue abstracted (a scratch harness, not in the repository). Sources 4, 16, 24 and 28, with quanta of 2,047, are granted in turn. Then data headers for sources 1, 11, 11, 31, 7, 6, 20, 12 and 5 and one ``QUANTUM_DATA`` write, which takes one grant slot, arrive back to back. The buffer's pattern under the four sources repeats every 12 cycles, so ``lists`` sends the burst at each of 12 offsets from a pull token of source 4. At the fifth offset the commit of source 16 finds no entry, and its next pull token repeats psn 937313 (cycle 12,247). With ``scripts/run_bench.sh`` the assertion ``head_buffer_room`` fires first. The design passes every offset, and ``lists`` now takes 1.2 s.
    * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
-     - Killed by the last phase of ``errors`` since commit d0837ea. The rotation only picks the bank whose prefetched free slot an enqueue takes first, and all four banks start alike, so the mutant behaves as the design does with its banks renumbered. Only the slot numbers differ, and they reach the ports in the address of a PQ error token. The list engine's specification now gives the rotation's reset value (bank 0), so the first data header after a core reset takes slot 0. The phase resets the core, gives source 57 a quantum of 1, sends one header and plants a double error in PQ0 word 0 while the source's done visits read the entry. It requires an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sits in PQ2 word 0 and leaves as a pull token 364 cycles after the fault was planted, and ``errors`` fails (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sends the token after 11 cycles. The phase checks slot A only; slot B (PQ1 word 0) leaves with the dropped list unchecked.
+     - Killed by the last phase of ``errors`` since commit d0837ea. The rotation only picks the bank whose prefetched free slot an enqueue takes first, and all four banks start alike, so the mutant behaves as the design does with its banks renumbered. Only the slot numbers differ, and they reach the ports in the address of a PQ error token. The list engine's specification now gives the rotation's reset value (bank 0), so the first data header after a core reset takes slot 0. The phase resets the core, gives source 57 a quantum of 1, sends one header and plants a double error in PQ0 word 0 while the source's visits that send nothing read the entry. It requires an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sits in PQ2 word 0 and leaves as a pull token 364 cycles after the fault was planted, and ``errors`` fails (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sends the token after 11 cycles. The phase checks slot A only; slot B (PQ1 word 0) leaves with the dropped list unchecked.
 
 On the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12, the sign-off's function checks (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-26) were run on a copy of the project whose bench already allowed three input-stage headers. With the bench as it stood before the changes below, two mutants survived, both in the HEAD write buffer, and 28 of 30 and 20 of 20 were caught.
 
@@ -217,7 +231,7 @@ With the bench of commit 6e9e410, the same four checks on the copy passed on 202
 Results
 -------
 
-The figures below are from ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` on 2026-12-26, with the RTL of commit 5828ae6 (unchanged up to 20a7b4d) and the bench of commit b1d55db, at the default of 384 sources and a clock period of 1.25 ns. The verdict is PARTIAL, since only those four checks ran, and all four pass. ``scripts/run_bench.sh`` gives the same figures, with every RTL assertion checked and none firing, and the twelve runs take about 11 s together after a build of about 50 s.
+The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit 64ee6c4 and the bench of commit 5908868, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 7.4 s together after a build of 26 s. The bench of commit 64ee6c4, whose ``lists`` lacks the bursts that fill all twelve HEAD buffer entries, gives the same figures apart from 66,825 cycles in ``lists``.
 
 .. list-table::
    :header-rows: 1
@@ -228,96 +242,81 @@ The figures below are from ``signoff run signoff/psch.toml --only design,bench,c
      - figures
    * - ``workload``
      - pass
-     - ``stream_rate_permille`` 990, 4,497 cycles
+     - ``stream_rate_permille`` 1,000 (1,000 transfers of each stream in each of the three windows), 10,272 cycles
    * - ``latency``
      - pass
      - ``repull_latency_cycles`` 8, ``pull_txd_latency_cycles`` 4
    * - ``random`` seeds 1 to 3
      - pass
-     - 76, 56 and 28 refused writes
+     - 79, 57 and 28 refused writes
    * - ``reset,token_reset``
      - pass
-     - ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,030, ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 993, ``short_token_reset_rate_permille`` 487
+     - no paced token in the last 360 cycles of the long token reset of ``reset`` (44 allowed), ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,038, ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 998, ``short_token_reset_rate_permille`` 500
    * - ``errors``
      - pass
-     - 832 pull tokens checked for turns in the DEF0 bit sweep, and the first slot after a core reset, by a planted double error
-   * - ``rates``
+     - 2,096 pull tokens checked for turns in the DEF0 bit sweep, at most 4 of one source in a row and the counts at most 3 apart, and the first slot after a core reset, by a planted double error (error token after 11 cycles)
+   * - ``rates,sustained``
      - pass
-     - one source 476, two 951, three 960, 64 sources 1000, repull list and one source 979
+     - ``two_source_round_rate_permille`` 1,000, ``round_change_gap_cycles`` 0, one source 500, two 1,000, three 1,000, 64 sources 1,000, repull list and one source 1,000, ``sustained_rate_permille`` 1,000, ``sustained_token_gap_cycles`` 0, ``bank_hdr_ready_low_cycles`` 0
    * - ``fairness,rounds``
      - pass
-     - ``fairness_error_permille`` 0, ``lone_source_line_permille`` 988, ``rounds_gap_permille`` 37, ``rounds_share_error_permille`` 1, ``zero_length_gap_permille`` 201, ``zero_length_pulls_per_round`` 256
+     - ``fairness_error_permille`` 6, ``lone_source_line_permille`` 988, ``rounds_gap_permille`` 33, ``rounds_share_error_permille`` 0, ``zero_length_gap_permille`` 198, ``zero_length_pulls_per_round`` 256
    * - ``lists``
      - pass
-     - 16,454 cycles with the HEAD buffer overrun at 12 offsets
+     - 660 pulls held of 660 allowed, the HEAD buffer overrun at 12 offsets, 71,154 cycles
    * - ``transmit``
      - pass
      -
    * - ``control,limits``
      - pass
-     - ``paced_rate_permille`` 987, ``capped_tokens_per_tick_permille`` 1012, ``limits_paced_rate_permille`` 997, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,100, ``limits_lowered_share_error_permille`` 1
+     - ``paced_rate_permille`` 1,083, ``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,076, ``limits_lowered_share_error_permille`` 0
 
-The paced FIFO then grew from 8 to 16 entries, and the HEAD write buffer from 8 entries to 12 with its busy mark from 5 to 9 (design review, finding L12). ``scripts/run_bench.sh`` on 2026-12-26, on the RTL of commit 6f41db1 with that change and this bench, passes all twelve runs. The figures that changed are below, and every other figure is as in the table above.
+``fairness_error_permille`` is 6 because a source can be up to a round ahead of another, so a window of 5,000 cycles can end with one source part of a quantum ahead. With quanta of 512 and 256, the source of 64-byte pulls got 159,360 bytes in the window, 19.45 of its quanta, and the source of 4,096-byte pulls 81,920 bytes, 20 of its quanta, a share of 660 against 667 per 1,000. Over whole rounds the shares stay exact, and over the 107 rounds of ``rounds`` they match the quanta to the permille (``rounds_share_error_permille`` 0).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 19 19
+``paced_rate_permille`` is above 1,000 because its window of 300 cycles starts with credit in the bucket, which can hold up to ``BURST_LIMIT`` (8,192 bytes), and that credit drains within the window. A copy of the bench that printed the bound B' found 1,369 bytes at the start of the window and -187 bytes at its end. The 20,244 paced bytes of the window exceed the 18,688 credited by exactly that fall. The run requires at least 950.
 
-   * - run
-     - figure
-     - paced FIFO of 8
-     - paced FIFO of 16
-   * - ``workload``
-     - ``stream_rate_permille``
-     - 990
-     - 1000
-   * - ``reset,token_reset``
-     - ``token_reset_pulls_held``, ``token_reset_resume_cycles``, ``token_reset_rate_permille``
-     - 1,030, 14, 993
-     - 1,038, 15, 996
-   * - ``rates``
-     - two sources, three sources, repull list and one source
-     - 951, 960, 979
-     - 952, 961, 982
-   * - ``control,limits``
-     - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``, ``limits_paced_rate_permille``
-     - 987, 1012, 997
-     - 997, 1014, 1001
-   * - ``lists``
-     - ``cycles``
-     - 16,454
-     - 66,945
-
-In ``workload`` all four streams now move 1,200 transfers in the 1,200 cycles of the window. ``token_reset_pulls_held`` grew by the eight new FIFO entries, which hold granted pulls while the token reset stops the paced tokens. ``lists`` is longer because of its larger bursts of new lists, the 150 random bursts and the fixed burst for the 12-entry buffer, and takes about 3 s. Two runs of ``scripts/run_bench.sh`` on 2026-12-26 with the first fixed burst took 12.9 s and 14.4 s for all twelve runs.
-
-Three figures moved with the rules. ``stream_rate_permille`` was 1,000 with quanta of 2,047 on the RTL of commit 7e5d151, 995 with quanta of 1,024 on the RTL of e33f661, and is 990 since an emptying commit ends its source's round. ``paced_rate_permille`` and ``capped_tokens_per_tick_permille`` were 1,021 and 1,014, and moved because the all-ones ``QUANTUM_DATA`` write of ``control`` is now refused.
+The sign-off's function checks were run on the RTL of commit 64ee6c4 with the bench of that commit (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-27), and all four passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 40 30 30
 
    * - sign-off check
-     - bench of d0837ea, RTL of d0837ea
-     - this bench, RTL of 5828ae6
+     - RTL and bench of 64ee6c4
      - bar
    * - lines
-     - 1,295 of 1,308 (99.0%)
-     - 1,299 of 1,312 (99.0%)
+     - 1,327 of 1,340 (99.0%)
      - 90%
    * - branches
-     - 435 of 439 (99.1%)
-     - 437 of 441 (99.1%)
+     - 445 of 449 (99.1%)
      - 90%
    * - mutants, all
-     - 30 of 30 caught (100%)
-     - 30 of 30 caught (100%)
+     - 29 of 30 caught (96.7%)
      - 26 of 30
    * - mutants, control logic
      - 20 of 20 caught (100%)
-     - 20 of 20 caught (100%)
      - 14 of 20
 
-The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. No mutant survives. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's mutant check has not been run again on that bench.
+
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+
+The checks of the overlapping rounds and of the write pool were seen to fail on the RTL of commit d6b94e4, which has neither, with the bench of commit 64ee6c4 built as ``scripts/run_bench.sh`` builds it (2026-12-27). The runs not in the table pass there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - RTL of d6b94e4
+   * - ``rates``
+     - fail: ``two sources with pulls queued: 35 of 787 cycles carried no token, the first at cycle 397, the longest gap 7 cycles`` (``two_source_round_rate_permille`` 955)
+   * - ``sustained``
+     - fail: 993 tokens in the second checked window of the first phase, with a gap of 5 cycles (``sustained_rate_permille`` 992), and in the second phase ``hdr_ready`` low in 53, 44 and 68 cycles of the three checked windows (``bank_hdr_ready_low_cycles`` 165)
+   * - ``workload``
+     - pass, with ``stream_rate_permille`` 990, which the sign-off's goal judges
+
+The lowered-limit check of ``limits`` was seen to fail on a copy of the RTL of commit 64ee6c4 whose quantum in force ignores ``DEFICIT_LIMIT``, with the bench of that commit (2026-12-27). Built as ``scripts/run_bench.sh`` builds it, the run stops first at the assertion ``refill_within_limit``. Built with ``--no-assert``, it fails with ``lowered limit: source 50 spent 1280 units on its long pull and the round after it, with DEFICIT_LIMIT lowered to 1100, allowed 1108``, and the shares under the lowered limit come out at 848 to 151 per 1,000 against 658 to 341.
 
 The three runs of the round and register rules were run with ``scripts/run_bench.sh`` on the RTL of commit e33f661, which predates those rules, and on the RTL of commit d51b494, where an emptying commit ends its source's round. Each run takes about 1 s. On e33f661 the other runs pass with the quanta and limits above, apart from ``control``, whose all-ones ``QUANTUM_DATA`` write the rules now refuse (``response to address 04 write 1 expected error bit 1, seen 0``). ``workload`` gives 995 there with quanta of 1,024, against 1,000 with 2,047.
 
@@ -348,7 +347,7 @@ On the RTL of commit 5828ae6 the first bench of these rules failed in two runs, 
 
    * - test
      - first bench (commit 5a4b11c)
-     - this bench
+     - bench of b1d55db
    * - ``rounds``
      - fail: ``the least served source had 15.31 rounds in the window, too few against a tolerance of 9.00``, from a zero-length window of 8,000 cycles
      - pass: 39 rounds of source 1 in 21,000 cycles, each with exactly 256 zero-length pulls of source 3, spread 0.79 rounds against 9.00
@@ -383,7 +382,7 @@ The ring writes at the end of ``limits`` were seen to fail on three copies of th
      - ``transmit descriptor 0002a289481a8fd0 of class 2 released with no pull waiting`` (cycle 23,148)
      - all pass
 
-With this bench on the RTL of commit 6e9e410, ``scripts/run_bench.sh`` passed all twelve runs in 15.6 s, and ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4`` passed all four checks on 2026-12-26 with lines at 1,299 of 1,312, branches at 437 of 441, and 30 of 30 and 20 of 20 mutants caught. None of the 50 mutants of that draw is in the ring refusal, and ``control,limits`` was the first run to fail for two of them.
+None of the 50 mutants of the sign-off's draw on the RTL of commit 6e9e410 is in the ring refusal, and ``control,limits`` was the first run to fail for two of them.
 
 Four-state check
 ----------------

@@ -1192,9 +1192,8 @@ package psch_bench_pkg;
 
       // a long token reset: the paced stream must stop once the bucket is spent
       // The bucket keeps what it held when the reset fell, and the backlog need not have spent
-      // it, since two sources that empty and refill can hold a round open while the others wait
-      // as done. So the tokens may spend what the bound covers 40 cycles in, plus two, and the
-      // last 100 cycles may carry only the two that follow a positive reading.
+      // it. So the tokens may spend what the bound covers 40 cycles in, plus two, and the last
+      // 100 cycles may carry only the two that follow a positive reading.
       paced_backlog(6, 30);
       wait_cycles(100);
       vif.token_rst_n = 1'b0;
