@@ -40,6 +40,8 @@ The RTL freeze is commit 5828ae6. It is the RTL of 399ede3, which runs r3 to r5 
 
 One RTL change came after the freeze, at 6e9e410, with the bench run that failed before it (row L12): the paced FIFO grew from 8 to 16 entries and the HEAD write buffer from 8 to 12, busy from 9 instead of 5. The workload run had lost 11 token slots at a round change and 3 header cycles at the HEAD buffer's busy mark in its 1,200-cycle window, which gave 990 per 1,000. The change adds 3,071 cells (58,678 at synthesis) and fills the frozen outline to 54.1% at the start, 2.1 points above the 52% of the requirements. The outline stays the locked one, so our floorplan and target checks now ask for at least 51% at the start (3e0f3d8) rather than 52% within a point.
 
+The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,146 cells in run r9 (14,478 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start.
+
 ## What is closed and what is open
 
 Closed: the specification and interface with the round and register rules of the last review, the two Murphi models (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, the workload at one transfer a cycle on every stream, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts and its agreement with the extraction, hold of at least +6 ps at every corner (+8.2 ps on r8-eco), and the hand-off views with their checks (tried on r5-eco and r8-eco). Rows L1 to L12 of `doc/design_review.rst` give the last review's findings with the run or test of each.
