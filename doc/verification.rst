@@ -297,7 +297,7 @@ The sign-off's function checks were run on the RTL of commit 64ee6c4 with the be
      - 20 of 20 caught (100%)
      - 14 of 20
 
-The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's mutant check has not been run again on that bench.
+The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's function checks on the RTL of 64ee6c4 with the bench of 5908868 (the same command, 2026-12-27) catch 30 of 30 and 20 of 20 mutants, with the same coverage.
 
 The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
