@@ -94,7 +94,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R3, R10, S4
      -
    * - ``+test=control``
-     - Every register's reset value, writes of all ones to every writable register with the masks read back (the ``QUANTUM_DATA`` write of 2,047 must be refused), refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
+     - Every register's reset value, writes of all ones to every writable register with the masks read back (the ``QUANTUM_DATA`` write of 2,047 must be refused), refused ``CLASS_HALF`` values, writes to read-only and out-of-map addresses, the indirect quantum access, and a write to every counter before and after it has counted. Six stretches of 300 cycles with ``tok_ready`` low under configuration reads, data and trimmed headers. A paced incast of 400 trimmed headers among 160 pulls, with every repull checked, and its rate against the credited bytes. The same with ``TICK_CREDIT`` 300, ``OVERHEAD`` 0 and ``BURST_LIMIT`` 2,000, over a window of 2,000 cycles with the backlog still waiting at its end, so that the bucket's content at the window's ends moves the rate by about 2%. Last, ``BURST_LIMIT`` 8 with the reset credit and overhead and two sources of 64-byte pulls, over 1,000 cycles: at least 900 tokens per 1,000 ticks.
      - R4, R5
      - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``
    * - ``rounds``, in ``+test=fairness,rounds``

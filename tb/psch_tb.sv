@@ -2542,12 +2542,16 @@ package psch_bench_pkg;
       config_write(REG_BURST_LIMIT, 2000);
       drain();
       wait_cycles(PACING_SETTLE_CYCLES + 10);
+      // The bucket can hold up to 2,000 bytes at either end of the window, and three tokens of up
+      // to 1,500 bytes may overdraw it, so over 300 cycles (about 44 KB of credit) the window's
+      // ends alone moved the rate by up to 15%. Over 2,000 cycles they move it by about 2%.
       for (int i = 0; i < 200; i++) send_trimmed($urandom_range(NUM_SOURCES - 1), $urandom_range(500, 1500));
-      for (int s = 0; s < 4; s++) for (int k = 0; k < 30; k++) send_data(250 + s, $urandom_range(500, 1500));
+      for (int s = 0; s < 4; s++) for (int k = 0; k < 60; k++) send_data(250 + s, $urandom_range(500, 1500));
       wait_cycles(300);
       ticks_before = token_ticks;
       bytes_before = model.paced_bytes;
-      wait_cycles(300);
+      wait_cycles(2000);
+      if (model.pending_pulls() < 20) defer("paced traffic: the backlog ran out inside the window");
       rate = int'((model.paced_bytes - bytes_before) * 1000 / ((token_ticks - ticks_before) * model.tick_credit));
       $display("control: paced at %0d per 1000 of the credited bytes with a credit of 300", rate);
       if (rate < 950) defer($sformatf("paced traffic used %0d per 1000 of the credited bytes", rate));
