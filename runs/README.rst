@@ -207,3 +207,33 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 on 56 of 280 windows (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``, ``signoff_r8_eco.rst``
+   * - r9t
+     - working tree of 64ee6c4, first without and then with the search over sources without a grant in flight
+     - placement trial, stopped after resizing; 66,386 and then 71,859 cells, 57.7% and 60.1% at the start
+     - -29.2 ps after resizing (``3_4``, placement parasitics), the source table to a PQ address
+     - -110.9 ps
+     - not read
+     - not read
+     - not run
+     - 193.27 x 129.06 um
+     - ``bench_sustained.rst``
+   * - r9
+     - 64ee6c4
+     - ``make signoff VARIANT=r9 THREADS=12`` from a clean clone of 29f8a50, GDS in 1 h 57 min, then its ECO, views and sign-off (3 h 2 min in all)
+     - -20.04 ps in the flow's final report
+     - -103.95 ps (flow's final report)
+     - +2.8 ps at FF by the ECO's extraction, 2,181 buffers after the tree, 217 at global route
+     - none
+     - 0 (router, five passes)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r9-eco
+     - 64ee6c4
+     - r9's scripted ECO (47 hold buffers, 16 leaf splits, 19 cells resized), routed clean in six passes; sign-off FAIL on gatesim only (a bench window since mended), our utilization checks over 62%
+     - +3.32 ps (sign-off)
+     - 0
+     - +2.77 ps at FF (sign-off, under the +6 ps margin)
+     - none
+     - 0 on 56 of 280 windows in each of five draws (sign-off)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``, ``signoff_r9_eco.rst``

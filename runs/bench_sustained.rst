@@ -77,7 +77,7 @@ picking nothing (a limit that the integration notes give).
      - 0
 
 The second search costs area. Trial r9t's second synthesis gave 71,859 cells, 60.1% at the start, and
-the closing run r9 73,146 cells, 60.5%. A generic synthesis of the two changed units alone at 512
+the closing run r9 73,136 cells by the sign-off's count, 60.5%. A generic synthesis of the two changed units alone at 512
 sources (Yosys ``synth`` and ``abc -g``) grew the arbiter from 20,002 to 41,411 gates and the pull
 queue from 28,908 to 32,577. On trial r9t's resized placement (``3_4_place_resized``, slow corner,
 placement parasitics, ``make -C flow paths``) the worst setup path was -29.2 ps from the source table

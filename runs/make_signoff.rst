@@ -381,3 +381,93 @@ check_floorplan
 
 views-check
    ``txd_data[39] hold@sdc fall: the views give 369.918 ps of slack, the block 369.577 (allowed 365.881 to 369.677)``, and the same for the rising edge, at the slow corner. The SDC loads ``txd_*`` with 10 fF, and the views' clock-to-output tables have points at 5.76 and 11.52 fF, so a top interpolates there, and on this port the early table then reads an arrival 0.34 ps later than the block's own. The fast and typical corners were not checked, since the check stops at the first corner that fails. The tables now carry the SDC's loads of 2 and 10 fF as points (67f237a), and the early tolerance is rounding (0.01 ps) rather than 0.1 ps. r8-eco's views built again with the change pass the check at all three corners, with every output figure within 0.001 ps of the block's, and the planted cases are still caught.
+
+
+Run r9: the closing run of the overlapping rounds
+-------------------------------------------------
+
+r9 carries the RTL of 64ee6c4 (overlapping deficit rounds, the write pool of twelve), the flow's ``scan_en`` timing against ``token_clk``, the ECO's check of the shift mode's ``scan_en`` hold and the clock nets above the leaves on M5 to M7. We cloned commit 29f8a50 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-27 from 04:40:17. A placement trial (r9t, eight threads) ran beside it for its first ten minutes, a CI run during its placement, and four drc draws of sign-off on r9-eco's GDS during its views and sign-off. No other router ran.
+
+.. list-table:: Stage times of r9, from the flow's logs and file times
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 5 min 23 s
+     - 73,136 cells by the sign-off's count
+   * - floorplan
+     - 2 min 8 s
+     - the frozen outline, 60.5% starting utilization
+   * - placement
+     - 11 min 43 s
+     - global placement 11 min 21 s
+   * - detailed placement, repair after placement, clock tree
+     - 14 min 42 s
+     - 2,181 hold buffers after the tree
+   * - global route
+     - 11 min 42 s
+     - no overflow (M2 at 56.6%), 217 hold buffers, setup +0.35 ps at the slow corner (estimate)
+   * - detailed route
+     - 57 min 23 s
+     - 0 violations after five passes (28,619, 4,075, 2,790, 66, 0), 29.5 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 5 min 51 s
+     - setup -20.04 ps (TNS -103.95 ps, ``u_arbiter.g1_group[3]`` to the HEAD macro's read address) in the flow's final report
+   * - ECO
+     - 33 min
+     - 3 slew and capacitance buffers, 19 cells resized, 47 hold buffers, 16 clock leaf splits; the shift mode's ``scan_en`` hold +19.2 ps at its worst of 9,902 SE pins, nothing to buffer; its detailed route six passes (727, 25, 15, 1, 1, 0)
+   * - views
+     - 12 min
+     - three corners side by side
+   * - sign-off, our layout checks and the views' checks
+     - 27 min
+     - side by side
+
+From the start to the GDS r9 took 1 h 56 min 40 s, and ``make`` exited 2 after 3 h 1 min 40 s. The ECO's repair agreed with its extraction before it within 0.05 ps, and its figures in ps were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before, extracted
+     - repair's estimate
+     - after routing, extracted
+   * - slow, setup
+     - -20.0 (TNS -104.0)
+     - +3.5
+     - +3.3
+   * - slow, hold
+     - +22.7
+     - +29.6
+     - +28.4
+   * - fast, setup
+     - +339.9
+     - +339.9
+     - +341.8
+   * - fast, hold
+     - +2.8
+     - +10.0
+     - +2.8
+
+The fast corner's hold did not move. Its worst endpoint before and after is ``u_source_table.u_tail.u_macro/wdata_in[61]``, a TAIL data input whose macro clock arrives 19.7 ps after the launching register's, through two gates that the ECO did not touch (a session of our own on both databases with the ECO's SPEF, ``report_checks -to``). The repair's first hold iteration named ``u_pull_queue.g_pool_entry[10].stored_word[9]`` at +0.36 ps as the worst endpoint, so after the ECO's earlier edits (port buffers, the ``scan_en`` tree, 16 clock leaf splits) its timer no longer saw the TAIL input at +2.8 ps. We have not found why.
+
+Its last lines::
+
+   SIGNOFF FAIL psch (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN PASS 3696 cycles
+   XPROP PASS on seeds 1 2 3 4 5 6 7 8
+   CHECK CELLS PASS
+   check_floorplan: 1 failures
+   check_targets: 1 failures
+
+The views' checks passed at all three corners. Three checks failed:
+
+gatesim
+   22 of 24 items passed. The control run failed on the synthesized and on the final netlist with random reset state and seed 1: ``paced traffic used 923 per 1000 of the credited bytes``. Its window of 300 cycles at ``TICK_CREDIT`` 300 and ``BURST_LIMIT`` 2,000 carries about 44 KB of credit, and the bucket's content at the two ends moves the rate by up to about 15%; the other seeds read 980 to 1,012. The bench now measures over 2,000 cycles (0a763cb): on the RTL with random reset state seeds 1 to 10 read 990 to 1,003, and a pacer planted to credit three quarters of ``TICK_CREDIT`` fails at 749.
+
+check_floorplan and check_targets
+   ``FAIL: placed utilization 62.4%, expected 51% to 62%`` and ``FAIL  final utilization  at most 62%  62.4%``. The RTL of 64ee6c4 fills the frozen outline to 60.5% at the start, and the tree, the repairs and the ECO add 1.9 points. The rows stand in ``signoff/pending``.
+
+Every other own check passed: the scan shift simulation through all nine chains (1,216, 1,215 and 4 flops), the four-state check on eight seeds, the approved cells with SLVT at 18.1% (13,598 of 74,940 logic instances) and every target of ``scripts/check_targets.tcl`` but the final utilization. The four further drc draws (``signoff run signoff/psch.toml -D variant=r9-eco --only drc --seed N``, N = 2 to 5, each with its own ``--out``) passed, each on 56 of the die's 280 windows with 0 judged markers and 21,030 to 24,898 markers in the rules that stock blocks break too.

@@ -2,37 +2,38 @@
 
 `psch` is the receiver-driven pull scheduler and the sender request queues of one 400 GbE NIC port. Data headers from the receive parser become pull tokens, one per packet, shared between 384 sources by deficit round robin, paced to the line rate by a token clock, with repulls for trimmed packets ahead of every source. Posted transmit descriptors wait in eight class rings and leave one for each pull that a remote receiver sends. Every SRAM word carries a Hsiao SEC-DED code. The block is one flat ASAP7 hard macro with ten SRAM macros, to close at 800 MHz at SS on a yield-approved cell list, and the NIC carries two of them.
 
-![Final layout of psch, run r8-eco](runs/psch_r8_eco_final.png)
+![Final layout of psch, run r9-eco](runs/psch_r9_eco_final.png)
 
-The picture is r8-eco's final layout, the first of the current RTL to pass sign-off, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r6_eco_final.png` has the last layout of the frozen RTL.
+The picture is r9-eco's final layout, the closing run of the current RTL, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r8_eco_final.png` has the last layout before the overlapping rounds.
 
 ## Targets and results
 
-The current RTL has passed sign-off once, but not yet in one whole `make signoff`, so release 1.0 is not made. The run r8, one `make signoff VARIANT=r8 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 1cbe154, built the RTL with the L12 buffers (finding L12 of `doc/design_review.rst`) to GDS in 2 h 44 min, and its ECO, now reading the extraction it repairs from, took setup from -10.5 to +2.2 ps and hold at FF from -0.6 to +8.2 ps. Its own sign-off failed only on `record`, because `runs/signoff.csv` still held r6-eco's figures, and a second sign-off of the same files from a089c03 with `--record` gave `SIGNOFF PASS psch: 28 passed` (`runs/signoff_r8_eco.rst`). Two of our own checks failed on r8-eco, on causes now mended (a rewired macro left PLACED by the ECO's routing, 0.34 ps of interpolation in the views' clock-to-output tables, `runs/make_signoff.rst`). `make signoff` now records the closing run's figures itself.
+The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair did not see as short (`signoff/pending`). `runs/make_signoff.rst` has the run's record.
 
-The table gives r8-eco's figures from that passing sign-off run.
+The table gives r9-eco's figures from its sign-off in that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +2.20 ps, SRAM paths estimated | r8-eco, sign-off |
-| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +8.20 ps at FF, +16.94 ps at TT, +30.18 ps at SS, the same in shift mode | r8-eco, sign-off |
-| clock slew at TT | 60 ps | 39.1 ps | r8-eco, sign-off |
-| port skew of clk at SS | 62.5 ps | 46.4 ps | r8-eco, sign-off |
-| static IR drop per rail | 3% | 2.93% (estimate) | r8-eco, sign-off |
-| power on the workload at TT | none set | 60.9 mW (estimate) | r8-eco, sign-off |
-| DRC, LVS, routing | clean | no marker on 56 of 280 windows, no open or short | r8-eco, sign-off |
-| cells | about 50,000 | 58,668 synthesized, 60,239 placed with the tree and repair buffers (384 sources) | r8 and r8-eco, sign-off |
-| SRAM macros | 10 to 12 | 10 | r8-eco |
-| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 54.1% | r8-eco, sign-off goals and `scripts/check_targets.tcl` |
-| stream rate, all four streams | 1,000 per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +3.32 ps, SRAM paths estimated | r9-eco, sign-off |
+| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +2.77 ps at FF (under +6 ps, pending), +15.46 ps at TT, +28.37 ps at SS, the same in shift mode | r9-eco, sign-off |
+| clock slew at TT | 60 ps | 36.0 ps | r9-eco, sign-off |
+| port skew of clk at SS | 62.5 ps | 52.8 ps | r9-eco, sign-off |
+| static IR drop per rail | 3% | 2.93% (estimate) | r9-eco, sign-off |
+| power on the workload at TT | none set | 63.4 mW (estimate) | r9-eco, sign-off |
+| DRC, LVS, routing | clean | no marker on the drawn 56 of 280 windows in five draws, no open or short | r9-eco, sign-off and four `--seed` draws |
+| cells | about 50,000 | 73,136 synthesized, 74,990 placed with the tree and repair buffers (384 sources) | r9-eco, sign-off |
+| SRAM macros | 10 to 12 | 10 | r9-eco |
+| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 60.5% at the start, 62.4% final (over our checks' 62%, pending) | r9-eco, sign-off goals and `scripts/check_targets.tcl` |
+| stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window | sign-off bench, `+test=workload` |
+| two backlogged sources across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
 | coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage |
-| mutants caught | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants |
-| SLVT share of instances | 32% at most | 14.9% (8,982 of 60,189) | r8-eco final, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 | r8-eco final, `scripts/check_cells.tcl` |
+| mutants caught | 85% and 70% | 29 of 30 and 20 of 20 in r9's sign-off; 30 of 30 with the bench of 5908868 | sign-off mutants |
+| SLVT share of instances | 32% at most | 18.1% (13,598 of 74,940) | r9-eco final, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 | r9-eco final, `scripts/check_cells.tcl` |
 
-Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs. The last layouts of the frozen RTL, r5-eco (signed off) and r6-eco, are recorded in `runs/signoff_r5_eco.rst` and `runs/signoff_r6_eco.rst`.
+Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs. r8-eco, the last layout before the overlapping rounds, passed sign-off (`runs/signoff_r8_eco.rst`).
 
 ## RTL freeze
 
@@ -40,25 +41,26 @@ The RTL freeze is commit 5828ae6. It is the RTL of 399ede3, which runs r3 to r5 
 
 One RTL change came after the freeze, at 6e9e410, with the bench run that failed before it (row L12): the paced FIFO grew from 8 to 16 entries and the HEAD write buffer from 8 to 12, busy from 9 instead of 5. The workload run had lost 11 token slots at a round change and 3 header cycles at the HEAD buffer's busy mark in its 1,200-cycle window, which gave 990 per 1,000. The change adds 3,071 cells (58,678 at synthesis) and fills the frozen outline to 54.1% at the start, 2.1 points above the 52% of the requirements. The outline stays the locked one, so our floorplan and target checks now ask for at least 51% at the start (3e0f3d8) rather than 52% within a point.
 
-The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,146 cells in run r9 (14,478 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start.
+The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,136 cells in run r9 by the sign-off's count (14,468 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start.
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last review, the two Murphi models (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, the workload at one transfer a cycle on every stream, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts and its agreement with the extraction, hold of at least +6 ps at every corner (+8.2 ps on r8-eco), and the hand-off views with their checks (tried on r5-eco and r8-eco). Rows L1 to L12 of `doc/design_review.rst` give the last review's findings with the run or test of each.
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers and the overlapping rounds since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught with the bench of 5908868), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction and its check of the shift mode's `scan_en` hold, and the hand-off views of r9-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). The four further drc draws on r9-eco (`--seed` 2 to 5) each judged 56 windows and found no marker outside the rules that stock blocks break too.
 
 What is still open:
 
-- No whole `make signoff` has passed at one commit with the L12 RTL. r8 came closest: sign-off failed only on its record, and two of our own checks failed, each on a cause since mended (354dd06 and 67f237a). The closing run must be made again from a clean checkout, and release 1.0 follows it.
-- The views' port timing check failed on r8-eco at the slow corner (`txd_data[39]`, the early view 0.34 ps optimistic for hold at the SDC's 10 fF, between the tables' points). The tables now carry the SDC's loads as points, and r8-eco's views built again pass at all three corners, but a top at any other load still reads straight lines between points, up to about 0.34 ps off the block's own arrival.
-- The views of release 1.0 are not committed: nothing stands under `views/`, `signoff/psch.toml` lists no `[[rebuilt]]` view, and the four further drc draws and `signoff run --release` have not run.
-- Setup on r8-eco is +2.20 ps. Its ECO repaired setup to a margin of 0 ps and its routing took 0.3 ps back, so the ECO now repairs to 2 ps (e6a8994). The worst path before the ECO, in r7 and r8 alike, is the pull queue's free slot update (`g4_next_low` to `free_slots`), whose decoded fanout is buffered across the pull queue's area.
-- The starting utilization is 54.1% in the frozen outline, 2.1 points above the requirements' 52%, because of the L12 buffers.
+- No whole `make signoff` has passed at one commit with the current RTL. r9 failed on `gatesim` (a bench window, since mended), on the final utilization (62.4% against our checks' 62%) and on the hold margin (+2.77 ps at FF against +6 ps). Release 1.0 is not made: `signoff run --release` needs nothing open.
+- The utilization comes from the RTL of 64ee6c4: the overlapping rounds and the second search over the sources without a grant in flight take the arbiter to 2,798 um2 of cells, and synthesis to 73,136 cells, 60.5% of the frozen outline at the start. A cheaper choice among the sources in flight (at most the three in G2 to G4) would save most of the second search.
+- The hold margin: the ECO's repair estimated every endpoint at +10.0 ps or more, while the extraction reads +2.8 ps at `u_source_table.u_tail.u_macro/wdata_in[61]`, a path the ECO did not change, both before and after it. The repair's timer saw that path otherwise after the ECO's earlier edits, and the cause is not yet found.
+- In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). Runs of 32 grant reads of one pull-queue bank lowered `hdr_ready` in a trial outside the bench.
+- Setup on r9-eco is +3.32 ps. The worst path before the ECO ran from the G1 pick one-hots (`g1_group`) through the source encode to the HEAD read address (-20.04 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
-- The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 30 ps off their targets, and most tree and ECO hold buffers sit on SRAM data inputs.
+- The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 36 ps off their targets.
+- The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench.
-- CI from a fresh clone with an empty HOME took 662 s here at b96f1e7 with nothing else running, 744 s at 0c27fb5 with only a views run of six threads beside it, and 1,048 s at a089c03 beside r8's detailed route on twelve threads. It took 1,458 s on the landing's machine at b1a126e, before the cuts of `runs/flow_ci.rst`. Synthesis, mostly ABC on one thread (253 to 417 s), is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 647 s here at 29f8a50 beside r9's placement, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
@@ -70,7 +72,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | `make ci` | the CI checks above |
 | `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), the hand-off views of the ECO's results, then side by side `signoff run --record` on them (which writes the run's figures to `runs/signoff.csv`, to be committed with the run's record) and our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, the floorplan and target checks, and the checks of the views |
 | `make -C flow final VARIANT=NAME` | the flow alone, into `build/flow` |
-| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout and incremental routing; `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check |
+| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing; `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check |
 | `make -C flow views VARIANT=NAME` | the hand-off views (GDS, netlists, LEF, late and early Liberty for each corner, SPEF, SDC, pin table, scan chains, approved cells and Vt counts) into `build/views/NAME`; `make release VARIANT=NAME` packs them with a manifest |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
 | `make model` | both Murphi models (needs the `rumur` package) |
