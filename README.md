@@ -8,7 +8,7 @@ The picture is r9-eco's final layout, the closing run of the current RTL, with e
 
 ## Targets and results
 
-The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair did not see as short (`signoff/pending`). `runs/make_signoff.rst` has the run's record.
+The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair did not see as short (`signoff/pending`). `runs/make_signoff.rst` has the run's record. A second sign-off of r9-eco's files from 7007f41, with the mended bench and the committed views, gives `SIGNOFF PASS psch: 30 passed` (`runs/signoff_r9_eco.rst`), which does not make up for the whole run.
 
 The table gives r9-eco's figures from its sign-off in that run.
 
