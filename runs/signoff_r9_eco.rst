@@ -54,4 +54,4 @@ Every other check passed as well: lock, placement, size, design, structure, grid
      - 51,408
      - 47,331
 
-Every slack figure whose path touches an SRAM, the power and the IR drop rest on the typical-only SRAM views and are estimates. The worst hold path at FF ends at ``u_source_table.u_tail.u_macro/wdata_in[61]``, an SRAM data input. Sign-off's utilization (62.9%) counts the cell area against the core less the macros' keep-outs, while our checks' 62.4% is the flow's own measure. The four further drc draws of ``make_signoff.rst`` passed too.
+Every slack figure whose path touches an SRAM, the power and the IR drop rest on the typical-only SRAM views and are estimates. The worst hold path at FF ends at ``u_source_table.u_tail.u_macro/wdata_in[61]``, an SRAM data input. Sign-off reads the utilization as 62.9% and our checks as 62.4%. The two are computed by different tools, and we have not compared their definitions. The four further drc draws of ``make_signoff.rst`` passed too.
