@@ -60,7 +60,7 @@ What is still open:
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench.
-- CI from a fresh clone with an empty HOME took 647 s here at 29f8a50 beside r9's placement, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 647 s here at 29f8a50 beside r9's placement, 840 s at ae6bd48 beside a sign-off run of twelve jobs, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
