@@ -451,7 +451,7 @@ From the start to the GDS r9 took 1 h 56 min 40 s, and ``make`` exited 2 after 3
      - +10.0
      - +2.8
 
-The fast corner's hold did not move. Its worst endpoint before and after is ``u_source_table.u_tail.u_macro/wdata_in[61]``, a TAIL data input whose macro clock arrives 19.7 ps after the launching register's, through two gates that the ECO did not touch (a session of our own on both databases with the ECO's SPEF, ``report_checks -to``). The repair's first hold iteration named ``u_pull_queue.g_pool_entry[10].stored_word[9]`` at +0.36 ps as the worst endpoint, so after the ECO's earlier edits (port buffers, the ``scan_en`` tree, 16 clock leaf splits) its timer no longer saw the TAIL input at +2.8 ps. We have not found why.
+The fast corner's hold did not move. Its worst endpoint before and after is ``u_source_table.u_tail.u_macro/wdata_in[61]``, a TAIL data input whose macro clock arrives 19.7 ps after the launching register's, through two gates that the ECO did not touch (a session of our own on both databases with the ECO's SPEF, ``report_checks -to``). A copy of the repair script with reports added (run on r9's database with the ECO's SPEF, the same settings, eight threads) read the TAIL input at +2.8 ps after the agreement check, after ``repair_design``, after the leaf splits and after the setup repair, and at +11.0 ps after the hold repair, which changed nothing on that path. The hold repair had put a buffer on another load of the launching register's ``QN`` net, and the timer estimated that changed net from its global route: 7.0 fF and 46.6 ps of slew at ``QN`` against 3.9 fF and 29.4 ps by extraction, so the register's delay read 44.3 ps instead of 37.6 and the path 8.2 ps slower. After routing the net is as light as before, and the path reads +2.8 ps again. The repair's estimate of changed nets is pessimistic for the paths that share them, so a hold margin met only through such a net is lost in routing. A second hold repair on the routed and extracted result, as a scripted round of the ECO, would close it.
 
 Its last lines::
 

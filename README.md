@@ -8,7 +8,7 @@ The picture is r9-eco's final layout, the closing run of the current RTL, with e
 
 ## Targets and results
 
-The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair did not see as short (`signoff/pending`). `runs/make_signoff.rst` has the run's record. A second sign-off of r9-eco's files from 7007f41, with the mended bench and the committed views, gives `SIGNOFF PASS psch: 30 passed` (`runs/signoff_r9_eco.rst`), which does not make up for the whole run.
+The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair read as mended through a pessimistic estimate of a shared net (`signoff/pending`). `runs/make_signoff.rst` has the run's record. A second sign-off of r9-eco's files from 7007f41, with the mended bench and the committed views, gives `SIGNOFF PASS psch: 30 passed` (`runs/signoff_r9_eco.rst`), which does not make up for the whole run.
 
 The table gives r9-eco's figures from its sign-off in that run.
 
@@ -51,7 +51,7 @@ What is still open:
 
 - No whole `make signoff` has passed at one commit with the current RTL. r9 failed on `gatesim` (a bench window, since mended), on the final utilization (62.4% against our checks' 62%) and on the hold margin (+2.77 ps at FF against +6 ps). Release 1.0 is not made: `signoff run --release` needs nothing open.
 - The utilization comes from the RTL of 64ee6c4: the overlapping rounds and the second search over the sources without a grant in flight take the arbiter to 2,798 um2 of cells, and synthesis to 73,136 cells, 60.5% of the frozen outline at the start. A cheaper choice among the sources in flight (at most the three in G2 to G4) would save most of the second search.
-- The hold margin: the ECO's repair estimated every endpoint at +10.0 ps or more, while the extraction reads +2.8 ps at `u_source_table.u_tail.u_macro/wdata_in[61]`, a path the ECO did not change, both before and after it. The repair's timer saw that path otherwise after the ECO's earlier edits, and the cause is not yet found.
+- The hold margin: the ECO's repair estimated every endpoint at +10.0 ps or more, while the extraction reads +2.8 ps at `u_source_table.u_tail.u_macro/wdata_in[61]`, a path the ECO did not change, both before and after it. The hold repair buffered another load of the launching register's `QN` net and estimated that net from its global route at 7.0 fF (3.9 fF extracted), so the path read +11.0 ps until routing. A second hold repair on the routed, extracted result would close it (`runs/make_signoff.rst`).
 - In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). Runs of 32 grant reads of one pull-queue bank lowered `hdr_ready` in a trial outside the bench.
 - Setup on r9-eco is +3.32 ps. The worst path before the ECO ran from the G1 pick one-hots (`g1_group`) through the source encode to the HEAD read address (-20.04 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
