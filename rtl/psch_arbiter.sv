@@ -321,22 +321,29 @@ module psch_arbiter
   assign grant_allowed = init_done & ~operation_issue & (fifo_free > CREDIT_BITS'(in_flight)) & ~(head_busy & enq_valid);
   assign repull_request = repull_ready & ~last_repull;
 
-  // G0: round robin over eligible sources. Four requests are searched side by side:
-  // eligible and next-round sources, each first without the sources that still have a
-  // grant in G2 to G4 and then without the last pick only. A source with a grant in
-  // flight is taken last, because a commit that empties its list kills the younger grant.
-  localparam int LEVELS = 4;
-  localparam int LEVEL_FRESH = 0;
-  localparam int LEVEL_FRESH_NEXT = 1;
-  localparam int LEVEL_ELIGIBLE = 2;
-  localparam int LEVEL_NEXT = 3;
+  // G0: round robin over eligible sources. Eligible and next-round sources are searched
+  // side by side without the sources that still have a grant in G2 to G4, because a commit
+  // that empties its list kills the younger grant. Only when both searches come up empty is
+  // a source with a grant in flight taken, and then every candidate is one of those three
+  // picks, so the choice is made among them in the same order as the searches.
+  localparam int LEVELS = 2;
+  localparam int LEVEL_ELIGIBLE = 0;
+  localparam int LEVEL_NEXT = 1;
+  localparam int FLIGHT = 3;
+  localparam int STATE_ACTIVE = 2;
+  localparam int STATE_DONE = 1;
+  localparam int STATE_DONE_NEXT = 0;
 
   logic [GROUPS-1:0]                 pointer_group;
   logic [GROUPS-1:0]                 pointer_after_group;
   logic [GROUP_SIZE-1:0]             pointer_after_position;
   logic [PADDED_SOURCES-1:0]         flight_source;
-  logic [2:0][GROUPS-1:0]            flight_group;
-  logic [2:0][GROUP_SIZE-1:0]        flight_position;
+  logic [FLIGHT-1:0][GROUPS-1:0]     flight_group;
+  logic [FLIGHT-1:0][GROUP_SIZE-1:0] flight_position;
+  logic [FLIGHT-1:0][SOURCE_BITS-1:0] flight_index;
+  logic [FLIGHT-1:0][2:0]            flight_state;
+  logic [2:0]                        g1_state;
+  logic                              g1_pick_next;
   logic [LEVELS-1:0][PADDED_SOURCES-1:0] request;
   logic [LEVELS-1:0][GROUPS-1:0]     group_request;
   logic [LEVELS-1:0][GROUPS-1:0]     group_masked;
@@ -345,6 +352,9 @@ module psch_arbiter
   logic [LEVELS-1:0][GROUPS-1:0]     level_group;
   logic [LEVELS-1:0][GROUP_SIZE-1:0] level_position;
   logic [LEVELS-1:0]                 level_any;
+  logic [LEVELS-1:0][FLIGHT-1:0]     flight_request;
+  logic [LEVELS-1:0][GROUPS-1:0]     flight_level_group;
+  logic [LEVELS-1:0][GROUP_SIZE-1:0] flight_level_position;
   logic [GROUPS-1:0]                 group_first;
   logic [GROUP_SIZE-1:0]             picked_position;
   logic                              new_round;
@@ -368,17 +378,90 @@ module psch_arbiter
     end
   end
 
+  assign flight_index = {g4_source, g3_source, g2_source};
+
+  // Round state of the picks in G1 to G4, as {active, done, done_next}. A pick is active
+  // when it is made, and done when it came from the next-round search. Each cycle's
+  // enqueue and commit then update these copies as they update the source's own bits
+  // below, so the choice among the picks in flight needs no lookup in the wide vectors.
+  // The enqueue and commit of the pick's own cycle reach G1 through registers.
+  logic                   event_enqueue;
+  logic [SOURCE_BITS-1:0] event_enqueue_source;
+  logic                   event_tail_bad;
+  logic                   event_clear;
+  logic                   event_round_end;
+  logic                   event_next_round;
+  logic                   event_new_round;
+  logic [SOURCE_BITS-1:0] event_commit_source;
+  logic                   active_clear;
+  logic                   round_end;
+  logic                   g4_next_round;
+
+  function automatic logic [2:0] round_update(input logic [2:0] state, input logic [SOURCE_BITS-1:0] source,
+                                              input logic enqueue, input logic [SOURCE_BITS-1:0] enqueue_source,
+                                              input logic tail_bad, input logic clear, input logic end_of_round,
+                                              input logic next_round, input logic round_change,
+                                              input logic [SOURCE_BITS-1:0] commit_source);
+    logic       enqueued;
+    logic       committed;
+    logic [2:0] updated;
+    enqueued = enqueue & (enqueue_source == source);
+    committed = commit_source == source;
+    updated[STATE_ACTIVE] = state[STATE_ACTIVE] ? ~(enqueued & tail_bad) & ~(clear & committed) : enqueued;
+    if (round_change) begin
+      updated[STATE_DONE] = state[STATE_DONE_NEXT] | (end_of_round & committed & next_round);
+      updated[STATE_DONE_NEXT] = 1'b0;
+    end else begin
+      updated[STATE_DONE] = state[STATE_DONE] | (end_of_round & committed & ~next_round);
+      updated[STATE_DONE_NEXT] = state[STATE_DONE_NEXT] | (end_of_round & committed & next_round);
+    end
+    return updated;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_enqueue <= 1'b0;
+      event_enqueue_source <= '0;
+      event_tail_bad <= 1'b0;
+      event_clear <= 1'b0;
+      event_round_end <= 1'b0;
+      event_next_round <= 1'b0;
+      event_new_round <= 1'b0;
+      event_commit_source <= '0;
+      g1_pick_next <= 1'b0;
+      flight_state <= '0;
+    end else begin
+      event_enqueue <= e2_data;
+      event_enqueue_source <= e2_source;
+      event_tail_bad <= e2_tail_bad;
+      event_clear <= active_clear;
+      event_round_end <= round_end;
+      event_next_round <= g4_next_round;
+      event_new_round <= new_round;
+      event_commit_source <= g4_source;
+      g1_pick_next <= ~level_any[LEVEL_ELIGIBLE] & (level_any[LEVEL_NEXT] | ~|flight_request[LEVEL_ELIGIBLE]);
+      flight_state[0] <= round_update(g1_state, g1_source, e2_data, e2_source, e2_tail_bad, active_clear,
+                                      round_end, g4_next_round, new_round, g4_source);
+      for (int k = 1; k < FLIGHT; k++) begin
+        flight_state[k] <= round_update(flight_state[k-1], flight_index[k-1], e2_data, e2_source, e2_tail_bad,
+                                        active_clear, round_end, g4_next_round, new_round, g4_source);
+      end
+    end
+  end
+
+  assign g1_state = round_update({1'b1, g1_pick_next, 1'b0}, g1_source, event_enqueue, event_enqueue_source,
+                                 event_tail_bad, event_clear, event_round_end, event_next_round, event_new_round,
+                                 event_commit_source);
+
   always_comb begin
     request = '0;
-    request[LEVEL_ELIGIBLE][NUM_SOURCES-1:0] = active & ~done & ~last_source[NUM_SOURCES-1:0];
-    request[LEVEL_NEXT][NUM_SOURCES-1:0] = active & done & ~done_next & ~last_source[NUM_SOURCES-1:0];
-    request[LEVEL_FRESH] = request[LEVEL_ELIGIBLE] & ~flight_source;
-    request[LEVEL_FRESH_NEXT] = request[LEVEL_NEXT] & ~flight_source;
+    request[LEVEL_ELIGIBLE][NUM_SOURCES-1:0] = active & ~done & ~last_source[NUM_SOURCES-1:0] & ~flight_source[NUM_SOURCES-1:0];
+    request[LEVEL_NEXT][NUM_SOURCES-1:0] = active & done & ~done_next & ~last_source[NUM_SOURCES-1:0] & ~flight_source[NUM_SOURCES-1:0];
   end
 
   assign new_round = ~|(active & ~done);
 
-  // Each search, after the pointer and from the start, runs in parallel with the others,
+  // Each search, after the pointer and from the start, runs in parallel with the other,
   // and the choice comes at the end, so it does not fan out into the group logic.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -401,7 +484,7 @@ module psch_arbiter
 
     // Next-round picks take only slots that no eligible source can use, so they need no
     // round-robin order of their own and search from source 0.
-    if (l == LEVEL_FRESH || l == LEVEL_ELIGIBLE) begin : g_round_robin
+    if (l == LEVEL_ELIGIBLE) begin : g_round_robin
       assign use_masked = |group_masked[l];
     end else begin : g_from_start
       assign use_masked = 1'b0;
@@ -422,21 +505,76 @@ module psch_arbiter
     assign level_any[l] = |group_request[l];
     assign level_group[l] = use_masked ? group_first_masked : group_first_request;
     assign level_position[l] = use_masked ? position_masked : position_request;
-  end
 
-  always_comb begin
-    group_first = level_group[LEVEL_NEXT];
-    picked_position = level_position[LEVEL_NEXT];
-    for (int l = LEVELS - 2; l >= 0; l--) begin
-      if (level_any[l]) begin
-        group_first = level_group[l];
-        picked_position = level_position[l];
+    // Picks in flight that this level would grant, and the first of them in the search's
+    // order. Two picks of one source are the same candidate, so ties need no rule.
+    logic [FLIGHT-1:0] flight_after;
+    logic [FLIGHT-1:0] flight_choice;
+    logic [FLIGHT-1:0] flight_first;
+
+    for (genvar k = 0; k < FLIGHT; k++) begin : g_candidate
+      logic last;
+
+      assign last = |g1_group & (flight_index[k] == g1_source);
+      if (l == LEVEL_ELIGIBLE) begin : g_eligible
+        assign flight_request[l][k] = |flight_group[k] & flight_state[k][STATE_ACTIVE] & ~flight_state[k][STATE_DONE] & ~last;
+      end else begin : g_next
+        assign flight_request[l][k] = |flight_group[k] & flight_state[k][STATE_ACTIVE] & flight_state[k][STATE_DONE]
+                                    & ~flight_state[k][STATE_DONE_NEXT] & ~last;
+      end
+      assign flight_after[k] = |(flight_group[k] & pointer_after_group)
+                             | (|(flight_group[k] & pointer_group) & |(flight_position[k] & pointer_after_position));
+    end
+
+    if (l == LEVEL_ELIGIBLE) begin : g_flight_round_robin
+      logic [FLIGHT-1:0] flight_masked;
+
+      assign flight_masked = flight_request[l] & flight_after;
+      assign flight_choice = |flight_masked ? flight_masked : flight_request[l];
+    end else begin : g_flight_from_start
+      assign flight_choice = flight_request[l];
+    end
+
+    // k comes first when no other candidate lies below it
+    always_comb begin
+      for (int k = 0; k < FLIGHT; k++) begin
+        flight_first[k] = flight_choice[k];
+        for (int j = 0; j < FLIGHT; j++) begin
+          if (j != k) begin
+            flight_first[k] = flight_first[k] & ~(flight_choice[j] & (flight_index[j] < flight_index[k]));
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      flight_level_group[l] = '0;
+      flight_level_position[l] = '0;
+      for (int k = 0; k < FLIGHT; k++) begin
+        flight_level_group[l] = flight_level_group[l] | (flight_group[k] & {GROUPS{flight_first[k]}});
+        flight_level_position[l] = flight_level_position[l] | (flight_position[k] & {GROUP_SIZE{flight_first[k]}});
       end
     end
   end
 
+  always_comb begin
+    if (level_any[LEVEL_ELIGIBLE]) begin
+      group_first = level_group[LEVEL_ELIGIBLE];
+      picked_position = level_position[LEVEL_ELIGIBLE];
+    end else if (level_any[LEVEL_NEXT]) begin
+      group_first = level_group[LEVEL_NEXT];
+      picked_position = level_position[LEVEL_NEXT];
+    end else if (|flight_request[LEVEL_ELIGIBLE]) begin
+      group_first = flight_level_group[LEVEL_ELIGIBLE];
+      picked_position = flight_level_position[LEVEL_ELIGIBLE];
+    end else begin
+      group_first = flight_level_group[LEVEL_NEXT];
+      picked_position = flight_level_position[LEVEL_NEXT];
+    end
+  end
+
   assign pick_repull = grant_allowed & repull_request;
-  assign pick_source = grant_allowed & ~repull_request & (level_any[LEVEL_ELIGIBLE] | level_any[LEVEL_NEXT]);
+  assign pick_source = grant_allowed & ~repull_request & (|level_any | |flight_request);
 
   // The pointer follows the pick one cycle late, from the G1 registers, to keep its
   // update out of the select loop. The pick of that cycle sits out as the last source.
@@ -917,7 +1055,6 @@ module psch_arbiter
   logic [DEFICIT_BITS-1:0] g4_restart;
   logic [DEFICIT_BITS-1:0] g4_deficit_less;
   logic                    g4_deficit_zero;
-  logic                    g4_next_round;
   logic                    g4_clk;
 
   // A grant commits for the source's next round when the source is done in the round that
@@ -976,7 +1113,6 @@ module psch_arbiter
   logic                    send_refill;
   logic                    g4_length_zero;
   logic                    list_continues;
-  logic                    round_end;
   logic [DEFICIT_BITS-1:0] refill_after_send;
 
   assign g4_length_zero = ~|g4_length;
@@ -1015,7 +1151,6 @@ module psch_arbiter
   // active, done and done-next. An active bit is set by any enqueue of an inactive source
   // and cleared by one that met a bad tail, which needs no lookup of active on the wide
   // update.
-  logic                   active_clear;
   logic [NUM_SOURCES-1:0] enqueue_bit;
   logic [NUM_SOURCES-1:0] round_end_bit;
 
@@ -1183,5 +1318,15 @@ module psch_arbiter
     !(quantum_rd_valid && quantum_read_pending));
   error_not_lost: assert property (@(posedge clk) disable iff (rst)
     !(error_waiting && grant_error && e2_error));
+  g1_round_state: assert property (@(posedge clk) disable iff (rst)
+    !(|g1_group) || (g1_state == {active[g1_source], done[g1_source], done_next[g1_source]}));
+
+  for (genvar k = 0; k < FLIGHT; k++) begin : g_flight_checks
+    flight_pick_index: assert property (@(posedge clk) disable iff (rst)
+      !(|flight_group[k]) || ($onehot(flight_group[k]) && $onehot(flight_position[k])
+                              && flight_group[k][flight_index[k] / GROUP_SIZE] && flight_position[k][flight_index[k] % GROUP_SIZE]));
+    flight_round_state: assert property (@(posedge clk) disable iff (rst)
+      !(|flight_group[k]) || (flight_state[k] == {active[flight_index[k]], done[flight_index[k]], done_next[flight_index[k]]}));
+  end
 
 endmodule
