@@ -98,9 +98,9 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R4, R5
      - ``paced_rate_permille``, ``capped_tokens_per_tick_permille``
    * - ``rounds``, in ``+test=fairness,rounds``
-     - Pacing off, ``tok_ready`` high. Sources 64 to 67 backlogged with quanta 128, 256, 512 and 1,024 and pulls of 64 bytes, of 64, 256 or 1,024 bytes, of 4,096 bytes, and of 512, 1,504 or 9,008 bytes, against sources 200 to 202, which get a 64-byte data header every nine cycles each and so empty and refill all the time. Over 10,000 cycles after 2,000 of warm-up, each backlogged source's longest wait between two pull tokens must stay within W, and the cost shares must meet the quanta as below. Then sources 1 and 2 with 4,096-byte pulls and quanta of 256 against source 3 with zero-length pulls, 64 queued and one more every second cycle: over 21,000 cycles sources 1 and 2 must stay within W (2,590 cycles), and source 3 must send 254 to 258 zero-length pulls between two pull tokens of source 1.
+     - Pacing off, ``tok_ready`` high. First, in each of the twelve groups of 32 sources of the round-robin search, sources 32g + 3, 7, 11 and 15 are backlogged with quanta of 64 and 64-byte pulls, and over 400 cycles they must be served strictly in turn. Then sources 195, 199, 203 and 207, field 3 of DEF0 words 48 to 51, are backlogged with quanta of 40, 60, 80 and 100 and 64-byte pulls, and over 4,000 cycles each must stay within W and the cost shares must meet the quanta as below. Next, sources 64 to 67 backlogged with quanta 128, 256, 512 and 1,024 and pulls of 64 bytes, of 64, 256 or 1,024 bytes, of 4,096 bytes, and of 512, 1,504 or 9,008 bytes, against sources 200 to 202, which get a 64-byte data header every nine cycles each and so empty and refill all the time. Over 10,000 cycles after 2,000 of warm-up, each backlogged source's longest wait between two pull tokens must stay within W, and the cost shares must meet the quanta as below. Then sources 1 and 2 with 4,096-byte pulls and quanta of 256 against source 3 with zero-length pulls, 64 queued and one more every second cycle: over 21,000 cycles sources 1 and 2 must stay within W (2,590 cycles), and source 3 must send 254 to 258 zero-length pulls between two pull tokens of source 1.
      - L1, L2
-     - ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
+     - ``group_turn_breaks`` (tokens out of turn), ``group_share_error_permille``, ``rounds_gap_permille`` and ``zero_length_gap_permille`` (worst wait over W), ``rounds_share_error_permille``, ``zero_length_pulls_per_round``
    * - ``limits``, in ``+test=control,limits``
      - Pacing on, four sources of 64-byte pulls. Writes of ``BURST_LIMIT`` 0, ``TICK_CREDIT`` 0, ``QUANTUM_DATA`` 0, ``QUANTUM_DATA`` 1,025 with the limit at 2,047, ``DEFICIT_LIMIT`` 1,023 and 0, and ``QUANTUM_DATA`` 478 with the limit at 1,500 must each come back with the error bit and the old value and read back unchanged, and the neighbouring values 1,024, 1,500 and 477 must be taken. Paced traffic must then use 900 per 1,000 of the credited bytes, and a read of ``ID`` is answered. With pacing off, two sources of 16,383-byte pulls with quanta 1,024 and 512 must share 2 to 1 over 4,000 cycles, and a ``QUANTUM_DATA`` write of 2,047 must be refused. Next, source 50 at the reset quantum and source 51 at 1,024 are backlogged. Source 50 has a 16,383-byte pull at its head, and D + Q stays short of its cost in two visits, so source 50 waits done for the current round and the next with a deficit of 764 while the limit is lowered from 2,047 to 1,100. Under the round rules a deficit never exceeds 1,024, so a lowered limit acts through the quantum in force alone, here 77. The long pull and the 64-byte pulls of the round after it may then spend at most 1,108 units (1,023 + 77, with 8 for the pull on which that round ends and one grant in flight), where a quantum of 256 in force would spend 1,280. Then source 50 (quantum 256, 77 in force) and source 51 (quantum 40) must share 77 to 40. Last, legal ``CLASS_HALF`` and ``CLASS_BASE`` writes to class 2 with one descriptor stored, and to class 5 with 45 while classes 0, 1 and 6 post and pull beside it, must come back with the error bit and the old value and read back unchanged, and the stored descriptors must then leave in order. Once the class is empty the same writes must be taken, and the class must hold exactly its new ring and three skid descriptors while the class below it grows over the old words and fills, which a ring left at its old base would corrupt.
      - L3, L5, L6
@@ -120,6 +120,8 @@ Round and register rules
 The wait bound is the interface's W, computed for each backlogged source from the quanta and smallest costs of every other source that can be active, the refilling ones included. In ``rounds`` this gives 2,728, 2,664, 3,292 and 3,176 cycles for sources 64 to 67. A wait still open at the end of the window counts as well, so a source that is never served again fails.
 
 For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c. One pull at each end of the window may still be in flight, which adds 2c. The bench allows the units over Q of two sources to differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q, where the 1 stands for a difference of one round in r. Because a source can end its next round while another is still in its current one, r can differ by two, so this tolerance is one round stricter than the argument allows. The least served source must also have had four times the tolerance in rounds, so that it is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and in the run of 2026-12-27 the four backlogged sources were served for 107.00 to 107.62 rounds, a spread of 0.62. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
+
+The group phase runs first after the core reset, so every deficit starts at 0. Four sources with equal quanta and pulls then end their rounds on four grants in a row. Each is granted every fourth cycle, in the cycle in which its previous grant commits, and with 16 pulls a round the grant after a round end is a plain send in the next round, which squashes no younger grant. The four therefore keep one order through every round change, and a token of any other source than the one four tokens back is out of turn. This needs at least two pulls a round. With a quantum of one pull every grant ends a round, and in a trial on group 6 with quanta of 4 units and 64-byte pulls the design sent 1,634 of 2,727 tokens out of turn. At the unequal quanta of the second part the share tolerance is 3.50 rounds, and in the run of 2026-12-27 (RTL of commit babf971) sources 195 to 207 were served for 56.27 to 56.60 rounds, a spread of 0.33. Both parts fill each list with 60 or 180 pulls while the token port is stopped, then send a data header in every cycle to the shortest list, up to 200 pulls, and fail when a list runs empty, because an empty list ends its round early and breaks both rules. That guard failed in both parts on a copy of the bench whose feed sent no headers after the fill.
 
 In the zero-length case the tolerance is 9 rounds, because sources 1 and 2 spend their whole quantum on one pull (e = 4), so the least served source needs 36 rounds. Source 3 sends its 256 pulls a round alone for most of the round, and one source is granted at most every second cycle, so a round lasts about 2 x 256 = 512 cycles. The window is therefore 21,000 cycles, and in the run of 2026-12-27 it held 41 rounds of sources 1 and 2, which waited at most 514 cycles between two of their tokens.
 
@@ -183,6 +185,7 @@ These points are weak or open:
 - Runs of 32 grant reads of one PQ bank lower ``hdr_ready``. A copy of the bench with such runs (``BANK_RUN`` 32), which also read the design's pool count, failed the second phase of ``sustained`` with seeds 1 to 3, with 973 to 995 headers in each checked window. The write pool stood above its ready mark of eight entries (at nine or ten of its 12) in exactly the cycles in which ``hdr_ready`` was low, and ``head_busy`` was never set.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
+- The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.
 - The share tolerance of ``rounds`` and ``limits`` is one round stricter than its argument (see Round and register rules). It could fail a correct design but not pass a wrong one, and the measured spreads stay far inside it.
 
 Mutants
@@ -227,6 +230,21 @@ On the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12, th
        In ``lists`` the four sources hold the buffer in one of two patterns, depending on whether the head that it keeps while the grants wait for the stopped token port sits in entry 0 or entry 5, and the burst works from only one of them. Two pulls of source 40 now empty the buffer before the backlog goes in, so the other pattern always follows. A ``QUANTUM_DATA`` write 11 cycles ahead of the data headers, found by simulating the harness from that pattern, moves the buffer onto the one that the burst needs. At offset 5 the commit of source 16 then finds no entry, and its next pull token repeats a psn. A build with ``--no-assert`` fails with ``pull token of source 16 expected length 64 psn 937351 class 1, seen length 64 psn 937350 class 5`` at cycle 13,309, and ``scripts/run_bench.sh`` stops at the assertion ``head_buffer_room`` at 16,611 ns. ``+seed=2`` to ``5`` fail in the same way, and the inversions at the first, second and fourth step fail ``lists`` too. The design passes all of these runs.
 
 With the bench of commit 6e9e410, the same four checks on the copy passed on 2026-12-26. They caught 29 of 30 and 20 of 20 mutants, with lines at 1,299 of 1,312 (99.0%) and branches at 437 of 441 (99.1%), the same lines and branches as before. With the first fixed burst added to ``lists``, ``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 3`` on a copy of commit 581a570 with this bench passed all four checks on 2026-12-26. It caught 30 of 30 and 20 of 20 mutants, the allocation bit by ``lists``, with the same lines and branches.
+
+With the arbiter's choice among the picks in flight (commit babf971), two mutants of the sign-off's draw survived the bench, both in ``rtl/psch_arbiter.sv``. That draw was made on a working copy of the RTL whose lines differ from the commit's only in comments and declarations. Each mutant was emulated in a copy of the RTL and run with ``BENCH_RTL`` and ``scripts/run_bench.sh`` (2026-12-27). The group phase of ``rounds`` now kills both, and the other eleven runs still pass with either of them. With this bench, ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 4`` on the RTL of babf971 passed on 2026-12-27 and caught 30 of 30 and 20 of 20 mutants. Its draw on the committed lines did not include these two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - ``pointer_group[6]`` stuck at 0 in the term ``|(flight_group[k] & pointer_group)`` of ``flight_after``, the choice among the picks in G2 to G4, emulated by masking bit 6 out of that term
+     - Killed by the turns of the group phase. When the pointer is in group 6 (sources 192 to 223) and every candidate has a grant in flight, the choice passes over the candidates after the pointer in that group and takes the lowest one instead. Four backlogged sources of group 6 at equal quanta then lose their order, and ``fairness,rounds`` fails with ``groups: round robin broken in group 6, first by source 199 at cycle 30881 after 199, 203 and 195, where 207 had the turn`` (363 tokens out of turn in 400 cycles). ``pointer_group[0]`` or ``pointer_group[11]`` stuck at 0 in the same term fails in its own group in the same way. The shares stay right, because the order within a round does not change what each source is charged.
+   * - ``buffer_target[1]`` stuck at 1 in the clock gate enable of the DEF0 write buffer's entry 1, field 3, so that field takes every field-3 deficit write, one aimed at entry 0 too
+     - Killed by the shares of the group phase. Entry 1 is taken only while entry 0 is held, for instance by a G1 read of its word, and four field-3 sources of four words granted in turn bring that about again and again. The source of entry 1 then gets the deficit of the field-3 source written after it. At equal quanta each grant takes its deficit forwarded from its own previous commit, so the turns pass. At unequal quanta the grants after a round end read DEF0 or the buffer, and ``fairness,rounds`` fails with ``groups: units over quantum spread from 35.68 to 76.87 rounds, tolerance 3.50 (byte shares off by 134 per 1000)``. Source 199 was served for 76.87 rounds and source 207 for 35.68.
+
+With the group phase the twelve runs pass on the RTL of commit babf971 (``scripts/run_bench.sh``, 2026-12-27) in 11.5 s together. ``fairness,rounds`` takes 2.8 s for 78,239 cycles, against 1.9 s for 59,284 cycles without the phase, and prints ``group_turn_breaks`` 0 and ``group_share_error_permille`` 1. Because the phase runs first, the later parts of ``rounds`` start from other deficits (source 67 is one of the group sources), and they now give ``rounds_gap_permille`` 31 and ``rounds_share_error_permille`` 1.
 
 Results
 -------

@@ -90,3 +90,41 @@ The overlapping rounds keep every deficit at or below 1,024, so the G3 clamp of 
 fairness window now reads 6 per 1,000 instead of 0, because one source can be a part of a round ahead
 of another when a 5,000-cycle window ends, while the shares over whole rounds stay exact
 (``rounds_share_error_permille`` 0).
+
+Third step: the choice among grants in flight
+---------------------------------------------
+
+Run r9 ended at 62.4% utilization against our bound of 62%, and most of the growth was the second
+pair of searches. That pair answers only when the searches without the grants in flight come up
+empty, and then every candidate is one of the three picks in G2, G3 and G4. At commit babf971 those
+picks carry a copy of their source's ``active``, ``done`` and ``done_next``, set when the pick is made
+and updated by each cycle's enqueue and commit, and G0 takes the first of them in the order of the
+search that it replaces. Assertions in the arbiter hold every copy equal to the source's own bits, and
+a planted fault in the copy's ``done_next`` update made them fire in ten of the seventeen runs below.
+
+The picks are unchanged. We added a log of every G1 pick and every token transfer to a copy of the
+bench (not committed) and ran it on both RTL versions: the twelve runs of the run list, random seeds
+1 to 40, sustained seeds 1 to 30, and fairness, lists and errors with seeds 2 to 4, 99 runs in all.
+Every log is identical cycle for cycle. In the first seventeen of them, 87,479 picks came from the
+grants in flight, 74,064 of them with two or more candidates. Sustained seed 17 fails on both, as
+before.
+
+.. list-table:: Synthesis (``make -C flow synth``, 4 threads) and generic gates of the arbiter alone
+   :header-rows: 1
+
+   * - figure
+     - 2dba1f0
+     - babf971
+   * - cells
+     - 73,146
+     - 69,694
+   * - cell and macro area
+     - 14,264 um2
+     - 13,983 um2
+   * - arbiter at 384 sources, Yosys ``synth`` and ``abc -g``
+     - 34,084 gates
+     - 29,530 gates
+
+A first version, not committed, selected each candidate's two request bits out of the 384-bit vectors.
+It gave 75,347 cells, more than before, because six selects of 384 bits cost as much as the searches.
+The closing run r10 takes babf971 to GDS (``make_signoff.rst``).

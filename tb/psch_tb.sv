@@ -73,6 +73,9 @@ package psch_bench_pkg;
   localparam int BANK_DEPTH = 6;
   localparam int ACTIVE_MARGIN = 3;
 
+  // sources in one group of the round-robin search
+  localparam int SEARCH_GROUP_SIZE = 32;
+
   class psch_bench;
 
     virtual psch_bench_if vif;
@@ -2896,8 +2899,149 @@ package psch_bench_pkg;
       drain(60000);
     endtask
 
+    // Each cycle's header goes to the shortest of the four lists, up to 200
+    // pulls, so the headers keep pace with the tokens and no list runs dry.
+    int  group_sources[$];
+    int  group_lengths[$];
+    bit  group_on = 1'b0;
+
+    task group_feed();
+      int shortest;
+      while (group_on) begin
+        if (header_queue.size() < 2) begin
+          shortest = 0;
+          foreach (group_sources[i])
+            if (model.pulls[group_sources[i]].size() < model.pulls[group_sources[shortest]].size()) shortest = i;
+          if (model.pulls[group_sources[shortest]].size() < 200) send_data(group_sources[shortest], group_lengths[shortest]);
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // The backlog builds with the token port stopped, and the window opens
+    // when the port has run for the settling cycles.
+    task group_backlog(int quanta[$], int depth, int settle);
+      foreach (group_sources[i]) set_quantum(group_sources[i], quanta[i]);
+      drain();
+      token_hold = 1'b1;
+      for (int k = 0; k < depth; k++) foreach (group_sources[i]) send_data(group_sources[i], group_lengths[i]);
+      wait_sent();
+      token_hold = 1'b0;
+      group_on = 1'b1;
+      fork
+        group_feed();
+      join_none
+      wait_cycles(settle);
+    endtask
+
+    function int group_dry();
+      group_dry = 0;
+      foreach (group_sources[i]) if (model.pulls[group_sources[i]].size() == 0) group_dry++;
+    endfunction
+
+    // Sources 32g + 3, 7, 11 and 15 of group g of the round-robin search. From
+    // equal deficits at equal quanta and pulls, with at least two pulls a
+    // round, the four end their rounds on four grants in a row, and the grant
+    // after a round end is a plain send that squashes nothing, so they keep
+    // strict turns through every round change.
+    task group_turns(int group, output int breaks, output string first_break);
+      int turn[$];
+      int tokens;
+      int dry;
+      breaks = 0;
+      first_break = "";
+      group_sources.delete();
+      for (int i = 0; i < 4; i++) group_sources.push_back(SEARCH_GROUP_SIZE * group + 4 * i + 3);
+      group_lengths = '{64, 64, 64, 64};
+      group_backlog('{64, 64, 64, 64}, 60, 100);
+      tokens = 0;
+      dry = 0;
+      repeat (400) begin
+        @(negedge vif.clk);
+        dry += group_dry();
+        if (pull_token_cycle != cycle) continue;
+        tokens++;
+        if (turn.size() == 4) begin
+          if (pull_token_source != turn[0]) begin
+            breaks++;
+            if (first_break == "")
+              first_break = $sformatf("source %0d at cycle %0d after %0d, %0d and %0d, where %0d had the turn",
+                                      pull_token_source, cycle, turn[1], turn[2], turn[3], turn[0]);
+          end
+          void'(turn.pop_front());
+        end
+        else if (pull_token_source inside {turn}) begin
+          breaks++;
+          if (first_break == "")
+            first_break = $sformatf("source %0d again at cycle %0d before all four had a turn", pull_token_source, cycle);
+        end
+        turn.push_back(pull_token_source);
+      end
+      group_on = 1'b0;
+      if (dry > 0 || tokens < 395)
+        defer($sformatf("groups: sources %0d to %0d sent %0d pull tokens in 400 cycles, lists empty in %0d source cycles, so not all four were backlogged",
+                        group_sources[0], group_sources[3], tokens, dry));
+      drain();
+      foreach (group_sources[i]) set_quantum(group_sources[i], DEFAULT_QUANTUM);
+    endtask
+
+    // Strict turns in every group first. Then sources 195, 199, 203 and 207,
+    // field 3 of DEF0 words 48 to 51, at unequal quanta. Their turns break at
+    // the round ends, and each grant after a gap reads its deficit from DEF0
+    // or its write buffer, so the shares show a deficit that went to the
+    // wrong source.
+    task rounds_in_turn();
+      int     quanta[$];
+      int     costs[$];
+      longint units_before[$];
+      longint bytes_before[$];
+      int     dry;
+      int     gap_permille;
+      int     share_permille;
+      int     breaks;
+      int     total_breaks;
+      string  first_break;
+
+      total_breaks = 0;
+      for (int group = 0; group < NUM_SOURCES / SEARCH_GROUP_SIZE; group++) begin
+        group_turns(group, breaks, first_break);
+        if (breaks > 0) begin
+          $display("groups: group %0d broke its turns %0d times, first by %s", group, breaks, first_break);
+          if (total_breaks == 0) defer($sformatf("groups: round robin broken in group %0d, first by %s", group, first_break));
+        end
+        total_breaks += breaks;
+      end
+      $display("groups: %0d groups of four sources at equal quanta, %0d pull tokens out of turn",
+               NUM_SOURCES / SEARCH_GROUP_SIZE, total_breaks);
+      $display("FIGURE group_turn_breaks %0d", total_breaks);
+
+      // shares at quanta of 10, 15, 20 and 25 pulls
+      group_sources = '{195, 199, 203, 207};
+      group_lengths = '{64, 64, 64, 64};
+      quanta = '{40, 60, 80, 100};
+      costs = '{4, 4, 4, 4};
+      group_backlog(quanta, 180, 300);
+      snapshot_units(group_sources, units_before, bytes_before);
+      watch_gaps(group_sources);
+      dry = 0;
+      repeat (4000) begin
+        @(negedge vif.clk);
+        dry += group_dry();
+      end
+      close_gaps();
+      group_on = 1'b0;
+      if (dry > 0)
+        defer($sformatf("groups: lists empty in %0d source cycles of the share window, so not all four were backlogged", dry));
+      check_gaps("groups", group_sources, quanta, costs, gap_permille);
+      check_shares("groups", group_sources, quanta, costs, units_before, bytes_before, share_permille);
+      $display("FIGURE group_share_error_permille %0d", share_permille);
+      drain(60000);
+      foreach (group_sources[i]) set_quantum(group_sources[i], DEFAULT_QUANTUM);
+    endtask
+
     task test_rounds();
       pacing_off();
+      rounds_in_turn();
       rounds_refilling();
       rounds_zero_length();
       check_status();
