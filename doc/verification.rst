@@ -119,7 +119,7 @@ Round and register rules
 
 The wait bound is the interface's W, computed for each backlogged source from the quanta and smallest costs of every other source that can be active, the refilling ones included. In ``rounds`` this gives 2,728, 2,664, 3,292 and 3,176 cycles for sources 64 to 67. A wait still open at the end of the window counts as well, so a source that is never served again fails.
 
-For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c. One pull at each end of the window may still be in flight, which adds 2c. The bench allows the units over Q of two sources to differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q, where the 1 stands for a difference of one round in r. Because a source can end its next round while another is still in its current one, r can differ by two, so this tolerance is one round stricter than the argument allows. The least served source must also have had four times the tolerance in rounds, so that it is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and in the run of 2026-12-27 the four backlogged sources were served for 107.00 to 107.62 rounds, a spread of 0.62. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
+For the shares we use cost units. Every length in these runs is a multiple of 16 bytes, so byte and cost shares are the same. A backlogged source gains its quantum Q once a round, and its deficit stays between 0 and Q + c - 1, with c its largest cost. Over a window it is therefore charged r Q units, give or take Q + c. One pull at each end of the window may still be in flight, which adds 2c. The bench allows the units over Q of two sources to differ by at most 1 + e_a + e_b rounds, with e = (Q + 3c) / Q, where the 1 stands for a difference of one round in r. Because a source can end its next round while another is still in its current one, r can differ by two, so this tolerance is one round stricter than the argument allows. The least served source must also have had four times the tolerance in rounds, so that it is small against the window. In ``rounds`` the tolerance is 6.15 rounds, and in the run of 2026-12-27 (RTL of babf971, bench of e079b0a) the four backlogged sources were served for 105.75 to 106.09 rounds, a spread of 0.34. The zero-length case is checked tighter, because between two tokens of source 1 exactly one round passes and source 3 then sends its quantum of pulls at one unit each. We allow two either way for a grant at the edge of a round.
 
 The group phase runs first after the core reset, so every deficit starts at 0. Four sources with equal quanta and pulls then end their rounds on four grants in a row. Each is granted every fourth cycle, in the cycle in which its previous grant commits, and with 16 pulls a round the grant after a round end is a plain send in the next round, which squashes no younger grant. The four therefore keep one order through every round change, and a token of any other source than the one four tokens back is out of turn. This needs at least two pulls a round. With a quantum of one pull every grant ends a round, and in a trial on group 6 with quanta of 4 units and 64-byte pulls the design sent 1,634 of 2,727 tokens out of turn. At the unequal quanta of the second part the share tolerance is 3.50 rounds, and in the run of 2026-12-27 (RTL of commit babf971) sources 195 to 207 were served for 56.27 to 56.60 rounds, a spread of 0.33. Both parts fill each list with 60 or 180 pulls while the token port is stopped, then send a data header in every cycle to the shortest list, up to 200 pulls, and fail when a list runs empty, because an empty list ends its round early and breaks both rules. That guard failed in both parts on a copy of the bench whose feed sent no headers after the fill.
 
@@ -249,7 +249,7 @@ With the group phase the twelve runs pass on the RTL of commit babf971 (``script
 Results
 -------
 
-The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit 64ee6c4 and the bench of commit 5908868, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 7.4 s together after a build of 26 s. The bench of commit 64ee6c4, whose ``lists`` lacks the bursts that fill all twelve HEAD buffer entries, gives the same figures apart from 66,825 cycles in ``lists``.
+The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit babf971 and the bench of commit e079b0a, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 11.1 s together. The RTL of commit 64ee6c4 with the bench of commit 5908868 gave the same figures, apart from those of ``fairness,rounds``, whose group phase came later, and of ``control,limits``, whose paced window is longer since 0a763cb (``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000).
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL 
      - ``two_source_round_rate_permille`` 1,000, ``round_change_gap_cycles`` 0, one source 500, two 1,000, three 1,000, 64 sources 1,000, repull list and one source 1,000, ``sustained_rate_permille`` 1,000, ``sustained_token_gap_cycles`` 0, ``bank_hdr_ready_low_cycles`` 0
    * - ``fairness,rounds``
      - pass
-     - ``fairness_error_permille`` 6, ``lone_source_line_permille`` 988, ``rounds_gap_permille`` 33, ``rounds_share_error_permille`` 0, ``zero_length_gap_permille`` 198, ``zero_length_pulls_per_round`` 256
+     - ``fairness_error_permille`` 6, ``lone_source_line_permille`` 988, ``group_turn_breaks`` 0, ``group_share_error_permille`` 1, ``rounds_gap_permille`` 31, ``rounds_share_error_permille`` 1, ``zero_length_gap_permille`` 198, ``zero_length_pulls_per_round`` 256, 78,239 cycles
    * - ``lists``
      - pass
      - 660 pulls held of 660 allowed, the HEAD buffer overrun at 12 offsets, 71,154 cycles
@@ -287,33 +287,38 @@ The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL 
      -
    * - ``control,limits``
      - pass
-     - ``paced_rate_permille`` 1,083, ``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,076, ``limits_lowered_share_error_permille`` 0
+     - ``paced_rate_permille`` 1,083, ``capped_tokens_per_tick_permille`` 1,012, ``limits_paced_rate_permille`` 1,001, ``limits_share_error_permille`` 0, ``limits_lowered_burst_units`` 1,076, ``limits_lowered_share_error_permille`` 0
 
-``fairness_error_permille`` is 6 because a source can be up to a round ahead of another, so a window of 5,000 cycles can end with one source part of a quantum ahead. With quanta of 512 and 256, the source of 64-byte pulls got 159,360 bytes in the window, 19.45 of its quanta, and the source of 4,096-byte pulls 81,920 bytes, 20 of its quanta, a share of 660 against 667 per 1,000. Over whole rounds the shares stay exact, and over the 107 rounds of ``rounds`` they match the quanta to the permille (``rounds_share_error_permille`` 0).
+``fairness_error_permille`` is 6 because a source can be up to a round ahead of another, so a window of 5,000 cycles can end with one source part of a quantum ahead. With quanta of 512 and 256, the source of 64-byte pulls got 159,360 bytes in the window, 19.45 of its quanta, and the source of 4,096-byte pulls 81,920 bytes, 20 of its quanta, a share of 660 against 667 per 1,000. Over whole rounds the shares stay exact, and over the 106 rounds of ``rounds`` they match the quanta within one permille (``rounds_share_error_permille`` 1).
 
 ``paced_rate_permille`` is above 1,000 because its window of 300 cycles starts with credit in the bucket, which can hold up to ``BURST_LIMIT`` (8,192 bytes), and that credit drains within the window. A copy of the bench that printed the bound B' found 1,369 bytes at the start of the window and -187 bytes at its end. The 20,244 paced bytes of the window exceed the 18,688 credited by exactly that fall. The run requires at least 950.
 
-The sign-off's function checks were run on the RTL of commit 64ee6c4 with the bench of that commit (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-27), and all four passed.
+The sign-off's function checks were run on the RTL of commit 64ee6c4 with the bench of that commit (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-27), and all four passed. With the RTL of babf971 and the bench of e079b0a the same checks (and ``lock``) passed on 2026-12-27 as the last column gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 15 31
 
    * - sign-off check
      - RTL and bench of 64ee6c4
      - bar
+     - RTL of babf971, bench of e079b0a
    * - lines
      - 1,327 of 1,340 (99.0%)
      - 90%
+     - 1,386 of 1,399 (99.1%)
    * - branches
      - 445 of 449 (99.1%)
      - 90%
+     - 457 of 461 (99.1%)
    * - mutants, all
      - 29 of 30 caught (96.7%)
      - 26 of 30
+     - 30 of 30 caught
    * - mutants, control logic
      - 20 of 20 caught (100%)
      - 14 of 20
+     - 20 of 20 caught
 
 The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's function checks on the RTL of 64ee6c4 with the bench of 5908868 (the same command, 2026-12-27) catch 30 of 30 and 20 of 20 mutants, with the same coverage.
 
