@@ -16,6 +16,13 @@ ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 # so setup is repaired to 2 ps, six times the larger gap.
 ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 10
+# Hold rounds on the ECO's routed result run while the worst hold of any corner, by our extraction,
+# is below ECO_HOLD_FLOOR, at most ECO_HOLD_ROUNDS times. After the ECO, sign-off read hold at FF
+# within 0.04 ps of our extraction (+4.16 against +4.2 ps on r6, +8.20 against +8.2 on r8, +2.77
+# against +2.8 on r9), and the figure's one decimal hides up to 0.05 ps more. So the floor is the
+# 6 ps that sign-off needs plus 0.1 ps, and one more tenth because the gap rests on only four runs.
+ECO_HOLD_FLOOR ?= 6.2
+ECO_HOLD_ROUNDS ?= 2
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
@@ -34,15 +41,22 @@ ECO_BEFORE = ECO_EXTRACT=0 ECO_SPEF_DIR=$(ECO_SPEF)
 endif
 
 ECO_ENV = cd $(ROOT) && . $(ECO_OBJECTS)/vars.sh && export ECO_SDC=$(ECO_SDC) ECO_WORK=$(ECO_WORK) \
-  ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt \
+  ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt ECO_DRC=$(ECO_WORK)/route_drc.rpt \
+  ECO_ESTIMATE=$(ECO_WORK)/estimate.txt ECO_HOLD_ONLY=0 \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) &&
 ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
 
-.PHONY: eco
+# worst hold of a figures file, which must hold one parsed row for each corner
+ECO_WORST_HOLD = . $(ECO_OBJECTS)/vars.sh && awk -v corners="$$CORNERS" \
+  'BEGIN {expected = split(corners, names)} \
+  NR > 1 {rows++; if (NF != 5 || $$4 !~ /^-?[0-9]+\.[0-9]$$/) bad = 1; else if (rows == 1 || $$4 < worst) worst = $$4} \
+  END {if (bad || rows != expected) exit 1; print worst}' $(1) || { echo "eco: unparsed figures in $(1)" >&2; exit 1; }
+ECO_BELOW_FLOOR = awk -v hold=$(1) -v floor=$(ECO_HOLD_FLOOR) 'BEGIN {exit !(hold < floor)}'
 
 # The repair and the routing run in sessions of their own, and the variant's final report and GDS
 # come from the flow's own targets. The source variant is only read.
+.PHONY: eco eco-hold
 eco:
 	@for file in 6_final.odb 6_1_fill.sdc 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(RESULTS)/$$file); done
 	@$(call ECO_NEED,$(ECO_SDC))
@@ -54,10 +68,40 @@ eco:
 
 	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/before.txt $(ECO_BEFORE) && \
 	  $(RUN) -log $(ECO_WORK)/before.log flow/psch/eco/timing.tcl
-	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb $(ECO_BEFORE) && \
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/before.txt $(ECO_BEFORE) && \
 	  $(RUN) -log $(ECO_WORK)/repair.log flow/psch/eco/repair.tcl
 	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb && \
 	  $(RUN) -log $(ECO_WORK)/route.log flow/psch/eco/route.tcl
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) eco-hold
+
+# Hold rounds on the routed result, then the final report, GDS and figures. This also runs alone on
+# an ECO whose first routing is done. Each hold round repairs from our extraction of the routed result
+# that the round before left, since the repair's own figures rest on global routes for every net that
+# it has touched, kept or not (on r9 a launching net that the patch leaves as it was read 7.0 fF in the
+# repair and 3.9 fF by extraction).
+eco-hold:
+	@echo "$(ECO_HOLD_FLOOR) $(ECO_HOLD_ROUNDS)" | grep -Eq '^[0-9]+(\.[0-9]+)? [0-9]+$$' || \
+	  { echo "eco: ECO_HOLD_FLOOR and ECO_HOLD_ROUNDS must be numbers" >&2; exit 1; }
+	@for file in $(ECO_RESULTS)/6_1_fill.odb $(ECO_WORK)/before.txt $(ECO_WORK)/estimate.txt $(ECO_WORK)/started; do \
+	  $(call ECO_NEED,$$file); done
+	rm -rf $(ECO_WORK)/routed* $(ECO_WORK)/hold*
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) vars
+
+	@round=1; while [ $$round -le $(ECO_HOLD_ROUNDS) ]; do \
+	  routed=$(ECO_WORK)/routed$$round; hold=$(ECO_WORK)/hold$$round; \
+	  ( $(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_FIGURES=$$routed.txt ECO_EXTRACT=1 \
+	    ECO_SPEF_DIR=$$routed && $(RUN) -log $$routed.log flow/psch/eco/timing.tcl ) || exit 1; \
+	  worst=$$($(call ECO_WORST_HOLD,$$routed.txt)) || exit 1; \
+	  $(call ECO_BELOW_FLOOR,$$worst) || break; \
+	  echo "eco: hold round $$round, worst hold $$worst ps against the floor of $(ECO_HOLD_FLOOR) ps"; \
+	  ( $(ECO_ENV) export ECO_HOLD_ONLY=1 ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_FIGURES=$$routed.txt \
+	    ECO_EXTRACT=0 ECO_SPEF_DIR=$$routed ECO_ESTIMATE=$${hold}_estimate.txt ECO_PATCH=$${hold}_patch.txt \
+	    ECO_CHANGES=$${hold}_changes.txt && $(RUN) -log $${hold}_repair.log flow/psch/eco/repair.tcl ) || exit 1; \
+	  ( $(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_PATCH=$${hold}_patch.txt ECO_DRC=$${hold}_drc.rpt && \
+	    $(RUN) -log $${hold}_route.log flow/psch/eco/route.tcl ) || exit 1; \
+	  round=$$((round + 1)); \
+	done
 
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -75,9 +119,19 @@ eco:
 	@echo "ECO of $(VARIANT) into $(ECO_VARIANT), worst slack and total negative slack in ps"
 	@echo "before, extracted:" && cat $(ECO_WORK)/before.txt
 	@echo "after the repair, estimated on changed nets:" && cat $(ECO_WORK)/estimate.txt
-	@echo "after, extracted:" && cat $(ECO_WORK)/after.txt
 	@grep "^ECO cells" $(ECO_WORK)/repair.log
-	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)/changes.txt"
+	@for round in $$(seq $(ECO_HOLD_ROUNDS)); do \
+	  test -s $(ECO_WORK)/routed$$round.txt || break; \
+	  echo "after routing $$round, extracted:" && cat $(ECO_WORK)/routed$$round.txt; \
+	  test -s $(ECO_WORK)/hold$${round}_estimate.txt || break; \
+	  echo "after hold round $$round, estimated on changed nets:" && cat $(ECO_WORK)/hold$${round}_estimate.txt; \
+	  grep "^ECO cells" $(ECO_WORK)/hold$${round}_repair.log; \
+	done
+	@echo "after, extracted:" && cat $(ECO_WORK)/after.txt
+	@worst=$$($(call ECO_WORST_HOLD,$(ECO_WORK)/after.txt)) || exit 1; \
+	  if $(call ECO_BELOW_FLOOR,$$worst); then \
+	    echo "eco: hold is $$worst ps after the ECO, still below the floor of $(ECO_HOLD_FLOOR) ps"; fi
+	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)"
 
 
 # Planted case of the repair's agreement check, on a variant whose ECO has run: the repair's first
@@ -86,6 +140,6 @@ eco:
 eco-check-case:
 	@$(call ECO_NEED,$(ECO_WORK)/before.txt)
 	@$(call ECO_NEED,$(RESULTS)/6_final.odb)
-	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb $(ECO_BEFORE) && \
+	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_FIGURES=$(ECO_WORK)/before.txt $(ECO_BEFORE) && \
 	  ! $(RUN) flow/psch/eco/case_agreement.tcl > $(ECO_WORK)/case_agreement.log 2>&1
-	grep "the repair's timing differs from the extraction before the ECO" $(ECO_WORK)/case_agreement.log
+	grep "the repair's timing differs from the extraction in $(ECO_WORK)/before.txt" $(ECO_WORK)/case_agreement.log

@@ -5,4 +5,4 @@ source $::env(PSCH_FLOW)/eco/load.tcl
 eco_constrain $::env(ECO_SPEF_DIR)
 source $::env(FASTROUTE_TCL)
 eco_route_globally [ord::get_db_block]
-eco_check_agreement $::env(ECO_WORK)/before.txt
+eco_check_agreement $::env(ECO_FIGURES)

@@ -59,8 +59,8 @@ proc eco_route_globally {block} {
   est::set_parasitics_src global_routing
 }
 
-# The repair's timer must read the worst slacks of the extraction before the ECO, within the 0.1 ps
-# that the figures' one decimal leaves, or the repair would mend the wrong paths.
+# The repair's timer must read the worst slacks of the extraction that it starts from, within the
+# 0.1 ps that the figures' one decimal leaves, or the repair would mend the wrong paths.
 proc eco_check_agreement {file} {
   set channel [open $file]
   set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
@@ -77,13 +77,13 @@ proc eco_check_agreement {file} {
     foreach {side figure} [list max $setup min $hold] {
       set now [sta::worst_slack -corner $corner -$side]
       set gap [expr {abs($now - $figure)}]
-      puts [format "eco agreement: %s %s %.2f ps against %.1f ps before the ECO" $corner $side $now $figure]
+      puts [format "eco agreement: %s %s %.2f ps against %.1f ps in %s" $corner $side $now $figure $file]
       if {$gap > $worst} {
         set worst $gap
       }
     }
   }
   if {$worst > 0.1} {
-    error [format "eco: the repair's timing differs from the extraction before the ECO by %.2f ps" $worst]
+    error [format "eco: the repair's timing differs from the extraction in %s by %.2f ps" $file $worst]
   }
 }

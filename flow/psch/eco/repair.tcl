@@ -11,12 +11,12 @@ set block [ord::get_db_block]
 # database, so it drops the wires and routes globally afresh. global_route deletes every net's
 # parasitics: on r7 the timer then read no wire capacitance at all, setup +87.4 ps and hold -48.8 ps
 # against -5.9 and -3.2 ps by extraction, so the repair saw no setup path to mend, and the routed
-# result read setup -54.25 ps. So the extraction is read again after it, the
-# source is set by hand with no estimate, and the timer must then agree with the figures before the
-# ECO. The nets that the repair changes are estimated from their global routes.
+# result read setup -54.25 ps. So the extraction is read again after it, the source is set by hand
+# with no estimate, and the timer must then agree with the extracted figures of the database that it
+# starts from. The nets that the repair changes are estimated from their global routes.
 eco_route_globally $block
 eco_read_parasitics $::env(ECO_SPEF_DIR)
-eco_check_agreement $::env(ECO_WORK)/before.txt
+eco_check_agreement $::env(ECO_FIGURES)
 
 # master, place and signal connections of a cell
 proc cell_state {inst} {
@@ -39,38 +39,103 @@ foreach net [$block getNets] {
   dict set old_nets [$net getName] 1
 }
 
-# Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
-# functional SDC holds scan_en by case analysis, which keeps repair_design off its net), and clock
-# leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
-# The nets that these edits make are routed globally at once: repair_design, which estimates from
-# global routes here, crashed on a port buffer's net that had none (signal 11 in getPinGridPositions).
-# repair_design alone spent over half an hour on scan_en's 8,383 loads without an end, so the scan
-# enable gets a tree by place first, and repair_design then mends the rest, with scan_en free so that
-# it sees the tree. Only the shift mode times scan_en's paths, and their hold is checked below.
 source $::env(PSCH_FLOW)/electrical.tcl
-global_route -start_incremental
-psch_buffer_ports $block BUFx2_ASAP7_75t_R
-set port_net [[$block findBTerm scan_en] getNet]
-set scan_enable_net [$port_net getName]
-set port_loads [$port_net getITerms]
-if {[llength $port_loads] == 1 && [psch_is_buffer [[[lindex $port_loads 0] getInst] getMaster]]} {
-  set scan_enable_net [[[[[lindex $port_loads 0] getInst] findITerm Y] getNet] getName]
+
+# a hold round on the ECO's own routed result repairs hold alone
+set hold_only $::env(ECO_HOLD_ONLY)
+
+if {!$hold_only} {
+  # Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
+  # functional SDC holds scan_en by case analysis, which keeps repair_design off its net), and
+  # clock leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
+  # The nets that these edits make are routed globally at once: repair_design, which estimates
+  # from global routes here, crashed on a port buffer's net that had none (signal 11 in
+  # getPinGridPositions). repair_design alone spent over half an hour on scan_en's 8,383 loads
+  # without an end, so the scan enable gets a tree by place first, and repair_design then mends
+  # the rest, with scan_en free so that it sees the tree. Only the shift mode times scan_en's
+  # paths, and their hold is checked below.
+  global_route -start_incremental
+  psch_buffer_ports $block BUFx2_ASAP7_75t_R
+  set port_net [[$block findBTerm scan_en] getNet]
+  set scan_enable_net [$port_net getName]
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] == 1 && [psch_is_buffer [[[lindex $port_loads 0] getInst] getMaster]]} {
+    set scan_enable_net [[[[[lindex $port_loads 0] getInst] findITerm Y] getNet] getName]
+  }
+  psch_buffer_tree $block $scan_enable_net {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} 32
+  global_route -end_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
+  global_route -end_incremental
 }
-psch_buffer_tree $block $scan_enable_net {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} 32
-global_route -end_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
-global_route -end_incremental
 
 # setup first, then hold with the setup margin kept
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-eco_report_slack $::env(ECO_WORK)/estimate.txt
+if {!$hold_only} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
+
+# Hold rounds buffer each endpoint below the margin directly. repair_timing -hold can try a buffer
+# on a net, take it out again and leave that net timed from its global route: on r9 a launching
+# register's QN net, which the repair left as it was, read 7.0 fF against 3.9 fF by extraction, so
+# its path read +11.0 ps in the repair and +2.8 ps after routing. A buffer right ahead of the
+# endpoint leaves only its own short net and the endpoint's old net to the estimate. An endpoint
+# whose setup slack could not take another buffer stops the session.
+proc hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max $margin] {
+    dict set misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $misses
+}
+
+if {$hold_only} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set setup_room [expr {$setup_margin + 20.0}]
+  set passes 0
+  set misses [hold_misses $hold_margin]
+  while {[dict size $misses] && $passes < 3} {
+    global_route -start_incremental
+    dict for {name slack} $misses {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts [format "eco hold round: port %s hold %.1f ps, left to sign-off" $name $slack]
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      puts [format "eco hold round: %s hold %.1f ps, setup %.1f ps" $name $slack $setup]
+      if {$setup < $setup_room} {
+        utl::error FLW 963 [format "hold round: %s has %.1f ps of setup, less than the %.1f ps a buffer needs" $name $setup $setup_room]
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set key [psch_free_name $block psch_hold]
+      set inst [odb::dbInst_create $block $master $key]
+      set load [odb::dbNet_create $block ${key}_net]
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      $iterm connect $load
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $load
+      psch_place_new $block $inst $x $y
+    }
+    global_connect
+    global_route -end_incremental
+    incr passes
+    puts "eco hold round: pass $passes, [dict size $misses] endpoints below $hold_margin ps"
+    set misses [hold_misses $hold_margin]
+  }
+  if {[dict size $misses]} {
+    puts "eco hold round: [dict size $misses] endpoints still below $hold_margin ps after $passes passes"
+  }
+}
+eco_report_slack $::env(ECO_ESTIMATE)
 
 # shift mode's hold on scan_en
 # The repair above runs in the functional mode, which holds scan_en at 0, yet the tree and
@@ -152,7 +217,12 @@ foreach inst [$block getInsts] {
 # On r3 every pin that lost its access point in the ECO's detailed routing (DRT-1231, six pins in
 # three attempts) lay within 0.9 to 4.3 um of a new BUFx4f of scan_en's tree, so those buffers are
 # legalized with two sites of padding on each side. Not yet tried in a routed ECO.
-set padded [get_cells -quiet {psch_tree_*}]
+set padded {}
+foreach inst [get_cells -quiet {psch_tree_*}] {
+  if {![dict exists $before [get_full_name $inst]]} {
+    lappend padded $inst
+  }
+}
 if {[llength $padded]} {
   set_placement_padding -instances $padded -left 2 -right 2
 }

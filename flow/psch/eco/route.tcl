@@ -106,7 +106,7 @@ foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via
     lappend route_args $option $::env($variable)
   }
 }
-set drc_report $::env(ECO_WORK)/route_drc.rpt
+set drc_report $::env(ECO_DRC)
 
 # An empty patch leaves the routing as it was: the router would otherwise sweep the whole block for
 # nothing (about 30 minutes a pass on r3).
