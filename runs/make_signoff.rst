@@ -451,7 +451,7 @@ From the start to the GDS r9 took 1 h 56 min 40 s, and ``make`` exited 2 after 3
      - +10.0
      - +2.8
 
-The fast corner's hold did not move. Its worst endpoint before and after is ``u_source_table.u_tail.u_macro/wdata_in[61]``, a TAIL data input whose macro clock arrives 19.7 ps after the launching register's, through two gates that the ECO did not touch (a session of our own on both databases with the ECO's SPEF, ``report_checks -to``). A copy of the repair script with reports added (run on r9's database with the ECO's SPEF, the same settings, eight threads) read the TAIL input at +2.8 ps after the agreement check, after ``repair_design``, after the leaf splits and after the setup repair, and at +11.0 ps after the hold repair, which changed nothing on that path. The hold repair had put a buffer on another load of the launching register's ``QN`` net, and the timer estimated that changed net from its global route: 7.0 fF and 46.6 ps of slew at ``QN`` against 3.9 fF and 29.4 ps by extraction, so the register's delay read 44.3 ps instead of 37.6 and the path 8.2 ps slower. After routing the net is as light as before, and the path reads +2.8 ps again. The repair's estimate of changed nets is pessimistic for the paths that share them, so a hold margin met only through such a net is lost in routing. A second hold repair on the routed and extracted result, as a scripted round of the ECO, would close it.
+The fast corner's hold did not move. Its worst endpoint before and after is ``u_source_table.u_tail.u_macro/wdata_in[61]``, a TAIL data input whose macro clock arrives 19.7 ps after the launching register's, through two gates that the ECO did not touch (a session of our own on both databases with the ECO's SPEF, ``report_checks -to``). A copy of the repair script with reports added (run on r9's database with the ECO's SPEF, the same settings, eight threads) read the TAIL input at +2.8 ps after the agreement check, after ``repair_design``, after the leaf splits and after the setup repair, and at +11.0 ps after the hold repair, which changed nothing on that path. The ECO's patch changes no cell on the launching register's ``QN`` net, yet after the hold repair the timer read that net from its global route: 7.0 fF and 46.6 ps of slew at ``QN`` against 3.9 fF and 29.4 ps by extraction, so the register's delay read 44.3 ps instead of 37.6 and the path 8.2 ps slower. We take it that the repair tried a buffer on that net and took it out again, which leaves the net with its estimate, but we have not traced that in the tool. After routing the net is as light as before, and the path reads +2.8 ps again. An earlier version of this record said that the repair had buffered another load of that net, which the patch does not bear out. A hold margin met only through such an estimate is lost in routing, so the ECO now adds hold rounds on its routed and extracted result (commit 4504b7d, closing run r10).
 
 Its last lines::
 

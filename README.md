@@ -41,7 +41,7 @@ The RTL freeze is commit 5828ae6. It is the RTL of 399ede3, which runs r3 to r5 
 
 One RTL change came after the freeze, at 6e9e410, with the bench run that failed before it (row L12): the paced FIFO grew from 8 to 16 entries and the HEAD write buffer from 8 to 12, busy from 9 instead of 5. The workload run had lost 11 token slots at a round change and 3 header cycles at the HEAD buffer's busy mark in its 1,200-cycle window, which gave 990 per 1,000. The change adds 3,071 cells (58,678 at synthesis) and fills the frozen outline to 54.1% at the start, 2.1 points above the 52% of the requirements. The outline stays the locked one, so our floorplan and target checks now ask for at least 51% at the start (3e0f3d8) rather than 52% within a point.
 
-The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,136 cells in run r9 by the sign-off's count (14,468 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start.
+The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,136 cells in run r9 by the sign-off's count (14,468 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start. At babf971 the arbiter chooses a source with a grant in flight among the three picks in G2 to G4, which carry their own copy of the source's round bits, instead of searching all sources a second time. The picks are the same, cycle for cycle, on 99 bench runs, and synthesis gives 69,694 cells (`runs/bench_sustained.rst`).
 
 ## What is closed and what is open
 
@@ -72,7 +72,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | `make ci` | the CI checks above |
 | `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), the hand-off views of the ECO's results, then side by side `signoff run --record` on them (which writes the run's figures to `runs/signoff.csv`, to be committed with the run's record) and our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, the floorplan and target checks, and the checks of the views |
 | `make -C flow final VARIANT=NAME` | the flow alone, into `build/flow` |
-| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing; `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check |
+| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing, then up to two hold rounds on the routed and extracted result while its worst hold is below 6.2 ps, each with a buffer ahead of every endpoint under the margin (`make -C flow eco-hold VARIANT=NAME` runs the rounds alone); `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check |
 | `make -C flow views VARIANT=NAME` | the hand-off views (GDS, netlists, LEF, late and early Liberty for each corner, SPEF, SDC, pin table, scan chains, approved cells and Vt counts) into `build/views/NAME`; `make release VARIANT=NAME` packs them with a manifest |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
 | `make model` | both Murphi models (needs the `rumur` package) |
