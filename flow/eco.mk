@@ -16,13 +16,18 @@ ECO_SDC ?= $(ROOT)/constraints/psch_func.sdc
 # so setup is repaired to 2 ps, six times the larger gap.
 ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 10
-# Hold rounds on the ECO's routed result run while the worst hold of any corner, by our extraction,
-# is below ECO_HOLD_FLOOR, at most ECO_HOLD_ROUNDS times. After the ECO, sign-off read hold at FF
-# within 0.04 ps of our extraction (+4.16 against +4.2 ps on r6, +8.20 against +8.2 on r8, +2.77
-# against +2.8 on r9), and the figure's one decimal hides up to 0.05 ps more. So the floor is the
-# 6 ps that sign-off needs plus 0.1 ps, and one more tenth because the gap rests on only four runs.
+# Rounds on the ECO's routed result run while the worst hold of any corner, by our extraction, is
+# below ECO_HOLD_FLOOR or the worst setup below ECO_SETUP_FLOOR, at most ECO_ROUNDS times. After the
+# ECO, sign-off read hold at FF within 0.04 ps of our extraction (+4.16 against +4.2 ps on r6, +8.20
+# against +8.2 on r8, +2.77 against +2.8 on r9) and setup within 0.02 ps (+3.32 against +3.3 on r9),
+# and the figure's one decimal hides up to 0.05 ps more. So the hold floor is the 6 ps that sign-off
+# needs plus 0.1 ps, and one more tenth because the gap rests on only four runs, and the setup floor
+# is 0.1 ps. On r10 routing took 6.0 ps of setup back (+3.2 estimated, -2.8 extracted).
 ECO_HOLD_FLOOR ?= 6.2
-ECO_HOLD_ROUNDS ?= 2
+ECO_SETUP_FLOOR ?= 0.1
+ECO_ROUNDS ?= 2
+# A round repairs setup to 6 ps, the gap that routing took back on r10.
+ECO_ROUND_SETUP_MARGIN ?= 6
 # register clock pins' slew above which their leaf net is split, at the slow corner; sign-off's limit
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
@@ -42,21 +47,23 @@ endif
 
 ECO_ENV = cd $(ROOT) && . $(ECO_OBJECTS)/vars.sh && export ECO_SDC=$(ECO_SDC) ECO_WORK=$(ECO_WORK) \
   ECO_PATCH=$(ECO_WORK)/patch.txt ECO_CHANGES=$(ECO_WORK)/changes.txt ECO_DRC=$(ECO_WORK)/route_drc.rpt \
-  ECO_ESTIMATE=$(ECO_WORK)/estimate.txt ECO_HOLD_ONLY=0 \
+  ECO_ESTIMATE=$(ECO_WORK)/estimate.txt ECO_ROUND=0 \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) &&
 ECO_NEED = test -s $(1) || { echo "eco: $(1) is missing" >&2; exit 1; }
 
-# worst hold of a figures file, which must hold one parsed row for each corner
-ECO_WORST_HOLD = . $(ECO_OBJECTS)/vars.sh && awk -v corners="$$CORNERS" \
+# worst setup and worst hold of a figures file, which must hold one parsed row for each corner
+ECO_WORST = . $(ECO_OBJECTS)/vars.sh && awk -v corners="$$CORNERS" \
   'BEGIN {expected = split(corners, names)} \
-  NR > 1 {rows++; if (NF != 5 || $$4 !~ /^-?[0-9]+\.[0-9]$$/) bad = 1; else if (rows == 1 || $$4 < worst) worst = $$4} \
-  END {if (bad || rows != expected) exit 1; print worst}' $(1) || { echo "eco: unparsed figures in $(1)" >&2; exit 1; }
-ECO_BELOW_FLOOR = awk -v hold=$(1) -v floor=$(ECO_HOLD_FLOOR) 'BEGIN {exit !(hold < floor)}'
+  NR > 1 {rows++; if (NF != 5 || $$2 !~ /^-?[0-9]+\.[0-9]$$/ || $$4 !~ /^-?[0-9]+\.[0-9]$$/) bad = 1; \
+    else {if (rows == 1 || $$2 < setup) setup = $$2; if (rows == 1 || $$4 < hold) hold = $$4}} \
+  END {if (bad || rows != expected) exit 1; print setup, hold}' $(1) || { echo "eco: unparsed figures in $(1)" >&2; exit 1; }
+ECO_BELOW_FLOOR = awk -v setup=$(1) -v hold=$(2) -v setup_floor=$(ECO_SETUP_FLOOR) -v hold_floor=$(ECO_HOLD_FLOOR) \
+  'BEGIN {exit !(setup < setup_floor || hold < hold_floor)}'
 
 # The repair and the routing run in sessions of their own, and the variant's final report and GDS
 # come from the flow's own targets. The source variant is only read.
-.PHONY: eco eco-hold
+.PHONY: eco eco-rounds
 eco:
 	@for file in 6_final.odb 6_1_fill.sdc 1_2_yosys.v scan_chains.txt; do $(call ECO_NEED,$(RESULTS)/$$file); done
 	@$(call ECO_NEED,$(ECO_SDC))
@@ -72,34 +79,35 @@ eco:
 	  $(RUN) -log $(ECO_WORK)/repair.log flow/psch/eco/repair.tcl
 	$(ECO_ENV) export ECO_DB=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb && \
 	  $(RUN) -log $(ECO_WORK)/route.log flow/psch/eco/route.tcl
-	$(MAKE) --no-print-directory VARIANT=$(VARIANT) eco-hold
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) eco-rounds
 
-# Hold rounds on the routed result, then the final report, GDS and figures. This also runs alone on
-# an ECO whose first routing is done. Each hold round repairs from our extraction of the routed result
-# that the round before left, since the repair's own figures rest on global routes for every net that
-# it has touched, kept or not (on r9 a launching net that the patch leaves as it was read 7.0 fF in the
+# Rounds on the routed result, then the final report, GDS and figures. This also runs alone on an
+# ECO whose first routing is done. Each round repairs from our extraction of the routed result that
+# the round before left, since the repair's own figures rest on global routes for every net that it
+# has touched, kept or not (on r9 a launching net that the patch leaves as it was read 7.0 fF in the
 # repair and 3.9 fF by extraction).
-eco-hold:
-	@echo "$(ECO_HOLD_FLOOR) $(ECO_HOLD_ROUNDS)" | grep -Eq '^[0-9]+(\.[0-9]+)? [0-9]+$$' || \
-	  { echo "eco: ECO_HOLD_FLOOR and ECO_HOLD_ROUNDS must be numbers" >&2; exit 1; }
+eco-rounds:
+	@echo "$(ECO_HOLD_FLOOR) $(ECO_SETUP_FLOOR) $(ECO_ROUNDS) $(ECO_ROUND_SETUP_MARGIN)" | \
+	  grep -Eq '^[0-9]+(\.[0-9]+)? [0-9]+(\.[0-9]+)? [0-9]+ [0-9]+(\.[0-9]+)?$$' || \
+	  { echo "eco: ECO_HOLD_FLOOR, ECO_SETUP_FLOOR, ECO_ROUNDS and ECO_ROUND_SETUP_MARGIN must be numbers" >&2; exit 1; }
 	@for file in $(ECO_RESULTS)/6_1_fill.odb $(ECO_WORK)/before.txt $(ECO_WORK)/estimate.txt $(ECO_WORK)/started; do \
 	  $(call ECO_NEED,$$file); done
-	rm -rf $(ECO_WORK)/routed* $(ECO_WORK)/hold*
+	rm -rf $(ECO_WORK)/routed* $(ECO_WORK)/round*
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) vars
 
-	@round=1; while [ $$round -le $(ECO_HOLD_ROUNDS) ]; do \
-	  routed=$(ECO_WORK)/routed$$round; hold=$(ECO_WORK)/hold$$round; \
+	@round=1; while [ $$round -le $(ECO_ROUNDS) ]; do \
+	  routed=$(ECO_WORK)/routed$$round; repair=$(ECO_WORK)/round$$round; \
 	  ( $(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_FIGURES=$$routed.txt ECO_EXTRACT=1 \
 	    ECO_SPEF_DIR=$$routed && $(RUN) -log $$routed.log flow/psch/eco/timing.tcl ) || exit 1; \
-	  worst=$$($(call ECO_WORST_HOLD,$$routed.txt)) || exit 1; \
-	  $(call ECO_BELOW_FLOOR,$$worst) || break; \
-	  echo "eco: hold round $$round, worst hold $$worst ps against the floor of $(ECO_HOLD_FLOOR) ps"; \
-	  ( $(ECO_ENV) export ECO_HOLD_ONLY=1 ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_FIGURES=$$routed.txt \
-	    ECO_EXTRACT=0 ECO_SPEF_DIR=$$routed ECO_ESTIMATE=$${hold}_estimate.txt ECO_PATCH=$${hold}_patch.txt \
-	    ECO_CHANGES=$${hold}_changes.txt && $(RUN) -log $${hold}_repair.log flow/psch/eco/repair.tcl ) || exit 1; \
+	  worst=$$($(call ECO_WORST,$$routed.txt)) || exit 1; \
+	  $(call ECO_BELOW_FLOOR,$${worst% *},$${worst#* }) || break; \
+	  echo "eco: round $$round, worst setup and hold $$worst ps against the floors of $(ECO_SETUP_FLOOR) and $(ECO_HOLD_FLOOR) ps"; \
+	  ( $(ECO_ENV) export ECO_ROUND=1 ECO_SETUP_MARGIN=$(ECO_ROUND_SETUP_MARGIN) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_FIGURES=$$routed.txt \
+	    ECO_EXTRACT=0 ECO_SPEF_DIR=$$routed ECO_ESTIMATE=$${repair}_estimate.txt ECO_PATCH=$${repair}_patch.txt \
+	    ECO_CHANGES=$${repair}_changes.txt && $(RUN) -log $${repair}_repair.log flow/psch/eco/repair.tcl ) || exit 1; \
 	  ( $(ECO_ENV) export ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	    ECO_PATCH=$${hold}_patch.txt ECO_DRC=$${hold}_drc.rpt && \
-	    $(RUN) -log $${hold}_route.log flow/psch/eco/route.tcl ) || exit 1; \
+	    ECO_PATCH=$${repair}_patch.txt ECO_DRC=$${repair}_drc.rpt && \
+	    $(RUN) -log $${repair}_route.log flow/psch/eco/route.tcl ) || exit 1; \
 	  round=$$((round + 1)); \
 	done
 
@@ -120,17 +128,17 @@ eco-hold:
 	@echo "before, extracted:" && cat $(ECO_WORK)/before.txt
 	@echo "after the repair, estimated on changed nets:" && cat $(ECO_WORK)/estimate.txt
 	@grep "^ECO cells" $(ECO_WORK)/repair.log
-	@for round in $$(seq $(ECO_HOLD_ROUNDS)); do \
+	@for round in $$(seq $(ECO_ROUNDS)); do \
 	  test -s $(ECO_WORK)/routed$$round.txt || break; \
 	  echo "after routing $$round, extracted:" && cat $(ECO_WORK)/routed$$round.txt; \
-	  test -s $(ECO_WORK)/hold$${round}_estimate.txt || break; \
-	  echo "after hold round $$round, estimated on changed nets:" && cat $(ECO_WORK)/hold$${round}_estimate.txt; \
-	  grep "^ECO cells" $(ECO_WORK)/hold$${round}_repair.log; \
+	  test -s $(ECO_WORK)/round$${round}_estimate.txt || break; \
+	  echo "after round $$round, estimated on changed nets:" && cat $(ECO_WORK)/round$${round}_estimate.txt; \
+	  grep "^ECO cells" $(ECO_WORK)/round$${round}_repair.log; \
 	done
 	@echo "after, extracted:" && cat $(ECO_WORK)/after.txt
-	@worst=$$($(call ECO_WORST_HOLD,$(ECO_WORK)/after.txt)) || exit 1; \
-	  if $(call ECO_BELOW_FLOOR,$$worst); then \
-	    echo "eco: hold is $$worst ps after the ECO, still below the floor of $(ECO_HOLD_FLOOR) ps"; fi
+	@worst=$$($(call ECO_WORST,$(ECO_WORK)/after.txt)) || exit 1; \
+	  if $(call ECO_BELOW_FLOOR,$${worst% *},$${worst#* }); then \
+	    echo "eco: worst setup and hold $$worst ps after the ECO, below the floors of $(ECO_SETUP_FLOOR) and $(ECO_HOLD_FLOOR) ps"; fi
 	@echo "ECO took $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/started)) / 60 )) minutes, changes in $(ECO_WORK)"
 
 

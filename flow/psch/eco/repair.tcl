@@ -41,10 +41,10 @@ foreach net [$block getNets] {
 
 source $::env(PSCH_FLOW)/electrical.tcl
 
-# a hold round on the ECO's own routed result repairs hold alone
-set hold_only $::env(ECO_HOLD_ONLY)
+# a round on the ECO's own routed result repairs setup and hold alone
+set round $::env(ECO_ROUND)
 
-if {!$hold_only} {
+if {!$round} {
   # Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
   # functional SDC holds scan_en by case analysis, which keeps repair_design off its net), and
   # clock leaf nets split where a register clock pin's slew passes ECO_CLOCK_SLEW (ps).
@@ -75,12 +75,12 @@ if {!$hold_only} {
 # setup first, then hold with the setup margin kept
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {!$hold_only} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+if {!$round} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
 
-# Hold rounds buffer each endpoint below the margin directly. repair_timing -hold can try a buffer
+# Rounds buffer each endpoint below the hold margin directly. repair_timing -hold can try a buffer
 # on a net, take it out again and leave that net timed from its global route: on r9 a launching
 # register's QN net, which the repair left as it was, read 7.0 fF against 3.9 fF by extraction, so
 # its path read +11.0 ps in the repair and +2.8 ps after routing. A buffer right ahead of the
@@ -95,7 +95,7 @@ proc hold_misses {margin} {
   return $misses
 }
 
-if {$hold_only} {
+if {$round} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set setup_room [expr {$setup_margin + 20.0}]
   set passes 0
@@ -105,13 +105,13 @@ if {$hold_only} {
     dict for {name slack} $misses {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        puts [format "eco hold round: port %s hold %.1f ps, left to sign-off" $name $slack]
+        puts [format "eco round: port %s hold %.1f ps, left to sign-off" $name $slack]
         continue
       }
       set setup [get_property $pin slack_max]
-      puts [format "eco hold round: %s hold %.1f ps, setup %.1f ps" $name $slack $setup]
+      puts [format "eco round: %s hold %.1f ps, setup %.1f ps" $name $slack $setup]
       if {$setup < $setup_room} {
-        utl::error FLW 963 [format "hold round: %s has %.1f ps of setup, less than the %.1f ps a buffer needs" $name $setup $setup_room]
+        utl::error FLW 963 [format "round: %s has %.1f ps of setup, less than the %.1f ps a buffer needs" $name $setup $setup_room]
       }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
@@ -128,11 +128,11 @@ if {$hold_only} {
     global_connect
     global_route -end_incremental
     incr passes
-    puts "eco hold round: pass $passes, [dict size $misses] endpoints below $hold_margin ps"
+    puts "eco round: pass $passes, [dict size $misses] endpoints below $hold_margin ps"
     set misses [hold_misses $hold_margin]
   }
   if {[dict size $misses]} {
-    puts "eco hold round: [dict size $misses] endpoints still below $hold_margin ps after $passes passes"
+    puts "eco round: [dict size $misses] endpoints still below $hold_margin ps after $passes passes"
   }
 }
 eco_report_slack $::env(ECO_ESTIMATE)
