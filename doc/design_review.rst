@@ -160,8 +160,8 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L13
      - In sustained traffic with pacing off the token stream fell below one a cycle. Two sources at the reset quantum with 400 pulls of 64 bytes each sent tokens in runs of 128 with 7-cycle gaps, 0.950 a cycle. 128 sources under a header and a descriptor every cycle gave 982 to 999 tokens per 1,000 cycles. At a round end the last eligible sources were granted every second cycle, an emptying or done commit killed their younger grants, and the new round's first commit came four stages after the round change.
      - serious
-     - Rounds overlap. A grant whose deficit is short refills and sends in one visit and ends the source's round. In a slot that no eligible source can use, a done source is granted for its next round (``done_next`` per source). G0 passes over sources with a grant in G2 to G4 while another can be taken. The interface's deficit table and round rules state it, with the one-source rate, latencies, shares and the wait bound unchanged.
-     - bench, two backlogged sources with a token in every cycle (``+test=rates``: 1,000 per 1,000, no gap at a round change, against 955 and 7 cycles before), and 128 sources in windows of 1,000 cycles (``+test=sustained``: 1,000 in every window, seeds 1 to 16 and 18 to 100; seed 17 loses 6 cycles of both streams while the HEAD write buffer is busy, a limit of the integration notes). Murphi pipeline model with the new round rule (``make model``).
+     - Rounds overlap. A grant whose deficit is short refills and sends in one visit and ends the source's round. In a slot that no eligible source can use, a done source is granted for its next round (``done_next`` per source). G0 passes over sources with a grant in G2 to G4 while another can be taken, and since babf971 it chooses a source with a grant in flight among the three picks in G2 to G4, which carry their own copy of the source's round bits, instead of a second search over all sources (the same picks, 3,452 cells fewer). The interface's deficit table and round rules state it, with the one-source rate, latencies, shares and the wait bound unchanged.
+     - bench, two backlogged sources with a token in every cycle (``+test=rates``: 1,000 per 1,000, no gap at a round change, against 955 and 7 cycles before), and 128 sources in windows of 1,000 cycles (``+test=sustained``: 1,000 in every window, seeds 1 to 16 and 18 to 100; seed 17 loses 6 cycles of both streams while the HEAD write buffer is busy, a limit of the integration notes). Murphi pipeline model with the new round rule (``make model``). The RTL of babf971 gives the same G1 picks and token transfers, cycle for cycle, as the RTL before it on 99 bench runs, and its assertions hold each pick's round bits equal to the source's (``runs/bench_sustained.rst``).
    * - L14
      - With a data header into active lists in every cycle and grants reading the pull queue at one a cycle, ``hdr_ready`` fell in up to 5 cycles of 1,000. Entries waiting behind grant reads of their bank took the write pool to 5 or 6 of its 8 entries, while ``enq_ready`` wanted at most 4.
      - serious

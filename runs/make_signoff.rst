@@ -471,3 +471,76 @@ check_floorplan and check_targets
    ``FAIL: placed utilization 62.4%, expected 51% to 62%`` and ``FAIL  final utilization  at most 62%  62.4%``. The RTL of 64ee6c4 fills the frozen outline to 60.5% at the start, and the tree, the repairs and the ECO add 1.9 points. The rows stand in ``signoff/pending``.
 
 Every other own check passed: the scan shift simulation through all nine chains (1,216, 1,215 and 4 flops), the four-state check on eight seeds, the approved cells with SLVT at 18.1% (13,598 of 74,940 logic instances) and every target of ``scripts/check_targets.tcl`` but the final utilization. The four further drc draws (``signoff run signoff/psch.toml -D variant=r9-eco --only drc --seed N``, N = 2 to 5, each with its own ``--out``) passed, each on 56 of the die's 280 windows with 0 judged markers and 21,030 to 24,898 markers in the rules that stock blocks break too.
+
+Run r10: the closing run of the arbiter's choice among grants in flight
+-----------------------------------------------------------------------
+
+r10 carries the RTL of babf971, whose G0 takes a source with a grant in flight from the three picks in G2 to G4 instead of a second search over all sources (``bench_sustained.rst``). We cloned commit babf971 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make -C flow final VARIANT=r10 THREADS=10`` there on 2026-12-27 from 09:16:50. Beside it ran the sign-off's function checks once, bench runs, a CI run during the ECO and, until its detailed route, a trial of the ECO's hold round on r9's database with four threads. When the GDS was written we pulled the clone to b6523e2, which changes only the bench, documents and the ECO's scripts, and ran ``make signoff VARIANT=r10 THREADS=10 SIGNOFF_JOBS=12`` in the same folder. Make found every flow stage up to date and started the ECO.
+
+.. list-table:: Stage times of r10, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 6 min 55 s
+     - 69,694 cells (``synth_stat.txt``)
+   * - floorplan
+     - 3 min
+     - the frozen outline, 59.9% starting utilization by the flow's count (60.5% in r9)
+   * - placement
+     - 17 min 4 s in global placement
+     - 14,789 um2 of cells after the repair after placement, against 15,151 um2 in r9
+   * - detailed placement, repair after placement, clock tree
+     - 17 min 36 s
+     - 1,571 hold buffers after the tree (2,181 in r9)
+   * - global route
+     - 12 min 7 s
+     - no overflow (M2 at 52.5%), 91 hold buffers, setup +0.44 ps at the slow corner (estimate)
+   * - detailed route
+     - 1 h 0 min 32 s
+     - 0 violations after six passes (26,844, 3,614, 2,601, 58, 1, 1, 0), 27.4 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 6 min 22 s
+     - setup -31.22 ps (TNS -254.94 ps, a HEAD write buffer field to a pull-queue pool entry) in the flow's final report
+
+From the start to the GDS r10 took 2 h 17 min 28 s, with ten threads where r9 had twelve.
+
+The ECO's first repair agreed with its extraction within 0.05 ps and estimated setup at +3.2 ps and hold at FF at +10.0 ps, with 67 hold buffers, one clock leaf split, 15 cells resized and two setup buffers. After its routing (six passes: 866, 55, 36, 1, 1, 0) our extraction read setup -2.8 ps (TNS -6.6 ps) and hold at FF +8.5 ps. Routing had taken 6.0 ps of setup back, against 0.2 ps on r9 and 0.3 ps on r8, so the ECO's margin of 2 ps did not cover it, and sign-off would have failed on setup. We stopped the make during the flow's final report of r10-eco. The rounds on the routed result, which had run only for hold, were extended to setup (commit f369e57): a round runs while setup is below 0.1 ps or hold below 6.2 ps, repairs setup to 6 ps and buffers every endpoint below the hold margin. ``make -C flow eco-rounds VARIANT=r10 THREADS=10`` at f369e57 continued from the ECO's routed result in 34 minutes.
+
+.. list-table:: The ECO's figures in ps, worst slack (TNS)
+   :header-rows: 1
+
+   * - corner
+     - before, extracted
+     - first repair, estimate
+     - after routing, extracted
+     - round 1, estimate
+     - after routing round 1, extracted
+   * - slow, setup
+     - -31.2 (-254.9)
+     - +3.2
+     - -2.8 (-6.6)
+     - +7.4
+     - +7.4
+   * - slow, hold
+     - +23.8
+     - +27.9
+     - +27.8
+     - +27.9
+     - +27.9
+   * - fast, setup
+     - +343.2
+     - +343.2
+     - +344.0
+     - +344.0
+     - +344.0
+   * - fast, hold
+     - +2.4
+     - +10.0
+     - +8.5
+     - +10.0
+     - +10.0
+
+Round 1 resized four cells on the setup path and put a buffer ahead of three endpoints below 10 ps, one of them twice, since the first buffer moved it from +9.3 to +8.0 ps in the round's own estimate. Its routing took three passes (158, 5, 0). The shift mode's ``scan_en`` hold read +20.9 ps at its worst of 9,918 SE pins, with nothing to buffer. The round's estimate and the extraction after its routing agree to the tenth of a picosecond.
