@@ -1,11 +1,13 @@
 name,figure,value
 psch,bench_bank_hdr_ready_low_cycles,0
-psch,bench_capped_tokens_per_tick_permille,1024
+psch,bench_capped_tokens_per_tick_permille,1012
 psch,bench_cycles,10272
 psch,bench_fairness_error_permille,6
+psch,bench_group_share_error_permille,1
+psch,bench_group_turn_breaks,0
 psch,bench_limits_lowered_burst_units,1076
 psch,bench_limits_lowered_share_error_permille,0
-psch,bench_limits_paced_rate_permille,1000
+psch,bench_limits_paced_rate_permille,1001
 psch,bench_limits_share_error_permille,0
 psch,bench_lone_source_line_permille,988
 psch,bench_many_source_rate_permille,1000
@@ -15,8 +17,8 @@ psch,bench_pull_txd_latency_cycles,4
 psch,bench_repull_latency_cycles,8
 psch,bench_repull_one_source_rate_permille,1000
 psch,bench_round_change_gap_cycles,0
-psch,bench_rounds_gap_permille,33
-psch,bench_rounds_share_error_permille,0
+psch,bench_rounds_gap_permille,31
+psch,bench_rounds_share_error_permille,1
 psch,bench_short_token_reset_rate_permille,500
 psch,bench_stream_rate_permille,1000
 psch,bench_sustained_rate_permille,1000
@@ -33,16 +35,16 @@ psch,bench_workload_end_ns,12094
 psch,bench_workload_start_ns,8344
 psch,bench_zero_length_gap_permille,198
 psch,bench_zero_length_pulls_per_round,256
-psch,cell_area_um2,10218.3
+psch,cell_area_um2,9835.23
 psch,core_area_um2,24942.9
 psch,die_area_um2,26354
 psch,excepted_endpoints,40
 psch,exceptions,13
-psch,hold_slack_ns,0.002774
+psch,hold_slack_ns,0.010028
 psch,max_delays_ns,1.25
 psch,period_ns,1.25
-psch,power_mw,63.3722
-psch,setup_slack_ns,0.003324
-psch,synth_cells,73136
-psch,timed_endpoints,51408
-psch,wire_length_um,618043
+psch,power_mw,63.2112
+psch,setup_slack_ns,0.007372
+psch,synth_cells,69684
+psch,timed_endpoints,51488
+psch,wire_length_um,555179
