@@ -136,7 +136,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - Hold at FF was +5.43 ps in r5-eco, while a chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone.
      - serious
      - The ECO repairs hold to a margin of 10 ps. That is 6 ps plus the larger gap by which its own estimate read above sign-off's figure (0.1 ps on r5, 2.9 ps on r6), rounded up, and 1 ps because that gap has varied so much. A margin of 7 ps was tried first. The margin is only as good as the estimate: on r7 ``global_route`` in the repair session had deleted every net's parasitics, so the repair timed the layout with no wire load. The repair now reads the extraction again after it, and stops unless its timer agrees with the extraction before the ECO within 0.1 ps.
-     - the ECO of r5 with a margin of 7 ps, +7.30 ps at FF (``runs/eco_l8.rst``). The closing run r6-eco, also at 7 ps, read +4.2 ps at FF at one pull queue SRAM data input after the ECO's estimate of +7.1 ps, With the margin of 10 ps and the agreement check, r8-eco reads +8.2 ps at FF in both modes at sign-off (its ECO estimated +10.0 ps, and routing took 1.8 ps back), (``runs/signoff_r8_eco.rst``). The agreement check has its planted case (``make -C flow eco-check-case``, ``runs/make_signoff.rst``). r9-eco reads +2.77 ps at FF at a TAIL data input, which the ECO's repair read at +11.0 ps because it estimated a net shared with a new hold buffer from its global route, so the row stands in ``signoff/pending`` again.
+     - the ECO of r5 with a margin of 7 ps, +7.30 ps at FF (``runs/eco_l8.rst``). The closing run r6-eco, also at 7 ps, read +4.2 ps at FF at one pull queue SRAM data input after the ECO's estimate of +7.1 ps, With the margin of 10 ps and the agreement check, r8-eco reads +8.2 ps at FF in both modes at sign-off (its ECO estimated +10.0 ps, and routing took 1.8 ps back), (``runs/signoff_r8_eco.rst``). The agreement check has its planted case (``make -C flow eco-check-case``, ``runs/make_signoff.rst``). r9-eco read +2.77 ps at FF at a TAIL data input, which the ECO's repair read at +11.0 ps because after its hold repair it timed the launching net, which the patch leaves as it was, from its global route. The ECO now runs up to two rounds on its routed and extracted result while hold is below 6.2 ps or setup below 0.1 ps, each putting a buffer ahead of every endpoint below the hold margin (4504b7d, f369e57). r10-eco reads +10.03 ps at FF in both modes at sign-off, after one round that its setup of -2.8 ps called for (``runs/make_signoff.rst``).
    * - L9
      - The scan chains ran in strips across the branches of 146 clock gates whose clocks arrive up to about 85 ps apart, so hold repair after the tree added 4,325 buffers in r5, most of them on scan inputs.
      - serious

@@ -76,7 +76,7 @@ Clocks
 
 The token clock paces the pull tokens, so it comes from the port's own link clock and follows its real line rate.
 
-On r9-eco the sign-off reads the mean arrival of ``clk`` at the registers as 309 ps at SS, 227 ps at TT and 180 ps at FF, and of ``token_clk`` as 76, 55 and 43 ps. The skew of ``clk`` is 99.4 ps over all registers and 52.8 ps over the port registers, and the worst clock slew is 36.0 ps. The Liberty views carry each corner's latency as the clock tree path of the clock pins (see Figures of r9-eco below).
+On r10-eco the sign-off reads the mean arrival of ``clk`` at the registers as 326 ps at SS, 239 ps at TT and 190 ps at FF, and of ``token_clk`` as 76, 54 and 43 ps. The skew of ``clk`` is 105.5 ps over all registers and 59.6 ps over the port registers, and the worst clock slew is 36.5 ps. The Liberty views carry each corner's latency as the clock tree path of the clock pins (see Figures of r10-eco below).
 
 Resets
 ------
@@ -204,7 +204,7 @@ Pin table and scan chains
    desc_data[0] west M4 0.200 5.628 0
    desc_data[1] west M6 0.200 6.160 1
 
-``psch_scan_chains.txt`` is traced link by link in the database from the flow's ``scan_chains.txt``, through any buffers and inverters, and the build stops on a link that differs from that order. It gives each chain's ``scan_in``, ``scan_out``, clock, length, inversions and polarity at ``scan_out``, then each flop's chain, position, instance, cell, the output that drives the next link, the inverters on its incoming link and the polarity of its state against ``scan_in``. Every scan flop has only an inverting output, so a chain of n flops inverts n times. On r9-eco chains 0 to 3 hold 1,216 flops and chains 4 to 7 hold 1,215 on ``clk``, chain 8 holds 4 flops on ``token_clk``, and the scan shift simulation reads every flop in every cycle (``SCAN PASS 3696 cycles``).
+``psch_scan_chains.txt`` is traced link by link in the database from the flow's ``scan_chains.txt``, through any buffers and inverters, and the build stops on a link that differs from that order. It gives each chain's ``scan_in``, ``scan_out``, clock, length, inversions and polarity at ``scan_out``, then each flop's chain, position, instance, cell, the output that drives the next link, the inverters on its incoming link and the polarity of its state against ``scan_in``. Every scan flop has only an inverting output, so a chain of n flops inverts n times. On r10-eco chains 0 to 3 hold 1,218 flops and chains 4 to 7 hold 1,217 on ``clk``, chain 8 holds 4 flops on ``token_clk``, and the scan shift simulation reads every flop in every cycle (``SCAN PASS 3702 cycles``).
 
 Checks
 ~~~~~~
@@ -250,14 +250,14 @@ The Liberty check derives the block's timing again in an OpenSTA session of its 
 
 The 0.1 ps was set for the straight lines of the early table between its points, which on r5-eco lay up to 0.03 ps above the block's own curve at the SDC's loads, and on r8-eco 0.34 ps. Those loads are now points of the tables. ``check/ports_CORNER.txt``, ``ports_late_CORNER.txt`` and ``ports_early_CORNER.txt`` list every figure of both sides. ``make -C flow views-check-case`` plants six faults, each of which must fail its check: a LEF without ``txd_valid``, ``hdr_valid`` moved by 48 nm, two bits swapped in the pin table, ``txd_ready`` renamed in a Liberty view, the hold of ``desc_valid`` 5 ps short in the slow view, and the early clock-to-output of ``txd_valid`` 5 ps late in the slow early view.
 
-On r9-eco every check passes at all three corners, in ``make signoff VARIANT=r9``. On r5-eco, where the figures below were read, every check passed as well (``make -C flow views-check VARIANT=r5-eco``). Each corner compares 1,968 figures. The input setup and hold slacks of the views agree with the block's within 0.001 ps, the latest clock-to-output within 0.23 ps at the SDC's load and 0.001 ps at 46.08 fF, the earliest lies at most 0.03 ps later than the block's, and the clock tree paths agree exactly. Each planted fault fails its check, the short hold of ``desc_valid`` in the late view alone and the late early table of ``txd_valid`` in the pair of views.
+On r10-eco every check passes at all three corners, beside its sign-off (``make -k -j3 signoff-run layout-checks views-check VARIANT=r10-eco``). On r5-eco, where the figures below were read, every check passed as well (``make -C flow views-check VARIANT=r5-eco``). Each corner compares 1,968 figures. The input setup and hold slacks of the views agree with the block's within 0.001 ps, the latest clock-to-output within 0.23 ps at the SDC's load and 0.001 ps at 46.08 fF, the earliest lies at most 0.03 ps later than the block's, and the clock tree paths agree exactly. Each planted fault fails its check, the short hold of ``desc_valid`` in the late view alone and the late early table of ``txd_valid`` in the pair of views.
 
-Figures of r9-eco
-~~~~~~~~~~~~~~~~~
+Figures of r10-eco
+~~~~~~~~~~~~~~~~~~
 
-The table is printed by ``scripts/view_figures.py`` from the views of r9-eco, the final layout of the run r9, and ``views-check`` writes the same table as ``figures.rst`` beside the views. These are the views committed under ``views/``. Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values. Clock-to-output runs from the early view's smaller to the late view's larger of rise and fall, at the table's smallest load of 1.44 fF. The clock tree path runs from the smaller minimum to the larger maximum of rise and fall.
+The table is printed by ``scripts/view_figures.py`` from the views of r10-eco, the final layout of the run r10, and ``views-check`` writes the same table as ``figures.rst`` beside the views. These are the views committed under ``views/``. Setup and hold are against the rising edge of ``clk``, the larger of the rise and fall values. Clock-to-output runs from the early view's smaller to the late view's larger of rise and fall, at the table's smallest load of 1.44 fF. The clock tree path runs from the smaller minimum to the larger maximum of rise and fall.
 
-.. Generated by scripts/view_figures.py from the views of r9-eco.
+.. Generated by scripts/view_figures.py from the views of r10-eco.
 
 .. list-table::
    :header-rows: 1
@@ -269,23 +269,23 @@ The table is printed by ``scripts/view_figures.py`` from the views of r9-eco, th
      - ``tok_valid`` clock-to-output, early to late
      - ``clk`` clock tree path, min to max
    * - slow
-     - 88, 163 ps
-     - -107, 190 ps
-     - 477 to 640 ps
-     - 381 to 688 ps
-     - 220 to 368 ps
+     - -12, 225 ps
+     - -104, 188 ps
+     - 463 to 519 ps
+     - 420 to 678 ps
+     - 234 to 382 ps
    * - fast
-     - 4, 122 ps
-     - -80, 132 ps
-     - 265 to 333 ps
-     - 219 to 385 ps
-     - 134 to 235 ps
+     - -40, 148 ps
+     - -80, 134 ps
+     - 264 to 290 ps
+     - 240 to 410 ps
+     - 142 to 234 ps
    * - typ
-     - 33, 136 ps
-     - -91, 153 ps
-     - 343 to 442 ps
-     - 278 to 496 ps
-     - 165 to 283 ps
+     - -32, 174 ps
+     - -90, 152 ps
+     - 336 to 373 ps
+     - 306 to 504 ps
+     - 175 to 287 ps
 
 Limits
 ------

@@ -237,3 +237,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 on 56 of 280 windows in each of five draws (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``, ``signoff_r9_eco.rst``
+   * - r10
+     - babf971
+     - ``make -C flow final VARIANT=r10 THREADS=10`` from a clean clone of babf971, GDS in 2 h 17 min, then ``make signoff`` at b6523e2 in the same folder, stopped in its ECO when routing left setup at -2.8 ps
+     - -31.22 ps in the flow's final report
+     - -254.94 ps (flow's final report)
+     - +2.4 ps at FF by the ECO's extraction, 1,571 buffers after the tree, 91 at global route
+     - none
+     - 0 (router, six passes)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r10-eco
+     - babf971
+     - r10's ECO (67 hold buffers, one leaf split, 15 cells resized) and one round on its routed result at f369e57 (four cells resized, four hold buffers), ``make -C flow eco-rounds``; views, then sign-off and our own checks at 78d8ceb: SIGNOFF PASS
+     - +7.37 ps (sign-off)
+     - 0
+     - +10.03 ps at FF, +16.26 at TT, +27.88 at SS, the same in shift mode (sign-off)
+     - none
+     - 0 (sign-off)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

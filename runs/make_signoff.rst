@@ -544,3 +544,54 @@ The ECO's first repair agreed with its extraction within 0.05 ps and estimated s
      - +10.0
 
 Round 1 resized four cells on the setup path and put a buffer ahead of three endpoints below 10 ps, one of them twice, since the first buffer moved it from +9.3 to +8.0 ps in the round's own estimate. Its routing took three passes (158, 5, 0). The shift mode's ``scan_en`` hold read +20.9 ps at its worst of 9,918 SE pins, with nothing to buffer. The round's estimate and the extraction after its routing agree to the tenth of a picosecond.
+
+After the round, ``make views VARIANT=r10-eco`` built the hand-off views in 11 minutes (a first try stopped when ``make -C flow picture``, run beside it, rewrote the variant's ``vars.sh`` under it), and ``make -C flow views-update`` committed them at 8accbf9. At 78d8ceb we ran the last step of ``make signoff`` as its recipe runs it, ``make -k -j3 signoff-run layout-checks views-check VARIANT=r10-eco SIGNOFF_ARGS=--record SIGNOFF_JOBS=12``, in 20 minutes. Every part passed::
+
+   SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SCAN PASS 3702 cycles
+   XPROP PASS on seeds 1 2 3 4 5 6 7 8
+   CHECK CELLS PASS
+
+Our floorplan and target checks passed in full, with 59.4% at the start and 60.8% final, and the views' checks at all three corners. ``rebuilt`` held the committed views to the ones just built, 11 of 11.
+
+.. list-table:: r10-eco at sign-off, against r9-eco
+   :header-rows: 1
+
+   * - figure
+     - r9-eco
+     - r10-eco
+   * - setup at SS
+     - +3.32 ps
+     - +7.37 ps (``g1_group[5]`` to ``g1_position[22]``, the select loop)
+   * - hold at FF, TT, SS (both modes)
+     - +2.77, +15.46, +28.37 ps
+     - +10.03, +16.26, +27.88 ps
+   * - cells synthesized, placed, registers
+     - 73,136, 74,990, 9,732
+     - 69,684, 70,208, 9,748
+   * - cell area, utilization (sign-off's count)
+     - 10,218 um2, 62.9%
+     - 9,835 um2, 61.3%
+   * - utilization at the start and final (our checks)
+     - 60.5%, 62.4%
+     - 59.4%, 60.8%
+   * - wire length
+     - 618,043 um
+     - 555,179 um
+   * - clock skew, port skew of ``clk`` at SS, clock slew at TT
+     - 99.4, 52.8, 36.0 ps
+     - 105.5, 59.6, 36.5 ps
+   * - power on the workload at TT, leakage (estimates)
+     - 63.4, 1.49 mW
+     - 63.2, 1.46 mW
+   * - static IR drop, worst rail (estimate)
+     - 2.93%
+     - 2.93% (VSS, at the DEF0 macro)
+   * - SLVT share of logic instances
+     - 18.1%
+     - 15.8% (11,088 of 70,158)
+   * - DRC markers judged
+     - 0
+     - 0 (21,582 in the rules that stock blocks break too)
+
+The whole run is not one ``make signoff`` command: the flow to GDS ran at babf971, the ECO's first round at b6523e2, its round at f369e57 and the views, sign-off and own checks at 78d8ceb, all in one build folder, and none of the commits between them changes the RTL or a flow stage before the ECO. A ``make signoff`` at a later commit in this folder would take the flow's stages as they are and run the whole ECO again, rounds included. That was not done.
