@@ -595,3 +595,9 @@ Our floorplan and target checks passed in full, with 59.4% at the start and 60.8
      - 0 (21,582 in the rules that stock blocks break too)
 
 The whole run is not one ``make signoff`` command: the flow to GDS ran at babf971, the ECO's first round at b6523e2, its round at f369e57 and the views, sign-off and own checks at 78d8ceb, all in one build folder, and none of the commits between them changes the RTL or a flow stage before the ECO. A ``make signoff`` at a later commit in this folder would take the flow's stages as they are and run the whole ECO again, rounds included. That was not done.
+
+With the pending rows removed and the run's figures recorded (17b1024), ``signoff run signoff/psch.toml -D variant=r10-eco --release -j 12 --out build/signoff/release`` passed in 20 minutes::
+
+   SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` held all 51 recorded figures to ``runs/signoff.csv``. The further drc draws with ``--seed`` that r9-eco had were not repeated on r10-eco.

@@ -2,38 +2,42 @@
 
 `psch` is the receiver-driven pull scheduler and the sender request queues of one 400 GbE NIC port. Data headers from the receive parser become pull tokens, one per packet, shared between 384 sources by deficit round robin, paced to the line rate by a token clock, with repulls for trimmed packets ahead of every source. Posted transmit descriptors wait in eight class rings and leave one for each pull that a remote receiver sends. Every SRAM word carries a Hsiao SEC-DED code. The block is one flat ASAP7 hard macro with ten SRAM macros, to close at 800 MHz at SS on a yield-approved cell list, and the NIC carries two of them.
 
-![Final layout of psch, run r9-eco](runs/psch_r9_eco_final.png)
+![Final layout of psch, run r10-eco](runs/psch_r10_eco_final.png)
 
-The picture is r9-eco's final layout, the closing run of the current RTL, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r8_eco_final.png` has the last layout before the overlapping rounds.
+The picture is r10-eco's final layout, the closing run of the current RTL, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r9_eco_final.png` has the layout before the arbiter's choice among grants in flight.
 
 ## Targets and results
 
-The current RTL, with overlapping deficit rounds and a write pool of twelve (rows L13 to L15 of `doc/design_review.rst`), is not signed off. The run r9, one `make signoff VARIANT=r9 THREADS=12 SIGNOFF_JOBS=12` from a clean checkout of commit 29f8a50, built it to GDS in 1 h 57 min and finished in 3 h 2 min. Its sign-off failed only on `gatesim`, where the gate-level simulation of the control run read a paced rate of 923 per 1,000 over a window too short for its bucket settings (the bench now measures over 2,000 cycles, 0a763cb), and two of our own checks failed on the final utilization of 62.4%, over their 62% (`signoff/pending`). Hold at FF is +2.77 ps, under the +6 ps that the block leaves for the chip's flat timing, on an SRAM data input that the ECO's repair read as mended through a pessimistic estimate of a shared net (`signoff/pending`). `runs/make_signoff.rst` has the run's record. A second sign-off of r9-eco's files from 7007f41, with the mended bench and the committed views, gives `SIGNOFF PASS psch: 30 passed` (`runs/signoff_r9_eco.rst`), which does not make up for the whole run.
+The current RTL (babf971), with overlapping deficit rounds, a write pool of twelve and the arbiter's choice among the three grants in flight (rows L13 to L15 of `doc/design_review.rst`), is signed off on run r10-eco. `make -C flow final VARIANT=r10 THREADS=10` from a clean clone of babf971 built it to GDS in 2 h 17 min. The ECO then ran in the same folder under `make signoff` at b6523e2, and its routing left setup at -2.8 ps. The make was stopped, the ECO's rounds on its routed result were extended to setup (f369e57), and `make -C flow eco-rounds` finished the ECO with one round. The views, `signoff run --record`, our layout checks and the views' checks then ran at 78d8ceb, as the last step of `make signoff` runs them, and gave `SIGNOFF PASS psch: 29 passed` with every own check passing. So the layout is signed off, but not by one `make signoff` command at one commit (`runs/make_signoff.rst`).
 
-The table gives r9-eco's figures from its sign-off in that run.
+The table gives r10-eco's figures from that sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +3.32 ps, SRAM paths estimated | r9-eco, sign-off |
-| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +2.77 ps at FF (under +6 ps, pending), +15.46 ps at TT, +28.37 ps at SS, the same in shift mode | r9-eco, sign-off |
-| clock slew at TT | 60 ps | 36.0 ps | r9-eco, sign-off |
-| port skew of clk at SS | 62.5 ps | 52.8 ps | r9-eco, sign-off |
-| static IR drop per rail | 3% | 2.93% (estimate) | r9-eco, sign-off |
-| power on the workload at TT | none set | 63.4 mW (estimate) | r9-eco, sign-off |
-| DRC, LVS, routing | clean | no marker on the drawn 56 of 280 windows in five draws, no open or short | r9-eco, sign-off and four `--seed` draws |
-| cells | about 50,000 | 73,136 synthesized, 74,990 placed with the tree and repair buffers (384 sources) | r9-eco, sign-off |
-| SRAM macros | 10 to 12 | 10 | r9-eco |
-| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 60.5% at the start, 62.4% final (over our checks' 62%, pending) | r9-eco, sign-off goals and `scripts/check_targets.tcl` |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +7.37 ps, SRAM paths estimated | r10-eco, sign-off |
+| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +10.03 ps at FF, +16.26 ps at TT, +27.88 ps at SS, the same in shift mode | r10-eco, sign-off |
+| clock slew at TT | 60 ps | 36.5 ps | r10-eco, sign-off |
+| port skew of clk at SS | 62.5 ps | 59.6 ps | r10-eco, sign-off |
+| static IR drop per rail | 3% | 2.93% (estimate) | r10-eco, sign-off |
+| power on the workload at TT | none set | 63.2 mW (estimate) | r10-eco, sign-off |
+| DRC, LVS, routing | clean | no judged marker, no open or short | r10-eco, sign-off |
+| cells | about 50,000 | 69,684 synthesized, 70,208 placed with the tree and repair buffers (384 sources) | r10-eco, sign-off |
+| SRAM macros | 10 to 12 | 10 | r10-eco |
+| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.4% at the start, 60.8% final | r10-eco, sign-off goals and `scripts/check_targets.tcl` |
 | stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window | sign-off bench, `+test=workload` |
 | two backlogged sources across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
-| coverage, lines and branches | 90% | 99.0%, 99.1% | sign-off coverage |
-| mutants caught | 85% and 70% | 29 of 30 and 20 of 20 in r9's sign-off; 30 of 30 with the bench of 5908868 | sign-off mutants |
-| SLVT share of instances | 32% at most | 18.1% (13,598 of 74,940) | r9-eco final, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 | r9-eco final, `scripts/check_cells.tcl` |
+| coverage, lines and branches | 90% | 99.1%, 99.1% | sign-off coverage |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off mutants |
+| SLVT share of instances | 32% at most | 15.8% (11,088 of 70,158) | r10-eco final, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 | r10-eco final, `scripts/check_cells.tcl` |
 
-Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs. r8-eco, the last layout before the overlapping rounds, passed sign-off (`runs/signoff_r8_eco.rst`).
+Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs.
+
+## Release
+
+Release 1.0 is the layout r10-eco with the RTL of babf971, the views committed under `views/` (8accbf9) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
@@ -45,22 +49,23 @@ The second RTL change after the freeze, at 64ee6c4, carries one token and one he
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers and the overlapping rounds since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught with the bench of 5908868), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction and its check of the shift mode's `scan_en` hold, and the hand-off views of r9-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). The four further drc draws on r9-eco (`--seed` 2 to 5) each judged 56 windows and found no marker outside the rules that stock blocks break too.
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views of r10-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). Nothing stands in `signoff/pending`, and `signoff run signoff/psch.toml -D variant=r10-eco --release -j 12` at 17b1024 gave `SIGNOFF PASS psch: 30 passed`, with `record` holding the run's figures to `runs/signoff.csv` (51 of 51).
 
 What is still open:
 
-- No whole `make signoff` has passed at one commit with the current RTL. r9 failed on `gatesim` (a bench window, since mended), on the final utilization (62.4% against our checks' 62%) and on the hold margin (+2.77 ps at FF against +6 ps). Release 1.0 is not made: `signoff run --release` needs nothing open.
-- The utilization comes from the RTL of 64ee6c4: the overlapping rounds and the second search over the sources without a grant in flight take the arbiter to 2,798 um2 of cells, and synthesis to 73,136 cells, 60.5% of the frozen outline at the start. A cheaper choice among the sources in flight (at most the three in G2 to G4) would save most of the second search.
-- The hold margin: the ECO's repair estimated every endpoint at +10.0 ps or more, while the extraction reads +2.8 ps at `u_source_table.u_tail.u_macro/wdata_in[61]`, a path the ECO did not change, both before and after it. The hold repair buffered another load of the launching register's `QN` net and estimated that net from its global route at 7.0 fF (3.9 fF extracted), so the path read +11.0 ps until routing. A second hold repair on the routed, extracted result would close it (`runs/make_signoff.rst`).
+- r10-eco's sign-off came from one build folder over four commits, not from one `make signoff` command. A whole `make signoff` at one commit, which would run the ECO again with its rounds, has not been run with the current scripts.
+- Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8. The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
+- After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
+- `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
 - In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). Runs of 32 grant reads of one pull-queue bank lowered `hdr_ready` in a trial outside the bench.
-- Setup on r9-eco is +3.32 ps. The worst path before the ECO ran from the G1 pick one-hots (`g1_group`) through the source encode to the HEAD read address (-20.04 ps in the flow's final report).
+- Setup on r10-eco is +7.37 ps, on the select loop from `g1_group` to `g1_position`. Before the ECO the worst path ran from a HEAD write buffer field to a pull-queue pool entry (-31.22 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
 - The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 36 ps off their targets.
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
-- A ring write racing a descriptor or a release of its own class is never driven by the bench.
-- CI from a fresh clone with an empty HOME took 647 s here at 29f8a50 beside r9's placement, 840 s at ae6bd48 beside a sign-off run of twelve jobs, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta and watches four positions of one group at a time.
+- CI from a fresh clone with an empty HOME took 753 s at b6523e2 beside r10's ECO, 840 s at ae6bd48 beside a sign-off run of twelve jobs, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
