@@ -600,4 +600,4 @@ With the pending rows removed and the run's figures recorded (17b1024), ``signof
 
    SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``record`` held all 51 recorded figures to ``runs/signoff.csv``. The further drc draws with ``--seed`` that r9-eco had were not repeated on r10-eco.
+``record`` held all 51 recorded figures to ``runs/signoff.csv``. Two further drc draws (``signoff run signoff/psch.toml -D variant=r10-eco --only drc --seed N``, N = 2 and 3, two jobs each, each with its own ``--out``) passed, each on 56 windows with 0 judged markers and 22,849 and 24,104 markers in the rules that stock blocks break too. Seeds 4 and 5, which r9-eco also had, were not run.

@@ -20,7 +20,7 @@ The table gives r10-eco's figures from that sign-off.
 | port skew of clk at SS | 62.5 ps | 59.6 ps | r10-eco, sign-off |
 | static IR drop per rail | 3% | 2.93% (estimate) | r10-eco, sign-off |
 | power on the workload at TT | none set | 63.2 mW (estimate) | r10-eco, sign-off |
-| DRC, LVS, routing | clean | no judged marker, no open or short | r10-eco, sign-off |
+| DRC, LVS, routing | clean | no judged marker on the drawn 56 windows in each of three draws, no open or short | r10-eco, sign-off and two `--seed` draws |
 | cells | about 50,000 | 69,684 synthesized, 70,208 placed with the tree and repair buffers (384 sources) | r10-eco, sign-off |
 | SRAM macros | 10 to 12 | 10 | r10-eco |
 | outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.4% at the start, 60.8% final | r10-eco, sign-off goals and `scripts/check_targets.tcl` |
@@ -65,7 +65,7 @@ What is still open:
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta and watches four positions of one group at a time.
-- CI from a fresh clone with an empty HOME took 753 s at b6523e2 beside r10's ECO, 840 s at ae6bd48 beside a sign-off run of twelve jobs, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 628 s at 6d5059c beside two drc draws of sign-off, 753 s at b6523e2 beside r10's ECO, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
