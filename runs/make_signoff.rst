@@ -139,7 +139,7 @@ From the start to the GDS r5 took 2 h 51 min 22 s. The thread count changes glob
 Closing run, r6, uninterrupted
 ------------------------------
 
-r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with the scan chains stitched by clock-gate group, ``scan_en`` timed in shift mode, the ECO's hold margin of 7 ps and its router restarts. We cloned commit 88d4ff3 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r6 THREADS=10 SIGNOFF_JOBS=10`` there on 2026-12-26 from 04:30:41. A first start from ce31151 at 04:16 was stopped by hand during synthesis, before the ECO's routing session learned to restart on markers (``eco_l8.rst``), so that the closing run would carry that change. Nothing else ran a router on the machine during r6, though helpers' timing and view runs of up to eight threads shared it.
+r6 is the closing run of the frozen RTL of 5828ae6 at the frozen outline, with the scan chains stitched by clock-gate group, ``scan_en`` timed in shift mode, the ECO's hold margin of 7 ps and its router restarts. We cloned commit 88d4ff3 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r6 THREADS=10 SIGNOFF_JOBS=10`` there on 2026-12-26 from 04:30:41. A first start from ce31151 at 04:16 was stopped by hand during synthesis, before the ECO's routing session learned to restart on markers (``eco_l8.rst``), so that the closing run would carry that change. Nothing else ran a router on the machine during r6, though timing and view runs of up to eight threads shared it.
 
 .. list-table:: Stage times of r6, from the flow's logs
    :header-rows: 1
@@ -299,7 +299,7 @@ The fixed repair session, run by hand on r7's database on three threads (not rou
 Run r8: the first whole make signoff of the L12 RTL
 ---------------------------------------------------
 
-r8 carries the L12 RTL, the ECO's hold margin of 10 ps, the leaf split with free names and the ECO's second reading of the extraction with its agreement check. We cloned commit 1cbe154 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r8 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-26 from 15:36:26. CI runs, a bench helper's runs on four threads and two repair sessions of our own on r7's database (three and four threads) shared the machine during parts of it, and no other router ran.
+r8 carries the L12 RTL, the ECO's hold margin of 10 ps, the leaf split with free names and the ECO's second reading of the extraction with its agreement check. We cloned commit 1cbe154 into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r8 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-26 from 15:36:26. CI runs, bench runs on four threads and two repair sessions of our own on r7's database (three and four threads) shared the machine during parts of it, and no other router ran.
 
 r8 cannot be the closing run, whatever its verdict: its sign-off compares the run's figures with ``runs/signoff.csv`` of 1cbe154, which still held r6-eco's, and the L12 RTL moves the cell count, the area and the timed endpoints by more than the record check's 2%. ``make signoff`` records the closing run's own figures since a8c7df6.
 
