@@ -130,10 +130,11 @@ module psch_pull_queue
     return bits;
   endfunction
 
-  // I1: take two prefetched slots, rotating over the banks
+  // I1: take two prefetched slots, starting at a pseudo-random bank
   logic                                        enq_take;
   logic [BANKS-1:0][1:0]                       prefetch_count;
   logic [BANKS-1:0][PREFETCH_DEPTH-1:0][WORD_BITS-1:0] prefetch_word;
+  logic [15:0]                                 bank_sequence;
   logic [1:0]                                  rotation;
   logic [PQ_POINTER_BITS-1:0]                  take_a;
   logic [PQ_POINTER_BITS-1:0]                  take_b;
@@ -180,13 +181,23 @@ module psch_pull_queue
     end
   end
 
+  // Each enqueue starts at the bank named by two fresh bits of a maximal-length LFSR
+  // (x^16 + x^14 + x^13 + x^11 + 1). With the banks taken in turn, a header order that
+  // repeats over the sources kept each list in one bank, and grants in index order then
+  // read one bank for a quarter of the sources in a row while writes to it waited.
+  function automatic logic [15:0] sequence_step(input logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rotation <= '0;
+      bank_sequence <= 16'hace0;
     end else if (enq_take) begin
-      rotation <= rotation + 2'd1;
+      bank_sequence <= sequence_step(sequence_step(bank_sequence));
     end
   end
+
+  assign rotation = bank_sequence[1:0];
 
   // free bitmap and prefetch refill, one slot a bank a cycle
   logic [PQ_ENTRIES-1:0]                        free_slots;
