@@ -311,7 +311,7 @@ The block has these limits by design, and the chip must live with them.
    * - deficit settings
      - ``DEFICIT_LIMIT`` is at least 1,024 (the longest pull's cost), and a quantum is 1 to ``DEFICIT_LIMIT`` - 1,023, so at most 1,024 at the reset limit. Other writes are refused with the error bit. A source whose quantum is below the cost of its pulls needs several rounds to gather one pull's cost, with a grant that sends nothing in each.
    * - round changes
-     - Rounds overlap, so a round change leaves no gap in the token stream while two or more sources are backlogged. With pacing off and ``tok_ready`` high, two backlogged sources get 1,000 tokens per 1,000 cycles with no cycle lost at a round change, and 128 sources in sustained traffic 1,000 per 1,000 in every window (bench ``+test=rates,sustained`` on the RTL of commit babf971, 2026-12-27).
+     - Rounds overlap, so a round change leaves no gap in the token stream while two or more sources are backlogged. With pacing off and ``tok_ready`` high, two backlogged sources of equal quanta get 1,000 tokens per 1,000 cycles with no cycle lost at a round change, and 128 sources in sustained traffic 1,000 per 1,000 in every window (bench ``+test=rates,sustained`` on the RTL of commit babf971, 2026-12-27).
    * - HEAD writes
      - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. A burst that the twelve-entry write buffer cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles.
    * - pull-queue bank conflicts

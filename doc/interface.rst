@@ -370,7 +370,7 @@ with Q_s the quantum in force of s and L_s the smallest cost among the pulls of 
 
 W holds for a source whose quantum in force is at least the cost of each of its pulls. A source with a smaller quantum Q, whose pulls cost up to L, waits at most (ceil(L / Q) + 1) x W, because one pull then takes up to ceil(L / Q) rounds, each with a visit that sends nothing and a round change. For example, a source alone with ``QUANTUM_DATA`` of 1 and 64-byte pulls (L = 4) has W = 16 and may wait up to 80 cycles.
 
-One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. Two backlogged sources get one token a cycle, across round changes too, with pacing off and ``tok_ready`` high (bench ``+test=rates`` on the RTL of commit babf971: 1,000 tokens per 1,000 cycles, no gap). The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
+One source is granted at most every second cycle. A single active source therefore gets at most 400 M tokens a second, and one token a cycle needs two active sources or the repull list and one source. With pacing off and ``tok_ready`` high, two backlogged sources of equal quanta get one token a cycle, across round changes too (bench ``+test=rates`` on the RTL of commit babf971: 1,000 tokens per 1,000 cycles, no gap). With unequal quanta the source of the larger quantum runs alone, at one token every second cycle, for part of each round. Quanta of 256 and 64 with 64-byte pulls give 0.65 token a cycle. The repull list, like a source, is not granted in two consecutive cycles. Repulls are not charged to any deficit.
 
 Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. The pacer registers its view of B, so that view can be up to two cycles old, and B can therefore fall below zero by the charges of at most three tokens that left on one positive reading. The long-run rate is unchanged. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
 

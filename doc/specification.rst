@@ -253,7 +253,7 @@ The rule is the one in the interface document. Each source has a deficit D and a
 
 The quantum is added once a round, not one pull sent a visit. With one pull a visit a 64-byte source would get 64 bytes against 4,096 for a 4,096-byte source, 1/64 of its share, and a quantum small enough to even out the bytes would leave a lone 4,096-byte source at half the line rate.
 
-The arbiter keeps two bits per source: ``done`` when its round has ended and ``done_next`` when its next round has ended as well. G0 grants active sources that are not done, in round-robin order after the pointer. In a cycle in which none of them can be granted, because none is left or the only one was granted in the cycle before, G0 grants an active source that is done but not ``done_next``, lowest index first, for its next round. These grants take only slots that no eligible source can use, so they need no order of their own. In both kinds G0 prefers a source with no grant in G2 to G4, since a commit that empties a list kills the younger grants of its source and leaves their slots without a token. G0 searches both kinds over the sources without a grant in G2 to G4. Only when both searches are empty does it take a source with a grant in flight, and since every such candidate is one of the three picks in G2 to G4, it chooses among those three in the same order instead of searching all sources again. When no active source is left that is not done, a new round starts: ``done`` takes the value of ``done_next``, and ``done_next`` is cleared. Rounds therefore overlap, and two backlogged sources keep one grant a cycle through the end of a round. On the RTL of commit babf971 the bench measures 1,000 tokens per 1,000 cycles for two backlogged sources with no cycle lost at a round change, and for 128 sources in sustained traffic (``+test=rates,sustained``).
+The arbiter keeps two bits per source: ``done`` when its round has ended and ``done_next`` when its next round has ended as well. G0 grants active sources that are not done, in round-robin order after the pointer. In a cycle in which none of them can be granted, because none is left or the only one was granted in the cycle before, G0 grants an active source that is done but not ``done_next``, lowest index first, for its next round. These grants take only slots that no eligible source can use, so they need no order of their own. In both kinds G0 prefers a source with no grant in G2 to G4, since a commit that empties a list kills the younger grants of its source and leaves their slots without a token. G0 searches both kinds over the sources without a grant in G2 to G4. Only when both searches are empty does it take a source with a grant in flight, and since every such candidate is one of the three picks in G2 to G4, it chooses among those three in the same order instead of searching all sources again. When no active source is left that is not done, a new round starts: ``done`` takes the value of ``done_next``, and ``done_next`` is cleared. Rounds therefore overlap, and two backlogged sources of equal quanta keep one grant a cycle through the end of a round. On the RTL of commit babf971 the bench measures 1,000 tokens per 1,000 cycles for two backlogged sources of equal quanta with no cycle lost at a round change, and for 128 sources in sustained traffic (``+test=rates,sustained``).
 
 G4 reads from ``done[s]`` whether its grant belongs to the source's current round or its next one. The bit is looked up in G3 and registered. Only a round change can move it between G3 and G4, since the source's own older commits are at least two cycles ahead. A commit that ends a round sets ``done`` for a grant of the current round and ``done_next`` for a grant of the next round. In the cycle of a round change, a next-round commit that ends its round sets the new ``done`` bit directly.
 

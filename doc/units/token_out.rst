@@ -27,7 +27,7 @@ Buffers
      - ``err_*`` at every edge where ``err_valid`` is high
      - none, a token that finds no room is dropped
 
-The arbiter starts with 16 credits, spends one on every grant and gets one back with each ``gnt_credit_return`` pulse, so a grant always finds a free entry. The pulse comes in the cycle after the entry leaves. Four entries would carry one grant a cycle, since at most four grants are in flight. The other twelve fill while response and error tokens take the port, and a round change then draws on them. The grant pipeline leaves up to about ten empty slots at a round change, as the last eligible sources are granted only every second cycle and the new round's first grant needs the four stages. In the bench's workload run, eight entries lost 11 of the 1,200 token slots of its window in one round change, and 16 entries, with the larger HEAD write buffer of the list engine, lost none (design review, finding L12).
+The arbiter starts with 16 credits, spends one on every grant and gets one back with each ``gnt_credit_return`` pulse, so a grant always finds a free entry. The pulse comes in the cycle after the entry leaves. Four entries carry one grant a cycle, since at most four grants are in flight, and the other twelve fill while response and error tokens take the port.
 
 ``rsp_ready`` is a register. It is set at an edge when the response buffer holds at most 3 responses after that edge, counting a response pushed and one removed at that edge, so the response presented in the next cycle always finds room. It is low during reset and rises in the first cycle after.
 

@@ -25,7 +25,7 @@ The table gives r10-eco's figures from that sign-off.
 | SRAM macros | 10 to 12 | 10 | r10-eco |
 | outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.4% at the start, 60.8% final | r10-eco, sign-off goals and `scripts/check_targets.tcl` |
 | stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window | sign-off bench, `+test=workload` |
-| two backlogged sources across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
+| two backlogged sources of equal quanta across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
 | coverage, lines and branches | 90% | 99.1%, 99.1% | sign-off coverage |
