@@ -315,6 +315,6 @@ The block has these limits by design, and the chip must live with them.
    * - HEAD writes
      - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. A burst that the twelve-entry write buffer cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles.
    * - pull-queue bank conflicts
-     - A data header waits in the write pool while grants read its PQ bank. The pool keeps ``hdr_ready`` high through runs of 16 grant reads of one bank (bench ``+test=sustained``), and in a trial with runs of 32 it fell in up to 34 cycles of 1,000. Such runs need many lists whose head slots all lie in one bank, which the rotating slot order makes unlikely.
+     - A data header waits in the write pool while grants read its PQ bank. Each slot's bank is drawn from an LFSR, so the banks of a list's pulls do not follow the order of the headers, and the pool keeps ``hdr_ready`` high at one header a cycle. The bench's orders that repeat over 128 and 256 sources in quarters give 1,000 headers and 1,000 tokens per 1,000 cycles on the RTL of commit c080ad4, against 878 to 1,000 headers with slots handed out in turn (``+test=sustained``). Only an order built from the LFSR's own sequence, which a sender cannot see, could line up long runs again.
    * - uncorrectable errors
      - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.

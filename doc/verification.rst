@@ -78,9 +78,9 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R2, S2
      - ``two_source_round_rate_permille`` and ``round_change_gap_cycles`` (the span), ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
    * - ``sustained``, in ``+test=rates,sustained``
-     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed). An enqueue takes its spare tail slot from the bank after the one that the rotation points to, and the rotation moves one bank at every enqueue, so each list keeps its pulls in one bank. The order places sources 16j to 16j + 15 on the places j modulo 4, so the grants read one bank for 16 grants in a row while every fourth write goes to that bank. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). Each phase has three such windows, and in both a window fails when the pull queue runs short of room or a west stream is not offered.
+     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each phase has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered.
      - R2, S2, S3
-     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``
+     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), and the same for ``order_256``
    * - ``+test=fairness``
      - Pacing off, a source of 64-byte pulls against a source of 4,096-byte pulls, both backlogged, with quanta 256 and 256, 256 and 512, and 512 and 256. Over 5,000 cycles each source's share of the pull bytes must lie within 50 per 1,000 of its quantum's share. Then, pacing on, a lone source of 4,096-byte pulls must use at least 950 per 1,000 of the credited line rate.
      - S5
@@ -177,12 +177,12 @@ Not covered by the bench
 
 R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
 
-For S3 the second phase of ``sustained`` steers headers into one bank. The bench predicts the bank of each list's pulls from the pull-queue rotation that the list engine's specification gives, and arranges the sources so that the grants read one bank 16 times in a row while every fourth write goes to it. Longer runs of one bank are not in the bench.
+For S3 the second and third phases of ``sustained`` drive header orders that repeat over the sources. With slots handed out over the banks in turn, the third phase's order keeps every list in one bank and the grants read one bank for 32 (or 64) grants in a row. The bench does not predict the banks that the list engine's LFSR draws, so no order in it is built against that sequence.
 
 These points are weak or open:
 
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
-- Runs of 32 grant reads of one PQ bank lower ``hdr_ready``. A copy of the bench with such runs (``BANK_RUN`` 32), which also read the design's pool count, failed the second phase of ``sustained`` with seeds 1 to 3, with 973 to 995 headers in each checked window. The write pool stood above its ready mark of eight entries (at nine or ten of its 12) in exactly the cycles in which ``hdr_ready`` was low, and ``head_busy`` was never set.
+- A header order built from the LFSR's sequence, which knows the bank of every enqueue's spare slot since the core reset, could still keep lists in one bank and lower ``hdr_ready``. It is not driven. A copy of the bench with 40 windows in each part of the third phase of ``sustained`` (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
 - The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.

@@ -737,17 +737,20 @@ package psch_bench_pkg;
                window_most_pulls, model.pending_pulls(), shortest, longest, waiting_pulls());
     endfunction
 
-    // The stimulus must leave room in the pull queue and keep both west
-    // streams offered, so that neither stream stops for a reason of its own.
-    function void check_window_stimulus(string name, int window);
+    // The stimulus must leave room in the pull queue and keep the west
+    // streams offered, so that no stream stops for a reason of its own.
+    function void check_window_stimulus(string name, int window, int sources = STREAM_SOURCES,
+                                        bit descriptors_offered = 1'b1);
       int room;
-      room = PQ_ENTRIES - STREAM_SOURCES - 2 - HEADERS_IN_BLOCK;
+      room = PQ_ENTRIES - sources - 2 - HEADERS_IN_BLOCK;
       if (window_most_pulls > room)
         defer($sformatf("%s: %0d pulls held in window %0d, above the %0d that leave the pull queue room for every header inside the block, the stimulus is wrong",
                         name, window_most_pulls, window, room));
-      if (window_idle[0] > 0 || window_idle[1] > 0)
+      if (descriptors_offered && (window_idle[0] > 0 || window_idle[1] > 0))
         defer($sformatf("%s: no header in %0d cycles and no descriptor in %0d cycles of window %0d, the stimulus is wrong",
                         name, window_idle[0], window_idle[1], window));
+      if (!descriptors_offered && window_idle[0] > 0)
+        defer($sformatf("%s: no header in %0d cycles of window %0d, the stimulus is wrong", name, window_idle[0], window));
     endfunction
 
     function int waiting_pulls();
@@ -1818,12 +1821,13 @@ package psch_bench_pkg;
     endtask
 
     // ------------------------------------------------------------------
-    // sustained: 128 busy lists, a data header and a descriptor every cycle
+    // sustained: busy lists and a data header every cycle
     // ------------------------------------------------------------------
 
     bit sustained_on = 1'b0;
     int bank_order[$];
     int short_list_headers = 0;
+    int order_sources[$];
 
     // Random sources, so that lists empty now and then and rounds end.
     task sustained_feed();
@@ -1837,14 +1841,13 @@ package psch_bench_pkg;
       end
     endtask
 
-    // An enqueue takes its spare tail slot B from the bank after the one that
-    // the rotation points to, and the rotation moves on by one bank at every
-    // enqueue. Data headers that come round robin over the sources in a
-    // fixed order of 128 therefore keep each list's pulls in one bank, given
-    // by the source's place in the order modulo 4. We place sources 16j to
-    // 16j + 15 (in index order) on the places j modulo 4, so the grants,
-    // which visit the sources in index order, read one bank for 16 grants in
-    // a row while every fourth write goes to that bank.
+    // Data headers come round robin over the sources in a fixed order of 128,
+    // with sources 16j to 16j + 15 (in index order) on the places j modulo 4.
+    // Were the slots handed out over the banks in turn, each list would keep
+    // its pulls in one bank and the grants, which visit the sources in index
+    // order, would read one bank for 16 grants in a row. The list engine
+    // starts each enqueue at a bank from its LFSR, so here the order only
+    // keeps every list busy.
     function void arrange_bank_order();
       int sorted[$];
       int block;
@@ -1979,12 +1982,94 @@ package psch_bench_pkg;
       check_status();
     endtask
 
+    task order_feed();
+      int place;
+      place = 0;
+      while (sustained_on) begin
+        while (header_queue.size() < 4) begin
+          send_data(order_sources[place % order_sources.size()], 64);
+          place++;
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Phase C: the sources in four quarters, the (4j + g)-th data header
+    // going to source j of quarter g. Each source gets one 64-byte pull, then
+    // depth more with tok_ready low, then headers come one a cycle in that
+    // order with tok_ready high. Nothing in the interface lets the header
+    // order slow the west port, so every window after the first must take a
+    // header and carry a token in every cycle. Only these two streams are
+    // judged, and no descriptor is offered.
+    task sustained_order(int sources, int depth);
+      string name;
+      int    quarter;
+      int    low;
+      int    least_headers;
+      int    least_tokens;
+      int    offered;
+
+      name = $sformatf("order_%0d", sources);
+      quarter = sources / 4;
+      order_sources.delete();
+      for (int place = 0; place < sources; place++) order_sources.push_back(quarter * (place % 4) + place / 4);
+      workload_sources = order_sources;
+
+      foreach (order_sources[i]) send_data(order_sources[i], 64);
+      drain();
+
+      token_hold = 1'b1;
+      for (int k = 0; k < depth; k++) foreach (order_sources[i]) send_data(order_sources[i], 64);
+      wait_sent(20000, 1'b1);
+      $display("%s: %0d pulls queued with tok_ready low", name, model.pending_pulls());
+
+      token_hold = 1'b0;
+      sustained_on = 1'b1;
+      fork
+        order_feed();
+      join_none
+      stream_window(STREAM_WINDOW_CYCLES);
+      show_window(name, 0, STREAM_WINDOW_CYCLES);
+
+      low = 0;
+      least_headers = STREAM_WINDOW_CYCLES;
+      least_tokens = STREAM_WINDOW_CYCLES;
+      offered = 0;
+      for (int window = 1; window <= SUSTAINED_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        show_window(name, window, STREAM_WINDOW_CYCLES);
+        check_window_stimulus(name, window, sources, 1'b0);
+        if (window_refused[0] > 0 || window_transfers[0] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("%s: %0d headers taken in window %0d of %0d cycles, hdr_ready low in %0d cycles",
+                          name, window_transfers[0], window, STREAM_WINDOW_CYCLES, window_refused[0]));
+        if (window_transfers[2] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("%s: %0d tokens in window %0d of %0d cycles, longest gap %0d cycles",
+                          name, window_transfers[2], window, STREAM_WINDOW_CYCLES, window_token_gap));
+        low += window_refused[0];
+        offered += STREAM_WINDOW_CYCLES - window_idle[0];
+        if (window_transfers[0] < least_headers) least_headers = window_transfers[0];
+        if (window_transfers[2] < least_tokens) least_tokens = window_transfers[2];
+      end
+      sustained_on = 1'b0;
+      $display("%s: a header offered in %0d of %0d checked cycles", name, offered, SUSTAINED_WINDOWS * STREAM_WINDOW_CYCLES);
+      $display("FIGURE %s_hdr_ready_low_cycles %0d", name, low);
+      $display("FIGURE %s_hdr_rate_permille %0d", name, least_headers * 1000 / STREAM_WINDOW_CYCLES);
+      $display("FIGURE %s_token_rate_permille %0d", name, least_tokens * 1000 / STREAM_WINDOW_CYCLES);
+      check_status();
+    endtask
+
     task test_sustained();
       pacing_off();
       sustained_busy();
       restart_block();
       pacing_off();
       sustained_banks();
+      restart_block();
+      pacing_off();
+      sustained_order(128, 4);
+      restart_block();
+      pacing_off();
+      sustained_order(256, 2);
     endtask
 
     // ------------------------------------------------------------------
