@@ -4,13 +4,13 @@
 
 ![Final layout of psch, run r10-eco](runs/psch_r10_eco_final.png)
 
-The picture is r10-eco's final layout, the closing run of the current RTL, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r9_eco_final.png` has the layout before the arbiter's choice among grants in flight.
+The picture is r10-eco's final layout, of the RTL of babf971, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r9_eco_final.png` has the layout before the arbiter's choice among grants in flight.
 
 ## Targets and results
 
-The current RTL (babf971), with overlapping deficit rounds, a write pool of twelve and the arbiter's choice among the three grants in flight (rows L13 to L15 of `doc/design_review.rst`), is signed off on run r10-eco. `make -C flow final VARIANT=r10 THREADS=10` from a clean clone of babf971 built it to GDS in 2 h 17 min. The ECO then ran in the same folder under `make signoff` at b6523e2, and its routing left setup at -2.8 ps. The make was stopped, the ECO's rounds on its routed result were extended to setup (f369e57), and `make -C flow eco-rounds` finished the ECO with one round. The views, `signoff run --record`, our layout checks and the views' checks then ran at 78d8ceb, as the last step of `make signoff` runs them, and gave `SIGNOFF PASS psch: 29 passed` with every own check passing. So the layout is signed off, but not by one `make signoff` command at one commit (`runs/make_signoff.rst`).
+The current RTL is commit c080ad4, which draws the bank of each pull-queue slot from an LFSR, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Its layout is run r11, from `make signoff VARIANT=r11` in a clean clone of c080ad4.
 
-The table gives r10-eco's figures from that sign-off.
+The table gives the figures of r10-eco, the layout of the RTL before the change (babf971). Its sign-off came from one build folder over four commits, not from one `make signoff` run: `make -C flow final` at babf971, the ECO's first pass under `make signoff` at b6523e2 (stopped at -2.8 ps setup), `make -C flow eco-rounds` at f369e57, and the views, `signoff run --record` and our own checks at 78d8ceb, which gave `SIGNOFF PASS psch: 29 passed` (`runs/make_signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Figures that rest on the typical-only SRAM views (every slack figure whose path 
 
 ## Release
 
-Release 1.0 is the layout r10-eco with the RTL of babf971, the views committed under `views/` (8accbf9) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
+Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, the views committed under `views/` (8accbf9) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
@@ -53,11 +53,11 @@ Closed: the specification and interface with the round and register rules of the
 
 What is still open:
 
-- r10-eco's sign-off came from one build folder over four commits, not from one `make signoff` command. A whole `make signoff` at one commit, which would run the ECO again with its rounds, has not been run with the current scripts.
+- No `make signoff` run at one commit has passed since babf971, so the current RTL is not signed off.
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8. The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
-- In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). Runs of 32 grant reads of one pull-queue bank lowered `hdr_ready` in a trial outside the bench.
+- In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). A header order built from the pull queue's LFSR sequence could still keep lists in one bank and lower `hdr_ready`; the bench does not drive one.
 - Setup on r10-eco is +7.37 ps, on the select loop from `g1_group` to `g1_position`. Before the ECO the worst path ran from a HEAD write buffer field to a pull-queue pool entry (-31.22 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
