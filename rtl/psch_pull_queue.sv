@@ -185,14 +185,25 @@ module psch_pull_queue
   // (x^16 + x^14 + x^13 + x^11 + 1). With the banks taken in turn, a header order that
   // repeats over the sources kept each list in one bank, and grants in index order then
   // read one bank for a quarter of the sources in a row while writes to it waited.
+  // The feedback also flips when bits 14:0 are zero, which puts the all-zero state into
+  // the cycle, so an upset or a scan load cannot stop the sequence.
   function automatic logic [15:0] sequence_step(input logic [15:0] state);
-    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10] ^ (state[14:0] == '0)};
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  psch_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rst | enq_take),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (rst) begin
       bank_sequence <= 16'hace0;
-    end else if (enq_take) begin
+    end else begin
       bank_sequence <= sequence_step(sequence_step(bank_sequence));
     end
   end
