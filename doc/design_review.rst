@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), and on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), and on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -182,5 +182,25 @@ The plan was reviewed before any design work by working concrete cases through i
      - minor
      - ``MIN_CLK_ROUTING_LAYER`` is M5, which the global router applies to the clock nets above the leaves. Leaf nets, which reach register clock pins, stay on the signal layers and are estimated on M5 until global routing.
      - floorplan check of the setting and of the database's clock layer range, with a planted database on M4 (``make -C flow check-floorplan-case``); the closing run
+   * - L18
+     - With pacing off and ``tok_ready`` high, data headers that repeat over the sources in quarters (the (4j + g)-th for source 32g + j) kept every list in one PQ bank, since each enqueue took its slots starting at the next bank in turn. Grants in index order read one bank for 32 cycles in a row, a quarter of the entries waited for it, and the write pool passed its ready mark: ``hdr_ready`` fell in up to 46 cycles of 1,000, and at 256 sources 878 headers were taken in a window.
+     - serious
+     - Each enqueue starts at a bank from two fresh bits of a 16-bit LFSR, so the banks of a list's pulls do not follow the header order. An order built from the LFSR's own sequence still keeps lists in one bank (873 headers per 1,000 cycles in the bench), which no sender can build, since none sees the enqueue count.
+     - bench, the order at 128 and 256 sources with 1,000 headers and 1,000 tokens in every window (``+test=sustained``, 989 and 878 headers before)
+   * - L19
+     - The bank LFSR of c080ad4 is a 16-bit bank with a common load enable outside a clock gate, against the clock gating rule, and its all-zero state, reached by an upset or a scan load without the core reset, stopped the sequence. A copy reset to zero failed six of the twelve bench runs (the workload backlog stopped at 520 pulls).
+     - minor
+     - The LFSR sits behind its own clock gate with ``rst`` in the enable, and its feedback also flips while bits 14:0 are zero, so all 65,536 states lie in one cycle.
+     - bench, all twelve runs on the RTL of 89ea3f3; run r12
+   * - L20
+     - With slot banks drawn at random the four banks fill unevenly, so within about 40 entries of a full pull queue the free entries can lie mostly in one bank, which hands out one a cycle. Runs of 100,000 cycles that held the queue that full lost 3 to 7 header cycles, none with slots taken in turn.
+     - minor
+     - None. The interface states it, since the loss comes only near a full queue and is a few cycles in 100,000.
+     - none in the bench
+   * - L21
+     - Only bits 1:0 of the LFSR at the first enqueue after a reset are seen by a test, so copies with reset value ace4, without tap 10 or with one shift an enqueue pass every bench run.
+     - minor
+     - The bench checks the specified bank sequence.
+     - bench, ``+test=errors``
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

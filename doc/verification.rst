@@ -66,7 +66,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R5
      -
    * - ``+test=reset``
-     - ``rst_n`` alone for exactly 8 cycles at a random phase in mid-traffic, three times, with a header and a descriptor held valid from the first cycle after it. Outputs must be low while it is low, both ready outputs must rise within 140 cycles, and the held transfers must happen in the first cycle that ready is high. Registers must read their reset values, and 200 new sources must get their first pulls through with no error counted. ``token_rst_n`` alone for exactly 4 ``token_clk`` cycles at ten phases across a tick, with a paced backlog, and a configuration read in the first cycle after it. A token reset of 400 cycles with ``hdr_ready`` high. The bucket keeps what it held, so the paced tokens of the 400 cycles that follow the first 40 may spend B' + 2 x ``TICK_CREDIT`` as it stands then, plus two tokens, and the last 100 cycles may carry only two. Both resets together at their minimum lengths, in random order and up to 4 ns apart, from four random traffic states.
+     - ``rst_n`` alone for exactly 8 cycles at a random phase in mid-traffic, three times, with a header and a descriptor held valid from the first cycle after it. All four outputs must be low at every edge after ``rst_n`` falls, the first one included, both ready outputs must rise within 140 cycles, and the held transfers must happen in the first cycle that ready is high. Registers must read their reset values, and 200 new sources must get their first pulls through with no error counted. Then, with pacing off, ``rst_n`` falls 0.125 to 0.625 ns before an edge while a token and a transmit descriptor are held with ``tok_ready`` and ``txd_ready`` low, and again while both east streams move one transfer a cycle. Both must have been valid at the last edge before the fall. ``token_rst_n`` alone for exactly 4 ``token_clk`` cycles at ten phases across a tick, with a paced backlog, and a configuration read in the first cycle after it. A token reset of 400 cycles with ``hdr_ready`` high. The bucket keeps what it held, so the paced tokens of the 400 cycles that follow the first 40 may spend B' + 2 x ``TICK_CREDIT`` as it stands then, plus two tokens, and the last 100 cycles may carry only two. Both resets together at their minimum lengths, in random order and up to 4 ns apart, from four random traffic states.
      - R7, R8
      -
    * - ``+test=errors``
@@ -78,9 +78,9 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R2, S2
      - ``two_source_round_rate_permille`` and ``round_change_gap_cycles`` (the span), ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
    * - ``sustained``, in ``+test=rates,sustained``
-     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each phase has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered.
+     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each of these phases has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered. The fourth phase, after another core reset, builds its header order from the list engine's slot sequence, which the bench steps for every data and trimmed header taken since the core reset. Each data header goes to the next of sources 32g to 32g + 31 when the spare tail B of its enqueue lies in PQ bank g. Every pull of a list but its first then lies in bank g, and the grants, in index order, read one bank for 32 grants in a row while a quarter of the writes go to it. Each of sources 0 to 127 is served once and gets four 64-byte pulls with ``tok_ready`` low behind two sources that fill the paced FIFO, and then data headers come one a cycle for 1,000 cycles with ``tok_ready`` high. A sender cannot see the sequence, so the interface promises no rate for such an order, and its rates are figures only. The phase is judged on every token, on the count of enqueues against the bench's plan, and on a fill after the drain, which must hold exactly the 660 pulls that the interface allows (see Pull queue capacity).
      - R2, S2, S3
-     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), and the same for ``order_256``
+     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), the same for ``order_256``, and ``one_bank_hdr_ready_low_cycles``, ``one_bank_hdr_rate_permille`` and ``one_bank_token_rate_permille`` over the fourth phase's 1,000 cycles
    * - ``+test=fairness``
      - Pacing off, a source of 64-byte pulls against a source of 4,096-byte pulls, both backlogged, with quanta 256 and 256, 256 and 512, and 512 and 256. Over 5,000 cycles each source's share of the pull bytes must lie within 50 per 1,000 of its quantum's share. Then, pacing on, a lone source of 4,096-byte pulls must use at least 950 per 1,000 of the credited line rate.
      - S5
@@ -177,12 +177,13 @@ Not covered by the bench
 
 R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
 
-For S3 the second and third phases of ``sustained`` drive header orders that repeat over the sources. With slots handed out over the banks in turn, the third phase's order keeps every list in one bank and the grants read one bank for 32 (or 64) grants in a row. The bench does not predict the banks that the list engine's LFSR draws, so no order in it is built against that sequence.
+For S3 the second and third phases of ``sustained`` drive header orders that repeat over the sources. With slots handed out over the banks in turn, the third phase's order keeps every list in one bank and the grants read one bank for 32 (or 64) grants in a row. The fourth phase predicts the bank of every spare tail from the LFSR that the list engine's specification gives, and builds its order against that sequence.
 
 These points are weak or open:
 
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
-- A header order built from the LFSR's sequence, which knows the bank of every enqueue's spare slot since the core reset, could still keep lists in one bank and lower ``hdr_ready``. It is not driven. A copy of the bench with 40 windows in each part of the third phase of ``sustained`` (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
+- A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. The fourth phase of ``sustained`` drives one, and on the RTL of commit 89ea3f3 (2026-12-27) ``hdr_ready`` was low in 127 of its 1,000 cycles, with 873 headers taken and a token in every cycle. These are figures and fail nothing. A copy of the bench with 40 windows in each part of the third phase (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
+- The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
 - The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.
@@ -245,6 +246,21 @@ With the arbiter's choice among the picks in flight (commit babf971), two mutant
      - Killed by the shares of the group phase. Entry 1 is taken only while entry 0 is held, for instance by a G1 read of its word, and four field-3 sources of four words granted in turn bring that about again and again. The source of entry 1 then gets the deficit of the field-3 source written after it. At equal quanta each grant takes its deficit forwarded from its own previous commit, so the turns pass. At unequal quanta the grants after a round end read DEF0 or the buffer, and ``fairness,rounds`` fails with ``groups: units over quantum spread from 35.68 to 76.87 rounds, tolerance 3.50 (byte shares off by 134 per 1000)``. Source 199 was served for 76.87 rounds and source 207 for 35.68.
 
 With the group phase the twelve runs pass on the RTL of commit babf971 (``scripts/run_bench.sh``, 2026-12-27) in 11.5 s together. ``fairness,rounds`` takes 2.8 s for 78,239 cycles, against 1.9 s for 59,284 cycles without the phase, and prints ``group_turn_breaks`` 0 and ``group_share_error_permille`` 1. Because the phase runs first, the later parts of ``rounds`` start from other deficits (source 67 is one of the group sources), and they now give ``rounds_gap_permille`` 31 and ``rounds_share_error_permille`` 1.
+
+With the LFSR start bank (commit c080ad4), two mutants of the sign-off's draw survived the bench. Each was emulated in a copy of the RTL of commit 89ea3f3 and run with ``BENCH_RTL`` and ``scripts/run_bench.sh`` (2026-12-27). The bench of commit 870d776 passes both. With the checks below each fails one run, and the other eleven pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - ``u_pull_queue.pool_slot[55]`` stuck at 0 in the drain of the write pool into PQ3 (``g_bank[3].drain_word``), emulated by clearing bit 5 of the word address when pool entry 5 drains into PQ3
+     - Killed by the fourth phase of ``sustained``. An entry reaches position 5 of the pool only when several writes for one bank wait behind grant reads of that bank, and since each enqueue starts at an LFSR bank the fixed header orders no longer bring that about. In the scratch copy that printed the pool, entry 5 drained into PQ3 at a word with bit 5 set 10 times in the phase's 1,000 streaming cycles, and never before it in ``rates,sustained``. With the mutant the entry lands 32 words lower, and the grant that later reads its slot from the macro gets a stale entry: ``pull token of source 96 expected length 64 psn 733710 class 2, seen length 64 psn 572127 class 5`` (cycle 44,732). ``+seed=3`` and ``4`` fail in the same way on source 96, because the phase's order does not depend on the seed, and ``+seed=2`` fails earlier, in the first phase. The design passes with seeds 1 to 4.
+   * - ``u_core_reset.rst_out_n`` stuck at 1 in ``output_valid & ~rst`` (``u_token_out.tok_valid``), emulated by ``tok_valid = output_valid``
+     - Killed by ``reset``. The output register is cleared at the first edge after ``rst_n`` falls, so the mutant differs from the design only at that edge, and the bench used to judge the outputs from the second edge on. The specification's reset section lets that first edge be unclean, but the interface asks for the four outputs to be low while ``rst_n`` is low, and the reset synchronizer asserts with no delay in the RTL. The bench now judges every edge after the fall and leaves out only an edge at the same instant. The first core reset in mid-traffic then fails with ``core reset: hdr_ready 0 desc_ready 0 tok_valid 1 txd_valid 0 at the edge 1.137 ns after rst_n fell, all must be low`` (cycle 376). A copy of the bench without the three mid-traffic resets fails in the same way at the reset with the outputs held (cycle 380) and, alone, at the one with both streams moving (cycle 390). Copies of the RTL without the reset term in ``txd_valid``, ``hdr_ready`` or ``desc_ready`` fail ``reset`` at the same check. The interface gives no such rule for ``token_rst_n``, so nothing is checked there.
+
+With these checks the twelve runs pass on the RTL of commit 89ea3f3 (``scripts/run_bench.sh``, 2026-12-27) in 9.8 s together. ``rates,sustained`` takes 47,734 cycles and ``reset,token_reset`` 24,726, against 43,595 and 22,564 with the bench of 870d776 on the same RTL.
 
 Results
 -------

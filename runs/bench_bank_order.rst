@@ -2,8 +2,8 @@ Header order and pull-queue banks
 =================================
 
 A header order that repeats over the sources lowered ``hdr_ready`` at one header a cycle. The third
-phase of ``sustained`` now drives it, and the RTL change of commit c080ad4 draws the bank of each
-pull-queue slot from an LFSR. Every bench figure below is from ``scripts/run_bench.sh`` on 2026-12-27
+phase of ``sustained`` now drives it, and the RTL changes of commits c080ad4 and 89ea3f3 draw the bank
+of each pull-queue slot from an LFSR. Every bench figure below is from ``scripts/run_bench.sh`` on 2026-12-27
 at the default of 384 sources.
 
 The case
@@ -61,6 +61,16 @@ is as rare as with random placement.
      - 1,000
      - 1,000
 
+A review of c080ad4 (rows L19 to L21 of the design review) found the LFSR, a 16-bit bank with one
+load enable, outside a clock gate, and its all-zero state stuck: a copy reset to zero failed six of
+the twelve runs. Commit 89ea3f3 puts it behind its own gate and flips the feedback while bits 14:0 are
+zero. Run r11 of c080ad4 was stopped after its global placement for that change, and r12 lays out
+89ea3f3. The review also built a Markov chain of the pool under random banks: 1.5 entries on average,
+above the mark of eight in one cycle in about 9 million, with the RTL's counts over 100,000 cycles close
+to the chain's. In 65 other header orders from 64 to 384 sources (periods 2 to 16, index, reverse,
+shuffled and random orders, mixes with trimmed, pull and configuration headers, bursts of new lists)
+no cycle was lost to the pool away from a full queue.
+
 The twelve bench runs pass on c080ad4 with every other figure unchanged (7.8 s). A copy of the bench
 with 40 windows in each part of the phase, seeds 1 and 2, saw ``hdr_ready`` low in none of 160,000
 measured cycles. ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3``
@@ -71,7 +81,13 @@ verification plan.
 What is left
 ------------
 
-The bench predicts no LFSR bank, so an order built from the LFSR's own sequence, which keeps lists in
-one bank again, is not driven by the timing phases. A sender cannot see the enqueue count, but the
-block gives no bound for such an order. Synthesis and layout of c080ad4 are run r11
-(``make_signoff.rst``).
+An order built from the LFSR's own sequence keeps lists in one bank again. The review drove one in a
+copy of the bench: 892 to 951 headers per 1,000 cycles at 128 sources with four pulls each, with the
+pool at 12 of 12 and runs of up to 56 grant reads of one bank. The fourth phase of ``sustained`` now
+drives such an order to reach the deep pool entries, and prints 873 headers per 1,000 cycles on
+89ea3f3 as a figure that fails nothing. A sender cannot see the enqueue count,
+but the block gives no bound for such an order. Near a full pull queue the banks fill unevenly, and
+runs of 100,000 cycles within about 40 entries of full lost 3 to 7 header cycles (row L20). The same
+review found the HEAD write buffer, not the pool, lowering both streams in reverse index order with
+one pull a list: 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources, 973 at 384, the
+same on the RTL before c080ad4. Layout and sign-off of 89ea3f3 are run r12 (``make_signoff.rst``).

@@ -76,6 +76,13 @@ package psch_bench_pkg;
   // sources in one group of the round-robin search
   localparam int SEARCH_GROUP_SIZE = 32;
 
+  // Sustained phase D: the list engine's slot sequence after a core reset,
+  // and lists of sources 32g to 32g + 31 kept in PQ bank g
+  localparam logic [15:0] SLOT_SEQUENCE_RESET = 16'hace0;
+  localparam int PQ_BANKS = 4;
+  localparam int ONE_BANK_DEPTH = 4;
+  localparam int ONE_BANK_CYCLES = 1000;
+
   class psch_bench;
 
     virtual psch_bench_if vif;
@@ -130,6 +137,7 @@ package psch_bench_pkg;
     bit          transmit_waiting = 1'b0;
     logic [63:0] transmit_held = '0;
     longint      transmit_shown = 0;
+    longint      transmit_taken = 0;
     longint      last_token_latency = 0;
     longint      last_transmit_latency = 0;
     longint      header_count = 0;
@@ -146,7 +154,8 @@ package psch_bench_pkg;
     longint      first_header_taken = -1;
     longint      first_descriptor_taken = -1;
     longint      release_cycle = 0;
-    bit          reset_low_last = 1'b0;
+    realtime     reset_fall_ns = 0;
+    longint      enqueues = 0;
     int          others_served[NUM_CLASSES];
 
     // Two backlogged sources with a quantum of one unit and pulls of one
@@ -223,16 +232,16 @@ package psch_bench_pkg;
       header_taken = vif.hdr_valid && hdr_ready;
       descriptor_taken = vif.desc_valid && desc_ready;
 
+      // An edge at the same instant as the fall is not judged, since either order of the two is right.
       if (!vif.rst_n) begin
-        if (reset_low_last && (hdr_ready || desc_ready || tok_valid || txd_valid))
-          fail($sformatf("core reset: hdr_ready %0d desc_ready %0d tok_valid %0d txd_valid %0d, all must be low",
-                         hdr_ready, desc_ready, tok_valid, txd_valid));
-        reset_low_last = 1'b1;
+        if ($realtime > reset_fall_ns && (hdr_ready || desc_ready || tok_valid || txd_valid))
+          fail($sformatf("core reset: hdr_ready %0d desc_ready %0d tok_valid %0d txd_valid %0d at the edge %0.3f ns after rst_n fell, all must be low",
+                         hdr_ready, desc_ready, tok_valid, txd_valid, $realtime - reset_fall_ns));
         token_waiting = 1'b0;
         transmit_waiting = 1'b0;
+        enqueues = 0;
       end
       else begin
-        reset_low_last = 1'b0;
         if (first_hdr_ready < 0 && hdr_ready) first_hdr_ready = cycle;
         if (first_desc_ready < 0 && desc_ready) first_desc_ready = cycle;
 
@@ -240,6 +249,8 @@ package psch_bench_pkg;
           header_count++;
           header_taken_cycle = cycle;
           if (first_header_taken < 0) first_header_taken = cycle;
+          if ((vif.hdr_data[1:0] == KIND_DATA || vif.hdr_data[1:0] == KIND_TRIMMED) && vif.hdr_data[13:2] < NUM_SOURCES)
+            enqueues++;
           model.header(vif.hdr_data, cycle);
         end
 
@@ -330,6 +341,7 @@ package psch_bench_pkg;
         check(model.transmit(txd_data, cycle));
         last_transmit_latency = transmit_shown - 1 - model.matched_cycle;
         transmit_waiting = 1'b0;
+        transmit_taken = cycle;
       end
       else begin
         transmit_waiting = 1'b1;
@@ -1129,6 +1141,53 @@ package psch_bench_pkg;
       new_sources_after_reset();
     endtask
 
+    // A core reset that falls between two edges while both east outputs are
+    // valid, held with their ready low or moving one a cycle. The reset
+    // synchronizer asserts at once, so the first edge after the fall must
+    // already find all four outputs low.
+    task core_reset_east_valid(bit held);
+      real   offset;
+      string state;
+      pacing_off();
+      token_hold = 1'b1;
+      transmit_hold = 1'b1;
+      for (int k = 0; k < 40; k++) send_descriptor(random_descriptor(), 3);
+      wait_sent();
+      for (int k = 0; k < 40; k++) begin
+        send_header(pull_header(3));
+        send_data(60, 64);
+        send_data(61, 64);
+      end
+      wait_sent();
+      wait_cycles(20);
+      if (!held) begin
+        token_hold = 1'b0;
+        transmit_hold = 1'b0;
+        wait_cycles(10);
+      end
+      if (!(tok_valid && txd_valid && hdr_ready && desc_ready))
+        fail($sformatf("core reset with the east outputs valid: tok_valid %0d txd_valid %0d hdr_ready %0d desc_ready %0d before it, the stimulus is wrong",
+                       tok_valid, txd_valid, hdr_ready, desc_ready));
+      if (!held && !(token_taken == cycle && transmit_taken == cycle))
+        fail("core reset with both east streams moving: no token or transmit descriptor taken at the last edge, the stimulus is wrong");
+
+      offset = $urandom_range(0, 400) * clk_period_ns / 1000.0;
+      #(offset);
+      vif.rst_n = 1'b0;
+      if (held) state = "held";
+      else state = "moving";
+      $display("reset: rst_n low %0.3f ns before the edge of cycle %0d, east outputs %s", clk_period_ns / 2.0 - offset, cycle + 1, state);
+      #(CORE_RESET_CYCLES * clk_period_ns);
+      vif.rst_n = 1'b1;
+      header_queue.delete();
+      descriptor_queue.delete();
+      token_hold = 1'b0;
+      transmit_hold = 1'b0;
+      wait_ready_after_reset(1'b1);
+      drain();
+      check_static_registers();
+    endtask
+
     // Token reset alone with a paced backlog. The bucket bound in the model
     // gains nothing while vif.token_rst_n is low, so any tick that the core
     // counts in that time, or phantom ticks after it, show up as a paced
@@ -1186,6 +1245,10 @@ package psch_bench_pkg;
       end
       token_stall_permille = 0;
       transmit_stall_permille = 0;
+
+      // core reset with a token and a transmit descriptor held, and with both streams moving
+      core_reset_east_valid(1'b1);
+      core_reset_east_valid(1'b0);
 
       // token reset alone at its minimum length, across the phases of a tick
       paced_backlog(6, 40);
@@ -2058,6 +2121,100 @@ package psch_bench_pkg;
       check_status();
     endtask
 
+    // Bank of the spare tail slot B of each enqueue, from the list engine's
+    // slot sequence since the core reset. Every bank keeps prefetched slots
+    // here, so B lies in the bank after the start bank r.
+    logic [15:0] slot_sequence;
+    longint      planned_enqueues;
+    int          bank_turn[PQ_BANKS];
+
+    function logic [15:0] sequence_step(logic [15:0] state);
+      return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10] ^ (state[14:0] == '0)};
+    endfunction
+
+    function void plan_enqueues();
+      slot_sequence = SLOT_SEQUENCE_RESET;
+      for (longint n = 0; n < enqueues; n++) slot_sequence = sequence_step(sequence_step(slot_sequence));
+      planned_enqueues = enqueues;
+      foreach (bank_turn[b]) bank_turn[b] = 0;
+    endfunction
+
+    task send_planned(int source);
+      send_data(source, 64);
+      slot_sequence = sequence_step(sequence_step(slot_sequence));
+      planned_enqueues++;
+    endtask
+
+    // The next data header goes to a list whose pulls lie in the bank of its
+    // B, so the list's next entry goes there too.
+    task send_one_bank();
+      int bank;
+      int source;
+      bank = (int'(slot_sequence[1:0]) + 1) % PQ_BANKS;
+      source = SEARCH_GROUP_SIZE * bank + bank_turn[bank];
+      bank_turn[bank] = (bank_turn[bank] + 1) % SEARCH_GROUP_SIZE;
+      send_planned(source);
+    endtask
+
+    task one_bank_feed();
+      while (sustained_on) begin
+        while (header_queue.size() < 4) send_one_bank();
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Phase D: an order built from the slot sequence keeps the pulls of
+    // sources 32g to 32g + 31 in PQ bank g, apart from the first pull of a
+    // new list, which lies in A. The grants visit the sources in index order,
+    // so they read one bank for 32 grants in a row while a quarter of the
+    // writes go to it, and the write pool fills to its ready mark. Each
+    // source is served once, then gets four pulls with tok_ready low behind
+    // two sources that fill the paced FIFO, and then headers come one a
+    // cycle with tok_ready high. Such an order is outside what the interface
+    // promises, so the rates are figures only, and the phase is judged on
+    // the tokens and on a full pull queue after the drain.
+    task sustained_one_bank();
+      int filler[$];
+      int taken;
+
+      workload_sources.delete();
+      for (int s = 0; s < PQ_BANKS * SEARCH_GROUP_SIZE; s++) workload_sources.push_back(s);
+      plan_enqueues();
+      foreach (workload_sources[i]) send_planned(workload_sources[i]);
+      drain();
+
+      filler = '{200, 201};
+      token_hold = 1'b1;
+      for (int k = 0; k < PACED_FIFO_ENTRIES + OUTPUT_REGISTERS + 4; k++) send_planned(filler[k % 2]);
+      wait_sent();
+      wait_cycles(20);
+      for (int k = 0; k < ONE_BANK_DEPTH * workload_sources.size(); k++) send_one_bank();
+      wait_sent(20000, 1'b1);
+      $display("one_bank: %0d pulls queued with tok_ready low", model.pending_pulls());
+
+      token_hold = 1'b0;
+      sustained_on = 1'b1;
+      fork
+        one_bank_feed();
+      join_none
+      wait_cycles(1);
+      stream_window(ONE_BANK_CYCLES);
+      show_window("one_bank", 0, ONE_BANK_CYCLES);
+      check_window_stimulus("one_bank", 0, workload_sources.size() + filler.size(), 1'b0);
+      sustained_on = 1'b0;
+      wait_sent(20000, 1'b1);
+      if (enqueues != planned_enqueues)
+        defer($sformatf("one_bank: %0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, planned_enqueues));
+      $display("FIGURE one_bank_hdr_ready_low_cycles %0d", window_refused[0]);
+      $display("FIGURE one_bank_hdr_rate_permille %0d", window_transfers[0] * 1000 / ONE_BANK_CYCLES);
+      $display("FIGURE one_bank_token_rate_permille %0d", window_transfers[2] * 1000 / ONE_BANK_CYCLES);
+      check_status();
+
+      fill_capacity(taken);
+      if (fill_held != fill_allowed)
+        defer($sformatf("one_bank: %0d pulls held at a full pull queue after the phase, %0d expected", fill_held, fill_allowed));
+    endtask
+
     task test_sustained();
       pacing_off();
       sustained_busy();
@@ -2070,6 +2227,9 @@ package psch_bench_pkg;
       restart_block();
       pacing_off();
       sustained_order(256, 2);
+      restart_block();
+      pacing_off();
+      sustained_one_bank();
     endtask
 
     // ------------------------------------------------------------------
@@ -2157,6 +2317,9 @@ package psch_bench_pkg;
     // lists: pull queue capacity, new-source and emptying-grant races
     // ------------------------------------------------------------------
 
+    int fill_held;
+    int fill_allowed;
+
     // Fill every source with the token port stopped until a header waits at
     // the port for 300 cycles, then let everything go.
     task fill_capacity(output int taken);
@@ -2195,6 +2358,8 @@ package psch_bench_pkg;
                model.pending_pulls(), held_limit, queue_pulls, granted_pulls, INPUT_STAGE_HEADERS);
       if (model.pending_pulls() > held_limit)
         defer($sformatf("%0d pulls held in %0d lists, %0d allowed", model.pending_pulls(), model.active_sources(), held_limit));
+      fill_held = model.pending_pulls();
+      fill_allowed = held_limit;
       token_hold = 1'b0;
       drain(40000);
     endtask
@@ -3846,7 +4011,10 @@ module psch_tb;
 
   // resets seen by the model
   always @(negedge bus.rst_n) begin
-    if (bench != null) bench.model.reset();
+    if (bench != null) begin
+      bench.reset_fall_ns = $realtime;
+      bench.model.reset();
+    end
   end
 
   always @(posedge bus.rst_n) begin

@@ -270,12 +270,12 @@ Write pool
 
 A PQ bank does one access a cycle, and the G2 read has the port. E2 puts its entry into a pool of twelve entries shared by the four banks, each entry holding its slot and the encoded word. In every cycle each bank that G2 does not read writes its first pending entry. An insert cancels a pending entry for the same slot, which can only be a stale write of a slot that has been freed and taken again, so a slot never has two pending writes and the order among entries does not matter. G3 forwards the entry from the pool when its slot is pending. It looks at the pool as it stands at the start of G3, which holds every write ordered before the read, the one from E2 in the read's own cycle included, and none after it.
 
-Each bank could hold all twelve entries, so the pool gives a per-bank queue of twelve at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most eight entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. The grants visit the lists in index order, and with the banks handed out in turn a header order that repeats over the sources would keep each list in one bank, so the grants would read one bank for as many grants in a row as there are lists in it, and a longer run passes any depth of pool. The LFSR start bank draws each slot's bank afresh, whatever the header order, so a run of k grant reads of one bank has a chance of about 4^-(k-1), and the pool's count is that of four short queues, each filled in a quarter of the cycles and drained in three quarters. At one header and one grant a cycle it stays at or below the mark of eight, which keeps bank conflicts from lowering ``enq_ready`` (design review, findings L14 and L18).
+Each bank could hold all twelve entries, so the pool gives a per-bank queue of twelve at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most eight entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. The grants visit the lists in index order, and with the banks handed out in turn a header order that repeats over the sources would keep each list in one bank, so the grants would read one bank for as many grants in a row as there are lists in it, and a longer run passes any depth of pool. The LFSR start bank draws each slot's bank afresh, whatever the header order, so a run of k grant reads of one bank has a chance of about 4^-(k-1), and the pool's count is that of four short queues, each filled in a quarter of the cycles and drained in three quarters. At one header and one grant a cycle a Markov chain of that model puts the count at 1.5 on average and above the mark of eight in one cycle in about 9 million, and the RTL's counts over 100,000 cycles follow the chain (design review, findings L14 and L18). A header order built from the LFSR's own sequence keeps lists in one bank again.
 
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to two free slots. When a bank's queue held fewer than two slots at the start of a cycle and its part of the bitmap has a free slot, a tree of two-way choices finds the lowest one, which joins the queue at the end of the cycle, and its bit is cleared. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. It is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to two free slots. When a bank's queue held fewer than two slots at the start of a cycle and its part of the bitmap has a free slot, a tree of two-way choices finds the lowest one, which joins the queue at the end of the cycle, and its bit is cleared. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
@@ -377,7 +377,7 @@ The error output is a register with one waiting entry behind it, since a grant e
 Reset and sweep
 ~~~~~~~~~~~~~~~
 
-Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active, done and ``done_next`` to zero, the pointer to source 0, the bank rotation r to bank 0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
+Every control register is reset synchronously by ``rst``. The free bitmap resets to all ones, the valid bitmap, active, done and ``done_next`` to zero, the pointer to source 0, the bank LFSR to ace0, and the write buffers and the pool to empty. Banks behind a clock gate that need a reset (the pointer) have ``rst`` in their gate's enable. After ``rst`` falls, the arbiter sweeps word 0 to 127 of HEAD, TAIL and DEF0 with zero fields and of DEF1 with fields of 256, one word a cycle, through the write ports directly. ``init_done`` rises after the 128th cycle, ``enq_ready`` in the cycle after that, and G0 and the quantum requests wait for it.
 
 Throughput
 ~~~~~~~~~~

@@ -57,7 +57,7 @@ What is still open:
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8. The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
-- In sustained traffic the HEAD write buffer still holds back both streams at times: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass). A header order built from the pull queue's LFSR sequence could still keep lists in one bank and lower `hdr_ready`; the bench does not drive one.
+- In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
 - Setup on r10-eco is +7.37 ps, on the select loop from `g1_group` to `g1_position`. Before the ECO the worst path ran from a HEAD write buffer field to a pull-queue pool entry (-31.22 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
