@@ -70,8 +70,8 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip.
-     - R6
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Last, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get.
+     - R6, L21
      -
    * - ``rates``, in ``+test=rates,sustained``
      - Pacing off, both east ports ready. First, sources 10 and 201 at the reset quantum, each served once with one 64-byte pull so that both start a round with their quantum, get 400 data headers of 64 bytes each, one a cycle in turn. A round of the two carries 128 tokens, so the span crosses six round changes. Both lists hold pulls from the second source's first token until the last header is taken, and every cycle of that span must carry a token. The span starts at the second source's first token, because its first header comes a cycle after the first source's and takes as long through I0 to E2, G0 to G4 and the output register. Then, with backlogs of 64-byte pulls kept full, the token rate with one source, two, three, 64, and the repull list with one source, over 1,000 cycles each, and four sources with lists of two pulls that empty all the time. One source must stay at or below one token every second cycle, and two sources, 64 sources and the repull list with one source must reach 950 per 1,000.
@@ -184,6 +184,7 @@ These points are weak or open:
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
 - A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. The fourth phase of ``sustained`` drives one, and on the RTL of commit 89ea3f3 (2026-12-27) ``hdr_ready`` was low in 127 of its 1,000 cycles, with 873 headers taken and a token in every cycle. These are figures and fail nothing. A copy of the bench with 40 windows in each part of the third phase (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
+- The bank LFSR's zero-state term is not tested. It acts only in the state reached at enqueue 31,795 after a core reset, or after an upset or a scan load, and a copy of the RTL without it passes all twelve runs. The last phase of ``errors`` checks the start banks of the first 13 enqueues after a core reset only, and it plants each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
 - The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.
@@ -210,8 +211,8 @@ The five earlier survivors were applied again to copies of the RTL of commit 582
      - Killed by the ``BURST_LIMIT`` 8 phase of ``control`` (750 tokens per 1,000 ticks). With bit 0 of the Gray count held high the core reads the counts 1, 1, 2, 2, 5, 5, 6, 6 and so on, so it credits 0, 1, 0 and 3 ticks in turn. The long-run credit is right and every tick is credited no earlier than the bench's bound allows, so only the cap shows it. The ``TICK_CREDIT`` 300 phase depends on the phase of the ticks here (943 per 1,000 credited bytes in ``scripts/run_bench.sh``, 1,019 in the sign-off's run), so it cannot be relied on.
    * - bit 5 of ``below | (below << 4)`` inverted in the HEAD buffer's entry choice for a commit (``u_source_table.next_allocate``)
      - Killed by the HEAD buffer overrun of ``lists``. When a commit needs an entry and entry 5 is open with a lower one, it takes both. The two copies take the same writes and drain the same value, so usually nothing changes at the ports. Only when entries 0 to 4 are all held and 5 is open does the commit get no entry and lose its head write. The entry being written out must then be claimed by a new list in its word in the same cycle. We found such a sequence with a bounded model check of the arbiter and source table, with the memories and the pull queue abstracted (a scratch harness, not in the repository). Sources 4, 16, 24 and 28, with quanta of 2,047, are granted in turn. Then data headers for sources 1, 11, 11, 31, 7, 6, 20, 12 and 5 and one ``QUANTUM_DATA`` write, which takes one grant slot, arrive back to back. The buffer's pattern under the four sources repeats every 12 cycles, so ``lists`` sends the burst at each of 12 offsets from a pull token of source 4. At the fifth offset the commit of source 16 finds no entry, and its next pull token repeats psn 937313 (cycle 12,247). With ``scripts/run_bench.sh`` the assertion ``head_buffer_room`` fires first. The design passes every offset, and ``lists`` now takes 1.2 s.
-   * - reset value of ``u_pull_queue.rotation`` 2 instead of 0
-     - Killed by the last phase of ``errors`` since commit d0837ea. The rotation only picks the bank whose prefetched free slot an enqueue takes first, and all four banks start alike, so the mutant behaves as the design does with its banks renumbered. Only the slot numbers differ, and they reach the ports in the address of a PQ error token. The list engine's specification now gives the rotation's reset value (bank 0), so the first data header after a core reset takes slot 0. The phase resets the core, gives source 57 a quantum of 1, sends one header and plants a double error in PQ0 word 0 while the source's visits that send nothing read the entry. It requires an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sits in PQ2 word 0 and leaves as a pull token 364 cycles after the fault was planted, and ``errors`` fails (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sends the token after 11 cycles. The phase checks slot A only; slot B (PQ1 word 0) leaves with the dropped list unchecked.
+   * - reset value of ``u_pull_queue.rotation`` 2 instead of 0, in the RTL before commit c080ad4
+     - That RTL started each enqueue at the next bank in turn, counted by a two-bit ``rotation`` register, and c080ad4 replaced the register with the bank LFSR, so this mutant no longer exists (see the LFSR copies below). It was killed by the last phase of ``errors`` from commit d0837ea on. The rotation only picked the bank whose prefetched free slot an enqueue took first, and all four banks start alike, so the mutant behaved as the design did with its banks renumbered. Only the slot numbers differed, and they reach the ports in the address of a PQ error token. The list engine's specification gave the rotation's reset value (bank 0), so the first data header after a core reset took slot 0. The phase reset the core, gave source 57 a quantum of 1, sent one header and planted a double error in PQ0 word 0 while the source's visits that send nothing read the entry. It required an error token of memory 0, address 0 and source 57, and the list dropped. With the mutant the pull sat in PQ2 word 0 and left as a pull token 364 cycles after the fault was planted, and ``errors`` failed (``scripts/run_bench.sh`` with ``BENCH_RTL`` on a copy of the RTL with the one line changed). The design sent the token after 11 cycles. That phase checked slot A of one list only, and slot B (PQ1 word 0) left with the dropped list unchecked.
 
 On the RTL with the paced FIFO of 16 entries and the HEAD write buffer of 12, the sign-off's function checks (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-26) were run on a copy of the project whose bench already allowed three input-stage headers. With the bench as it stood before the changes below, two mutants survived, both in the HEAD write buffer, and 28 of 30 and 20 of 20 were caught.
 
@@ -261,6 +262,23 @@ With the LFSR start bank (commit c080ad4), two mutants of the sign-off's draw su
      - Killed by ``reset``. The output register is cleared at the first edge after ``rst_n`` falls, so the mutant differs from the design only at that edge, and the bench used to judge the outputs from the second edge on. The specification's reset section lets that first edge be unclean, but the interface asks for the four outputs to be low while ``rst_n`` is low, and the reset synchronizer asserts with no delay in the RTL. The bench now judges every edge after the fall and leaves out only an edge at the same instant. The first core reset in mid-traffic then fails with ``core reset: hdr_ready 0 desc_ready 0 tok_valid 1 txd_valid 0 at the edge 1.137 ns after rst_n fell, all must be low`` (cycle 376). A copy of the bench without the three mid-traffic resets fails in the same way at the reset with the outputs held (cycle 380) and, alone, at the one with both streams moving (cycle 390). Copies of the RTL without the reset term in ``txd_valid``, ``hdr_ready`` or ``desc_ready`` fail ``reset`` at the same check. The interface gives no such rule for ``token_rst_n``, so nothing is checked there.
 
 With these checks the twelve runs pass on the RTL of commit 89ea3f3 (``scripts/run_bench.sh``, 2026-12-27) in 9.8 s together. ``rates,sustained`` takes 47,734 cycles and ``reset,token_reset`` 24,726, against 43,595 and 22,564 with the bench of 870d776 on the same RTL.
+
+With those checks only bits 1:0 of the LFSR's first value after a core reset still reached a check, in the last phase of ``errors``, so copies of the RTL with another reset value, without tap 10 or with one shift an enqueue passed every run (design review row L21). That phase now follows 13 lists (see Runs). Each copy below changes one line of ``rtl/psch_pull_queue.sv`` of commit 89ea3f3 and was run with ``BENCH_RTL`` and ``scripts/run_bench.sh +test=errors`` (2026-12-27). The design passes all twelve runs in about 10 s together (9.4 s and 10.2 s in two runs), and ``errors`` takes 24,502 cycles against 23,782 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - copy of the RTL
+     - answer
+   * - reset value of ``bank_sequence`` ace4 instead of ace0 (hex)
+     - Killed by ``errors``. Bits 1:0 are the same, and bit 2 first moves a start bank at the sixth list: ``list 5 after a core reset (source 172, start bank 1, slot A 259 in PQ1 word 3): a pull token of source 172 left 358 cycles after a double error was planted in slot A, so the list's entry was not there`` (cycle 25,115).
+   * - tap ``state[10]`` removed from ``sequence_step``
+     - Killed by ``errors`` at the second list: ``list 1 after a core reset (source 80, start bank 3, slot A 768 in PQ3 word 0): a pull token of source 80 left 358 cycles after a double error was planted in slot A, so the list's entry was not there`` (cycle 24,284).
+   * - one ``sequence_step`` an enqueue instead of two
+     - Killed by ``errors`` at the second list, with the same message and cycle as the copy without tap 10.
+   * - the zero-state term removed from ``sequence_step``
+     - Survives all twelve runs. From ace0 the sequence first has bits 14:0 at zero before a shift at enqueue 31,795 after a core reset (by the script model), and no run makes that many enqueues after its last core reset.
 
 Results
 -------
@@ -338,7 +356,7 @@ The sign-off's function checks were run on the RTL of commit 64ee6c4 with the be
 
 The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's function checks on the RTL of 64ee6c4 with the bench of 5908868 (the same command, 2026-12-27) catch 30 of 30 and 20 of 20 mutants, with the same coverage.
 
-The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, is caught by the last phase of ``errors``. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
+The lines and branches not reached are in the arbiter, where a second new error arrives while an error token waits for room. One flip at a time, as the bench injects them, cannot line up two errors in one cycle. In the draw on the RTL of commit 5828ae6 the first run to fail was ``workload`` for 22 mutants, ``latency`` for 17, ``errors`` for 4, ``lists`` for 3, ``control,limits`` for 2, and ``rates`` and ``fairness,rounds`` for one each. The pull-queue rotation reset, the control draw's survivor until commit d0837ea, was caught by the last phase of ``errors`` until the rotation gave way to the bank LFSR in c080ad4. The HEAD buffer allocation bit is caught by the overrun in ``lists``, and the three others of the earlier run by ``control`` (limit bit, 0 tokens a tick, and tick count bit, 748 per 1,000 ticks) and ``errors`` (DEF0 bit 3). Gate-level simulation was not run here.
 
 The checks of the overlapping rounds and of the write pool were seen to fail on the RTL of commit d6b94e4, which has neither, with the bench of commit 64ee6c4 built as ``scripts/run_bench.sh`` builds it (2026-12-27). The runs not in the table pass there.
 

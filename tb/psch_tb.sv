@@ -76,12 +76,17 @@ package psch_bench_pkg;
   // sources in one group of the round-robin search
   localparam int SEARCH_GROUP_SIZE = 32;
 
-  // Sustained phase D: the list engine's slot sequence after a core reset,
-  // and lists of sources 32g to 32g + 31 kept in PQ bank g
+  // the list engine's slot sequence after a core reset, and the PQ banks
   localparam logic [15:0] SLOT_SEQUENCE_RESET = 16'hace0;
   localparam int PQ_BANKS = 4;
+  localparam int PQ_BANK_WORDS = 256;
+
+  // sustained phase D, lists of sources 32g to 32g + 31 kept in PQ bank g
   localparam int ONE_BANK_DEPTH = 4;
   localparam int ONE_BANK_CYCLES = 1000;
+
+  // errors, new lists after a core reset
+  localparam int SLOT_LISTS = 13;
 
   class psch_bench;
 
@@ -1681,56 +1686,98 @@ package psch_bench_pkg;
       check_static_registers();
       config_access(REG_ID, 1'b0, 0, response);
 
-      first_slot_after_reset();
+      slots_after_reset();
     endtask
 
-    // The first data header after a core reset is stored at slot 0 (PQ0
-    // word 0). A quantum of 1 gives its source 64 done visits before the
-    // grant, each reading the entry, and we plant the double error between
-    // the write and the pull's departure.
-    task first_slot_after_reset();
-      int     source;
-      int     waited;
-      int     flips_before;
-      longint pulls_before;
-      int     live[$];
+    // After a core reset, new lists one at a time, each of one 1,024-byte
+    // pull on a source with a quantum of 1, so its 64 visits send nothing and
+    // keep reading the list's first entry. Nothing is freed in the phase, so
+    // every bank hands out its words in increasing order. Slot A of each list
+    // is then the next unused word of bank r, and B takes the next one of
+    // bank r + 1, with r from the slot sequence. We plant a double error in
+    // the predicted A between the write and the pull's departure, and the
+    // token must name that slot. The 13 start banks span 24 shifts of the
+    // sequence, so every bit of its reset value and every tap moves one.
+    task slots_after_reset();
+      int          sources[$];
+      int          next_word[PQ_BANKS];
+      int          bank;
+      int          slot;
+      int          waited;
+      int          slowest;
+      int          flips_before;
+      int          lost;
+      longint      pulls_before;
+      logic [15:0] state;
+      string       banks;
+      string       where;
 
       drain();
       vif.rst_n = 1'b0;
       wait_cycles(CORE_RESET_CYCLES);
       vif.rst_n = 1'b1;
       wait_ready_after_reset(1'b0);
-      source = 57;
-      set_quantum(source, 1);
+      for (int k = 0; k < SLOT_LISTS; k++) sources.push_back(57 + 23 * k);
+      foreach (sources[k]) set_quantum(sources[k], 1);
       drain();
 
-      model.errors_expected.push_back('{MEMORY_PQ, 0, source});
-      pulls_before = model.pull_tokens;
-      send_data(source, 1024);
-      wait_sent();
-      wait_cycles(30);
-      flips_before = psch_fault_pkg::flips_done;
-      plant_flip("u_pq0.", 0, flip_mask(64, 0, 1'b1));
-
-      waited = 0;
-      while (model.errors_expected.size() > 0) begin
-        @(negedge vif.clk);
-        waited++;
-        if (model.pull_tokens != pulls_before)
-          fail($sformatf("first pull after a core reset left as a pull token of source %0d %0d cycles after a double error was planted in slot 0 (PQ0 word 0), so it was not held there",
-                         source, waited));
-        if (waited > 2000)
-          fail($sformatf("no error token for slot 0 (PQ0 word 0) %0d cycles after a double error was planted under the first pull after a core reset",
-                         waited));
+      plan_enqueues();
+      state = slot_sequence;
+      banks = "";
+      foreach (sources[k]) begin
+        banks = {banks, $sformatf(" %0d", state[1:0])};
+        state = sequence_step(sequence_step(state));
       end
-      if (psch_fault_pkg::flips_done == flips_before) fail("the double error was never planted in PQ0 word 0");
-      $display("errors: first pull after a core reset read slot 0 with a double error after %0d cycles", waited);
-      model.uncorrectable[MEMORY_PQ]++;
-      settle_lost_list(source);
-      set_quantum(source, DEFAULT_QUANTUM);
+      $display("errors: start banks of %0d lists after a core reset:%s", sources.size(), banks);
+
+      foreach (next_word[b]) next_word[b] = 0;
+      pulls_before = model.pull_tokens;
+      slowest = 0;
+      foreach (sources[k]) begin
+        bank = slot_sequence[1:0];
+        slot = bank * PQ_BANK_WORDS + next_word[bank];
+        next_word[bank]++;
+        next_word[(bank + 1) % PQ_BANKS]++;
+        where = $sformatf("list %0d after a core reset (source %0d, start bank %0d, slot A %0d in PQ%0d word %0d)",
+                          k, sources[k], bank, slot, bank, slot % PQ_BANK_WORDS);
+
+        model.errors_expected.push_back('{MEMORY_PQ, slot, sources[k]});
+        send_planned(sources[k], 1024);
+        wait_sent();
+        if (enqueues != planned_enqueues)
+          fail($sformatf("%0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, planned_enqueues));
+        wait_cycles(30);
+        flips_before = psch_fault_pkg::flips_done;
+        plant_flip($sformatf("u_pq%0d.", bank), slot % PQ_BANK_WORDS, flip_mask(64, 0, 1'b1));
+
+        waited = 0;
+        while (model.errors_expected.size() > 0) begin
+          @(negedge vif.clk);
+          waited++;
+          if (model.pull_tokens != pulls_before)
+            fail($sformatf("%s: a pull token of source %0d left %0d cycles after a double error was planted in slot A, so the list's entry was not there",
+                           where, pull_token_source, waited));
+          if (waited > 2000)
+            fail($sformatf("%s: no error token %0d cycles after a double error was planted in slot A", where, waited));
+        end
+        if (psch_fault_pkg::flips_done == flips_before) fail($sformatf("%s: the double error was never planted", where));
+        if (waited > slowest) slowest = waited;
+      end
+      $display("errors: %0d lists after a core reset read slot A with a double error, error tokens at most %0d cycles after the flip",
+               sources.size(), slowest);
+
+      // every list dropped with its one pull
+      wait_cycles(200);
+      if (model.pull_tokens != pulls_before)
+        fail($sformatf("a pull token of source %0d left after its list was dropped on a double error", pull_token_source));
+      foreach (sources[k]) begin
+        lost = model.drop_source(sources[k]);
+        if (lost != 1) fail($sformatf("list %0d after a core reset (source %0d) dropped with %0d entries, expected 1", k, sources[k], lost));
+        set_quantum(sources[k], DEFAULT_QUANTUM);
+      end
+      model.uncorrectable[MEMORY_PQ] += sources.size();
       check_status();
-      live = '{source};
-      liveness(live);
+      liveness(sources);
     endtask
 
     // ------------------------------------------------------------------
@@ -2139,8 +2186,8 @@ package psch_bench_pkg;
       foreach (bank_turn[b]) bank_turn[b] = 0;
     endfunction
 
-    task send_planned(int source);
-      send_data(source, 64);
+    task send_planned(int source, int length = 64);
+      send_data(source, length);
       slot_sequence = sequence_step(sequence_step(slot_sequence));
       planned_enqueues++;
     endtask
