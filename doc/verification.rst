@@ -283,7 +283,7 @@ With those checks only bits 1:0 of the LFSR's first value after a core reset sti
 Results
 -------
 
-The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit babf971 and the bench of commit e079b0a, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 11.1 s together. The RTL of commit 64ee6c4 with the bench of commit 5908868 gave the same figures, apart from those of ``fairness,rounds``, whose group phase came later, and of ``control,limits``, whose paced window is longer since 0a763cb (``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000).
+The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit 89ea3f3 and the bench of commit 49ebc49, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 9.6 s together. The RTL of babf971 with the bench of e079b0a gave the same figures, apart from those of the phases and checks added since (the third and fourth phases of ``sustained``, the LFSR lists of ``errors``, the first reset edge of ``reset``) and ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 998 and 71,154 cycles of ``lists``. The RTL of commit 64ee6c4 with the bench of commit 5908868 gave the same figures, apart from those of ``fairness,rounds``, whose group phase came later, and of ``control,limits``, whose paced window is longer since 0a763cb (``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000).
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +303,19 @@ The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL 
      - 79, 57 and 28 refused writes
    * - ``reset,token_reset``
      - pass
-     - no paced token in the last 360 cycles of the long token reset of ``reset`` (44 allowed), ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,038, ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 998, ``short_token_reset_rate_permille`` 500
+     - no paced token in the last 360 cycles of the long token reset of ``reset`` (44 allowed), ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,038, ``token_reset_resume_cycles`` 16, ``token_reset_rate_permille`` 996, ``short_token_reset_rate_permille`` 500, 24,726 cycles
    * - ``errors``
      - pass
-     - 2,096 pull tokens checked for turns in the DEF0 bit sweep, at most 4 of one source in a row and the counts at most 3 apart, and the first slot after a core reset, by a planted double error (error token after 11 cycles)
+     - 2,096 pull tokens checked for turns in the DEF0 bit sweep, at most 4 of one source in a row and the counts at most 3 apart, and the first slots of 13 lists after a core reset, by planted double errors (start banks 0 3 2 1 0 1 3 2 0 3 1 2 1, each error token within 11 cycles), 24,502 cycles
    * - ``rates,sustained``
      - pass
-     - ``two_source_round_rate_permille`` 1,000, ``round_change_gap_cycles`` 0, one source 500, two 1,000, three 1,000, 64 sources 1,000, repull list and one source 1,000, ``sustained_rate_permille`` 1,000, ``sustained_token_gap_cycles`` 0, ``bank_hdr_ready_low_cycles`` 0
+     - ``two_source_round_rate_permille`` 1,000, ``round_change_gap_cycles`` 0, one source 500, two 1,000, three 1,000, 64 sources 1,000, repull list and one source 1,000, ``sustained_rate_permille`` 1,000, ``sustained_token_gap_cycles`` 0, ``bank_hdr_ready_low_cycles`` 0, ``order_128`` and ``order_256`` 1,000 headers and 1,000 tokens in every window with ``hdr_ready`` low in no cycle, ``one_bank_hdr_rate_permille`` 873 (127 cycles low, a figure only) with 1,000 tokens, 47,734 cycles
    * - ``fairness,rounds``
      - pass
      - ``fairness_error_permille`` 6, ``lone_source_line_permille`` 988, ``group_turn_breaks`` 0, ``group_share_error_permille`` 1, ``rounds_gap_permille`` 31, ``rounds_share_error_permille`` 1, ``zero_length_gap_permille`` 198, ``zero_length_pulls_per_round`` 256, 78,239 cycles
    * - ``lists``
      - pass
-     - 660 pulls held of 660 allowed, the HEAD buffer overrun at 12 offsets, 71,154 cycles
+     - 660 pulls held of 660 allowed, the HEAD buffer overrun at 12 offsets, 71,188 cycles
    * - ``transmit``
      - pass
      -
@@ -327,31 +327,36 @@ The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL 
 
 ``paced_rate_permille`` is above 1,000 because its window of 300 cycles starts with credit in the bucket, which can hold up to ``BURST_LIMIT`` (8,192 bytes), and that credit drains within the window. A copy of the bench that printed the bound B' found 1,369 bytes at the start of the window and -187 bytes at its end. The 20,244 paced bytes of the window exceed the 18,688 credited by exactly that fall. The run requires at least 950.
 
-The sign-off's function checks were run on the RTL of commit 64ee6c4 with the bench of that commit (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-27), and all four passed. With the RTL of babf971 and the bench of e079b0a the same checks (and ``lock``) passed on 2026-12-27 as the last column gives.
+The sign-off's function checks were run on the RTL of commit 64ee6c4 with the bench of that commit (``signoff run signoff/psch.toml --only design,bench,coverage,mutants -j 4``, 2026-12-27), and all four passed. With the RTL of babf971 and the bench of e079b0a, and with the RTL of 89ea3f3 and the bench of 49ebc49, the same checks (and ``lock``, ``-j 3`` for the last) passed on 2026-12-27 as the last two columns give.
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 15 31
+   :widths: 22 19 12 22 25
 
    * - sign-off check
      - RTL and bench of 64ee6c4
      - bar
      - RTL of babf971, bench of e079b0a
+     - RTL of 89ea3f3, bench of 49ebc49
    * - lines
      - 1,327 of 1,340 (99.0%)
      - 90%
      - 1,386 of 1,399 (99.1%)
+     - 1,388 of 1,401 (99.1%)
    * - branches
      - 445 of 449 (99.1%)
      - 90%
      - 457 of 461 (99.1%)
+     - 456 of 460 (99.1%)
    * - mutants, all
      - 29 of 30 caught (96.7%)
      - 26 of 30
      - 30 of 30 caught
+     - 30 of 30 caught
    * - mutants, control logic
      - 20 of 20 caught (100%)
      - 14 of 20
+     - 20 of 20 caught
      - 20 of 20 caught
 
 The one survivor was ``head_fields[46]`` stuck at 0 in the liveness of the HEAD write buffer's entry 11 (``rtl/psch_source_table.sv``), which holds a write only when the other eleven entries are live. The bench of commit 5908868 adds a phase to ``lists`` that fills the buffer with field 2 alone in entry 11, and a copy of the RTL with that mutant then fails ``lists`` at the assertion ``head_replaced``, and with assertions off at a wrong pull token of source 38 (``scripts/run_bench.sh +test=lists``, seeds 1 to 3, 2026-12-27). The sign-off's function checks on the RTL of 64ee6c4 with the bench of 5908868 (the same command, 2026-12-27) catch 30 of 30 and 20 of 20 mutants, with the same coverage.
