@@ -257,3 +257,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - r11
+     - c080ad4
+     - ``make signoff VARIANT=r11 THREADS=12`` from a clean clone of c080ad4, stopped after global placement when a review found the bank LFSR outside a clock gate (mended in 89ea3f3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 193.27 x 129.06 um
+     - ``bench_bank_order.rst``

@@ -1136,6 +1136,12 @@ package psch_bench_pkg;
           vif.rst_n = 1'b1;
         end
       join
+      resume_after_core_reset();
+      new_sources_after_reset();
+    endtask
+
+    // queued stimulus dropped, then the block back from the reset
+    task resume_after_core_reset();
       header_queue.delete();
       descriptor_queue.delete();
       token_hold = 1'b0;
@@ -1143,7 +1149,6 @@ package psch_bench_pkg;
       wait_ready_after_reset(1'b1);
       drain();
       check_static_registers();
-      new_sources_after_reset();
     endtask
 
     // A core reset that falls between two edges while both east outputs are
@@ -1184,13 +1189,7 @@ package psch_bench_pkg;
       $display("reset: rst_n low %0.3f ns before the edge of cycle %0d, east outputs %s", clk_period_ns / 2.0 - offset, cycle + 1, state);
       #(CORE_RESET_CYCLES * clk_period_ns);
       vif.rst_n = 1'b1;
-      header_queue.delete();
-      descriptor_queue.delete();
-      token_hold = 1'b0;
-      transmit_hold = 1'b0;
-      wait_ready_after_reset(1'b1);
-      drain();
-      check_static_registers();
+      resume_after_core_reset();
     endtask
 
     // Token reset alone with a paced backlog. The bucket bound in the model
