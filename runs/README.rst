@@ -267,3 +267,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - not run
      - 193.27 x 129.06 um
      - ``bench_bank_order.rst``
+   * - r12
+     - 89ea3f3
+     - ``make signoff VARIANT=r12 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone of 89ea3f3: GDS in 2 h 05 min (1,696 hold buffers after the tree, 238 at global route, 691,541 um of wire, detailed route at 0 violations), stopped at the start of its ECO when the machine shut down, with its build folder lost
+     - not read
+     - not read
+     - not read
+     - none (M2 52.9%)
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - none

@@ -8,7 +8,7 @@ The picture is r10-eco's final layout, of the RTL of babf971, with every cell co
 
 ## Targets and results
 
-The current RTL is commit c080ad4, which draws the bank of each pull-queue slot from an LFSR, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Its layout is run r11, from `make signoff VARIANT=r11` in a clean clone of c080ad4.
+The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Run r12, `make signoff` in a clean clone of 89ea3f3, reached the GDS and stopped at the start of its ECO when its machine shut down. Its layout is now run r13, from `make signoff VARIANT=r13 THREADS=12` in a clean clone of 513913b, whose RTL, constraints and flow are those of 89ea3f3.
 
 The table gives the figures of r10-eco, the layout of the RTL before the change (babf971). Its sign-off came from one build folder over four commits, not from one `make signoff` run: `make -C flow final` at babf971, the ECO's first pass under `make signoff` at b6523e2 (stopped at -2.8 ps setup), `make -C flow eco-rounds` at f369e57, and the views, `signoff run --record` and our own checks at 78d8ceb, which gave `SIGNOFF PASS psch: 29 passed` (`runs/make_signoff.rst`).
 
