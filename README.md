@@ -65,7 +65,7 @@ What is still open:
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta and watches four positions of one group at a time.
-- CI from a fresh clone with an empty HOME took 628 s at 6d5059c beside two drc draws of sign-off, 753 s at b6523e2 beside r10's ECO, and 662 s at b96f1e7 with nothing else running. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 628 s at 6d5059c beside two drc draws of sign-off, 753 s at b6523e2 beside r10's ECO, 662 s at b96f1e7 with nothing else running, and 1,153 s at 5558b98 beside the synthesis and placement of run r13 on twelve threads, of which 577 s in its own synthesis, within 47 s of the 20 minutes that CI may take. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
