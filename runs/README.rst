@@ -277,3 +277,23 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router)
      - 193.27 x 129.06 um
      - none
+   * - r13
+     - 89ea3f3
+     - ``make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone of 513913b: GDS in 3 h 40 min (1,696 hold buffers after the tree and 238 at global route, 691,541 um of global-route wire, as in r12; detailed route at 0 violations after seven passes), then the ECO; stopped during its views
+     - -14.41 ps in the flow's final report
+     - -47.26 ps (flow's final report)
+     - -5.8 ps at FF by the ECO's extraction before its repair
+     - none (M2 52.9%)
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``
+   * - r13-eco
+     - 89ea3f3
+     - r13's ECO under ``make signoff`` (81 hold buffers, six leaf-split buffers, 25 cells resized), routed clean in six passes, no round needed; views by ``make views VARIANT=r13-eco`` at 513913b
+     - +1.2 ps (ECO's extraction)
+     - 0
+     - +6.7 ps at FF, +27.6 ps at SS (ECO's extraction)
+     - none
+     - 0 (router)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

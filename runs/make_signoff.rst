@@ -601,3 +601,66 @@ With the pending rows removed and the run's figures recorded (17b1024), ``signof
    SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``record`` held all 51 recorded figures to ``runs/signoff.csv``. Two further drc draws (``signoff run signoff/psch.toml -D variant=r10-eco --only drc --seed N``, N = 2 and 3, two jobs each, each with its own ``--out``) passed, each on 56 windows with 0 judged markers and 22,849 and 24,104 markers in the rules that stock blocks break too. Seeds 4 and 5, which r9-eco also had, were not run.
+
+Runs r12 and r13: the layout of the pull queue's bank LFSR
+----------------------------------------------------------
+
+r12 and r13 carry the RTL of 89ea3f3, whose pull queue draws each slot's bank from an LFSR (``bench_bank_order.rst``). r12, ``make signoff VARIANT=r12 THREADS=12 SIGNOFF_JOBS=12`` in a clean clone of 89ea3f3, reached the GDS and stopped at the start of its ECO when its machine shut down, and its build folder was lost with the machine. r13 is the same command, ``make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12``, in a clean clone of 513913b with ``build/`` an empty folder under ``/var/cache``, started on 2026-12-27 at 18:49:53. 513913b differs from 89ea3f3 in the bench and documents only. A CI run shared the machine with r13's synthesis and placement for its first 19 minutes.
+
+.. list-table:: Stage times of r13, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 9 min 54 s
+     - 69,671 cells (``synth_stat.txt``), beside CI's own synthesis
+   * - floorplan
+     - 3 min 15 s
+     - the frozen outline
+   * - placement
+     - 22 min 17 s in global placement
+     -
+   * - resizing, detailed placement, repair after placement, clock tree
+     - 26 min 46 s
+     - 1,696 hold buffers after the tree
+   * - global route
+     - 21 min 41 s
+     - no overflow (M2 at 52.9%), 691,541 um, 238 hold buffers, setup +0.35 ps at the slow corner (estimate)
+   * - detailed route
+     - 1 h 53 min 56 s
+     - 0 violations after seven passes (27,476, 3,559, 2,735, 22, 4, 4, 0), 28.0 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 9 min 24 s
+     - setup -14.41 ps (TNS -47.26 ps) in the flow's final report
+
+From the start to the GDS r13 took 3 h 40 min. Its hold buffer counts and global-route wire length are those that r12 printed at the same stages, so the two runs, at the same flow and thread count, placed and routed alike as far as those figures show; no other figure of r12 was kept.
+
+The ECO began at 22:30 and ended at 23:33. Its first repair added 81 hold buffers and six buffers in four split clock leaves, resized 25 cells, and estimated setup at +2.2 ps and hold at FF at +10.1 ps. Its routing took six passes (1,098, 63, 35, 2, 2, 0) in 21 min 51 s. The extraction after it read setup +1.2 ps and hold at FF +6.7 ps, above the round floors of 0.1 and 6.2 ps, so no round ran.
+
+.. list-table:: The ECO's figures in ps, worst slack (TNS)
+   :header-rows: 1
+
+   * - corner
+     - before, extracted
+     - first repair, estimate
+     - after routing, extracted
+   * - slow, setup
+     - -14.4 (-47.3)
+     - +2.2
+     - +1.2
+   * - slow, hold
+     - -1.2 (-1.2)
+     - +27.7
+     - +27.6
+   * - fast, setup
+     - +357.9
+     - +355.6
+     - +358.1
+   * - fast, hold
+     - -5.8 (-7.2)
+     - +10.1
+     - +6.7
+
+At 513913b the committed views are r10-eco's, and ``rebuilt`` holds them to the views just built, so sign-off there would fail on that check alone. r13 was therefore to be stopped once its views were built, the views committed, and ``make signoff`` run again at that commit in the same build folder, where make takes the flow's stages as they are and runs the ECO, the views, sign-off and our own checks. The make was stopped at 23:44, during its views, by a watcher of ours that was to stop it once the views were built and matched the views step's own command line, which names the sign-off step that follows it. So r13 did not reach sign-off. ``make views VARIANT=r13-eco`` at 513913b, the command that ``make signoff`` runs, then built the views from an empty folder.

@@ -2,13 +2,13 @@
 
 `psch` is the receiver-driven pull scheduler and the sender request queues of one 400 GbE NIC port. Data headers from the receive parser become pull tokens, one per packet, shared between 384 sources by deficit round robin, paced to the line rate by a token clock, with repulls for trimmed packets ahead of every source. Posted transmit descriptors wait in eight class rings and leave one for each pull that a remote receiver sends. Every SRAM word carries a Hsiao SEC-DED code. The block is one flat ASAP7 hard macro with ten SRAM macros, to close at 800 MHz at SS on a yield-approved cell list, and the NIC carries two of them.
 
-![Final layout of psch, run r10-eco](runs/psch_r10_eco_final.png)
+![Final layout of psch, run r13-eco](runs/psch_r13_eco_final.png)
 
-The picture is r10-eco's final layout, of the RTL of babf971, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r9_eco_final.png` has the layout before the arbiter's choice among grants in flight.
+The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell coloured by its unit and the macros in slate blue. A gate takes the unit of the nearest register or SRAM that it feeds, and the legend gives each unit's cell area. Grey holds only what belongs to no unit: the clock tree, the `scan_en` tree and the few cells that feed only ports. `flow/psch/picture.tcl` and `flow/psch/picture.py` draw it from the database (`make -C flow picture`); `runs/psch_r10_eco_final.png` has the layout before the pull queue's bank LFSR.
 
 ## Targets and results
 
-The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Run r12, `make signoff` in a clean clone of 89ea3f3, reached the GDS and stopped at the start of its ECO when its machine shut down. Its layout is now run r13, from `make signoff VARIANT=r13 THREADS=12` in a clean clone of 513913b, whose RTL, constraints and flow are those of 89ea3f3.
+The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Its layout is r13-eco. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 513913b, whose RTL, constraints and flow are those of 89ea3f3, built the flow to GDS and the ECO and was stopped during its views; `make views VARIANT=r13-eco` at 513913b then built the views that `views/` holds. Sign-off has not run on r13-eco. The step that remains is `make signoff VARIANT=r13` at the commit that holds these views, in the same build folder (`runs/make_signoff.rst`).
 
 The table gives the figures of r10-eco, the layout of the RTL before the change (babf971). Its sign-off came from one build folder over four commits, not from one `make signoff` run: `make -C flow final` at babf971, the ECO's first pass under `make signoff` at b6523e2 (stopped at -2.8 ps setup), `make -C flow eco-rounds` at f369e57, and the views, `signoff run --record` and our own checks at 78d8ceb, which gave `SIGNOFF PASS psch: 29 passed` (`runs/make_signoff.rst`).
 
@@ -37,7 +37,7 @@ Figures that rest on the typical-only SRAM views (every slack figure whose path 
 
 ## Release
 
-Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, the views committed under `views/` (8accbf9) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
+Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, the views committed under `views/` at 8accbf9 (`views/` now holds r13-eco's) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
@@ -49,7 +49,7 @@ The second RTL change after the freeze, at 64ee6c4, carries one token and one he
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views of r10-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). Nothing stands in `signoff/pending`, and `signoff run signoff/psch.toml -D variant=r10-eco --release -j 12` at 17b1024 gave `SIGNOFF PASS psch: 30 passed`, with `record` holding the run's figures to `runs/signoff.csv` (51 of 51).
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views, with checks that passed on r10-eco's (`rebuilt` holds the committed views to each build; `views/` now holds r13-eco's, on which no sign-off has run). Nothing stands in `signoff/pending`, and `signoff run signoff/psch.toml -D variant=r10-eco --release -j 12` at 17b1024 gave `SIGNOFF PASS psch: 30 passed`, with `record` holding the run's figures to `runs/signoff.csv` (51 of 51).
 
 What is still open:
 
