@@ -11,7 +11,16 @@ psch,bench_limits_paced_rate_permille,1001
 psch,bench_limits_share_error_permille,0
 psch,bench_lone_source_line_permille,988
 psch,bench_many_source_rate_permille,1000
+psch,bench_one_bank_hdr_rate_permille,873
+psch,bench_one_bank_hdr_ready_low_cycles,127
+psch,bench_one_bank_token_rate_permille,1000
 psch,bench_one_source_rate_permille,500
+psch,bench_order_128_hdr_rate_permille,1000
+psch,bench_order_128_hdr_ready_low_cycles,0
+psch,bench_order_128_token_rate_permille,1000
+psch,bench_order_256_hdr_rate_permille,1000
+psch,bench_order_256_hdr_ready_low_cycles,0
+psch,bench_order_256_token_rate_permille,1000
 psch,bench_paced_rate_permille,1083
 psch,bench_pull_txd_latency_cycles,4
 psch,bench_repull_latency_cycles,8
@@ -25,8 +34,8 @@ psch,bench_sustained_rate_permille,1000
 psch,bench_sustained_token_gap_cycles,0
 psch,bench_three_source_rate_permille,1000
 psch,bench_token_reset_pulls_held,1038
-psch,bench_token_reset_rate_permille,998
-psch,bench_token_reset_resume_cycles,14
+psch,bench_token_reset_rate_permille,996
+psch,bench_token_reset_resume_cycles,16
 psch,bench_token_reset_tokens,100
 psch,bench_token_reset_tokens_allowed,105
 psch,bench_two_source_rate_permille,1000
@@ -35,16 +44,16 @@ psch,bench_workload_end_ns,12094
 psch,bench_workload_start_ns,8344
 psch,bench_zero_length_gap_permille,198
 psch,bench_zero_length_pulls_per_round,256
-psch,cell_area_um2,9835.23
+psch,cell_area_um2,9851.15
 psch,core_area_um2,24942.9
 psch,die_area_um2,26354
 psch,excepted_endpoints,40
 psch,exceptions,13
-psch,hold_slack_ns,0.010028
+psch,hold_slack_ns,0.006732
 psch,max_delays_ns,1.25
 psch,period_ns,1.25
-psch,power_mw,63.2112
-psch,setup_slack_ns,0.007372
-psch,synth_cells,69684
-psch,timed_endpoints,51488
-psch,wire_length_um,555179
+psch,power_mw,63.0876
+psch,setup_slack_ns,0.001179
+psch,synth_cells,69661
+psch,timed_endpoints,51561
+psch,wire_length_um,559502
