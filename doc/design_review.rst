@@ -191,7 +191,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - The bank LFSR of c080ad4 is a 16-bit bank with a common load enable outside a clock gate, against the clock gating rule, and its all-zero state, reached by an upset or a scan load without the core reset, stopped the sequence. A copy reset to zero failed six of the twelve bench runs (the workload backlog stopped at 520 pulls).
      - minor
      - The LFSR sits behind its own clock gate with ``rst`` in the enable, and its feedback also flips while bits 14:0 are zero, so all 65,536 states lie in one cycle.
-     - bench, all twelve runs on the RTL of 89ea3f3; run r12
+     - bench, all twelve runs on the RTL of 89ea3f3; run r13
    * - L20
      - With slot banks drawn at random the four banks fill unevenly, so within about 40 entries of a full pull queue the free entries can lie mostly in one bank, which hands out one a cycle. Runs of 100,000 cycles that held the queue that full lost 3 to 7 header cycles, none with slots taken in turn.
      - minor

@@ -76,7 +76,7 @@ Clocks
 
 The token clock paces the pull tokens, so it comes from the port's own link clock and follows its real line rate.
 
-On r10-eco the sign-off reads the mean arrival of ``clk`` at the registers as 326 ps at SS, 239 ps at TT and 190 ps at FF, and of ``token_clk`` as 76, 54 and 43 ps. The skew of ``clk`` is 105.5 ps over all registers and 59.6 ps over the port registers, and the worst clock slew is 36.5 ps. The Liberty views carry each corner's latency as the clock tree path of the clock pins (see Figures of r13-eco below).
+On r13-eco the sign-off reads the mean arrival of ``clk`` at the registers as 340 ps at SS, 249 ps at TT and 198 ps at FF, and of ``token_clk`` as 81, 58 and 46 ps. At SS the ``clk`` arrivals of the 249 port registers lie within 43.3 ps of that mean and those of all 9,755 registers within 62.1 ps, and the worst clock slew at TT is 33.8 ps. The Liberty views carry each corner's latency as the clock tree path of the clock pins (see Figures of r13-eco below).
 
 Resets
 ------
@@ -250,7 +250,7 @@ The Liberty check derives the block's timing again in an OpenSTA session of its 
 
 The 0.1 ps was set for the straight lines of the early table between its points, which on r5-eco lay up to 0.03 ps above the block's own curve at the SDC's loads, and on r8-eco 0.34 ps. Those loads are now points of the tables. ``check/ports_CORNER.txt``, ``ports_late_CORNER.txt`` and ``ports_early_CORNER.txt`` list every figure of both sides. ``make -C flow views-check-case`` plants six faults, each of which must fail its check: a LEF without ``txd_valid``, ``hdr_valid`` moved by 48 nm, two bits swapped in the pin table, ``txd_ready`` renamed in a Liberty view, the hold of ``desc_valid`` 5 ps short in the slow view, and the early clock-to-output of ``txd_valid`` 5 ps late in the slow early view.
 
-On r10-eco every check passes at all three corners, beside its sign-off (``make -k -j3 signoff-run layout-checks views-check VARIANT=r10-eco``). On r5-eco, where the figures below were read, every check passed as well (``make -C flow views-check VARIANT=r5-eco``). Each corner compares 1,968 figures. The input setup and hold slacks of the views agree with the block's within 0.001 ps, the latest clock-to-output within 0.23 ps at the SDC's load and 0.001 ps at 46.08 fF, the earliest lies at most 0.03 ps later than the block's, and the clock tree paths agree exactly. Each planted fault fails its check, the short hold of ``desc_valid`` in the late view alone and the late early table of ``txd_valid`` in the pair of views.
+On r13-eco every check passes at all three corners, beside its sign-off, in ``make signoff VARIANT=r13`` at 7bb8445. On r5-eco, where the figures below were read, every check passed as well (``make -C flow views-check VARIANT=r5-eco``). Each corner compares 1,968 figures. The input setup and hold slacks of the views agree with the block's within 0.001 ps, the latest clock-to-output within 0.23 ps at the SDC's load and 0.001 ps at 46.08 fF, the earliest lies at most 0.03 ps later than the block's, and the clock tree paths agree exactly. Each planted fault fails its check, the short hold of ``desc_valid`` in the late view alone and the late early table of ``txd_valid`` in the pair of views.
 
 Figures of r13-eco
 ~~~~~~~~~~~~~~~~~~

@@ -289,11 +289,11 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - ``make_signoff.rst``
    * - r13-eco
      - 89ea3f3
-     - r13's ECO under ``make signoff`` (81 hold buffers, six leaf-split buffers, 25 cells resized), routed clean in six passes, no round needed; views by ``make views VARIANT=r13-eco`` at 513913b
-     - +1.2 ps (ECO's extraction)
+     - r13's ECO under ``make signoff`` (81 hold buffers, six leaf-split buffers, 25 cells resized), routed clean in six passes, no round needed; views by ``make views VARIANT=r13-eco`` at 513913b, committed at 7bb8445; then ``make signoff VARIANT=r13`` at 7bb8445 in the same folder, with the flow's stages up to date: the same ECO figures, the same views, SIGNOFF PASS and every own check passing
+     - +1.18 ps (sign-off, SRAM path, estimate)
      - 0
-     - +6.7 ps at FF, +27.6 ps at SS (ECO's extraction)
+     - +6.73 ps at FF, +16.97 at TT, +27.63 at SS, the same in shift mode (sign-off)
      - none
-     - 0 (router)
+     - 0 (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``

@@ -64,7 +64,7 @@ is as rare as with random placement.
 A review of c080ad4 (rows L19 to L21 of the design review) found the LFSR, a 16-bit bank with one
 load enable, outside a clock gate, and its all-zero state stuck: a copy reset to zero failed six of
 the twelve runs. Commit 89ea3f3 puts it behind its own gate and flips the feedback while bits 14:0 are
-zero. Run r11 of c080ad4 was stopped after its global placement for that change, and r12 lays out
+zero. Run r11 of c080ad4 was stopped after its global placement for that change, and r12 and r13 lay out
 89ea3f3. The review also built a Markov chain of the pool under random banks: 1.5 entries on average,
 above the mark of eight in one cycle in about 9 million, with the RTL's counts over 100,000 cycles close
 to the chain's. In 65 other header orders from 64 to 384 sources (periods 2 to 16, index, reverse,
@@ -90,4 +90,4 @@ but the block gives no bound for such an order. Near a full pull queue the banks
 runs of 100,000 cycles within about 40 entries of full lost 3 to 7 header cycles (row L20). The same
 review found the HEAD write buffer, not the pool, lowering both streams in reverse index order with
 one pull a list: 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources, 973 at 384, the
-same on the RTL before c080ad4. Layout and sign-off of 89ea3f3 are run r12 (``make_signoff.rst``).
+same on the RTL before c080ad4. Layout and sign-off of 89ea3f3 are run r13 (``make_signoff.rst``); r12 was lost with its machine before its ECO.

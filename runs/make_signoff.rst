@@ -664,3 +664,53 @@ The ECO began at 22:30 and ended at 23:33. Its first repair added 81 hold buffer
      - +6.7
 
 At 513913b the committed views are r10-eco's, and ``rebuilt`` holds them to the views just built, so sign-off there would fail on that check alone. r13 was therefore to be stopped once its views were built, the views committed, and ``make signoff`` run again at that commit in the same build folder, where make takes the flow's stages as they are and runs the ECO, the views, sign-off and our own checks. The make was stopped at 23:44, during its views, by a watcher of ours that was to stop it once the views were built and matched the views step's own command line, which names the sign-off step that follows it. So r13 did not reach sign-off. ``make views VARIANT=r13-eco`` at 513913b, the command that ``make signoff`` runs, then built the views from an empty folder.
+
+With the views committed at 7bb8445, which changes only views, documents and run records, we pulled the clone to it and ran ``make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12`` in the same folder from 23:59:24. Make found every flow stage of r13 up to date, but for the GDS merge, whose rule depends on a phony check and which ran again in 14 seconds. The ECO ran whole again, from 00:00 to 00:51: its first repair, its routing and its extraction gave the same figures to the tenth of a picosecond, a change list of the same size (268 lines, 11,613 bytes; the first one's content was not kept to compare), and no round. ``make views`` then built views that equal the committed ones byte for byte, and the last step of the recipe ran sign-off with ``--record`` and our own checks side by side. The make ended by 01:33 without an error from make::
+
+   SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SCAN PASS 3708 cycles
+   XPROP PASS on seeds 1 2 3 4 5 6 7 8
+   CHECK CELLS PASS
+   check_floorplan: passed
+   check_targets: passed
+
+``rebuilt`` held the committed views to the new ones, 11 of 11, and the views' checks passed at all three corners. ``record`` wrote 58 figures to ``runs/signoff.csv``, committed at a965356.
+
+.. list-table:: r13-eco at sign-off, against r10-eco
+   :header-rows: 1
+
+   * - figure
+     - r10-eco
+     - r13-eco
+   * - setup at SS
+     - +7.37 ps
+     - +1.18 ps (the HEAD macro's read data to the write data of the fourth pull-queue macro, an estimate)
+   * - hold at FF, TT, SS (both modes)
+     - +10.03, +16.26, +27.88 ps
+     - +6.73, +16.97, +27.63 ps
+   * - cells synthesized, logic instances placed
+     - 69,684, 70,158
+     - 69,661, 70,807
+   * - cell area (sign-off's count)
+     - 9,835 um2
+     - 9,851 um2
+   * - utilization at the start and final (our checks)
+     - 59.4%, 60.8%
+     - 59.2%, 60.9%
+   * - wire length
+     - 555,179 um
+     - 559,502 um
+   * - port skew of ``clk`` at SS, clock slew at TT
+     - 59.6, 36.5 ps
+     - 43.3, 33.8 ps
+   * - power on the workload at TT (estimate)
+     - 63.2 mW
+     - 63.1 mW
+   * - static IR drop, worst rail (estimate)
+     - 2.93%
+     - 2.93% (VSS, at the DEF0 macro)
+   * - SLVT share of logic instances
+     - 15.8% (11,088 of 70,158)
+     - 14.2% (10,070 of 70,807)
+
+So one ``make signoff`` at one commit passed on r13-eco, but it did not build the flow's stages: those came from the run at 513913b in the same folder, from an empty folder, with the same RTL, constraints and flow. No run from an empty folder at one commit has passed for this RTL.

@@ -8,30 +8,30 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 
 ## Targets and results
 
-The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). It is not signed off: no `make signoff` run at one commit has passed for it. Its layout is r13-eco. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 513913b, whose RTL, constraints and flow are those of 89ea3f3, built the flow to GDS and the ECO and was stopped during its views; `make views VARIANT=r13-eco` at 513913b then built the views that `views/` holds. Sign-off has not run on r13-eco. The step that remains is `make signoff VARIANT=r13` at the commit that holds these views, in the same build folder (`runs/make_signoff.rst`).
+The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). Its layout is r13-eco, and the table gives its figures.
 
-The table gives the figures of r10-eco, the layout of the RTL before the change (babf971). Its sign-off came from one build folder over four commits, not from one `make signoff` run: `make -C flow final` at babf971, the ECO's first pass under `make signoff` at b6523e2 (stopped at -2.8 ps setup), `make -C flow eco-rounds` at f369e57, and the views, `signoff run --record` and our own checks at 78d8ceb, which gave `SIGNOFF PASS psch: 29 passed` (`runs/make_signoff.rst`).
+`make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` at 7bb8445, in a clean clone, gave `SIGNOFF PASS psch: 29 passed` and passed every one of our own checks (the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views). That run did not build the flow's stages itself: its build folder held them from `make signoff VARIANT=r13` at 513913b, which has the same RTL, constraints and flow and was run from an empty folder, and make found them up to date. It ran the ECO, the views, sign-off and our own checks. The first run was stopped during its views, and the views that `make views` then built from its ECO were committed at 7bb8445; the second run's ECO repeated the first one's figures, and its views equal the committed ones byte for byte. So the design is not signed off as the requirements define it, by one `make signoff` that builds every level from a clean checkout and passes: what passed is one `make signoff` at one commit on flow stages that the same command built at another commit with the same inputs (`runs/make_signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.25 ns | setup +7.37 ps, SRAM paths estimated | r10-eco, sign-off |
-| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +10.03 ps at FF, +16.26 ps at TT, +27.88 ps at SS, the same in shift mode | r10-eco, sign-off |
-| clock slew at TT | 60 ps | 36.5 ps | r10-eco, sign-off |
-| port skew of clk at SS | 62.5 ps | 59.6 ps | r10-eco, sign-off |
-| static IR drop per rail | 3% | 2.93% (estimate) | r10-eco, sign-off |
-| power on the workload at TT | none set | 63.2 mW (estimate) | r10-eco, sign-off |
-| DRC, LVS, routing | clean | no judged marker on the drawn 56 windows in each of three draws, no open or short | r10-eco, sign-off and two `--seed` draws |
-| cells | about 50,000 | 69,684 synthesized, 70,208 placed with the tree and repair buffers (384 sources) | r10-eco, sign-off |
-| SRAM macros | 10 to 12 | 10 | r10-eco |
-| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.4% at the start, 60.8% final | r10-eco, sign-off goals and `scripts/check_targets.tcl` |
+| core clock at SS 0.63 V 100 C | 1.25 ns | setup +1.18 ps, on an SRAM path, estimated | r13-eco, sign-off |
+| hold at every corner and mode | no violation, +6 ps for the chip's flat timing | +6.73 ps at FF, +16.97 ps at TT, +27.63 ps at SS, the same in shift mode | r13-eco, sign-off |
+| clock slew at TT | 60 ps | 33.8 ps | r13-eco, sign-off |
+| port skew of clk at SS | 62.5 ps | 43.3 ps | r13-eco, sign-off |
+| static IR drop per rail | 3% | 2.93% on VSS, 1.97% on VDD (estimates) | r13-eco, sign-off |
+| power on the workload at TT | none set | 63.1 mW (estimate) | r13-eco, sign-off |
+| DRC, LVS, routing | clean | no judged marker in sign-off's drawn windows, 0 routing violations, no open or short | r13-eco, sign-off |
+| cells | about 50,000 | 69,661 synthesized, 70,807 logic instances placed with the tree and repair buffers (384 sources) | r13-eco, sign-off and `scripts/check_cells.tcl` |
+| SRAM macros | 10 to 12 | 10 | r13-eco |
+| outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.2% at the start, 60.9% final | r13-eco, sign-off goals and `scripts/check_targets.tcl` |
 | stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window | sign-off bench, `+test=workload` |
 | two backlogged sources of equal quanta across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
 | coverage, lines and branches | 90% | 99.1%, 99.1% | sign-off coverage |
 | mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off mutants |
-| SLVT share of instances | 32% at most | 15.8% (11,088 of 70,158) | r10-eco final, `scripts/check_cells.tcl` |
-| instances outside the approved list | 0 | 0 | r10-eco final, `scripts/check_cells.tcl` |
+| SLVT share of instances | 32% at most | 14.2% (10,070 of 70,807) | r13-eco final, `scripts/check_cells.tcl` |
+| instances outside the approved list | 0 | 0 | r13-eco final, `scripts/check_cells.tcl` |
 
 Figures that rest on the typical-only SRAM views (every slack figure whose path touches an SRAM, the power and the IR drop) are estimates. `runs/README.rst` has the table of runs.
 
@@ -45,21 +45,21 @@ The RTL freeze is commit 5828ae6. It is the RTL of 399ede3, which runs r3 to r5 
 
 One RTL change came after the freeze, at 6e9e410, with the bench run that failed before it (row L12): the paced FIFO grew from 8 to 16 entries and the HEAD write buffer from 8 to 12, busy from 9 instead of 5. The workload run had lost 11 token slots at a round change and 3 header cycles at the HEAD buffer's busy mark in its 1,200-cycle window, which gave 990 per 1,000. The change adds 3,071 cells (58,678 at synthesis) and fills the frozen outline to 54.1% at the start, 2.1 points above the 52% of the requirements. The outline stays the locked one, so our floorplan and target checks now ask for at least 51% at the start (3e0f3d8) rather than 52% within a point.
 
-The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,136 cells in run r9 by the sign-off's count (14,468 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start. At babf971 the arbiter chooses a source with a grant in flight among the three picks in G2 to G4, which carry their own copy of the source's round bits, instead of searching all sources a second time. The picks are the same, cycle for cycle, on 99 bench runs, and synthesis gives 69,694 cells (`runs/bench_sustained.rst`).
+The second RTL change after the freeze, at 64ee6c4, carries one token and one header a cycle in sustained traffic (rows L13 and L14). The workload run had measured its 1,000 per 1,000 while the paced FIFO drained a preload made with the east readies low (row L15). In sustained traffic two backlogged sources gave 0.955 token a cycle, with a 7-cycle gap at each round change, 128 sources 982 to 999 tokens per 1,000 cycles, and bank conflicts lowered `hdr_ready` in up to 5 cycles of 1,000. Deficit rounds now overlap: a visit whose deficit is short refills and sends at once and ends the source's round, a done source may be granted for its next round in a slot that no eligible source can use, and G0 passes over sources with a grant still in the pipeline while another can be taken. The write pool of the pull queue has twelve entries, ready up to eight. Each change came with the bench runs that failed before it. Synthesis gives 73,136 cells in run r9 by the sign-off's count (14,468 more than the L12 RTL; a generic synthesis of the two changed units alone, at 512 sources, puts six in seven of the added gates in the arbiter's added searches and per-source state), which fill the frozen outline to 60.5% at the start. At babf971 the arbiter chooses a source with a grant in flight among the three picks in G2 to G4, which carry their own copy of the source's round bits, instead of searching all sources a second time. The picks are the same, cycle for cycle, on 99 bench runs, and synthesis gives 69,694 cells (`runs/bench_sustained.rst`). The third change, at c080ad4 with its clock gate at 89ea3f3, starts each enqueue's slots at a bank drawn from a 16-bit LFSR (rows L18 and L19), with the bench phase that failed before it, and synthesis gives 69,661 cells by the sign-off's count in r13.
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views, with checks that passed on r10-eco's (`rebuilt` holds the committed views to each build; `views/` now holds r13-eco's, on which no sign-off has run). Nothing stands in `signoff/pending`, and `signoff run signoff/psch.toml -D variant=r10-eco --release -j 12` at 17b1024 gave `SIGNOFF PASS psch: 30 passed`, with `record` holding the run's figures to `runs/signoff.csv` (51 of 51).
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). Nothing stands in `signoff/pending`.
 
 What is still open:
 
-- No `make signoff` run at one commit has passed since babf971, so the current RTL is not signed off.
-- Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8. The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
+- No `make signoff` run has built the current RTL from an empty build folder at one commit and passed. The passing run at 7bb8445 took its flow stages from the run at 513913b in the same folder. A run from an empty folder takes about four and a half hours on this machine with twelve threads (r13: 3 h 40 min to the GDS, 63 min of ECO, 15 minutes of views and 30 of sign-off).
+- Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
 - In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
-- Setup on r10-eco is +7.37 ps, on the select loop from `g1_group` to `g1_position`. Before the ECO the worst path ran from a HEAD write buffer field to a pull-queue pool entry (-31.22 ps in the flow's final report).
-- Two global placements with the same inputs and four pinned threads did not give the same placement, so figures of runs that differ only by such a repeat differ by a few percent.
+- Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
+- Two global placements with the same inputs and four pinned threads did not give the same placement. r12 and r13, with the same RTL and flow on twelve threads, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, and r13's ECO, run twice on one routed database, gave the same figures and views; no other repeat was compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
 - The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 36 ps off their targets.
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
