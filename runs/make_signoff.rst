@@ -714,3 +714,9 @@ With the views committed at 7bb8445, which changes only views, documents and run
      - 14.2% (10,070 of 70,807)
 
 So one ``make signoff`` at one commit passed on r13-eco, but it did not build the flow's stages: those came from the run at 513913b in the same folder, from an empty folder, with the same RTL, constraints and flow. No run from an empty folder at one commit has passed for this RTL.
+
+With the figures committed at a965356, ``signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release`` in the same clone passed in 27 minutes::
+
+   SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` held all 60 figures to ``runs/signoff.csv``.

@@ -37,7 +37,7 @@ Figures that rest on the typical-only SRAM views (every slack figure whose path 
 
 ## Release
 
-Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, the views committed under `views/` at 8accbf9 (`views/` now holds r13-eco's) and the figures of `runs/signoff.csv`. The release run of sign-off (`--release`, which allows nothing open) passed on it at 17b1024. `make release VARIANT=r10-eco` packs the views with a manifest, which builds them again first; it was not run for this release. GDS, netlists and SPEF stay in `build/` and are not committed.
+Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, with its views committed at 8accbf9. On r13-eco, with the views under `views/` (7bb8445) and the figures of `runs/signoff.csv` (a965356), the release run of sign-off, `signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release` at a965356 (which allows nothing open), gave `SIGNOFF PASS psch: 30 passed`, with `record` holding 60 of 60 figures. No release is named on r13-eco, since no `make signoff` from a clean checkout has passed for it. `make release VARIANT=NAME` packs the views with a manifest, which builds them again first. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
