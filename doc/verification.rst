@@ -70,7 +70,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Last, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
      - R6, L21
      -
    * - ``rates``, in ``+test=rates,sustained``
@@ -184,7 +184,7 @@ These points are weak or open:
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
 - A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. The fourth phase of ``sustained`` drives one, and on the RTL of commit 89ea3f3 (2026-12-27) ``hdr_ready`` was low in 127 of its 1,000 cycles, with 873 headers taken and a token in every cycle. These are figures and fail nothing. A copy of the bench with 40 windows in each part of the third phase (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
-- The bank LFSR's zero-state term is not tested. It acts only in the state reached at enqueue 31,795 after a core reset, or after an upset or a scan load, and a copy of the RTL without it passes all twelve runs. The last phase of ``errors`` checks the start banks of the first 13 enqueues after a core reset only, and it plants each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
+- The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 13 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
 - The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.
@@ -263,7 +263,7 @@ With the LFSR start bank (commit c080ad4), two mutants of the sign-off's draw su
 
 With these checks the twelve runs pass on the RTL of commit 89ea3f3 (``scripts/run_bench.sh``, 2026-12-27) in 9.8 s together. ``rates,sustained`` takes 47,734 cycles and ``reset,token_reset`` 24,726, against 43,595 and 22,564 with the bench of 870d776 on the same RTL.
 
-With those checks only bits 1:0 of the LFSR's first value after a core reset still reached a check, in the last phase of ``errors``, so copies of the RTL with another reset value, without tap 10 or with one shift an enqueue passed every run (design review row L21). That phase now follows 13 lists (see Runs). Each copy below changes one line of ``rtl/psch_pull_queue.sv`` of commit 89ea3f3 and was run with ``BENCH_RTL`` and ``scripts/run_bench.sh +test=errors`` (2026-12-27). The design passes all twelve runs in about 10 s together (9.4 s and 10.2 s in two runs), and ``errors`` takes 24,502 cycles against 23,782 before.
+With those checks only bits 1:0 of the LFSR's first value after a core reset still reached a check, in the last phase of ``errors``, so copies of the RTL with another reset value, without tap 10 or with one shift an enqueue passed every run (design review row L21). That phase now follows 13 lists (see Runs). Each copy below changes one line of ``rtl/psch_pull_queue.sv`` and was run with ``BENCH_RTL`` and ``scripts/run_bench.sh +test=errors``. The first three are copies of the RTL of commit 89ea3f3 (2026-12-27). The design then passed all twelve runs in about 10 s together (9.4 s and 10.2 s in two runs), and ``errors`` took 24,502 cycles against 23,782 before. The copy without the zero-state term survived that bench, and ``errors`` now also follows 24 lists across the zero state (see Runs). That copy and the four after it were run on copies of the RTL of commit 270d0bc, whose ``rtl/`` equals that of 89ea3f3, with the bench of the zero-state lists (2026-12-28).
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +278,20 @@ With those checks only bits 1:0 of the LFSR's first value after a core reset sti
    * - one ``sequence_step`` an enqueue instead of two
      - Killed by ``errors`` at the second list, with the same message and cycle as the copy without tap 10.
    * - the zero-state term removed from ``sequence_step``
-     - Survives all twelve runs. From ace0 the sequence first has bits 14:0 at zero before a shift at enqueue 31,795 after a core reset (by the script model), and no run makes that many enqueues after its last core reset.
+     - Killed by ``errors`` at the first start bank that the term moves: ``list 16 across the zero state (enqueue 31797 after the core reset, source 376, start bank 1): the error token names slot 526 in PQ2, expected slot A in PQ1`` (cycle 57,327). The bench of 270d0bc passes it in ``errors`` (``BENCH_RTL`` with that commit's ``scripts/run_bench.sh +test=errors``, 24,502 cycles), and it survived all twelve runs of the bench of 49ebc49, since no run made 31,796 enqueues after its last core reset.
+   * - the term inverted, ``(state[14:0] != '0)``
+     - Killed by ``errors`` at the second list after the core reset: ``list 1 after a core reset (source 80, start bank 3, slot A 768 in PQ3 word 0): a pull token of source 80 left 358 cycles after a double error was planted in slot A, so the list's entry was not there`` (cycle 23,951).
+   * - the zero test on bits 15:0 instead of 14:0
+     - Killed by ``errors`` with the same message and cycle as the copy without the term. From 8000 the feedback is already 1, so this term never acts in the cycle from ace0.
+   * - the zero test on bits 13:0 instead of 14:0
+     - Killed by ``errors`` at the first list across the zero state: ``list 0 across the zero state (enqueue 31781 after the core reset, source 360, start bank 1): the error token names slot 523 in PQ2, expected slot A in PQ1`` (cycle 56,450). Bits 13:0 first reach zero during enqueue 29,768, so its start banks leave the design's from the next enqueue on, well before the zero state.
+   * - the sequence held at 0000 once it gets there (``bank_sequence`` kept at zero when it or its first shift is zero)
+     - Killed by ``errors`` at list 16 across the zero state, whose error token names slot 15 in PQ0 (cycle 57,327). A sequence without the term would stop in the same way after an upset or a scan load to zero.
 
 Results
 -------
 
-The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit 89ea3f3 and the bench of commit 49ebc49, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 9.6 s together. The RTL of babf971 with the bench of e079b0a gave the same figures, apart from those of the phases and checks added since (the third and fourth phases of ``sustained``, the LFSR lists of ``errors``, the first reset edge of ``reset``) and ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 998 and 71,154 cycles of ``lists``. The RTL of commit 64ee6c4 with the bench of commit 5908868 gave the same figures, apart from those of ``fairness,rounds``, whose group phase came later, and of ``control,limits``, whose paced window is longer since 0a763cb (``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000).
+The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL of commit 89ea3f3 and the bench of commit 49ebc49, at the default of 384 sources and a clock period of 1.25 ns. All twelve runs pass, with every RTL assertion compiled in and none firing. They take 9.6 s together. With the zero-state lists added to ``errors``, the same command on the RTL of commit 270d0bc (2026-12-28) gave the same figures apart from those of ``errors``, whose row below is from that run (24,502 cycles before). On a shared machine, with the bench held to two CPUs by ``taskset -c 0,1``, the twelve runs then took 16.0 and 16.4 s together and ``errors`` 3.0 and 3.1 s, against 14.7 and 14.1 s and 1.2 s for the bench of 270d0bc run in turn with them. ``signoff run signoff/psch.toml --only bench -j 2`` passed on the same day with 16 of 16 items and the same figures. The RTL of babf971 with the bench of e079b0a gave the same figures, apart from those of the phases and checks added since (the third and fourth phases of ``sustained``, the LFSR lists of ``errors``, the first reset edge of ``reset``) and ``token_reset_resume_cycles`` 14, ``token_reset_rate_permille`` 998 and 71,154 cycles of ``lists``. The RTL of commit 64ee6c4 with the bench of commit 5908868 gave the same figures, apart from those of ``fairness,rounds``, whose group phase came later, and of ``control,limits``, whose paced window is longer since 0a763cb (``capped_tokens_per_tick_permille`` 1,024, ``limits_paced_rate_permille`` 1,000).
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +314,7 @@ The figures below are from ``scripts/run_bench.sh`` on 2026-12-27, with the RTL 
      - no paced token in the last 360 cycles of the long token reset of ``reset`` (44 allowed), ``token_reset_tokens`` 100 of 105 allowed, ``token_reset_pulls_held`` 1,038, ``token_reset_resume_cycles`` 16, ``token_reset_rate_permille`` 996, ``short_token_reset_rate_permille`` 500, 24,726 cycles
    * - ``errors``
      - pass
-     - 2,096 pull tokens checked for turns in the DEF0 bit sweep, at most 4 of one source in a row and the counts at most 3 apart, and the first slots of 13 lists after a core reset, by planted double errors (start banks 0 3 2 1 0 1 3 2 0 3 1 2 1, each error token within 11 cycles), 24,502 cycles
+     - 2,096 pull tokens checked for turns in the DEF0 bit sweep, at most 4 of one source in a row and the counts at most 3 apart, and the first slots of 13 lists after a core reset, by planted double errors (start banks 0 3 2 1 0 1 3 2 0 3 1 2 1, each error token within 11 cycles), slot A of the 24 lists across the zero state in the predicted bank (slots 265 520 519 12 263 264 775 524 525 7 8 9 10 11 13 14 274 15 16 17 18 19 527 780, at most two flipped reads a list), 58,224 cycles
    * - ``rates,sustained``
      - pass
      - ``two_source_round_rate_permille`` 1,000, ``round_change_gap_cycles`` 0, one source 500, two 1,000, three 1,000, 64 sources 1,000, repull list and one source 1,000, ``sustained_rate_permille`` 1,000, ``sustained_token_gap_cycles`` 0, ``bank_hdr_ready_low_cycles`` 0, ``order_128`` and ``order_256`` 1,000 headers and 1,000 tokens in every window with ``hdr_ready`` low in no cycle, ``one_bank_hdr_rate_permille`` 873 (127 cycles low, a figure only) with 1,000 tokens, 47,734 cycles

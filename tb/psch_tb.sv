@@ -88,6 +88,15 @@ package psch_bench_pkg;
   // errors, new lists after a core reset
   localparam int SLOT_LISTS = 13;
 
+  // Errors, lists followed across the zero state of the slot sequence. From
+  // ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes
+  // 0000 in the next one, so the start banks from enqueue 31,797 on depend
+  // on the zero-state term. We follow enqueues 31,781 to 31,804 after the
+  // core reset, 16 up to the zero state and 8 after it.
+  localparam int ZERO_STATE_ENQUEUES = 31780;
+  localparam int ZERO_STATE_LISTS = 24;
+  localparam int BULK_SOURCES = 32;
+
   class psch_bench;
 
     virtual psch_bench_if vif;
@@ -1686,6 +1695,7 @@ package psch_bench_pkg;
       config_access(REG_ID, 1'b0, 0, response);
 
       slots_after_reset();
+      slots_across_zero_state();
     endtask
 
     // After a core reset, new lists one at a time, each of one 1,024-byte
@@ -1772,6 +1782,108 @@ package psch_bench_pkg;
       foreach (sources[k]) begin
         lost = model.drop_source(sources[k]);
         if (lost != 1) fail($sformatf("list %0d after a core reset (source %0d) dropped with %0d entries, expected 1", k, sources[k], lost));
+        set_quantum(sources[k], DEFAULT_QUANTUM);
+      end
+      model.uncorrectable[MEMORY_PQ] += sources.size();
+      check_status();
+      liveness(sources);
+    endtask
+
+    // The slot sequence only reaches its zero state after 31,795 enqueues, so
+    // one-pull lists on a few sources bring the count close to it first. Once
+    // they have drained, every bank holds two prefetched slots, and slot A of
+    // a new list lies in start bank r whatever its word. Each followed list
+    // has one 1,024-byte pull at a quantum of 1, as in slots_after_reset, and
+    // a flip armed on the next read of any PQ bank shows in the error token
+    // which slot the list took. Grants that send nothing squash the younger
+    // grants of their source, and a squashed read is neither used nor
+    // counted, so the flip is armed again until a token comes.
+    task slots_across_zero_state();
+      int          sources[$];
+      int          bank;
+      int          slot;
+      int          waited;
+      int          flipped_reads;
+      int          most_reads;
+      int          lost;
+      longint      count;
+      longint      flips_seen;
+      longint      flipped_cycle;
+      longint      pulls_before;
+      string       where;
+      string       slots;
+
+      pacing_off();
+
+      // one-pull lists up to the first followed enqueue
+      count = ZERO_STATE_ENQUEUES - enqueues;
+      for (longint n = 0; n < count; n++) send_data(int'(n % BULK_SOURCES), 64);
+      wait_sent(4 * count);
+      drain();
+      if (enqueues != ZERO_STATE_ENQUEUES)
+        fail($sformatf("%0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, ZERO_STATE_ENQUEUES));
+      $display("errors: %0d enqueues since the core reset, %0d cycles of it", enqueues, cycle - release_cycle);
+
+      // sources that no header has reached since the core reset, so each deficit is still 0
+      for (int k = 0; k < ZERO_STATE_LISTS; k++) sources.push_back(NUM_SOURCES - ZERO_STATE_LISTS + k);
+      foreach (sources[k]) set_quantum(sources[k], 1);
+      drain();
+
+      plan_enqueues();
+      pulls_before = model.pull_tokens;
+      most_reads = 0;
+      slots = "";
+      foreach (sources[k]) begin
+        bank = slot_sequence[1:0];
+        where = $sformatf("list %0d across the zero state (enqueue %0d after the core reset, source %0d, start bank %0d)",
+                          k, planned_enqueues + 1, sources[k], bank);
+
+        model.errors_expected.push_back('{MEMORY_PQ, -1, sources[k]});
+        send_planned(sources[k], 1024);
+        wait_sent();
+        if (enqueues != planned_enqueues)
+          fail($sformatf("%0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, planned_enqueues));
+        wait_cycles(30);
+
+        // arm again 12 cycles after a flipped read that brought no token
+        waited = 0;
+        flipped_reads = 0;
+        flips_seen = psch_fault_pkg::flips_done;
+        flipped_cycle = -100;
+        while (model.errors_expected.size() > 0) begin
+          if (!psch_fault_pkg::flip_next_read && cycle - flipped_cycle > 12) begin
+            arm_flip(".u_pq", flip_mask(64, 0, 1'b1));
+          end
+          @(negedge vif.clk);
+          waited++;
+          if (psch_fault_pkg::flips_done != flips_seen) begin
+            flips_seen = psch_fault_pkg::flips_done;
+            flipped_cycle = cycle;
+            flipped_reads++;
+          end
+          if (model.pull_tokens != pulls_before)
+            fail($sformatf("%s: a pull token of source %0d left after %0d flipped PQ reads and no error token",
+                           where, pull_token_source, flipped_reads));
+          if (waited > 2000) fail($sformatf("%s: no error token %0d cycles after the first flip was armed", where, waited));
+        end
+        psch_fault_pkg::flip_next_read = 1'b0;
+        if (flipped_reads > most_reads) most_reads = flipped_reads;
+
+        slot = model.error_addresses[$];
+        if (slot / PQ_BANK_WORDS != bank)
+          fail($sformatf("%s: the error token names slot %0d in PQ%0d, expected slot A in PQ%0d", where, slot, slot / PQ_BANK_WORDS, bank));
+        slots = {slots, $sformatf(" %0d", slot)};
+      end
+      $display("errors: slots A of %0d lists across the zero state:%s, at most %0d flipped reads for one list",
+               sources.size(), slots, most_reads);
+
+      // every list dropped with its one pull
+      wait_cycles(200);
+      if (model.pull_tokens != pulls_before)
+        fail($sformatf("a pull token of source %0d left after its list was dropped on a double error", pull_token_source));
+      foreach (sources[k]) begin
+        lost = model.drop_source(sources[k]);
+        if (lost != 1) fail($sformatf("list %0d across the zero state (source %0d) dropped with %0d entries, expected 1", k, sources[k], lost));
         set_quantum(sources[k], DEFAULT_QUANTUM);
       end
       model.uncorrectable[MEMORY_PQ] += sources.size();
