@@ -297,3 +297,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - r14
+     - 89ea3f3
+     - ``make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone of 270d0bc and an empty build folder: GDS in 3 h 16 min with every flow figure compared equal to r13's, the ECO's files equal to r13's byte for byte, views equal to the committed ones, SIGNOFF PASS (29 passed) and every own check passing, make exit 0 after 5 h 11 min; ``runs/signoff.csv`` unchanged
+     - +1.18 ps (sign-off, SRAM path, estimate)
+     - 0
+     - +6.73 ps at FF, +16.97 at TT, +27.63 at SS, the same in shift mode (sign-off)
+     - none (M2 52.90%)
+     - 0 (sign-off)
+     - 193.27 x 129.06 um
+     - ``make_signoff.rst``

@@ -720,3 +720,58 @@ With the figures committed at a965356, ``signoff run signoff/psch.toml -D varian
    SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``record`` held all 60 figures to ``runs/signoff.csv``.
+
+Run r14: make signoff of the bank LFSR RTL from an empty folder
+----------------------------------------------------------------
+
+r14 is one ``make signoff`` that builds every stage from a clean checkout, as the requirements define sign-off. We cloned commit 270d0bc into an empty folder, with ``build/`` an empty folder under ``/var/cache``, and ran ``make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12`` there on 2026-12-28 from 02:17:30. 270d0bc has the RTL, constraints and flow of 513913b and the views of r13-eco committed at 7bb8445. The variant keeps the name r13 because the views carry it in their header lines, and ``rebuilt`` compares them byte for byte. Beside it ran sign-off's function checks on two threads (``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 2`` at 4eb1ae9, 7 min 18 s), bench runs on two threads and the flow's synthesis and floorplan of a trial RTL on two threads. No other router ran.
+
+.. list-table:: Stage times of r14, from the flow's logs
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 7 min 53 s
+     - 69,671 cells (``synth_stat.txt``), as in r13
+   * - floorplan
+     - 4 min 4 s
+     - the frozen outline
+   * - placement
+     - 15 min 49 s in global placement
+     -
+   * - resizing, detailed placement, repair after placement, clock tree
+     - 24 min 37 s
+     - 1,696 hold buffers after the tree, as in r13
+   * - global route
+     - 17 min 31 s
+     - no overflow (M2 at 52.90%), 691,541 um, 238 hold buffers, as in r13
+   * - detailed route
+     - 1 h 51 min 40 s
+     - 0 violations after seven passes (27,476, 3,559, 2,735, 22, 4, 4, 0) as in r13, 27.8 GB peak memory
+   * - fill cells, metal fill, final report, GDS merge
+     - 12 min 10 s
+     - setup -14.41 ps (TNS -47.26 ps) in the flow's final report, as in r13
+   * - ECO, to the GDS of r13-eco
+     - 58 min 32 s
+     - routing in six passes (1,098, 63, 35, 2, 2, 0), no round
+   * - views
+     - about 18 min
+     - equal to the committed views, 11 of 11
+   * - sign-off and our own checks, side by side
+     - about 33 min
+     -
+
+From the start to the GDS r14 took 3 h 16 min 11 s, 24 minutes less than r13, whose synthesis and placement shared the machine with CI. The ECO's extraction before its repair, the repair's estimate, its change list and patch, and its extraction after routing are byte for byte those of r13's ECO (``cmp`` on ``before.txt``, ``estimate.txt``, ``changes.txt``, ``patch.txt`` and ``routed1.txt``): 90 cells added, among them 81 hold buffers and six buffers in four split clock leaves, 25 cells resized, and setup +1.2 ps and hold at FF +6.7 ps after routing, above the round floors. The make exited 0 at 07:28:12, after 5 h 10 min 42 s. Its last lines::
+
+   SIGNOFF PASS psch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SCAN PASS 3708 cycles
+   XPROP PASS on seeds 1 2 3 4 5 6 7 8
+   CHECK CELLS PASS
+   check_floorplan: passed
+   check_targets: passed
+
+``rebuilt`` held the committed views to the new ones, 11 of 11, and the views' checks passed at all three corners. ``record`` wrote 58 figures to ``runs/signoff.csv``, and the file equals the one committed at a965356 from r13-eco, so every figure of r13-eco's table stands for r14 too. The drc check ran on 56 of the die's 280 windows with 21,395 markers in the 16 rules that stock blocks break too, which are not judged. SLVT is 14.2% (10,070 of 70,807 logic instances), and the floorplan check reads 59.2% at the start and 60.9% final.
+
+So the RTL of 89ea3f3, in the layout r13-eco, is signed off by one ``make signoff`` from a clean checkout at one commit.

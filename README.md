@@ -10,7 +10,7 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 
 The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). Its layout is r13-eco, and the table gives its figures.
 
-`make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` at 7bb8445, in a clean clone, gave `SIGNOFF PASS psch: 29 passed` and passed every one of our own checks (the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views). That run did not build the flow's stages itself: its build folder held them from `make signoff VARIANT=r13` at 513913b, which has the same RTL, constraints and flow and was run from an empty folder, and make found them up to date. It ran the ECO, the views, sign-off and our own checks. The first run was stopped during its views, and the views that `make views` then built from its ECO were committed at 7bb8445; the second run's ECO repeated the first one's figures, and its views equal the committed ones byte for byte. So the design is not signed off as the requirements define it, by one `make signoff` that builds every level from a clean checkout and passes: what passed is one `make signoff` at one commit on flow stages that the same command built at another commit with the same inputs (`runs/make_signoff.rst`).
+The design is signed off. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 270d0bc, with an empty build folder (run r14, 2026-12-28), built every stage from the RTL to the GDS, ran the ECO, built the views and gave `SIGNOFF PASS psch: 29 passed`, and every one of our own checks passed: the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views. The variant keeps the name r13 because the views carry it, and `rebuilt` found the views of the run equal to those committed from r13-eco. r14 repeated r13 at every stage compared, so the figures below are those of r13-eco, rebuilt by r14 (`runs/make_signoff.rst`). The commits after 270d0bc change the bench, documents and run records only. At 4eb1ae9, whose bench follows the pull queue's bank LFSR across its zero state, `signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants` passed with the same coverage and mutant figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Figures that rest on the typical-only SRAM views (every slack figure whose path 
 
 ## Release
 
-Release 1.0 is the layout r10-eco with the RTL of babf971, older than the current RTL, with its views committed at 8accbf9. On r13-eco, with the views under `views/` (7bb8445) and the figures of `runs/signoff.csv` (a965356), the release run of sign-off, `signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release` at a965356 (which allows nothing open), gave `SIGNOFF PASS psch: 30 passed`, with `record` holding 60 of 60 figures. No release is named on r13-eco, since no `make signoff` from a clean checkout has passed for it. `make release VARIANT=NAME` packs the views with a manifest, which builds them again first. GDS, netlists and SPEF stay in `build/` and are not committed.
+Release 1.1 is the layout r13-eco with the RTL of 89ea3f3, with its views committed under `views/` at 7bb8445 and the figures of `runs/signoff.csv` at a965356. The release run of sign-off, `signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release` at a965356 (which allows nothing open), gave `SIGNOFF PASS psch: 30 passed`, with `record` holding 60 of 60 figures, and the `make signoff` of r14 from a clean checkout at 270d0bc rebuilt the same views. Release 1.0 was the layout r10-eco with the RTL of babf971. `make release VARIANT=NAME` packs the views with a manifest, which builds them again first. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
@@ -49,17 +49,16 @@ The second RTL change after the freeze, at 64ee6c4, carries one token and one he
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, and the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build). Nothing stands in `signoff/pending`.
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build), and one `make signoff` from a clean checkout that passed (r14). Nothing stands in `signoff/pending`.
 
 What is still open:
 
-- No `make signoff` run has built the current RTL from an empty build folder at one commit and passed. The passing run at 7bb8445 took its flow stages from the run at 513913b in the same folder. A run from an empty folder takes about four and a half hours on this machine with twelve threads (r13: 3 h 40 min to the GDS, 63 min of ECO, 15 minutes of views and 30 of sign-off).
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
 - In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
-- Two global placements with the same inputs and four pinned threads did not give the same placement. r12 and r13, with the same RTL and flow on twelve threads, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, and r13's ECO, run twice on one routed database, gave the same figures and views; no other repeat was compared.
+- Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
 - The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 36 ps off their targets.
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
