@@ -56,7 +56,7 @@ What is still open:
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
-- In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
+- In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). `runs/bench_head_buffer.rst` traces both cases to the buffer (the drain writes out the last new list's entry in every cycle while full words of commits wait, and bursts of new lists beside commits to scattered words outrun its one write a cycle) and gives a candidate change, not in the RTL and not laid out: the last new list's entry is held like the commit's, and the buffer grows to 16 entries, busy from 13. On the bench it gives 1,000 headers and 1,000 tokens in both cases and passes seeds 1 to 40 of `+test=sustained`, and the flow's synthesis gives 71,835 cells and 60.5% at the start. The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
