@@ -1715,7 +1715,6 @@ package psch_bench_pkg;
       int          waited;
       int          slowest;
       int          flips_before;
-      int          lost;
       longint      pulls_before;
       logic [15:0] state;
       string       banks;
@@ -1775,18 +1774,7 @@ package psch_bench_pkg;
       $display("errors: %0d lists after a core reset read slot A with a double error, error tokens at most %0d cycles after the flip",
                sources.size(), slowest);
 
-      // every list dropped with its one pull
-      wait_cycles(200);
-      if (model.pull_tokens != pulls_before)
-        fail($sformatf("a pull token of source %0d left after its list was dropped on a double error", pull_token_source));
-      foreach (sources[k]) begin
-        lost = model.drop_source(sources[k]);
-        if (lost != 1) fail($sformatf("list %0d after a core reset (source %0d) dropped with %0d entries, expected 1", k, sources[k], lost));
-        set_quantum(sources[k], DEFAULT_QUANTUM);
-      end
-      model.uncorrectable[MEMORY_PQ] += sources.size();
-      check_status();
-      liveness(sources);
+      lists_dropped(sources, pulls_before, "after a core reset");
     endtask
 
     // The slot sequence only reaches its zero state after 31,795 enqueues, so
@@ -1805,7 +1793,6 @@ package psch_bench_pkg;
       int          waited;
       int          flipped_reads;
       int          most_reads;
-      int          lost;
       longint      count;
       longint      flips_seen;
       longint      flipped_cycle;
@@ -1877,13 +1864,19 @@ package psch_bench_pkg;
       $display("errors: slots A of %0d lists across the zero state:%s, at most %0d flipped reads for one list",
                sources.size(), slots, most_reads);
 
-      // every list dropped with its one pull
+      lists_dropped(sources, pulls_before, "across the zero state");
+    endtask
+
+    // every followed list dropped with its one pull
+    task lists_dropped(int sources[$], longint pulls_before, string phase);
+      int lost;
+
       wait_cycles(200);
       if (model.pull_tokens != pulls_before)
         fail($sformatf("a pull token of source %0d left after its list was dropped on a double error", pull_token_source));
       foreach (sources[k]) begin
         lost = model.drop_source(sources[k]);
-        if (lost != 1) fail($sformatf("list %0d across the zero state (source %0d) dropped with %0d entries, expected 1", k, sources[k], lost));
+        if (lost != 1) fail($sformatf("list %0d %s (source %0d) dropped with %0d entries, expected 1", k, phase, sources[k], lost));
         set_quantum(sources[k], DEFAULT_QUANTUM);
       end
       model.uncorrectable[MEMORY_PQ] += sources.size();
