@@ -10,7 +10,7 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 
 The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). Its layout is r13-eco, and the table gives its figures.
 
-The design is signed off. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 270d0bc, with an empty build folder (run r14, 2026-12-28), built every stage from the RTL to the GDS, ran the ECO, built the views and gave `SIGNOFF PASS psch: 29 passed`, and every one of our own checks passed: the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views. The variant keeps the name r13 because the views carry it, and `rebuilt` found the views of the run equal to those committed from r13-eco. r14 repeated r13 at every stage compared, so the figures below are those of r13-eco, rebuilt by r14 (`runs/make_signoff.rst`). The commits after 270d0bc change the bench, documents and run records only. At 4eb1ae9, whose bench follows the pull queue's bank LFSR across its zero state, `signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants` passed with the same coverage and mutant figures.
+The design is signed off. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 270d0bc, with an empty build folder (run r14, 2026-12-28), built every stage from the RTL to the GDS, ran the ECO, built the views and gave `SIGNOFF PASS psch: 29 passed`, and every one of our own checks passed: the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views. The variant keeps the name r13 because the views carry it, and `rebuilt` found the views of the run equal to those committed from r13-eco. r14 repeated r13 at every stage compared, so the figures below are those of r13-eco, rebuilt by r14 (`runs/make_signoff.rst`). The commits after 270d0bc change the bench, documents and run records only. At eefe17e, whose bench follows the pull queue's bank LFSR across its zero state (added at 4eb1ae9), `signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 2` passed with the same coverage and mutant figures (99.1% of lines and branches, 30 of 30 and 20 of 20), as it had at 4eb1ae9.
 
 | target | specification | measured | run |
 |---|---|---|---|
