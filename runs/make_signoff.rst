@@ -775,3 +775,9 @@ From the start to the GDS r14 took 3 h 16 min 11 s, 24 minutes less than r13, wh
 ``rebuilt`` held the committed views to the new ones, 11 of 11, and the views' checks passed at all three corners. ``record`` wrote 58 figures to ``runs/signoff.csv``, and the file equals the one committed at a965356 from r13-eco, so every figure of r13-eco's table stands for r14 too. The drc check ran on 56 of the die's 280 windows with 21,395 markers in the 16 rules that stock blocks break too, which are not judged. SLVT is 14.2% (10,070 of 70,807 logic instances), and the floorplan check reads 59.2% at the start and 60.9% final.
 
 So the RTL of 89ea3f3, in the layout r13-eco, is signed off by one ``make signoff`` from a clean checkout at one commit.
+
+With the make done, ``signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release`` in the same clone passed in 34 minutes, beside sign-off's function checks on two threads::
+
+   SIGNOFF PASS psch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` held all 60 figures to ``runs/signoff.csv``.

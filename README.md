@@ -37,7 +37,7 @@ Figures that rest on the typical-only SRAM views (every slack figure whose path 
 
 ## Release
 
-Release 1.1 is the layout r13-eco with the RTL of 89ea3f3, with its views committed under `views/` at 7bb8445 and the figures of `runs/signoff.csv` at a965356. The release run of sign-off, `signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release` at a965356 (which allows nothing open), gave `SIGNOFF PASS psch: 30 passed`, with `record` holding 60 of 60 figures, and the `make signoff` of r14 from a clean checkout at 270d0bc rebuilt the same views. Release 1.0 was the layout r10-eco with the RTL of babf971. `make release VARIANT=NAME` packs the views with a manifest, which builds them again first. GDS, netlists and SPEF stay in `build/` and are not committed.
+Release 1.1 is the layout r13-eco with the RTL of 89ea3f3, with its views committed under `views/` at 7bb8445 and the figures of `runs/signoff.csv` at a965356. The release run of sign-off, `signoff run signoff/psch.toml -D variant=r13-eco --release -j 12 --out build/signoff/release` at a965356 (which allows nothing open), gave `SIGNOFF PASS psch: 30 passed`, with `record` holding 60 of 60 figures, and the `make signoff` of r14 from a clean checkout at 270d0bc rebuilt the same views. The same release command on r14's build folder, at 270d0bc, gave `SIGNOFF PASS psch: 30 passed` again, with `record` holding 60 of 60, in 34 minutes. Release 1.0 was the layout r10-eco with the RTL of babf971. `make release VARIANT=NAME` packs the views with a manifest, which builds them again first. GDS, netlists and SPEF stay in `build/` and are not committed.
 
 ## RTL freeze
 
