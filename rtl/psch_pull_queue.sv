@@ -210,27 +210,42 @@ module psch_pull_queue
 
   assign rotation = bank_sequence[1:0];
 
-  // free bitmap and prefetch refill, one slot a bank a cycle
+  // Free bitmap and prefetch refill. A bank refills both its slots in one cycle, from the
+  // lowest and the highest free word, so that a single bank with free slots still gives an
+  // enqueue its two slots in every cycle while the others are full.
   logic [PQ_ENTRIES-1:0]                        free_slots;
   logic [PQ_ENTRIES-1:0]                        free_return;
   logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
-  logic [BANKS-1:0]                             refill;
+  logic [BANKS-1:0][1:0]                        refill;
   logic [BANKS-1:0][1:0]                        kept_count;
   logic [BANKS-1:0][1:0]                        prefetch_count_next;
   logic [3:0]                                   prefetch_total_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
     logic [BANK_WORDS-1:0]                     bank_free;
+    logic [BANK_WORDS-1:0]                     bank_free_reversed;
     logic                                      any_free;
-    logic [WORD_BITS-1:0]                      found_word;
+    logic                                      two_free;
+    logic [WORD_BITS-1:0]                      low_word;
+    logic [WORD_BITS-1:0]                      high_word;
+    logic [WORD_BITS-1:0]                      high_reversed;
+    logic                                      refill_low;
+    logic                                      refill_high;
     logic [1:0]                                count;
     logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0]  entries;
 
     assign bank_free = free_slots[b*BANK_WORDS +: BANK_WORDS];
-    assign {any_free, found_word} = first_word(bank_free);
+    assign bank_free_reversed = {<<{bank_free}};
+    assign {any_free, low_word} = first_word(bank_free);
+    assign high_reversed = WORD_BITS'(first_word(bank_free_reversed));
+    assign high_word = ~high_reversed;
+    assign two_free = any_free & (high_word != low_word);
     assign kept_count[b] = count - (enq_take ? take_count[b] : 2'd0);
-    assign refill[b] = (count < 2'(PREFETCH_DEPTH)) & any_free;
-    assign prefetch_count_next[b] = kept_count[b] + 2'(refill[b]);
+
+    assign refill_low = (kept_count[b] < 2'(PREFETCH_DEPTH)) & any_free;
+    assign refill_high = (kept_count[b] == 2'd0) & two_free;
+    assign refill[b] = 2'(refill_low) + 2'(refill_high);
+    assign prefetch_count_next[b] = kept_count[b] + refill[b];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -239,17 +254,19 @@ module psch_pull_queue
       end else begin
         count <= prefetch_count_next[b];
         if (kept_count[b] == 2'd0) begin
-          entries[0] <= found_word;
+          entries[0] <= low_word;
         end else if (enq_take && (take_count[b] == 2'd1)) begin
           entries[0] <= entries[1];
         end
-        if (kept_count[b] == 2'd1) begin
-          entries[1] <= found_word;
+        if (kept_count[b] == 2'd0) begin
+          entries[1] <= high_word;
+        end else if (kept_count[b] == 2'd1) begin
+          entries[1] <= low_word;
         end
       end
     end
 
-    assign refill_bit[b] = refill[b] ? word_bit(found_word) : '0;
+    assign refill_bit[b] = (refill_low ? word_bit(low_word) : '0) | (refill_high ? word_bit(high_word) : '0);
     assign prefetch_count[b] = count;
     assign prefetch_word[b] = entries;
   end

@@ -60,8 +60,8 @@ module psch_source_table
   // HEAD takes one write per pull, so bursts of new lists beside commits to scattered
   // words queue here. Below the busy mark there is room for the four enqueues still on
   // their way.
-  localparam int HEAD_ENTRIES = 12;
-  localparam int HEAD_BUSY_ENTRIES = 9;
+  localparam int HEAD_ENTRIES = 16;
+  localparam int HEAD_BUSY_ENTRIES = 13;
 
   function automatic logic [3:0] field_bit(input logic [1:0] field);
     logic [3:0] bits;
@@ -400,8 +400,10 @@ module psch_source_table
   logic [HEAD_ENTRIES-1:0]                      next_load_target;
   logic [HEAD_ENTRIES-1:0]                      next_target;
   logic [HEAD_ENTRIES-1:0]                      new_target;
-  logic [3:0]                                   head_count;
+  logic [4:0]                                   head_count;
   logic                                         head_several;
+  logic [HEAD_ENTRIES-1:0]                      commit_keep;
+  logic [HEAD_ENTRIES-1:0]                      list_keep;
   logic [HEAD_ENTRIES-1:0]                      head_keep;
 
   always_comb begin
@@ -433,29 +435,45 @@ module psch_source_table
 
   // live entries, counted in a tree
   always_comb begin
-    logic [5:0][1:0] pair;
-    logic [2:0][2:0] quad;
-    for (int i = 0; i < 6; i++) begin
+    logic [7:0][1:0] pair;
+    logic [3:0][2:0] quad;
+    logic [1:0][3:0] octet;
+    for (int i = 0; i < 8; i++) begin
       pair[i] = 2'(head_live[2*i]) + 2'(head_live[2*i+1]);
     end
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quad[i] = 3'(pair[2*i]) + 3'(pair[2*i+1]);
     end
-    head_count = 4'(quad[0]) + 4'(quad[1]) + 4'(quad[2]);
+    for (int i = 0; i < 2; i++) begin
+      octet[i] = 4'(quad[2*i]) + 4'(quad[2*i+1]);
+    end
+    head_count = 5'(octet[0]) + 5'(octet[1]);
   end
 
   assign head_several = |(head_live & below_head(head_live));
-  assign head_busy = head_count >= 4'(HEAD_BUSY_ENTRIES);
+  assign head_busy = head_count >= 5'(HEAD_BUSY_ENTRIES);
 
-  // The entry that took the last commit's head stays while it is alone, since commits
-  // in round-robin order tend to fill the other fields of its word next.
+  // The entries that took the last commit's head and the last new list's head are
+  // written out only when no other entry can be, and never alone, since commits in
+  // round-robin order and headers in index order tend to fill the other fields of
+  // their words next. A new list takes the lowest free entry and the lowest ready one
+  // is written out, so without its hold headers in reverse index order would write one
+  // field a cycle while the commits' full words wait.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_keep <= '0;
-    end else if (next_insert) begin
-      head_keep <= next_target;
+      commit_keep <= '0;
+      list_keep <= '0;
+    end else begin
+      if (next_insert) begin
+        commit_keep <= next_target;
+      end
+      if (new_insert) begin
+        list_keep <= new_target;
+      end
     end
   end
+
+  assign head_keep = commit_keep | list_keep;
 
   always_ff @(posedge clk) begin
     if (rst) begin

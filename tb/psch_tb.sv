@@ -2215,7 +2215,12 @@ package psch_bench_pkg;
     // order slow the west port, so every window after the first must take a
     // header and carry a token in every cycle. Only these two streams are
     // judged, and no descriptor is offered.
-    task sustained_order(int sources, int depth);
+    //
+    // Phase E runs the same way with the sources in reverse index order and
+    // one pull each in the backlog. The grants then fill HEAD words upwards
+    // while the new lists fill them downwards, and in most cycles HEAD takes
+    // a write from each.
+    task sustained_order(int sources, int depth, bit reverse = 1'b0);
       string name;
       int    quarter;
       int    low;
@@ -2223,10 +2228,12 @@ package psch_bench_pkg;
       int    least_tokens;
       int    offered;
 
-      name = $sformatf("order_%0d", sources);
+      if (reverse) name = $sformatf("reverse_%0d", sources);
+      else name = $sformatf("order_%0d", sources);
       quarter = sources / 4;
       order_sources.delete();
-      for (int place = 0; place < sources; place++) order_sources.push_back(quarter * (place % 4) + place / 4);
+      for (int place = 0; place < sources; place++)
+        order_sources.push_back(reverse ? sources - 1 - place : quarter * (place % 4) + place / 4);
       workload_sources = order_sources;
 
       foreach (order_sources[i]) send_data(order_sources[i], 64);
@@ -2381,6 +2388,12 @@ package psch_bench_pkg;
       restart_block();
       pacing_off();
       sustained_one_bank();
+      restart_block();
+      pacing_off();
+      sustained_order(256, 1, 1'b1);
+      restart_block();
+      pacing_off();
+      sustained_order(NUM_SOURCES, 1, 1'b1);
     endtask
 
     // ------------------------------------------------------------------

@@ -275,7 +275,7 @@ Each bank could hold all twelve entries, so the pool gives a per-bank queue of t
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to two free slots. When a bank's queue held fewer than two slots at the start of a cycle and its part of the bitmap has a free slot, a tree of two-way choices finds the lowest one, which joins the queue at the end of the cycle, and its bit is cleared. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to two free slots, and refills it in the same cycle in which I1 takes from it. Two trees of two-way choices find the lowest and the highest free word of the bank's part of the bitmap. When the queue keeps one slot after this cycle's take, the lowest free word joins it behind that slot. When it keeps none, the lowest free word becomes its head and the highest its second slot, if the two differ. The new slots' bits are cleared at the end of the cycle. A bank with at least two free words thus offers two slots in every cycle, so the enqueues keep their two slots a cycle while the free slots lie in one bank. With no slot freed since a core reset, a bank hands out word 0, then word 255, then words 1, 2, 3 and so on, as long as no enqueue takes both of its slots. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
