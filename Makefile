@@ -7,7 +7,7 @@ PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks layout-checks views views-check release bench xprop scan cells synth floorplan place repair cts route final clean
+.PHONY: all ci signoff-ci flow-ci signoff signoff-run own-checks layout-checks views views-check release bench rates xprop scan cells synth floorplan place repair cts route final clean
 
 all: place
 
@@ -31,7 +31,7 @@ signoff:
 	$(MAKE) -C flow final VARIANT=$(VARIANT)
 	$(MAKE) -C flow eco VARIANT=$(VARIANT)
 	views=0; $(MAKE) views VARIANT=$(VARIANT)-eco || views=1; \
-	  $(MAKE) -k -j3 signoff-run layout-checks views-check VARIANT=$(VARIANT)-eco SIGNOFF_ARGS=--record && exit $$views
+	  $(MAKE) -k -j3 signoff-run layout-checks views-check rates VARIANT=$(VARIANT)-eco SIGNOFF_ARGS=--record && exit $$views
 
 # make signoff records the run's figures in runs/signoff.csv, to be committed with the run's record:
 # placement does not repeat exactly, so a new layout moves wire length, area and power by a few
@@ -41,7 +41,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks:
-	$(MAKE) -k -j1 layout-checks views-check VARIANT=$(VARIANT)
+	$(MAKE) -k -j1 layout-checks views-check rates VARIANT=$(VARIANT)
 
 # one at a time, since they share the machine with sign-off
 layout-checks:
@@ -74,6 +74,11 @@ release: views
 # own checks
 bench:
 	scripts/run_bench.sh
+
+# Header orders that the sign-off runs leave out, held to one header and one token a cycle.
+# It stays outside the sign-off bench, whose every run must pass for the mutant draw.
+rates:
+	BENCH_BUILD=build/verif/rates scripts/run_bench.sh +test=bank_order
 
 xprop:
 	scripts/xprop_check.sh

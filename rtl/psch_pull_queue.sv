@@ -62,7 +62,8 @@ module psch_pull_queue
   localparam int BANKS = 4;
   localparam int BANK_WORDS = PQ_ENTRIES / BANKS;
   localparam int WORD_BITS = 8;
-  localparam int PREFETCH_DEPTH = 2;
+  localparam int PREFETCH_DEPTH = 4;
+  localparam int TAKE_DEPTH = 2;
   localparam int POOL_ENTRIES = 12;
   localparam int POOL_READY_ENTRIES = 8;
   localparam int DATA_BITS = 57;
@@ -75,25 +76,29 @@ module psch_pull_queue
   localparam int CLASS_LSB = 34;
   localparam int PSN_LSB = 14;
 
-  // index of the lowest set bit by a tree of two-way choices, with a found flag on top
-  function automatic logic [WORD_BITS:0] first_word(input logic [BANK_WORDS-1:0] bits);
+  // index of the lowest set bit by a tree of two-way choices, with found and two-found
+  // flags on top
+  function automatic logic [WORD_BITS+1:0] first_word(input logic [BANK_WORDS-1:0] bits);
     logic [BANK_WORDS-1:0]                found;
+    logic [BANK_WORDS-1:0]                two;
     logic [BANK_WORDS-1:0][WORD_BITS-1:0] index;
     found = bits;
+    two = '0;
     index = '0;
     for (int level = 0; level < WORD_BITS; level++) begin
       for (int node = 0; node < (BANK_WORDS >> (level + 1)); node++) begin
         index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | WORD_BITS'(1 << level));
+        two[node] = two[2*node] | two[2*node+1] | (found[2*node] & found[2*node+1]);
         found[node] = found[2*node] | found[2*node+1];
       end
     end
-    return {found[0], index[0]};
+    return {two[0], found[0], index[0]};
   endfunction
 
-  function automatic logic [BANKS*PREFETCH_DEPTH-1:0] below_candidate(input logic [BANKS*PREFETCH_DEPTH-1:0] bits);
-    logic [BANKS*PREFETCH_DEPTH-1:0] below;
+  function automatic logic [BANKS*TAKE_DEPTH-1:0] below_candidate(input logic [BANKS*TAKE_DEPTH-1:0] bits);
+    logic [BANKS*TAKE_DEPTH-1:0] below;
     below = bits << 1;
-    for (int step = 1; step < BANKS * PREFETCH_DEPTH; step = step * 2) begin
+    for (int step = 1; step < BANKS * TAKE_DEPTH; step = step * 2) begin
       below = below | (below << step);
     end
     return below;
@@ -132,7 +137,7 @@ module psch_pull_queue
 
   // I1: take two prefetched slots, starting at a pseudo-random bank
   logic                                        enq_take;
-  logic [BANKS-1:0][1:0]                       prefetch_count;
+  logic [BANKS-1:0][2:0]                       prefetch_count;
   logic [BANKS-1:0][PREFETCH_DEPTH-1:0][WORD_BITS-1:0] prefetch_word;
   logic [15:0]                                 bank_sequence;
   logic [1:0]                                  rotation;
@@ -143,10 +148,10 @@ module psch_pull_queue
   assign enq_take = enq_valid & enq_ready;
 
   // candidates are the heads of banks r to r + 3, then their second slots
-  logic [BANKS*PREFETCH_DEPTH-1:0] candidate;
-  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_first;
-  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_rest;
-  logic [BANKS*PREFETCH_DEPTH-1:0] candidate_second;
+  logic [BANKS*TAKE_DEPTH-1:0] candidate;
+  logic [BANKS*TAKE_DEPTH-1:0] candidate_first;
+  logic [BANKS*TAKE_DEPTH-1:0] candidate_rest;
+  logic [BANKS*TAKE_DEPTH-1:0] candidate_second;
 
   function automatic logic [1:0] candidate_bank(input logic [1:0] start, input int k);
     return start + 2'(k % BANKS);
@@ -154,8 +159,8 @@ module psch_pull_queue
 
   always_comb begin
     logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0] candidate_words;
-    for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
-      candidate[k] = prefetch_count[candidate_bank(rotation, k)] > 2'(k / BANKS);
+    for (int k = 0; k < BANKS * TAKE_DEPTH; k++) begin
+      candidate[k] = prefetch_count[candidate_bank(rotation, k)] > 3'(k / BANKS);
     end
     candidate_first = candidate & ~below_candidate(candidate);
     candidate_rest = candidate & ~candidate_first;
@@ -163,7 +168,7 @@ module psch_pull_queue
     take_a = '0;
     take_b = '0;
     take_count = '0;
-    for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+    for (int k = 0; k < BANKS * TAKE_DEPTH; k++) begin
       candidate_words = prefetch_word[candidate_bank(rotation, k)];
       if (candidate_first[k]) begin
         take_a = {candidate_bank(rotation, k), candidate_words[k / BANKS]};
@@ -173,7 +178,7 @@ module psch_pull_queue
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      for (int k = 0; k < BANKS * PREFETCH_DEPTH; k++) begin
+      for (int k = 0; k < BANKS * TAKE_DEPTH; k++) begin
         if (candidate_bank(rotation, k) == 2'(b)) begin
           take_count[b] = take_count[b] + 2'(candidate_first[k] | candidate_second[k]);
         end
@@ -210,16 +215,17 @@ module psch_pull_queue
 
   assign rotation = bank_sequence[1:0];
 
-  // Free bitmap and prefetch refill. A bank refills both its slots in one cycle, from the
-  // lowest and the highest free word, so that a single bank with free slots still gives an
-  // enqueue its two slots in every cycle while the others are full.
+  // Free bitmap and prefetch refill. A bank's queue holds up to four slots and takes the
+  // lowest and the highest free word of its bitmap while it holds two or fewer, so one
+  // bank alone still supplies an enqueue's two slots in every cycle. The refill follows
+  // the registered count only, so the take does not lie on the path into the bitmap.
   logic [PQ_ENTRIES-1:0]                        free_slots;
   logic [PQ_ENTRIES-1:0]                        free_return;
   logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
   logic [BANKS-1:0][1:0]                        refill;
-  logic [BANKS-1:0][1:0]                        kept_count;
-  logic [BANKS-1:0][1:0]                        prefetch_count_next;
-  logic [3:0]                                   prefetch_total_next;
+  logic [BANKS-1:0][2:0]                        kept_count;
+  logic [BANKS-1:0][2:0]                        prefetch_count_next;
+  logic [4:0]                                   prefetch_total_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
     logic [BANK_WORDS-1:0]                     bank_free;
@@ -231,37 +237,39 @@ module psch_pull_queue
     logic [WORD_BITS-1:0]                      high_reversed;
     logic                                      refill_low;
     logic                                      refill_high;
-    logic [1:0]                                count;
+    logic [1:0]                                taken;
+    logic [2:0]                                count;
     logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0]  entries;
 
     assign bank_free = free_slots[b*BANK_WORDS +: BANK_WORDS];
     assign bank_free_reversed = {<<{bank_free}};
-    assign {any_free, low_word} = first_word(bank_free);
+    assign {two_free, any_free, low_word} = first_word(bank_free);
     assign high_reversed = WORD_BITS'(first_word(bank_free_reversed));
     assign high_word = ~high_reversed;
-    assign two_free = any_free & (high_word != low_word);
-    assign kept_count[b] = count - (enq_take ? take_count[b] : 2'd0);
 
-    assign refill_low = (kept_count[b] < 2'(PREFETCH_DEPTH)) & any_free;
-    assign refill_high = (kept_count[b] == 2'd0) & two_free;
+    assign refill_low = (count < 3'(PREFETCH_DEPTH)) & any_free;
+    assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & two_free;
     assign refill[b] = 2'(refill_low) + 2'(refill_high);
-    assign prefetch_count_next[b] = kept_count[b] + refill[b];
 
+    assign taken = enq_take ? take_count[b] : 2'd0;
+    assign kept_count[b] = count - 3'(taken);
+    assign prefetch_count_next[b] = kept_count[b] + 3'(refill[b]);
+
+    // kept slots move up by the number taken, and the new ones join behind them
     always_ff @(posedge clk) begin
       if (rst) begin
         count <= '0;
         entries <= '0;
       end else begin
         count <= prefetch_count_next[b];
-        if (kept_count[b] == 2'd0) begin
-          entries[0] <= low_word;
-        end else if (enq_take && (take_count[b] == 2'd1)) begin
-          entries[0] <= entries[1];
-        end
-        if (kept_count[b] == 2'd0) begin
-          entries[1] <= high_word;
-        end else if (kept_count[b] == 2'd1) begin
-          entries[1] <= low_word;
+        for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+          if (3'(i) < kept_count[b]) begin
+            entries[i] <= entries[(i + int'(taken)) % PREFETCH_DEPTH];
+          end else if (3'(i) == kept_count[b]) begin
+            entries[i] <= low_word;
+          end else if (3'(i) == kept_count[b] + 3'd1) begin
+            entries[i] <= high_word;
+          end
         end
       end
     end
@@ -275,9 +283,9 @@ module psch_pull_queue
   always_comb begin
     prefetch_total_next = '0;
     for (int b = 0; b < BANKS; b++) begin
-      prefetch_total_next = prefetch_total_next + 4'(prefetch_count[b]) + 4'(refill[b]);
+      prefetch_total_next = prefetch_total_next + 5'(prefetch_count[b]) + 5'(refill[b]);
     end
-    prefetch_total_next = prefetch_total_next - (enq_take ? 4'd2 : 4'd0);
+    prefetch_total_next = prefetch_total_next - (enq_take ? 5'd2 : 5'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -678,7 +686,7 @@ module psch_pull_queue
     if (rst) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= init_done & (prefetch_total_next >= 4'd2) & (pool_count <= 4'(POOL_READY_ENTRIES)) & ~head_busy;
+      enq_ready <= init_done & (prefetch_total_next >= 5'd2) & (pool_count <= 4'(POOL_READY_ENTRIES)) & ~head_busy;
     end
   end
 

@@ -39,7 +39,7 @@ The engine's ports to the rest of the block are fixed by the top level. ``enq_re
    * - ``head_busy``
      - source table
      - arbiter, pull queue
-     - the HEAD write buffer holds nine of its twelve entries or more
+     - the HEAD write buffer holds 13 of its 16 entries or more
    * - ``g1_valid``, ``g1_repull``, ``g1_source``
      - arbiter
      - source table
@@ -257,9 +257,9 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
      - the G1 read
      - held by ``enq_ready`` and ``head_busy``
 
-Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 8, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 12.
+Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 12, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 16.
 
-A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head is written only when another entry is there too, since commits in round-robin order tend to fill the other fields of its word next. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has twelve entries and is busy from nine, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
+A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head and the entry that took the last new list's head are written only when no other entry can be, and never while alone, since commits in round-robin order and headers in index order tend to fill the other fields of their words next. A new list takes the lowest free entry and the lowest ready one is written out, so without the second hold, headers in reverse index order would write one field a cycle while the commits' full words waited. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has 16 entries and is busy from 13, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
 
 A commit that empties its list cancels the HEAD field of its source in the buffer, and a continuing commit replaces it. No older head write of a source can therefore reach the table or a read after the source's commit. Without this, HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant of s would send A again.
 
@@ -275,7 +275,7 @@ Each bank could hold all twelve entries, so the pool gives a per-bank queue of t
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to two free slots, and refills it in the same cycle in which I1 takes from it. Two trees of two-way choices find the lowest and the highest free word of the bank's part of the bitmap. When the queue keeps one slot after this cycle's take, the lowest free word joins it behind that slot. When it keeps none, the lowest free word becomes its head and the highest its second slot, if the two differ. The new slots' bits are cleared at the end of the cycle. A bank with at least two free words thus offers two slots in every cycle, so the enqueues keep their two slots a cycle while the free slots lie in one bank. With no slot freed since a core reset, a bank hands out word 0, then word 255, then words 1, 2, 3 and so on, as long as no enqueue takes both of its slots. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest and the highest free word of the bank's part of the bitmap, and a third flag of the tree tells whether there are two. A bank whose queue held three slots at the start of a cycle adds the lowest free word, and one that held two or fewer adds the lowest and the highest, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. An enqueue takes at most two slots of a bank, so a bank with free words keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle even while the free slots lie in one bank. With no slot freed since a core reset and the enqueues at least a cycle apart, a bank hands out words 0, 255, 1 and 254, then 2, 3, 4 and so on, as long as no enqueue takes two slots of it. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
@@ -406,7 +406,7 @@ One source gets at most one grant every second cycle. The ``fairness`` and ``rou
 Timing
 ~~~~~~
 
-The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search starts from registered counts and does not wait for the take. E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
+The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search and the refill start from the registered bitmap and counts and do not wait for the take, which moves only the queue's entries. E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
 
 The three units together, mapped by yosys to the approved LVT cells with the flow's speed script for ABC, then placed in a plain trial floorplan and repaired by OpenROAD with ideal clocks, flip-flops without scan and inputs at the clock edge, came within 4 ps of a period of 1,250 ps with 30 ps of uncertainty. Every register-to-register path met it with at least 10 ps to spare, and the only misses were two HEAD write-mask pins, whose paths spend about 400 ps in buffers to a macro that the trial floorplan put far from its logic. These are estimates, because the SRAMs have typical views only and the trial leaves out scan flip-flops, derating, the clock tree and the block's floorplan. The block's own run decides.
 
