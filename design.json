@@ -63,7 +63,7 @@
       "+test=errors",
       "+test=rates,sustained",
       "+test=fairness,rounds",
-      "+test=lists",
+      "+test=lists,fill",
       "+test=transmit",
       "+test=control,limits"
     ],

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), and on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), and on the two-slot refill of the pull queue and the HEAD write buffer of 16 entries (rows L22 to L25), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L18
      - With pacing off and ``tok_ready`` high, data headers that repeat over the sources in quarters (the (4j + g)-th for source 32g + j) kept every list in one PQ bank, since each enqueue took its slots starting at the next bank in turn. Grants in index order read one bank for 32 cycles in a row, a quarter of the entries waited for it, and the write pool passed its ready mark: ``hdr_ready`` fell in up to 46 cycles of 1,000, and at 256 sources 878 headers were taken in a window.
      - serious
-     - Each enqueue starts at a bank from two fresh bits of a 16-bit LFSR, so the banks of a list's pulls do not follow the header order. An order built from the LFSR's own sequence still keeps lists in one bank (873 headers per 1,000 cycles in the bench), which no sender can build, since none sees the enqueue count.
+     - Each enqueue starts at a bank from two fresh bits of a 16-bit LFSR, so the banks of a list's pulls do not follow the header order. An order built from the LFSR's own sequence still keeps lists in one bank, and the interface forbids no order, so that case is open and stands in ``signoff/pending`` (row L25).
      - bench, the order at 128 and 256 sources with 1,000 headers and 1,000 tokens in every window (``+test=sustained``, 989 and 878 headers before)
    * - L19
      - The bank LFSR of c080ad4 is a 16-bit bank with a common load enable outside a clock gate, against the clock gating rule, and its all-zero state, reached by an upset or a scan load without the core reset, stopped the sequence. A copy reset to zero failed six of the twelve bench runs (the workload backlog stopped at 520 pulls).
@@ -195,12 +195,32 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L20
      - With slot banks drawn at random the four banks fill unevenly, so within about 40 entries of a full pull queue the free entries can lie mostly in one bank, which hands out one a cycle. Runs of 100,000 cycles that held the queue that full lost 3 to 7 header cycles, none with slots taken in turn.
      - minor
-     - None. The interface states it, since the loss comes only near a full queue and is a few cycles in 100,000.
-     - none in the bench
+     - Each bank's prefetch queue holds four slots and takes the lowest and the highest free word while it holds two or fewer, so one bank alone supplies the two slots of an enqueue in every cycle.
+     - bench, the pull queue held 40 and 32 entries short of full for 20,000 cycles each with ``hdr_ready`` high throughout (``+test=fill``), against 5 cycles low at each mark with the single refill
    * - L21
      - Only bits 1:0 of the LFSR at the first enqueue after a reset are seen by a test, so copies with reset value ace4, without tap 10 or with one shift an enqueue pass every bench run.
      - minor
      - The bench checks the specified bank sequence.
      - bench, ``+test=errors``
+   * - L22
+     - The first two-slot refill followed the count left after the take, so the candidate choice and the take lay in series with the 256-bit free bitmap update and the sum behind ``enq_ready``. In a unit mapping without repair the path into the bitmap grew by about 470 ps, against a path that the flow had closed with -5.87 ps to spare before the ECO.
+     - serious
+     - The refill follows the registered count, with queues of four slots, and the search tree gives the two-found flag directly instead of a compare of the two words found.
+     - run r15
+   * - L23
+     - The interface said that near a full pull queue ``hdr_ready`` can fall while the free entries lie in one bank. With the two-slot refill it falls only within a few entries of full, because a slot given back by a grant or an append can be taken again two cycles later.
+     - minor
+     - The interface gives the new reason.
+     - none beyond the capacity checks of ``+test=lists``
+   * - L24
+     - With data headers in reverse index order over lists of one pull, the HEAD write buffer wrote the last new list's lone field every cycle while full words of commits waited, and bursts of new lists beside commits to scattered words outran its one write a cycle (968 headers and 964 tokens per 1,000 cycles at 256 sources, and 6 cycles lost in one window of ``+test=sustained +seed=17``).
+     - serious
+     - The last new list's entry is held like the last commit's, and the buffer has 16 entries, busy from 13, which the count bound of the list engine gives exactly.
+     - bench, reverse order at 256 and 384 sources with 1,000 headers and 1,000 tokens in every window (``+test=sustained``); seeds 1 to 40 of ``+test=sustained``
+   * - L25
+     - An order built from the bank LFSR's sequence (the k-th header for a source of quarter (r_k + 1) mod 4) keeps each list's pulls in one bank, so the grants read one bank for a quarter of the sources in a row while a quarter of the writes wait for it, and the write pool passes its mark. In the least window of 1,000 cycles 872 headers are taken at 128 sources, 742 at 256 and 575 at 384.
+     - serious
+     - None yet. A list's next entry goes into the spare tail slot that the previous enqueue chose, so the bank of every write is fixed before the order of reads is known, and both can be steered by the header order. A mend needs the entry's bank chosen when it is written, with the link held outside the entry, which changes the list engine. The miss stands in ``signoff/pending`` with its figures.
+     - ``make rates`` (``+test=bank_order``), which fails
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

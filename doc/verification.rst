@@ -78,9 +78,9 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R2, S2
      - ``two_source_round_rate_permille`` and ``round_change_gap_cycles`` (the span), ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
    * - ``sustained``, in ``+test=rates,sustained``
-     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each of these phases has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered. The fourth phase, after another core reset, builds its header order from the list engine's slot sequence, which the bench steps for every data and trimmed header taken since the core reset. Each data header goes to the next of sources 32g to 32g + 31 when the spare tail B of its enqueue lies in PQ bank g. Every pull of a list but its first then lies in bank g, and the grants, in index order, read one bank for 32 grants in a row while a quarter of the writes go to it. Each of sources 0 to 127 is served once and gets four 64-byte pulls with ``tok_ready`` low behind two sources that fill the paced FIFO, and then data headers come one a cycle for 1,000 cycles with ``tok_ready`` high. A sender cannot see the sequence, so the interface promises no rate for such an order, and its rates are figures only. The phase is judged on every token, on the count of enqueues against the bench's plan, and on a fill after the drain, which must hold exactly the 660 pulls that the interface allows (see Pull queue capacity).
+     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each of these phases has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered. The header order built from the list engine's slot sequence, once a fourth phase here, is now the test ``bank_order`` below, which ``make rates`` runs outside the sign-off bench. A fifth phase, after another core reset, sends one data header for each source in reverse index order, over lists of one pull, at 256 sources and again at all of them, and every window must take 1,000 headers and carry 1,000 tokens.
      - R2, S2, S3
-     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), the same for ``order_256``, and ``one_bank_hdr_ready_low_cycles``, ``one_bank_hdr_rate_permille`` and ``one_bank_token_rate_permille`` over the fourth phase's 1,000 cycles
+     - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), the same for ``order_256``, and ``reverse_256`` and ``reverse_384`` with the same three figures
    * - ``+test=fairness``
      - Pacing off, a source of 64-byte pulls against a source of 4,096-byte pulls, both backlogged, with quanta 256 and 256, 256 and 512, and 512 and 256. Over 5,000 cycles each source's share of the pull bytes must lie within 50 per 1,000 of its quantum's share. Then, pacing on, a lone source of 4,096-byte pulls must use at least 950 per 1,000 of the credited line rate.
      - S5
@@ -182,7 +182,8 @@ For S3 the second and third phases of ``sustained`` drive header orders that rep
 These points are weak or open:
 
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
-- A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. The fourth phase of ``sustained`` drives one, and on the RTL of commit 89ea3f3 (2026-12-27) ``hdr_ready`` was low in 127 of its 1,000 cycles, with 873 headers taken and a token in every cycle. These are figures and fail nothing. A copy of the bench with 40 windows in each part of the third phase (seeds 1 and 2, 2026-12-27) saw ``hdr_ready`` low in none of 160,000 cycles on the RTL of commit c080ad4.
+- A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. ``bank_order`` (``scripts/run_bench.sh +test=bank_order`` on the RTL of commit 45404bc, 2026-12-28) follows the steps of the design review's finding L25 at 128, 256 and 384 sources, in windows of 1,000 cycles, and fails on its least windows: 872 headers at 128 sources, 742 at 256 and 575 at 384, each with 1,000 tokens. It is held to one header and one token a cycle and stands as a miss in ``signoff/pending``. It is not run at 512 sources.
+- ``fill``, in ``+test=lists,fill``, holds a pull queue of 128 random sources 40 and then 32 entries short of the fill at which ``hdr_ready`` stays low, for 20,000 cycles each with a header offered in every cycle and ``tok_ready`` high only while the block holds at least that many pulls, and fails on any cycle with ``hdr_ready`` low. On the RTL of 45404bc it saw none, and on the RTL of c434156 (single refill) it failed with ``hdr_ready`` low in 5 of 20,000 cycles at 40 short (``fill_40``) and 5 at 32 short. It runs one random draw at the design's 512 sources, not the 40,000 cycles and four draws of the case in the design review.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
 - The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 13 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.

@@ -307,3 +307,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (sign-off)
      - 193.27 x 129.06 um
      - ``make_signoff.rst``
+   * - r15
+     - 45404bc
+     - detailed routing, stopped in its third pass
+     - -96.26 ps (global route)
+     - -10,031 ps
+     - 3,113 buffers after the tree, 444 at global route
+     - extra iterations needed (global route)
+     - not read
+     - 193.27 x 129.06 um, 65%
+     - ``flow_r15.rst``

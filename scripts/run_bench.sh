@@ -43,7 +43,7 @@ else
 +test=errors
 +test=rates,sustained
 +test=fairness,rounds
-+test=lists
++test=lists,fill
 +test=transmit
 +test=control,limits"
 fi

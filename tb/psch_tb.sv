@@ -81,9 +81,20 @@ package psch_bench_pkg;
   localparam int PQ_BANKS = 4;
   localparam int PQ_BANK_WORDS = 256;
 
-  // sustained phase D, lists of sources 32g to 32g + 31 kept in PQ bank g
-  localparam int ONE_BANK_DEPTH = 4;
-  localparam int ONE_BANK_CYCLES = 1000;
+  // bank_order: sources, the backlog queued with tok_ready low, and the
+  // windows judged. 512 pulls are four a source at 128 sources and leave the
+  // pull queue room at 384.
+  localparam int BANK_ORDER_SIZES[3] = '{128, 256, 384};
+  localparam int BANK_ORDER_BACKLOG = 512;
+  localparam int BANK_ORDER_WINDOWS = 6;
+
+  // Fill: the pulls held below a full block in the two near-full parts.
+  // Beyond the 18 granted pulls and 3 input-stage headers, 40 leave the pull
+  // queue at least 19 entries and 32 at least 11.
+  localparam int FILL_STUCK_CYCLES = 100;
+  localparam int FILL_LOOSE_MARGIN = 40;
+  localparam int FILL_TIGHT_MARGIN = 32;
+  localparam int FILL_WINDOWS = 20;
 
   // errors, new lists after a core reset
   localparam int SLOT_LISTS = 13;
@@ -809,6 +820,7 @@ package psch_bench_pkg;
       real start_ns;
       int  rate;
       int  least;
+      bit  short_stream;
 
       pacing_off();
       pick_workload_sources();
@@ -833,10 +845,15 @@ package psch_bench_pkg;
         stream_window(STREAM_WINDOW_CYCLES);
         show_window("workload", window, STREAM_WINDOW_CYCLES);
         check_window_stimulus("workload", window);
+        short_stream = 1'b0;
         foreach (window_transfers[i]) begin
           rate = int'(window_transfers[i] * 1000 / STREAM_WINDOW_CYCLES);
           if (rate < least) least = rate;
+          if (window_transfers[i] != STREAM_WINDOW_CYCLES) short_stream = 1'b1;
         end
+        if (short_stream)
+          defer($sformatf("workload: window %0d of %0d cycles took %0d headers and %0d descriptors and carried %0d tokens and %0d transmit descriptors",
+                          window, STREAM_WINDOW_CYCLES, window_transfers[0], window_transfers[1], window_transfers[2], window_transfers[3]));
       end
       feeding = 1'b0;
 
@@ -1700,16 +1717,25 @@ package psch_bench_pkg;
 
     // After a core reset, new lists one at a time, each of one 1,024-byte
     // pull on a source with a quantum of 1, so its 64 visits send nothing and
-    // keep reading the list's first entry. Nothing is freed in the phase, so
-    // every bank hands out its words in increasing order. Slot A of each list
-    // is then the next unused word of bank r, and B takes the next one of
-    // bank r + 1, with r from the slot sequence. We plant a double error in
-    // the predicted A between the write and the pull's departure, and the
-    // token must name that slot. The 13 start banks span 24 shifts of the
-    // sequence, so every bit of its reset value and every tap moves one.
+    // keep reading the list's first entry. Nothing is freed in the phase and
+    // every enqueue takes one slot from each of two banks, so a bank hands out
+    // words 0, 255, 1 and 254, then 2, 3 and so on. Slot A of each list is
+    // the next word of bank r and B the next of bank r + 1, with r from the
+    // slot sequence. We plant a double error in the predicted A between the
+    // write and the pull's departure, and the token must name that slot. The
+    // 13 start banks span 24 shifts of the sequence, so every bit of its
+    // reset value and every tap moves one.
+    function int handed_word(int handed);
+      if (handed == 0) return 0;
+      if (handed == 1) return PQ_BANK_WORDS - 1;
+      if (handed == 2) return 1;
+      if (handed == 3) return PQ_BANK_WORDS - 2;
+      return handed - 2;
+    endfunction
+
     task slots_after_reset();
       int          sources[$];
-      int          next_word[PQ_BANKS];
+      int          handed[PQ_BANKS];
       int          bank;
       int          slot;
       int          waited;
@@ -1718,6 +1744,7 @@ package psch_bench_pkg;
       longint      pulls_before;
       logic [15:0] state;
       string       banks;
+      string       slots;
       string       where;
 
       drain();
@@ -1738,14 +1765,15 @@ package psch_bench_pkg;
       end
       $display("errors: start banks of %0d lists after a core reset:%s", sources.size(), banks);
 
-      foreach (next_word[b]) next_word[b] = 0;
+      foreach (handed[b]) handed[b] = 0;
+      slots = "";
       pulls_before = model.pull_tokens;
       slowest = 0;
       foreach (sources[k]) begin
         bank = slot_sequence[1:0];
-        slot = bank * PQ_BANK_WORDS + next_word[bank];
-        next_word[bank]++;
-        next_word[(bank + 1) % PQ_BANKS]++;
+        slot = bank * PQ_BANK_WORDS + handed_word(handed[bank]);
+        handed[bank]++;
+        handed[(bank + 1) % PQ_BANKS]++;
         where = $sformatf("list %0d after a core reset (source %0d, start bank %0d, slot A %0d in PQ%0d word %0d)",
                           k, sources[k], bank, slot, bank, slot % PQ_BANK_WORDS);
 
@@ -1770,9 +1798,10 @@ package psch_bench_pkg;
         end
         if (psch_fault_pkg::flips_done == flips_before) fail($sformatf("%s: the double error was never planted", where));
         if (waited > slowest) slowest = waited;
+        slots = {slots, $sformatf(" %0d", slot)};
       end
-      $display("errors: %0d lists after a core reset read slot A with a double error, error tokens at most %0d cycles after the flip",
-               sources.size(), slowest);
+      $display("errors: %0d lists after a core reset read slot A with a double error (slots%s), error tokens at most %0d cycles after the flip",
+               sources.size(), slots, slowest);
 
       lists_dropped(sources, pulls_before, "after a core reset");
     endtask
@@ -2124,6 +2153,9 @@ package psch_bench_pkg;
           rate = int'(window_transfers[i] * 1000 / STREAM_WINDOW_CYCLES);
           if (rate < least) least = rate;
         end
+        if (window_transfers[0] != STREAM_WINDOW_CYCLES || window_transfers[1] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("sustained: %0d headers and %0d descriptors taken in window %0d of %0d cycles, hdr_ready low in %0d cycles",
+                          window_transfers[0], window_transfers[1], window, STREAM_WINDOW_CYCLES, window_refused[0]));
         if (window_transfers[2] != STREAM_WINDOW_CYCLES)
           defer($sformatf("sustained: %0d tokens in window %0d of %0d cycles, longest gap %0d cycles",
                           window_transfers[2], window, STREAM_WINDOW_CYCLES, window_token_gap));
@@ -2185,6 +2217,9 @@ package psch_bench_pkg;
         if (window_refused[0] > 0 || window_transfers[0] != STREAM_WINDOW_CYCLES)
           defer($sformatf("banks: hdr_ready low in %0d cycles of window %0d, %0d headers taken in %0d cycles",
                           window_refused[0], window, window_transfers[0], STREAM_WINDOW_CYCLES));
+        if (window_transfers[2] != STREAM_WINDOW_CYCLES)
+          defer($sformatf("banks: %0d tokens in window %0d of %0d cycles, longest gap %0d cycles",
+                          window_transfers[2], window, STREAM_WINDOW_CYCLES, window_token_gap));
         low += window_refused[0];
       end
       sustained_on = 1'b0;
@@ -2216,7 +2251,7 @@ package psch_bench_pkg;
     // header and carry a token in every cycle. Only these two streams are
     // judged, and no descriptor is offered.
     //
-    // Phase E runs the same way with the sources in reverse index order and
+    // Phase D runs the same way with the sources in reverse index order and
     // one pull each in the backlog. The grants then fill HEAD words upwards
     // while the new lists fill them downwards, and in most cycles HEAD takes
     // a write from each.
@@ -2285,6 +2320,7 @@ package psch_bench_pkg;
     logic [15:0] slot_sequence;
     longint      planned_enqueues;
     int          bank_turn[PQ_BANKS];
+    int          quarter_sources;
 
     function logic [15:0] sequence_step(logic [15:0] state);
       return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10] ^ (state[14:0] == '0)};
@@ -2297,20 +2333,21 @@ package psch_bench_pkg;
       foreach (bank_turn[b]) bank_turn[b] = 0;
     endfunction
 
-    task send_planned(int source, int length = 64);
-      send_data(source, length);
+    task send_planned(int source, int length = 64, bit trimmed = 1'b0);
+      if (trimmed) send_trimmed(source, length);
+      else send_data(source, length);
       slot_sequence = sequence_step(sequence_step(slot_sequence));
       planned_enqueues++;
     endtask
 
-    // The next data header goes to a list whose pulls lie in the bank of its
-    // B, so the list's next entry goes there too.
+    // The next data header goes to the next source of the quarter whose
+    // pulls lie in the bank of its B, so the list's next entry goes there too.
     task send_one_bank();
       int bank;
       int source;
       bank = (int'(slot_sequence[1:0]) + 1) % PQ_BANKS;
-      source = SEARCH_GROUP_SIZE * bank + bank_turn[bank];
-      bank_turn[bank] = (bank_turn[bank] + 1) % SEARCH_GROUP_SIZE;
+      source = quarter_sources * bank + bank_turn[bank];
+      bank_turn[bank] = (bank_turn[bank] + 1) % quarter_sources;
       send_planned(source);
     endtask
 
@@ -2319,58 +2356,6 @@ package psch_bench_pkg;
         while (header_queue.size() < 4) send_one_bank();
         @(negedge vif.clk);
       end
-    endtask
-
-    // Phase D: an order built from the slot sequence keeps the pulls of
-    // sources 32g to 32g + 31 in PQ bank g, apart from the first pull of a
-    // new list, which lies in A. The grants visit the sources in index order,
-    // so they read one bank for 32 grants in a row while a quarter of the
-    // writes go to it, and the write pool fills to its ready mark. Each
-    // source is served once, then gets four pulls with tok_ready low behind
-    // two sources that fill the paced FIFO, and then headers come one a
-    // cycle with tok_ready high. Such an order is outside what the interface
-    // promises, so the rates are figures only, and the phase is judged on
-    // the tokens and on a full pull queue after the drain.
-    task sustained_one_bank();
-      int filler[$];
-      int taken;
-
-      workload_sources.delete();
-      for (int s = 0; s < PQ_BANKS * SEARCH_GROUP_SIZE; s++) workload_sources.push_back(s);
-      plan_enqueues();
-      foreach (workload_sources[i]) send_planned(workload_sources[i]);
-      drain();
-
-      filler = '{200, 201};
-      token_hold = 1'b1;
-      for (int k = 0; k < PACED_FIFO_ENTRIES + OUTPUT_REGISTERS + 4; k++) send_planned(filler[k % 2]);
-      wait_sent();
-      wait_cycles(20);
-      for (int k = 0; k < ONE_BANK_DEPTH * workload_sources.size(); k++) send_one_bank();
-      wait_sent(20000, 1'b1);
-      $display("one_bank: %0d pulls queued with tok_ready low", model.pending_pulls());
-
-      token_hold = 1'b0;
-      sustained_on = 1'b1;
-      fork
-        one_bank_feed();
-      join_none
-      wait_cycles(1);
-      stream_window(ONE_BANK_CYCLES);
-      show_window("one_bank", 0, ONE_BANK_CYCLES);
-      check_window_stimulus("one_bank", 0, workload_sources.size() + filler.size(), 1'b0);
-      sustained_on = 1'b0;
-      wait_sent(20000, 1'b1);
-      if (enqueues != planned_enqueues)
-        defer($sformatf("one_bank: %0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, planned_enqueues));
-      $display("FIGURE one_bank_hdr_ready_low_cycles %0d", window_refused[0]);
-      $display("FIGURE one_bank_hdr_rate_permille %0d", window_transfers[0] * 1000 / ONE_BANK_CYCLES);
-      $display("FIGURE one_bank_token_rate_permille %0d", window_transfers[2] * 1000 / ONE_BANK_CYCLES);
-      check_status();
-
-      fill_capacity(taken);
-      if (fill_held != fill_allowed)
-        defer($sformatf("one_bank: %0d pulls held at a full pull queue after the phase, %0d expected", fill_held, fill_allowed));
     endtask
 
     task test_sustained();
@@ -2387,13 +2372,92 @@ package psch_bench_pkg;
       sustained_order(256, 2);
       restart_block();
       pacing_off();
-      sustained_one_bank();
-      restart_block();
-      pacing_off();
       sustained_order(256, 1, 1'b1);
       restart_block();
       pacing_off();
       sustained_order(NUM_SOURCES, 1, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // bank_order: headers ordered by the list engine's slot sequence
+    // ------------------------------------------------------------------
+
+    // Sources gN/4 to gN/4 + N/4 - 1 form quarter g. Each data header goes to
+    // the next source of the quarter whose bank holds its B, so every pull of
+    // a list but its first lies in the quarter's bank. The grants visit the
+    // sources in index order and read one bank for N/4 grants in a row while
+    // a quarter of the writes go to it. Each source is served once, the
+    // backlog is queued with tok_ready low behind repulls that fill the paced
+    // FIFO, and then headers come one a cycle with tok_ready high. The repulls
+    // stand in for other sources, of which none is left at 384, and keep the
+    // first grants from emptying a list, which would leave its source done
+    // for the rest of the round. Every window must take a header and carry a
+    // token in every cycle.
+    task bank_order_phase(int sources, output int least_headers, output int least_tokens);
+      string name;
+      int    taken;
+
+      name = $sformatf("bank_order_%0d", sources);
+      quarter_sources = sources / PQ_BANKS;
+      workload_sources.delete();
+      for (int s = 0; s < sources; s++) workload_sources.push_back(s);
+      plan_enqueues();
+      foreach (workload_sources[i]) send_planned(workload_sources[i]);
+      drain();
+
+      token_hold = 1'b1;
+      for (int k = 0; k < PACED_FIFO_ENTRIES + OUTPUT_REGISTERS + 4; k++) send_planned(0, 64, 1'b1);
+      wait_sent();
+      wait_cycles(20);
+      for (int k = 0; k < BANK_ORDER_BACKLOG; k++) send_one_bank();
+      wait_sent(20000, 1'b1);
+      $display("%s: %0d pulls and %0d repulls queued with tok_ready low", name, model.pending_pulls(), model.repulls.size());
+
+      token_hold = 1'b0;
+      sustained_on = 1'b1;
+      fork
+        one_bank_feed();
+      join_none
+      wait_cycles(1);
+      least_headers = STREAM_WINDOW_CYCLES;
+      least_tokens = STREAM_WINDOW_CYCLES;
+      for (int window = 0; window < BANK_ORDER_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        show_window(name, window, STREAM_WINDOW_CYCLES);
+        check_window_stimulus(name, window, sources + 1, 1'b0);
+        if (window_transfers[0] < least_headers) least_headers = window_transfers[0];
+        if (window_transfers[2] < least_tokens) least_tokens = window_transfers[2];
+      end
+      sustained_on = 1'b0;
+      wait_sent(20000, 1'b1);
+      if (enqueues != planned_enqueues)
+        defer($sformatf("%s: %0d enqueues since the core reset, %0d planned, the stimulus is wrong", name, enqueues, planned_enqueues));
+      $display("FIGURE %s_hdr_rate_permille %0d", name, least_headers * 1000 / STREAM_WINDOW_CYCLES);
+      $display("FIGURE %s_token_rate_permille %0d", name, least_tokens * 1000 / STREAM_WINDOW_CYCLES);
+      check_status();
+
+      fill_capacity(taken);
+      if (fill_held != fill_allowed)
+        defer($sformatf("%s: %0d pulls held at a full pull queue after the phase, %0d expected", name, fill_held, fill_allowed));
+    endtask
+
+    // The rates are judged once every size has run, so that each one prints its figures.
+    task test_bank_order();
+      int least_headers[$];
+      int least_tokens[$];
+      foreach (BANK_ORDER_SIZES[i]) begin
+        int headers;
+        int tokens;
+        if (i > 0) restart_block();
+        pacing_off();
+        bank_order_phase(BANK_ORDER_SIZES[i], headers, tokens);
+        least_headers.push_back(headers);
+        least_tokens.push_back(tokens);
+      end
+      foreach (BANK_ORDER_SIZES[i])
+        if (least_headers[i] < STREAM_WINDOW_CYCLES || least_tokens[i] < STREAM_WINDOW_CYCLES)
+          defer($sformatf("bank_order_%0d: the least window of %0d cycles took %0d headers and carried %0d tokens",
+                          BANK_ORDER_SIZES[i], STREAM_WINDOW_CYCLES, least_headers[i], least_tokens[i]));
     endtask
 
     // ------------------------------------------------------------------
@@ -2740,6 +2804,98 @@ package psch_bench_pkg;
       fill_capacity(capacity_again);
       if (capacity_again != capacity_first)
         fail($sformatf("pull queue took %0d headers after the races, %0d before", capacity_again, capacity_first));
+      check_status();
+    endtask
+
+    // ------------------------------------------------------------------
+    // fill: a header every cycle with the pull queue held near full
+    // ------------------------------------------------------------------
+
+    bit near_full_on = 1'b0;
+    int near_full_target = 0;
+
+    // A 64-byte data header for a random source in every cycle, with
+    // tok_ready high only while the block holds the target or more.
+    task near_full_feed();
+      while (near_full_on) begin
+        if (header_queue.size() < 2) send_data(workload_source(), 64);
+        token_hold = model.pending_pulls() < near_full_target;
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Fill the block with tok_ready low until hdr_ready has stayed low for
+    // FILL_STUCK_CYCLES, let tokens leave until it holds margin pulls fewer,
+    // then hold it there under a header a cycle. The pull queue can then
+    // take every header inside the block, so hdr_ready must stay high.
+    task near_full(int margin);
+      string name;
+      int    full;
+      int    stuck;
+      int    low;
+      int    most;
+      int    least_free;
+      int    room;
+
+      name = $sformatf("fill_%0d", margin);
+      token_hold = 1'b1;
+      stuck = 0;
+      while (stuck < FILL_STUCK_CYCLES) begin
+        if (header_queue.size() < 2) send_data(workload_source(), 64);
+        @(negedge vif.clk);
+        stuck = hdr_ready ? 0 : stuck + 1;
+      end
+      full = model.pending_pulls();
+      room = PQ_ENTRIES - model.active_sources() - 2 - HEADERS_IN_BLOCK;
+      $display("%s: %0d pulls held in %0d lists once hdr_ready had been low for %0d cycles", name, full,
+               model.active_sources(), FILL_STUCK_CYCLES);
+      if (full < room)
+        defer($sformatf("%s: hdr_ready stayed low with %0d pulls held, the pull queue has room for %0d", name, full, room));
+
+      // the header held at the port goes in as tokens leave
+      token_hold = 1'b0;
+      while (model.pending_pulls() > full - margin) @(negedge vif.clk);
+      token_hold = 1'b1;
+
+      near_full_target = full - margin;
+      near_full_on = 1'b1;
+      fork
+        near_full_feed();
+      join_none
+      wait_cycles(2);
+      low = 0;
+      most = 0;
+      for (int window = 0; window < FILL_WINDOWS; window++) begin
+        stream_window(STREAM_WINDOW_CYCLES);
+        if (window == 0 || window == FILL_WINDOWS - 1) show_window(name, window, STREAM_WINDOW_CYCLES);
+        if (window_idle[0] > 0)
+          defer($sformatf("%s: no header in %0d cycles of window %0d, the stimulus is wrong", name, window_idle[0], window));
+        low += window_refused[0];
+        if (window_most_pulls > most) most = window_most_pulls;
+      end
+      near_full_on = 1'b0;
+      token_hold = 1'b0;
+
+      // free entries with every held pull in the pull queue and every list open
+      least_free = PQ_ENTRIES - 1 - workload_sources.size() - most;
+      $display("%s: target %0d pulls, at most %0d held, so at least %0d pull queue entries free; hdr_ready low in %0d of %0d cycles",
+               name, full - margin, most, least_free, low, FILL_WINDOWS * STREAM_WINDOW_CYCLES);
+      $display("FIGURE %s_hdr_ready_low_cycles %0d", name, low);
+      if (least_free < 1)
+        defer($sformatf("%s: %0d pulls held, the pull queue may have been full, the stimulus is wrong", name, most));
+      if (low > 0)
+        defer($sformatf("%s: hdr_ready low in %0d of %0d cycles with at least %0d pull queue entries free",
+                        name, low, FILL_WINDOWS * STREAM_WINDOW_CYCLES, least_free));
+      wait_sent(20000, 1'b1);
+      drain();
+    endtask
+
+    task test_fill();
+      pacing_off();
+      workload_sources.delete();
+      for (int s = 0; s < STREAM_SOURCES; s++) workload_sources.push_back(s);
+      near_full(FILL_LOOSE_MARGIN);
+      near_full(FILL_TIGHT_MARGIN);
       check_status();
     endtask
 
@@ -4101,8 +4257,10 @@ package psch_bench_pkg;
           "errors": test_errors();
           "rates": test_rates();
           "sustained": test_sustained();
+          "bank_order": test_bank_order();
           "fairness": test_fairness();
           "lists": test_lists();
+          "fill": test_fill();
           "transmit": test_transmit();
           "control": test_control();
           "rounds": test_rounds();

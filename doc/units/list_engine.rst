@@ -270,7 +270,7 @@ Write pool
 
 A PQ bank does one access a cycle, and the G2 read has the port. E2 puts its entry into a pool of twelve entries shared by the four banks, each entry holding its slot and the encoded word. In every cycle each bank that G2 does not read writes its first pending entry. An insert cancels a pending entry for the same slot, which can only be a stale write of a slot that has been freed and taken again, so a slot never has two pending writes and the order among entries does not matter. G3 forwards the entry from the pool when its slot is pending. It looks at the pool as it stands at the start of G3, which holds every write ordered before the read, the one from E2 in the read's own cycle included, and none after it.
 
-Each bank could hold all twelve entries, so the pool gives a per-bank queue of twelve at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most eight entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. The grants visit the lists in index order, and with the banks handed out in turn a header order that repeats over the sources would keep each list in one bank, so the grants would read one bank for as many grants in a row as there are lists in it, and a longer run passes any depth of pool. The LFSR start bank draws each slot's bank afresh, whatever the header order, so a run of k grant reads of one bank has a chance of about 4^-(k-1), and the pool's count is that of four short queues, each filled in a quarter of the cycles and drained in three quarters. At one header and one grant a cycle a Markov chain of that model puts the count at 1.5 on average and above the mark of eight in one cycle in about 9 million, and the RTL's counts over 100,000 cycles follow the chain (design review, findings L14 and L18). A header order built from the LFSR's own sequence keeps lists in one bank again.
+Each bank could hold all twelve entries, so the pool gives a per-bank queue of twelve at a quarter of the flip-flops of four separate queues. ``enq_ready`` rises only while the pool holds at most eight entries, and at most four enqueues reach E2 before the next decision takes effect, so an insert always finds a free entry. A bank's entries wait only while G2 reads that bank. The grants visit the lists in index order, and with the banks handed out in turn a header order that repeats over the sources would keep each list in one bank, so the grants would read one bank for as many grants in a row as there are lists in it, and a longer run passes any depth of pool. The LFSR start bank draws each slot's bank afresh, whatever the header order, so a run of k grant reads of one bank has a chance of about 4^-(k-1), and the pool's count is that of four short queues, each filled in a quarter of the cycles and drained in three quarters. At one header and one grant a cycle a Markov chain of that model puts the count at 1.5 on average and above the mark of eight in one cycle in about 9 million, and the RTL's counts over 100,000 cycles follow the chain (design review, findings L14 and L18). A header order built from the LFSR's own sequence keeps lists in one bank again. An entry goes into the spare tail slot that the list's previous enqueue took, so its bank is fixed before the reads around its write are known, and with the reads and the writes both steered to one bank no pool depth is enough. Such an order gives 872 headers in the least window of 1,000 cycles at 128 sources, 742 at 256 and 575 at 384 (design review, finding L25).
 
 Slots
 ~~~~~

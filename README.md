@@ -8,9 +8,12 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 
 ## Targets and results
 
-The current RTL is commit 89ea3f3, which draws the bank of each pull-queue slot from an LFSR behind its own clock gate, so that the banks of a list's pulls do not follow the order of the headers (`runs/bench_bank_order.rst`). Its layout is r13-eco, and the table gives its figures.
+The design is not signed off. Two misses stand in `signoff/pending`:
 
-The design is signed off. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` in a clean clone of 270d0bc, with an empty build folder (run r14, 2026-12-28), built every stage from the RTL to the GDS, ran the ECO, built the views and gave `SIGNOFF PASS psch: 29 passed`, and every one of our own checks passed: the scan shift simulation, the four-state check, the cell check, the floorplan and target checks and the checks of the views. The variant keeps the name r13 because the views carry it, and `rebuilt` found the views of the run equal to those committed from r13-eco. r14 repeated r13 at every stage compared, so the figures below are those of r13-eco, rebuilt by r14 (`runs/make_signoff.rst`). The commits after 270d0bc change the bench, documents and run records only. At eefe17e, whose bench follows the pull queue's bank LFSR across its zero state (added at 4eb1ae9), `signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 2` passed with the same coverage and mutant figures (99.1% of lines and branches, 30 of 30 and 20 of 20), as it had at 4eb1ae9.
+- `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
+- `make_signoff`: the current RTL, commit 45404bc, has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 16 entries (`+test=sustained`, reverse index order). Its first layout, run r15, was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and the next layout needs the area and that path won back.
+
+The table below still gives r13-eco, the layout of the RTL of 89ea3f3, which `make signoff` of r14 at 270d0bc signed off (`SIGNOFF PASS psch: 29 passed`, every own check passing; `runs/make_signoff.rst`). Its figures are not those of the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -24,7 +27,7 @@ The design is signed off. `make signoff VARIANT=r13 THREADS=12 SIGNOFF_JOBS=12` 
 | cells | about 50,000 | 69,661 synthesized, 70,807 logic instances placed with the tree and repair buffers (384 sources) | r13-eco, sign-off and `scripts/check_cells.tcl` |
 | SRAM macros | 10 to 12 | 10 | r13-eco |
 | outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.2% at the start, 60.9% final | r13-eco, sign-off goals and `scripts/check_targets.tcl` |
-| stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window | sign-off bench, `+test=workload` |
+| stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window of the workload; 872 headers at 128 sources for an order built from the bank LFSR (a miss) | sign-off bench, `+test=workload`; `make rates` at 45404bc |
 | two backlogged sources of equal quanta across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
@@ -49,14 +52,15 @@ The second RTL change after the freeze, at 64ee6c4, carries one token and one he
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build), and one `make signoff` from a clean checkout that passed (r14). Nothing stands in `signoff/pending`.
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build), and one `make signoff` from a clean checkout that passed (r14) on the RTL of 89ea3f3. Two misses stand in `signoff/pending`, as listed above.
 
 What is still open:
 
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
-- In sustained traffic the HEAD write buffer still holds back both streams at times, a miss against one header and one token a cycle: `+test=sustained +seed=17` loses 6 cycles in one window while the buffer is busy with a header waiting (seeds 1 to 16 and 18 to 100 pass), and in a copy of the bench, data headers in reverse index order over lists of one pull gave 968 headers and 964 tokens per 1,000 cycles at worst at 256 sources and 973 at 384 (`runs/bench_bank_order.rst`). `runs/bench_head_buffer.rst` traces both cases to the buffer (the drain writes out the last new list's entry in every cycle while full words of commits wait, and bursts of new lists beside commits to scattered words outrun its one write a cycle) and gives a candidate change, not in the RTL and not laid out: the last new list's entry is held like the commit's, and the buffer grows to 16 entries, busy from 13. On the bench it gives 1,000 headers and 1,000 tokens in both cases and passes seeds 1 to 40 of `+test=sustained`, and the flow's synthesis gives 71,835 cells and 60.5% at the start. The pull queue's write pool passes its ready mark in about one cycle in 9 million at one header and one grant a cycle, a header order built from its LFSR sequence keeps lists in one bank again (873 headers per 1,000 cycles in the fourth phase of `+test=sustained`, a figure that fails nothing), and within about 40 entries of a full pull queue a few header cycles in 100,000 are lost to banks that fill unevenly.
+- The HEAD write buffer of 16 entries carries the bench's random sustained traffic and headers in reverse index order at one header and one token a cycle, but it gives no bound: a longer or denser burst of new lists beside commits to scattered words can still pass its busy mark (`runs/bench_head_buffer.rst`). The pool of the pull queue passes its ready mark in about one cycle in 9 million in random traffic, and an order built from its LFSR keeps lists in one bank (the `rates` miss above).
+- The bench runs of the sign-off took 49.6 s together at 45404bc on a machine shared with a layout run, above the 40 s that the sign-off allows; `errors` and `lists,fill` grew most. Sign-off's bench check was not run at 45404bc.
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
@@ -79,6 +83,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing, then up to two rounds on the routed and extracted result while its worst setup is below 0.1 ps or its worst hold below 6.2 ps, each with a setup repair to 6 ps and a buffer ahead of every endpoint under the hold margin (`make -C flow eco-rounds VARIANT=NAME` runs the rounds alone); `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check |
 | `make -C flow views VARIANT=NAME` | the hand-off views (GDS, netlists, LEF, late and early Liberty for each corner, SPEF, SDC, pin table, scan chains, approved cells and Vt counts) into `build/views/NAME`; `make release VARIANT=NAME` packs them with a manifest |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
+| `make rates` | the header orders that the sign-off bench leaves out (`+test=bank_order`), held to one header and one token a cycle; `make signoff` runs it beside the other own checks, and it fails on the current RTL |
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make xprop`, `make scan` | the four-state check of the RTL, and the scan shift test of the placed netlist |
 
