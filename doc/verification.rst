@@ -70,7 +70,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out words 0, 255, 1 and 254, then 2, 3 and so on. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
      - R6, L21
      -
    * - ``rates``, in ``+test=rates,sustained``
@@ -183,7 +183,7 @@ These points are weak or open:
 
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
 - A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. ``bank_order`` (``scripts/run_bench.sh +test=bank_order`` on the RTL of commit 45404bc, 2026-12-28) follows the steps of the design review's finding L25 at 128, 256 and 384 sources, in windows of 1,000 cycles, and fails on its least windows: 872 headers at 128 sources, 742 at 256 and 575 at 384, each with 1,000 tokens. It is held to one header and one token a cycle and stands as a miss in ``signoff/pending``. It is not run at 512 sources.
-- ``fill``, in ``+test=lists,fill``, holds a pull queue of 128 random sources 40 and then 32 entries short of the fill at which ``hdr_ready`` stays low, for 20,000 cycles each with a header offered in every cycle and ``tok_ready`` high only while the block holds at least that many pulls, and fails on any cycle with ``hdr_ready`` low. On the RTL of 45404bc it saw none, and on the RTL of c434156 (single refill) it failed with ``hdr_ready`` low in 5 of 20,000 cycles at 40 short (``fill_40``) and 5 at 32 short. It runs one random draw at the design's 512 sources, not the 40,000 cycles and four draws of the case in the design review.
+- ``fill``, in ``+test=lists,fill``, holds a pull queue of 128 random sources 40 and then 32 entries short of the fill at which ``hdr_ready`` stays low, for 20,000 cycles each with a header offered in every cycle and ``tok_ready`` high only while the block holds at least that many pulls, and fails on any cycle with ``hdr_ready`` low. On the RTL of 45404bc it saw none, and on the RTL of c434156 (single refill) it failed with ``hdr_ready`` low in 5 of 20,000 cycles at 40 short (``fill_40``) and 5 at 32 short. It runs one random draw at the design's 384 sources, not the 40,000 cycles and four draws of the case in the design review.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
 - The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 13 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.

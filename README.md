@@ -13,6 +13,8 @@ The design is not signed off. Two misses stand in `signoff/pending`:
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
 - `make_signoff`: the current RTL, commit 45404bc, has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 16 entries (`+test=sustained`, reverse index order). Its first layout, run r15, was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and the next layout needs the area and that path won back.
 
+At e00d2f0 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.13% of branches, mutants 29 of 30 (one proved equivalent, one survivor) and 20 of 20. The survivor is `free_slots[327]` stuck at 0 in the two-found flag of PQ1's free-slot search (`rtl/psch_pull_queue.sv`, line 91), which no test yet catches.
+
 The table below still gives r13-eco, the layout of the RTL of 89ea3f3, which `make signoff` of r14 at 270d0bc signed off (`SIGNOFF PASS psch: 29 passed`, every own check passing; `runs/make_signoff.rst`). Its figures are not those of the current RTL.
 
 | target | specification | measured | run |
