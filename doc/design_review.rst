@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), and on the two-slot refill of the pull queue and the HEAD write buffer of 16 entries (rows L22 to L25), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), and on the two-slot refill of the pull queue and the larger HEAD write buffer (rows L22 to L25), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L20
      - With slot banks drawn at random the four banks fill unevenly, so within about 40 entries of a full pull queue the free entries can lie mostly in one bank, which hands out one a cycle. Runs of 100,000 cycles that held the queue that full lost 3 to 7 header cycles, none with slots taken in turn.
      - minor
-     - Each bank's prefetch queue holds four slots and takes the lowest and the highest free word while it holds two or fewer, so one bank alone supplies the two slots of an enqueue in every cycle.
+     - Each bank's prefetch queue holds four slots and takes the lowest free even word and the lowest free odd word while it holds two or fewer, so one bank alone supplies the two slots of an enqueue in every cycle while it has free words of both kinds.
      - bench, the pull queue held 40 and 32 entries short of full for 20,000 cycles each with ``hdr_ready`` high throughout (``+test=fill``), against 5 cycles low at each mark with the single refill
    * - L21
      - Only bits 1:0 of the LFSR at the first enqueue after a reset are seen by a test, so copies with reset value ace4, without tap 10 or with one shift an enqueue pass every bench run.
@@ -205,7 +205,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L22
      - The first two-slot refill followed the count left after the take, so the candidate choice and the take lay in series with the 256-bit free bitmap update and the sum behind ``enq_ready``. In a unit mapping without repair the path into the bitmap grew by about 470 ps, against a path that the flow had closed with -5.87 ps to spare before the ECO.
      - serious
-     - The refill follows the registered count, with queues of four slots, and the search tree gives the two-found flag directly instead of a compare of the two words found.
+     - The refill follows the registered count, with queues of four slots. The second search, over the highest free word, also cost 3,895 cells at synthesis and pushed the placed utilization over our 62% bound (run r15), so the two searches now cover the even and the odd words, each over half the bank.
      - run r15
    * - L23
      - The interface said that near a full pull queue ``hdr_ready`` can fall while the free entries lie in one bank. With the two-slot refill it falls only within a few entries of full, because a slot given back by a grant or an append can be taken again two cycles later.
@@ -215,7 +215,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L24
      - With data headers in reverse index order over lists of one pull, the HEAD write buffer wrote the last new list's lone field every cycle while full words of commits waited, and bursts of new lists beside commits to scattered words outran its one write a cycle (968 headers and 964 tokens per 1,000 cycles at 256 sources, and 6 cycles lost in one window of ``+test=sustained +seed=17``).
      - serious
-     - The last new list's entry is held like the last commit's, and the buffer has 16 entries, busy from 13, which the count bound of the list engine gives exactly.
+     - The last new list's entry is held like the last commit's, and the buffer has 14 entries, busy from 11, which the count bound of the list engine gives exactly.
      - bench, reverse order at 256 and 384 sources with 1,000 headers and 1,000 tokens in every window (``+test=sustained``); seeds 1 to 40 of ``+test=sustained``
    * - L25
      - An order built from the bank LFSR's sequence (the k-th header for a source of quarter (r_k + 1) mod 4) keeps each list's pulls in one bank, so the grants read one bank for a quarter of the sources in a row while a quarter of the writes wait for it, and the write pool passes its mark. In the least window of 1,000 cycles 872 headers are taken at 128 sources, 742 at 256 and 575 at 384.

@@ -313,7 +313,7 @@ The block has these limits by design, and the chip must live with them.
    * - round changes
      - Rounds overlap, so a round change leaves no gap in the token stream while two or more sources are backlogged. With pacing off and ``tok_ready`` high, two backlogged sources of equal quanta get 1,000 tokens per 1,000 cycles with no cycle lost at a round change, and 128 sources in sustained traffic 1,000 per 1,000 in every window (bench ``+test=rates,sustained`` on the RTL of commit babf971, 2026-12-27).
    * - HEAD writes
-     - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. The write buffer has 16 entries, and the entries of the last commit and the last new list wait for the other fields of their words. A burst of new lists beside commits to scattered words that it cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles. The bench's random sustained traffic and headers in reverse index order lose no cycle to it.
+     - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. The write buffer has 14 entries, and the entries of the last commit and the last new list wait for the other fields of their words. A burst of new lists beside commits to scattered words that it cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles. The bench's random sustained traffic and headers in reverse index order lose no cycle to it.
    * - pull-queue bank conflicts
      - A data header waits in the write pool while grants read its PQ bank. Each slot's bank is drawn from an LFSR, so in random traffic and in orders that repeat over the sources the banks of a list's pulls do not follow the order of the headers, and the pool keeps ``hdr_ready`` high at one header a cycle (``+test=sustained``). An order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready`` in up to about 130 cycles of 1,000 with 128 sources. Such an order is not forbidden, and the block does not meet one header a cycle for it. The miss stands in ``signoff/pending``.
    * - uncorrectable errors

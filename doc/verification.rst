@@ -70,7 +70,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out words 0, 255, 1 and 254, then 2, 3 and so on. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
      - R6, L21
      -
    * - ``rates``, in ``+test=rates,sustained``

@@ -62,6 +62,8 @@ module psch_pull_queue
   localparam int BANKS = 4;
   localparam int BANK_WORDS = PQ_ENTRIES / BANKS;
   localparam int WORD_BITS = 8;
+  localparam int HALF_WORDS = BANK_WORDS / 2;
+  localparam int HALF_WORD_BITS = WORD_BITS - 1;
   localparam int PREFETCH_DEPTH = 4;
   localparam int TAKE_DEPTH = 2;
   localparam int POOL_ENTRIES = 12;
@@ -76,23 +78,19 @@ module psch_pull_queue
   localparam int CLASS_LSB = 34;
   localparam int PSN_LSB = 14;
 
-  // index of the lowest set bit by a tree of two-way choices, with found and two-found
-  // flags on top
-  function automatic logic [WORD_BITS+1:0] first_word(input logic [BANK_WORDS-1:0] bits);
-    logic [BANK_WORDS-1:0]                found;
-    logic [BANK_WORDS-1:0]                two;
-    logic [BANK_WORDS-1:0][WORD_BITS-1:0] index;
+  // index of the lowest set bit by a tree of two-way choices, with a found flag on top
+  function automatic logic [HALF_WORD_BITS:0] first_word(input logic [HALF_WORDS-1:0] bits);
+    logic [HALF_WORDS-1:0]                     found;
+    logic [HALF_WORDS-1:0][HALF_WORD_BITS-1:0] index;
     found = bits;
-    two = '0;
     index = '0;
-    for (int level = 0; level < WORD_BITS; level++) begin
-      for (int node = 0; node < (BANK_WORDS >> (level + 1)); node++) begin
-        index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | WORD_BITS'(1 << level));
-        two[node] = two[2*node] | two[2*node+1] | (found[2*node] & found[2*node+1]);
+    for (int level = 0; level < HALF_WORD_BITS; level++) begin
+      for (int node = 0; node < (HALF_WORDS >> (level + 1)); node++) begin
+        index[node] = found[2*node] ? index[2*node] : (index[2*node+1] | HALF_WORD_BITS'(1 << level));
         found[node] = found[2*node] | found[2*node+1];
       end
     end
-    return {two[0], found[0], index[0]};
+    return {found[0], index[0]};
   endfunction
 
   function automatic logic [BANKS*TAKE_DEPTH-1:0] below_candidate(input logic [BANKS*TAKE_DEPTH-1:0] bits);
@@ -216,9 +214,10 @@ module psch_pull_queue
   assign rotation = bank_sequence[1:0];
 
   // Free bitmap and prefetch refill. A bank's queue holds up to four slots and takes the
-  // lowest and the highest free word of its bitmap while it holds two or fewer, so one
-  // bank alone still supplies an enqueue's two slots in every cycle. The refill follows
-  // the registered count only, so the take does not lie on the path into the bitmap.
+  // lowest free even word and the lowest free odd word of its bitmap while it holds two
+  // or fewer, so one bank alone supplies an enqueue's two slots in every cycle. The
+  // refill follows the registered count only, so the take does not lie on the path into
+  // the bitmap.
   logic [PQ_ENTRIES-1:0]                        free_slots;
   logic [PQ_ENTRIES-1:0]                        free_return;
   logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
@@ -229,12 +228,17 @@ module psch_pull_queue
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
     logic [BANK_WORDS-1:0]                     bank_free;
-    logic [BANK_WORDS-1:0]                     bank_free_reversed;
+    logic [HALF_WORDS-1:0]                     even_free;
+    logic [HALF_WORDS-1:0]                     odd_free;
+    logic                                      any_even;
+    logic                                      any_odd;
+    logic [HALF_WORD_BITS-1:0]                 even_index;
+    logic [HALF_WORD_BITS-1:0]                 odd_index;
+    logic                                      even_first;
     logic                                      any_free;
     logic                                      two_free;
     logic [WORD_BITS-1:0]                      low_word;
     logic [WORD_BITS-1:0]                      high_word;
-    logic [WORD_BITS-1:0]                      high_reversed;
     logic                                      refill_low;
     logic                                      refill_high;
     logic [1:0]                                taken;
@@ -242,10 +246,19 @@ module psch_pull_queue
     logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0]  entries;
 
     assign bank_free = free_slots[b*BANK_WORDS +: BANK_WORDS];
-    assign bank_free_reversed = {<<{bank_free}};
-    assign {two_free, any_free, low_word} = first_word(bank_free);
-    assign high_reversed = WORD_BITS'(first_word(bank_free_reversed));
-    assign high_word = ~high_reversed;
+
+    for (genvar w = 0; w < HALF_WORDS; w++) begin : g_half
+      assign even_free[w] = bank_free[2*w];
+      assign odd_free[w] = bank_free[2*w+1];
+    end
+
+    assign {any_even, even_index} = first_word(even_free);
+    assign {any_odd, odd_index} = first_word(odd_free);
+    assign even_first = any_even & (~any_odd | (even_index <= odd_index));
+    assign any_free = any_even | any_odd;
+    assign two_free = any_even & any_odd;
+    assign low_word = even_first ? {even_index, 1'b0} : {odd_index, 1'b1};
+    assign high_word = even_first ? {odd_index, 1'b1} : {even_index, 1'b0};
 
     assign refill_low = (count < 3'(PREFETCH_DEPTH)) & any_free;
     assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & two_free;

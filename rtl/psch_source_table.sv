@@ -60,8 +60,8 @@ module psch_source_table
   // HEAD takes one write per pull, so bursts of new lists beside commits to scattered
   // words queue here. Below the busy mark there is room for the four enqueues still on
   // their way.
-  localparam int HEAD_ENTRIES = 16;
-  localparam int HEAD_BUSY_ENTRIES = 13;
+  localparam int HEAD_ENTRIES = 14;
+  localparam int HEAD_BUSY_ENTRIES = 11;
 
   function automatic logic [3:0] field_bit(input logic [1:0] field);
     logic [3:0] bits;
@@ -438,8 +438,10 @@ module psch_source_table
     logic [7:0][1:0] pair;
     logic [3:0][2:0] quad;
     logic [1:0][3:0] octet;
+    logic [15:0]     live;
+    live = 16'(head_live);
     for (int i = 0; i < 8; i++) begin
-      pair[i] = 2'(head_live[2*i]) + 2'(head_live[2*i+1]);
+      pair[i] = 2'(live[2*i]) + 2'(live[2*i+1]);
     end
     for (int i = 0; i < 4; i++) begin
       quad[i] = 3'(pair[2*i]) + 3'(pair[2*i+1]);

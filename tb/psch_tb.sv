@@ -1719,18 +1719,14 @@ package psch_bench_pkg;
     // pull on a source with a quantum of 1, so its 64 visits send nothing and
     // keep reading the list's first entry. Nothing is freed in the phase and
     // every enqueue takes one slot from each of two banks, so a bank hands out
-    // words 0, 255, 1 and 254, then 2, 3 and so on. Slot A of each list is
+    // its words in increasing order. Slot A of each list is
     // the next word of bank r and B the next of bank r + 1, with r from the
     // slot sequence. We plant a double error in the predicted A between the
     // write and the pull's departure, and the token must name that slot. The
     // 13 start banks span 24 shifts of the sequence, so every bit of its
     // reset value and every tap moves one.
     function int handed_word(int handed);
-      if (handed == 0) return 0;
-      if (handed == 1) return PQ_BANK_WORDS - 1;
-      if (handed == 2) return 1;
-      if (handed == 3) return PQ_BANK_WORDS - 2;
-      return handed - 2;
+      return handed;
     endfunction
 
     task slots_after_reset();

@@ -39,7 +39,7 @@ The engine's ports to the rest of the block are fixed by the top level. ``enq_re
    * - ``head_busy``
      - source table
      - arbiter, pull queue
-     - the HEAD write buffer holds 13 of its 16 entries or more
+     - the HEAD write buffer holds 11 of its 14 entries or more
    * - ``g1_valid``, ``g1_repull``, ``g1_source``
      - arbiter
      - source table
@@ -252,14 +252,14 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
      - the G1 read
      - always
    * - HEAD
-     - 12
+     - 14
      - two, a continuing commit and a new list
      - the G1 read
      - held by ``enq_ready`` and ``head_busy``
 
-Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 12, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 16.
+Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 10, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 14.
 
-A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head and the entry that took the last new list's head are written only when no other entry can be, and never while alone, since commits in round-robin order and headers in index order tend to fill the other fields of their words next. A new list takes the lowest free entry and the lowest ready one is written out, so without the second hold, headers in reverse index order would write one field a cycle while the commits' full words waited. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has 16 entries and is busy from 13, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
+A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head and the entry that took the last new list's head are written only when no other entry can be, and never while alone, since commits in round-robin order and headers in index order tend to fill the other fields of their words next. A new list takes the lowest free entry and the lowest ready one is written out, so without the second hold, headers in reverse index order would write one field a cycle while the commits' full words waited. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has 14 entries and is busy from 11, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
 
 A commit that empties its list cancels the HEAD field of its source in the buffer, and a continuing commit replaces it. No older head write of a source can therefore reach the table or a read after the source's commit. Without this, HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant of s would send A again.
 
@@ -275,7 +275,7 @@ Each bank could hold all twelve entries, so the pool gives a per-bank queue of t
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest and the highest free word of the bank's part of the bitmap, and a third flag of the tree tells whether there are two. A bank whose queue held three slots at the start of a cycle adds the lowest free word, and one that held two or fewer adds the lowest and the highest, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. An enqueue takes at most two slots of a bank, so a bank with free words keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle even while the free slots lie in one bank. With no slot freed since a core reset and the enqueues at least a cycle apart, a bank hands out words 0, 255, 1 and 254, then 2, 3, 4 and so on, as long as no enqueue takes two slots of it. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest free even word and the lowest free odd word of the bank's part of the bitmap. A bank whose queue held three slots at the start of a cycle adds the lower of the two, and one that held two or fewer adds both, the lower first, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. An enqueue takes at most two slots of a bank, so a bank with free words of both kinds keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle even while the free slots lie in one bank. A bank whose free words are all even or all odd refills one a cycle. With no slot freed since a core reset, a bank hands out its words in increasing order. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
@@ -428,7 +428,7 @@ Size
      - active, done and ``done_next`` (1,152 at 384 sources), the round-robin select and the next-round search, the DEF0 buffer, the G3 and G4 registers
    * - source table
      - 1,061
-     - the HEAD buffer (12 x 75) and the TAIL buffer (2 x 75)
+     - the HEAD buffer (12 x 75 in that mapping, 14 x 75 now) and the TAIL buffer (2 x 75)
 
 The same yosys mapping at 512 sources gives about 41,000 cells for the engine before scan insertion and buffering. The engine has 82 clock gates, one on every 16-bit field of the write buffers and one on every other bank of 16 bits or more with a common load enable.
 

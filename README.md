@@ -11,7 +11,7 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 The design is not signed off. Two misses stand in `signoff/pending`:
 
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
-- `make_signoff`: the current RTL, commit 45404bc, has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 16 entries (`+test=sustained`, reverse index order). Its first layout, run r15, was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and the next layout needs the area and that path won back.
+- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). The first layout of these changes, run r15 at 45404bc (16 HEAD buffer entries and a search for the highest free word), was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and CI's placement of 45404bc read 62.3% against the bound. The current RTL halves each bank's two searches (even and odd words) and has 14 HEAD buffer entries, busy from 11; it has not been laid out beyond CI's placement, and the HEAD-to-PQ path is not won back.
 
 At e00d2f0 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.13% of branches, mutants 29 of 30 (one proved equivalent, one survivor) and 20 of 20. The survivor is `free_slots[327]` stuck at 0 in the two-found flag of PQ1's free-slot search (`rtl/psch_pull_queue.sv`, line 91), which no test yet catches.
 
@@ -61,7 +61,7 @@ What is still open:
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
-- The HEAD write buffer of 16 entries carries the bench's random sustained traffic and headers in reverse index order at one header and one token a cycle, but it gives no bound: a longer or denser burst of new lists beside commits to scattered words can still pass its busy mark (`runs/bench_head_buffer.rst`). The pool of the pull queue passes its ready mark in about one cycle in 9 million in random traffic, and an order built from its LFSR keeps lists in one bank (the `rates` miss above).
+- The HEAD write buffer of 14 entries carries the bench's random sustained traffic and headers in reverse index order at one header and one token a cycle, but it gives no bound: a longer or denser burst of new lists beside commits to scattered words can still pass its busy mark (`runs/bench_head_buffer.rst`). The pool of the pull queue passes its ready mark in about one cycle in 9 million in random traffic, and an order built from its LFSR keeps lists in one bank (the `rates` miss above).
 - The bench runs of the sign-off took 49.6 s together at 45404bc on a machine shared with a layout run, above the 40 s that the sign-off allows; `errors` and `lists,fill` grew most. Sign-off's bench check was not run at 45404bc.
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
