@@ -11,9 +11,9 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 The design is not signed off. Two misses stand in `signoff/pending`:
 
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
-- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). The first layout of these changes, run r15 at 45404bc (16 HEAD buffer entries and a search for the highest free word), was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and CI's placement of 45404bc read 62.3% against the bound. The current RTL halves each bank's two searches (even and odd words) and has 14 HEAD buffer entries, busy from 11; it has not been laid out beyond CI's placement, and the HEAD-to-PQ path is not won back.
+- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). The first layout of these changes, run r15 at 45404bc (16 HEAD buffer entries and a search for the highest free word), was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and CI's placement of 45404bc read 62.3% against the bound. The current RTL halves each bank's two searches (even and odd words) and has 14 HEAD buffer entries, busy from 11; CI at 8671168 synthesized 75,053 cells, which fill the frozen outline to 61.1% at the start and 61.2% after global placement. It has not been laid out beyond CI's placement, and the HEAD-to-PQ path is not won back.
 
-At e00d2f0 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.13% of branches, mutants 29 of 30 (one proved equivalent, one survivor) and 20 of 20. The survivor is `free_slots[327]` stuck at 0 in the two-found flag of PQ1's free-slot search (`rtl/psch_pull_queue.sv`, line 91), which no test yet catches.
+At 8671168 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.14% of branches, mutants 28 of 30 (one proved equivalent) and 20 of 20. Two mutants of the pull queue survive and need better tests: `pool_slot[55]` stuck at 0 in PQ3's drain choice (write pool entry 5, whose earlier mutant the LFSR order of `bank_order` killed before that order left the sign-off bench), and `~any_odd` stuck at 1 in PQ3's choice of which of the two found words comes first, which changes only the order in which a bank hands out its free words.
 
 The table below still gives r13-eco, the layout of the RTL of 89ea3f3, which `make signoff` of r14 at 270d0bc signed off (`SIGNOFF PASS psch: 29 passed`, every own check passing; `runs/make_signoff.rst`). Its figures are not those of the current RTL.
 
@@ -29,7 +29,7 @@ The table below still gives r13-eco, the layout of the RTL of 89ea3f3, which `ma
 | cells | about 50,000 | 69,661 synthesized, 70,807 logic instances placed with the tree and repair buffers (384 sources) | r13-eco, sign-off and `scripts/check_cells.tcl` |
 | SRAM macros | 10 to 12 | 10 | r13-eco |
 | outline and starting utilization | 1.5 to 1, 52%, die at most 26,400 um2 | core 193.27 x 129.06 um, die 197.59 x 133.38 um (26,354 um2), 59.2% at the start, 60.9% final | r13-eco, sign-off goals and `scripts/check_targets.tcl` |
-| stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window of the workload; 872 headers at 128 sources for an order built from the bank LFSR (a miss) | sign-off bench, `+test=workload`; `make rates` at 45404bc |
+| stream rate, all four streams, sustained | 1,000 per 1,000 cycles | 1,000 in every window of the workload; 872 headers at 128 sources for an order built from the bank LFSR (a miss) | sign-off bench, `+test=workload`; `make rates` at 8671168 |
 | two backlogged sources of equal quanta across a round change | one token a cycle | 1,000 per 1,000, no cycle lost | bench, `+test=rates` |
 | trimmed header to repull token | 10 cycles at most | 8 | sign-off bench, `+test=latency` |
 | pull header to transmit descriptor | 8 cycles at most | 4 | sign-off bench, `+test=latency` |
@@ -62,7 +62,7 @@ What is still open:
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
 - The HEAD write buffer of 14 entries carries the bench's random sustained traffic and headers in reverse index order at one header and one token a cycle, but it gives no bound: a longer or denser burst of new lists beside commits to scattered words can still pass its busy mark (`runs/bench_head_buffer.rst`). The pool of the pull queue passes its ready mark in about one cycle in 9 million in random traffic, and an order built from its LFSR keeps lists in one bank (the `rates` miss above).
-- The bench runs of the sign-off took 49.6 s together at 45404bc on a machine shared with a layout run, above the 40 s that the sign-off allows; `errors` and `lists,fill` grew most. Sign-off's bench check was not run at 45404bc.
+- The bench runs of the sign-off took 49.6 s together at 45404bc on a machine shared with a layout run, above the 40 s that the sign-off allows, and 22.5 s at 8671168 on a quieter machine; `errors` and `lists,fill` grew most.
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
@@ -70,7 +70,7 @@ What is still open:
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta and watches four positions of one group at a time.
-- CI from a fresh clone with an empty HOME took 628 s at 6d5059c beside two drc draws of sign-off, 753 s at b6523e2 beside r10's ECO, 662 s at b96f1e7 with nothing else running, and 1,153 s at 5558b98 beside the synthesis and placement of run r13 on twelve threads, of which 577 s in its own synthesis, within 47 s of the 20 minutes that CI may take. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 1,275 s at 8671168 (2026-12-28, alone on the machine), over the 20 minutes that CI aims at, and 628 s at 6d5059c beside two drc draws of sign-off, 753 s at b6523e2 beside r10's ECO, 662 s at b96f1e7 with nothing else running, and 1,153 s at 5558b98 beside the synthesis and placement of run r13 on twelve threads, of which 577 s in its own synthesis, within 47 s of the 20 minutes that CI may take. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
