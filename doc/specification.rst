@@ -459,7 +459,7 @@ Macro pins are all on one edge (M4), so the macros stand in mirrored pairs (one 
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      -
 
-Bit 0 of each west and east bus is at its south end, in the neighbours' order, and every stream port has its register a short wire from its pin. Power uses M1 and M2 follow-pin rails, M5 and M6 straps that meet the macros' M4 supply pins, and an M8 and M9 mesh with the block's supply pins on M9. Signals route on M2 to M7, with M1 for cell pins only, and the clock nets above the leaves on M5 to M7, where the flow estimates every clock wire before routing. The macros' clock pins hang on the register tree, and every macro input has room for the hold buffers that the kit's 50 ps macro hold needs.
+Bit 0 of each west and east bus is at its south end, in the neighbours' order, and every stream port has its register a short wire from its pin. Power uses M1 and M2 follow-pin rails, M5 and M6 straps that meet the macros' M4 supply pins, and an M8 and M9 mesh with the block's supply pins on M9. Signals route on M2 to M7, with M1 for cell pins only, and the clock nets above the leaves on M5 to M7, where the flow estimates every clock wire before routing. The macros' clock pins hang on the register tree, and every macro input has room for the hold buffers that the kit's 50 ps macro hold needs. After the first timing repair each macro's clock is moved toward the side with more setup slack, by half the difference and at most 40 ps, and the design is repaired again. The HEAD read into the pull-queue write data runs from one macro to another, so the skew between those macros counts in full on that path.
 
 Timing budget
 =============

@@ -5,11 +5,11 @@
 # input net of a leaf buffer of the register tree. The SRAMs need 50 ps of hold on every input, and
 # the registers that write them sit behind clock gates, whose branches the tree balances only
 # coarsely. So we aim each macro's clock a set lead before the median clock arrival of the
-# registers that drive its inputs. A leaf is picked by its own arrival, with each micrometre from
-# the macro's pins counted as a fraction of a picosecond, then picked again twice from what the
-# wire and the buffer were measured to add, and the best of the three is kept. The buffer is the
-# largest of the tree's approved clock buffers, since a register file's two clock pins load it
-# with 50 fF.
+# registers that drive its inputs. A first tap is picked by the leaf's own arrival, with each
+# micrometre from the macro's pins counted as a fraction of a picosecond. Then the taps predicted
+# nearest the target, from what the wire and the buffer were measured to add, are tried one by one
+# and the one measured nearest is kept. The buffer is the largest of the tree's approved clock
+# buffers, since a register file's two clock pins load it with 50 fF.
 
 proc psch_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -48,26 +48,12 @@ proc psch_leaf_root {buffer} {
   return ""
 }
 
-proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  if {$master eq "NULL"} {
-    utl::error FLW 952 "clock buffer $buffer_master is not in the libraries"
-  }
-
-  # group the recorded pins by macro
-  set by_macro [dict create]
-  foreach pin $pins {
-    lassign $pin inst_name mterm_name net_name
-    dict lappend by_macro $inst_name [list $mterm_name $net_name]
-  }
-
-  # registers on ungated leaves of each clock: the clock pin's net is driven by a buffer of the tree,
-  # and buffers alone lead up to the clock port
+# registers on ungated leaves of each clock, by the clock port above them: the clock pin's net is
+# driven by a buffer of the tree, and buffers alone lead up to the port
+proc psch_clock_leaves {} {
   set leaves [dict create]
   set roots [dict create]
-  set arrivals [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set inst_master [$inst getMaster]
     if {[$inst_master getType] ne "CORE" || ![$inst_master isSequential]} {
       continue
@@ -91,18 +77,55 @@ proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
       if {$root ne ""} {
         set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
         dict lappend leaves $root [list {*}[psch_center [$inst getBBox]] $leaf_buffer $arrival]
-        dict lappend arrivals $root $arrival
       }
     }
   }
+  return $leaves
+}
 
-  set medians [dict create]
-  dict for {root values} $arrivals {
-    set sorted [lsort -real $values]
-    dict set medians $root [lindex $sorted [expr {[llength $sorted] / 2}]]
-    utl::info FLW 956 "median register clock arrival of $root: [format %.1f [dict get $medians $root]] ps over [llength $sorted] registers"
+proc psch_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# the net that a buffer's input hangs on
+proc psch_input_net {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 952 "clock buffer $buffer_master is not in the libraries"
   }
 
+  # group the recorded pins by macro
+  set by_macro [dict create]
+  foreach pin $pins {
+    lassign $pin inst_name mterm_name net_name
+    dict lappend by_macro $inst_name [list $mterm_name $net_name]
+  }
+
+  set leaves [psch_clock_leaves]
+  set medians [dict create]
+  dict for {root values} $leaves {
+    set arrivals {}
+    foreach leaf $values {
+      lappend arrivals [lindex $leaf 3]
+    }
+    dict set medians $root [psch_median $arrivals]
+    utl::info FLW 956 "median register clock arrival of $root: [format %.1f [dict get $medians $root]] ps over [llength $arrivals] registers"
+  }
+
+  # Each macro gets a tap net of its own. On run r15 five macros hung on one delay buffer's net, so
+  # each macro's pick moved the others' clocks, by up to 80 ps.
+  set used [dict create]
   set count 0
   set hung {}
   dict for {inst_name macro_pins} $by_macro {
@@ -124,7 +147,7 @@ proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
       utl::error FLW 953 "no register on an ungated leaf of $clock_net for $inst_name"
     }
     set target [expr {[psch_writer_arrival $macro [dict get $medians $clock_net]] - $lead}]
-    set leaf [psch_pick_leaf [dict get $leaves $clock_net] $target $x $y $distance_weight]
+    set leaf [psch_pick_leaf [dict get $leaves $clock_net] $target $x $y $distance_weight $used]
 
     # the macro's own clock buffer beside its clock pins
     set buffer [odb::dbInst_create $block $master "psch_sram_clkbuf_$count"]
@@ -146,48 +169,145 @@ proc psch_hang_sram_clocks {pins buffer_master distance_weight lead} {
       $iterm connect $net
     }
     psch_feed_buffer $buffer [lindex $leaf 2]
-    lappend hung [list $inst_name [lindex $iterms 0] $buffer $x $y $target $leaf $clock_net]
+    dict set used [[psch_input_net $buffer] getName] $inst_name
+    lappend hung [list $inst_name [lindex $iterms 0] $buffer $x $y $target $clock_net]
     incr count
   }
 
-  # what the wire and the buffer add, measured, and the leaf picked again with it; best of three
-  set best [dict create]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    set next {}
-    foreach entry $hung {
-      lassign $entry inst_name iterm buffer x y target leaf clock_net
-      set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
-      set error [expr {abs($arrival - $target)}]
-      if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 0]} {
-        dict set best $inst_name [list $error $leaf $arrival]
-      }
-      set added [expr {$arrival - [lindex $leaf 3]}]
-      set leaf [psch_pick_leaf [dict get $leaves $clock_net] [expr {$target - $added}] $x $y $distance_weight]
-      if {$pass < 2} {
-        psch_feed_buffer $buffer [lindex $leaf 2]
-      }
-      lappend next [list $inst_name $iterm $buffer $x $y $target $leaf $clock_net]
-    }
-    set hung $next
+  # what the wire and the buffer add, measured, and each macro moved to the tap that lands nearest
+  # its target
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry inst_name iterm buffer x y target clock_net
+    psch_aim_buffer $inst_name $iterm $buffer $x $y $target [dict get $leaves $clock_net] $distance_weight used 3
   }
   foreach entry $hung {
-    lassign $entry inst_name iterm buffer x y target leaf clock_net
-    lassign [dict get $best $inst_name] error leaf arrival
-    psch_feed_buffer $buffer [lindex $leaf 2]
-    utl::info FLW 955 "$inst_name: clock on [$buffer getName] from [[[$buffer findITerm A] getNet] getName], arriving at [format %.1f $arrival] ps against a target of [format %.1f $target] ps"
+    lassign $entry inst_name iterm buffer x y target clock_net
+    set arrival [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] arrival_max_rise]
+    utl::info FLW 955 "$inst_name: clock on [$buffer getName] from [[psch_input_net $buffer] getName], arriving at [format %.1f $arrival] ps against a target of [format %.1f $target] ps"
   }
-  estimate_parasitics -placement
+  set ::psch_sram_clock_buffers $hung
+  set ::psch_sram_clock_leaves $leaves
   return $count
 }
 
+# Try the tap nets whose predicted arrival lies nearest the target, measure each, and keep the best.
+# The prediction is the leaf's register arrival plus what the present tap adds over its own leaves.
+proc psch_aim_buffer {inst_name iterm buffer x y target leaves distance_weight used_name trials {max_error inf}} {
+  upvar $used_name used
+  set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
+  set present [psch_input_net $buffer]
+  set arrival [get_property $pin arrival_max_rise]
+  set tap_arrivals {}
+  foreach leaf $leaves {
+    if {[psch_input_net [lindex $leaf 2]] eq $present} {
+      lappend tap_arrivals [lindex $leaf 3]
+    }
+  }
+  if {[llength $tap_arrivals] > 0} {
+    set added [expr {$arrival - [psch_median $tap_arrivals]}]
+  } else {
+    set added 60.0
+  }
+  dict unset used [$present getName]
+
+  # one candidate leaf per tap net
+  set dbu [[ord::get_db_block] getDefUnits]
+  set candidates [dict create]
+  foreach leaf $leaves {
+    lassign $leaf lx ly leaf_buffer leaf_arrival
+    set tap [[psch_input_net $leaf_buffer] getName]
+    if {[dict exists $used $tap]} {
+      continue
+    }
+    set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+    set cost [expr {abs($leaf_arrival + $added - $target) + $distance_weight * $distance}]
+    if {![dict exists $candidates $tap] || $cost < [lindex [dict get $candidates $tap] 0]} {
+      dict set candidates $tap [list $cost $leaf_buffer]
+    }
+  }
+  set ranked [lsort -real -index 0 [dict values $candidates]]
+
+  set best_error [expr {abs($arrival - $target)}]
+  set best_buffer ""
+  foreach candidate [lrange $ranked 0 [expr {$trials - 1}]] {
+    set leaf_buffer [lindex $candidate 1]
+    psch_feed_buffer $buffer $leaf_buffer
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_buffer $leaf_buffer
+    }
+  }
+  if {$best_buffer ne "" && $best_error < $max_error} {
+    psch_feed_buffer $buffer $best_buffer
+  } else {
+    psch_connect_input $buffer $present
+  }
+  estimate_parasitics -placement
+  dict set used [[psch_input_net $buffer] getName] $inst_name
+}
+
+proc psch_connect_input {buffer net} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+}
+
+# After the first repair, each macro's clock is moved toward the side with more setup slack, by half
+# the difference of the worst slack at its inputs and from its outputs, at most the limit. A tap
+# that lands further than half the shift from its aim is not taken. On run r15
+# the pull queue banks had about 100 ps to spare on their read paths while the HEAD read into their
+# write data failed by 96 ps after global routing. Hold at the inputs is left to the next repair.
+proc psch_balance_sram_clocks {limit threshold distance_weight} {
+  set moved 0
+  set used [dict create]
+  foreach entry $::psch_sram_clock_buffers {
+    lassign $entry inst_name iterm buffer
+    dict set used [[psch_input_net $buffer] getName] $inst_name
+  }
+  foreach entry $::psch_sram_clock_buffers {
+    lassign $entry inst_name iterm buffer x y target clock_net
+    set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    set inputs [get_pins $inst_name/* -filter "direction==input"]
+    set clocks {}
+    foreach clock_iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+      if {[[$clock_iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend clocks [get_pins $inst_name/[[$clock_iterm getMTerm] getName]]
+      }
+    }
+    set setup_in [get_property [find_timing_paths -to $inputs -path_delay max -group_path_count 1] slack]
+    set setup_out [get_property [find_timing_paths -from $clocks -path_delay max -group_path_count 1] slack]
+    set shift [expr {($setup_out - $setup_in) / 2.0}]
+    set shift [expr {max(-$limit, min($limit, $shift))}]
+    set arrival [get_property $pin arrival_max_rise]
+    utl::info FLW 957 "$inst_name: setup [format %.1f $setup_in] ps at the inputs, [format %.1f $setup_out] ps from the outputs, clock at [format %.1f $arrival] ps"
+    if {abs($shift) < $threshold} {
+      continue
+    }
+    psch_aim_buffer $inst_name $iterm $buffer $x $y [expr {$arrival + $shift}] [dict get $::psch_sram_clock_leaves $clock_net] $distance_weight used 3 [expr {abs($shift) / 2.0}]
+    utl::info FLW 958 "$inst_name: clock moved from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps against [format %.1f [expr {$arrival + $shift}]] ps, on [[psch_input_net $buffer] getName]"
+    incr moved
+  }
+  return $moved
+}
+
 # the leaf whose arrival, less a fraction of a picosecond per micrometre, lies nearest the target
-proc psch_pick_leaf {leaves target x y distance_weight} {
+proc psch_pick_leaf {leaves target x y distance_weight used} {
   set dbu [[ord::get_db_block] getDefUnits]
   set best ""
   set best_cost 0
   foreach leaf $leaves {
     lassign $leaf lx ly leaf_buffer arrival
+    if {[dict exists $used [[psch_input_net $leaf_buffer] getName]]} {
+      continue
+    }
     set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
     set cost [expr {abs($arrival - $target) + $distance_weight * $distance}]
     if {$best eq "" || $cost < $best_cost} {
