@@ -34,7 +34,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # macro clocks toward their side with more setup slack, then a second repair for what that moved
-if {[psch_balance_sram_clocks 40 20 0.3] > 0} {
+if {[psch_balance_sram_clocks 40 20 0.3 5] > 0} {
   repair_timing_helper
   detailed_placement
   estimate_parasitics -placement

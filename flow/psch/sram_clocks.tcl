@@ -260,18 +260,22 @@ proc psch_connect_input {buffer net} {
   }
 }
 
-# After the first repair, each macro's clock is moved toward the side with more setup slack, by half
-# the difference of the worst slack at its inputs and from its outputs, at most the limit. A tap
-# that lands further than half the shift from its aim is not taken. On run r15
-# the pull queue banks had about 100 ps to spare on their read paths while the HEAD read into their
-# write data failed by 96 ps after global routing. Hold at the inputs is left to the next repair.
-proc psch_balance_sram_clocks {limit threshold distance_weight} {
+# After the first repair, each macro's clock is moved toward the side with more setup slack. The
+# aim is half the difference of the worst slack at its inputs and from its outputs, at most the
+# limit. The taps predicted nearest the aim are tried, and the one that gives the best of the two
+# slacks, counted from the measured move, is kept if it gains more than a picosecond and moves the
+# clock by no more than one and a half times the limit, because each picosecond later costs hold
+# buffers at the inputs. On run r15 the pull queue banks had about 100 ps to spare on their read
+# paths while the HEAD read into their write data failed by 96 ps after global routing. Hold at the
+# inputs is left to the next repair.
+proc psch_balance_sram_clocks {limit threshold distance_weight trials} {
   set moved 0
   set used [dict create]
   foreach entry $::psch_sram_clock_buffers {
     lassign $entry inst_name iterm buffer
     dict set used [[psch_input_net $buffer] getName] $inst_name
   }
+  set dbu [[ord::get_db_block] getDefUnits]
   foreach entry $::psch_sram_clock_buffers {
     lassign $entry inst_name iterm buffer x y target clock_net
     set pin [get_pins $inst_name/[[$iterm getMTerm] getName]]
@@ -291,8 +295,60 @@ proc psch_balance_sram_clocks {limit threshold distance_weight} {
     if {abs($shift) < $threshold} {
       continue
     }
-    psch_aim_buffer $inst_name $iterm $buffer $x $y [expr {$arrival + $shift}] [dict get $::psch_sram_clock_leaves $clock_net] $distance_weight used 3 [expr {abs($shift) / 2.0}]
-    utl::info FLW 958 "$inst_name: clock moved from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps against [format %.1f [expr {$arrival + $shift}]] ps, on [[psch_input_net $buffer] getName]"
+    set aim [expr {$arrival + $shift}]
+
+    # what the present tap adds over the registers on its own leaves
+    set present [psch_input_net $buffer]
+    set tap_arrivals {}
+    set leaves [dict get $::psch_sram_clock_leaves $clock_net]
+    foreach leaf $leaves {
+      if {[psch_input_net [lindex $leaf 2]] eq $present} {
+        lappend tap_arrivals [lindex $leaf 3]
+      }
+    }
+    if {[llength $tap_arrivals] > 0} {
+      set added [expr {$arrival - [psch_median $tap_arrivals]}]
+    } else {
+      set added 60.0
+    }
+
+    # one candidate leaf per free tap net, nearest the aim first
+    set candidates [dict create]
+    foreach leaf $leaves {
+      lassign $leaf lx ly leaf_buffer leaf_arrival
+      set tap [[psch_input_net $leaf_buffer] getName]
+      if {[dict exists $used $tap]} {
+        continue
+      }
+      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+      set cost [expr {abs($leaf_arrival + $added - $aim) + $distance_weight * $distance}]
+      if {![dict exists $candidates $tap] || $cost < [lindex [dict get $candidates $tap] 0]} {
+        dict set candidates $tap [list $cost $leaf_buffer]
+      }
+    }
+    set best_score [expr {min($setup_in, $setup_out) + 1.0}]
+    set best_buffer ""
+    foreach candidate [lrange [lsort -real -index 0 [dict values $candidates]] 0 [expr {$trials - 1}]] {
+      psch_feed_buffer $buffer [lindex $candidate 1]
+      estimate_parasitics -placement
+      set move [expr {[get_property $pin arrival_max_rise] - $arrival}]
+      set score [expr {min($setup_in + $move, $setup_out - $move)}]
+      if {$score > $best_score && abs($move) <= 1.5 * $limit} {
+        set best_score $score
+        set best_buffer [lindex $candidate 1]
+      }
+    }
+    if {$best_buffer eq ""} {
+      psch_connect_input $buffer $present
+      estimate_parasitics -placement
+      utl::info FLW 958 "$inst_name: no tap of the $trials tried gains on [format %.1f $aim] ps, clock stays on [$present getName]"
+      continue
+    }
+    psch_feed_buffer $buffer $best_buffer
+    estimate_parasitics -placement
+    dict unset used [$present getName]
+    dict set used [[psch_input_net $buffer] getName] $inst_name
+    utl::info FLW 958 "$inst_name: clock moved from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps against an aim of [format %.1f $aim] ps, on [[psch_input_net $buffer] getName]"
     incr moved
   }
   return $moved
