@@ -70,7 +70,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R7, R8
      -
    * - ``+test=errors``
-     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 13 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 80, 103 and so on in steps of 23) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2 and 1, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
+     - Flips through ``flip_next_read`` in every memory kind, with a backlog held behind a stopped token port so that the flipped read belongs to a known grant or enqueue. Single and double masks in ``u_pq0`` to ``u_pq3``, in one field of ``u_head``, ``u_tail``, ``u_def0`` and ``u_def1``, and in ``u_txq0`` and ``u_txq1``, a double error in the repull list, one with error tokens off, and eight ``u_tail`` double errors behind a stopped token port to reach ``LOST_ERRORS``. A flip whose read is replaced by a buffered write is neither used nor counted, so a case that counts nothing is tried up to three times and must count once. A double error in a list must send an error token with the right memory, word and source, and lose at least one entry of that list, and the block must stay live. Counters are read back exactly after every case. Then a single error in each of the 16 bits of one ``u_def0`` field, read by the first grant after a hold, while sources 324 and 360 (that field in two words) are backlogged with 16-byte pulls and quanta of 1. Each of them then sends exactly one token per round. A source may be granted for its next round while the other holds the current one open, and a grant may commit two rounds after it was picked, so one source can send four tokens in a row (its rounds r to r + 3 between the other's rounds r + 1 and r + 2), and the two counts stay within four of each other. Five in a row, or counts more than four apart, fail the run. A deficit bit that is not corrected gives one source extra tokens in its round. With the correction of DEF0 data bit 0, 1, 2 or 3 removed from a copy of the RTL, the run fails on five tokens of source 324 in a row at that bit's flip. Then, after a core reset, 20 new lists are started one at a time, each with one 1,024-byte pull on its own source (57, 72, 87 and so on in steps of 15) at a quantum of 1, so that the source's 64 visits send nothing and keep reading the list's entry. No slot is freed in the phase, so each PQ bank hands out its words in increasing order. The bench steps the list engine's slot sequence from ace0 (hex) at every enqueue and predicts slot A of each list as the next unused word of the start bank r, with slot B taking the next word of bank r + 1. The start banks are 0, 3, 2, 1, 0, 1, 3, 2, 0, 3, 1, 2, 1, 1, 0, 1, 2, 1, 1 and 3, so the first list takes slot 0 and the second slot 768. A double error is planted in the predicted A 30 cycles after the header is taken, and an error token of memory 0 with that slot and the list's source must come before any pull token leaves. Each list must then be dropped with its one pull, and the sources get their pulls through again. The first 13 start banks span 24 shifts of the sequence, and in a script model of the sequence (not in the repository) a change of any one bit of the reset value, or the loss of any tap, moves at least one of them. The later lists take A at word 5 or above in every bank (PQ1 at list 10, PQ2 at 11, PQ0 at 14 and PQ3 at 19), where the lowest free odd word lies below the lowest free even one, so a bank that put the even word first would hand out a higher word there. No token names B, whose bank shows only in the words that later lists get. Last, with no further core reset and pacing off, one-pull lists of 64 bytes on sources 0 to 31, offered a header a cycle, bring the enqueues since the reset to 31,780. Once they have drained, enqueues 31,781 to 31,804 are followed, each a new list of one 1,024-byte pull on one of sources 360 to 383 at a quantum of 1. From ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes through 0000 in the next one, so the zero-state term moves the start banks from enqueue 31,797 on. The words in the prefetch queues now depend on the earlier traffic, which the ports do not show, but every bank holds two prefetched slots after the drain, so slot A lies in the start bank r. A flip is therefore armed on the next read of any PQ bank, and the error token, which must come before any pull token leaves, must name a slot in bank r. A grant that sends nothing squashes the younger grants of its source, whose reads are neither used nor counted, so the flip is armed again 12 cycles after a flipped read that brought no token. The start banks are 1, 2, 2, 0, 1, 1, 3, 2, 2 and seven times 0 up to the zero state, then 1, 0, 0, 0, 0, 0, 2 and 3, where a sequence without the term gives 2, 0, 0, 0, 0, 1, 1 and 2. The counters must then show exactly one uncorrectable PQ error for each list.
      - R6, L21
      -
    * - ``rates``, in ``+test=rates,sustained``
@@ -78,7 +78,7 @@ The sign-off allows twelve runs, so one run can take several tests in turn, as i
      - R2, S2
      - ``two_source_round_rate_permille`` and ``round_change_gap_cycles`` (the span), ``one_source_rate_permille``, ``two_source_rate_permille``, ``three_source_rate_permille``, ``many_source_rate_permille``, ``repull_one_source_rate_permille``
    * - ``sustained``, in ``+test=rates,sustained``
-     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each of these phases has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered. The header order built from the list engine's slot sequence, once a fourth phase here, is now the test ``bank_order`` below, which ``make rates`` runs outside the sign-off bench. A fifth phase, after another core reset, sends one data header for each source in reverse index order, over lists of one pull, at 256 sources and again at all of them, and every window must take 1,000 headers and carry 1,000 tokens.
+     - Pacing off, 128 sources at the reset quantum, both east ports ready and a descriptor offered in every cycle, with the waiting pulls built first as in ``workload``. In the first phase 600 pulls of 64 bytes are queued on random sources as in ``workload``, and then a data header goes to a random source in every cycle (2% of them trimmed), so lists empty now and then and rounds end. Each window of 1,000 cycles after the first must carry 1,000 tokens and 1,000 transmit descriptors. In the second phase, after a core reset, each source is served once and gets six 64-byte pulls with ``tok_ready`` low, behind two other sources that fill the paced FIFO. Data headers then come round robin over the sources in a fixed order (2% trimmed), with sources 16j to 16j + 15 on the places j modulo 4. With slots handed out over the banks in turn, that order would keep each list in one bank and make the grants read one bank for 16 grants in a row. Every header goes to a list that the model sees with three pulls or more, so no new list adds a HEAD write, and ``hdr_ready`` must stay high in every window after the first (the specification's write queues absorb bank conflicts). The third phase, after another core reset, drives one header order defined from the interface alone, with no descriptor offered. Sources 0 to 127 form four quarters of 32, and the (4j + g)-th data header goes to source 32g + j (0, 32, 64, 96, 1, 33 and so on). Each source gets one 64-byte pull, which is drained, then four more in that order with ``tok_ready`` low, and then data headers come one a cycle in the same order with ``tok_ready`` high. The phase is repeated after a core reset with sources 0 to 255 in quarters of 64 and two pulls each in the backlog. Every window after the first must take 1,000 headers and carry 1,000 tokens. Each of these phases has three such windows, and in every phase a window fails when the pull queue runs short of room or a west stream that the phase feeds is not offered. The header order built from the list engine's slot sequence, once a fourth phase here, is now the test ``bank_order`` below, which ``make rates`` runs outside the sign-off bench. A fifth phase, after another core reset, sends one data header for each source in reverse index order, over lists of one pull, at 256 sources and again at all of them, and every window must take 1,000 headers and carry 1,000 tokens. A last phase, after another core reset, runs the ``bank_order`` stimulus at 128 sources for one window of 1,000 cycles and drains, and it is judged on its tokens alone, since the rate of that order is ``bank_order``'s miss. Its grants read one bank for 32 grants in a row, so writes wait deep in the write pool for each bank in turn, and a write that drains into a wrong word shows as a wrong pull token.
      - R2, S2, S3
      - ``sustained_rate_permille`` (least window of the four streams in the first phase), ``sustained_token_gap_cycles``, ``bank_hdr_ready_low_cycles``, ``order_128_hdr_ready_low_cycles``, ``order_128_hdr_rate_permille`` and ``order_128_token_rate_permille`` (least window), the same for ``order_256``, and ``reverse_256`` and ``reverse_384`` with the same three figures
    * - ``+test=fairness``
@@ -177,7 +177,7 @@ Not covered by the bench
 
 R11 and R12 are timing and floorplan cases, checked by placed timing and the floorplan check, not by simulation. ``scan_en`` is held low, and scan shift is covered by its own simulation. The bench runs at the default ``NUM_SOURCES`` only.
 
-For S3 the second and third phases of ``sustained`` drive header orders that repeat over the sources. With slots handed out over the banks in turn, the third phase's order keeps every list in one bank and the grants read one bank for 32 (or 64) grants in a row. The fourth phase predicts the bank of every spare tail from the LFSR that the list engine's specification gives, and builds its order against that sequence.
+For S3 the second and third phases of ``sustained`` drive header orders that repeat over the sources. With slots handed out over the banks in turn, the third phase's order keeps every list in one bank and the grants read one bank for 32 (or 64) grants in a row. ``bank_order`` and the last phase of ``sustained`` predict the bank of every spare tail from the LFSR that the list engine's specification gives, and build their order against that sequence.
 
 These points are weak or open:
 
@@ -185,7 +185,7 @@ These points are weak or open:
 - A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. ``bank_order`` (``scripts/run_bench.sh +test=bank_order`` on the RTL of commits 45404bc and 8671168, 2026-12-28) follows the steps of the design review's finding L25 at 128, 256 and 384 sources, in windows of 1,000 cycles, and fails on its least windows: 872 headers at 128 sources, 742 at 256 and 575 at 384, each with 1,000 tokens. It is held to one header and one token a cycle and stands as a miss in ``signoff/pending``. It is not run at 512 sources.
 - ``fill``, in ``+test=lists,fill``, holds a pull queue of 128 random sources 40 and then 32 entries short of the fill at which ``hdr_ready`` stays low, for 20,000 cycles each with a header offered in every cycle and ``tok_ready`` high only while the block holds at least that many pulls, and fails on any cycle with ``hdr_ready`` low. On the RTL of 45404bc and of 8671168 it saw none, and on the RTL of c434156 (single refill) it failed with ``hdr_ready`` low in 5 of 20,000 cycles at 40 short (``fill_40``) and 5 at 32 short. It runs one random draw at the design's 384 sources, not the 40,000 cycles and four draws of the case in the design review.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
-- The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 13 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
+- The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 20 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.
 - The guards of ``sustained`` against a wrong stimulus, on the pulls held against the room that the pull queue leaves for the headers inside the block and on a west stream that is not offered, have not all been seen to fail.
 - The turns check of the group phase in ``rounds`` holds only at equal quanta of at least two pulls a round, and it watches sources 3, 7, 11 and 15 of one group at a time. A choice that goes wrong only between groups, or only at positions 16 to 31 of a group, is not certain to be caught.
@@ -264,7 +264,7 @@ With the LFSR start bank (commit c080ad4), two mutants of the sign-off's draw su
 
 With these checks the twelve runs pass on the RTL of commit 89ea3f3 (``scripts/run_bench.sh``, 2026-12-27) in 9.8 s together. ``rates,sustained`` takes 47,734 cycles and ``reset,token_reset`` 24,726, against 43,595 and 22,564 with the bench of 870d776 on the same RTL.
 
-With those checks only bits 1:0 of the LFSR's first value after a core reset still reached a check, in the last phase of ``errors``, so copies of the RTL with another reset value, without tap 10 or with one shift an enqueue passed every run (design review row L21). That phase now follows 13 lists (see Runs). Each copy below changes one line of ``rtl/psch_pull_queue.sv`` and was run with ``BENCH_RTL`` and ``scripts/run_bench.sh +test=errors``. The first three are copies of the RTL of commit 89ea3f3 (2026-12-27). The design then passed all twelve runs in about 10 s together (9.4 s and 10.2 s in two runs), and ``errors`` took 24,502 cycles against 23,782 before. The copy without the zero-state term survived that bench, and ``errors`` now also follows 24 lists across the zero state (see Runs). That copy and the four after it were run on copies of the RTL of commit 270d0bc, whose ``rtl/`` equals that of 89ea3f3, with the bench of the zero-state lists (2026-12-28).
+With those checks only bits 1:0 of the LFSR's first value after a core reset still reached a check, in the last phase of ``errors``, so copies of the RTL with another reset value, without tap 10 or with one shift an enqueue passed every run (design review row L21). That phase then followed 13 lists, and now follows 20 (see Runs). Each copy below changes one line of ``rtl/psch_pull_queue.sv`` and was run with ``BENCH_RTL`` and ``scripts/run_bench.sh +test=errors``. The first three are copies of the RTL of commit 89ea3f3 (2026-12-27). The design then passed all twelve runs in about 10 s together (9.4 s and 10.2 s in two runs), and ``errors`` took 24,502 cycles against 23,782 before. The copy without the zero-state term survived that bench, and ``errors`` now also follows 24 lists across the zero state (see Runs). That copy and the four after it were run on copies of the RTL of commit 270d0bc, whose ``rtl/`` equals that of 89ea3f3, with the bench of the zero-state lists (2026-12-28).
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +288,21 @@ With those checks only bits 1:0 of the LFSR's first value after a core reset sti
      - Killed by ``errors`` at the first list across the zero state: ``list 0 across the zero state (enqueue 31781 after the core reset, source 360, start bank 1): the error token names slot 523 in PQ2, expected slot A in PQ1`` (cycle 56,450). Bits 13:0 first reach zero during enqueue 29,768, so its start banks leave the design's from the next enqueue on, well before the zero state.
    * - the sequence held at 0000 once it gets there (``bank_sequence`` kept at zero when it or its first shift is zero)
      - Killed by ``errors`` at list 16 across the zero state, whose error token names slot 15 in PQ0 (cycle 57,327). A sequence without the term would stop in the same way after an upset or a scan load to zero.
+
+The sign-off's function checks at commit 8671168 left two survivors in ``rtl/psch_pull_queue.sv``. Each was emulated in a copy of that RTL and run with ``BENCH_RTL`` and a copy of ``scripts/run_bench.sh`` with two build threads (2026-12-28). The bench of 8671168 passes both in all twelve runs. With the checks below each fails one run, and the other eleven pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - ``pool_slot[55]`` stuck at 0 in the drain of the write pool into PQ3 (``g_bank[3].drain_word``), emulated by clearing bit 5 of the word address when pool entry 5 drains into PQ3
+     - Killed by the last phase of ``sustained``. This is the survivor of the earlier draw, which the fourth phase killed until that phase became ``bank_order``, and no other sign-off run keeps enough writes for one bank waiting in the pool. ``rates,sustained`` fails with ``pull token of source 109 expected length 64 psn 793016 class 3, seen length 64 psn 793018 class 5`` (cycle 55,787). In ``+test=sustained +seed=2`` the wrong token of source 109 came 643 cycles into the phase's window. Seeds 3 and 4 of ``rates,sustained`` fail in the same way on source 109, and seed 2 fails earlier, in the first phase. The phase cannot see at the ports how deep the pool gets, so, as ``bank_order`` does, it rests on the specification's sequence. On the design ``hdr_ready`` was low in 127 of its 1,000 cycles. Its count of enqueues was seen to fail on a copy of the bench that sends one header outside the plan (``pool: 1539 enqueues since the core reset, 1538 planned, the stimulus is wrong``).
+   * - ``~any_odd`` stuck at 1 in ``g_bank_free[3].even_first``, emulated by forcing that term to 1 for bank 3
+     - Killed by the lists after a core reset in ``errors``. With both kinds of word free, PQ3 then always takes the lowest free even word first, and at a count of three it adds only that one, so from its sixth slot on it hands out words 6, 8, 10 and so on where the list engine's slots section gives 5, 6, 7. The 13 lists took A in PQ3 only at words 0, 2 and 4, where both orders agree. The 20th list takes A at PQ3 word 7, and by our count the mutant puts its entry in word 10: ``list 19 after a core reset (source 342, start bank 3, slot A 775 in PQ3 word 7): a pull token of source 342 left 358 cycles after a double error was planted in slot A, so the list's entry was not there`` (cycle 24,565). Seeds 2 to 4 fail in the same way.
+
+The two checks add 3,012 cycles to the twelve runs: ``errors`` takes 58,740 cycles against 58,227, and ``rates,sustained`` 56,750 against 54,251. On two cores shared with other work the twelve runs took 16.3 s together. Two passes of the built benches in turn took 17.2 and 19.2 s, against 14.9 and 20.3 s for the bench of 8671168, which is within the machine's spread.
 
 Results
 -------

@@ -88,6 +88,9 @@ package psch_bench_pkg;
   localparam int BANK_ORDER_BACKLOG = 512;
   localparam int BANK_ORDER_WINDOWS = 6;
 
+  // sustained, the short pass of the bank_order stimulus
+  localparam int POOL_STREAM_CYCLES = 1000;
+
   // Fill: the pulls held below a full block in the two near-full parts.
   // Beyond the 18 granted pulls and 3 input-stage headers, 40 leave the pull
   // queue at least 19 entries and 32 at least 11.
@@ -96,8 +99,10 @@ package psch_bench_pkg;
   localparam int FILL_TIGHT_MARGIN = 32;
   localparam int FILL_WINDOWS = 20;
 
-  // errors, new lists after a core reset
-  localparam int SLOT_LISTS = 13;
+  // Errors, new lists after a core reset. With 20 lists every bank gives a
+  // slot A at word 5 or above, where the lowest free odd word can lie below
+  // the lowest free even word.
+  localparam int SLOT_LISTS = 20;
 
   // Errors, lists followed across the zero state of the slot sequence. From
   // ace0 the sequence reaches 8000 (hex) after 31,795 enqueues and passes
@@ -1723,7 +1728,7 @@ package psch_bench_pkg;
     // the next word of bank r and B the next of bank r + 1, with r from the
     // slot sequence. We plant a double error in the predicted A between the
     // write and the pull's departure, and the token must name that slot. The
-    // 13 start banks span 24 shifts of the sequence, so every bit of its
+    // first 13 start banks span 24 shifts of the sequence, so every bit of its
     // reset value and every tap moves one.
     function int handed_word(int handed);
       return handed;
@@ -1748,7 +1753,7 @@ package psch_bench_pkg;
       wait_cycles(CORE_RESET_CYCLES);
       vif.rst_n = 1'b1;
       wait_ready_after_reset(1'b0);
-      for (int k = 0; k < SLOT_LISTS; k++) sources.push_back(57 + 23 * k);
+      for (int k = 0; k < SLOT_LISTS; k++) sources.push_back(57 + 15 * k);
       foreach (sources[k]) set_quantum(sources[k], 1);
       drain();
 
@@ -2354,6 +2359,26 @@ package psch_bench_pkg;
       end
     endtask
 
+    // Phase E: the bank_order stimulus at 128 sources for one window,
+    // judged on its tokens alone, since the rate of this order is
+    // bank_order's miss. The grants read one bank for 32 grants in a row
+    // while a quarter of the writes go to that bank, so every bank in turn
+    // has many writes waiting in the write pool. A write that leaves the
+    // pool for a wrong word shows as a wrong pull token once a grant reads
+    // its slot from the macro.
+    task sustained_pool();
+      bank_order_start(STREAM_SOURCES, "pool");
+      stream_window(POOL_STREAM_CYCLES);
+      show_window("pool", 0, POOL_STREAM_CYCLES);
+      check_window_stimulus("pool", 0, STREAM_SOURCES + 1, 1'b0);
+      sustained_on = 1'b0;
+      wait_sent(20000, 1'b1);
+      if (enqueues != planned_enqueues)
+        fail($sformatf("pool: %0d enqueues since the core reset, %0d planned, the stimulus is wrong", enqueues, planned_enqueues));
+      drain();
+      check_status();
+    endtask
+
     task test_sustained();
       pacing_off();
       sustained_busy();
@@ -2372,6 +2397,9 @@ package psch_bench_pkg;
       restart_block();
       pacing_off();
       sustained_order(NUM_SOURCES, 1, 1'b1);
+      restart_block();
+      pacing_off();
+      sustained_pool();
     endtask
 
     // ------------------------------------------------------------------
@@ -2387,13 +2415,8 @@ package psch_bench_pkg;
     // FIFO, and then headers come one a cycle with tok_ready high. The repulls
     // stand in for other sources, of which none is left at 384, and keep the
     // first grants from emptying a list, which would leave its source done
-    // for the rest of the round. Every window must take a header and carry a
-    // token in every cycle.
-    task bank_order_phase(int sources, output int least_headers, output int least_tokens);
-      string name;
-      int    taken;
-
-      name = $sformatf("bank_order_%0d", sources);
+    // for the rest of the round.
+    task bank_order_start(int sources, string name);
       quarter_sources = sources / PQ_BANKS;
       workload_sources.delete();
       for (int s = 0; s < sources; s++) workload_sources.push_back(s);
@@ -2415,6 +2438,15 @@ package psch_bench_pkg;
         one_bank_feed();
       join_none
       wait_cycles(1);
+    endtask
+
+    // Every window must take a header and carry a token in every cycle.
+    task bank_order_phase(int sources, output int least_headers, output int least_tokens);
+      string name;
+      int    taken;
+
+      name = $sformatf("bank_order_%0d", sources);
+      bank_order_start(sources, name);
       least_headers = STREAM_WINDOW_CYCLES;
       least_tokens = STREAM_WINDOW_CYCLES;
       for (int window = 0; window < BANK_ORDER_WINDOWS; window++) begin
