@@ -476,21 +476,25 @@ module psch_pull_queue
   // a bank's queue drains whenever the grant pipeline does not read that bank
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [POOL_ENTRIES-1:0] pending;
+    logic [POOL_ENTRIES-1:0] first;
     logic [POOL_ENTRIES-1:0] drain;
     logic [WORD_BITS-1:0]    drain_word;
     logic [63:0]             drain_data;
 
     assign bank_read[b] = g2_valid & (read_slot[PQ_POINTER_BITS-1:WORD_BITS] == 2'(b));
 
+    // The word and data come from the first pending entry whether or not G2 reads the bank, since
+    // the macro ignores them on a read. That keeps the HEAD read's decode out of the data multiplexer.
     always_comb begin
       for (int i = 0; i < POOL_ENTRIES; i++) begin
         pending[i] = pool_valid[i] & (pool_slot_bank[i] == 2'(b));
       end
-      drain = bank_read[b] ? '0 : first_entry(pending);
+      first = first_entry(pending);
+      drain = bank_read[b] ? '0 : first;
       drain_word = '0;
       drain_data = '0;
       for (int i = 0; i < POOL_ENTRIES; i++) begin
-        if (drain[i]) begin
+        if (first[i]) begin
           drain_word = pool_slot_word[i];
           drain_data = pool_word[i];
         end
