@@ -102,13 +102,6 @@ module psch_pull_queue
     return below;
   endfunction
 
-  function automatic logic [BANK_WORDS-1:0] word_bit(input logic [WORD_BITS-1:0] word);
-    logic [BANK_WORDS-1:0] bits;
-    bits = '0;
-    bits[word] = 1'b1;
-    return bits;
-  endfunction
-
   // lowest set bit
   function automatic logic [POOL_ENTRIES-1:0] first_entry(input logic [POOL_ENTRIES-1:0] bits);
     logic [POOL_ENTRIES-1:0] below;
@@ -241,6 +234,8 @@ module psch_pull_queue
     logic [WORD_BITS-1:0]                      high_word;
     logic                                      refill_low;
     logic                                      refill_high;
+    logic                                      refill_even;
+    logic                                      refill_odd;
     logic [1:0]                                taken;
     logic [2:0]                                count;
     logic [PREFETCH_DEPTH-1:0][WORD_BITS-1:0]  entries;
@@ -287,7 +282,15 @@ module psch_pull_queue
       end
     end
 
-    assign refill_bit[b] = (refill_low ? word_bit(low_word) : '0) | (refill_high ? word_bit(high_word) : '0);
+    // each half of the bitmap is cleared from its own search
+    assign refill_even = even_first ? refill_low : refill_high;
+    assign refill_odd = even_first ? refill_high : refill_low;
+
+    for (genvar w = 0; w < HALF_WORDS; w++) begin : g_clear
+      assign refill_bit[b][2*w] = refill_even & (even_index == HALF_WORD_BITS'(w));
+      assign refill_bit[b][2*w+1] = refill_odd & (odd_index == HALF_WORD_BITS'(w));
+    end
+
     assign prefetch_count[b] = count;
     assign prefetch_word[b] = entries;
   end
