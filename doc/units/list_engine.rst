@@ -406,7 +406,7 @@ One source gets at most one grant every second cycle. The ``fairness`` and ``rou
 Timing
 ~~~~~~
 
-The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search and the refill start from the registered bitmap and counts and do not wait for the take, which moves only the queue's entries. E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
+The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search and the refill start from the registered bitmap and counts and do not wait for the take, which moves only the queue's entries. Each bank's write word and data come from its first pending pool entry whether or not G2 reads the bank, since the macro ignores them on a read, so G2's bank gates only the drain, the enable and the address (on runs r15 and r16 the selection among the pool's words behind that bank compare was the worst path). E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
 
 The three units together, mapped by yosys to the approved LVT cells with the flow's speed script for ABC, then placed in a plain trial floorplan and repaired by OpenROAD with ideal clocks, flip-flops without scan and inputs at the clock edge, came within 4 ps of a period of 1,250 ps with 30 ps of uncertainty. Every register-to-register path met it with at least 10 ps to spare, and the only misses were two HEAD write-mask pins, whose paths spend about 400 ps in buffers to a macro that the trial floorplan put far from its logic. These are estimates, because the SRAMs have typical views only and the trial leaves out scan flip-flops, derating, the clock tree and the block's floorplan. The block's own run decides.
 
