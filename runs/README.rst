@@ -317,3 +317,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - not read
      - 193.27 x 129.06 um, 65%
      - ``flow_r15.rst``
+   * - r16
+     - 8671168 (clone of ae47d27, at 01d1a09 from the clock tree on)
+     - ``make signoff VARIANT=r16 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone, with the SRAM clocks moved toward their setup slack after the first repair; global route without extra iterations, then detailed routing
+     - -17.84 ps (global route)
+     - -87.69 ps
+     - 3,066 buffers after the tree (1,611 and 1,455 in its two repairs), 283 at global route
+     - none (global route)
+     - see ``flow_r16.rst``
+     - 193.27 x 129.06 um, 63.1% after global route
+     - ``flow_r16.rst``

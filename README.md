@@ -11,9 +11,9 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 The design is not signed off. Two misses stand in `signoff/pending`:
 
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
-- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). The first layout of these changes, run r15 at 45404bc (16 HEAD buffer entries and a search for the highest free word), was stopped in detailed routing. After global route it read -96.26 ps of setup on the path from the HEAD macro to PQ1, 805,121 um of wire (691,541 um for r14) and 65% utilization against our bound of 62%, too far for the ECO (`runs/flow_r15.rst`). The 2,164 cells of the HEAD buffer and the 3,895 of the first two-slot refill at synthesis set the area, and CI's placement of 45404bc read 62.3% against the bound. The current RTL halves each bank's two searches (even and odd words) and has 14 HEAD buffer entries, busy from 11; CI at 8671168 synthesized 75,053 cells, which fill the frozen outline to 61.1% at the start and 61.2% after global placement. It has not been laid out beyond CI's placement, and the HEAD-to-PQ path is not won back.
+- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). Run r15 of 45404bc (16 HEAD buffer entries, a search for the highest free word) was stopped in detailed routing at -96.26 ps after global route on the HEAD macro's read into PQ1's write data (`runs/flow_r15.rst`). Run r16 laid out the RTL of 8671168 (14 entries, even and odd searches) with the SRAM clocks moved toward their setup slack after the first repair. It read -17.84 ps (TNS -87.69 ps) after global route on the same kind of path, and 63.1% utilization by `scripts/check_targets.tcl` against our bound of 62% (`runs/flow_r16.rst`). The RTL starts 1.9 points above r14's in the frozen outline, so it must give back about 2,500 cells before any layout can pass that check. Since r16's synthesis, each bank's pool word and data no longer wait for G2's bank (62c1845), which takes the decode of the HEAD read out of that path, and each half of a bank's free bitmap is cleared from its own search (97da3b3), which a standalone mapping puts at about 400 cells. Neither is laid out.
 
-At 8671168 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.14% of branches, mutants 28 of 30 (one proved equivalent) and 20 of 20. Two mutants of the pull queue survive and need better tests: `pool_slot[55]` stuck at 0 in PQ3's drain choice (write pool entry 5, whose earlier mutant the LFSR order of `bank_order` killed before that order left the sign-off bench), and `~any_odd` stuck at 1 in PQ3's choice of which of the two found words comes first, which changes only the order in which a bank hands out its free words.
+At 97da3b3 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.15% of branches, mutants 30 of 30 (one proved equivalent) and 20 of 20. The two mutants that survived the draw at 8671168 (`pool_slot[55]` stuck at 0 in PQ3's drain choice, and `~any_odd` stuck at 1 in PQ3's choice of which found word comes first) were emulated by hand in copies of that RTL, and each now fails one bench run: `errors` follows 20 lists after a core reset, and `sustained` ends with one window of the `bank_order` stimulus, judged on its tokens.
 
 The table below still gives r13-eco, the layout of the RTL of 89ea3f3, which `make signoff` of r14 at 270d0bc signed off (`SIGNOFF PASS psch: 29 passed`, every own check passing; `runs/make_signoff.rst`). Its figures are not those of the current RTL.
 
@@ -66,7 +66,7 @@ What is still open:
 - Setup on r13-eco is +1.18 ps, an estimate on the typical-only SRAM views, on the path from the HEAD macro's read data to the write data of the fourth pull-queue macro; no round ran, since the ECO's floor is 0.1 ps. Before the ECO the worst path ran from `g1_position` in the arbiter to the clock gate of a HEAD write buffer field (-14.41 ps in the flow's final report).
 - Two global placements with the same inputs and four pinned threads did not give the same placement. On twelve threads r12, r13 and r14, with the same RTL and flow, printed the same hold buffer counts after the tree and at global route and the same global-route wire length, r13 and r14 the same detailed-route passes and final report, and r14's ECO files equal r13's byte for byte; the placements themselves were not compared.
 - The repair after placement (`3_6`) is a side step whose result the clock tree step does not read.
-- The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks arrive up to about 36 ps off their targets.
+- The tree builder leaves leaf buffers of the pull queue's pool-entry clocks far from their sinks, because those registers are placed by bit around the pull queue macros; the split after the tree mends the slew, not the cause. The SRAM clocks are hung on taps of the register tree that land 20 to 40 ps apart, so a macro can arrive up to about 20 ps off its target (HEAD 413.8 ps against 394.9 ps on r16), and a move toward setup slack can find no tap that gains (PQ2 on r16). The second repair after the move placed hold buffers for the later PQ clocks on the shared end of the HEAD-to-PQ path (two on r16's worst path, 64 ps).
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco), and the output slew tables keep seven points that nothing checks.
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta and watches four positions of one group at a time.
