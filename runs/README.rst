@@ -319,11 +319,21 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - ``flow_r15.rst``
    * - r16
      - 8671168 (clone of ae47d27, at 01d1a09 from the clock tree on)
-     - ``make signoff VARIANT=r16 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone, with the SRAM clocks moved toward their setup slack after the first repair; global route without extra iterations, then detailed routing
+     - ``make signoff VARIANT=r16 THREADS=12 SIGNOFF_JOBS=12`` from a clean clone, with the SRAM clocks moved toward their setup slack after the first repair; GDS, then the ECO (-10.1 ps and hold +6.1 ps by its extraction after its first route), ended in its first round at the end of the session
      - -17.84 ps (global route)
      - -87.69 ps
      - 3,066 buffers after the tree (1,611 and 1,455 in its two repairs), 283 at global route
      - none (global route)
-     - see ``flow_r16.rst``
+     - 0 (router, seven passes; ECO route three passes)
      - 193.27 x 129.06 um, 63.1% after global route
+     - ``flow_r16.rst``
+   * - t17
+     - 97da3b3 with the HEAD write buffer holding bare pointers (not committed)
+     - ``make -C flow grt VARIANT=t17 THREADS=4``, trial of the area; ended in the clock tree step's balance
+     - +0.88 ps after the first repair after the tree (estimate)
+     - 0
+     - 1,288 buffers in the first repair after the tree
+     - not reached
+     - not run
+     - 193.27 x 129.06 um, 59.5% at the start
      - ``flow_r16.rst``

@@ -41,7 +41,31 @@ After the clock tree step our own read of its database gave setup +0.00 ps and h
 
 The worst path at global route still runs from the HEAD macro through the decode and the drain choice into PQ0's write data, and it now carries two hold buffers (64 ps) after the write data multiplexer. The second repair put them there for the short paths into PQ0, whose clock the move had made 43 ps later, so part of the move's gain went to hold.
 
+Routing and the ECO
+-------------------
+
+Detailed routing took 2 h 36 min on twelve threads (r14: 1 h 52 min) and ended clean after seven passes (28,306, 4,106, 2,919, 56, 7, 7 and 0 violations), with 595,443 um of wire. The flow's final report then read::
+
+   finish report_wns   wns max -18.92
+   finish report_tns   tns max -259.16
+   Startpoint: u_arbiter.e2_group[0]$_SDFF_PP0_   Endpoint: u_pull_queue.g_pool_entry[9].u_gate.u_gate   -18.92 slack (VIOLATED)
+   Design area 15853 um^2 64% utilization.
+
+So after routing the worst path is no longer the HEAD read but the pool's entry allocation into an entry's clock gate enable. The ECO's own extraction before its repair read setup -18.9 ps (TNS -259.2 ps) at the slow corner and hold +2.7 ps at the fast corner, against its hold floor of 6.2 ps.
+
+The ECO's repair (3 buffers, 52 cells resized, 4 hold buffers) estimated setup +2.4 ps and hold +10.0 ps. After its detailed route, clean in three passes (80, 46 and 0 violations), its extraction read setup -10.1 ps (TNS -17.0 ps) at the slow corner and hold +6.1 ps at the fast corner, so routing took 12.5 ps of setup back, and its first round began. The session ended during that round, so the run gave no views, no sign-off run and none of our layout checks on the final database.
+
 Utilization
 -----------
 
 ``scripts/check_targets.tcl`` on the global-route database read 61.1% at the start and 63.1% after global route, against our bound of 62%. The RTL of 8671168 starts 1.9 points above r14's and the tree and the repairs add 2.0 points, so no flow setting brings this RTL under the bound. The RTL has to give back about 2,500 cells.
+
+Trial t17 of the next RTL
+-------------------------
+
+To see whether the RTL can come back under the bound, ``make -C flow grt VARIANT=t17 THREADS=4`` ran on a clone of 1f7b99a (the RTL of 97da3b3) with one change not in the repository: the HEAD write buffer holds bare 10-bit pointers and encodes the drained fields on their way to the macro, which removes 14 x 4 x 6 stored bits and the two input encoders. All twelve bench runs passed with it. Synthesis gave 71,609 cells (14,019 um2 with the macros), and the floorplan read 59.5% at the start, against 61.1% for r16 and 59.2% for r14. After the tree and the first repair (1,288 hold buffers, against 1,611 in r16), the worst setup was +0.88 ps on a pool entry's clock gate enable, and the macros read::
+
+   [INFO FLW-0957] u_pull_queue.u_pq0.u_macro: setup 4.4 ps at the inputs, 208.6 ps from the outputs, clock at 329.1 ps
+   [INFO FLW-0957] u_source_table.u_head.u_macro: setup 63.6 ps at the inputs, 58.7 ps from the outputs, clock at 427.2 ps
+
+So the encoder after the drain choice did not make the HEAD writes critical, and the HEAD read no longer sets the worst path into the PQ banks. These are placement estimates before the second repair; the trial did not reach global route before the session ended.

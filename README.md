@@ -11,7 +11,7 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 The design is not signed off. Two misses stand in `signoff/pending`:
 
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
-- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). Run r15 of 45404bc (16 HEAD buffer entries, a search for the highest free word) was stopped in detailed routing at -96.26 ps after global route on the HEAD macro's read into PQ1's write data (`runs/flow_r15.rst`). Run r16 laid out the RTL of 8671168 (14 entries, even and odd searches) with the SRAM clocks moved toward their setup slack after the first repair. It read -17.84 ps (TNS -87.69 ps) after global route on the same kind of path, and 63.1% utilization by `scripts/check_targets.tcl` against our bound of 62% (`runs/flow_r16.rst`). The RTL starts 1.9 points above r14's in the frozen outline, so it must give back about 2,500 cells before any layout can pass that check. Since r16's synthesis, each bank's pool word and data no longer wait for G2's bank (62c1845), which takes the decode of the HEAD read out of that path, and each half of a bank's free bitmap is cleared from its own search (97da3b3). The flow's synthesis of 97da3b3 (`make -C flow synth RTL_COMMIT=97da3b3 THREADS=1`) gives 73,000 cells and 14,211 um2 with the macros, against 75,053 cells and 14,396 um2 for 8671168 and 13,939 um2 for 89ea3f3, so it would start near 60.3% in the outline by proportion (not floorplanned). Neither change is laid out.
+- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). Run r15 of 45404bc (16 HEAD buffer entries, a search for the highest free word) was stopped in detailed routing at -96.26 ps after global route on the HEAD macro's read into PQ1's write data (`runs/flow_r15.rst`). Run r16 laid out the RTL of 8671168 (14 entries, even and odd searches) with the SRAM clocks moved toward their setup slack after the first repair. It read -17.84 ps (TNS -87.69 ps) after global route on the same kind of path, routed clean, and its ECO read -10.1 ps of setup and +6.1 ps of hold by its own extraction after its first route; the session ended in the ECO's first round, before views and sign-off. It read 63.1% utilization by `scripts/check_targets.tcl` against our bound of 62% (`runs/flow_r16.rst`). The RTL starts 1.9 points above r14's in the frozen outline, so it must give back about 2,500 cells before any layout can pass that check. Since r16's synthesis, each bank's pool word and data no longer wait for G2's bank (62c1845), which takes the decode of the HEAD read out of that path, and each half of a bank's free bitmap is cleared from its own search (97da3b3). The flow's synthesis of 97da3b3 (`make -C flow synth RTL_COMMIT=97da3b3 THREADS=1`) gives 73,000 cells and 14,211 um2 with the macros, against 75,053 cells and 14,396 um2 for 8671168 and 13,939 um2 for 89ea3f3, so it would start near 60.3% in the outline by proportion (not floorplanned). Neither change is laid out. A trial placement with the HEAD write buffer also holding bare pointers (not in the RTL) started at 59.5% and met setup after the tree's first repair by placement estimates (`runs/flow_r16.rst`, trial t17).
 
 At 97da3b3 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.15% of branches, mutants 30 of 30 (one proved equivalent) and 20 of 20. The two mutants that survived the draw at 8671168 (`pool_slot[55]` stuck at 0 in PQ3's drain choice, and `~any_odd` stuck at 1 in PQ3's choice of which found word comes first) were emulated in copies of that RTL, and each now fails one bench run: `errors` follows 20 lists after a core reset, and `sustained` ends with one window of the `bank_order` stimulus, judged on its tokens.
 
