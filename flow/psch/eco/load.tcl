@@ -45,6 +45,43 @@ proc eco_report_slack {file} {
   puts [exec cat $file]
 }
 
+# Counts of pins over Liberty's and the SDC's max slew, capacitance and fanout limits, over every
+# corner, in the functional mode and then in the shift mode, each as sign-off checks them. The
+# functional mode holds scan_en at 0, which hides the slews of scan_en's tree, so the shift SDC is
+# read over it (it sets again in full what it needs once scan_en is free), and the parasitics are read
+# again after it, as in eco_constrain. Each mode's violators go to FILE.MODE.violators. The worst
+# slew slack is over both corners, in ps. This leaves the shift mode loaded.
+proc eco_report_electrical {file folder} {
+  set rows {}
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports scan_en]
+      uplevel #0 [list source [file join $::env(PSCH_ROOT) constraints psch_shift.sdc]]
+      set_propagated_clock [all_clocks]
+      eco_read_parasitics $folder
+    }
+    # sta::max_fanout_violation_count ends the session with signal 11 in CheckFanouts::check (seen
+    # on a placed database with no fanout limit), so fanout violations are counted in the report.
+    set report $file.$mode.violators
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    report_check_types -max_fanout -violators > $report.fanout
+    set channel [open $report.fanout]
+    set fanout [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    file delete $report.fanout
+    puts "eco electrical: $mode mode, violators in $report"
+    lappend rows [list $mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+      $fanout [sta::max_slew_check_slack]]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-6s %8s %12s %8s %15s" mode slew capacitance fanout slew_slack_ps]
+  foreach row $rows {
+    puts $channel [format "%-6s %8d %12d %8d %15.1f" {*}$row]
+  }
+  close $channel
+  puts [exec cat $file]
+}
+
 # Fill cells out, every signal wire destroyed and the block routed globally afresh, with the
 # parasitics' source set to the global routes without an estimate. global_route deletes every
 # net's parasitics, which the caller must read again.

@@ -65,7 +65,7 @@ if {!$round} {
   psch_buffer_tree $block $scan_enable_net {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} 32
   global_route -end_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
@@ -135,6 +135,16 @@ if {$round} {
     puts "eco round: [dict size $misses] endpoints still below $hold_margin ps after $passes passes"
   }
 }
+# Every pass, the first and each round, ends with an electrical repair, since the timing repairs
+# above neither mend the slews, capacitances and fanouts that extraction found over their limits after
+# the last routing nor are kept from making new ones. scan_en is free here, as in the shift mode, so
+# that its tree is seen. The margins leave room for the changed nets, which are estimated from their
+# global routes.
+unset_case_analysis [get_ports scan_en]
+puts "eco electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations before the electrical repair"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+puts "eco electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations after it"
+set_case_analysis 0 [get_ports scan_en]
 eco_report_slack $::env(ECO_ESTIMATE)
 
 # shift mode's hold on scan_en

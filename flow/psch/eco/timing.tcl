@@ -1,4 +1,4 @@
-# worst slack of each corner on a routed database
+# worst slack of each corner on a routed database, and its max slew, capacitance and fanout violations
 
 source $::env(PSCH_FLOW)/eco/load.tcl
 
@@ -17,3 +17,4 @@ if {$::env(ECO_EXTRACT)} {
 
 eco_constrain $::env(ECO_SPEF_DIR)
 eco_report_slack $::env(ECO_FIGURES)
+eco_report_electrical $::env(ECO_ELECTRICAL) $::env(ECO_SPEF_DIR)
