@@ -33,9 +33,12 @@ ECO_ROUND_SETUP_MARGIN ?= 6
 # is 60 ps at the typical corner, and on run r3 the two corners' clock pin slews were within 4 ps
 ECO_CLOCK_SLEW ?= 45
 # Margins in percent of the Liberty and SDC limits to which every pass of the repair mends max slew
-# and capacitance. A net that a pass changes is timed from its global route until the next extraction,
-# and 10% (32 ps of the 320 ps slew limit at SS) leaves room for detailed routing to add to it. The
-# gap between the two has not been measured on any run.
+# and capacitance: nets whose extracted slew passes the margin get a buffer half way to their slow
+# loads, and repair_design mends to the margins. A net that a pass changes is timed from its global
+# route until the next extraction, and 10% (32 ps of the 320 ps slew limit at SS) leaves room for
+# detailed routing to add to it. On r17 the flow's routed database read 24 pins over the limit, up to
+# 358.9 ps, where global routing had read none (worst slew slack +5.2 ps at SS), so detailed routing
+# added at least 44 ps there.
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 # restarts of the detailed router after it stops on a pin without an access point (DRT-1231) or

@@ -269,3 +269,97 @@ proc psch_buffer_tree {block net_name masters max_fanout} {
   global_connect
   return $total
 }
+
+# Signal nets on which a pin's slew passes threshold (ps, the libraries' unit) by the parasitics that
+# the timer holds get a buffer for their slow loads, half way between the driver and those loads'
+# centre, so that each of the two wires is about half as long. repair_design leaves such nets as they
+# are after detailed routing: on r17 the net of place8530, a BUFx3 driving 11 loads over 58 um, read
+# 334 to 342 ps at eight loads by extraction, and repair_design found four such nets in the ECO and
+# changed none, since its own wire estimate puts them under the limit. The new buffers are kept from
+# later repairs with set_dont_touch, so that repair_timing does not take them out again. Clock nets
+# are the tree's. Returns the number of nets split.
+proc psch_split_slow_nets {block master_name threshold} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 965 "buffer master $master_name is missing"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  # slow pins by net: {pin slew} of each
+  set by_net {}
+  set count_slow 0
+  set started [clock seconds]
+  foreach pin [get_pins -hierarchical *] {
+    # psch_pin_slew gives seconds
+    set slew [expr {[psch_pin_slew $pin] * 1e12}]
+    if {$slew <= $threshold} continue
+    incr count_slow
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict lappend by_net [$net getName] [list $pin $slew]
+  }
+  puts "psch_split_slow_nets: [dict size $by_net] signal nets with $count_slow pins above [format %.1f $threshold] ps, read in [expr {[clock seconds] - $started}] s"
+  set split 0
+  dict for {net_name entries} $by_net {
+    set net [$block findNet $net_name]
+    set sta_net [get_nets -of_objects [lindex $entries 0 0]]
+    set driver [psch_output_iterm $net]
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found dx dy
+    } elseif {[llength [$net getBTerms]]} {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+    } else {
+      continue
+    }
+    # the slow loads; a slow driver pin makes every load slow
+    set loads {}
+    set worst 0
+    foreach entry $entries {
+      lassign $entry pin slew
+      set worst [expr {max($worst, $slew)}]
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      } else {
+        set loads [get_pins -of_objects $sta_net -filter "direction==input"]
+        break
+      }
+    }
+    if {![llength $loads]} continue
+    set sx 0
+    set sy 0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $loads]
+    set total [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    set x [expr {($dx + $sx / double($count)) / 2.0}]
+    set y [expr {($dy + $sy / double($count)) / 2.0}]
+    # built by hand as in psch_split_clock_leaves: insert_buffer ended the session with signal 8 in
+    # Opendp::pointOffMacro, legalizing its buffer in a session that has not placed (r17's ECO)
+    set key [psch_free_name $block psch_slew]
+    set inst [odb::dbInst_create $block $master $key]
+    set leaf [odb::dbNet_create $block ${key}_net]
+    foreach pin $loads {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $leaf
+    psch_place_new $block $inst $x $y
+    puts [format "psch_split_slow_nets: %s, %d of %d loads behind a buffer at (%.1f, %.1f) um, worst slew %.1f ps" \
+      $net_name $count $total [expr {$x / $dbu}] [expr {$y / $dbu}] $worst]
+    incr split
+  }
+  global_connect
+  # every such buffer, this pass's and those of earlier ones
+  set buffers [get_cells -quiet psch_slew_*]
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
+  puts "psch_split_slow_nets: $split nets split, $count_slow pins above [format %.1f $threshold] ps, [llength $buffers] such buffers kept"
+  return $split
+}

@@ -41,8 +41,10 @@ foreach net [$block getNets] {
 
 source $::env(PSCH_FLOW)/electrical.tcl
 
-# a round on the ECO's own routed result repairs setup and hold alone
+# port buffers, scan_en's tree and clock leaf splits come in the first pass alone, and each round
+# starts with repair_design
 set round $::env(ECO_ROUND)
+
 
 if {!$round} {
   # Electrical repairs first: a buffer at each port that meets logic, the scan enable's tree (the
@@ -70,7 +72,23 @@ if {!$round} {
   global_route -start_incremental
   psch_split_clock_leaves $block BUFx8_ASAP7_75t_L [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}] 1e9
   global_route -end_incremental
+} else {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
 }
+
+# Then the nets that the timer reads above the slew margin are split, in every pass (see
+# psch_split_slow_nets). Unchanged nets are still timed from the extraction. The split must follow a
+# repair_design: on r17's ECO, with the split ahead of any repair command, the next one stopped on
+# EST-0104 (inconsistent parasitics state), in the first pass and in a round alike.
+set slew_limit [sta::max_slew_check_limit]
+if {$slew_limit >= 1e29} {
+  utl::error FLW 964 "no max slew limit is set"
+}
+global_route -start_incremental
+psch_split_slow_nets $block BUFx4f_ASAP7_75t_R [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+global_route -end_incremental
 
 # setup first, then hold with the setup margin kept
 set setup_margin $::env(ECO_SETUP_MARGIN)

@@ -82,7 +82,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs `
 | `make ci` | the CI checks above |
 | `make signoff` | the flow from RTL to GDS (`VARIANT`, default `base`, `THREADS`, default 8), the scripted ECO on its routed database (the variant `VARIANT-eco`), the hand-off views of the ECO's results, then side by side `signoff run --record` on them (which writes the run's figures to `runs/signoff.csv`, to be committed with the run's record) and our own checks on that final layout: the scan shift simulation through every chain, the four-state simulation from reset, the approved-cell and SLVT check, the floorplan and target checks, and the checks of the views |
 | `make -C flow final VARIANT=NAME` | the flow alone, into `build/flow` |
-| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing, then up to two rounds on the routed and extracted result while its worst setup is below 0.1 ps, its worst hold below 6.2 ps or any pin over its max slew, capacitance or fanout limit in the functional or the shift mode, each with a setup repair to 6 ps and a buffer ahead of every endpoint under the hold margin (`make -C flow eco-rounds VARIANT=NAME` runs the rounds alone); every pass ends with a repair of max slew and capacitance to 10% inside the limits, and the extracted figures before, between and after the rounds count the pins over each limit in both modes; `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check, `make -C flow eco-electrical-case VARIANT=NAME` that of its electrical figures |
+| `make -C flow eco VARIANT=NAME` | the scripted ECO on the routed database, into the variant `NAME-eco`: port buffers, `scan_en`'s tree, far clock leaves split, then setup and hold repair on the extracted layout, the shift mode's hold on `scan_en`, and incremental routing, then up to two rounds on the routed and extracted result while its worst setup is below 0.1 ps, its worst hold below 6.2 ps or any pin over its max slew, capacitance or fanout limit in the functional or the shift mode, each with a setup repair to 6 ps and a buffer ahead of every endpoint under the hold margin (`make -C flow eco-rounds VARIANT=NAME` runs the rounds alone); in every pass, after a first `repair_design`, each net that still reads a slew above 90% of the limit gets a buffer half way between its driver and its slow loads, and the pass ends with `repair_design` to 10% inside the max slew and capacitance limits, and the extracted figures before, between and after the rounds count the pins over each limit in both modes; `make -C flow eco-check-case VARIANT=NAME` is the planted case of its agreement check, `make -C flow eco-electrical-case VARIANT=NAME` that of its electrical figures |
 | `make -C flow views VARIANT=NAME` | the hand-off views (GDS, netlists, LEF, late and early Liberty for each corner, SPEF, SDC, pin table, scan chains, approved cells and Vt counts) into `build/views/NAME`; `make release VARIANT=NAME` packs them with a manifest |
 | `make bench` | every bench run with Verilator and the RTL's assertions, outside sign-off |
 | `make rates` | the header orders that the sign-off bench leaves out (`+test=bank_order`), held to one header and one token a cycle; `make signoff` runs it beside the other own checks, and it fails on the current RTL |
