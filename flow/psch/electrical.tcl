@@ -275,8 +275,8 @@ proc psch_buffer_tree {block net_name masters max_fanout} {
 # centre, so that each of the two wires is about half as long. repair_design leaves such nets as they
 # are after detailed routing: on r17 the net of place8530, a BUFx3 driving 11 loads over 58 um, read
 # 334 to 342 ps at eight loads by extraction, and repair_design found four such nets in the ECO and
-# changed none, since its own wire estimate puts them under the limit. The new buffers are kept from
-# later repairs with set_dont_touch, so that repair_timing does not take them out again. Clock nets
+# changed none, since its own wire estimate puts them under the limit. The ECO's setup repair runs
+# without buffer removal, so that it may size these buffers but not take them out again. Clock nets
 # are the tree's. Returns the number of nets split.
 proc psch_split_slow_nets {block master_name threshold} {
   set master [[ord::get_db] findMaster $master_name]
@@ -355,11 +355,6 @@ proc psch_split_slow_nets {block master_name threshold} {
     incr split
   }
   global_connect
-  # every such buffer, this pass's and those of earlier ones
-  set buffers [get_cells -quiet psch_slew_*]
-  if {[llength $buffers]} {
-    set_dont_touch $buffers
-  }
-  puts "psch_split_slow_nets: $split nets split, $count_slow pins above [format %.1f $threshold] ps, [llength $buffers] such buffers kept"
+  puts "psch_split_slow_nets: $split nets split, $count_slow pins above [format %.1f $threshold] ps"
   return $split
 }

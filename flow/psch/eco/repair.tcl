@@ -90,10 +90,13 @@ global_route -start_incremental
 psch_split_slow_nets $block BUFx4f_ASAP7_75t_R [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 global_route -end_incremental
 
-# setup first, then hold with the setup margin kept
+# setup first, then hold with the setup margin kept. Buffer removal is left out, since it would undo
+# the split above on the nets whose slew needs it. The split buffers are sized like any other cell: on
+# r17's ECO, with them kept as they were (set_dont_touch), a BUFx4f of the split drove 16 loads on the
+# worst path at 96 ps, which read -64.3 ps after routing.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 if {!$round} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
