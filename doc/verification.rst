@@ -630,6 +630,9 @@ The scan shift simulation fails in the same way on copies of a run's chain order
    * - ``flow/psch/eco/case_agreement.tcl``, the ECO repair's first steps on a routed database without reading the extraction again after ``global_route`` (``make -C flow eco-check-case VARIANT=NAME`` once the ECO of NAME has run)
      - ``eco_check_agreement`` in the ECO's repair
      - ``the repair's timing differs from the extraction before the ECO by ...`` (93.26 ps on r7, run by hand on 2026-12-26)
+   * - ``make -C flow eco-electrical-case VARIANT=NAME``, the functional SDC with a max transition of 20 ps for the whole design, and the ECO's electrical figures with one row cut short (once the ECO of NAME has read its routed database)
+     - the ECO's electrical figures (``eco_report_electrical``) and their parse in ``flow/eco.mk``
+     - ``eco-electrical-case: 459122 limit violations under a max transition of 20 ps`` and ``eco: unparsed electrical figures in .../cut.txt`` (r17, 2026-12-29)
 
 The scan shift simulation now reads every flip-flop at every cycle, which finds any flip-flop of a chain that is not where the order file puts it (see "Scan", section "Shift test"). On r5-eco's final database it passed on 2026-12-26 with ``SCAN PASS 3135 cycles`` in 377 s, where the first version took 234 s for 3,111 cycles, and it failed on each of the three planted order files above. The first version passed on both planted swaps.
 

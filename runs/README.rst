@@ -337,3 +337,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - not run
      - 193.27 x 129.06 um, 59.5% at the start
      - ``flow_r16.rst``
+   * - r17
+     - 97da3b3 (clone of 115c10a; ECO first pass at 747e59c, rounds at 2d5f2f4)
+     - ``make -C flow grt THREADS=8``, then ``final`` at 14 threads, the ECO, views and the sign-off run by hand; SIGNOFF FAIL on ``rebuilt`` alone (28 passed), electrical passed
+     - +0.081 ps (sign-off, SRAM path, estimate)
+     - 0
+     - 2,807 buffers after the tree (1,667 and 1,140), 257 at global route
+     - none (global route)
+     - 0 (router; ECO routes clean)
+     - 193.27 x 129.06 um, 60.3% at the start, 62.2% final
+     - ``flow_r17.rst``

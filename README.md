@@ -8,10 +8,11 @@ The picture is r13-eco's final layout, of the RTL of 89ea3f3, with every cell co
 
 ## Targets and results
 
-The design is not signed off. Two misses stand in `signoff/pending`:
+The design is not signed off. Three misses stand in `signoff/pending`:
 
 - `rates`: an order of data headers built from the pull queue's bank LFSR keeps each list in one PQ bank, and `make rates` (`+test=bank_order`) takes only 872 headers per 1,000 cycles at 128 sources, 742 at 256 and 575 at 384, against one header a cycle. The bank of each entry's write is fixed by the list's previous enqueue, so no depth of write pool is enough, and a mend needs the list engine to choose the bank when the entry is written (design review, finding L25).
-- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). Run r15 of 45404bc (16 HEAD buffer entries, a search for the highest free word) was stopped in detailed routing at -96.26 ps after global route on the HEAD macro's read into PQ1's write data (`runs/flow_r15.rst`). Run r16 laid out the RTL of 8671168 (14 entries, even and odd searches) with the SRAM clocks moved toward their setup slack after the first repair. It read -17.84 ps (TNS -87.69 ps) after global route on the same kind of path, routed clean, and its ECO read -10.1 ps of setup and +6.1 ps of hold by its own extraction after its first route; the session ended in the ECO's first round, before views and sign-off. It read 63.1% utilization by `scripts/check_targets.tcl` against our bound of 62% (`runs/flow_r16.rst`). The RTL starts 1.9 points above r14's in the frozen outline, so it must give back about 2,500 cells before any layout can pass that check. Since r16's synthesis, each bank's pool word and data no longer wait for G2's bank (62c1845), which takes the decode of the HEAD read out of that path, and each half of a bank's free bitmap is cleared from its own search (97da3b3). The flow's synthesis of 97da3b3 (`make -C flow synth RTL_COMMIT=97da3b3 THREADS=1`) gives 73,000 cells and 14,211 um2 with the macros, against 75,053 cells and 14,396 um2 for 8671168 and 13,939 um2 for 89ea3f3, so it would start near 60.3% in the outline by proportion (not floorplanned). Neither change is laid out. A trial placement with the HEAD write buffer also holding bare pointers (not in the RTL) started at 59.5% and met setup after the tree's first repair by placement estimates (`runs/flow_r16.rst`, trial t17).
+- `psch:rebuilt`: the committed views are r13-eco's, and every layout of the current RTL differs from them in all 11 views (r17).
+- `make_signoff`: the current RTL has no layout that passed `make signoff`. It refills each PQ bank's prefetch queue (now four slots) with two free words a cycle, the lowest even and the lowest odd, so that a pull queue near full no longer lowers `hdr_ready` through its banks (`+test=fill`), and holds the last new list's HEAD write beside the last commit's in a HEAD write buffer of 14 entries (`+test=sustained`, reverse index order). Run r15 of 45404bc (16 HEAD buffer entries, a search for the highest free word) was stopped in detailed routing at -96.26 ps after global route on the HEAD macro's read into PQ1's write data (`runs/flow_r15.rst`). Run r16 laid out the RTL of 8671168 (14 entries, even and odd searches) with the SRAM clocks moved toward their setup slack after the first repair. It read -17.84 ps (TNS -87.69 ps) after global route on the same kind of path, routed clean, and its ECO read -10.1 ps of setup and +6.1 ps of hold by its own extraction after its first route; the session ended in the ECO's first round, before views and sign-off. It read 63.1% utilization by `scripts/check_targets.tcl` against our bound of 62% (`runs/flow_r16.rst`). The RTL starts 1.9 points above r14's in the frozen outline, so it must give back about 2,500 cells before any layout can pass that check. Since r16's synthesis, each bank's pool word and data no longer wait for G2's bank (62c1845), which takes the decode of the HEAD read out of that path, and each half of a bank's free bitmap is cleared from its own search (97da3b3). The flow's synthesis of 97da3b3 (`make -C flow synth RTL_COMMIT=97da3b3 THREADS=1`) gives 73,000 cells and 14,211 um2 with the macros, against 75,053 cells and 14,396 um2 for 8671168 and 13,939 um2 for 89ea3f3. Run r17 laid out 115c10a (the RTL of 97da3b3) from 60.3% at the start (`runs/flow_r17.rst`). Its routed database read 24 pins over the 320 ps slew limit at SS by our extraction, up to 358.9 ps, where global routing had read none, and the ECO now splits such nets and repairs slew in every pass. With the ECO's first pass of 747e59c and its rounds of 2d5f2f4, run by hand, its sign-off run failed on `rebuilt` alone (28 passed): electrical passed in both modes (worst slew 0.2818 ns at SS), setup +0.081 ps at SS (estimate) and hold +9.99 ps at FF. It ended at 62.2% utilization, which fails our bound of 62% in the floorplan and target checks. A trial placement with the HEAD write buffer also holding bare pointers (not in the RTL) started at 59.5% and met setup after the tree's first repair by placement estimates (`runs/flow_r16.rst`, trial t17).
 
 At 97da3b3 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 3`, 2026-12-28) passed: bench 16 of 16 items, 99.08% of lines and 99.15% of branches, mutants 30 of 30 (one proved equivalent) and 20 of 20. The two mutants that survived the draw at 8671168 (`pool_slot[55]` stuck at 0 in PQ3's drain choice, and `~any_odd` stuck at 1 in PQ3's choice of which found word comes first) were emulated in copies of that RTL, and each now fails one bench run: `errors` follows 20 lists after a core reset, and `sustained` ends with one window of the `bank_order` stimulus, judged on its tokens.
 
@@ -54,10 +55,11 @@ The second RTL change after the freeze, at 64ee6c4, carries one token and one he
 
 ## What is closed and what is open
 
-Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build), and one `make signoff` from a clean checkout that passed (r14) on the RTL of 89ea3f3. Two misses stand in `signoff/pending`, as listed above.
+Closed: the specification and interface with the round and register rules of the last reviews (rows L1 to L17 of `doc/design_review.rst`), the two Murphi models with the overlapping rounds (`make model`), the full RTL at 384 sources frozen at 5828ae6 with the L12 buffers, the overlapping rounds and the choice among grants in flight since, the self-checking testbench with its reference model (all twelve runs pass with the RTL's assertions, every stream at one transfer a cycle in sustained traffic, 99% of lines and branches covered, 30 of 30 and 20 of 20 mutants caught), the four-state check, the approved cell list with its check, constraints by mode with `scan_en` timed in shift mode and in the flow against both clocks, the frozen outline, scan chains stitched by clock-gate group with the shift simulation reading every flop at every cycle, clock trees from the approved clock cells with the SRAM clock pins on the register tree and the tree's nets above the leaves on M5 to M7, global and detailed routing without overflow or violation, the GDS, the scripted ECO with bounded router restarts, its agreement with the extraction, its rounds on the routed result and its check of the shift mode's `scan_en` hold, the hand-off views of r13-eco committed under `views/` with their checks passing (`rebuilt` holds them to each build), and one `make signoff` from a clean checkout that passed (r14) on the RTL of 89ea3f3. Three misses stand in `signoff/pending`, as listed above.
 
 What is still open:
 
+- Detailed routing took the worst slew of r17 from 5.2 ps inside the 320 ps limit (global-route estimate) to 38.9 ps over it (extraction). The flow's repair before routing runs with no slew margin, so only the ECO mends such nets, and a net that the ECO's last round changes is checked by the final extraction but not mended again. The ECO's buffer for a split net is a BUFx4f half way between the driver and the slow loads, chosen without timing; on r17 one such buffer first set the worst path (-64.3 ps), which the next round sized away.
 - Routing after the ECO's repair took 6.0 ps of setup back on r10 (+3.2 ps estimated, -2.8 ps extracted), against 0.2 and 0.3 ps on r9 and r8 and 1.0 ps on r13 (+2.2 estimated, +1.2 extracted). The rounds now catch it, with a setup repair to 6 ps on the extraction, but the cause of that gap was not traced. Each round routes the whole die again (15 minutes with ten threads and 24.7 GB on r10), so an ECO cannot share the machine with another router.
 - After the ECO's hold repair, a net that the repair tried and left as it was can stay timed from its global route (on r9 7.0 fF against 3.9 fF extracted). The rounds buffer hold endpoints directly for that reason. That the repair takes such a buffer out again is our reading of the tool, not traced in it.
 - `make -C flow picture` and `check-final` rewrite the variant's `vars.sh`, and a session that reads it at that moment fails (the first `make views` of r10-eco stopped on `RCX_RULES`). `make signoff` runs `check-final` beside `views-check`.
