@@ -270,6 +270,19 @@ proc psch_buffer_tree {block net_name masters max_fanout} {
   return $total
 }
 
+# Mean place of a list of timer pins, in DBU, as {x y}.
+proc psch_pins_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$x / double($count)}] [expr {$y / double($count)}]]
+}
+
 # Signal nets on which a pin's slew passes threshold (ps, the libraries' unit) by the parasitics that
 # the timer holds get a buffer for their slow loads, half way between the driver and those loads'
 # centre, so that each of the two wires is about half as long. repair_design leaves such nets as they
@@ -326,17 +339,11 @@ proc psch_split_slow_nets {block master_name threshold} {
       }
     }
     if {![llength $loads]} continue
-    set sx 0
-    set sy 0
-    foreach pin $loads {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
+    lassign [psch_pins_centre $loads] cx cy
     set count [llength $loads]
     set total [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    set x [expr {($dx + $sx / double($count)) / 2.0}]
-    set y [expr {($dy + $sy / double($count)) / 2.0}]
+    set x [expr {($dx + $cx) / 2.0}]
+    set y [expr {($dy + $cy) / 2.0}]
     # built by hand as in psch_split_clock_leaves: insert_buffer ended the session with signal 8 in
     # Opendp::pointOffMacro, legalizing its buffer in a session that has not placed (r17's ECO)
     set key [psch_free_name $block psch_slew]

@@ -215,16 +215,9 @@ while {[dict size $misses] && $rounds < 4} {
   }
   global_route -start_incremental
   dict for {net pins} $loads {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set count [llength $pins]
+    lassign [psch_pins_centre $pins] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pins -buffer_name psch_scan_hold_ \
-      -net_name psch_scan_hold_net_ -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+      -net_name psch_scan_hold_net_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   global_route -end_incremental
   incr rounds
