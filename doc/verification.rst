@@ -184,6 +184,7 @@ These points are weak or open:
 - The HEAD write buffer lowers ``hdr_ready``, and holds back grants, in random sustained traffic when new lists join the grant commits. ``+test=sustained +seed=17`` fails (2026-12-27): the first checked window of the first phase took 994 headers and carried 994 tokens, with a gap of 6 cycles, and a copy of the bench that also read the design's ``head_busy`` found it set with an enqueue waiting in those 6 cycles. Seed 1, which the bench runs, passes, as did seeds 2 to 16 and 18 to 100 of ``+test=sustained`` and 1 to 60 of ``+test=rates,sustained``. The first phase counts headers but does not check them: with ``+test=rates,sustained +seed=35`` its third window took 999 headers, with ``head_busy`` set in one cycle, and the run passed.
 - A header order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready``. ``bank_order`` (``scripts/run_bench.sh +test=bank_order`` on the RTL of commits 45404bc and 8671168, 2026-12-28) follows the steps of the design review's finding L25 at 128, 256 and 384 sources, in windows of 1,000 cycles, and fails on its least windows: 872 headers at 128 sources, 742 at 256 and 575 at 384, each with 1,000 tokens. It is held to one header and one token a cycle and stands as a miss in ``signoff/pending``. It is not run at 512 sources.
 - ``fill``, in ``+test=lists,fill``, holds a pull queue of 128 random sources 40 and then 32 entries short of the fill at which ``hdr_ready`` stays low, for 20,000 cycles each with a header offered in every cycle and ``tok_ready`` high only while the block holds at least that many pulls, and fails on any cycle with ``hdr_ready`` low. On the RTL of 45404bc and of 8671168 it saw none, and on the RTL of c434156 (single refill) it failed with ``hdr_ready`` low in 5 of 20,000 cycles at 40 short (``fill_40``) and 5 at 32 short. It runs one random draw at the design's 384 sources, not the 40,000 cycles and four draws of the case in the design review.
+- The last phase of ``fill`` fills the block after grants have freed the entries of one bank, six times, each after a core reset with pacing off and sources 65, 66 and 67 at a quantum of 1. With ``tok_ready`` low a 64-byte data header is offered in every cycle until ``hdr_ready`` has been low for 100 cycles. The slot sequence gives the bank of each enqueue's B, and the header goes to the next of sources 0 to 31 in turn when B lies in PQ0 and to source 64 + b when it lies in PQ b. Then 200 tokens leave, nearly all of sources 0 to 31, and after 50 more cycles with ``tok_ready`` low a second fill offers a header in every cycle for a random one of sources 0 to 31, each once in every 32 headers, until ``hdr_ready`` has again been low for 100 cycles. The F pulls then held must lie within the interface's capacity as in the other fills. Beyond the 18 granted pulls and three input-stage headers, F - 15 pulls leave the pull queue at least 11 free entries, so the phase fails on any cycle of the second fill in which a header waits at the port with F - 15 pulls or fewer held (``fill_freed_bank_hdr_ready_low_cycles``). It also fails when the enqueues since the core reset differ from the plan or a cycle of the second fill offers no header. The ports do not show the banks, so the order rests on the specification's sequence, and the bound assumes that the paced FIFO is already full when the second fill starts.
 - The fourth phase of ``sustained`` cannot see at the ports whether its order keeps the lists in one bank, since it rests on the specification's sequence. A scratch copy of the RTL of 89ea3f3 that printed the pull queue found every B in the bank after r for the 1,533 enqueues up to the end of the streaming cycles, 30 runs of exactly 32 grant reads of one bank, and the write pool at up to all 12 entries. Were the list engine to draw its banks in another way, the phase would still pass, and only its ``hdr_ready`` figure would fall to 0, as in the other orders. Its count of enqueues and its fill were seen to fail, on a copy of the bench that sends one header outside the plan (``one_bank: 1666 enqueues since the core reset, 1665 planned, the stimulus is wrong``) and on a copy of the RTL that never returns slot 300 as A (``one_bank: 659 pulls held at a full pull queue after the phase, 660 expected``).
 - The bank LFSR's zero-state term is checked only where the sequence from ace0 passes through the all-zero state, during enqueue 31,796 after a core reset, and only through the bank of slot A of the 24 lists around it. B and the words of those lists are not checked, and no run reaches the all-zero state by a scan load or an upset. The check rests on the specification's prefetch, which holds two slots in every bank once the pull queue has drained, and on the bench's count of enqueues, which it compares with its plan. The lists after a core reset in ``errors`` check the start banks of the first 20 enqueues only, and they plant each fault 30 cycles after its header is taken, counting on the entry's write having left the write pool by then.
 - The turns check of ``errors`` lets one source send four tokens in a row and the two counts drift four apart, so an uncorrected low DEF0 bit is not certain to be caught. Copies of the RTL with the correction of DEF0 data bit 0, 1, 2 or 3 removed still failed, each on five tokens of source 324 in a row.

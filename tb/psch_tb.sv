@@ -99,6 +99,18 @@ package psch_bench_pkg;
   localparam int FILL_TIGHT_MARGIN = 32;
   localparam int FILL_WINDOWS = 20;
 
+  // Fill after grants freed one bank: sources 0 to 31 for PQ0 and 65 to 67
+  // at a quantum of 1 for the other banks, the tokens let out between the
+  // two fills, and the draws of the second fill. Beyond the 18 granted pulls
+  // and 3 input-stage headers, 15 pulls short of the second fill leave the
+  // pull queue at least 11 entries.
+  localparam int FREED_BANK_SOURCES = 32;
+  localparam int FREED_BANK_BASE = 64;
+  localparam int FREED_BANK_TOKENS = 200;
+  localparam int FREED_BANK_SETTLE = 50;
+  localparam int FREED_BANK_MARGIN = 15;
+  localparam int FREED_BANK_DRAWS = 6;
+
   // Errors, new lists after a core reset. With 20 lists every bank gives a
   // slot A at word 5 or above, where the lowest free odd word can lie below
   // the lowest free even word.
@@ -2918,6 +2930,157 @@ package psch_bench_pkg;
       drain();
     endtask
 
+    int freed_turn;
+    int freed_bag[$];
+
+    // The next data header goes to the next of sources 0 to 31 when its B
+    // lies in PQ0, and otherwise to the source of B's bank among 65 to 67.
+    task send_bank_split();
+      int bank;
+      bank = (int'(slot_sequence[1:0]) + 1) % PQ_BANKS;
+      if (bank == 0) begin
+        send_planned(freed_turn);
+        freed_turn = (freed_turn + 1) % FREED_BANK_SOURCES;
+      end
+      else send_planned(FREED_BANK_BASE + bank);
+    endtask
+
+    // Random sources of 0 to 31, each once in every 32 headers, so that
+    // every source of the group holds a list when the second fill stops.
+    task send_freed_random();
+      int index;
+      if (freed_bag.size() == 0) for (int s = 0; s < FREED_BANK_SOURCES; s++) freed_bag.push_back(s);
+      index = $urandom_range(freed_bag.size() - 1);
+      send_planned(freed_bag[index]);
+      freed_bag.delete(index);
+    endtask
+
+    // After a core reset the pulls of sources 0 to 31 after their first go
+    // to PQ0 and those of 65 to 67 to PQ1 to PQ3, with tok_ready low until
+    // hdr_ready stays low. Tokens then let out are nearly all of sources 0
+    // to 31, since 65 to 67 at a quantum of 1 send one pull in four grants,
+    // so the free slots lie mostly in PQ0. A second fill of random sources
+    // of 0 to 31 follows, and hdr_ready must stay high in it while the block
+    // holds at least FREED_BANK_MARGIN pulls fewer than where that fill stops.
+    task freed_bank_draw(int draw, output int low);
+      string name;
+      int    first_full;
+      int    full;
+      int    room;
+      int    held_limit;
+      int    stuck;
+      int    closest;
+      int    group_pulls;
+      int    group_empty;
+      int    refused_held[$];
+      longint tokens_before;
+      longint refused_before;
+      longint idle_before;
+      longint headers_before;
+
+      name = $sformatf("fill_freed_bank draw %0d", draw);
+      vif.rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      vif.rst_n = 1'b1;
+      wait_ready_after_reset(1'b0);
+      pacing_off();
+      for (int bank = 1; bank < PQ_BANKS; bank++) set_quantum(FREED_BANK_BASE + bank, 1);
+      drain();
+
+      // first fill, in the bank order
+      plan_enqueues();
+      token_hold = 1'b1;
+      freed_turn = 0;
+      stuck = 0;
+      while (stuck < FILL_STUCK_CYCLES) begin
+        if (header_queue.size() < 2) send_bank_split();
+        @(negedge vif.clk);
+        stuck = hdr_ready ? 0 : stuck + 1;
+      end
+      first_full = model.pending_pulls();
+
+      // grants free the heads of sources 0 to 31
+      tokens_before = token_count;
+      token_hold = 1'b0;
+      while (token_count - tokens_before < FREED_BANK_TOKENS) @(negedge vif.clk);
+      token_hold = 1'b1;
+      wait_cycles(FREED_BANK_SETTLE);
+      group_pulls = 0;
+      group_empty = 0;
+      for (int s = 0; s < FREED_BANK_SOURCES; s++) begin
+        group_pulls += model.pulls[s].size();
+        if (model.pulls[s].size() == 0) group_empty++;
+      end
+      $display("%s: %0d pulls held after the first fill and %0d after %0d tokens left, %0d of them for sources 0 to %0d, of which %0d hold none",
+               name, first_full, model.pending_pulls(), token_count - tokens_before, group_pulls, FREED_BANK_SOURCES - 1, group_empty);
+
+      // Second fill, random sources of 0 to 31. Idle cycles count from the
+      // second cycle on, since the first header reaches the port a cycle late.
+      freed_bag.delete();
+      headers_before = header_count;
+      stuck = 0;
+      refused_before = header_refused;
+      idle_before = -1;
+      while (stuck < FILL_STUCK_CYCLES) begin
+        if (header_queue.size() < 2) send_freed_random();
+        @(negedge vif.clk);
+        if (idle_before < 0) idle_before = header_idle;
+        if (header_refused != refused_before) refused_held.push_back(model.pending_pulls());
+        refused_before = header_refused;
+        stuck = hdr_ready ? 0 : stuck + 1;
+      end
+      full = model.pending_pulls();
+      if (header_count - headers_before < FREED_BANK_SOURCES)
+        defer($sformatf("%s: the second fill took %0d headers, fewer than one for each of sources 0 to %0d, the stimulus is wrong",
+                        name, header_count - headers_before, FREED_BANK_SOURCES - 1));
+      if (header_idle != idle_before)
+        defer($sformatf("%s: no header in %0d cycles of the second fill, the stimulus is wrong", name, header_idle - idle_before));
+
+      // capacity as the interface gives it, the newest enqueue an append
+      room = PQ_ENTRIES - model.active_sources() - 2 - HEADERS_IN_BLOCK;
+      held_limit = PQ_ENTRIES - model.active_sources() - 1 + PACED_FIFO_ENTRIES + OUTPUT_REGISTERS + INPUT_STAGE_HEADERS;
+      $display("%s: %0d pulls held in %0d lists once hdr_ready had been low for %0d cycles, after %0d headers of the second fill, %0d to %0d allowed",
+               name, full, model.active_sources(), FILL_STUCK_CYCLES, header_count - headers_before, room, held_limit);
+      if (full < room)
+        defer($sformatf("%s: hdr_ready stayed low with %0d pulls held, the pull queue has room for %0d", name, full, room));
+      if (full > held_limit)
+        defer($sformatf("%s: %0d pulls held in %0d lists, %0d allowed", name, full, model.active_sources(), held_limit));
+
+      low = 0;
+      closest = -1;
+      foreach (refused_held[i])
+        if (refused_held[i] <= full - FREED_BANK_MARGIN) begin
+          low++;
+          if (closest < 0) closest = full - refused_held[i];
+        end
+      $display("%s: hdr_ready low in %0d cycles of the second fill, %0d of them with %0d pulls or fewer held",
+               name, refused_held.size(), low, full - FREED_BANK_MARGIN);
+      if (low > 0)
+        defer($sformatf("%s: hdr_ready low in %0d cycles of the second fill with %0d pulls or fewer held, the first %0d short of the %0d held at its end",
+                        name, low, full - FREED_BANK_MARGIN, closest, full));
+
+      token_hold = 1'b0;
+      wait_sent(20000, 1'b1);
+      if (enqueues != planned_enqueues)
+        defer($sformatf("%s: %0d enqueues since the core reset, %0d planned, the stimulus is wrong", name, enqueues, planned_enqueues));
+
+      // reset quanta for a short drain
+      for (int bank = 1; bank < PQ_BANKS; bank++) set_quantum(FREED_BANK_BASE + bank, DEFAULT_QUANTUM);
+      drain(40000);
+    endtask
+
+    task freed_bank();
+      int low;
+      int total;
+      total = 0;
+      for (int draw = 0; draw < FREED_BANK_DRAWS; draw++) begin
+        freed_bank_draw(draw, low);
+        total += low;
+      end
+      $display("FIGURE fill_freed_bank_hdr_ready_low_cycles %0d", total);
+      check_status();
+    endtask
+
     task test_fill();
       pacing_off();
       workload_sources.delete();
@@ -2925,6 +3088,7 @@ package psch_bench_pkg;
       near_full(FILL_LOOSE_MARGIN);
       near_full(FILL_TIGHT_MARGIN);
       check_status();
+      freed_bank();
     endtask
 
     // ------------------------------------------------------------------
