@@ -315,6 +315,6 @@ The block has these limits by design, and the chip must live with them.
    * - HEAD writes
      - Every pull costs one write of the HEAD table, whose port takes one a cycle, so full rate with new lists beside scattered commits rests on writes to one word merging. The write buffer has 14 entries, and the entries of the last commit and the last new list wait for the other fields of their words. A burst of new lists beside commits to scattered words that it cannot absorb lowers ``hdr_ready`` and pauses the grants for a few cycles. The bench's random sustained traffic and headers in reverse index order lose no cycle to it.
    * - pull-queue bank conflicts
-     - A data header waits in the write pool while grants read its PQ bank. Each slot's bank is drawn from an LFSR, so in random traffic and in orders that repeat over the sources the banks of a list's pulls do not follow the order of the headers, and the pool keeps ``hdr_ready`` high at one header a cycle (``+test=sustained``). An order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready`` in up to about 130 cycles of 1,000 with 128 sources. Such an order is not forbidden, and the block does not meet one header a cycle for it. The miss stands in ``signoff/pending``.
+     - A data header waits in the write pool while grants read its PQ bank. Each slot's bank is drawn from an LFSR, so in random traffic and in orders that repeat over the sources the banks of a list's pulls do not follow the order of the headers, and the pool keeps ``hdr_ready`` high at one header a cycle (``+test=sustained``). An order built from the LFSR's sequence keeps lists in one bank and lowers ``hdr_ready`` in up to about 130 cycles of 1,000 with 128 sources. Such an order is not forbidden, and the block does not meet one header a cycle for it. The miss stands in ``signoff/pending``. The free entries lower ``hdr_ready`` only within a few entries of a full pull queue, also when they all lie in one bank and are all even or all odd words (``+test=fill``).
    * - uncorrectable errors
      - A list that meets a double error in the pull queue, HEAD or TAIL is dropped, and its slots stay lost until the next core reset.

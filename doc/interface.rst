@@ -374,7 +374,7 @@ One source is granted at most every second cycle. A single active source therefo
 
 Pacing applies to pull and repull tokens while ``CONTROL`` bit 0 is set. The bucket B, in bytes, starts at 0 after the core reset. Every token-clock tick adds ``TICK_CREDIT`` to B, up to ``BURST_LIMIT``. A pull or repull token leaves only while B is greater than zero, and then takes length + ``OVERHEAD`` from B, which can go negative. The pacer registers its view of B, so that view can be up to two cycles old, and B can therefore fall below zero by the charges of at most three tokens that left on one positive reading. The long-run rate is unchanged. At the reset values 64-byte frames leave at 128 / 84 tokens per tick, 595 M/s. Responses and error tokens are never paced.
 
-The pull queue holds 1,024 entries, less one spare tail for each non-empty list (the repull list included), and less one more while the newest enqueue found its list already active, because every enqueue takes two entries and returns one. ``hdr_ready`` falls while it cannot take the headers already inside the block, and a full pull queue stops every kind of header until grants free entries. Within a few entries of full it can also fall for single cycles, because an entry that a grant or an append gives back can be handed out again two cycles later. A granted pull leaves the pull queue at once and waits inside the block until its token is taken, in the paced FIFO of 16 entries or in the output and skid registers. So with ``tok_ready`` low the block holds up to 18 granted pulls beyond the pull queue, and three more headers wait in its input stages once ``hdr_ready`` has fallen.
+The pull queue holds 1,024 entries, less one spare tail for each non-empty list (the repull list included), and less one more while the newest enqueue found its list already active, because every enqueue takes two entries and returns one. ``hdr_ready`` falls while it cannot take the headers already inside the block, and a full pull queue stops every kind of header until grants free entries. Within a few entries of full it can also fall for single cycles, because an entry that a grant or an append gives back can be handed out again two cycles later. Short of that, the free entries never lower ``hdr_ready``, however they lie in the four banks. A granted pull leaves the pull queue at once and waits inside the block until its token is taken, in the paced FIFO of 16 entries or in the output and skid registers. So with ``tok_ready`` low the block holds up to 18 granted pulls beyond the pull queue, and three more headers wait in its input stages once ``hdr_ready`` has fallen.
 
 Transmit scheduling
 -------------------

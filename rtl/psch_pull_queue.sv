@@ -93,6 +93,21 @@ module psch_pull_queue
     return {found[0], index[0]};
   endfunction
 
+  // index of the highest set bit, the same tree taking the upper child first
+  function automatic logic [HALF_WORD_BITS:0] last_word(input logic [HALF_WORDS-1:0] bits);
+    logic [HALF_WORDS-1:0]                     found;
+    logic [HALF_WORDS-1:0][HALF_WORD_BITS-1:0] index;
+    found = bits;
+    index = '0;
+    for (int level = 0; level < HALF_WORD_BITS; level++) begin
+      for (int node = 0; node < (HALF_WORDS >> (level + 1)); node++) begin
+        index[node] = found[2*node+1] ? (index[2*node+1] | HALF_WORD_BITS'(1 << level)) : index[2*node];
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   function automatic logic [BANKS*TAKE_DEPTH-1:0] below_candidate(input logic [BANKS*TAKE_DEPTH-1:0] bits);
     logic [BANKS*TAKE_DEPTH-1:0] below;
     below = bits << 1;
@@ -208,9 +223,10 @@ module psch_pull_queue
 
   // Free bitmap and prefetch refill. A bank's queue holds up to four slots and takes the
   // lowest free even word and the lowest free odd word of its bitmap while it holds two
-  // or fewer, so one bank alone supplies an enqueue's two slots in every cycle. The
-  // refill follows the registered count only, so the take does not lie on the path into
-  // the bitmap.
+  // or fewer. A bank whose free words are all even or all odd gets its second word from
+  // one shared search for the highest word of that kind, so a bank that alone holds free
+  // words still supplies an enqueue's two slots in every cycle. The refill follows the
+  // registered count only, so the take does not lie on the path into the bitmap.
   logic [PQ_ENTRIES-1:0]                        free_slots;
   logic [PQ_ENTRIES-1:0]                        free_return;
   logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
@@ -218,6 +234,43 @@ module psch_pull_queue
   logic [BANKS-1:0][2:0]                        kept_count;
   logic [BANKS-1:0][2:0]                        prefetch_count_next;
   logic [4:0]                                   prefetch_total_next;
+  logic [BANKS-1:0]                             bank_even;
+  logic [BANKS-1:0]                             bank_odd;
+  logic [BANKS-1:0]                             bank_one_kind;
+  logic [BANKS-1:0][HALF_WORDS-1:0]             bank_even_free;
+  logic [BANKS-1:0][HALF_WORDS-1:0]             bank_odd_free;
+  logic [BANKS-1:0][HALF_WORD_BITS-1:0]         bank_low_index;
+  logic [BANKS-1:0]                             extra_bank;
+  logic [HALF_WORDS-1:0]                        extra_free;
+  logic                                         extra_found;
+  logic [HALF_WORD_BITS-1:0]                    extra_index;
+  logic [BANKS-1:0]                             extra_take;
+
+  // shared search for the highest free word of a bank that holds one kind
+  always_comb begin
+    logic [BANKS-1:0] eligible;
+    logic [BANKS-1:0] below;
+    eligible = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      eligible[b] = bank_one_kind[b] & (prefetch_count[b] <= 3'(PREFETCH_DEPTH - 2));
+    end
+    below = eligible << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    extra_bank = eligible & ~below;
+    extra_free = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      extra_free = extra_free | ({HALF_WORDS{extra_bank[b] & bank_even[b]}} & bank_even_free[b])
+                              | ({HALF_WORDS{extra_bank[b] & bank_odd[b]}} & bank_odd_free[b]);
+    end
+  end
+
+  assign {extra_found, extra_index} = last_word(extra_free);
+
+  // a second word only when the highest of the kind is not the lowest
+  for (genvar b = 0; b < BANKS; b++) begin : g_extra
+    assign extra_take[b] = extra_bank[b] & extra_found & (extra_index != bank_low_index[b]);
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
     logic [BANK_WORDS-1:0]                     bank_free;
@@ -253,11 +306,20 @@ module psch_pull_queue
     assign any_free = any_even | any_odd;
     assign two_free = any_even & any_odd;
     assign low_word = even_first ? {even_index, 1'b0} : {odd_index, 1'b1};
-    assign high_word = even_first ? {odd_index, 1'b1} : {even_index, 1'b0};
+    assign high_word = ~two_free ? {extra_index, any_odd}
+                     : even_first ? {odd_index, 1'b1}
+                     : {even_index, 1'b0};
+
+    assign bank_even[b] = any_even;
+    assign bank_odd[b] = any_odd;
+    assign bank_one_kind[b] = any_free & ~two_free;
+    assign bank_even_free[b] = even_free;
+    assign bank_odd_free[b] = odd_free;
+    assign bank_low_index[b] = any_even ? even_index : odd_index;
 
     assign refill_low = (count < 3'(PREFETCH_DEPTH)) & any_free;
     assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & two_free;
-    assign refill[b] = 2'(refill_low) + 2'(refill_high);
+    assign refill[b] = 2'(refill_low) + 2'(refill_high | extra_take[b]);
 
     assign taken = enq_take ? take_count[b] : 2'd0;
     assign kept_count[b] = count - 3'(taken);
@@ -287,8 +349,10 @@ module psch_pull_queue
     assign refill_odd = even_first ? refill_high : refill_low;
 
     for (genvar w = 0; w < HALF_WORDS; w++) begin : g_clear
-      assign refill_bit[b][2*w] = refill_even & (even_index == HALF_WORD_BITS'(w));
-      assign refill_bit[b][2*w+1] = refill_odd & (odd_index == HALF_WORD_BITS'(w));
+      assign refill_bit[b][2*w] = (refill_even & (even_index == HALF_WORD_BITS'(w)))
+                                | (extra_take[b] & any_even & (extra_index == HALF_WORD_BITS'(w)));
+      assign refill_bit[b][2*w+1] = (refill_odd & (odd_index == HALF_WORD_BITS'(w)))
+                                  | (extra_take[b] & any_odd & (extra_index == HALF_WORD_BITS'(w)));
     end
 
     assign prefetch_count[b] = count;
@@ -717,6 +781,8 @@ module psch_pull_queue
     !(entry_write && (pool_valid == '1)));
   return_not_free: assert property (@(posedge clk) disable iff (rst)
     (free_return & free_slots) == '0);
+  refill_from_free: assert property (@(posedge clk) disable iff (rst)
+    (refill_bit & ~free_slots) == '0);
   write_not_valid: assert property (@(posedge clk) disable iff (rst)
     !(entry_write && valid_slots[entry_slot]));
   dequeue_valid: assert property (@(posedge clk) disable iff (rst)

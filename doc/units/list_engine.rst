@@ -275,7 +275,7 @@ Each bank could hold all twelve entries, so the pool gives a per-bank queue of t
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest free even word and the lowest free odd word of the bank's part of the bitmap. A bank whose queue held three slots at the start of a cycle adds the lower of the two, and one that held two or fewer adds both, the lower first, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. An enqueue takes at most two slots of a bank, so a bank with free words of both kinds keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle even while the free slots lie in one bank. A bank whose free words are all even or all odd refills one a cycle. With no slot freed since a core reset, a bank hands out its words in increasing order. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest free even word and the lowest free odd word of the bank's part of the bitmap. A bank whose queue held three slots at the start of a cycle adds the lower of the two, and one that held two or fewer adds both, the lower first, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. A bank whose free words are all even or all odd gets its second word from one shared tree, which finds the highest free word of that kind in the lowest-numbered such bank that held two or fewer, and adds it when it is not the lowest. One shared tree is enough, because any other bank with a free word adds one of its own. An enqueue takes at most two slots of a bank, so a bank with two free words or more keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle while any bank holds two free words or two banks hold one each. Appends return A two cycles after they take it, and the lowest word of its kind then finds it again, so a stretch of appends into one bank uses up the words of the other kind and leaves that bank with words of one kind (the ``fill`` run drives this case). With no slot freed since a core reset, a bank hands out its words in increasing order. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
