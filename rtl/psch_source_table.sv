@@ -111,12 +111,8 @@ module psch_source_table
   // pointer fields and their check bits
   logic [4:0]            zero_check;
   logic [4:0]            tail_check;
-  logic [4:0]            new_head_check;
-  logic [4:0]            next_head_check;
   logic [FIELD_BITS-1:0] zero_field;
   logic [FIELD_BITS-1:0] tail_field;
-  logic [FIELD_BITS-1:0] new_head_field;
-  logic [FIELD_BITS-1:0] next_head_field;
 
   psch_secded_encode #(.DATA_BITS(11), .CHECK_BITS(5)) u_zero_encode (
     .data  (11'd0),
@@ -128,20 +124,8 @@ module psch_source_table
     .check (tail_check)
   );
 
-  psch_secded_encode #(.DATA_BITS(11), .CHECK_BITS(5)) u_new_head_encode (
-    .data  ({1'b0, e2_slot_a}),
-    .check (new_head_check)
-  );
-
-  psch_secded_encode #(.DATA_BITS(11), .CHECK_BITS(5)) u_next_head_encode (
-    .data  ({1'b0, g4_next}),
-    .check (next_head_check)
-  );
-
   assign zero_field = {zero_check, 11'd0};
   assign tail_field = {tail_check, 1'b0, e2_slot_b};
-  assign new_head_field = {new_head_check, 1'b0, e2_slot_a};
-  assign next_head_field = {next_head_check, 1'b0, g4_next};
 
   // enqueue stages
   logic                   tail_read;
@@ -384,7 +368,7 @@ module psch_source_table
   // HEAD write buffer
   logic [HEAD_ENTRIES-1:0][3:0]                 head_fields;
   logic [HEAD_ENTRIES-1:0][WORD_BITS-1:0]       head_word;
-  logic [HEAD_ENTRIES-1:0][3:0][FIELD_BITS-1:0] head_data;
+  logic [HEAD_ENTRIES-1:0][3:0][PQ_POINTER_BITS-1:0] head_data;
   logic [HEAD_ENTRIES-1:0]                      head_live;
   logic [HEAD_ENTRIES-1:0]                      head_ready;
   logic [HEAD_ENTRIES-1:0]                      head_drain;
@@ -500,7 +484,7 @@ module psch_source_table
       logic                  field_clk;
       logic                  next_load;
       logic                  new_load;
-      logic [FIELD_BITS-1:0] stored_field;
+      logic [PQ_POINTER_BITS-1:0] stored_field;
 
       assign next_load = next_load_target[i] & next_field[f];
       assign new_load = new_target[i] & new_field[f];
@@ -513,7 +497,7 @@ module psch_source_table
       );
 
       always_ff @(posedge field_clk) begin
-        stored_field <= next_load ? next_head_field : new_head_field;
+        stored_field <= next_load ? g4_next : e2_slot_a;
       end
 
       assign head_data[i][f] = stored_field;
@@ -521,11 +505,30 @@ module psch_source_table
   end
 
   // HEAD macro
-  logic [63:0]          head_read_data;
-  logic                 head_write_enable;
-  logic [WORD_BITS-1:0] head_write_word;
-  logic [63:0]          head_write_mask;
-  logic [63:0]          head_write_data;
+  logic [63:0]                      head_read_data;
+  logic                             head_write_enable;
+  logic [WORD_BITS-1:0]             head_write_word;
+  logic [63:0]                      head_write_mask;
+  logic [63:0]                      head_write_data;
+  logic [3:0][PQ_POINTER_BITS-1:0]  drain_pointer;
+  logic [3:0][4:0]                  drain_check;
+
+  // the buffer holds bare pointers, encoded on their way into the macro
+  always_comb begin
+    drain_pointer = '0;
+    for (int i = 0; i < HEAD_ENTRIES; i++) begin
+      if (head_drain[i]) begin
+        drain_pointer = head_data[i];
+      end
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_drain_encode
+    psch_secded_encode #(.DATA_BITS(11), .CHECK_BITS(5)) u_encode (
+      .data  ({1'b0, drain_pointer[f]}),
+      .check (drain_check[f])
+    );
+  end
 
   always_comb begin
     if (sweep_valid) begin
@@ -537,13 +540,14 @@ module psch_source_table
       head_write_enable = |head_drain;
       head_write_word = '0;
       head_write_mask = '0;
-      head_write_data = '0;
       for (int i = 0; i < HEAD_ENTRIES; i++) begin
         if (head_drain[i]) begin
           head_write_word = head_word[i];
           head_write_mask = field_mask(head_fields[i]);
-          head_write_data = head_data[i];
         end
+      end
+      for (int f = 0; f < 4; f++) begin
+        head_write_data[FIELD_BITS*f +: FIELD_BITS] = {drain_check[f], 1'b0, drain_pointer[f]};
       end
     end
   end
@@ -567,7 +571,7 @@ module psch_source_table
 
   always_comb begin
     logic [3:0]                 entry_fields;
-    logic [3:0][FIELD_BITS-1:0] entry_data;
+    logic [3:0][PQ_POINTER_BITS-1:0] entry_data;
     head_forward_hit = 1'b0;
     head_forward_value = '0;
     for (int i = 0; i < HEAD_ENTRIES; i++) begin
@@ -575,7 +579,7 @@ module psch_source_table
       entry_data = head_data[i];
       if (entry_fields[g1_source[1:0]] && (head_word[i] == head_read_word)) begin
         head_forward_hit = 1'b1;
-        head_forward_value = PQ_POINTER_BITS'(entry_data[g1_source[1:0]]);
+        head_forward_value = entry_data[g1_source[1:0]];
       end
     end
     if (next_insert && (commit_source == g1_source)) begin
@@ -664,13 +668,13 @@ module psch_source_table
   function automatic logic [PQ_POINTER_BITS-1:0] head_pending_value(input logic [SOURCE_BITS-1:0] source);
     logic [PQ_POINTER_BITS-1:0] value;
     logic [3:0]                 entry_fields;
-    logic [3:0][FIELD_BITS-1:0] entry_data;
+    logic [3:0][PQ_POINTER_BITS-1:0] entry_data;
     value = '0;
     for (int i = 0; i < HEAD_ENTRIES; i++) begin
       entry_fields = head_fields[i];
       entry_data = head_data[i];
       if (entry_fields[source[1:0]] && (head_word[i] == source[SOURCE_BITS-1:2])) begin
-        value = PQ_POINTER_BITS'(entry_data[source[1:0]]);
+        value = entry_data[source[1:0]];
       end
     end
     return value;

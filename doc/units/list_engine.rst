@@ -259,7 +259,7 @@ A 1R1W macro returns unknown data for a word read and written in the same cycle,
 
 Two entries hold different words and only one word is read in a cycle, so with two entries one of them is always written. With one write a cycle the TAIL and DEF0 buffers therefore never hold more than two entries. For HEAD let c be the number of entries at the start of a cycle. If c ≥ 2 one entry leaves, so the commit's write at most replaces it and only the new-list write can raise the count. If c ≤ 1 both writes together give at most c + 2 ≤ 3. So c grows by at most one a cycle, and only in cycles with a new-list write, and it never exceeds max(c, 2) plus the number of new-list writes. ``enq_ready`` rises only when c ≤ 10, and at most four enqueues can reach E2 before the next ``enq_ready`` decision takes effect (those in E2, E1 and I1 and the one taken in the next cycle), so c never exceeds 14.
 
-A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head and the entry that took the last new list's head are written only when no other entry can be, and never while alone, since commits in round-robin order and headers in index order tend to fill the other fields of their words next. A new list takes the lowest free entry and the lowest ready one is written out, so without the second hold, headers in reverse index order would write one field a cycle while the commits' full words waited. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. The buffer has 14 entries and is busy from 11, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
+A commit writes HEAD for every pull that is not the last of its list, and a new list writes it once, so HEAD takes one write per pull. At one token a cycle the port is full, and merging is what leaves room for new lists. To help merging, the entry that took the last commit's head and the entry that took the last new list's head are written only when no other entry can be, and never while alone, since commits in round-robin order and headers in index order tend to fill the other fields of their words next. A new list takes the lowest free entry and the lowest ready one is written out, so without the second hold, headers in reverse index order would write one field a cycle while the commits' full words waited. While ``head_busy`` is high and a header waits on ``enq_valid``, G0 picks nothing, so the commits stop writing and the buffer drains at one entry a cycle. Its entries hold bare 10-bit slots, and the drain adds the check bits of all four fields on their way into the macro. The buffer has 14 entries and is busy from 11, which leaves four for the new lists already on their way, as derived above. Bursts of new lists beside commits to scattered words need that depth at one header and one token a cycle (design review, finding L12).
 
 A commit that empties its list cancels the HEAD field of its source in the buffer, and a continuing commit replaces it. No older head write of a source can therefore reach the table or a read after the source's commit. Without this, HEAD[s] = A from the enqueue that started the list could land after the grant that sent and freed A, and the next grant of s would send A again.
 
