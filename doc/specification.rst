@@ -244,7 +244,7 @@ HEAD has one write port, shared by grant commits and the head write queue. A com
 
 An enqueue commit and a grant commit for the same source in one cycle are ordered enqueue first, so the grant sees the valid bit that the enqueue sets. A grant that empties a list and an enqueue that refills it therefore lose no pull.
 
-``hdr_ready`` falls while the free slots, the write queues or the response buffer could not take every header already in I0, the skid buffer, I1, E1 and E2 together with the one arriving. The write pool takes new headers while it holds up to eight entries. A pool entry waits only while the grants read its bank, and each enqueue takes its slots starting at a bank drawn from an LFSR, so for random traffic the bank of a list's pulls does not follow the order of the headers, and at one header and one grant a cycle the pool passes its mark in about one cycle in 9 million (see the list engine's write pool). An order of headers built from the LFSR's sequence can still keep each list in one bank and lower ``hdr_ready`` for many cycles in 1,000, since the bank of each entry's write is fixed by the enqueue before it. The free slots hold up a header only within a few entries of a full pull queue, because the banks refill their prefetch queues with two slots a cycle while any bank holds two free words or two banks hold one each, whether or not a bank's free words are all even or all odd (see the list engine's slots).
+``hdr_ready`` falls while the free slots, the write queues or the response buffer could not take every header already in I0, the skid buffer, I1, E1 and E2 together with the one arriving. The write pool takes new headers while it holds up to eight entries. A pool entry waits only while the grants read its bank, and each enqueue takes its slots starting at a bank drawn from an LFSR, so for random traffic the bank of a list's pulls does not follow the order of the headers, and at one header and one grant a cycle the pool passes its mark in about one cycle in 9 million (see the list engine's write pool). An order of headers built from the LFSR's sequence can still keep each list in one bank and lower ``hdr_ready`` for many cycles in 1,000, since the bank of each entry's write is fixed by the enqueue before it. The free slots hold up a header only within a few entries of a full pull queue, because the prefetch queues keep at least two slots from one cycle to the next while any bank holds two free words or two banks hold one each, whether or not a bank's free words are all even or all odd (see the list engine's slots).
 
 Receive scheduling
 ==================

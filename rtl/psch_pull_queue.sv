@@ -108,6 +108,21 @@ module psch_pull_queue
     return {found[0], index[0]};
   endfunction
 
+  // at least two bits set, by the same tree of pairs
+  function automatic logic several_words(input logic [HALF_WORDS-1:0] bits);
+    logic [HALF_WORDS-1:0] found;
+    logic [HALF_WORDS-1:0] two;
+    found = bits;
+    two = '0;
+    for (int level = 0; level < HALF_WORD_BITS; level++) begin
+      for (int node = 0; node < (HALF_WORDS >> (level + 1)); node++) begin
+        two[node] = two[2*node] | two[2*node+1] | (found[2*node] & found[2*node+1]);
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return two[0];
+  endfunction
+
   function automatic logic [BANKS*TAKE_DEPTH-1:0] below_candidate(input logic [BANKS*TAKE_DEPTH-1:0] bits);
     logic [BANKS*TAKE_DEPTH-1:0] below;
     below = bits << 1;
@@ -237,6 +252,7 @@ module psch_pull_queue
   logic [BANKS-1:0]                             bank_even;
   logic [BANKS-1:0]                             bank_odd;
   logic [BANKS-1:0]                             bank_one_kind;
+  logic [BANKS-1:0]                             bank_several;
   logic [BANKS-1:0][HALF_WORDS-1:0]             bank_even_free;
   logic [BANKS-1:0][HALF_WORDS-1:0]             bank_odd_free;
   logic [BANKS-1:0][HALF_WORD_BITS-1:0]         bank_low_index;
@@ -252,7 +268,7 @@ module psch_pull_queue
     logic [BANKS-1:0] below;
     eligible = '0;
     for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = bank_one_kind[b] & (prefetch_count[b] <= 3'(PREFETCH_DEPTH - 2));
+      eligible[b] = bank_one_kind[b] & bank_several[b] & (prefetch_count[b] <= 3'(PREFETCH_DEPTH - 2));
     end
     below = eligible << 1;
     below = below | (below << 1);
@@ -267,9 +283,13 @@ module psch_pull_queue
 
   assign {extra_found, extra_index} = last_word(extra_free);
 
-  // a second word only when the highest of the kind is not the lowest
+  // The take follows the count of free words alone, so the count and enq_ready do not wait
+  // for the highest-word search.
+  assign extra_take = extra_bank;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_extra
-    assign extra_take[b] = extra_bank[b] & extra_found & (extra_index != bank_low_index[b]);
+    extra_distinct: assert property (@(posedge clk) disable iff (rst)
+      !extra_take[b] || (extra_found && (extra_index != bank_low_index[b])));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
@@ -316,6 +336,7 @@ module psch_pull_queue
     assign bank_even_free[b] = even_free;
     assign bank_odd_free[b] = odd_free;
     assign bank_low_index[b] = any_even ? even_index : odd_index;
+    assign bank_several[b] = any_even ? several_words(even_free) : several_words(odd_free);
 
     assign refill_low = (count < 3'(PREFETCH_DEPTH)) & any_free;
     assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & two_free;
