@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), and on the two-slot refill of the pull queue and the larger HEAD write buffer (rows L22 to L25), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
+The plan was reviewed before any design work by working concrete cases through it, again after the list engine and the release rules changed, once more on the signed-off design of run r5 (rows L1 to L11), after the closing run r6 (row L12), on the stream rates in sustained traffic and the flow's reasons for two settings (rows L13 to L17), on a header order that repeats over the sources and the LFSR that mends it (rows L18 to L21), on the two-slot refill of the pull queue and the larger HEAD write buffer (rows L22 to L25), and on a fill after grants freed one bank's entries (row L26), reading its interface, RTL, constraints and run records for faults at limits, on errors and at mode changes. Each row gives a failing case that was shown, the fix now in the specification, and the test or run that covers it. The tests are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -222,5 +222,10 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - None yet. A list's next entry goes into the spare tail slot that the previous enqueue chose, so the bank of every write is fixed before the order of reads is known, and both can be steered by the header order. A mend needs the entry's bank chosen when it is written, with the link held outside the entry, which changes the list engine. The miss stands in ``signoff/pending`` with its figures.
      - ``make rates`` (``+test=bank_order``), which fails
+   * - L26
+     - A fill after grants freed the entries of one bank: with sources 0 to 31 backlogged in PQ0 and the other banks full, 200 tokens free PQ0 entries, and a second fill of random sources of 0 to 31 lowers ``hdr_ready`` in every second cycle, 34 to 71 pulls short of full. Each append returns A two cycles later, the search for its kind finds it again, and the B words use up the other kind, so PQ0 holds only odd free words and refills one slot a cycle. L23's reason was therefore not the whole story.
+     - serious
+     - A bank whose free words are all of one kind takes its second slot from one shared search for the highest free word of that kind, so the banks refill two slots a cycle while any bank holds two free words or two banks hold one.
+     - bench, the freed-bank phase of ``+test=fill`` in six draws
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.
