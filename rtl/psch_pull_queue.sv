@@ -93,19 +93,16 @@ module psch_pull_queue
     return {found[0], index[0]};
   endfunction
 
-  // index of the highest set bit, the same tree taking the upper child first
+  // index of the highest set bit, as the lowest of the reversed bits
   function automatic logic [HALF_WORD_BITS:0] last_word(input logic [HALF_WORDS-1:0] bits);
-    logic [HALF_WORDS-1:0]                     found;
-    logic [HALF_WORDS-1:0][HALF_WORD_BITS-1:0] index;
-    found = bits;
-    index = '0;
-    for (int level = 0; level < HALF_WORD_BITS; level++) begin
-      for (int node = 0; node < (HALF_WORDS >> (level + 1)); node++) begin
-        index[node] = found[2*node+1] ? (index[2*node+1] | HALF_WORD_BITS'(1 << level)) : index[2*node];
-        found[node] = found[2*node] | found[2*node+1];
-      end
+    logic [HALF_WORDS-1:0]     reversed;
+    logic                      found;
+    logic [HALF_WORD_BITS-1:0] index;
+    for (int w = 0; w < HALF_WORDS; w++) begin
+      reversed[w] = bits[HALF_WORDS-1-w];
     end
-    return {found[0], index[0]};
+    {found, index} = first_word(reversed);
+    return {found, ~index};
   endfunction
 
   // at least two bits set, by the same tree of pairs
