@@ -225,7 +225,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - L26
      - A fill after grants freed the entries of one bank: with sources 0 to 31 backlogged in PQ0 and the other banks full, 200 tokens free PQ0 entries, and a second fill of random sources of 0 to 31 lowers ``hdr_ready`` in every second cycle, 34 to 71 pulls short of full. Each append returns A two cycles later, the search for its kind finds it again, and the B words use up the other kind, so PQ0 holds only odd free words and refills one slot a cycle. L23's reason was therefore not the whole story.
      - serious
-     - A bank whose free words are all of one kind takes its second slot from one shared search for the highest free word of that kind, so the banks refill two slots a cycle while any bank holds two free words or two banks hold one.
-     - bench, the freed-bank phase of ``+test=fill`` in six draws
+     - In a bank whose free words are all of one kind, the search of the empty kind runs over the other kind reversed and finds its highest free word, which the bank takes as its second slot, so the prefetch queues keep two slots a cycle while any bank holds two free words or two banks hold one. A search shared by the four banks was tried first, and run r19 showed it too slow and too long in wire.
+     - bench, the freed-bank phase of ``+test=fill`` in six draws; runs r19 and r21
 
 The same reading found two slips in the documents, both mended: the specification's lower bound of the bucket left out two of the three charges that can follow one positive reading (it is -49,913 bytes, within the 21-bit bucket), and the list engine's note still said that source 511 reports as 4,095, which the 12-bit error source no longer does.

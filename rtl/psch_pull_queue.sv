@@ -93,31 +93,12 @@ module psch_pull_queue
     return {found[0], index[0]};
   endfunction
 
-  // index of the highest set bit, as the lowest of the reversed bits
-  function automatic logic [HALF_WORD_BITS:0] last_word(input logic [HALF_WORDS-1:0] bits);
-    logic [HALF_WORDS-1:0]     reversed;
-    logic                      found;
-    logic [HALF_WORD_BITS-1:0] index;
+  function automatic logic [HALF_WORDS-1:0] reversed_words(input logic [HALF_WORDS-1:0] bits);
+    logic [HALF_WORDS-1:0] reversed;
     for (int w = 0; w < HALF_WORDS; w++) begin
       reversed[w] = bits[HALF_WORDS-1-w];
     end
-    {found, index} = first_word(reversed);
-    return {found, ~index};
-  endfunction
-
-  // at least two bits set, by the same tree of pairs
-  function automatic logic several_words(input logic [HALF_WORDS-1:0] bits);
-    logic [HALF_WORDS-1:0] found;
-    logic [HALF_WORDS-1:0] two;
-    found = bits;
-    two = '0;
-    for (int level = 0; level < HALF_WORD_BITS; level++) begin
-      for (int node = 0; node < (HALF_WORDS >> (level + 1)); node++) begin
-        two[node] = two[2*node] | two[2*node+1] | (found[2*node] & found[2*node+1]);
-        found[node] = found[2*node] | found[2*node+1];
-      end
-    end
-    return two[0];
+    return reversed;
   endfunction
 
   function automatic logic [BANKS*TAKE_DEPTH-1:0] below_candidate(input logic [BANKS*TAKE_DEPTH-1:0] bits);
@@ -235,10 +216,10 @@ module psch_pull_queue
 
   // Free bitmap and prefetch refill. A bank's queue holds up to four slots and takes the
   // lowest free even word and the lowest free odd word of its bitmap while it holds two
-  // or fewer. A bank whose free words are all even or all odd gets its second word from
-  // one shared search for the highest word of that kind, so a bank that alone holds free
-  // words still supplies an enqueue's two slots in every cycle. The refill follows the
-  // registered count only, so the take does not lie on the path into the bitmap.
+  // or fewer. In a bank whose free words are all of one kind, the idle search runs over
+  // that kind's words in reverse order and finds the highest, so a bank that alone holds
+  // free words still supplies an enqueue's two slots in every cycle. The refill follows
+  // the registered count only, so the take does not lie on the path into the bitmap.
   logic [PQ_ENTRIES-1:0]                        free_slots;
   logic [PQ_ENTRIES-1:0]                        free_return;
   logic [BANKS-1:0][BANK_WORDS-1:0]             refill_bit;
@@ -246,48 +227,6 @@ module psch_pull_queue
   logic [BANKS-1:0][2:0]                        kept_count;
   logic [BANKS-1:0][2:0]                        prefetch_count_next;
   logic [4:0]                                   prefetch_total_next;
-  logic [BANKS-1:0]                             bank_even;
-  logic [BANKS-1:0]                             bank_odd;
-  logic [BANKS-1:0]                             bank_one_kind;
-  logic [BANKS-1:0]                             bank_several;
-  logic [BANKS-1:0][HALF_WORDS-1:0]             bank_even_free;
-  logic [BANKS-1:0][HALF_WORDS-1:0]             bank_odd_free;
-  logic [BANKS-1:0][HALF_WORD_BITS-1:0]         bank_low_index;
-  logic [BANKS-1:0]                             extra_bank;
-  logic [HALF_WORDS-1:0]                        extra_free;
-  logic                                         extra_found;
-  logic [HALF_WORD_BITS-1:0]                    extra_index;
-  logic [BANKS-1:0]                             extra_take;
-
-  // shared search for the highest free word of a bank that holds one kind
-  always_comb begin
-    logic [BANKS-1:0] eligible;
-    logic [BANKS-1:0] below;
-    eligible = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = bank_one_kind[b] & bank_several[b] & (prefetch_count[b] <= 3'(PREFETCH_DEPTH - 2));
-    end
-    below = eligible << 1;
-    below = below | (below << 1);
-    below = below | (below << 2);
-    extra_bank = eligible & ~below;
-    extra_free = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      extra_free = extra_free | ({HALF_WORDS{extra_bank[b] & bank_even[b]}} & bank_even_free[b])
-                              | ({HALF_WORDS{extra_bank[b] & bank_odd[b]}} & bank_odd_free[b]);
-    end
-  end
-
-  assign {extra_found, extra_index} = last_word(extra_free);
-
-  // The take follows the count of free words alone, so the count and enq_ready do not wait
-  // for the highest-word search.
-  assign extra_take = extra_bank;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_extra
-    extra_distinct: assert property (@(posedge clk) disable iff (rst)
-      !extra_take[b] || (extra_found && (extra_index != bank_low_index[b])));
-  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_free
     logic [BANK_WORDS-1:0]                     bank_free;
@@ -295,6 +234,16 @@ module psch_pull_queue
     logic [HALF_WORDS-1:0]                     odd_free;
     logic                                      any_even;
     logic                                      any_odd;
+    logic [HALF_WORDS-1:0]                     even_search;
+    logic [HALF_WORDS-1:0]                     odd_search;
+    // the searches' found flags, which the ORs of the halves stand in for
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                                      even_hit;
+    logic                                      odd_hit;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                                      one_kind_two;
+    logic                                      even_reversed;
+    logic                                      odd_reversed;
     logic [HALF_WORD_BITS-1:0]                 even_index;
     logic [HALF_WORD_BITS-1:0]                 odd_index;
     logic                                      even_first;
@@ -317,27 +266,26 @@ module psch_pull_queue
       assign odd_free[w] = bank_free[2*w+1];
     end
 
-    assign {any_even, even_index} = first_word(even_free);
-    assign {any_odd, odd_index} = first_word(odd_free);
+    // a search whose own kind has no free word takes the other kind reversed
+    assign any_even = |even_free;
+    assign any_odd = |odd_free;
+    assign even_search = even_free | ({HALF_WORDS{~any_even}} & reversed_words(odd_free));
+    assign odd_search = odd_free | ({HALF_WORDS{~any_odd}} & reversed_words(even_free));
+    assign {even_hit, even_index} = first_word(even_search);
+    assign {odd_hit, odd_index} = first_word(odd_search);
     assign even_first = any_even & (~any_odd | (even_index <= odd_index));
     assign any_free = any_even | any_odd;
     assign two_free = any_even & any_odd;
+    assign one_kind_two = any_even ? (~odd_index != even_index) : (~even_index != odd_index);
     assign low_word = even_first ? {even_index, 1'b0} : {odd_index, 1'b1};
-    assign high_word = ~two_free ? {extra_index, any_odd}
+    assign high_word = ~any_even ? {~even_index, 1'b1}
+                     : ~any_odd ? {~odd_index, 1'b0}
                      : even_first ? {odd_index, 1'b1}
                      : {even_index, 1'b0};
 
-    assign bank_even[b] = any_even;
-    assign bank_odd[b] = any_odd;
-    assign bank_one_kind[b] = any_free & ~two_free;
-    assign bank_even_free[b] = even_free;
-    assign bank_odd_free[b] = odd_free;
-    assign bank_low_index[b] = any_even ? even_index : odd_index;
-    assign bank_several[b] = any_even ? several_words(even_free) : several_words(odd_free);
-
     assign refill_low = (count < 3'(PREFETCH_DEPTH)) & any_free;
-    assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & two_free;
-    assign refill[b] = 2'(refill_low) + 2'(refill_high | extra_take[b]);
+    assign refill_high = (count <= 3'(PREFETCH_DEPTH - 2)) & (two_free | (any_free & one_kind_two));
+    assign refill[b] = 2'(refill_low) + 2'(refill_high);
 
     assign taken = enq_take ? take_count[b] : 2'd0;
     assign kept_count[b] = count - 3'(taken);
@@ -362,16 +310,21 @@ module psch_pull_queue
       end
     end
 
-    // each half of the bitmap is cleared from its own search
-    assign refill_even = even_first ? refill_low : refill_high;
-    assign refill_odd = even_first ? refill_high : refill_low;
+    // Each search clears the word it found, in its own half or, reversed, in the other.
+    assign refill_even = any_even & (even_first ? refill_low : refill_high);
+    assign refill_odd = any_odd & (even_first ? refill_high : refill_low);
+    assign even_reversed = ~any_even & refill_high;
+    assign odd_reversed = ~any_odd & refill_high;
 
     for (genvar w = 0; w < HALF_WORDS; w++) begin : g_clear
       assign refill_bit[b][2*w] = (refill_even & (even_index == HALF_WORD_BITS'(w)))
-                                | (extra_take[b] & any_even & (extra_index == HALF_WORD_BITS'(w)));
+                                | (odd_reversed & (odd_index == HALF_WORD_BITS'(HALF_WORDS - 1 - w)));
       assign refill_bit[b][2*w+1] = (refill_odd & (odd_index == HALF_WORD_BITS'(w)))
-                                  | (extra_take[b] & any_odd & (extra_index == HALF_WORD_BITS'(w)));
+                                  | (even_reversed & (even_index == HALF_WORD_BITS'(HALF_WORDS - 1 - w)));
     end
+
+    one_kind_distinct: assert property (@(posedge clk) disable iff (rst)
+      !(refill_high && !two_free) || (high_word != low_word));
 
     assign prefetch_count[b] = count;
     assign prefetch_word[b] = entries;

@@ -275,7 +275,7 @@ Each bank could hold all twelve entries, so the pool gives a per-bank queue of t
 Slots
 ~~~~~
 
-The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest free even word and the lowest free odd word of the bank's part of the bitmap. A bank whose queue held three slots at the start of a cycle adds the lower of the two, and one that held two or fewer adds both, the lower first, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. A bank whose free words are all even or all odd gets its second word from one shared tree, which finds the highest free word of that kind in the lowest-numbered such bank that held two or fewer and has two free words of the kind. A tree of pairs beside the lowest-word search tells whether a kind has two free words, so the count and ``enq_ready`` do not wait for the highest-word search, which feeds only the queue entry and the bitmap clear. One shared tree is enough, because any other bank with a free word adds one of its own. An enqueue takes at most two slots of a bank, so a bank with two free words or more keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle while any bank holds two free words or two banks hold one each. Appends return A two cycles after they take it, and the lowest word of its kind then finds it again, so a stretch of appends into one bank uses up the words of the other kind and leaves that bank with words of one kind (the ``fill`` run drives this case). With no slot freed since a core reset, a bank hands out its words in increasing order. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
+The free bitmap has one bit per slot and is all ones after reset. Each bank keeps a prefetch queue of up to four free slots. Two trees of two-way choices find the lowest free even word and the lowest free odd word of the bank's part of the bitmap. A bank whose queue held three slots at the start of a cycle adds the lower of the two, and one that held two or fewer adds both, the lower first, behind the slots that this cycle's take leaves. Their bits are cleared at the end of the cycle. The refill follows the registered count alone, so the take stays off the path into the bitmap. In a bank whose free words are all even or all odd, the tree of the empty kind runs over the other kind's words in reverse order and finds the highest free word of that kind, which the bank adds as its second slot when it differs from the lowest. The input of each tree is its own half ORed with the other half reversed and gated by the OR of its own half, so the search stays inside its bank and the count waits for one search and a 7-bit compare. An enqueue takes at most two slots of a bank, so a bank with two free words or more keeps its queue at two or more from one cycle to the next, and the enqueues get their two slots in every cycle while any bank holds two free words or two banks hold one each. Appends return A two cycles after they take it, and the lowest word of its kind then finds it again, so a stretch of appends into one bank uses up the words of the other kind and leaves that bank with words of one kind (the ``fill`` run drives this case). With no slot freed since a core reset, a bank hands out its words in increasing order. I1 takes A and B as the first two prefetched slots in the order head of bank r, r + 1, r + 2, r + 3, then the second slot of each in the same order. r is bits 1:0 of a 16-bit LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which shifts left twice at every enqueue, taking bits 15, 13, 12 and 10 XORed into bit 0 each time. The new bit is also inverted while bits 14:0 are zero, so the all-zero state lies in the cycle of 65,536 states and an upset or a scan load cannot stop the sequence. The LFSR is ace0 (hex) after a core reset, so the first enqueue after a reset takes slot 0 of PQ0 and slot 256 of PQ1. B becomes the next spare tail, so each entry of a list lies in a bank drawn afresh while every bank has a prefetched slot. Up to three slots return in a cycle, the head and the next slot at a commit and A in E2, and their bits are set at the end of that cycle.
 
 ``enq_ready`` for the next cycle needs at least two prefetched slots after this cycle, counting the two that this cycle's transfer takes and the refills found in this cycle. Every enqueue takes two slots and an append returns one, so the queue fills to 1,023 pulls less one for each non-empty list, or to 1,024 less one each when the last enqueue starts a list. The unit trial filled the queue with 512, 64 and 1 sources and found 0 or 1 slot free each time, and all 1,024 free again after draining.
 
@@ -406,7 +406,7 @@ One source gets at most one grant every second cycle. The ``fairness`` and ``rou
 Timing
 ~~~~~~
 
-The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search and the refill start from the registered bitmap and counts and do not wait for the take, which moves only the queue's entries. The shared highest-word search lies in series with the choice of its bank, so its path into the bitmap is about twice as deep as the lowest-word searches. Each bank's write word and data come from its first pending pool entry whether or not G2 reads the bank, since the macro ignores them on a read, so G2's bank gates only the drain, the enable and the address (on runs r15 and r16 the selection among the pool's words behind that bank compare was the worst path). E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
+The loops that set the clock are the round-robin select (last pick and pointer into the group and position one-hots), the HEAD decode into the PQ address of G2, the PQ read and (64,57) decode into G4, the valid-bit lookup of the next slot into the commit and the bitmap updates, and the buffer drain choice into the HEAD and DEF0 write pins. The G0 loop has no encoder and no pointer update in it. The free-slot search and the refill start from the registered bitmap and counts and do not wait for the take, which moves only the queue's entries. In a bank with free words of one kind, the compare of the two found words lies between the searches and the count behind ``enq_ready``. Each bank's write word and data come from its first pending pool entry whether or not G2 reads the bank, since the macro ignores them on a read, so G2's bank gates only the drain, the enable and the address (on runs r15 and r16 the selection among the pool's words behind that bank compare was the worst path). E2's source and G4's next slot are registered as pairs of one-hots, so the 512-bit lookup of ``active`` and the 1,024-bit lookup of the valid bits have no select that drives more than 32 gates. A dequeuing commit loads its HEAD buffer field before it knows whether the list empties, so the field clock gates get an early enable.
 
 The three units together, mapped by yosys to the approved LVT cells with the flow's speed script for ABC, then placed in a plain trial floorplan and repaired by OpenROAD with ideal clocks, flip-flops without scan and inputs at the clock edge, came within 4 ps of a period of 1,250 ps with 30 ps of uncertainty. Every register-to-register path met it with at least 10 ps to spare, and the only misses were two HEAD write-mask pins, whose paths spend about 400 ps in buffers to a macro that the trial floorplan put far from its logic. These are estimates, because the SRAMs have typical views only and the trial leaves out scan flip-flops, derating, the clock tree and the block's floorplan. The block's own run decides.
 
