@@ -347,3 +347,13 @@ One row a run that decided something, newest last. Slack is setup at the slow co
      - 0 (router; ECO routes clean)
      - 193.27 x 129.06 um, 60.3% at the start, 62.2% final
      - ``flow_r17.rst``
+   * - r19
+     - 4b71291 (``make signoff`` from a clean clone, eight threads)
+     - stopped in the repair after global route; after the tree the repair took 70 minutes from -262.4 ps on 1,458 endpoints
+     - -170.5 ps at global route, before its repair (-72.6 ps when stopped)
+     - -163,733 ps at global route
+     - 2,097 buffers after the tree (1,520 and 577)
+     - none (global route)
+     - not run
+     - 193.27 x 129.06 um, 60.4% at the start
+     - ``flow_r19.rst``
