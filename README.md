@@ -14,7 +14,7 @@ The design is not signed off, and no layout of the current RTL has passed `make 
 - `make_signoff`: run r19, `make signoff` of 4b71291 from a clean clone, was stopped in the repair after global route. Its refill took the second word of a one-kind bank from one search shared by the four banks, and after the clock tree 1,458 endpoints failed setup (r17: 23), so the repair there took 70 minutes, and global route read -170.5 ps against -128.1 ps on r17 (`runs/flow_r19.rst`). The current RTL keeps that search inside each bank. It starts at 61.0% in the frozen outline against 60.3% for r17, whose final utilization of 62.2% already failed our bound of 62% in the floorplan and target checks, so the RTL must give back area before any layout can pass them.
 - `psch:rebuilt`: the committed views are r13-eco's, the layout of the RTL of 89ea3f3, and every layout of the current RTL differs from them.
 
-At c8f67a0 all twelve bench runs pass with the RTL's assertions (`scripts/run_bench.sh`, 17.1 s). At 4b71291 the function checks of CI (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`, 2026-12-29) passed, with 99.10% of lines and 99.16% of branches covered and every drawn mutant caught.
+At c8f67a0 all twelve bench runs pass with the RTL's assertions (`scripts/run_bench.sh`, 17.1 s). At c8f67a0 CI from a fresh clone with an empty HOME (`.ci/run`, 2026-12-30) passed in 659 s, beside two placement runs: its function checks (`signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 6`) covered 99.09% of lines and 99.16% of branches and caught every drawn mutant, and the flow through global placement passed its own checks and `signoff run --early`.
 
 The table below gives r13-eco, the layout of the RTL of 89ea3f3 and the last that passed `make signoff` (r14 at 270d0bc, `SIGNOFF PASS psch: 29 passed`, every own check passing; `runs/make_signoff.rst`). Its RTL has none of the changes after 89ea3f3 listed under RTL below, so its figures are not those of the current RTL.
 
@@ -76,7 +76,7 @@ The outline stays the one frozen with 399ede3, a core of 193.266 x 129.060 um an
 - The views' tables are exact at their points, the SDC's loads among them. A top at another load reads straight lines between points, up to about 0.34 ps off the block's own arrival (r8-eco).
 - The scan shift test catches every flop out of place within a chain, and an exchange of flops between chains only through its random run.
 - A ring write racing a descriptor or a release of its own class is never driven by the bench. The turns check of the `rounds` group phase holds only at equal quanta.
-- CI from a fresh clone with an empty HOME took 891 s at 4b71291 beside the placement and clock tree of run r19 on eight threads, and 1,275 s at 8671168 alone, against the 20 minutes that CI aims at. Synthesis, mostly ABC on one thread, is the head of its longest chain.
+- CI from a fresh clone with an empty HOME took 659 s at c8f67a0 and 891 s at 4b71291, each beside layout runs, and 1,275 s at 8671168 alone, against the 20 minutes that CI aims at. Synthesis, mostly ABC on one thread, is the head of its longest chain.
 - The four-state check runs eight seeds of random traffic, not a proof over all inputs, and Icarus skips the RTL's concurrent assertions.
 
 ## Running
