@@ -33,3 +33,38 @@ What was not run
 ----------------
 
 Detailed routing, the ECO, the views, sign-off and our own layout checks did not run on r19, so it gives no answer on the electrical check, setup or hold after routing, or the final utilization.
+
+Trials after r19
+----------------
+
+Three layouts of the later variants ran through placement and the clock tree on 2026-12-30 and were stopped when the session ended, before global routing had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - start
+     - repair after placement
+     - after the tree
+     - design area after the tree
+   * - r20
+     - f41712f, shared search, count from trees of pairs
+     - 61.7%
+     - -12.1 ps on 9 endpoints at the start
+     - not reached
+     - not reached
+   * - r21
+     - per-bank reversed search, count from trees of pairs (working tree, not committed)
+     - 61.6%
+     - no setup violation
+     - -160.2 ps on 39 endpoints, repaired to +0.66 ps in one pass; 1,367 and 1,397 hold buffers; tree stage 32 min
+     - 15,644 um2
+   * - t22
+     - c8f67a0, per-bank reversed search with a 7-bit compare
+     - 61.0%
+     - not read
+     - not read
+     - 15,545 um2
+
+r17 had 23 endpoints at -125.8 ps after its tree and 15,369 um2. The per-bank search brings timing back near r17, and the area stays about 180 um2 above it.
